@@ -1,0 +1,116 @@
+# ============================================================================
+# rxbf_shift.sdc : scan shift mode constraints
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk      -period 40.0 [get_ports clk]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 0.22 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# Propagated latency once the tree exists
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan mode holds every register's reset on its pin and opens the clock
+# gates' test enable path. scan_en stays free, so that both the shift paths
+# and the functional paths are timed at the shift period.
+set_case_analysis 1 [get_ports scan_mode]
+
+# ----------------------------------------------------------------------------
+# Port drive and load
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Core clock interface
+# ----------------------------------------------------------------------------
+
+# Functional ports get 40% of the shift period
+set clk_arrival [at_mean_arrival clk]
+
+set_input_delay  {*}$clk_arrival -max 16.0 [get_ports {smp_data[*] smp_valid line_start}]
+set_input_delay  {*}$clk_arrival -min 0.0  [get_ports {smp_data[*] smp_valid line_start}]
+
+set_output_delay {*}$clk_arrival -max 16.0 [get_ports {beam_data[*] beam_valid beam_depth[*]}]
+set_output_delay {*}$clk_arrival -min 0.0  [get_ports {beam_data[*] beam_valid beam_depth[*]}]
+
+# ----------------------------------------------------------------------------
+# Ring clock interface
+# ----------------------------------------------------------------------------
+
+set ring_arrival [at_mean_arrival ring_clk]
+
+set_input_delay  {*}$ring_arrival -max 16.0 [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay  {*}$ring_arrival -min 0.0  [get_ports {ring_in_data[*] ring_in_valid}]
+
+set_output_delay {*}$ring_arrival -max 16.0 [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay {*}$ring_arrival -min 0.0  [get_ports {ring_out_data[*] ring_out_valid}]
+
+# ----------------------------------------------------------------------------
+# Scan interface
+# ----------------------------------------------------------------------------
+
+# Chains 0 to 7 shift on clk and chain 8 on ring_clk
+set_input_delay  {*}$clk_arrival  -max 8.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay  {*}$clk_arrival  -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay  {*}$ring_arrival -max 8.0 [get_ports {scan_in[8]}]
+set_input_delay  {*}$ring_arrival -min 0.0 [get_ports {scan_in[8]}]
+
+set_output_delay {*}$clk_arrival  -max 8.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$clk_arrival  -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$ring_arrival -max 8.0 [get_ports {scan_out[8]}]
+set_output_delay {*}$ring_arrival -min 0.0 [get_ports {scan_out[8]}]
+
+# scan_en reaches the flops and clock gates of both domains
+set_input_delay  {*}$clk_arrival  -max 8.0 [get_ports scan_en]
+set_input_delay  {*}$clk_arrival  -min 0.0 [get_ports scan_en]
+set_input_delay  {*}$ring_arrival -max 8.0 -add_delay [get_ports scan_en]
+set_input_delay  {*}$ring_arrival -min 0.0 -add_delay [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+# In scan mode rst_n drives every core register's clear directly, through
+# the synchronizers' bypass. The pin has no clock, so its tree is bounded by
+# half the shift period and hold is not checked against a clock.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# ring_rst_n clears the ring registers the same way
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and ring_clk
+# ----------------------------------------------------------------------------
+
+# The clocks stay asynchronous in shift, and every chain lies in one domain.
+# The functional crossings keep the bound of functional mode, one core
+# period, and hold has no meaning between the two clocks.
+set_max_delay 7.35 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# Responses and reset indicators back to the ring, under the same rule
+set_max_delay 7.35 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
