@@ -1,0 +1,71 @@
+# ============================================================================
+# synth.tcl : gatesyn synthesis of rxbf on the approved cells
+# ============================================================================
+
+set out_dir $::env(SYNTH_DIR)
+set kit_dir $::env(KIT_DIR)
+file mkdir $out_dir
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# The first Liberty file sets the units, so the macro comes last
+read_liberty $kit_dir/sg13g2_stdcell_approved_slow_1p08V_125C.lib
+read_liberty $::env(SRAM_LIB_SLOW)
+
+read_lef -tech $::env(TECH_LEF)
+read_lef $kit_dir/sg13g2_stdcell_approved.lef
+read_lef $::env(SRAM_LEF)
+
+# ----------------------------------------------------------------------------
+# Design rules
+# ----------------------------------------------------------------------------
+
+# Registers pair by name and polarity with the RTL for the sign-off checks,
+# also those that are constant or equal from reset on
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+set_reset_inputs {rst_n ring_rst_n}
+
+# Units stay as modules only for the counts; logic is still optimised
+# across their borders and the netlist is written flat
+set_keep_hierarchy -all -across
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+set include_options {}
+foreach folder $::env(SYNTH_INCLUDE) {
+    lappend include_options -include $folder
+}
+read_rtl -top rxbf -parameter LANES=$::env(SYNTH_LANES) {*}$include_options {*}$::env(SYNTH_RTL)
+
+read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
+
+# An always-enabled gate would otherwise be removed
+set_dont_touch [get_cells -hierarchical -filter "ref_name == rxbf_clock_gate"]
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+
+synthesize -stages $out_dir/stages
+
+write_netlist -flat -paths $out_dir/rxbf.v
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+report_cell_usage       > $out_dir/cells_by_unit.rpt
+report_cell_usage -flat > $out_dir/cells.rpt
+report_design_area      > $out_dir/area.rpt
+report_results          > $out_dir/results.rpt
+report_estimate         > $out_dir/estimate.rpt
+report_checks -path_count 20 > $out_dir/timing.rpt

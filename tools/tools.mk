@@ -1,0 +1,52 @@
+# ============================================================================
+# tools.mk : tool commands and options used by the Makefile
+# ============================================================================
+
+THREADS ?= 4
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
+
+# run_synthesis OUT_DIR, LANES
+define run_synthesis
+env SYNTH_DIR=$(1) SYNTH_LANES=$(2) SYNTH_THREADS=$(THREADS) \
+    SYNTH_RTL="$(RTL_FILES)" SYNTH_INCLUDE="$(RTL_INCLUDE)" SYNTH_SDC=$(FUNC_SDC) \
+    SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) \
+    SRAM_LEF=$(SRAM_LEF) SRAM_LIB_SLOW=$(SRAM_LIB_SLOW) \
+    gatesyn $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1
+endef
+
+# unit_counts OUT_DIR: cells of each unit, its instances and submodules included
+unit_counts = tclsh tools/unit_counts.tcl $(1)/cells_by_unit.rpt > $(1)/unit_counts.txt
+
+# ----------------------------------------------------------------------------
+# Place and route
+# ----------------------------------------------------------------------------
+
+ROUTER_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
+
+# run_router SCRIPT, LOG
+run_router = laypnr -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
+
+# write_reference OUT_FILE, LANES: the RTL as golden, without the scan outputs
+define write_reference
+gatesyn ref --top $(DESIGN) -G LANES=$(2) --threads $(THREADS) \
+    --lib $(KIT_DIR)/sg13g2_stdcell_approved_slow_1p08V_125C.lib --lib $(SRAM_LIB_SLOW) \
+    --remove-port scan_out --findings $(1).findings -o $(1) $(RTL_FILES) \
+    > $(1).log 2>&1
+endef
+
+# run_equivalence WORK_DIR: the folder holds job.yaml and its inputs in in/
+run_equivalence = cd $(1) && eqcheck --config job.yaml > eqcheck.out 2>&1
+
+EQUIV_JOB := tools/eqcheck/flow.yaml
