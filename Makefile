@@ -1,0 +1,283 @@
+# ============================================================================
+# Makefile : rxbf build from RTL to GDS, checks and sign-off
+# ============================================================================
+
+SHELL       := bash
+.SHELLFLAGS := -euo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS   += --no-builtin-rules
+
+DESIGN := rxbf
+LANES  ?= 8
+BUILD  := build
+
+ifndef PDK_ROOT
+$(error PDK_ROOT must name the folder that holds ihp-sg13g2)
+endif
+
+include tools/tools.mk
+
+.PHONY: all kit kit-case synth synth-lanes4 counts floorplan place cts route finish eco \
+        ci-flow eqcheck early signoff test clean FORCE
+
+all: finish
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+KIT_SOURCE  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+SRAM_SOURCE := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM        := RM_IHPSG13_1P_256x48_c2_bm_bist
+
+TECH_LEF      := $(KIT_SOURCE)/lef/sg13g2_tech.lef
+KIT_GDS       := $(KIT_SOURCE)/gds/sg13g2_stdcell.gds
+SRAM_LEF      := $(SRAM_SOURCE)/lef/$(SRAM).lef
+SRAM_GDS      := $(SRAM_SOURCE)/gds/$(SRAM).gds
+SRAM_LIB_SLOW := $(SRAM_SOURCE)/lib/$(SRAM)_slow_1p08V_125C.lib
+SRAM_LIB_TYP  := $(SRAM_SOURCE)/lib/$(SRAM)_typ_1p20V_25C.lib
+
+# The macro's fast view is characterised at -55 C, the cells' at -40 C.
+# It is the closest view the kit ships, and serves the fast corner.
+SRAM_LIB_FAST := $(SRAM_SOURCE)/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+DESIGN_JSON := design.json
+RTL_FILES   := $(shell tclsh scripts/design_files.tcl $(DESIGN_JSON) files 2>/dev/null)
+RTL_INCLUDE := $(shell tclsh scripts/design_files.tcl $(DESIGN_JSON) inc 2>/dev/null)
+
+FUNC_SDC        := constraints/rxbf_func.sdc
+SHIFT_SDC       := constraints/rxbf_shift.sdc
+FLOW_SDC        := constraints/rxbf_flow.sdc
+SIGNOFF_SDC_DIR := /opt/signoff
+SIGNOFF_CONFIG  := signoff/rxbf.toml
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# stamp FILES, SETTINGS: $@ is rewritten only when the bytes of a file or the
+# settings change, so that a stage never reruns for a date alone
+define stamp
+@mkdir -p $(@D)
+@{ echo '$(strip $(2))'; sha256sum $(1) < /dev/null; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Approved cell views
+# ----------------------------------------------------------------------------
+
+CORNERS    := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+KIT_DIR    := $(BUILD)/kit
+KIT_LEF    := $(KIT_DIR)/sg13g2_stdcell_approved.lef
+KIT_LIBS   := $(foreach corner,$(CORNERS),$(KIT_DIR)/sg13g2_stdcell_approved_$(corner).lib)
+KIT_INPUTS := $(KIT_SOURCE)/lef/sg13g2_stdcell.lef \
+              $(foreach corner,$(CORNERS),$(KIT_SOURCE)/lib/sg13g2_stdcell_$(corner).lib)
+
+LIB_SLOW := $(KIT_DIR)/sg13g2_stdcell_approved_slow_1p08V_125C.lib $(SRAM_LIB_SLOW)
+LIB_TYP  := $(KIT_DIR)/sg13g2_stdcell_approved_typ_1p20V_25C.lib $(SRAM_LIB_TYP)
+LIB_FAST := $(KIT_DIR)/sg13g2_stdcell_approved_fast_1p32V_m40C.lib $(SRAM_LIB_FAST)
+
+kit: $(KIT_LEF) $(KIT_LIBS)
+
+$(KIT_DIR)/inputs.sha: FORCE
+	$(call stamp,$(KIT_INPUTS) scripts/make_kit.tcl)
+
+$(KIT_LEF) $(KIT_LIBS) &: $(KIT_DIR)/inputs.sha
+	@tclsh scripts/make_kit.tcl $(KIT_DIR) $(KIT_INPUTS)
+
+# The script must refuse a kit view that lacks one of the cells it removes
+KIT_CASE := tests/cases/sg13g2_stdcell_missing_latch.lib
+
+kit-case:
+	@mkdir -p $(BUILD)/kit_case
+	@if tclsh scripts/make_kit.tcl $(BUILD)/kit_case $(KIT_CASE) 2> $(BUILD)/kit_case/make_kit.err; then \
+	    echo "kit-case: $(KIT_CASE) was accepted"; exit 1; \
+	fi
+	@grep -q "sg13g2_dllrq_1 is absent" $(BUILD)/kit_case/make_kit.err
+	@echo "kit-case: refused as expected: $$(head -1 $(BUILD)/kit_case/make_kit.err)"
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# LANES = 8 is the design's value and goes to build/synth. LANES = 4 is
+# synthesized beside it for the size comparison.
+ifeq ($(filter 4 8,$(LANES)),)
+$(error LANES must be 4 or 8)
+endif
+SYNTH_DIR := $(BUILD)/synth$(if $(filter 8,$(LANES)),,_lanes$(LANES))
+NETLIST   := $(BUILD)/synth/rxbf.v
+
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl \
+               $(KIT_LEF) $(firstword $(LIB_SLOW)) $(TECH_LEF) $(SRAM_LEF) $(SRAM_LIB_SLOW)
+
+# synthesis_rules DIR, LANES
+define synthesis_rules
+$(1)/inputs.sha: FORCE $(KIT_LEF) $(KIT_LIBS)
+	$$(if $$(RTL_FILES),,$$(error $(DESIGN_JSON) lists no RTL files))
+	$$(call stamp,$$(SYNTH_INPUTS),LANES=$(2) $(SYNTH_VERSION))
+
+$(1)/rxbf.v: $(1)/inputs.sha
+	@echo "synthesis: LANES = $(2) into $(1)"
+	@rm -rf $(1)/stages
+	@$$(call run_synthesis,$(1),$(2)) || { tail -20 $(1)/synth.log; exit 1; }
+	@$$(call unit_counts,$(1))
+endef
+
+$(eval $(call synthesis_rules,$(BUILD)/synth,8))
+$(eval $(call synthesis_rules,$(BUILD)/synth_lanes4,4))
+
+synth: $(SYNTH_DIR)/rxbf.v
+
+synth-lanes4: $(BUILD)/synth_lanes4/rxbf.v
+
+counts: $(BUILD)/synth/rxbf.v $(BUILD)/synth_lanes4/rxbf.v
+	@for lanes in 8 4; do \
+	    dir=$(BUILD)/synth$$([ $$lanes = 8 ] || echo _lanes$$lanes); \
+	    echo "LANES = $$lanes ($$dir)"; cat $$dir/unit_counts.txt; echo; \
+	done
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+# Each stage runs flow/STAGE.tcl in the router. The script reads PNR_IN (the
+# netlist for the floorplan, else the previous stage's database) and writes
+# its database to PNR_OUT. The names below reach it through the environment.
+PNR_DIR      := $(BUILD)/pnr
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+STAGES       := floorplan place cts route finish
+FLOW_SHARED  := $(filter-out $(STAGES:%=flow/%.tcl) flow/eco.tcl,$(wildcard flow/*))
+
+export DESIGN NETLIST PNR_DIR FLOW_SDC FUNC_SDC SHIFT_SDC TECH_LEF KIT_LEF SRAM_LEF \
+       KIT_GDS SRAM_GDS LIB_SLOW LIB_TYP LIB_FAST PLATFORM_DIR THREADS
+
+LAYOUT_INPUTS = $(FLOW_SHARED) $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl \
+                $(TECH_LEF) $(KIT_LEF) $(KIT_LIBS) $(SRAM_LEF) $(SRAM_LIB_SLOW) $(SRAM_LIB_TYP) $(SRAM_LIB_FAST)
+
+# layout_stage NAME, INPUT, OUTPUT
+define layout_stage
+$(PNR_DIR)/$(1).sha: FORCE $(2) $(KIT_LEF) $(KIT_LIBS)
+	$$(call stamp,flow/$(1).tcl $(2) $$(LAYOUT_INPUTS),$(ROUTER_VERSION))
+
+$(3): $(PNR_DIR)/$(1).sha
+	@echo "layout: $(1)"
+	@rm -f $(3)
+	@env PNR_IN=$(2) PNR_OUT=$(3) $$(call run_router,flow/$(1).tcl,$(PNR_DIR)/$(1).log) \
+	    || { tail -30 $(PNR_DIR)/$(1).log; exit 1; }
+	@test -s $(3) || { echo "layout: flow/$(1).tcl wrote no $(3)"; exit 1; }
+endef
+
+$(eval $(call layout_stage,floorplan,$(NETLIST),$(PNR_DIR)/1_floorplan.odb))
+$(eval $(call layout_stage,place,$(PNR_DIR)/1_floorplan.odb,$(PNR_DIR)/2_place.odb))
+$(eval $(call layout_stage,cts,$(PNR_DIR)/2_place.odb,$(PNR_DIR)/3_cts.odb))
+$(eval $(call layout_stage,route,$(PNR_DIR)/3_cts.odb,$(PNR_DIR)/4_route.odb))
+$(eval $(call layout_stage,finish,$(PNR_DIR)/4_route.odb,$(PNR_DIR)/$(DESIGN)_final.odb))
+
+# DEF and netlist of a database, for sign-off, equivalence and hand-off
+$(PNR_DIR)/%.def $(PNR_DIR)/%.v &: $(PNR_DIR)/%.odb scripts/export_views.tcl
+	@env VIEW_DB=$< VIEW_DEF=$(PNR_DIR)/$*.def VIEW_VERILOG=$(PNR_DIR)/$*.v \
+	    $(call run_router,scripts/export_views.tcl,$(PNR_DIR)/$*.export.log) \
+	    || { tail -20 $(PNR_DIR)/$*.export.log; exit 1; }
+
+# The kit's technology file maps the DEF layers, and the cell layouts
+# replace the LEF abstracts
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
+
+$(PNR_DIR)/$(DESIGN)_final.gds: $(PNR_DIR)/$(DESIGN)_final.def scripts/merge_gds.py
+	@echo "layout: GDS merge"
+	@klayout -zz -r scripts/merge_gds.py -rd def_file=$< -rd gds_out=$@ -rd top=$(DESIGN) \
+	    -rd technology=$(KLAYOUT_TECH) -rd lef_files="$(TECH_LEF) $(KIT_LEF) $(SRAM_LEF)" \
+	    -rd cell_gds="$(KIT_GDS) $(SRAM_GDS)" > $(PNR_DIR)/merge_gds.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/merge_gds.log; exit 1; }
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+place:     $(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v
+cts:       $(PNR_DIR)/3_cts.odb
+route:     $(PNR_DIR)/4_route.odb
+finish:    $(PNR_DIR)/$(DESIGN)_final.def $(PNR_DIR)/$(DESIGN)_final.v $(PNR_DIR)/$(DESIGN)_final.gds
+
+# An ECO is a script on the finished database, with its own output folder
+ECO_DIR := $(BUILD)/eco
+
+eco: $(PNR_DIR)/$(DESIGN)_final.odb
+	@test -f flow/eco.tcl || { echo "eco: there is no flow/eco.tcl"; exit 1; }
+	@mkdir -p $(ECO_DIR)
+	@env PNR_IN=$< PNR_OUT=$(ECO_DIR)/$(DESIGN)_eco.odb \
+	    $(call run_router,flow/eco.tcl,$(ECO_DIR)/eco.log) || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# check_layout DATABASE: macros legal and every supply pin on a connected grid
+check_layout = env CHECK_DB=$(1) $(call run_router,scripts/check_placed.tcl,$(1:.odb=.check.log)) \
+               && tail -1 $(1:.odb=.check.log) || { tail -20 $(1:.odb=.check.log); exit 1; }
+
+# The flow through global placement, as continuous integration runs it
+ci-flow: place
+	@$(call check_layout,$(PNR_DIR)/2_place.odb)
+
+# Equivalence of the placed netlist, scan chains stitched, with the RTL
+EQUIV_DIR := $(BUILD)/eqcheck
+PLACED_NETLIST := $(PNR_DIR)/2_place.v
+
+$(EQUIV_DIR)/inputs.sha: FORCE $(PLACED_NETLIST) $(NETLIST)
+	$(call stamp,$(PLACED_NETLIST) $(NETLIST) $(DESIGN_JSON) $(RTL_FILES) $(EQUIV_JOB) \
+	             $(firstword $(LIB_SLOW)) $(SRAM_LIB_SLOW) scripts/drop_ports.tcl,$(EQUIV_VERSION))
+
+$(EQUIV_DIR)/verdict: $(EQUIV_DIR)/inputs.sha
+	@echo "equivalence: $(PLACED_NETLIST) against the RTL"
+	@rm -rf $(EQUIV_DIR)/in $@ && mkdir -p $(EQUIV_DIR)/in
+	@$(call write_reference,$(EQUIV_DIR)/in/ref.v,$(LANES)) || { tail -20 $(EQUIV_DIR)/in/ref.v.log; exit 1; }
+	@tclsh scripts/drop_ports.tcl $(PLACED_NETLIST) $(EQUIV_DIR)/in/net.v $(DESIGN) scan_out
+	@cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	@cp $(firstword $(LIB_SLOW)) $(EQUIV_DIR)/in/cells.lib
+	@cp $(SRAM_LIB_SLOW) $(EQUIV_DIR)/in/sram.lib
+	@cp $(EQUIV_JOB) $(EQUIV_DIR)/job.yaml
+	@$(call run_equivalence,"$$(realpath $(EQUIV_DIR))") || { tail -5 $(EQUIV_DIR)/eqcheck.out; exit 1; }
+	@tail -1 $(EQUIV_DIR)/eqcheck.out | tee $@
+
+eqcheck: $(EQUIV_DIR)/verdict
+
+# Constraints and taps of the placed design in every mode and corner
+EARLY_DIR := $(BUILD)/early
+
+early: kit $(PNR_DIR)/2_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out $(EARLY_DIR) -j $(THREADS)
+
+# The project's own checks beside the sign-off command
+checks: kit-case
+	@$(call check_layout,$(PNR_DIR)/$(DESIGN)_final.odb)
+
+# ----------------------------------------------------------------------------
+# Sign-off and continuous integration
+# ----------------------------------------------------------------------------
+
+signoff: kit synth finish
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) checks
+
+# Each step runs even after a failure, and the last line counts them
+TEST_STEPS := kit-case bench ci-flow eqcheck early
+
+bench: kit
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/test/signoff -j $(THREADS)
+
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(BUILD)/kit $(BUILD)/kit_case $(BUILD)/synth $(BUILD)/synth_lanes4 $(PNR_DIR) \
+	       $(ECO_DIR) $(EQUIV_DIR) $(EARLY_DIR) $(BUILD)/test
