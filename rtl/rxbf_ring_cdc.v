@@ -1,0 +1,191 @@
+// ============================================================================
+// rxbf_ring_cdc.v : request and reply crossing between ring and core
+// ============================================================================
+
+module rxbf_ring_cdc (
+    // Ring side
+    input  wire        ring_clk,
+    input  wire        ring_rst_n_s,
+    input  wire        request_issue,
+    input  wire        request_read,
+    input  wire [10:0] request_addr,
+    input  wire [31:0] request_data,
+    output wire        core_reset_flag,
+    output wire        reply_arrived,
+    output wire [31:0] reply_data,
+
+    // Core side
+    input  wire        clk,
+    input  wire        core_rst_n,
+    input  wire        core_srst_n,
+    output wire        access_start,
+    output wire        access_write,
+    output wire [10:0] access_addr,
+    output wire [31:0] access_data,
+    input  wire        access_done,
+    input  wire [31:0] access_rdata
+);
+
+    reg request_toggle;
+    reg ack_toggle;
+
+    // ------------------------------------------------------------------------
+    // Ring side
+    // ------------------------------------------------------------------------
+
+    always @(posedge ring_clk or negedge ring_rst_n_s) begin
+        if (!ring_rst_n_s)
+            request_toggle <= 1'b0;
+        else if (request_issue)
+            request_toggle <= ~request_toggle;
+    end
+
+    // Core reset indicator, set at once by the core reset
+    wire      core_reset_sync;
+    reg [1:0] core_reset_hold;
+    reg [2:0] ring_settle;
+
+    rxbf_sync2_set u_core_reset_sync (
+        .clk   (ring_clk),
+        .set_n (core_rst_n),
+        .d     (1'b0),
+        .q     (core_reset_sync)
+    );
+
+    always @(posedge ring_clk or negedge ring_rst_n_s) begin
+        if (!ring_rst_n_s) begin
+            core_reset_hold <= 2'b00;
+            ring_settle     <= 3'd0;
+        end else begin
+            core_reset_hold <= {core_reset_hold[0], core_reset_sync};
+            if (ring_settle != 3'd7)
+                ring_settle <= ring_settle + 3'd1;
+        end
+    end
+
+    assign core_reset_flag = core_reset_hold[1] | (ring_settle != 3'd7);
+
+    // Acknowledge toggle from the core
+    wire      ack_sync;
+    reg [1:0] ack_delay;
+    reg       ack_seen;
+
+    rxbf_sync2 u_ack_sync (
+        .clk   (ring_clk),
+        .rst_n (ring_rst_n_s),
+        .d     (ack_toggle),
+        .q     (ack_sync)
+    );
+
+    // The two flops after the synchronizer keep the toggle behind the reset
+    // indicator, whose first stages are set without waiting for an edge
+    always @(posedge ring_clk or negedge ring_rst_n_s) begin
+        if (!ring_rst_n_s) begin
+            ack_delay <= 2'b00;
+            ack_seen  <= 1'b0;
+        end else begin
+            ack_delay <= {ack_delay[0], ack_sync};
+            ack_seen  <= ack_delay[1];
+        end
+    end
+
+    assign reply_arrived = (ack_delay[1] ^ ack_seen) & ~core_reset_flag;
+
+    // ------------------------------------------------------------------------
+    // Core side
+    // ------------------------------------------------------------------------
+
+    // Everything here that leads to the table port is reset synchronously,
+    // so that a core reset never moves a table request near a clock edge
+
+    // Ring reset indicator, set at once by the ring reset
+    wire      ring_reset_sync;
+    reg [1:0] ring_reset_hold;
+    reg [2:0] core_settle;
+
+    rxbf_sync2_set u_ring_reset_sync (
+        .clk   (clk),
+        .set_n (ring_rst_n_s),
+        .d     (1'b0),
+        .q     (ring_reset_sync)
+    );
+
+    always @(posedge clk) begin
+        if (!core_srst_n) begin
+            ring_reset_hold <= 2'b00;
+            core_settle     <= 3'd0;
+        end else begin
+            ring_reset_hold <= {ring_reset_hold[0], ring_reset_sync};
+            if (core_settle != 3'd7)
+                core_settle <= core_settle + 3'd1;
+        end
+    end
+
+    wire ring_reset_flag = ring_reset_hold[1] | (core_settle != 3'd7);
+
+    // Request toggle from the ring
+    wire      request_sync;
+    reg [1:0] request_delay;
+    reg       request_seen;
+    reg       start;
+
+    // No reset on this chain: it keeps the ring's toggle through a core reset,
+    // and the settle count covers the copy into the reference
+    rxbf_sync2 u_request_sync (
+        .clk   (clk),
+        .rst_n (1'b1),
+        .d     (request_toggle),
+        .q     (request_sync)
+    );
+
+    always @(posedge clk) begin
+        request_delay <= {request_delay[0], request_sync};
+    end
+
+    wire request_accept = (request_delay[1] ^ request_seen) & ~ring_reset_flag;
+
+    always @(posedge clk) begin
+        if (!core_srst_n) begin
+            request_seen <= 1'b0;
+            start        <= 1'b0;
+        end else begin
+            request_seen <= request_delay[1];
+            start        <= request_accept;
+        end
+    end
+
+    // Captured request, loaded only on a synchronized toggle
+    reg        captured_write;
+    reg [10:0] captured_addr;
+    reg [31:0] captured_data;
+
+    always @(posedge clk) begin
+        if (request_accept) begin
+            captured_write <= ~request_read;
+            captured_addr  <= request_addr;
+            captured_data  <= request_data;
+        end
+    end
+
+    // Acknowledge toggle and held reply
+    reg [31:0] reply_hold;
+
+    always @(posedge clk) begin
+        if (!core_srst_n)
+            ack_toggle <= 1'b0;
+        else if (access_done)
+            ack_toggle <= ~ack_toggle;
+    end
+
+    always @(posedge clk) begin
+        if (access_done)
+            reply_hold <= access_rdata;
+    end
+
+    assign access_start = start;
+    assign access_write = captured_write;
+    assign access_addr  = captured_addr;
+    assign access_data  = captured_data;
+    assign reply_data   = reply_hold;
+
+endmodule
