@@ -255,8 +255,10 @@ module rxbf_tables #(
         end
     end
 
-    always @(posedge clk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    // The step comes from registers on the synchronous reset, so the answer's
+    // valid follows the same reset and never drops ahead of the step.
+    always @(posedge clk) begin
+        if (!core_srst_n) begin
             lane_state_valid    <= 1'b0;
             cnt_stale_fetch_inc <= 2'd0;
         end else begin
