@@ -1,0 +1,128 @@
+# ============================================================================
+# settings.tcl : layout settings by stage of the flow
+# ============================================================================
+
+# Paths may be moved by the environment, so that trial runs keep their own
+# inputs and results apart from the main build
+proc setting_from_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# ----------------------------------------------------------------------------
+# Paths
+# ----------------------------------------------------------------------------
+
+set design_name    rxbf
+set flow_dir       [file normalize [file dirname [info script]]]
+set project_dir    [file dirname $flow_dir]
+
+set results_dir    [setting_from_env RESULTS_DIR  $project_dir/build/pnr]
+set reports_dir    $results_dir/reports
+set netlist_file   [setting_from_env NETLIST_FILE $project_dir/build/synth/rxbf.v]
+set sdc_file       [setting_from_env SDC_FILE     $project_dir/constraints/rxbf_func.sdc]
+set kit_dir        [setting_from_env KIT_DIR      $project_dir/build/kit]
+
+set pdk_dir        $::env(PDK_ROOT)/ihp-sg13g2
+set tech_lef       $pdk_dir/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef       $kit_dir/sg13g2_stdcell_approved.lef
+set sram_dir       $pdk_dir/libs.ref/sg13g2_sram
+set sram_master    RM_IHPSG13_1P_256x48_c2_bm_bist
+set sram_lef       $sram_dir/lef/$sram_master.lef
+
+set platform_dir   $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set layer_rc_file  $platform_dir/setRC.tcl
+
+# Corners: name, cell Liberty, SRAM Liberty
+set corners {
+    slow  slow_1p08V_125C  slow_1p08V_125C
+    fast  fast_1p32V_m40C  fast_1p32V_m55C
+}
+
+set thread_count   8
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site_name           CoreSite
+set core_utilization    0.52
+set core_aspect         1.4
+set core_margin         10.0
+set west_strip_width    60.0
+set back_gap_min        4.0
+set band_height_min     120.0
+
+# Placement rows stop this far from every macro edge
+set macro_row_halo      2.0
+
+# Soft keep-out in front of each macro's pin edge, and beside its ends
+set mouth_keepout       40.0
+set end_keepout         10.0
+
+# Bands from south to north, each between the pin edges of one macro pair
+set bands {
+    cluster0  {window 0}  {window 1}
+    cluster1  {window 2}  {window 3}
+    control   {table profile}  {table apodization}
+    cluster2  {window 4}  {window 5}
+    cluster3  {window 6}  {window 7}
+}
+
+# One tie cell for each load at first; repair shares them out again
+set tie_separation      0.0
+set tie_high_port       sg13g2_tiehi/L_HI
+set tie_low_port        sg13g2_tielo/L_LO
+
+# Routing tracks on the cells' grid
+set track_pitch_x       0.48
+set track_pitch_y       0.42
+set signal_layers       Metal2-Metal5
+set clock_layers        Metal4-Metal5
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layer_side      Metal3
+set pin_layer_end       Metal4
+set pin_pitch_east      4.0
+set pin_pitch_south     6.0
+set clock_pin_space     12.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set power_net           VDD
+set ground_net          VSS
+set rail_width          0.44
+set top_strap_layer     TopMetal1
+set top_strap_width     2.2
+set top_strap_pitch     50.4
+set macro_strap_layer   Metal5
+set macro_strap_width   2.0
+set macro_strap_pitch   20.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_enable_port    scan_en
+set scan_in_port        scan_in
+set scan_out_port       scan_out
+set scan_chains_core    8
+set scan_chain_ring     8
+set core_clock_port     clk
+set ring_clock_port     ring_clk
+
+# First stages of the synchronizer wrappers, which must not end a chain
+set sync_first_stage    {*.meta*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density       0.60
