@@ -98,15 +98,20 @@ proc visit {module instances depth} {
 }
 visit $top 1 0
 
-# Modules met on several paths are summed into one row
+# Variants that gatesyn writes for one source module (name$1, name__hash)
+# and modules met on several paths are summed into one row
 foreach entry $order {
     lassign $entry module instances depth
-    if {![info exists placed($module)]} {
-        set placed($module) [list $depth $instances]
-        lappend rows $module
-    } else {
-        lset placed($module) 1 [expr {[lindex $placed($module) 1] + $instances}]
+    regsub {(\$\d+|__[0-9a-f]+)$} $module "" unit
+    set cells [expr {$instances * $total_cells($module)}]
+    set area  [expr {$instances * $total_area($module)}]
+    if {![info exists placed($unit)]} {
+        set placed($unit) [list $depth 0 0 0.0]
+        lappend rows $unit
     }
+    lassign $placed($unit) first_depth count cells_all area_all
+    set placed($unit) [list [expr {min($first_depth, $depth)}] [expr {$count + $instances}] \
+        [expr {$cells_all + $cells}] [expr {$area_all + $area}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -114,10 +119,9 @@ foreach entry $order {
 # ----------------------------------------------------------------------------
 
 puts [format "%-40s %9s %11s %11s %13s" unit instances "cells each" "cells all" "area all um2"]
-foreach module $rows {
-    lassign $placed($module) depth instances
-    puts [format "%-40s %9d %11d %11d %13.0f" \
-        "[string repeat {  } $depth]$module" $instances $total_cells($module) \
-        [expr {$instances * $total_cells($module)}] [expr {$instances * $total_area($module)}]]
+foreach unit $rows {
+    lassign $placed($unit) depth instances cells area
+    puts [format "%-40s %9d %11.0f %11d %13.0f" \
+        "[string repeat {  } $depth]$unit" $instances [expr {double($cells) / $instances}] $cells $area]
 }
 puts [format "%-40s %9s %11s %11d" "own cells of $top" "" "" $own($top)]
