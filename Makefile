@@ -145,38 +145,42 @@ counts: $(BUILD)/synth/rxbf.v $(BUILD)/synth_lanes4/rxbf.v
 # Layout stages
 # ----------------------------------------------------------------------------
 
-# Each stage runs flow/STAGE.tcl in the router. The script reads PNR_IN (the
-# netlist for the floorplan, else the previous stage's database) and writes
-# its database to PNR_OUT. The names below reach it through the environment.
-PNR_DIR      := $(BUILD)/pnr
-PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
-STAGES       := floorplan place cts route finish
-FLOW_SHARED  := $(filter-out $(STAGES:%=flow/%.tcl) flow/eco.tcl,$(wildcard flow/*))
+# Each step runs one script of flow/ in the router. The script opens the
+# database of the step before it under RESULTS_DIR and saves its own there,
+# with a DEF beside it. The settings and helpers of flow/ count as inputs of
+# every step.
+PNR_DIR     := $(BUILD)/pnr
+STEPS       := floorplan pins scan_swap pdn place cts route finish
+FLOW_SHARED := $(filter-out $(STEPS:%=flow/%.tcl) flow/eco.tcl,$(wildcard flow/*))
 
-export DESIGN NETLIST PNR_DIR FLOW_SDC FUNC_SDC SHIFT_SDC TECH_LEF KIT_LEF SRAM_LEF \
-       KIT_GDS SRAM_GDS LIB_SLOW LIB_TYP LIB_FAST PLATFORM_DIR THREADS
+export RESULTS_DIR  := $(PNR_DIR)
+export NETLIST_FILE := $(NETLIST)
+export SDC_FILE     := $(FLOW_SDC)
+export KIT_DIR THREADS
 
-LAYOUT_INPUTS = $(FLOW_SHARED) $(FLOW_SDC) $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl \
+LAYOUT_INPUTS = $(FLOW_SHARED) $(FLOW_SDC) $(FUNC_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl \
                 $(TECH_LEF) $(KIT_LEF) $(KIT_LIBS) $(SRAM_LEF) $(SRAM_LIB_SLOW) $(SRAM_LIB_TYP) $(SRAM_LIB_FAST)
 
-# layout_stage NAME, INPUT, OUTPUT
-define layout_stage
+# layout_step SCRIPT, INPUT, OUTPUT_STAGE
+define layout_step
 $(PNR_DIR)/$(1).sha: FORCE $(2) $(KIT_LEF) $(KIT_LIBS)
 	$$(call stamp,flow/$(1).tcl $(2) $$(LAYOUT_INPUTS),$(ROUTER_VERSION))
 
-$(3): $(PNR_DIR)/$(1).sha
-	@echo "layout: $(1)"
-	@rm -f $(3)
-	@env PNR_IN=$(2) PNR_OUT=$(3) $$(call run_router,flow/$(1).tcl,$(PNR_DIR)/$(1).log) \
-	    || { tail -30 $(PNR_DIR)/$(1).log; exit 1; }
-	@test -s $(3) || { echo "layout: flow/$(1).tcl wrote no $(3)"; exit 1; }
+$(PNR_DIR)/$(3).odb: $(PNR_DIR)/$(1).sha
+	@echo "layout: flow/$(1).tcl"
+	@rm -f $$@
+	@$$(call run_router,flow/$(1).tcl,$(PNR_DIR)/$(1).log) || { tail -30 $(PNR_DIR)/$(1).log; exit 1; }
+	@test -s $$@ || { echo "layout: flow/$(1).tcl saved no $$@"; exit 1; }
 endef
 
-$(eval $(call layout_stage,floorplan,$(NETLIST),$(PNR_DIR)/1_floorplan.odb))
-$(eval $(call layout_stage,place,$(PNR_DIR)/1_floorplan.odb,$(PNR_DIR)/2_place.odb))
-$(eval $(call layout_stage,cts,$(PNR_DIR)/2_place.odb,$(PNR_DIR)/3_cts.odb))
-$(eval $(call layout_stage,route,$(PNR_DIR)/3_cts.odb,$(PNR_DIR)/4_route.odb))
-$(eval $(call layout_stage,finish,$(PNR_DIR)/4_route.odb,$(PNR_DIR)/$(DESIGN)_final.odb))
+$(eval $(call layout_step,floorplan,$(NETLIST),1_floorplan))
+$(eval $(call layout_step,pins,$(PNR_DIR)/1_floorplan.odb,2_pins))
+$(eval $(call layout_step,scan_swap,$(PNR_DIR)/2_pins.odb,3_scan_swap))
+$(eval $(call layout_step,pdn,$(PNR_DIR)/3_scan_swap.odb,4_pdn))
+$(eval $(call layout_step,place,$(PNR_DIR)/4_pdn.odb,5_3_placed))
+$(eval $(call layout_step,cts,$(PNR_DIR)/5_3_placed.odb,6_cts))
+$(eval $(call layout_step,route,$(PNR_DIR)/6_cts.odb,7_route))
+$(eval $(call layout_step,finish,$(PNR_DIR)/7_route.odb,$(DESIGN)_final))
 
 # DEF and netlist of a database, for sign-off, equivalence and hand-off
 $(PNR_DIR)/%.def $(PNR_DIR)/%.v &: $(PNR_DIR)/%.odb scripts/export_views.tcl
@@ -195,10 +199,10 @@ $(PNR_DIR)/$(DESIGN)_final.gds: $(PNR_DIR)/$(DESIGN)_final.def scripts/merge_gds
 	    -rd cell_gds="$(KIT_GDS) $(SRAM_GDS)" > $(PNR_DIR)/merge_gds.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/merge_gds.log; exit 1; }
 
-floorplan: $(PNR_DIR)/1_floorplan.odb
-place:     $(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v
-cts:       $(PNR_DIR)/3_cts.odb
-route:     $(PNR_DIR)/4_route.odb
+floorplan: $(PNR_DIR)/4_pdn.odb
+place:     $(PNR_DIR)/5_3_placed.def $(PNR_DIR)/5_3_placed.v
+cts:       $(PNR_DIR)/6_cts.odb
+route:     $(PNR_DIR)/7_route.odb
 finish:    $(PNR_DIR)/$(DESIGN)_final.def $(PNR_DIR)/$(DESIGN)_final.v $(PNR_DIR)/$(DESIGN)_final.gds
 
 # An ECO is a script on the finished database, with its own output folder
@@ -207,7 +211,7 @@ ECO_DIR := $(BUILD)/eco
 eco: $(PNR_DIR)/$(DESIGN)_final.odb
 	@test -f flow/eco.tcl || { echo "eco: there is no flow/eco.tcl"; exit 1; }
 	@mkdir -p $(ECO_DIR)
-	@env PNR_IN=$< PNR_OUT=$(ECO_DIR)/$(DESIGN)_eco.odb \
+	@env RESULTS_DIR=$(ECO_DIR) FINAL_DB=$< \
 	    $(call run_router,flow/eco.tcl,$(ECO_DIR)/eco.log) || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
 
 # ----------------------------------------------------------------------------
@@ -220,11 +224,11 @@ check_layout = env CHECK_DB=$(1) $(call run_router,scripts/check_placed.tcl,$(1:
 
 # The flow through global placement, as continuous integration runs it
 ci-flow: place
-	@$(call check_layout,$(PNR_DIR)/2_place.odb)
+	@$(call check_layout,$(PNR_DIR)/5_3_placed.odb)
 
 # Equivalence of the placed netlist, scan chains stitched, with the RTL
 EQUIV_DIR := $(BUILD)/eqcheck
-PLACED_NETLIST := $(PNR_DIR)/2_place.v
+PLACED_NETLIST := $(PNR_DIR)/5_3_placed.v
 
 $(EQUIV_DIR)/inputs.sha: FORCE $(PLACED_NETLIST) $(NETLIST)
 	$(call stamp,$(PLACED_NETLIST) $(NETLIST) $(DESIGN_JSON) $(RTL_FILES) $(EQUIV_JOB) \
@@ -247,8 +251,8 @@ eqcheck: $(EQUIV_DIR)/verdict
 # Constraints and taps of the placed design in every mode and corner
 EARLY_DIR := $(BUILD)/early
 
-early: kit $(PNR_DIR)/2_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out $(EARLY_DIR) -j $(THREADS)
+early: kit $(PNR_DIR)/5_3_placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/5_3_placed.def --out $(EARLY_DIR) -j $(THREADS)
 
 # The project's own checks beside the sign-off command
 checks: kit-case

@@ -115,3 +115,25 @@ scheme = "other"
 from   = ["rst_n", "ring_rst_n"]
 modes  = ["shift"]
 reason = "in scan mode each reset pin drives its registers' clears directly, past the synchronizers, so that the tester controls them"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.u_cdc.request_toggle", "u_ring.u_cdc.ack_toggle"]
+reason = "request and acknowledge toggles between the ring and the core, each through a two-flop synchronizer and two more receiving flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.sync", "u_ring_reset.sync"]
+reason = "each domain's synchronized reset sets the other side's reset indicator at once; the indicator is released through two receiving flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_node.held_read", "u_ring.u_node.held_addr", "u_ring.u_node.held_data"]
+to     = ["u_ring.u_cdc.captured_write", "u_ring.u_cdc.captured_addr", "u_ring.u_cdc.captured_data"]
+reason = "held request words, stable from before the request toggle until the acknowledge, loaded on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_cdc.reply_hold"]
+to     = ["u_ring.u_node.held_data"]
+reason = "held reply word, stable from before the acknowledge toggle until the next request, loaded on the synchronized acknowledge toggle"
