@@ -56,20 +56,23 @@ module rxbf_apod #(
             wire [CHANNELS-1:0]    current_valid_all;
             wire [CHANNELS-1:0]    next_valid_all;
             wire [16*CHANNELS-1:0] next_weight_all;
+            wire [13*CHANNELS-1:0] next_zone_end_all;
+            wire [CHANNELS-1:0]    fill_current_all;
 
-            wire lane_fill = fill_valid && (fill_lane == lane);
-            wire bank_clk;
+            wire lane_fill         = fill_valid && (fill_lane == lane);
+            wire lane_fill_current = |fill_current_all;
 
             // ----------------------------------------------------------------
             // Step select
             // ----------------------------------------------------------------
 
-            wire [15:0] weight_sel      = weight_all[16*phase +: 16];
-            wire [12:0] zone_end_sel    = zone_end_all[13*phase +: 13];
-            wire [2:0]  zone_sel        = zone_all[3*phase +: 3];
-            wire        current_sel     = current_valid_all[phase];
-            wire        next_sel        = next_valid_all[phase];
-            wire [15:0] next_weight_sel = next_weight_all[16*phase +: 16];
+            wire [15:0] weight_sel        = weight_all[16*phase +: 16];
+            wire [12:0] zone_end_sel      = zone_end_all[13*phase +: 13];
+            wire [2:0]  zone_sel          = zone_all[3*phase +: 3];
+            wire        current_sel       = current_valid_all[phase];
+            wire        next_sel          = next_valid_all[phase];
+            wire [15:0] next_weight_sel   = next_weight_all[16*phase +: 16];
+            wire [12:0] next_zone_end_sel = next_zone_end_all[13*phase +: 13];
 
             wire change = !step_first && current_sel && next_sel && (zone_sel != 3'd7) &&
                           (step_depth >= zone_end_sel);
@@ -90,15 +93,19 @@ module rxbf_apod #(
             assign lane_weight[16*lane +: 16] = weight_out;
 
             // ----------------------------------------------------------------
-            // Zone bank clock
+            // Current zone bus
             // ----------------------------------------------------------------
 
-            rxbf_clock_gate u_bank_gate (
-                .clk         (clk),
-                .enable      (lane_fill || (commit && change)),
-                .test_enable (scan_en),
-                .gated_clk   (bank_clk)
-            );
+            // The preload shares this bus with the zone change. Steps start well
+            // after the preload has ended, so the two never meet.
+            wire [15:0] current_weight   = lane_fill_current ? fill_weight : next_weight_sel;
+            wire [12:0] current_zone_end = lane_fill_current ? fill_zone_end : next_zone_end_sel;
+
+            always @(posedge clk) begin
+                if (core_srst_n && lane_fill_current) begin
+                    assert (!commit);
+                end
+            end
 
             // ----------------------------------------------------------------
             // Channel states
@@ -120,6 +127,10 @@ module rxbf_apod #(
                 wire fill_current = fill_here && !current_valid;
                 wire fill_next    = fill_here && current_valid;
                 wire change_here  = commit && change && (phase == member);
+                wire current_clk;
+                wire next_clk;
+
+                assign fill_current_all[member] = fill_current;
 
                 // Flags
                 always @(posedge clk) begin
@@ -142,30 +153,42 @@ module rxbf_apod #(
                     end
                 end
 
-                // Current and next zone
-                always @(posedge bank_clk) begin
-                    if (fill_current) begin
-                        weight   <= fill_weight;
-                        zone_end <= fill_zone_end;
-                    end else if (change_here) begin
-                        weight   <= next_weight;
-                        zone_end <= next_zone_end;
-                    end
-                    if (fill_next) begin
-                        next_weight   <= fill_weight;
-                        next_zone_end <= fill_zone_end;
-                    end
+                // Current zone
+                rxbf_clock_gate u_current_gate (
+                    .clk         (clk),
+                    .enable      (fill_current || change_here),
+                    .test_enable (scan_en),
+                    .gated_clk   (current_clk)
+                );
+
+                always @(posedge current_clk) begin
+                    weight   <= current_weight;
+                    zone_end <= current_zone_end;
                 end
 
-                assign weight_all[16*member +: 16]      = weight;
-                assign zone_end_all[13*member +: 13]    = zone_end;
-                assign zone_all[3*member +: 3]          = zone;
-                assign current_valid_all[member]        = current_valid;
-                assign next_valid_all[member]           = next_valid;
-                assign next_weight_all[16*member +: 16] = next_weight;
+                // Next zone
+                rxbf_clock_gate u_next_gate (
+                    .clk         (clk),
+                    .enable      (fill_next),
+                    .test_enable (scan_en),
+                    .gated_clk   (next_clk)
+                );
+
+                always @(posedge next_clk) begin
+                    next_weight   <= fill_weight;
+                    next_zone_end <= fill_zone_end;
+                end
+
+                assign weight_all[16*member +: 16]        = weight;
+                assign zone_end_all[13*member +: 13]      = zone_end;
+                assign zone_all[3*member +: 3]            = zone;
+                assign current_valid_all[member]          = current_valid;
+                assign next_valid_all[member]             = next_valid;
+                assign next_weight_all[16*member +: 16]   = next_weight;
+                assign next_zone_end_all[13*member +: 13] = next_zone_end;
 
                 // Fetch request
-                assign fetch_want[CHANNEL] = !current_valid || (!next_valid && (zone != 3'd7));
+                assign fetch_want[CHANNEL]         = !current_valid || (!next_valid && (zone != 3'd7));
                 assign fetch_index[3*CHANNEL +: 3] = current_valid ? zone + 3'd1 : 3'd0;
 
             end

@@ -5,20 +5,20 @@
 module rxbf_delay_gen #(
     parameter LANES = 8
 ) (
-    input  wire              clk,
-    input  wire              core_srst_n,
-    input  wire              scan_en,
-    input  wire              line_begin,
-    input  wire              step_valid,
-    input  wire              step_first,
-    input  wire              step_hold,
-    input  wire [2:0]        step_phase,
-    input  wire [12:0]       step_depth,
-    input  wire              fill_valid,
-    input  wire [4:0]        fill_channel,
-    input  wire [47:0]       fill_data,
-    output wire [31:0]       fetch_want,
-    output wire [95:0]       fetch_index,
+    input  wire                clk,
+    input  wire                core_srst_n,
+    input  wire                scan_en,
+    input  wire                line_begin,
+    input  wire                step_valid,
+    input  wire                step_first,
+    input  wire                step_hold,
+    input  wire [2:0]          step_phase,
+    input  wire [12:0]         step_depth,
+    input  wire                fill_valid,
+    input  wire [4:0]          fill_channel,
+    input  wire [47:0]         fill_data,
+    output wire [31:0]         fetch_want,
+    output wire [95:0]         fetch_index,
     output wire [LANES*12-1:0] lane_delay
 );
 
@@ -61,9 +61,10 @@ module rxbf_delay_gen #(
             wire [14*CHANNELS-1:0] next_start_all;
             wire [21*CHANNELS-1:0] next_slope_all;
             wire [13*CHANNELS-1:0] next_length_all;
+            wire [CHANNELS-1:0]    fill_current_all;
 
-            wire lane_fill = fill_valid && (fill_lane == lane);
-            wire bank_clk;
+            wire lane_fill         = fill_valid && (fill_lane == lane);
+            wire lane_fill_current = |fill_current_all;
 
             // ----------------------------------------------------------------
             // Step select
@@ -83,8 +84,7 @@ module rxbf_delay_gen #(
                           ({1'b0, step_depth} >= end_sel);
             wire commit = step_valid && !step_hold && current_sel;
 
-            wire [27:0] present  = change ? {next_start_sel, 14'd0} : acc_sel;
-            wire [13:0] end_next = end_sel + {1'b0, next_length_sel};
+            wire [27:0] present = change ? {next_start_sel, 14'd0} : acc_sel;
 
             // ----------------------------------------------------------------
             // Lane output
@@ -101,13 +101,14 @@ module rxbf_delay_gen #(
             assign lane_delay[12*lane +: 12] = delay_out;
 
             // ----------------------------------------------------------------
-            // Accumulator write-back, one cycle behind the step
+            // Write-back, one cycle behind the step
             // ----------------------------------------------------------------
 
             reg                  writeback_valid;
             reg [PHASE_BITS-1:0] writeback_phase;
             reg [27:0]           writeback_base;
             reg [20:0]           writeback_slope;
+            reg [13:0]           writeback_end;
 
             always @(posedge clk) begin
                 if (!core_srst_n) begin
@@ -121,6 +122,7 @@ module rxbf_delay_gen #(
                 writeback_phase <= phase;
                 writeback_base  <= present;
                 writeback_slope <= change ? next_slope_sel : slope_sel;
+                writeback_end   <= change ? end_sel + {1'b0, next_length_sel} : end_sel;
             end
 
             wire [27:0] slope_step;
@@ -131,10 +133,8 @@ module rxbf_delay_gen #(
                 assign slope_step = {{7{writeback_slope[20]}}, writeback_slope};
             end
 
-            wire [27:0] writeback_acc = writeback_base + slope_step;
-
-            // A commit always lands one cycle after its step, so the next step
-            // of the same channel must not come in that cycle.
+            // A commit lands one cycle after its step, so the next step of the
+            // same channel must not come in that cycle.
             always @(posedge clk) begin
                 if (core_srst_n && step_valid && writeback_valid) begin
                     assert (writeback_phase != phase);
@@ -142,15 +142,20 @@ module rxbf_delay_gen #(
             end
 
             // ----------------------------------------------------------------
-            // Segment bank clock
+            // Current segment bus
             // ----------------------------------------------------------------
 
-            rxbf_clock_gate u_bank_gate (
-                .clk         (clk),
-                .enable      (lane_fill || (commit && change)),
-                .test_enable (scan_en),
-                .gated_clk   (bank_clk)
-            );
+            // The preload shares this bus with the write-back. Steps start well
+            // after the preload has ended, so the two never meet.
+            wire [27:0] current_acc   = lane_fill_current ? {fill_start, 14'd0} : writeback_base + slope_step;
+            wire [20:0] current_slope = lane_fill_current ? fill_slope : writeback_slope;
+            wire [13:0] current_end   = lane_fill_current ? {1'b0, fill_length} : writeback_end;
+
+            always @(posedge clk) begin
+                if (core_srst_n && lane_fill_current) begin
+                    assert (!writeback_valid);
+                end
+            end
 
             // ----------------------------------------------------------------
             // Channel states
@@ -175,6 +180,10 @@ module rxbf_delay_gen #(
                 wire fill_next    = fill_here && current_valid;
                 wire change_here  = commit && change && (phase == member);
                 wire write_here   = writeback_valid && (writeback_phase == member);
+                wire current_clk;
+                wire next_clk;
+
+                assign fill_current_all[member] = fill_current;
 
                 // Flags
                 always @(posedge clk) begin
@@ -197,29 +206,32 @@ module rxbf_delay_gen #(
                     end
                 end
 
-                // Accumulator
-                always @(posedge clk) begin
-                    if (fill_current) begin
-                        acc <= {fill_start, 14'd0};
-                    end else if (write_here) begin
-                        acc <= writeback_acc;
-                    end
+                // Current segment
+                rxbf_clock_gate u_current_gate (
+                    .clk         (clk),
+                    .enable      (fill_current || write_here),
+                    .test_enable (scan_en),
+                    .gated_clk   (current_clk)
+                );
+
+                always @(posedge current_clk) begin
+                    acc         <= current_acc;
+                    slope       <= current_slope;
+                    segment_end <= current_end;
                 end
 
-                // Current and next segment
-                always @(posedge bank_clk) begin
-                    if (fill_current) begin
-                        slope       <= fill_slope;
-                        segment_end <= {1'b0, fill_length};
-                    end else if (change_here) begin
-                        slope       <= next_slope;
-                        segment_end <= end_next;
-                    end
-                    if (fill_next) begin
-                        next_start  <= fill_start;
-                        next_slope  <= fill_slope;
-                        next_length <= fill_length;
-                    end
+                // Next segment
+                rxbf_clock_gate u_next_gate (
+                    .clk         (clk),
+                    .enable      (fill_next),
+                    .test_enable (scan_en),
+                    .gated_clk   (next_clk)
+                );
+
+                always @(posedge next_clk) begin
+                    next_start  <= fill_start;
+                    next_slope  <= fill_slope;
+                    next_length <= fill_length;
                 end
 
                 assign acc_all[28*member +: 28]         = acc;
@@ -233,7 +245,7 @@ module rxbf_delay_gen #(
                 assign next_length_all[13*member +: 13] = next_length;
 
                 // Fetch request
-                assign fetch_want[CHANNEL] = !current_valid || (!next_valid && (segment != 3'd7));
+                assign fetch_want[CHANNEL]         = !current_valid || (!next_valid && (segment != 3'd7));
                 assign fetch_index[3*CHANNEL +: 3] = current_valid ? segment + 3'd1 : 3'd0;
 
             end
