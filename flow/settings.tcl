@@ -22,7 +22,7 @@ set project_dir    [file dirname $flow_dir]
 set results_dir    [setting_from_env RESULTS_DIR  $project_dir/build/pnr]
 set reports_dir    $results_dir/reports
 set netlist_file   [setting_from_env NETLIST_FILE $project_dir/build/synth/rxbf.v]
-set sdc_file       [setting_from_env SDC_FILE     $project_dir/constraints/rxbf_func.sdc]
+set sdc_file       [setting_from_env SDC_FILE     $project_dir/constraints/rxbf_flow.sdc]
 set kit_dir        [setting_from_env KIT_DIR      $project_dir/build/kit]
 
 set pdk_dir        $::env(PDK_ROOT)/ihp-sg13g2
@@ -34,14 +34,16 @@ set sram_lef       $sram_dir/lef/$sram_master.lef
 
 set platform_dir   $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set layer_rc_file  $platform_dir/setRC.tcl
+set rcx_rules      $platform_dir/IHP_rcx_patterns.rules
 
 # Corners: name, cell Liberty, SRAM Liberty
 set corners {
-    slow  slow_1p08V_125C  slow_1p08V_125C
-    fast  fast_1p32V_m40C  fast_1p32V_m55C
+    slow     slow_1p08V_125C  slow_1p08V_125C
+    typical  typ_1p20V_25C    typ_1p20V_25C
+    fast     fast_1p32V_m40C  fast_1p32V_m55C
 }
 
-set thread_count   8
+set thread_count   [setting_from_env THREADS 8]
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -126,3 +128,33 @@ set sync_first_stage    {*.meta*}
 # ----------------------------------------------------------------------------
 
 set place_density       0.60
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer   sg13g2_buf_8
+set clock_fanout        8
+set gate_fanout         6
+set gate_buffer         sg13g2_buf_4
+set macro_clock_buffer  sg13g2_buf_4
+set hold_margin         0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Global routing keeps two thirds of Metal2 and half of Metal3 free for the
+# pin access that the detailed router needs under the cells
+set layer_adjustments {
+    Metal2  0.65
+    Metal3  0.50
+    Metal4  0.15
+    Metal5  0.15
+}
+set bottom_layer        Metal1
+set top_layer           Metal5
+set antenna_diode       sg13g2_antennanp
+set antenna_margin      30
+set filler_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -27,18 +27,17 @@ proc read_views {} {
     }
 }
 
-# The scan enable is left free in the layout, so that it gets a buffer tree
-# and the shift paths get hold repair. The sign-off modes hold it by case
-# analysis, and it has no input delay here, so its own paths are not timed.
 proc read_constraints {} {
     read_sdc $::sdc_file
-    unset_case_analysis [get_ports $::scan_enable_port]
     source $::layer_rc_file
 }
 
-proc open_stage {stage} {
+# Behind the clock tree the constraints propagate the clocks and count the
+# port delays from the tree's mean arrival
+proc open_stage {stage {clock_tree_built 0}} {
     read_views
     read_db $::results_dir/$stage.odb
+    set ::clock_tree_built $clock_tree_built
     read_constraints
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
