@@ -88,40 +88,40 @@ proc total {module} {
 }
 total $top
 
-set order {}
-proc visit {module instances depth} {
-    global children order
-    lappend order [list $module $instances $depth]
-    foreach {child count} $children($module) {
-        visit $child [expr {$instances * $count}] [expr {$depth + 1}]
-    }
-}
-visit $top 1 0
-
 # Variants that gatesyn writes for one source module (name$1, name__hash)
-# and modules met on several paths are summed into one row
-foreach entry $order {
-    lassign $entry module instances depth
+# are one unit, and rows are keyed by the path of units from the top
+proc unit_of {module} {
     regsub {(\$\d+|__[0-9a-f]+)$} $module "" unit
-    set cells [expr {$instances * $total_cells($module)}]
-    set area  [expr {$instances * $total_area($module)}]
-    if {![info exists placed($unit)]} {
-        set placed($unit) [list $depth 0 0 0.0]
-        lappend rows $unit
-    }
-    lassign $placed($unit) first_depth count cells_all area_all
-    set placed($unit) [list [expr {min($first_depth, $depth)}] [expr {$count + $instances}] \
-        [expr {$cells_all + $cells}] [expr {$area_all + $area}]]
+    return $unit
 }
+
+set rows {}
+proc visit {module instances path} {
+    global children rows placed total_cells total_area
+    set key [concat $path [unit_of $module]]
+    if {![info exists placed($key)]} {
+        set placed($key) {0 0 0.0}
+        lappend rows $key
+    }
+    lassign $placed($key) count cells area
+    set placed($key) [list [expr {$count + $instances}] \
+        [expr {$cells + $instances * $total_cells($module)}] \
+        [expr {$area + $instances * $total_area($module)}]]
+    foreach {child count} $children($module) {
+        visit $child [expr {$instances * $count}] $key
+    }
+}
+visit $top 1 {}
 
 # ----------------------------------------------------------------------------
 # Table
 # ----------------------------------------------------------------------------
 
 puts [format "%-40s %9s %11s %11s %13s" unit instances "cells each" "cells all" "area all um2"]
-foreach unit $rows {
-    lassign $placed($unit) depth instances cells area
+foreach key $rows {
+    lassign $placed($key) instances cells area
+    set name "[string repeat {  } [expr {[llength $key] - 1}]][lindex $key end]"
     puts [format "%-40s %9d %11.0f %11d %13.0f" \
-        "[string repeat {  } $depth]$unit" $instances [expr {double($cells) / $instances}] $cells $area]
+        $name $instances [expr {double($cells) / $instances}] $cells $area]
 }
 puts [format "%-40s %9s %11s %11d" "own cells of $top" "" "" $own($top)]
