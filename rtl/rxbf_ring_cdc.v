@@ -40,56 +40,55 @@ module rxbf_ring_cdc (
             request_toggle <= ~request_toggle;
     end
 
-    // Core reset indicator, set at once by the core reset
-    wire      core_reset_sync;
-    reg [1:0] core_reset_hold;
-    reg [2:0] ring_settle;
+    // Core reset indicator, held low at once by the core reset
+    wire      core_ready_sync;
+    reg [1:0] core_ready_hold;
 
-    rxbf_sync2_set u_core_reset_sync (
+    rxbf_sync2 u_core_reset_sync (
         .clk   (ring_clk),
-        .set_n (core_rst_n),
-        .d     (1'b0),
-        .q     (core_reset_sync)
+        .rst_n (core_rst_n),
+        .d     (1'b1),
+        .q     (core_ready_sync)
     );
 
-    always @(posedge ring_clk or negedge ring_rst_n_s) begin
-        if (!ring_rst_n_s) begin
-            core_reset_hold <= 2'b00;
-            ring_settle     <= 3'd0;
-        end else begin
-            core_reset_hold <= {core_reset_hold[0], core_reset_sync};
-            if (ring_settle != 3'd7)
-                ring_settle <= ring_settle + 3'd1;
-        end
+    // A ring reset leaves these flops alone, since they tell only the core's
+    // state, and the node takes no request for eight cycles after it
+    always @(posedge ring_clk) begin
+        core_ready_hold <= {core_ready_hold[0], core_ready_sync};
     end
 
-    assign core_reset_flag = core_reset_hold[1] | (ring_settle != 3'd7);
+    assign core_reset_flag = ~core_ready_hold[1];
 
     // Acknowledge toggle from the core
     wire      ack_sync;
     reg [1:0] ack_delay;
     reg       ack_seen;
 
+    // The toggle chains have no reset, so that a reset of the receiving side
+    // leaves them full and its reference copies the toggle at once
     rxbf_sync2 u_ack_sync (
         .clk   (ring_clk),
-        .rst_n (ring_rst_n_s),
+        .rst_n (1'b1),
         .d     (ack_toggle),
         .q     (ack_sync)
     );
 
     // The two flops after the synchronizer keep the toggle behind the reset
-    // indicator, whose first stages are set without waiting for an edge
-    always @(posedge ring_clk or negedge ring_rst_n_s) begin
-        if (!ring_rst_n_s) begin
-            ack_delay <= 2'b00;
-            ack_seen  <= 1'b0;
-        end else begin
-            ack_delay <= {ack_delay[0], ack_sync};
-            ack_seen  <= ack_delay[1];
-        end
+    // indicator, whose first stages are cleared without waiting for an edge
+    always @(posedge ring_clk) begin
+        ack_delay <= {ack_delay[0], ack_sync};
     end
 
-    assign reply_arrived = (ack_delay[1] ^ ack_seen) & ~core_reset_flag;
+    always @(posedge ring_clk or negedge ring_rst_n_s) begin
+        if (!ring_rst_n_s)
+            ack_seen <= 1'b0;
+        else
+            ack_seen <= ack_delay[1];
+    end
+
+    // The node takes a reply only while it waits for one, and a set core
+    // reset indicator wins there
+    assign reply_arrived = ack_delay[1] ^ ack_seen;
 
     // ------------------------------------------------------------------------
     // Core side
@@ -98,30 +97,25 @@ module rxbf_ring_cdc (
     // Everything here that leads to the table port is reset synchronously,
     // so that a core reset never moves a table request near a clock edge
 
-    // Ring reset indicator, set at once by the ring reset
-    wire      ring_reset_sync;
-    reg [1:0] ring_reset_hold;
-    reg [2:0] core_settle;
+    // Ring reset indicator, held low at once by the ring reset
+    wire      ring_ready_sync;
+    reg [1:0] ring_ready_hold;
 
-    rxbf_sync2_set u_ring_reset_sync (
+    rxbf_sync2 u_ring_reset_sync (
         .clk   (clk),
-        .set_n (ring_rst_n_s),
-        .d     (1'b0),
-        .q     (ring_reset_sync)
+        .rst_n (ring_rst_n_s),
+        .d     (1'b1),
+        .q     (ring_ready_sync)
     );
 
     always @(posedge clk) begin
-        if (!core_srst_n) begin
-            ring_reset_hold <= 2'b00;
-            core_settle     <= 3'd0;
-        end else begin
-            ring_reset_hold <= {ring_reset_hold[0], ring_reset_sync};
-            if (core_settle != 3'd7)
-                core_settle <= core_settle + 3'd1;
-        end
+        if (!core_srst_n)
+            ring_ready_hold <= 2'b00;
+        else
+            ring_ready_hold <= {ring_ready_hold[0], ring_ready_sync};
     end
 
-    wire ring_reset_flag = ring_reset_hold[1] | (core_settle != 3'd7);
+    wire ring_reset_flag = ~ring_ready_hold[1];
 
     // Request toggle from the ring
     wire      request_sync;
@@ -129,8 +123,6 @@ module rxbf_ring_cdc (
     reg       request_seen;
     reg       start;
 
-    // No reset on this chain: it keeps the ring's toggle through a core reset,
-    // and the settle count covers the copy into the reference
     rxbf_sync2 u_request_sync (
         .clk   (clk),
         .rst_n (1'b1),

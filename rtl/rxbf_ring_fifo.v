@@ -35,8 +35,8 @@ module rxbf_ring_fifo (
         end
     end
 
-    // A response adds at most one frame of backlog, and the request behind it
-    // gave that frame's slot back, so sixteen bytes are never exceeded
+    // A response starts only with the FIFO empty, so the FIFO holds no more
+    // than the bytes that arrive during one response and its idle cycle
     always @(posedge ring_clk) begin
         if (push && !pop)
             assert (write_pointer - read_pointer != 5'd16);

@@ -106,9 +106,9 @@ module rxbf_ring_node #(
     wire live_next   = frame_next & (frame_route == ROUTE_LIVE);
     wire sending     = state == STATE_SEND;
     wire out_free    = ~out_valid & ~sending & ~draining & ~live_next;
-    wire start_send  = out_free & (state == STATE_READY);
-    wire start_drain = out_free & ~start_send & fifo_filled;
-    wire start_live  = out_free & ~start_send & ~fifo_filled & frame_first & ~take;
+    wire start_drain = out_free & fifo_filled;
+    wire start_send  = out_free & ~fifo_filled & (state == STATE_READY);
+    wire start_live  = out_free & ~fifo_filled & ~start_send & frame_first & ~take;
 
     reg [1:0] route;
     always @(*) begin
@@ -228,7 +228,8 @@ module rxbf_ring_node #(
         end
     end
 
-    // Response status
+    // A set core reset indicator wins over a reply, because the reply may be
+    // the acknowledge toggle falling in that reset
     always @(posedge ring_clk) begin
         if (dispatch) begin
             if (addr_config)
