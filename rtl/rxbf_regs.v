@@ -177,6 +177,7 @@ module rxbf_regs (
     // Read data
     // ------------------------------------------------------------------------
 
+    // Only mapped numbers arrive, so the last counter takes the default arm
     reg [31:0] register_data;
     always @(*) begin
         case (register_index)
@@ -190,7 +191,7 @@ module rxbf_regs (
             REG_ABORT_COUNT:          register_data = {16'd0, abort_count};
             REG_VALID_ERROR_COUNT:    register_data = {16'd0, valid_error_count};
             REG_STALE_COUNT:          register_data = {16'd0, stale_count};
-            default:                  register_data = {16'd0, position_error_count}; // 4'hD
+            default:                  register_data = {16'd0, position_error_count};
         endcase
     end
 

@@ -156,7 +156,7 @@ module rxbf_ring_node #(
             case (byte_index)
                 3'd0:    pass_byte = {CMD_RESPONSE, RING_NODE};
                 3'd1:    pass_byte = {6'd0, STATUS_BUSY};
-                3'd2:    pass_byte = in_data;
+                3'd2,
                 3'd3:    pass_byte = in_data;
                 default: pass_byte = read_now ? 8'd0 : in_data;
             endcase
