@@ -37,7 +37,7 @@ module rxbf_lane #(
     localparam PHASE_W = (LANES == 8) ? 2 : 3;
     localparam SUM_W   = (LANES == 8) ? 34 : 35;
 
-    localparam [PHASE_W-1:0] LAST_PHASE = C - 1;
+    localparam [PHASE_W-1:0] LAST_PHASE = {PHASE_W{1'b1}};
 
     // ------------------------------------------------------------------------
     // Read position
@@ -297,17 +297,21 @@ module rxbf_lane #(
     // Interpolation
     // ------------------------------------------------------------------------
 
-    // x0 (16 - f) + x1 f = 16 x0 + (x1 - x0) f, which lies in [-32768, 32752]
-    // and so fits 16 bits exactly
-    wire signed [12:0] sample_step   = $signed({sample_late[11], sample_late}) -
-                                       $signed({sample_early[11], sample_early});
-    wire signed [17:0] step_scaled   = sample_step * $signed({1'b0, interp_frac});
-    wire signed [17:0] interpolated  = $signed({{2{sample_early[11]}}, sample_early, 4'd0}) + step_scaled;
+    // x0 (16 - f) + x1 f = 16 x0 + (x1 - x0) f lies in [-32768, 32752], so the
+    // sum is formed modulo 2^16 and is exact
+    wire [15:0] early_wide   = {{4{sample_early[11]}}, sample_early};
+    wire [15:0] late_wide    = {{4{sample_late[11]}}, sample_late};
+    wire [15:0] sample_step  = late_wide - early_wide;
+    wire [15:0] interpolated = {sample_early, 4'd0} +
+                               (interp_frac[0] ? sample_step : 16'd0) +
+                               (interp_frac[1] ? {sample_step[14:0], 1'd0} : 16'd0) +
+                               (interp_frac[2] ? {sample_step[13:0], 2'd0} : 16'd0) +
+                               (interp_frac[3] ? {sample_step[12:0], 3'd0} : 16'd0);
 
     reg               multiply_valid;
     reg               multiply_first;
     reg               multiply_last;
-    reg signed [15:0] multiply_sample;
+    reg [15:0]        multiply_sample;
     reg [15:0]        multiply_weight;
 
     always @(posedge clk) begin
@@ -321,22 +325,29 @@ module rxbf_lane #(
     always @(posedge clk) begin
         multiply_first  <= interp_first;
         multiply_last   <= interp_last;
-        multiply_sample <= interpolated[15:0];
+        multiply_sample <= interpolated;
         multiply_weight <= interp_weight;
     end
 
     // ------------------------------------------------------------------------
-    // Weight multiply, two stages
+    // Weight multiply, carry-save rows then the final add
     // ------------------------------------------------------------------------
 
-    wire signed [24:0] partial_low  = multiply_sample * $signed({1'b0, multiply_weight[7:0]});
-    wire signed [24:0] partial_high = multiply_sample * $signed({1'b0, multiply_weight[15:8]});
+    wire [31:0] product_sum;
+    wire [31:0] product_carry;
+
+    rxbf_multiply u_multiply (
+        .sample        (multiply_sample),
+        .weight        (multiply_weight),
+        .product_sum   (product_sum),
+        .product_carry (product_carry)
+    );
 
     reg               partial_valid;
     reg               partial_first;
     reg               partial_last;
-    reg [23:0]        partial_low_q;
-    reg [23:0]        partial_high_q;
+    reg [31:0]        partial_sum;
+    reg [31:0]        partial_carry;
 
     always @(posedge clk) begin
         if (!core_srst_n) begin
@@ -347,13 +358,13 @@ module rxbf_lane #(
     end
 
     always @(posedge clk) begin
-        partial_first  <= multiply_first;
-        partial_last   <= multiply_last;
-        partial_low_q  <= partial_low[23:0];
-        partial_high_q <= partial_high[23:0];
+        partial_first <= multiply_first;
+        partial_last  <= multiply_last;
+        partial_sum   <= product_sum;
+        partial_carry <= product_carry;
     end
 
-    wire [31:0] weighted = {{8{partial_low_q[23]}}, partial_low_q} + {partial_high_q, 8'd0};
+    wire [31:0] weighted = partial_sum + partial_carry;
 
     reg               product_valid;
     reg               product_first;

@@ -61,14 +61,15 @@ module rxbf_line_seq #(
 );
 
     localparam C       = 32 / LANES;
-    localparam STEP    = 8 / LANES;
     localparam PHASE_W = (LANES == 8) ? 2 : 3;
     localparam CHAIN   = C + 13;
 
-    localparam [PHASE_W-1:0] LAST_PHASE = C - 1;
+    localparam [13:0] DEPTH_STEP = (LANES == 8) ? 14'd1 : 14'd2;
+
+    localparam [PHASE_W-1:0] LAST_PHASE = {PHASE_W{1'b1}};
 
     // Cycles from the line start to the priming step, less 4L
-    localparam [9:0] LEAD = 2 * C + 1;
+    localparam [9:0] LEAD = (LANES == 8) ? 10'd9 : 10'd17;
 
     // Position base of the priming step, one word before the first read word
     localparam [13:0] PRIME_BASE = 14'h3FFC;
@@ -122,7 +123,7 @@ module rxbf_line_seq #(
     reg [9:0]         wait_count;
     reg [PHASE_W-1:0] phase;
 
-    wire [13:0] step_next_depth = {1'b0, step_depth} + STEP;
+    wire [13:0] step_next_depth = {1'b0, step_depth} + DEPTH_STEP;
     wire        step_last       = (step_next_depth >= {1'b0, line_length});
     wire        period_end      = (phase == LAST_PHASE);
     wire        wait_done       = seq_wait & (wait_count == 10'd0);
@@ -206,8 +207,10 @@ module rxbf_line_seq #(
         end
     end
 
+    wire output_due = token_chain[C + 12] & ~line_start_now;
+
     assign sum_token = token_chain[C + 10];
-    assign out_token = token_chain[C + 12] & ~line_start_now & ~line_start_pin;
+    assign out_token = output_due & ~line_start_pin;
 
     // ------------------------------------------------------------------------
     // Line end
@@ -216,7 +219,7 @@ module rxbf_line_seq #(
     reg last_output;
     reg line_ending;
 
-    wire [13:0] out_next_depth = {1'b0, out_depth} + STEP;
+    wire [13:0] out_next_depth = {1'b0, out_depth} + DEPTH_STEP;
     wire        out_last       = (out_next_depth >= {1'b0, line_length});
     wire        line_active_d  = line_start_now ? (par_length != 13'd0) : (line_active & ~line_ending);
 
@@ -227,12 +230,12 @@ module rxbf_line_seq #(
             line_ending <= 1'b0;
             line_active <= 1'b0;
         end else begin
-            last_output <= out_token & out_last;
-            line_ending <= last_output;
+            last_output <= output_due & out_last & ~line_start_now;
+            line_ending <= last_output & ~line_start_now;
             line_active <= line_active_d;
             if (line_start_now) begin
                 out_depth <= 13'd0;
-            end else if (out_token) begin
+            end else if (output_due) begin
                 out_depth <= out_next_depth[12:0];
             end
         end
