@@ -32,9 +32,13 @@ set_design_rules -same_polarity
 
 set_reset_inputs {rst_n ring_rst_n}
 
-# Units stay as modules only for the counts; logic is still optimised
-# across their borders and the netlist is written flat
-set_keep_hierarchy -all -across
+# A counting build keeps the units as modules, with logic still optimised
+# across their borders. It costs some slack, so the design's netlist comes
+# from a flat build.
+set keep_units [expr {$::env(SYNTH_KEEP_UNITS) eq "1"}]
+if {$keep_units} {
+    set_keep_hierarchy -all -across
+}
 
 # ----------------------------------------------------------------------------
 # Design
@@ -63,7 +67,9 @@ write_netlist -flat -paths $out_dir/rxbf.v
 # Reports
 # ----------------------------------------------------------------------------
 
-report_cell_usage       > $out_dir/cells_by_unit.rpt
+if {$keep_units} {
+    report_cell_usage > $out_dir/cells_by_unit.rpt
+}
 report_cell_usage -flat > $out_dir/cells.rpt
 report_design_area      > $out_dir/area.rpt
 report_results          > $out_dir/results.rpt

@@ -11,9 +11,9 @@ THREADS ?= 4
 SYNTH_SCRIPT  := tools/synth.tcl
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
 
-# run_synthesis OUT_DIR, LANES
+# run_synthesis OUT_DIR, LANES, KEEP_UNITS (1 for a counting build)
 define run_synthesis
-env SYNTH_DIR=$(1) SYNTH_LANES=$(2) SYNTH_THREADS=$(THREADS) \
+env SYNTH_DIR=$(1) SYNTH_LANES=$(2) SYNTH_KEEP_UNITS=$(3) SYNTH_THREADS=$(THREADS) \
     SYNTH_RTL="$(RTL_FILES)" SYNTH_INCLUDE="$(RTL_INCLUDE)" SYNTH_SDC=$(FUNC_SDC) \
     SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) \
     SRAM_LEF=$(SRAM_LEF) SRAM_LIB_SLOW=$(SRAM_LIB_SLOW) \
