@@ -19,7 +19,7 @@ endif
 include tools/tools.mk
 
 .PHONY: all kit kit-case synth synth-lanes4 counts floorplan place cts route finish eco \
-        ci-flow eqcheck early signoff test clean FORCE
+        ci-flow eqcheck early checks bench signoff test clean FORCE
 
 all: finish
 
@@ -111,34 +111,41 @@ $(error LANES must be 4 or 8)
 endif
 SYNTH_DIR := $(BUILD)/synth$(if $(filter 8,$(LANES)),,_lanes$(LANES))
 NETLIST   := $(BUILD)/synth/rxbf.v
+COUNT_DIR := $(BUILD)/counts
 
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl \
                $(KIT_LEF) $(firstword $(LIB_SLOW)) $(TECH_LEF) $(SRAM_LEF) $(SRAM_LIB_SLOW)
 
-# synthesis_rules DIR, LANES
+# synthesis_rules DIR, LANES, KEEP_UNITS
 define synthesis_rules
 $(1)/inputs.sha: FORCE $(KIT_LEF) $(KIT_LIBS)
 	$$(if $$(RTL_FILES),,$$(error $(DESIGN_JSON) lists no RTL files))
-	$$(call stamp,$$(SYNTH_INPUTS),LANES=$(2) $(SYNTH_VERSION))
+	$$(call stamp,$$(SYNTH_INPUTS),LANES=$(2) KEEP_UNITS=$(3) $(SYNTH_VERSION))
 
 $(1)/rxbf.v: $(1)/inputs.sha
 	@echo "synthesis: LANES = $(2) into $(1)"
 	@rm -rf $(1)/stages
-	@$$(call run_synthesis,$(1),$(2)) || { tail -20 $(1)/synth.log; exit 1; }
-	@$$(call unit_counts,$(1))
+	@$$(call run_synthesis,$(1),$(2),$(3)) || { tail -20 $(1)/synth.log; exit 1; }
+	$(if $(filter 1,$(3)),@$$(call unit_counts,$(1)))
 endef
 
-$(eval $(call synthesis_rules,$(BUILD)/synth,8))
-$(eval $(call synthesis_rules,$(BUILD)/synth_lanes4,4))
+$(eval $(call synthesis_rules,$(BUILD)/synth,8,0))
+$(eval $(call synthesis_rules,$(BUILD)/synth_lanes4,4,0))
+$(eval $(call synthesis_rules,$(COUNT_DIR)/lanes8,8,1))
+$(eval $(call synthesis_rules,$(COUNT_DIR)/lanes4,4,1))
 
 synth: $(SYNTH_DIR)/rxbf.v
 
 synth-lanes4: $(BUILD)/synth_lanes4/rxbf.v
 
-counts: $(BUILD)/synth/rxbf.v $(BUILD)/synth_lanes4/rxbf.v
+# The counts by unit come from builds that keep the units as modules; the
+# totals of the flat builds stand beside them
+counts: $(BUILD)/synth/rxbf.v $(BUILD)/synth_lanes4/rxbf.v $(COUNT_DIR)/lanes8/rxbf.v $(COUNT_DIR)/lanes4/rxbf.v
 	@for lanes in 8 4; do \
-	    dir=$(BUILD)/synth$$([ $$lanes = 8 ] || echo _lanes$$lanes); \
-	    echo "LANES = $$lanes ($$dir)"; cat $$dir/unit_counts.txt; echo; \
+	    flat=$(BUILD)/synth$$([ $$lanes = 8 ] || echo _lanes$$lanes); \
+	    echo "LANES = $$lanes"; \
+	    grep -E '^(cells|registers|area) ' $$flat/results.rpt | sed "s|^|  flat build $$flat: |"; \
+	    cat $(COUNT_DIR)/lanes$$lanes/unit_counts.txt; echo; \
 	done
 
 # ----------------------------------------------------------------------------
@@ -283,5 +290,5 @@ test:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf $(BUILD)/kit $(BUILD)/kit_case $(BUILD)/synth $(BUILD)/synth_lanes4 $(PNR_DIR) \
+	rm -rf $(BUILD)/kit $(BUILD)/kit_case $(BUILD)/synth $(BUILD)/synth_lanes4 $(COUNT_DIR) $(PNR_DIR) \
 	       $(ECO_DIR) $(EQUIV_DIR) $(EARLY_DIR) $(BUILD)/test
