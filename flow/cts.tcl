@@ -44,11 +44,12 @@ if {[dict size $macro_clocks] != 10} {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_fanout
 
-# Each macro gets a buffer of its own beside its clock pin, fed from the
-# net that feeds the nearest leaf buffer with room for one more load and no
-# clock gate on its way from the port. The macro then sits one buffer from
-# that level, as the registers do, and its lighter load clocks it a little
-# early, which its input hold asks for.
+# Each macro gets a buffer of its own beside its clock pin, fed from a net
+# of the tree that feeds leaf buffers, has room for one more load and no
+# clock gate on its way from the port. Of those within reach, the one whose
+# arrival plus a leaf buffer's delay clocks the macro closest to its target
+# lead over the registers is taken, since an early macro clock helps the
+# hold at its inputs.
 proc ungated {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         if {[llength [$net getBTerms]] > 0} {
@@ -68,56 +69,86 @@ proc ungated {net} {
     return 0
 }
 
-proc leaf_feeds {} {
-    set feeds {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
-            continue
-        }
-        set driver ""
-        set flops 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            } elseif {[[$iterm getInst] findITerm D] ne "NULL"} {
-                incr flops
-            }
-        }
-        if {$driver eq "" || $flops == 0 || [set input [$driver findITerm A]] eq "NULL"} {
-            continue
-        }
-        set feed [$input getNet]
-        if {[llength [$feed getITerms]] <= $::clock_fanout && [ungated $feed]} {
-            lappend feeds [list $feed $driver]
-        }
-    }
-    return $feeds
+proc pin_arrival {iterm} {
+    return [get_property [get_pins [string map {\\ ""} [$iterm getName]]] arrival_max_rise]
 }
 
-set feeds [leaf_feeds]
+proc register_arrivals {} {
+    set arrivals {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {[get_property $pin is_register_clock]
+                && [get_full_name [get_property $pin clocks]] eq $::core_clock_port} {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    return $arrivals
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set feeds        {}
+set leaf_delays  {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set flops 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[[$iterm getInst] findITerm D] ne "NULL"} {
+            incr flops
+        }
+    }
+    if {$driver eq "" || $flops == 0 || [set input [$driver findITerm A]] eq "NULL"} {
+        continue
+    }
+    lappend leaf_delays [expr {[pin_arrival [$driver findITerm X]] - [pin_arrival $input]}]
+    set feed [$input getNet]
+    if {[llength [$feed getITerms]] <= $clock_fanout && [ungated $feed]} {
+        dict set feeds $feed [list $driver [pin_arrival $input]]
+    }
+}
+set target [expr {[mean [register_arrivals]] - $macro_clock_lead - [mean $leaf_delays]}]
+
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 dict for {role iterm} $macro_clocks {
     lassign [$iterm getAvgXY] found x y
-    set best ""
-    foreach feed $feeds {
-        lassign $feed net driver
+    set best    ""
+    set nearest ""
+    dict for {feed entry} $feeds {
+        lassign $entry driver arrival
         lassign [$driver getLocation] dx dy
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $net]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $feed $arrival]
+        }
+        set miss [expr {abs($arrival - $target)}]
+        if {$distance <= [dbu $macro_feed_reach] && ($best eq "" || $miss < [lindex $best 0])} {
+            set best [list $miss $feed $arrival]
         }
     }
+    if {$best eq ""} {
+        set best $nearest
+    }
+    lassign $best miss feed arrival
     set name   "macro_clock_[join $role _]"
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set net    [odb::dbNet_create $block $name]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [lindex $best 1]
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm X] connect $net
     $iterm connect $net
     $buffer setLocation $x [expr {[[$iterm getInst] getOrient] eq "R0" ? $y - [dbu 10] : $y + [dbu 10]}]
     $buffer setPlacementStatus PLACED
-    set feeds [lsearch -all -inline -not -index 0 $feeds [lindex $best 1]]
-    puts [format "%-22s fed from %s, %.0f um away" $role [[lindex $best 1] getName] [microns [lindex $best 0]]]
+    dict unset feeds $feed
+    puts [format "%-22s fed from %s, arrival %.3f ns against %.3f" $role [$feed getName] $arrival $target]
 }
 detailed_placement
 
@@ -188,24 +219,25 @@ foreach {corner cell_suffix sram_suffix} $corners {
 }
 report_clock_skew -setup -digits 3          >> $report
 
-# Macro clock offset at the slow corner, against the registers' mean
-set register_sum   0.0
-set register_count 0
-foreach pin [get_pins -hierarchical */CLK] {
-    if {[get_property $pin is_register_clock] && [get_full_name [get_property $pin clocks]] eq $core_clock_port} {
-        set register_sum [expr {$register_sum + [get_property $pin arrival_max_rise]}]
-        incr register_count
-    }
-}
-set register_mean [expr {$register_sum / $register_count}]
-set offsets [open $reports_dir/cts_macros.txt w]
-puts $offsets [format "%-22s %8s %8s" macro "arrival" "early"]
+# Arrivals at the slow corner, late derate alone: spread over every sink
+# and each macro's lead over the registers' mean
+set arrivals [register_arrivals]
+set register_mean [mean $arrivals]
+set offsets [open $reports_dir/cts_arrivals.txt w]
+puts $offsets [format "%-22s %8.3f" "register earliest" [tcl::mathfunc::min {*}$arrivals]]
 puts $offsets [format "%-22s %8.3f" "register mean" $register_mean]
+puts $offsets [format "%-22s %8.3f" "register latest" [tcl::mathfunc::max {*}$arrivals]]
+puts $offsets [format "%-22s %8s %8s" macro arrival early]
+set all_arrivals $arrivals
 dict for {role iterm} $macro_clocks {
-    set arrival [get_property [get_pins [string map {\\ ""} [$iterm getName]]] arrival_max_rise]
+    set arrival [pin_arrival $iterm]
+    lappend all_arrivals $arrival
     puts $offsets [format "%-22s %8.3f %8.3f" $role $arrival [expr {$register_mean - $arrival}]]
 }
+puts $offsets [format "%-22s %8.3f" "skew, every sink" \
+    [expr {[tcl::mathfunc::max {*}$all_arrivals] - [tcl::mathfunc::min {*}$all_arrivals]}]]
 close $offsets
+puts [read [open $reports_dir/cts_arrivals.txt]]
 report_clock_skew -hold -digits 3           >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 3 >> $report

@@ -11,10 +11,6 @@ read_lef $cell_lef
 read_lef $sram_lef
 read_def $results_dir/$stage.def
 
-# Cells, macros and pins; the grid and the routing would hide the placement
-save_image -resolution 3.0 \
-    -display_option {Nets/* false} \
-    -display_option {Shape Types/Routing/* false} \
-    -display_option {Instances/* true} \
-    -display_option {Misc/Scale bar true} \
-    $results_dir/$stage.png
+# Cells, macros and pins; the nets would hide the placement. The picture
+# takes one display option per call.
+save_image -resolution 3.0 -display_option {{Nets/*} false} $results_dir/$stage.png

@@ -57,6 +57,9 @@ foreach inst [$block getInsts] {
         }
     }
     [$scan_inst findITerm SCE] connect $enable_net
+    if {[set region [$inst getRegion]] ne "NULL"} {
+        $region addInst $scan_inst
+    }
     odb::dbInst_destroy $inst
     $scan_inst rename $inst_name
     incr swapped

@@ -73,6 +73,12 @@ set bands {
     cluster3  {window 6}  {window 7}
 }
 
+# Units held to the east edge by regions, found by instance name
+set reduce_unit         {*reduce*}
+set ring_unit           {*ring*}
+set guide_width         350.0
+set guide_density       0.5
+
 # One tie cell for each load at first; repair shares them out again
 set tie_separation      0.0
 set tie_high_port       sg13g2_tiehi/L_HI
@@ -139,6 +145,8 @@ set clock_fanout        8
 set gate_fanout         6
 set gate_buffer         sg13g2_buf_4
 set macro_clock_buffer  sg13g2_buf_4
+set macro_clock_lead    0.10
+set macro_feed_reach    250.0
 set hold_margin         0.10
 
 # ----------------------------------------------------------------------------
