@@ -35,6 +35,10 @@ foreach library [[ord::get_db] getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
+# The area is kept in the database, so that later checks can hold the
+# outline to it after scan and repair have grown the cells
+odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
+
 set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_sites  [expr {round(sqrt($core_area / $core_aspect) / $site_width)}]
 set core_width  [expr {$core_sites * $site_width}]
