@@ -19,7 +19,7 @@ endif
 include tools/tools.mk
 
 .PHONY: all kit kit-case synth synth-lanes4 counts floorplan place cts route finish eco \
-        ci-flow eqcheck early checks bench signoff test clean FORCE
+        ci-flow floorplan-check floorplan-case eqcheck early checks bench signoff test clean FORCE
 
 all: finish
 
@@ -233,6 +233,22 @@ check_layout = env CHECK_DB=$(1) $(call run_router,scripts/check_placed.tcl,$(1:
 ci-flow: place
 	@$(call check_layout,$(PNR_DIR)/5_3_placed.odb)
 
+# Floorplan and scan targets of the placed design, and a case that the
+# check must refuse
+FLOORPLAN_CASE := tests/cases/floorplan_mirrored_macro.tcl
+
+floorplan-check: place
+	@$(call run_router,scripts/check_floorplan.tcl,$(PNR_DIR)/check_floorplan.log) \
+	    && tail -1 $(PNR_DIR)/check_floorplan.log || { grep FAIL $(PNR_DIR)/check_floorplan.log; exit 1; }
+
+floorplan-case: place
+	@if env CHECK_CASE=$(FLOORPLAN_CASE) \
+	        $(call run_router,scripts/check_floorplan.tcl,$(PNR_DIR)/floorplan_case.log); then \
+	    echo "floorplan-case: $(FLOORPLAN_CASE) was accepted"; exit 1; \
+	fi
+	@grep -q "^FAIL macro orientation" $(PNR_DIR)/floorplan_case.log
+	@echo "floorplan-case: refused as expected: $$(grep -m1 '^FAIL' $(PNR_DIR)/floorplan_case.log)"
+
 # Equivalence of the placed netlist, scan chains stitched, with the RTL
 EQUIV_DIR := $(BUILD)/eqcheck
 PLACED_NETLIST := $(PNR_DIR)/5_3_placed.v
@@ -264,6 +280,9 @@ early: kit $(PNR_DIR)/5_3_placed.def
 # The project's own checks beside the sign-off command
 checks: kit-case
 	@$(call check_layout,$(PNR_DIR)/$(DESIGN)_final.odb)
+	@env CHECK_DB=$(PNR_DIR)/$(DESIGN)_final.odb \
+	    $(call run_router,scripts/check_floorplan.tcl,$(PNR_DIR)/check_floorplan_final.log) \
+	    && tail -1 $(PNR_DIR)/check_floorplan_final.log || { grep FAIL $(PNR_DIR)/check_floorplan_final.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Sign-off and continuous integration
@@ -274,7 +293,7 @@ signoff: kit synth finish
 	$(MAKE) checks
 
 # Each step runs even after a failure, and the last line counts them
-TEST_STEPS := kit-case bench ci-flow eqcheck early
+TEST_STEPS := kit-case bench ci-flow floorplan-check floorplan-case eqcheck early
 
 bench: kit
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/test/signoff -j $(THREADS)
