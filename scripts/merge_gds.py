@@ -2,8 +2,8 @@
 # merge_gds.py : final GDS from the routed DEF and the kit's cell layouts
 # ============================================================================
 
-# Run as: klayout -zz -r scripts/merge_gds.py -rd def_file=D -rd gds_out=G
-#         -rd technology=LYT -rd lef_files="L..." -rd cell_gds="C..." -rd top=T
+# def_file, gds_out, technology, lef_files, cell_gds and top arrive as
+# globals from the -rd options of the command line
 
 import os
 import sys
@@ -28,7 +28,8 @@ lefdef.map_file = os.path.join(tech.base_path(), lefdef.map_file)
 lefdef.lef_files = [os.path.abspath(path) for path in lef_files.split()]
 lefdef.read_lef_with_def = False
 
-# Cell layouts replace the LEF abstracts
+# Cell layouts replace the LEF abstracts. Resolution mode 2 takes every
+# placed cell from these layouts and none from the LEF geometry.
 cells = pya.Layout()
 for path in cell_gds.split():
     cells.read(path)
