@@ -44,12 +44,11 @@ if {[dict size $macro_clocks] != 10} {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_fanout
 
-# Each macro gets a buffer of its own beside its clock pin, fed from a net
-# of the tree that feeds leaf buffers, has room for one more load and no
-# clock gate on its way from the port. Of those within reach, the one whose
-# arrival plus a leaf buffer's delay clocks the macro closest to its target
-# lead over the registers is taken, since an early macro clock helps the
-# hold at its inputs.
+# Each macro gets a buffer of its own beside its clock pin, fed from the
+# nearest net of the tree that has room for one more load, no clock gate on
+# its way from the port, and an arrival that, with a leaf buffer's delay,
+# clocks the macro within a tolerance of its target lead over the registers.
+# An early macro clock helps the hold at its inputs.
 proc ungated {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         if {[llength [$net getBTerms]] > 0} {
@@ -67,6 +66,15 @@ proc ungated {net} {
         set net [[$driver findITerm A] getNet]
     }
     return 0
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
 }
 
 proc pin_arrival {iterm} {
@@ -94,25 +102,22 @@ estimate_parasitics -placement
 set feeds        {}
 set leaf_delays  {}
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+    if {[$net getSigType] ne "CLOCK" || [set driver [driver_of $net]] eq ""
+            || [set input [$driver findITerm A]] eq "NULL"} {
         continue
     }
-    set driver ""
+    set loads [expr {[llength [$net getITerms]] - 1}]
     set flops 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } elseif {[[$iterm getInst] findITerm D] ne "NULL"} {
+        if {[[$iterm getInst] findITerm D] ne "NULL"} {
             incr flops
         }
     }
-    if {$driver eq "" || $flops == 0 || [set input [$driver findITerm A]] eq "NULL"} {
-        continue
+    if {$flops > 0} {
+        lappend leaf_delays [expr {[pin_arrival [$driver findITerm X]] - [pin_arrival $input]}]
     }
-    lappend leaf_delays [expr {[pin_arrival [$driver findITerm X]] - [pin_arrival $input]}]
-    set feed [$input getNet]
-    if {[llength [$feed getITerms]] <= $clock_fanout && [ungated $feed]} {
-        dict set feeds $feed [list $driver [pin_arrival $input]]
+    if {$loads < $clock_fanout && [ungated $net]} {
+        dict set feeds $net [list $driver [pin_arrival [$driver findITerm X]]]
     }
 }
 set target [expr {[mean [register_arrivals]] - $macro_clock_lead - [mean $leaf_delays]}]
@@ -120,22 +125,22 @@ set target [expr {[mean [register_arrivals]] - $macro_clock_lead - [mean $leaf_d
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 dict for {role iterm} $macro_clocks {
     lassign [$iterm getAvgXY] found x y
-    set best    ""
-    set nearest ""
-    dict for {feed entry} $feeds {
-        lassign $entry driver arrival
-        lassign [$driver getLocation] dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-            set nearest [list $distance $feed $arrival]
+    set best  ""
+    set reach $macro_feed_reach
+    while {$best eq "" && $reach <= 8 * $macro_feed_reach} {
+        dict for {feed entry} $feeds {
+            lassign $entry driver arrival
+            lassign [$driver getLocation] dx dy
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$distance <= [dbu $reach] && abs($arrival - $target) <= $macro_clock_tolerance
+                    && ($best eq "" || $distance < [lindex $best 0])} {
+                set best [list $distance $feed $arrival]
+            }
         }
-        set miss [expr {abs($arrival - $target)}]
-        if {$distance <= [dbu $macro_feed_reach] && ($best eq "" || $miss < [lindex $best 0])} {
-            set best [list $miss $feed $arrival]
-        }
+        set reach [expr {2 * $reach}]
     }
     if {$best eq ""} {
-        set best $nearest
+        error "no free clock net in time for the $role macro"
     }
     lassign $best miss feed arrival
     set name   "macro_clock_[join $role _]"
