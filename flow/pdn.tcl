@@ -26,10 +26,18 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 
 # Rails reach the TopMetal1 straps through full via stacks. Metal5 stays
 # free for signals here, since it is the only layer that crosses the macros.
+# The straps stand symmetric in the core, so that the rail ends at either
+# edge, where the drop is largest, are no further from a strap of their net
+set core       [[ord::get_db_block] getCoreArea]
+set core_width [microns [expr {[$core xMax] - [$core xMin]}]]
+set pairs      [expr {int(($core_width - $top_strap_pitch / 2) / $top_strap_pitch) + 1}]
+set offset     [expr {($core_width - $top_strap_pitch / 2 - ($pairs - 1) * $top_strap_pitch
+                       - $top_strap_width) / 2}]
+
 define_pdn_grid -name core -voltage_domains CORE -pins $top_strap_layer
 add_pdn_stripe  -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe  -grid core -layer $top_strap_layer -width $top_strap_width \
-    -pitch $top_strap_pitch -offset [expr {$top_strap_pitch / 4}]
+    -pitch $top_strap_pitch -offset $offset
 add_pdn_connect -grid core -layers [list Metal1 $top_strap_layer]
 
 # ----------------------------------------------------------------------------
