@@ -40,6 +40,22 @@ module rxbf_lane #(
     localparam [PHASE_W-1:0] LAST_PHASE = {PHASE_W{1'b1}};
 
     // ------------------------------------------------------------------------
+    // Pipeline clock
+    // ------------------------------------------------------------------------
+
+    // The data registers of every stage load while anything is in flight in
+    // the lane, and stand still between lines
+    wire pipeline_clk;
+    wire lane_busy;
+
+    rxbf_clock_gate u_pipeline_gate (
+        .clk         (clk),
+        .enable      (lane_busy),
+        .test_enable (scan_en),
+        .gated_clk   (pipeline_clk)
+    );
+
+    // ------------------------------------------------------------------------
     // Read position
     // ------------------------------------------------------------------------
 
@@ -61,7 +77,7 @@ module rxbf_lane #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge pipeline_clk) begin
         position_prime  <= step_prime;
         position_first  <= step_first;
         position_phase  <= step_phase[PHASE_W-1:0];
@@ -110,7 +126,7 @@ module rxbf_lane #(
     end
 
     // The word after the new one is read, so the cache holds words m and m+1
-    always @(posedge clk) begin
+    always @(posedge pipeline_clk) begin
         request_address <= {position_phase[1:0], word_index[5:0] + 6'd1};
         request_phase   <= position_phase;
         request_offset  <= position_index[1:0];
@@ -182,7 +198,7 @@ module rxbf_lane #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge pipeline_clk) begin
         issue_phase   <= request_phase;
         issue_offset  <= request_offset;
         issue_frac    <= request_frac;
@@ -258,7 +274,7 @@ module rxbf_lane #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge pipeline_clk) begin
         select_phase  <= fetch_phase;
         select_offset <= fetch_offset;
         select_frac   <= fetch_frac;
@@ -284,7 +300,7 @@ module rxbf_lane #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge pipeline_clk) begin
         interp_first  <= (select_phase == {PHASE_W{1'b0}});
         interp_last   <= (select_phase == LAST_PHASE);
         sample_early  <= selected_pair[11:0];
@@ -322,7 +338,7 @@ module rxbf_lane #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge pipeline_clk) begin
         multiply_first  <= interp_first;
         multiply_last   <= interp_last;
         multiply_sample <= interpolated;
@@ -357,7 +373,7 @@ module rxbf_lane #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge pipeline_clk) begin
         partial_first <= multiply_first;
         partial_last  <= multiply_last;
         partial_sum   <= product_sum;
@@ -379,7 +395,7 @@ module rxbf_lane #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge pipeline_clk) begin
         product_first <= partial_first;
         product_last  <= partial_last;
         product       <= weighted;
@@ -392,7 +408,7 @@ module rxbf_lane #(
     reg  [SUM_W-1:0] accumulator;
     wire [SUM_W-1:0] product_wide = {{(SUM_W-32){product[31]}}, product};
 
-    always @(posedge clk) begin
+    always @(posedge pipeline_clk) begin
         if (product_valid) begin
             accumulator <= product_first ? product_wide : accumulator + product_wide;
         end
@@ -407,6 +423,11 @@ module rxbf_lane #(
     end
 
     assign lane_sum = {{(35-SUM_W){accumulator[SUM_W-1]}}, accumulator};
+
+    assign lane_busy = step_valid | position_valid | request_valid | request_read |
+                       issue_valid | issue_read | access_valid | access_read |
+                       fetch_valid | fetch_read | select_valid | interp_valid |
+                       multiply_valid | partial_valid | product_valid;
 
     // ------------------------------------------------------------------------
     // Checks

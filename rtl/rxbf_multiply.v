@@ -32,7 +32,7 @@ module rxbf_multiply (
     wire [16:0] sample_wide = {sample[15], sample};
 
     wire [31:0] row      [0:8];
-    wire [8:0]  negative;
+    wire [7:0]  negative;
 
     genvar digit;
     generate
@@ -46,7 +46,9 @@ module rxbf_multiply (
             wire [16:0] selected  = magnitude ^ {17{code[2]}};
             wire [31:0] shifted   = {14'd0, ~selected[16], selected} << (2 * digit);
 
-            assign negative[digit] = code[2];
+            if (digit < 8) begin : g_negative
+                assign negative[digit] = code[2];
+            end
 
             // The +1 that completes the previous digit's negation sits in the
             // two free bits below this row
