@@ -137,60 +137,42 @@ dict for {role inst} $macros {
 }
 
 # ----------------------------------------------------------------------------
-# Placement guides
+# Placement guide
 # ----------------------------------------------------------------------------
 
-# The reduction switch stays at mid-height by the beam pins and the ring
-# node at the east end of the control band by the ring pins. The placer
-# closes a region to all other cells, so each is sized to its unit at about
-# half density. The lanes have none: see the run records.
-set units {}
+# The reduction switch, with its cluster-sum and output registers, stays at
+# mid-height by the beam pins. The placer closes a region to all other
+# cells, so the box is sized to the unit's own cells. The lanes and the
+# ring node have none: see the run records.
+set members {}
 foreach inst [$block getInsts] {
     set parts [split [string map {\\ ""} [$inst getName]] .]
-    if {[llength $parts] < 2 || [[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach {unit pattern} [list reduce $reduce_unit ring $ring_unit] {
-        if {[string match $pattern [lindex $parts 0]]} {
-            dict lappend units $unit $inst
-        }
+    if {[llength $parts] > 1 && [string match $reduce_unit [lindex $parts 0]]} {
+        lappend members $inst
     }
 }
 
-proc unit_area {members} {
-    set area 0.0
-    foreach inst $members {
-        set master [$inst getMaster]
-        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-    }
-    return $area
+set reduce_area 0.0
+foreach inst $members {
+    set master [$inst getMaster]
+    set reduce_area [expr {$reduce_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 
-proc add_guide {name box members} {
-    set region [odb::dbRegion_create [ord::get_db_block] $name]
+# The box stands against the east edge and ends at mid-height, with the
+# height that gives the guide density
+if {[llength $members] > 0} {
+    set middle  [expr {$margin_y + $core_height / 2}]
+    set core_x2 [expr {$margin_x + $core_width}]
+    set height  [expr {ceil($reduce_area / $guide_density / $guide_width / $row_height) * $row_height}]
+    set region  [odb::dbRegion_create $block reduce]
     $region setRegionType INCLUSIVE
-    lassign $box x1 y1 x2 y2
-    odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+    odb::dbBox_create $region [dbu [expr {$core_x2 - $guide_width}]] [dbu [expr {$middle - $height}]] \
+        [dbu $core_x2] [dbu $middle]
     foreach inst $members {
         $region addInst $inst
     }
-    puts [format "guide %-8s %5d cells, %5.1f %% of %.0f %.0f %.0f %.0f" $name [llength $members] \
-        [expr {100.0 * [unit_area $members] / (($x2 - $x1) * ($y2 - $y1))}] $x1 $y1 $x2 $y2]
-}
-
-# Each box stands against the east edge, with a height for half density;
-# the switch ends at mid-height and the ring node starts there
-set middle  [expr {$margin_y + $core_height / 2}]
-set core_x2 [expr {$margin_x + $core_width}]
-foreach {unit direction} {reduce -1 ring 1} {
-    if {![dict exists $units $unit]} {
-        continue
-    }
-    set members [dict get $units $unit]
-    set height  [expr {ceil([unit_area $members] / $guide_density / $guide_width / $row_height) * $row_height}]
-    set edge    [expr {$middle + $direction * $height}]
-    add_guide $unit [list [expr {$core_x2 - $guide_width}] [expr {min($middle, $edge)}] \
-                         $core_x2 [expr {max($middle, $edge)}]] $members
+    puts [format "guide reduce: %d cells in %.0f by %.0f um at the east edge" [llength $members] \
+        $guide_width $height]
 }
 
 # ----------------------------------------------------------------------------

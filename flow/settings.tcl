@@ -73,11 +73,11 @@ set bands {
     cluster3  {window 6}  {window 7}
 }
 
-# Units held to the east edge by regions, found by instance name
+# The reduction switch is held to the east edge by a region, found by its
+# instance name
 set reduce_unit         {*reduce*}
-set ring_unit           {*ring*}
 set guide_width         350.0
-set guide_density       0.5
+set guide_density       0.4
 
 # One tie cell for each load at first; repair shares them out again
 set tie_separation      0.0
@@ -157,7 +157,7 @@ set hold_margin         0.10
 # Global routing keeps two thirds of Metal2 and half of Metal3 free for the
 # pin access that the detailed router needs under the cells
 set layer_adjustments {
-    Metal2  0.65
+    Metal2  0.50
     Metal3  0.50
     Metal4  0.15
     Metal5  0.15
