@@ -82,6 +82,10 @@ package rxbf_model_pkg;
         bit [47:0] profile [256];
         bit [47:0] apod    [256];
 
+        // Entries whose contents the bench does not know
+        bit profile_unknown [256];
+        bit apod_unknown    [256];
+
         // Position jumps are defined by the cache rule, so a test may ask for them
         bit allow_jumps;
 
@@ -134,6 +138,17 @@ package rxbf_model_pkg;
                                   bit [47:0] apod_table [256]);
             profile = profile_table;
             apod    = apod_table;
+            foreach (profile_unknown[e]) begin
+                profile_unknown[e] = 0;
+                apod_unknown[e]    = 0;
+            end
+        endfunction
+
+        function void mark_unknown(bit profile_entries [256], bit apod_entries [256]);
+            foreach (profile_unknown[e]) begin
+                profile_unknown[e] = profile_entries[e];
+                apod_unknown[e]    = apod_entries[e];
+            end
         endfunction
 
         // Sample of one expected cycle; a missing sample counts as 0
@@ -232,6 +247,12 @@ package rxbf_model_pkg;
                     zone_from[c] = n;
                 end
                 weight = entry_weight(apod[8 * p + zone[c]]);
+                if (profile_unknown[8 * p + segment[c]])
+                    note_fault($sformatf("channel %0d uses profile entry %0d of unknown contents",
+                                         c, 8 * p + segment[c]));
+                if (apod_unknown[8 * p + zone[c]])
+                    note_fault($sformatf("channel %0d uses apodization entry %0d of unknown contents",
+                                         c, 8 * p + zone[c]));
 
                 // Read position
                 whole    = int'(delay[c][27:20]);
