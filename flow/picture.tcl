@@ -13,4 +13,4 @@ read_def $results_dir/$stage.def
 
 # Cells, macros and pins; the nets would hide the placement. The picture
 # takes one display option per call.
-save_image -resolution 3.0 -display_option {{Nets/*} false} $results_dir/$stage.png
+save_image -resolution 3.6 -display_option {{Nets/*} false} $results_dir/$stage.png

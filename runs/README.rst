@@ -1,0 +1,47 @@
+========================
+Arandal-RXBF layout runs
+========================
+
+1. Runs
+=======
+
+Each run takes a netlist synthesized from the RTL at the commit given,
+with the project's synthesis script and the approved cell list, through the
+layout stages of ``flow/`` as far as the stage given. Setup and hold are at
+the slow and fast corners with the functional constraints, 5% OCV and 0.22 ns
+setup uncertainty; placed figures use placement estimates and ideal clocks,
+routed figures use parasitics extracted with the kit's rules. Overflow is the
+count of global-route edges over capacity after the last global route, DRC
+the detailed router's violations, and area the cells and macros together.
+
+The table lists every run that decided something, in order.
+
+=====  ==========  =========  ========  ========  ========  ========  ===  ==========  ========================
+Run    RTL         Stage      WNS (ns)  TNS (ns)  Hold      Overflow  DRC  Area (um2)  Record
+=====  ==========  =========  ========  ========  ========  ========  ===  ==========  ========================
+R1     2225afa     route      +0.564    0.000     +0.054    2         0    2,451,744   first_flow.rst
+R2     2225afa     place      -4.999    -1055.3   (-0.588)  --        --   --          lane_guides.rst
+R3     2225afa     cts        +0.709    0.000     +0.100    --        --   --          macro_clocks.rst
+R4     2225afa     route      +0.617    0.000     +0.057    0         0    2,466,591   macro_clocks.rst
+R5     1458187     route      +0.628    0.000     +0.038    271       0    2,428,592   east_edge.rst
+R6     1458187     route      +0.539    0.000     +0.051    26        0    --          east_edge.rst
+R7     1458187     route      +0.763    0.000     +0.061    0         0    2,425,526   east_edge.rst
+R8     1458187     finish     +0.672    0.000     +0.029    1         0    2,434,042   baseline.rst
+=====  ==========  =========  ========  ========  ========  ========  ===  ==========  ========================
+
+Hold in brackets is before the clock tree, with ideal clocks, and is not
+repaired at that stage. R8 is the present flow; its placed design is shown
+below (macros green, the reduction switch's region grey).
+
+.. image:: rxbf_placed.png
+   :width: 320
+
+2. What the runs leave unchecked
+================================
+
+No run used the netlist of the project's own synthesis step, which had not
+been rebuilt from the full RTL when these ran; each used a netlist that the
+same script and cell list produced from the commit given, in a scratch
+folder. The routed figures come from the flow's own extraction at the slow
+and fast corners, not from the sign-off command, and shift-mode timing,
+the DRC and LVS decks and the GDS were not run.
