@@ -244,6 +244,32 @@ puts $offsets [format "%-22s %8.3f" "skew, every sink" \
 close $offsets
 puts [read [open $reports_dir/cts_arrivals.txt]]
 report_clock_skew -hold -digits 3           >> $report
+
+# Trunk of the core tree: its top levels from the clock pin, with the length
+# of each wire from the cell before
+proc trunk_lines {net x y level} {
+    set lines {}
+    if {$level >= $::trunk_levels} {
+        return $lines
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || [set output [$inst findITerm X]] eq "NULL"} {
+            continue
+        }
+        lassign [$inst getLocation] cx cy
+        lappend lines [format "%s%-30s %-14s %7.0f %7.0f %7.0f" [string repeat "  " $level] [$inst getName] \
+            [[$inst getMaster] getName] [microns $cx] [microns $cy] [microns [expr {abs($cx - $x) + abs($cy - $y)}]]]
+        lappend lines {*}[trunk_lines [$output getNet] $cx $cy [expr {$level + 1}]]
+    }
+    return $lines
+}
+
+set clock_pin [[$block findBTerm $core_clock_port] getBBox]
+set trunk [open $reports_dir/cts_trunk.txt w]
+puts $trunk [format "%-32s %-14s %7s %7s %7s" cell master "x (um)" "y (um)" wire]
+puts $trunk [join [trunk_lines $clock_net [$clock_pin xMin] [$clock_pin yMin] 0] \n]
+close $trunk
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -digits 3 >> $report
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 >> $report
