@@ -45,6 +45,28 @@ if {$antenna_faults > 0 || $top_metal_shapes > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold buffers
+# ----------------------------------------------------------------------------
+
+# Hold repair names its buffers hold*; fillers and macros are not cells here
+set cell_area 0.0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} {
+        continue
+    }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} {
+        set hold_area [expr {$hold_area + $area}]
+    }
+}
+set hold_line [format "hold buffer area %.1f um2 (%.2f %% of %.1f um2 of cells)" \
+    $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
+puts $hold_line
+
+# ----------------------------------------------------------------------------
 # Supply drop
 # ----------------------------------------------------------------------------
 
@@ -70,6 +92,7 @@ report_tns -max -digits 3                   >> $report
 report_worst_slack -min -digits 3           >> $report
 report_tns -min -digits 3                   >> $report
 report_design_area                          >> $report
+exec echo $hold_line                        >> $report
 foreach {corner cell_suffix sram_suffix} $corners {
     report_clock_latency -corner $corner -digits 3 >> $report
 }

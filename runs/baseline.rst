@@ -23,7 +23,7 @@ routed hold WNS                        0 ns         +0.029 ns
 clock insertion, slow corner           3.0 ns       2.07 ns
 spread over every sink, slow, late     0.6 ns       0.165 ns
 macros early, slow                     0.2 ns       -0.04 to +0.02 ns
-hold buffers                           8%           3.70%
+hold buffers, routed                   8%           4.44%
 global-route overflow                  0            1 edge
 detailed-route violations              0            0
 antenna violations                     0            0

@@ -40,4 +40,5 @@ hold buffers (cell area)        1.80%            3.89%
 The early macros had saved hold buffers at their inputs; balanced, those
 inputs take 2.1% more of the cell area, still well inside the 8% cap. On
 the R8 netlist the macros sit between 0.04 ns late and 0.02 ns early,
-the spread over every sink is 0.165 ns, and hold buffers take 3.7%.
+the spread over every sink is 0.165 ns, and hold buffers take 3.7% after
+the tree and 4.4% once routed.
