@@ -262,13 +262,17 @@ foreach layer [dict keys $pin_layers] {
         lappend high "pin on $layer"
     }
 }
+# Routed wires are read path by path: the decoder's codes 0 to 3 (path,
+# junction, short, virtual wire) start a run on a layer, and 12 ends a wire
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [above_metal5 [[$shape getTechLayer] getName]]} {
-            lappend high "[$net getName] on [[$shape getTechLayer] getName]"
+    $decoder begin $wire
+    while {[set code [$decoder next]] != 12} {
+        if {$code <= 3 && [above_metal5 [[$decoder getLayer] getName]]} {
+            lappend high "[$net getName] on [[$decoder getLayer] getName]"
             break
         }
     }
@@ -331,14 +335,15 @@ proc clock_root {iterm} {
 }
 
 # The next scan input after a net, or the chain's own scan output, through
-# buffers that repair may have added
+# buffers and inverters that repair may have added; the step also tells
+# whether it inverts
 proc next_in_chain {net output} {
-    set queue [list $net]
+    set queue [list $net 0]
     while {[llength $queue] > 0} {
-        set queue [lassign $queue current]
+        set queue [lassign $queue current inverted]
         foreach bterm [$current getBTerms] {
             if {[$bterm getName] eq $output} {
-                return [list port $output]
+                return [list port $output $inverted]
             }
         }
         foreach iterm [$current getITerms] {
@@ -347,11 +352,15 @@ proc next_in_chain {net output} {
             }
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SCD"} {
-                return [list flop $inst]
+                return [list flop $inst $inverted]
             }
-            if {[$inst findITerm X] ne "NULL" && [[$iterm getMTerm] getName] eq "A"
-                    && [[$inst getMaster] findMTerm B] eq "NULL"} {
-                lappend queue [[$inst findITerm X] getNet]
+            if {[[$iterm getMTerm] getName] ne "A" || [[$inst getMaster] findMTerm B] ne "NULL"} {
+                continue
+            }
+            if {[set out [$inst findITerm X]] ne "NULL"} {
+                lappend queue [$out getNet] $inverted
+            } elseif {[set out [$inst findITerm Y]] ne "NULL"} {
+                lappend queue [$out getNet] [expr {!$inverted}]
             }
         }
     }
@@ -385,7 +394,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             lappend problems "chain $chain breaks after $length flops"
             break
         }
-        lassign $step kind target
+        lassign $step kind target inverted
+        if {$inverted} {
+            lappend problems "chain $chain inverts before [expr {$kind eq "port" ? $target : [$target getName]}]"
+        }
         if {$kind eq "port"} {
             break
         }
