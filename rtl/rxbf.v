@@ -32,7 +32,7 @@ module rxbf #(
 
     localparam WINDOWS_PER_LANE = 8 / LANES;
 
-    // Chains are stitched after placement
+    // Chains are stitched after placement.
     assign scan_out = 9'd0;
 
     // ------------------------------------------------------------------------
@@ -214,7 +214,7 @@ module rxbf #(
         .cnt_stale_fetch_inc (cnt_stale_fetch_inc)
     );
 
-    // The table answer arrives with the lanes' copy of the step
+    // The table answer arrives with the lanes' copy of the step.
     always @(posedge clk) begin
         if (core_srst_n) begin
             assert (!lane_step_valid || lane_state_valid);
@@ -222,7 +222,7 @@ module rxbf #(
     end
 
     // ------------------------------------------------------------------------
-    // Clusters: capture and sample windows
+    // Capture and sample windows
     // ------------------------------------------------------------------------
 
     wire [8*48-1:0] window_read_data;

@@ -22,7 +22,7 @@ module rxbf_capture (
     output wire [383:0] buffer_data
 );
 
-    // A missing sample is stored as 0
+    // A missing sample is stored as 0.
     wire [95:0] sample_value = sample_valid ? sample_data : 96'd0;
 
     assign buffer_load = sample_take & (sample_slot == 2'd3);
@@ -87,7 +87,7 @@ module rxbf_capture (
 
     assign buffer_data = buffer_words;
 
-    // A load replaces words still pending, which only a broken program allows
+    // A load replaces words still pending, which only a broken program allows.
     always @(posedge clk) begin
         if (!core_srst_n) begin
             buffer_pending <= 8'd0;

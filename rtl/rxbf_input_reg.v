@@ -13,7 +13,7 @@ module rxbf_input_reg (
 );
 
     // No reset, because everything behind these registers ignores them until
-    // a line has been started with CONTROL.enable set
+    // a line has been started with CONTROL.enable set.
     always @(posedge clk) begin
         smp_data_q   <= smp_data;
         smp_valid_q  <= smp_valid;

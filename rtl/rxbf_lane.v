@@ -44,7 +44,7 @@ module rxbf_lane #(
     // ------------------------------------------------------------------------
 
     // The data registers of every stage load while anything is in flight in
-    // the lane, and stand still between lines
+    // the lane, and stand still between lines.
     wire pipeline_clk;
     wire lane_busy;
 
@@ -125,7 +125,7 @@ module rxbf_lane #(
         end
     end
 
-    // The word after the new one is read, so the cache holds words m and m+1
+    // The word after the new one is read, so the cache holds words m and m+1.
     always @(posedge pipeline_clk) begin
         request_address <= {position_phase[1:0], word_index[5:0] + 6'd1};
         request_phase   <= position_phase;
@@ -175,7 +175,7 @@ module rxbf_lane #(
     reg [3:0]         fetch_frac;
     reg [15:0]        fetch_weight;
 
-    // Reads already at the macro run to the cache stage and are dropped there
+    // Reads already at the macro run on to the cache stage and are dropped there.
     always @(posedge clk) begin
         if (!core_srst_n) begin
             issue_valid  <= 1'b0;
@@ -314,7 +314,7 @@ module rxbf_lane #(
     // ------------------------------------------------------------------------
 
     // x0 (16 - f) + x1 f = 16 x0 + (x1 - x0) f lies in [-32768, 32752], so the
-    // sum is formed modulo 2^16 and is exact
+    // sum is formed modulo 2^16 and is exact.
     wire [15:0] early_wide   = {{4{sample_early[11]}}, sample_early};
     wire [15:0] late_wide    = {{4{sample_late[11]}}, sample_late};
     wire [15:0] sample_step  = late_wide - early_wide;
@@ -433,7 +433,7 @@ module rxbf_lane #(
     // Checks
     // ------------------------------------------------------------------------
 
-    // Output periods issued at the window, delayed to the lane sum
+    // Issued output periods
     reg [C+6:0] issue_history;
 
     always @(posedge clk) begin
@@ -445,7 +445,7 @@ module rxbf_lane #(
     end
 
     // Every read is at the macro in the cycle it was planned for, and every
-    // output period reaches the lane sum after exactly C + 7 cycles
+    // output period reaches the lane sum after exactly C + 7 cycles.
     generate
         for (window = 0; window < WINDOWS; window = window + 1) begin : g_check
             wire planned;

@@ -10,7 +10,7 @@ module rxbf_multiply (
 );
 
     // Every partial product carries its sign bit inverted, and this constant
-    // adds -(2^17 + 2^19 + ... + 2^33) mod 2^32, so no row is sign-extended
+    // adds -(2^17 + 2^19 + ... + 2^33) mod 2^32, so no row is sign-extended.
     localparam [31:0] SIGN_CORRECTION = 32'h5556_0000;
 
     function [63:0] carry_save;
@@ -27,7 +27,7 @@ module rxbf_multiply (
     // ------------------------------------------------------------------------
 
     // The weight is unsigned, so two zero bits on top give nine digits, and
-    // the last one is 0 or +1
+    // the last one is 0 or +1.
     wire [18:0] booth_bits  = {2'b00, weight, 1'b0};
     wire [16:0] sample_wide = {sample[15], sample};
 
@@ -51,7 +51,7 @@ module rxbf_multiply (
             end
 
             // The +1 that completes the previous digit's negation sits in the
-            // two free bits below this row
+            // two free bits below this row.
             if (digit == 0) begin : g_first
                 assign row[digit] = shifted;
             end else begin : g_next

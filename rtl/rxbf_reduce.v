@@ -28,7 +28,7 @@ module rxbf_reduce #(
     // ------------------------------------------------------------------------
 
     // One register per cluster, placed at the switch, so that the wire from
-    // each cluster has a cycle of its own
+    // each cluster has a cycle of its own.
     wire [139:0] cluster_input;
     reg  [139:0] cluster_sum;
 
@@ -98,7 +98,7 @@ module rxbf_reduce #(
     // Checks
     // ------------------------------------------------------------------------
 
-    // Every lane completes its sum in the cycle the output schedule expects
+    // Every lane completes its sum in the cycle the output schedule expects.
     always @(posedge clk) begin
         if (core_rst_n) begin
             assert (lane_sum_valid == {LANES{sum_token}});
