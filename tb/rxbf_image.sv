@@ -187,6 +187,7 @@ package rxbf_image_pkg;
                                    bit steep, int step);
             longint delay;
             int     depth;
+            int     segment_end;
             int     start;
             int     whole;
             int     length;
@@ -196,12 +197,13 @@ package rxbf_image_pkg;
             longint limit;
             bit     rising;
 
-            start = ($urandom_range(high - 2, low + 2) << 6) | $urandom_range(63, 0);
-            depth = 0;
+            start       = ($urandom_range(high - 2, low + 2) << 6) | $urandom_range(63, 0);
+            depth       = 0;
+            segment_end = 0;
 
             for (int j = 0; j < segments; j++) begin
                 length = (j == segments - 1) ? 8191 : $urandom_range(max_length, min_length);
-                used   = (j == segments - 1) ? horizon - depth : length;
+                used   = (j == segments - 1) ? horizon - depth : segment_end + length - depth;
                 if (used < 1)
                     used = 1;
                 whole  = start >> 6;
@@ -234,11 +236,12 @@ package rxbf_image_pkg;
                 set_entry(PROFILE, 8 * position + j, profile_entry(length, slope, start));
 
                 // Delay at the last output of the segment gives the next start
+                segment_end += length;
                 delay = longint'(start) << 14;
-                for (int n = depth + step; n < depth + length && n < horizon + step; n += step)
+                for (int n = depth + step; n < segment_end && n < horizon + step; n += step)
                     delay = (delay + longint'(slope) * step) & 64'hfffffff;
                 start = int'(((delay + longint'(slope) * step) & 64'hfffffff) >> 14);
-                depth = ((depth + length + step - 1) / step) * step;
+                depth = ((segment_end + step - 1) / step) * step;
             end
         endfunction
 

@@ -181,6 +181,7 @@ module rxbf_tb;
         bit        dropped;
         bit        may_vanish;
         bit        expect_busy;
+        bit        overlap;
         bit        quiet;
         bit        core_hit;
     } request_t;
@@ -588,7 +589,10 @@ module rxbf_tb;
         ring_settle = in_window(ring_asserts, ring_releases, request.arrival, settle_ns());
         hit         = request.core_hit || asserted_between(core_asserts, request.arrival, $realtime);
 
-        if (!request.write && request.address == CONFIG)
+        // A request whose frame met another request pending may be answered busy
+        if (request.overlap && !request.expect_busy && status == 8'h03)
+            ok = 1;
+        else if (!request.write && request.address == CONFIG)
             ok = status == 8'h00;
         else if (request.expect_busy)
             ok = status == 8'h03;
@@ -621,7 +625,8 @@ module rxbf_tb;
             fail($sformatf("write of %h: echo %h, sent %h", request.address, data, request.data));
         if (!request.write && status != 8'h00 && data !== 32'h0)
             fail($sformatf("read of %h: status %h with data %h", request.address, status, data));
-        if (!request.write && request.address == CONFIG && lanes != 0 && data !== config_value())
+        if (!request.write && request.address == CONFIG && status == 8'h00 && lanes != 0
+            && data !== config_value())
             fail($sformatf("CONFIG reads %h", data));
 
         if (request.quiet && ring_period >= 99.0 && !hit && !core_settle && !ring_settle
@@ -724,6 +729,9 @@ module rxbf_tb;
         early    = edge_index - ring_release_edge < 4;
 
         if (frame.id >= 0) begin
+            foreach (requests[id])
+                if (request_open(id) && requests[id].arrived)
+                    requests[frame.id].overlap = 1;
             requests[frame.id].sent       = 1;
             requests[frame.id].first_edge = edge_index;
             requests[frame.id].quiet      = forwards.size() == 0;
@@ -825,6 +833,9 @@ module rxbf_tb;
         ring_edges++;
         if (arrival_id >= 0) begin
             if (!requests[arrival_id].dropped) begin
+                foreach (requests[id])
+                    if (id != arrival_id && request_open(id) && requests[id].arrived)
+                        requests[arrival_id].overlap = 1;
                 requests[arrival_id].arrived   = 1;
                 requests[arrival_id].arrival   = $realtime;
                 requests[arrival_id].last_edge = ring_edges;
@@ -1855,14 +1866,14 @@ module rxbf_tb;
         join_none
         shift_ring_phase();
         wait_core($urandom_range(line ? output_time(reset_latency, 0) + 300 : 300, 1));
-        #($urandom_range(1000, 0) * clk_period / 1000.0);
+        traffic_stop = 1;
+        #($urandom_range(300, 0) * 1.0);
 
         // Reset of the minimum length, and accesses in the first cycle after it
         if ((which & CORE) != 0)
             rst_n = 1'b0;
         if ((which & RING) != 0)
             ring_rst_n = 1'b0;
-        traffic_stop = 1;
         #(RESET_MIN_NS - ring_period);
         tx_hold = 1;
         late = post_request(0, (which == RING) ? 16'(LINE_LENGTH) : 16'(CONFIG), 0);
