@@ -45,10 +45,12 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_fanout
 
 # Each macro gets a buffer of its own beside its clock pin, fed from the
-# nearest net of the tree that has room for one more load, no clock gate on
-# its way from the port, and an arrival that, with a leaf buffer's delay,
-# clocks the macro within a tolerance of its target lead over the registers.
-# An early macro clock helps the hold at its inputs.
+# nearest net of the tree within reach that has room for one more load, no
+# clock gate on its way from the port, and an arrival that, with a leaf
+# buffer's delay, clocks the macro within a tolerance of its target lead
+# over the registers. Where no net meets the tolerance it doubles, since a
+# far feed costs more in wire than a near one in arrival. An early macro
+# clock helps the hold at its inputs.
 proc ungated {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         if {[llength [$net getBTerms]] > 0} {
@@ -125,22 +127,22 @@ set target [expr {[mean [register_arrivals]] - $macro_clock_lead - [mean $leaf_d
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 dict for {role iterm} $macro_clocks {
     lassign [$iterm getAvgXY] found x y
-    set best  ""
-    set reach $macro_feed_reach
-    while {$best eq "" && $reach <= 8 * $macro_feed_reach} {
+    set best      ""
+    set tolerance $macro_clock_tolerance
+    while {$best eq "" && $tolerance < 1.0} {
         dict for {feed entry} $feeds {
             lassign $entry driver arrival
             lassign [$driver getLocation] dx dy
             set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-            if {$distance <= [dbu $reach] && abs($arrival - $target) <= $macro_clock_tolerance
+            if {$distance <= [dbu $macro_feed_reach] && abs($arrival - $target) <= $tolerance
                     && ($best eq "" || $distance < [lindex $best 0])} {
                 set best [list $distance $feed $arrival]
             }
         }
-        set reach [expr {2 * $reach}]
+        set tolerance [expr {2 * $tolerance}]
     }
     if {$best eq ""} {
-        error "no free clock net in time for the $role macro"
+        error "no free clock net within $macro_feed_reach um of the $role macro"
     }
     lassign $best miss feed arrival
     set name   "macro_clock_[join $role _]"

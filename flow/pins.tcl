@@ -81,6 +81,37 @@ dict for {role inst} [column_macros] {
 }
 place_edge_pins north line_start [expr {($column_x2 + $core_x2) / 2}] 0
 
+# The line start is registered at its pin, so that its fixed delay to the
+# line sequencer counts in the latency and not in the port's budget. Its
+# register stands in the top row below the pin.
+set top_row ""
+foreach row [$block getRows] {
+    if {$top_row eq "" || [lindex [$row getOrigin] 1] > [lindex [$top_row getOrigin] 1]} {
+        set top_row $row
+    }
+}
+lassign [$top_row getOrigin] row_x row_y
+set site_width [[$top_row getSite] getWidth]
+set pin_box    [[$block findBTerm line_start] getBBox]
+set site_x     [expr {$row_x + ([$pin_box xMin] - $row_x) / $site_width * $site_width}]
+set queue      [list [[$block findBTerm line_start] getNet]]
+while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
+            $inst setOrient [$top_row getOrient]
+            $inst setLocation $site_x $row_y
+            $inst setPlacementStatus FIRM
+        } elseif {[$inst findITerm X] ne "NULL" && [[$inst getMaster] findMTerm B] eq "NULL"} {
+            lappend queue [[$inst findITerm X] getNet]
+        }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # South: scan
 # ----------------------------------------------------------------------------

@@ -60,6 +60,12 @@ foreach inst [$block getInsts] {
     if {[set region [$inst getRegion]] ne "NULL"} {
         $region addInst $scan_inst
     }
+    if {[$inst isPlaced]} {
+        lassign [$inst getLocation] x y
+        $scan_inst setOrient [$inst getOrient]
+        $scan_inst setLocation $x $y
+        $scan_inst setPlacementStatus [$inst getPlacementStatus]
+    }
     odb::dbInst_destroy $inst
     $scan_inst rename $inst_name
     incr swapped

@@ -241,6 +241,52 @@ lassign [box_of [$block findBTerm line_start]] x1 y1 x2 y2
 verdict "line start pin" [expr {$x1 >= $column_x2}] \
     [format "at x = %.1f um, east of the macro column at %.1f um" $x1 $column_x2]
 
+# Registers that a port feeds, through buffers
+proc port_registers {port} {
+    set registers {}
+    set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
+                lappend registers $inst
+            } elseif {[$inst findITerm X] ne "NULL" && [[$inst getMaster] findMTerm B] eq "NULL"} {
+                lappend queue [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $registers
+}
+
+set outside 0
+set sample_registers 0
+foreach bterm [$block getBTerms] {
+    if {[string match smp_* [$bterm getName]]} {
+        foreach inst [port_registers [$bterm getName]] {
+            incr sample_registers
+            if {[lindex [box_of $inst] 2] > $column_x} {
+                incr outside
+            }
+        }
+    }
+}
+verdict "input registers" [expr {$sample_registers > 0 && $outside == 0}] \
+    "$sample_registers registers behind the sample pins, $outside outside the west strip"
+
+set far 0
+set line_registers [port_registers line_start]
+foreach inst $line_registers {
+    if {[lindex [box_of $inst] 3] < $core_y2 - 2 * $row_height} {
+        incr far
+    }
+}
+verdict "line start register" [expr {[llength $line_registers] > 0 && $far == 0}] \
+    "[llength $line_registers] registers behind line_start, $far away from the north edge"
+
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
