@@ -9,7 +9,7 @@ SHELL       := bash
 MAKEFLAGS   += --no-builtin-rules
 
 DESIGN := rxbf
-LANES  ?= 8
+LANES  ?= 4
 BUILD  := build
 
 ifndef PDK_ROOT
@@ -18,7 +18,7 @@ endif
 
 include tools/tools.mk
 
-.PHONY: all kit kit-case synth synth-lanes4 counts floorplan place cts route finish eco \
+.PHONY: all kit kit-case synth synth-lanes8 counts floorplan place cts route finish eco \
         ci-flow floorplan-check floorplan-case eqcheck early checks bench signoff test clean FORCE
 
 all: finish
@@ -104,12 +104,13 @@ kit-case:
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# LANES = 8 is the design's value and goes to build/synth. LANES = 4 is
+# LANES = 4 is the design's value, chosen from the first synthesis as the
+# count nearest the planned size, and goes to build/synth. LANES = 8 is
 # synthesized beside it for the size comparison.
 ifeq ($(filter 4 8,$(LANES)),)
 $(error LANES must be 4 or 8)
 endif
-SYNTH_DIR := $(BUILD)/synth$(if $(filter 8,$(LANES)),,_lanes$(LANES))
+SYNTH_DIR := $(BUILD)/synth$(if $(filter 4,$(LANES)),,_lanes$(LANES))
 NETLIST   := $(BUILD)/synth/rxbf.v
 COUNT_DIR := $(BUILD)/counts
 
@@ -129,20 +130,20 @@ $(1)/rxbf.v: $(1)/inputs.sha
 	$(if $(filter 1,$(3)),@$$(call unit_counts,$(1)))
 endef
 
-$(eval $(call synthesis_rules,$(BUILD)/synth,8,0))
-$(eval $(call synthesis_rules,$(BUILD)/synth_lanes4,4,0))
+$(eval $(call synthesis_rules,$(BUILD)/synth,4,0))
+$(eval $(call synthesis_rules,$(BUILD)/synth_lanes8,8,0))
 $(eval $(call synthesis_rules,$(COUNT_DIR)/lanes8,8,1))
 $(eval $(call synthesis_rules,$(COUNT_DIR)/lanes4,4,1))
 
 synth: $(SYNTH_DIR)/rxbf.v
 
-synth-lanes4: $(BUILD)/synth_lanes4/rxbf.v
+synth-lanes8: $(BUILD)/synth_lanes8/rxbf.v
 
 # The counts by unit come from builds that keep the units as modules; the
 # totals of the flat builds stand beside them
-counts: $(BUILD)/synth/rxbf.v $(BUILD)/synth_lanes4/rxbf.v $(COUNT_DIR)/lanes8/rxbf.v $(COUNT_DIR)/lanes4/rxbf.v
+counts: $(BUILD)/synth/rxbf.v $(BUILD)/synth_lanes8/rxbf.v $(COUNT_DIR)/lanes8/rxbf.v $(COUNT_DIR)/lanes4/rxbf.v
 	@for lanes in 8 4; do \
-	    flat=$(BUILD)/synth$$([ $$lanes = 8 ] || echo _lanes$$lanes); \
+	    flat=$(BUILD)/synth$$([ $$lanes = 4 ] || echo _lanes$$lanes); \
 	    echo "LANES = $$lanes"; \
 	    grep -E '^(cells|registers|area) ' $$flat/results.rpt | sed "s|^|  flat build $$flat: |"; \
 	    cat $(COUNT_DIR)/lanes$$lanes/unit_counts.txt; echo; \
@@ -309,5 +310,5 @@ test:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf $(BUILD)/kit $(BUILD)/kit_case $(BUILD)/synth $(BUILD)/synth_lanes4 $(COUNT_DIR) $(PNR_DIR) \
+	rm -rf $(BUILD)/kit $(BUILD)/kit_case $(BUILD)/synth $(BUILD)/synth_lanes8 $(COUNT_DIR) $(PNR_DIR) \
 	       $(ECO_DIR) $(EQUIV_DIR) $(EARLY_DIR) $(BUILD)/test

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rxbf #(
-    parameter       LANES     = 8,
+    parameter       LANES     = 4,
     parameter [5:0] RING_NODE = 6'h05
 ) (
     input  wire               clk,
