@@ -26,12 +26,15 @@ R4     2225afa     route      +0.617    0.000     +0.057    0         0    2,466
 R5     1458187     route      +0.628    0.000     +0.038    271       0    2,428,592   east_edge.rst
 R6     1458187     route      +0.539    0.000     +0.051    26        0    --          east_edge.rst
 R7     1458187     route      +0.763    0.000     +0.061    0         0    2,425,526   east_edge.rst
-R8     1458187     finish     +0.672    0.000     +0.029    1         0    2,434,042   baseline.rst
+R8     1458187     finish     +0.672    0.000     +0.029    1         0    2,434,042   east_edge.rst
+R9     1458187     finish     +0.568    0.000     +0.057    0         0    2,428,038   baseline.rst
 =====  ==========  =========  ========  ========  ========  ========  ===  ==========  ========================
 
 Hold in brackets is before the clock tree, with ideal clocks, and is not
-repaired at that stage. R8 is the present flow; its placed design is shown
-below (macros green, the reduction switch's region grey).
+repaired at that stage. R9 is the present flow, and the only run on the
+approved views that the project's own kit step writes; the others used a
+copy made with the same list of 21 removed cells. Its placed design is
+shown below (macros green, the reduction switch's region grey).
 
 .. image:: rxbf_placed.png
    :width: 320

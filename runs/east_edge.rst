@@ -1,5 +1,5 @@
 ======================================
-R5 to R7: the east edge and its guides
+R5 to R8: the east edge and its guides
 ======================================
 
 1. Cause
