@@ -28,6 +28,7 @@ R6     1458187     route      +0.539    0.000     +0.051    26        0    --   
 R7     1458187     route      +0.763    0.000     +0.061    0         0    2,425,526   east_edge.rst
 R8     1458187     finish     +0.672    0.000     +0.029    1         0    2,434,042   east_edge.rst
 R9     1458187     finish     +0.568    0.000     +0.057    0         0    2,428,038   baseline.rst
+R10    1458187     cts        +0.224    0.000     -0.610    --        --   --          trunk.rst
 =====  ==========  =========  ========  ========  ========  ========  ===  ==========  ========================
 
 Hold in brackets is before the clock tree, with ideal clocks, and is not
