@@ -40,7 +40,9 @@ if {[dict size $macro_clocks] != 10} {
     error "expected 10 macro clock pins on $core_clock_port, found [dict size $macro_clocks]"
 }
 
-# Leaves drive eight sinks, the Liberty fanout limit
+# Leaves drive eight sinks, the Liberty fanout limit. The builder lays the
+# trunk from the clock pin itself: a trunk built by hand to each band left
+# the gated branches unbalanced (see the run records).
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_fanout
 
