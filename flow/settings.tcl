@@ -139,24 +139,24 @@ set place_density       0.60
 # Clock tree
 # ----------------------------------------------------------------------------
 
-set clock_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set clock_root_buffer   sg13g2_buf_8
-set clock_fanout        8
-set gate_fanout         6
-set gate_buffer         sg13g2_buf_4
-set macro_clock_buffer  sg13g2_buf_4
-set macro_clock_lead    0.10
-set macro_feed_reach    250.0
+set clock_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_root_buffer     sg13g2_buf_8
+set clock_fanout          8
+set gate_fanout           6
+set gate_buffer           sg13g2_buf_4
+set macro_clock_buffer    sg13g2_buf_4
+set macro_clock_lead      0.10
 set macro_clock_tolerance 0.08
-set trunk_levels        4
-set hold_margin         0.10
+set macro_feed_reach      250.0
+set trunk_levels          4
+set hold_margin           0.10
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-# Global routing keeps two thirds of Metal2 and half of Metal3 free for the
-# pin access that the detailed router needs under the cells
+# Global routing keeps half of Metal2 and Metal3 free for the pin access
+# that the detailed router needs under the cells
 set layer_adjustments {
     Metal2  0.50
     Metal3  0.50
