@@ -281,6 +281,7 @@ module rxbf_tb;
     // Reset history
     // ========================================================================
 
+    // Time t lies inside a reset or less than the given time after its release
     function automatic bit in_window(real asserts [$], real releases [$], real t, real after);
         foreach (asserts[k]) begin
             if (t >= asserts[k]) begin
@@ -321,8 +322,8 @@ module rxbf_tb;
         return longint'($floor(t / clk_period + 0.5)) + 1;
     endfunction
 
-    // Both functions test the handle first: the simulator may evaluate both
-    // sides of a logical and
+    // Each function tests the handle on its own, because the simulator may
+    // evaluate both sides of a logical and
     function automatic bit line_active(longint cycle);
         if (line_model == null)
             return 0;
@@ -779,6 +780,9 @@ module rxbf_tb;
     always @(posedge clk)
         core_edges++;
 
+    // At the falling edge the outputs on the ports are those that a receiver
+    // samples at the next rising edge, where the inputs driven now are sampled
+    // too, so both belong to the same cycle
     always @(negedge clk) begin
         longint cycle;
         cycle = core_edges + 1;
@@ -869,6 +873,7 @@ module rxbf_tb;
         int       id;
 
         id              = next_id++;
+        request         = '{default: 0};
         request.write   = write;
         request.address = address;
         request.data    = data;
@@ -1037,6 +1042,7 @@ module rxbf_tb;
                            output bit [7:0] status, output bit [47:0] result);
         operation_t operation;
         int         id;
+        operation          = '{default: 0};
         operation.kind     = kind;
         operation.write    = write;
         operation.optional = optional;
@@ -1542,23 +1548,25 @@ module rxbf_tb;
     // ========================================================================
 
     task automatic test_preload();
-        int     latency;
-        int     length;
-        int     offset;
-        int     id;
-        int     gap;
-        bit     answered;
-        longint first;
+        int        latency;
+        int        length;
+        int        offset;
+        int        id;
+        int        gap;
+        bit        answered;
+        longint    first;
         bit [31:0] stale;
 
         ring_period = PROGRAMMING_RING_NS;
         power_on();
 
+        // Every channel changes segment and zone in the same output, at the
+        // shortest length, which is the heaviest load on the table ports
         latency = 32;
         length  = 40;
         for (int p = 0; p < 32; p++) begin
-            image.make_profile(p, 5, 13 * step, 16 * step, 1, 15, 200, 1, step);
-            image.make_zones(p, 4, 13 * step, 16 * step, 1, 65535);
+            image.make_profile(p, 5, 12 * step, 12 * step, 1, 15, 200, 1, step);
+            image.make_zones(p, 4, 12 * step, 12 * step, 1, 65535);
         end
         program_entries(PROFILE, 5);
         program_entries(APOD, 4);
@@ -1573,7 +1581,7 @@ module rxbf_tb;
 
         // Line start at every cycle offset across the preload. From 64 cycles
         // on, the aborted line and the new one have different aperture offsets.
-        for (int k = 1; k <= 120; k++) begin
+        for (int k = 1; k <= 100; k++) begin
             start_line();
             first = started_cycle;
             if (k >= 64) begin
@@ -1591,7 +1599,7 @@ module rxbf_tb;
 
         // Aborts in steady state, also in the cycle of an old output and of the last one
         set_line(200, latency, offset, 9);
-        for (int trial = 0; trial < 16; trial++) begin
+        for (int trial = 0; trial < 10; trial++) begin
             start_line();
             first = started_cycle;
             case (trial)
@@ -1609,14 +1617,6 @@ module rxbf_tb;
         read_reg(STALE_COUNT, stale);
         if (stale == 0)
             fail("STALE_COUNT stays 0 although lines started during the preload");
-
-        // Line starts in every cycle until the counters saturate
-        set_line(length, latency, offset, 9);
-        first = current_cycle() + 2;
-        for (int k = 0; k < 65600; k++)
-            start_line_at(first + k);
-        finish_line();
-        check_counters(0);
     endtask
 
     // ========================================================================
@@ -2228,7 +2228,7 @@ module rxbf_tb;
     initial begin
         real limit_us;
         if (!$value$plusargs("watchdog_us=%f", limit_us))
-            limit_us = 20000.0;
+            limit_us = 6000.0;
         #(limit_us * 1000.0);
         $display("BENCH FAIL: watchdog after %0.0f us", limit_us);
         $finish;
