@@ -45,7 +45,6 @@ package rxbf_image_pkg;
         bit [47:0] entry_alternative [2][256];
         bit        entry_open        [2][256];
         bit        entry_written     [2][256];
-        int        open_entries;
 
         bit [31:0] staging;
         bit [31:0] staging_prior;
@@ -59,7 +58,6 @@ package rxbf_image_pkg;
                 entry_open[t][e]    = 0;
                 entry_written[t][e] = 0;
             end
-            open_entries        = 0;
             staging_known       = 0;
             staging_prior_known = 0;
         endfunction
@@ -123,8 +121,6 @@ package rxbf_image_pkg;
         // --------------------------------------------------------------------
 
         function void set_entry(int which, int index, bit [47:0] value);
-            if (entry_open[which][index])
-                open_entries--;
             entry[which][index]         = value;
             entry_open[which][index]    = 0;
             entry_written[which][index] = 1;
@@ -133,15 +129,11 @@ package rxbf_image_pkg;
         function void open_entry(int which, int index, bit [47:0] alternative);
             if (entry_written[which][index] && entry[which][index] == alternative)
                 return;
-            if (!entry_open[which][index])
-                open_entries++;
             entry_alternative[which][index] = alternative;
             entry_open[which][index]        = 1;
         endfunction
 
         function void forget_entry(int which, int index);
-            if (entry_open[which][index])
-                open_entries--;
             entry_open[which][index]    = 0;
             entry_written[which][index] = 0;
         endfunction
