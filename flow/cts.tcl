@@ -46,13 +46,12 @@ if {[dict size $macro_clocks] != 10} {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_fanout
 
-# Each macro gets a buffer of its own beside its clock pin, fed from the
-# nearest net of the tree within reach that has room for one more load, no
-# clock gate on its way from the port, and an arrival that, with a leaf
-# buffer's delay, clocks the macro within a tolerance of its target lead
-# over the registers. Where no net meets the tolerance it doubles, since a
-# far feed costs more in wire than a near one in arrival. An early macro
-# clock helps the hold at its inputs.
+# Each macro gets a buffer of its own beside its clock pin, fed from a net
+# of the tree that has room for one more load and no clock gate on its way
+# from the port. Of the feeds within reach whose arrival suits best, each
+# is tried in turn and timed, and the one that clocks the macro closest to
+# its lead over the registers' mean is kept. An early macro clock helps the
+# hold at its inputs; a far feed costs more in wire than arrival shows.
 proc ungated {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         if {[llength [$net getBTerms]] > 0} {
@@ -124,40 +123,53 @@ foreach net [$block getNets] {
         dict set feeds $net [list $driver [pin_arrival [$driver findITerm X]]]
     }
 }
-set target [expr {[mean [register_arrivals]] - $macro_clock_lead - [mean $leaf_delays]}]
+set lead_arrival [expr {[mean [register_arrivals]] - $macro_clock_lead}]
+set feed_aim     [expr {$lead_arrival - [mean $leaf_delays]}]
 
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 dict for {role iterm} $macro_clocks {
     lassign [$iterm getAvgXY] found x y
-    set best      ""
-    set tolerance $macro_clock_tolerance
-    while {$best eq "" && $tolerance < 1.0} {
-        dict for {feed entry} $feeds {
-            lassign $entry driver arrival
-            lassign [$driver getLocation] dx dy
-            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-            if {$distance <= [dbu $macro_feed_reach] && abs($arrival - $target) <= $tolerance
-                    && ($best eq "" || $distance < [lindex $best 0])} {
-                set best [list $distance $feed $arrival]
-            }
-        }
-        set tolerance [expr {2 * $tolerance}]
-    }
-    if {$best eq ""} {
-        error "no free clock net within $macro_feed_reach um of the $role macro"
-    }
-    lassign $best miss feed arrival
     set name   "macro_clock_[join $role _]"
     set buffer [odb::dbInst_create $block $buffer_master $name]
     set net    [odb::dbNet_create $block $name]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
     [$buffer findITerm X] connect $net
     $iterm connect $net
     $buffer setLocation $x [expr {[[$iterm getInst] getOrient] eq "R0" ? $y - [dbu 10] : $y + [dbu 10]}]
     $buffer setPlacementStatus PLACED
+
+    # Feeds within reach, tried in the order of their arrival's fit; the
+    # reach doubles while the best leaves the macro off by the tolerance
+    set best  ""
+    set tried {}
+    for {set reach $macro_feed_reach} {$reach <= 8 * $macro_feed_reach} {set reach [expr {2 * $reach}]} {
+        set candidates {}
+        dict for {feed entry} $feeds {
+            lassign $entry driver arrival
+            lassign [$driver getLocation] dx dy
+            if {abs($dx - $x) + abs($dy - $y) <= [dbu $reach] && $feed ni $tried} {
+                lappend candidates [list [expr {abs($arrival - $feed_aim)}] $feed]
+            }
+        }
+        foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$macro_feed_trials - 1}]] {
+            set feed [lindex $candidate 1]
+            lappend tried $feed
+            [$buffer findITerm A] connect $feed
+            estimate_parasitics -placement
+            set miss [expr {abs([pin_arrival $iterm] - $lead_arrival)}]
+            if {$best eq "" || $miss < [lindex $best 0]} {
+                set best [list $miss $feed]
+            }
+            [$buffer findITerm A] disconnect
+        }
+        if {$best ne "" && [lindex $best 0] <= $macro_clock_tolerance} {
+            break
+        }
+    }
+    lassign $best miss feed
+    [$buffer findITerm A] connect $feed
     dict unset feeds $feed
-    puts [format "%-22s fed from %s, arrival %.3f ns against %.3f" $role [$feed getName] $arrival $target]
+    puts [format "%-22s fed from %s, %.3f ns off its lead" $role [$feed getName] $miss]
 }
 detailed_placement
 

@@ -137,8 +137,44 @@ dict for {role inst} $macros {
 }
 
 # ----------------------------------------------------------------------------
-# Placement guide
+# Placement guides
 # ----------------------------------------------------------------------------
+
+# The sample registers keep to the west strip, whatever pulls their
+# loads. They are found by connectivity: each flop whose data comes from a
+# sample pin, directly or through buffers.
+proc port_registers {pattern} {
+    set registers {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set queue [list [$bterm getNet]]
+        while {[llength $queue] > 0} {
+            set queue [lassign $queue net]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                if {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
+                    lappend registers $inst
+                } elseif {[$inst findITerm X] ne "NULL" && [[$inst getMaster] findMTerm B] eq "NULL"} {
+                    lappend queue [[$inst findITerm X] getNet]
+                }
+            }
+        }
+    }
+    return $registers
+}
+
+set inputs [odb::dbRegion_create $block inputs]
+$inputs setRegionType INCLUSIVE
+odb::dbBox_create $inputs [dbu $margin_x] [dbu $margin_y] [dbu [expr {$column_x - $end_keepout}]] \
+    [dbu [expr {$margin_y + $core_height}]]
+foreach inst [port_registers smp_*] {
+    $inputs addInst $inst
+}
 
 # The reduction switch, with its cluster-sum and output registers, stays at
 # mid-height by the beam pins. The placer closes a region to all other

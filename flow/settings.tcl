@@ -148,6 +148,7 @@ set macro_clock_buffer    sg13g2_buf_4
 set macro_clock_lead      0.10
 set macro_clock_tolerance 0.08
 set macro_feed_reach      250.0
+set macro_feed_trials     6
 set trunk_levels          4
 set hold_margin           0.10
 
