@@ -29,13 +29,15 @@ R7     1458187     route      +0.763    0.000     +0.061    0         0    2,425
 R8     1458187     finish     +0.672    0.000     +0.029    1         0    2,434,042   east_edge.rst
 R9     1458187     finish     +0.568    0.000     +0.057    0         0    2,428,038   baseline.rst
 R10    1458187     cts        +0.224    0.000     -0.610    --        --   --          trunk.rst
+R11    04424af     finish     +0.870    0.000     +0.041    1         0    2,198,005   baseline.rst
 =====  ==========  =========  ========  ========  ========  ========  ===  ==========  ========================
 
 Hold in brackets is before the clock tree, with ideal clocks, and is not
-repaired at that stage. R9 is the present flow, and the only run on the
-approved views that the project's own kit step writes; the others used a
-copy made with the same list of 21 removed cells. Its placed design is
-shown below (macros green, the reduction switch's region grey).
+repaired at that stage. Runs up to R10 are at eight lanes; R11 is the
+design at its chosen four lanes and the present flow. R9 and R11 used the
+approved views that the project's own kit step writes, the others a copy
+made with the same list of 21 removed cells. R11's placed design is shown
+below (macros green).
 
 .. image:: rxbf_placed.png
    :width: 320

@@ -38,7 +38,17 @@ hold buffers (cell area)        1.80%            3.89%
 ==============================  ===============  ==================
 
 The early macros had saved hold buffers at their inputs; balanced, those
-inputs take 2.1% more of the cell area, still well inside the 8% cap. On
-the R8 netlist the macros sit between 0.04 ns late and 0.02 ns early,
-the spread over every sink is 0.165 ns, and hold buffers take 3.7% after
-the tree and 4.4% once routed.
+inputs take 2.1% more of the cell area, still well inside the 8% cap.
+
+4. Feeds chosen by timing
+=========================
+
+At four lanes (R11) the choice by arrival alone left three macros 0.19 to
+0.29 ns late, where the only nets with room near them were leaf nets, and
+one 0.51 ns early: the spread over every sink reached 0.79 ns. Each macro's
+buffer now tries up to six feeds within reach, in the order of their
+arrival's fit, times each, and keeps the one that brings the macro
+closest to 0.1 ns ahead of the registers' mean; the reach doubles while
+the best misses by more than 0.08 ns. All ten macros then land 0.03 to
+0.15 ns early, the spread is 0.355 ns, and hold buffers take 4.1% after
+the tree and 4.8% once routed.
