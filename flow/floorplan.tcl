@@ -140,9 +140,10 @@ dict for {role inst} $macros {
 # Placement guides
 # ----------------------------------------------------------------------------
 
-# The sample registers keep to the west strip, whatever pulls their
-# loads. They are found by connectivity: each flop whose data comes from a
-# sample pin, directly or through buffers.
+# The sample registers keep to the west strip, whatever pulls their loads,
+# and the placer keeps all other cells out of it. They are found by
+# connectivity: each flop whose data comes from a sample pin, directly or
+# through buffers.
 proc port_registers {pattern} {
     set registers {}
     foreach bterm [[ord::get_db_block] getBTerms] {
