@@ -74,8 +74,8 @@ set_output_delay {*}$ring_arrival -min 0.0  [get_ports {ring_out_data[*] ring_ou
 # ----------------------------------------------------------------------------
 
 # The chain ports carry nothing in functional use. They get 40% of their
-# chain's clock period, as in shift, so that no port is left untimed.
-# Chains 0 to 7 shift on clk and chain 8 on ring_clk.
+# chain's clock period, so that no port is left untimed. Chains 0 to 7
+# shift on clk and chain 8 on ring_clk.
 set_input_delay  {*}$clk_arrival  -max 2.94 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay  {*}$clk_arrival  -min 0.0  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay  {*}$ring_arrival -max 40.0 [get_ports {scan_in[8]}]
@@ -105,9 +105,9 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # Crossings between clk and ring_clk
 # ----------------------------------------------------------------------------
 
-# The clocks are asynchronous. Requests and responses cross as held words
-# behind a toggle that passes four receiving flops, so the words only need to
-# arrive within one core period. Hold has no meaning between the two clocks.
+# The clocks are asynchronous. Requests cross as held words behind a toggle
+# that passes four receiving flops, so the words need only arrive within one
+# core period. Hold has no meaning between the two clocks.
 set_max_delay 7.35 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 

@@ -105,12 +105,14 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # Crossings between clk and ring_clk
 # ----------------------------------------------------------------------------
 
-# The clocks stay asynchronous in shift, and every chain lies in one domain.
-# The functional crossings keep the bound of functional mode, one core
-# period, and hold has no meaning between the two clocks.
-set_max_delay 7.35 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# The clocks are asynchronous in shift too, and every chain lies in one
+# domain. The crossings keep their bound of one core period in functional
+# mode; here it is half the shift period, because scan_en, timed against
+# both clocks, reaches each domain's flops under this bound from the other
+# clock as well. Hold has no meaning between the two clocks.
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# Responses and reset indicators back to the ring, under the same rule
-set_max_delay 7.35 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# Responses, reset indicators and scan_en back to the ring, under the same rule
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
