@@ -159,7 +159,7 @@ counts: $(BUILD)/synth/rxbf.v $(BUILD)/synth_lanes8/rxbf.v $(COUNT_DIR)/lanes8/r
 # every step.
 PNR_DIR     := $(BUILD)/pnr
 STEPS       := floorplan pins scan_swap pdn place cts route finish
-FLOW_SHARED := $(filter-out $(STEPS:%=flow/%.tcl) flow/eco.tcl,$(wildcard flow/*))
+FLOW_SHARED := $(filter-out $(STEPS:%=flow/%.tcl) flow/eco.tcl flow/picture.tcl,$(wildcard flow/*))
 
 export RESULTS_DIR  := $(PNR_DIR)
 export NETLIST_FILE := $(NETLIST)
@@ -212,6 +212,16 @@ place:     $(PNR_DIR)/5_3_placed.def $(PNR_DIR)/5_3_placed.v
 cts:       $(PNR_DIR)/6_cts.odb
 route:     $(PNR_DIR)/7_route.odb
 finish:    $(PNR_DIR)/$(DESIGN)_final.def $(PNR_DIR)/$(DESIGN)_final.v $(PNR_DIR)/$(DESIGN)_final.gds
+
+# A picture of one stage for the README. The router draws none, so the open
+# layout tool draws it from the stage's DEF.
+PICTURE_STAGE ?= $(DESIGN)_final
+
+picture: $(PNR_DIR)/$(PICTURE_STAGE).def
+	@env QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(PICTURE_STAGE) \
+	    openroad -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
+	@echo "picture: $(PNR_DIR)/$(PICTURE_STAGE).png"
 
 # An ECO is a script on the finished database, with its own output folder
 ECO_DIR := $(BUILD)/eco
