@@ -8,9 +8,10 @@ SHELL       := bash
 .SUFFIXES:
 MAKEFLAGS   += --no-builtin-rules
 
-DESIGN := rxbf
-LANES  ?= 4
-BUILD  := build
+DESIGN       := rxbf
+DESIGN_LANES := 4
+LANES        ?= $(DESIGN_LANES)
+BUILD        := build
 
 ifndef PDK_ROOT
 $(error PDK_ROOT must name the folder that holds ihp-sg13g2)
@@ -18,8 +19,8 @@ endif
 
 include tools/tools.mk
 
-.PHONY: all kit kit-case synth synth-lanes8 counts floorplan place cts route finish eco \
-        ci-flow floorplan-check floorplan-case eqcheck early checks bench signoff test clean FORCE
+.PHONY: all kit kit-case synth synth-lanes8 counts floorplan place cts route finish picture \
+        handoff eco ci-flow floorplan-check floorplan-case eqcheck early checks bench signoff test clean FORCE
 
 all: finish
 
@@ -110,7 +111,7 @@ kit-case:
 ifeq ($(filter 4 8,$(LANES)),)
 $(error LANES must be 4 or 8)
 endif
-SYNTH_DIR := $(BUILD)/synth$(if $(filter 4,$(LANES)),,_lanes$(LANES))
+SYNTH_DIR := $(BUILD)/synth$(if $(filter $(DESIGN_LANES),$(LANES)),,_lanes$(LANES))
 NETLIST   := $(BUILD)/synth/rxbf.v
 COUNT_DIR := $(BUILD)/counts
 
@@ -130,7 +131,7 @@ $(1)/rxbf.v: $(1)/inputs.sha
 	$(if $(filter 1,$(3)),@$$(call unit_counts,$(1)))
 endef
 
-$(eval $(call synthesis_rules,$(BUILD)/synth,4,0))
+$(eval $(call synthesis_rules,$(BUILD)/synth,$(DESIGN_LANES),0))
 $(eval $(call synthesis_rules,$(BUILD)/synth_lanes8,8,0))
 $(eval $(call synthesis_rules,$(COUNT_DIR)/lanes8,8,1))
 $(eval $(call synthesis_rules,$(COUNT_DIR)/lanes4,4,1))
@@ -293,7 +294,7 @@ $(EQUIV_DIR)/inputs.sha: FORCE $(PLACED_NETLIST) $(NETLIST)
 $(EQUIV_DIR)/verdict: $(EQUIV_DIR)/inputs.sha
 	@echo "equivalence: $(PLACED_NETLIST) against the RTL"
 	@rm -rf $(EQUIV_DIR)/in $@ && mkdir -p $(EQUIV_DIR)/in
-	@$(call write_reference,$(EQUIV_DIR)/in/ref.v,$(LANES)) || { tail -20 $(EQUIV_DIR)/in/ref.v.log; exit 1; }
+	@$(call write_reference,$(EQUIV_DIR)/in/ref.v,$(DESIGN_LANES)) || { tail -20 $(EQUIV_DIR)/in/ref.v.log; exit 1; }
 	@tclsh scripts/drop_ports.tcl $(PLACED_NETLIST) $(EQUIV_DIR)/in/net.v $(DESIGN) scan_out
 	@cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
 	@cp $(firstword $(LIB_SLOW)) $(EQUIV_DIR)/in/cells.lib
