@@ -1,0 +1,183 @@
+# ============================================================================
+# checks.mk : the project's own checks of the finished layout
+# ============================================================================
+
+# The checks read the finished layout of one results folder, the main
+# build's by default. Their outputs go to a folder of their own for each.
+CHECK_RESULTS ?= $(PNR_DIR)
+CHECK_DIR     := $(BUILD)/checks/$(notdir $(CHECK_RESULTS))
+CHECK_DB      := $(CHECK_RESULTS)/$(DESIGN)_final.odb
+CASE_DIR      := $(CHECK_DIR)/cases
+
+CHECK_STEPS := check-clocks check-hold check-tm2 check-scan check-xreset
+CASE_STEPS  := case-clocks case-hold case-tm2 case-scan case-xreset
+
+.PHONY: own-checks check-cases $(CHECK_STEPS) $(CASE_STEPS)
+
+# check_router SCRIPT, LOG, SETTINGS: a check script in the router on the
+# chosen results folder
+check_router = env RESULTS_DIR=$(CHECK_RESULTS) $(3) $(call run_router,$(1),$(2))
+
+# simulate FILE_LIST, TOP, LOG: the testbench's exit status, kept until its
+# lines have been shown
+simulate = $(if $(value run_simulator),,$(error tools/tools.mk defines no run_simulator)) \
+           if $(call run_simulator,$(1),$(2),$(3)); then status=0; else status=$$?; fi
+
+# Each step runs even after a failure, and the last line counts them
+own-checks check-cases:
+	@passed=0; failed=0; \
+	for step in $(if $(filter own-checks,$@),$(CHECK_STEPS),$(CASE_STEPS)); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$@: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+CLOCK_CORNERS := slow typical fast
+CLOCK_MODES   := func shift
+CLOCK_LINES   := '^(clk|ring_clk) |^(PASS|FAIL)|^macro lead|^check_clock_tree|^Error'
+
+check-clocks: $(CHECK_DB)
+	@mkdir -p $(CHECK_DIR)
+	@failed=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	    for mode in $(CLOCK_MODES); do \
+	        log=$(CHECK_DIR)/clock_tree_$${corner}_$$mode.log; \
+	        $(call check_router,scripts/check_clock_tree.tcl,$$log, \
+	            CHECK_WORK=$(CHECK_DIR) CHECK_CORNER=$$corner CHECK_MODE=$$mode) || failed=$$((failed + 1)); \
+	        grep -E $(CLOCK_LINES) $$log || tail -5 $$log; \
+	    done; \
+	done; \
+	[ $$failed -eq 0 ]
+
+CLOCK_CASE := tests/cases/clock_macro_on_port.tcl
+
+case-clocks: $(CHECK_DB)
+	@mkdir -p $(CASE_DIR)
+	@if $(call check_router,scripts/check_clock_tree.tcl,$(CASE_DIR)/clock_tree.log, \
+	        CHECK_WORK=$(CASE_DIR) CHECK_CASE=$(CLOCK_CASE)); then \
+	    echo "case-clocks: $(CLOCK_CASE) was accepted"; exit 1; \
+	fi
+	@grep -q '^FAIL skew' $(CASE_DIR)/clock_tree.log
+	@echo "case-clocks: refused as expected:"; grep '^FAIL' $(CASE_DIR)/clock_tree.log
+
+# ----------------------------------------------------------------------------
+# Hold buffers
+# ----------------------------------------------------------------------------
+
+HOLD_LINES := '^(sg13g2_|hold buffer|PASS|FAIL|Error)'
+
+check-hold: $(CHECK_DB)
+	@mkdir -p $(CHECK_DIR)
+	@if $(call check_router,scripts/check_hold_area.tcl,$(CHECK_DIR)/hold_area.log); then status=0; else status=1; fi; \
+	grep -E $(HOLD_LINES) $(CHECK_DIR)/hold_area.log || tail -5 $(CHECK_DIR)/hold_area.log; \
+	[ $$status -eq 0 ]
+
+HOLD_CASE := tests/cases/hold_wide_margin.tcl
+
+case-hold: $(CHECK_DB)
+	@mkdir -p $(CASE_DIR)
+	@if $(call check_router,scripts/check_hold_area.tcl,$(CASE_DIR)/hold_area.log,CHECK_CASE=$(HOLD_CASE)); then \
+	    echo "case-hold: $(HOLD_CASE) was accepted"; exit 1; \
+	fi
+	@grep -q '^FAIL hold buffer area' $(CASE_DIR)/hold_area.log
+	@echo "case-hold: refused as expected: $$(grep -m1 '^FAIL' $(CASE_DIR)/hold_area.log)"
+
+# ----------------------------------------------------------------------------
+# TopMetal2
+# ----------------------------------------------------------------------------
+
+# The main build's own GDS is checked. Any other results folder gets a merge
+# of its DEF here, as the Makefile makes it.
+ifeq ($(CHECK_RESULTS),$(PNR_DIR))
+CHECK_GDS := $(PNR_DIR)/$(DESIGN)_final.gds
+else
+CHECK_GDS := $(CHECK_DIR)/$(DESIGN)_final.gds
+
+$(CHECK_GDS): $(CHECK_RESULTS)/$(DESIGN)_final.def scripts/merge_gds.py
+	@mkdir -p $(@D)
+	@klayout -zz -r scripts/merge_gds.py -rd def_file=$< -rd gds_out=$@ -rd top=$(DESIGN) \
+	    -rd technology=$(KLAYOUT_TECH) -rd lef_files="$(TECH_LEF) $(KIT_LEF) $(SRAM_LEF)" \
+	    -rd cell_gds="$(KIT_GDS) $(SRAM_GDS)" > $(CHECK_DIR)/merge_gds.log 2>&1 \
+	    || { tail -20 $(CHECK_DIR)/merge_gds.log; exit 1; }
+endif
+
+# check_gds LOG, SETTINGS: the layer check on the GDS
+check_gds = klayout -zz -r scripts/check_gds_layers.py -rd gds=$(CHECK_GDS) -rd top=$(DESIGN) $(2) > $(1) 2>&1
+
+check-tm2: $(CHECK_GDS)
+	@mkdir -p $(CHECK_DIR)
+	@if $(call check_gds,$(CHECK_DIR)/gds_layers.log); then status=0; else status=1; fi; \
+	cat $(CHECK_DIR)/gds_layers.log; \
+	[ $$status -eq 0 ]
+
+TM2_CASE := tests/cases/gds_topmetal2_straps.txt
+
+case-tm2: $(CHECK_GDS)
+	@mkdir -p $(CASE_DIR)
+	@if $(call check_gds,$(CASE_DIR)/gds_layers.log,-rd case=$(TM2_CASE)); then \
+	    echo "case-tm2: $(TM2_CASE) was accepted"; exit 1; \
+	fi
+	@grep -q '^FAIL TopMetal2: 2 shapes' $(CASE_DIR)/gds_layers.log
+	@echo "case-tm2: refused as expected: $$(grep -m1 '^FAIL' $(CASE_DIR)/gds_layers.log)"
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# scan_shift WORK_DIR, SETTINGS: the netlist and chain lengths, then the
+# shift through every chain at 40 ns
+define scan_shift
+@rm -rf $(1) && mkdir -p $(1)
+@$(call check_router,scripts/check_scan_shift.tcl,$(1)/prepare.log,CHECK_WORK=$(1) $(2)) \
+    || { tail -5 $(1)/prepare.log; exit 1; }
+@$(call simulate,$(1)/scan_shift.f,rxbf_scan_shift_tb,$(1)/simulation.log); \
+grep -E '^(scan|ERROR)' $(1)/simulation.log || tail -20 $(1)/simulation.log; \
+echo $$status > $(1)/status
+endef
+
+check-scan: $(CHECK_DB)
+	$(call scan_shift,$(CHECK_DIR)/scan)
+	@[ "$$(cat $(CHECK_DIR)/scan/status)" = 0 ] && grep -q '^scan shift: PASS' $(CHECK_DIR)/scan/simulation.log
+
+SCAN_CASE := tests/cases/scan_cut_link.tcl
+
+# Chain 3 must fail and every other chain pass
+case-scan: $(CHECK_DB)
+	$(call scan_shift,$(CASE_DIR)/scan,CHECK_CASE=$(SCAN_CASE))
+	@if [ "$$(cat $(CASE_DIR)/scan/status)" = 0 ]; then echo "case-scan: $(SCAN_CASE) was accepted"; exit 1; fi
+	@grep -q '^scan chain 3: FAIL' $(CASE_DIR)/scan/simulation.log
+	@[ "$$(grep -c '^scan chain [0-9]*: PASS' $(CASE_DIR)/scan/simulation.log)" = 8 ]
+	@echo "case-scan: refused as expected: $$(grep -m1 ': FAIL' $(CASE_DIR)/scan/simulation.log)"
+
+# ----------------------------------------------------------------------------
+# Four-state reset
+# ----------------------------------------------------------------------------
+
+# reset_x WORK_DIR, SETTINGS: the netlist, then both resets from an unknown
+# state and a few hundred idle cycles
+define reset_x
+@rm -rf $(1) && mkdir -p $(1)
+@$(call check_router,scripts/check_reset_x.tcl,$(1)/prepare.log,CHECK_WORK=$(1) $(2)) \
+    || { tail -5 $(1)/prepare.log; exit 1; }
+@$(call simulate,$(1)/reset_x.f,rxbf_reset_x_tb,$(1)/simulation.log); \
+grep -E '^(PASS|FAIL|reset X|ERROR)' $(1)/simulation.log || tail -20 $(1)/simulation.log; \
+echo $$status > $(1)/status
+endef
+
+check-xreset: $(CHECK_DB)
+	$(call reset_x,$(CHECK_DIR)/reset)
+	@[ "$$(cat $(CHECK_DIR)/reset/status)" = 0 ] && grep -q '^reset X: PASS' $(CHECK_DIR)/reset/simulation.log
+
+XRESET_CASE := tests/cases/reset_x_untied_output.tcl
+
+case-xreset: $(CHECK_DB)
+	$(call reset_x,$(CASE_DIR)/reset,CHECK_CASE=$(XRESET_CASE))
+	@if [ "$$(cat $(CASE_DIR)/reset/status)" = 0 ]; then echo "case-xreset: $(XRESET_CASE) was accepted"; exit 1; fi
+	@grep -q '^FAIL ring_out_valid' $(CASE_DIR)/reset/simulation.log
+	@echo "case-xreset: refused as expected: $$(grep -m1 '^FAIL ring_out_valid' $(CASE_DIR)/reset/simulation.log)"
