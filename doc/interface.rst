@@ -220,8 +220,9 @@ program. A program is valid when, over the whole line and every channel:
 * L >= max(di) + 16 and L <= min(di) + 240;
 * the read position moves by 0 to 2 STEP samples from one output of a channel to
   the next;
-* every used segment is at least 12 STEP samples long, and every zone end
-  exceeds the previous one by at least 12 STEP.
+* every used segment is at least 12 samples of depth long, and every zone end
+  exceeds the previous one by at least 12 samples, which is 12 outputs at
+  LANES = 8 and 6 outputs at LANES = 4.
 
 With a valid program POSITION_ERROR_COUNT stays 0. Outside these rules the data
 of the affected outputs is undefined while their timing (section 5) still holds,

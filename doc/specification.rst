@@ -178,9 +178,9 @@ which leaves 24 cycles in hand.
 When a channel moves to a new segment or zone, its next-entry buffer empties
 and one fetch refills it. If all 32 channels change together, the 32 fetches
 take 11 frames, and the last data returns 46 cycles after the first change.
-Segments and zones are at least 12 STEP samples long (Interface, section 4.7),
-which is 12 output periods, 48 cycles at LANES = 8 and 96 at LANES = 4. Every
-refill therefore lands before the channel's next change.
+Segments and zones are at least 12 samples of depth long (Interface, section
+4.7), which is 12 output periods at LANES = 8 and 6 at LANES = 4, or 48 cycles
+at either value. Every refill therefore lands before the channel's next change.
 
 -------------------------------------------------------------------------------
 5  Arithmetic widths

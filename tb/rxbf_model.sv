@@ -9,6 +9,9 @@ package rxbf_model_pkg;
     localparam int CHANNELS = 32;
     localparam int K        = 16;
 
+    // Shortest segment or zone in samples of depth, at either lane count
+    localparam int SHORTEST_SEGMENT = 12;
+
     // ------------------------------------------------------------------------
     // Table entry fields
     // ------------------------------------------------------------------------
@@ -222,7 +225,7 @@ package rxbf_model_pkg;
                     entry          = profile[8 * p + segment[c]];
                     delay[c]       = 28'(entry_start(entry)) << 14;
                     segment_end[c] = segment_end[c] + 14'(entry_length(entry));
-                    if (n - segment_from[c] < 12 * step)
+                    if (n - segment_from[c] < SHORTEST_SEGMENT)
                         note_fault($sformatf("channel %0d segment %0d begins %0d samples after the last",
                                              c, segment[c], n - segment_from[c]));
                     segment_from[c] = n;
@@ -241,7 +244,7 @@ package rxbf_model_pkg;
                 else if (zone[c] < 7 && n >= int'(zone_end[c])) begin
                     zone[c]++;
                     zone_end[c] = apod[8 * p + zone[c]][47:35];
-                    if (n - zone_from[c] < 12 * step)
+                    if (n - zone_from[c] < SHORTEST_SEGMENT)
                         note_fault($sformatf("channel %0d zone %0d begins %0d samples after the last",
                                              c, zone[c], n - zone_from[c]));
                     zone_from[c] = n;

@@ -1343,8 +1343,8 @@ module rxbf_tb;
         latency = 255;
         length  = 600;
         for (int p = 0; p < 32; p++) begin
-            image.make_profile(p, 8, 13 * step, 90, 40, 220, length, 1, step);
-            image.make_zones(p, 8, 13 * step, 90, 1, 65535);
+            image.make_profile(p, 8, SHORTEST_SEGMENT, 90, 40, 220, length, 1, step);
+            image.make_zones(p, 8, SHORTEST_SEGMENT, 90, 1, 65535);
         end
         program_entries(PROFILE, 8);
         program_entries(APOD, 8);
@@ -1560,27 +1560,34 @@ module rxbf_tb;
         ring_period = PROGRAMMING_RING_NS;
         power_on();
 
-        // Every channel changes segment and zone in the same output, at the
-        // shortest length, which is the heaviest load on the table ports
+        // Every channel changes segment and zone in the same output, seven
+        // times at the shortest length, which is the heaviest load on the
+        // table ports
         latency = 32;
-        length  = 40;
+        length  = 8 * SHORTEST_SEGMENT + 8;
         for (int p = 0; p < 32; p++) begin
-            image.make_profile(p, 5, 12 * step, 12 * step, 1, 15, 200, 1, step);
-            image.make_zones(p, 4, 12 * step, 12 * step, 1, 65535);
+            image.make_profile(p, 8, SHORTEST_SEGMENT, SHORTEST_SEGMENT, 1, 15, 200, 1, step);
+            image.make_zones(p, 8, SHORTEST_SEGMENT, SHORTEST_SEGMENT, 1, 65535);
         end
-        program_entries(PROFILE, 5);
-        program_entries(APOD, 4);
-        offset = $urandom_range(31, 0);
-        set_line(length, latency, offset, 9);
+        program_entries(PROFILE, 8);
+        program_entries(APOD, 8);
         enable_lines();
 
-        // A clean line first
-        start_line();
-        finish_line();
-        check_counters(1);
+        // Clean lines through all the changes, at several aperture offsets
+        for (int k = 0; k < 4; k++) begin
+            offset = $urandom_range(31, 0);
+            set_line(length, latency, offset, 9);
+            start_line();
+            finish_line();
+            check_counters(k == 0);
+        end
 
-        // Line start at every cycle offset across the preload. From 64 cycles
-        // on, the aborted line and the new one have different aperture offsets.
+        // Line start at every cycle offset across the preload
+        length = 40;
+        set_line(length, latency, offset, 9);
+
+        // From 64 cycles on, the aborted line and the new one have different
+        // aperture offsets
         for (int k = 1; k <= 100; k++) begin
             start_line();
             first = started_cycle;
