@@ -218,6 +218,7 @@ module rxbf_tb;
     bit       rx_need_idle     = 0;
     int       forwarded_frames = 0;
     int       responses        = 0;
+    int       foreign_on_reply = 0;
     longint   outputs_checked  = 0;
 
     // ========================================================================
@@ -701,6 +702,12 @@ module rxbf_tb;
             rx_need_idle = 0;
             if (rx_count == 0)
                 rx_first_edge = edge_index;
+
+            // Frames sent as a response begins must wait in the forward FIFO
+            if (rx_count == 0 && ring_out_data == RESPONSE_HEADER)
+                for (; foreign_on_reply > 0; foreign_on_reply--)
+                    post_foreign();
+
             rx_bytes[rx_count] = ring_out_data;
             rx_count++;
             if (rx_count == 8) begin
@@ -2010,6 +2017,11 @@ module rxbf_tb;
             if (!answered)
                 fail("request among forwarded frames not answered");
             requests.delete(id);
+        end
+        for (int k = 1; k <= 3; k++) begin
+            foreign_on_reply = k;
+            check_image(16'($urandom_range(5, 1)));
+            wait_ring(12 * k);
         end
         wait_ring(40);
         if (forwards.size() != 0)
