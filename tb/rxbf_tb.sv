@@ -155,6 +155,8 @@ module rxbf_tb;
     bit     started_taken      = 0;
     bit     next_line_measured = 0;
     bit     next_line_jumps    = 0;
+    int     burst_left         = 0;
+    bit     burst_line_open    = 0;
 
     // Workload figures and coverage
     longint measured_samples = 0;
@@ -380,9 +382,10 @@ module rxbf_tb;
         if (image.registers_open())
             bench_fault("line start while a line register is open");
 
-        if (line_active(cycle))
+        if (line_active(cycle) || burst_line_open)
             expected_aborts++;
         close_line();
+        burst_line_open = 0;
 
         model             = image.new_line(step);
         model.allow_jumps = next_line_jumps;
@@ -395,6 +398,17 @@ module rxbf_tb;
             line_last = cycle;
         else
             line_last = cycle + output_time(model.latency, (model.length - 1) / step * step);
+        expected_lines++;
+        lines_since_clear++;
+    endfunction
+
+    // A line of a burst has no model, because the next cycle aborts it
+    function automatic void begin_burst_line(longint cycle);
+        if (line_active(cycle) || burst_line_open)
+            expected_aborts++;
+        close_line();
+        line_model      = null;
+        burst_line_open = image.register[LINE_LENGTH] != 0;
         expected_lines++;
         lines_since_clear++;
     endfunction
@@ -453,8 +467,15 @@ module rxbf_tb;
         bit [383:0] data;
 
         take       = start_request && cycle >= start_cycle;
-        line_start = take;
-        if (take) begin
+        line_start = take || burst_left > 0;
+        if (burst_left > 0) begin
+            burst_left--;
+            if (rst_n !== 1'b1 || !image.register[CONTROL][0] || image.register_open[CONTROL])
+                bench_fault("line start burst while lines cannot start");
+            begin_burst_line(cycle);
+            stream_phase = cycle;
+        end
+        else if (take) begin
             start_request = 0;
             started_cycle = cycle;
             started_taken = rst_n === 1'b1 && image.register[CONTROL][0]
@@ -802,7 +823,8 @@ module rxbf_tb;
         core_asserts.push_back($realtime);
         core_checking = 1;
         close_line();
-        line_model = null;
+        line_model      = null;
+        burst_line_open = 0;
         image.core_reset();
         clear_counters();
         foreach (requests[id])
@@ -2077,6 +2099,20 @@ module rxbf_tb;
         write_reg(CONTROL, 32'h3);
         check_counters(1);
         check_image(CONTROL);
+
+        // A line start in every cycle aborts the line before it, so the line
+        // and abort counts both pass 65,535 and must stay there
+        set_line(100, 64, 3, 10);
+        burst_left = 65540;
+        while (burst_left > 0)
+            @(negedge clk);
+        start_line();
+        finish_line();
+        if (expected_lines <= 65536 || expected_aborts <= 65536)
+            bench_fault("the line and abort counts did not pass saturation");
+        check_counters(0);
+        write_reg(CONTROL, 32'h3);
+        check_counters(1);
     endtask
 
     // ========================================================================
