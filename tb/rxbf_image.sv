@@ -141,8 +141,11 @@ package rxbf_image_pkg;
         function string check_entry(int which, int index, bit [47:0] value);
             string text;
             text = "";
+
+            // An entry never written before holds whatever the macro powered up with
             if (entry_open[which][index]) begin
-                if (value !== entry[which][index] && value !== entry_alternative[which][index])
+                if (entry_written[which][index] && value !== entry[which][index]
+                    && value !== entry_alternative[which][index])
                     text = $sformatf("table %0d entry %0d reads %h, expected %h or %h", which,
                                      index, value, entry[which][index],
                                      entry_alternative[which][index]);

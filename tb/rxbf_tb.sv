@@ -1541,6 +1541,10 @@ module rxbf_tb;
         every_cycle = $test$plusargs("every_cycle");
         power_on();
 
+        // Known contents of the entries that the trials write
+        for (int entry = 248; entry < 256; entry++)
+            write_entry(APOD, entry, {$urandom, $urandom});
+
         for (int writes = 1; writes <= 3; writes++)
             crossing_core_case(writes);
         for (int transfers = 1; transfers <= 3; transfers++) begin
