@@ -1607,10 +1607,12 @@ module rxbf_tb;
         enable_lines();
 
         // Clean lines through all the changes, at several aperture offsets
-        for (int k = 0; k < 4; k++) begin
+        // and in each phase of the table ports' 4-cycle frame
+        for (int k = 0; k < 8; k++) begin
             offset = $urandom_range(31, 0);
             set_line(length, latency, offset, 9);
-            start_line();
+            first = current_cycle() + 8;
+            start_line_at(first + (k + 4 - first % 4) % 4);
             finish_line();
             check_counters(k == 0);
         end
