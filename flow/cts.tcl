@@ -129,9 +129,9 @@ set feed_aim     [expr {$lead_arrival - [mean $leaf_delays]}]
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 dict for {role iterm} $macro_clocks {
     lassign [$iterm getAvgXY] found x y
-    set name   "macro_clock_[join $role _]"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net    [odb::dbNet_create $block $name]
+    set name   [join $role _]
+    set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$name]
+    set net    [odb::dbNet_create $block macro_clock_$name]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     $iterm connect $net

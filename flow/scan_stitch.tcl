@@ -177,8 +177,10 @@ proc net_of_output {inst} {
 }
 
 # The RTL ties each scan output low, through a tie cell and perhaps a
-# buffer. The chain's last flop takes the place of the tie.
-proc drive_scan_output {port source_net} {
+# buffer. A two-input AND of the chain's last flop and scan_mode takes the
+# place of the tie, so that the output stays 0 in functional use as in the
+# RTL, where the last flop, which has no reset, would be unknown after reset.
+proc drive_scan_output {port chain source_net} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port]
     set net   [$bterm getNet]
@@ -190,23 +192,44 @@ proc drive_scan_output {port source_net} {
             }
         }
     }
+
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_output_gate] scan_out_gate_$chain]
+    set gated_net [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm A] connect $source_net
+    [$gate findITerm B] connect [net_of_port $::scan_mode_port]
+    [$gate findITerm X] connect $gated_net
+
     if {$driver ne "" && [$driver findITerm A] ne "NULL" && [$driver findITerm X] ne "NULL"} {
         set input [$driver findITerm A]
         set tie_net [$input getNet]
         $input disconnect
-        $input connect $source_net
+        $input connect $gated_net
     } else {
         set tie_net $net
         if {$net ne "NULL"} {
             $bterm disconnect
         }
-        $bterm connect $source_net
+        $bterm connect $gated_net
     }
     if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] <= 1 && [llength [$tie_net getBTerms]] == 0} {
         foreach iterm [$tie_net getITerms] {
             odb::dbInst_destroy [$iterm getInst]
         }
         odb::dbNet_destroy $tie_net
+    }
+
+    # The gate starts on its flop, in the flop's region if it has one
+    set flop ""
+    foreach iterm [$source_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set flop [$iterm getInst]
+        }
+    }
+    lassign [$flop getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    if {[set region [$flop getRegion]] ne "NULL"} {
+        $region addInst $gate
     }
 }
 
@@ -221,7 +244,28 @@ dict for {chain entry} $chains {
         $input connect $previous
         set previous [net_of_output $inst]
     }
-    drive_scan_output "$scan_out_port\[$chain\]" $previous
+    drive_scan_output "$scan_out_port\[$chain\]" $chain $previous
+}
+
+# The gates take scan_mode past its fanout limit, and repair leaves a port
+# under case analysis alone, so the core chains' gates share a buffer
+set gate_inputs {}
+for {set chain 0} {$chain < $scan_chains_core} {incr chain} {
+    lappend gate_inputs [get_pins scan_out_gate_$chain/B]
+}
+insert_buffer -buffer_cell $scan_mode_buffer -load_pins $gate_inputs \
+    -buffer_name scan_mode_buffer -net_name scan_mode_gates
+
+# Gates and buffer are marked dont-touch, so that repair keeps them although
+# the layout's constraints hold scan_mode at 0
+foreach inst [$block getInsts] {
+    if {[string match scan_mode_buffer* [$inst getName]]} {
+        $inst rename scan_mode_buffer
+        [[$inst findITerm X] getNet] rename scan_mode_gates
+    }
+    if {[string match scan_out_gate_* [$inst getName]] || [$inst getName] eq "scan_mode_buffer"} {
+        $inst setDoNotTouch 1
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -121,6 +121,9 @@ set macro_strap_pitch   20.0
 set scan_enable_port    scan_en
 set scan_in_port        scan_in
 set scan_out_port       scan_out
+set scan_mode_port      scan_mode
+set scan_output_gate    sg13g2_and2_1
+set scan_mode_buffer    sg13g2_buf_2
 set scan_chains_core    8
 set scan_chain_ring     8
 set core_clock_port     clk
