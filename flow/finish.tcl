@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] stage.tcl]
 
-open_stage 7_route 1
+open_stage $finish_input 1
 
 set block [ord::get_db_block]
 

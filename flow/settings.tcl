@@ -172,3 +172,19 @@ set top_layer           Metal5
 set antenna_diode       sg13g2_antennanp
 set antenna_margin      30
 set filler_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# The round reads the routed stage, or any database named by the build,
+# with the parasitics saved beside it
+set eco_input           [setting_from_env FINAL_DB $results_dir/7_route.odb]
+set eco_stage           8_eco
+set eco_hold_margin     0.03
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+set finish_input        [setting_from_env FINISH_INPUT 7_route]
