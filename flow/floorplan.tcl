@@ -180,7 +180,7 @@ foreach inst [port_registers smp_*] {
 # The reduction switch, with its cluster-sum and output registers, stays at
 # mid-height by the beam pins. The placer closes a region to all other
 # cells, so the box is sized to the unit's own cells. The lanes and the
-# ring node have none: see the run records.
+# ring node are guided for the first global placement only.
 set members {}
 foreach inst [$block getInsts] {
     set parts [split [string map {\\ ""} [$inst getName]] .]

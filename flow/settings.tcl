@@ -138,6 +138,11 @@ set sync_first_stage    {*.meta*}
 
 set place_density       0.60
 
+# Units guided to their band for the first global placement, by instance
+# path: each lane's own, and its delay and weight states in the tables
+set lane_units          {g_lane u_tables.u_delay_gen.g_lane u_tables.u_apod.g_lane}
+set ring_unit           u_ring
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
