@@ -30,11 +30,18 @@ R8     1458187     finish     +0.672    0.000     +0.029    1         0    2,434
 R9     1458187     finish     +0.568    0.000     +0.057    0         0    2,428,038   baseline.rst
 R10    1458187     cts        +0.224    0.000     -0.610    --        --   --          trunk.rst
 R11    04424af     finish     +0.870    0.000     +0.041    1         0    2,198,005   baseline.rst
+R12    41cb6ff     finish     +0.785    0.000     +0.074    0         0    2,200,206   scan_outputs.rst
+R13    41cb6ff     eco        +0.862    0.000     +0.068    --        0    2,208,286   eco.rst
+R14    41cb6ff     place      -3.270    -125.9    (-0.577)  --        --   --          band_guides.rst
+R15    41cb6ff     place      +0.773    0.000     (-0.636)  --        --   --          band_guides.rst
+R16    41cb6ff     place      +0.797    0.000     (-0.561)  --        --   --          band_guides.rst
+R17    41cb6ff     finish     +0.859    0.000     +0.071    0         0    2,200,395   band_guides.rst
 =====  ==========  =========  ========  ========  ========  ========  ===  ==========  ========================
 
 Hold in brackets is before the clock tree, with ideal clocks, and is not
-repaired at that stage. Runs up to R10 are at eight lanes; R11 is the
-design at its chosen four lanes and the present flow. R9 and R11 used the
+repaired at that stage. Runs up to R10 are at eight lanes, the others at
+the chosen four lanes; R17 is the present flow. R13 is the ECO stage on a
+routed design that a test case had broken. R9 and R11 used the
 approved views that the project's own kit step writes, the others a copy
 made with the same list of 21 removed cells. R11's placed design is shown
 below (macros green).
@@ -45,9 +52,10 @@ below (macros green).
 2. What the runs leave unchecked
 ================================
 
-No run used the netlist of the project's own synthesis step, which had not
-been rebuilt from the full RTL when these ran; each used a netlist that the
-same script and cell list produced from the commit given, in a scratch
-folder. The routed figures come from the flow's own extraction at the slow
+Up to R11 no run used the netlist of the project's own synthesis step,
+which had not been rebuilt from the full RTL when these ran; each used a
+netlist that the same script and cell list produced from the commit given,
+in a scratch folder. From R12 on the netlist comes from the Makefile's
+synthesis step, run in a clean checkout of the commit given. The routed figures come from the flow's own extraction at the slow
 and fast corners, not from the sign-off command, and shift-mode timing,
 the DRC and LVS decks and the GDS were not run.
