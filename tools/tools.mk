@@ -50,3 +50,11 @@ endef
 run_equivalence = cd $(1) && eqcheck --config job.yaml > eqcheck.out 2>&1
 
 EQUIV_JOB := tools/eqcheck/flow.yaml
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# run_simulator FILE_LIST, TOP, LOG: four-state gate-level simulation of the
+# final netlist, which exits 1 on $error or a failed assertion
+run_simulator = poppy sim -f $(1) --top $(2) -nospecify --threads $(THREADS) > $(3) 2>&1
