@@ -159,10 +159,11 @@ counts: $(BUILD)/synth/rxbf.v $(BUILD)/synth_lanes8/rxbf.v $(COUNT_DIR)/lanes8/r
 # with a DEF beside it. The settings and helpers of flow/ count as inputs of
 # every step.
 PNR_DIR     := $(BUILD)/pnr
-STEPS       := floorplan pins scan_swap pdn place cts route finish
-FLOW_SHARED := $(filter-out $(STEPS:%=flow/%.tcl) flow/eco.tcl flow/picture.tcl,$(wildcard flow/*))
+STEPS       := floorplan pins scan_swap pdn place cts route eco finish
+FLOW_SHARED := $(filter-out $(STEPS:%=flow/%.tcl) flow/picture.tcl,$(wildcard flow/*))
 
 export RESULTS_DIR  := $(PNR_DIR)
+export FINISH_INPUT := 8_eco
 export NETLIST_FILE := $(NETLIST)
 export SDC_FILE     := $(FLOW_SDC)
 export KIT_DIR THREADS
@@ -189,7 +190,8 @@ $(eval $(call layout_step,pdn,$(PNR_DIR)/3_scan_swap.odb,4_pdn))
 $(eval $(call layout_step,place,$(PNR_DIR)/4_pdn.odb,5_3_placed))
 $(eval $(call layout_step,cts,$(PNR_DIR)/5_3_placed.odb,6_cts))
 $(eval $(call layout_step,route,$(PNR_DIR)/6_cts.odb,7_route))
-$(eval $(call layout_step,finish,$(PNR_DIR)/7_route.odb,$(DESIGN)_final))
+$(eval $(call layout_step,eco,$(PNR_DIR)/7_route.odb,8_eco))
+$(eval $(call layout_step,finish,$(PNR_DIR)/8_eco.odb,$(DESIGN)_final))
 
 # DEF and netlist of a database, for sign-off, equivalence and hand-off
 $(PNR_DIR)/%.def $(PNR_DIR)/%.v &: $(PNR_DIR)/%.odb scripts/export_views.tcl
@@ -212,6 +214,7 @@ floorplan: $(PNR_DIR)/4_pdn.odb
 place:     $(PNR_DIR)/5_3_placed.def $(PNR_DIR)/5_3_placed.v
 cts:       $(PNR_DIR)/6_cts.odb
 route:     $(PNR_DIR)/7_route.odb
+eco:       $(PNR_DIR)/8_eco.odb
 finish:    $(PNR_DIR)/$(DESIGN)_final.def $(PNR_DIR)/$(DESIGN)_final.v $(PNR_DIR)/$(DESIGN)_final.gds
 
 # A picture of one stage for the README. The router draws none, so the open
@@ -245,15 +248,6 @@ handoff: finish
 	@$(call handoff_session,fast,$(LIB_FAST),$(FUNC_SDC),$(HANDOFF_DIR)/$(DESIGN)_fast_1p32V_m40C.lib,,)
 	@$(call handoff_session,shift,$(LIB_SLOW),$(SHIFT_SDC),,,$(HANDOFF_DIR)/$(DESIGN)_shift.sdc)
 	@ls $(HANDOFF_DIR) | grep -v '\.log$$' | sed 's|^|handoff: |'
-
-# An ECO is a script on the finished database, with its own output folder
-ECO_DIR := $(BUILD)/eco
-
-eco: $(PNR_DIR)/$(DESIGN)_final.odb
-	@test -f flow/eco.tcl || { echo "eco: there is no flow/eco.tcl"; exit 1; }
-	@mkdir -p $(ECO_DIR)
-	@env RESULTS_DIR=$(ECO_DIR) FINAL_DB=$< \
-	    $(call run_router,flow/eco.tcl,$(ECO_DIR)/eco.log) || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -312,11 +306,13 @@ early: kit $(PNR_DIR)/5_3_placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/5_3_placed.def --out $(EARLY_DIR) -j $(THREADS)
 
 # The project's own checks beside the sign-off command
-checks: kit-case
+checks: kit-case own-checks check-cases
 	@$(call check_layout,$(PNR_DIR)/$(DESIGN)_final.odb)
 	@env CHECK_DB=$(PNR_DIR)/$(DESIGN)_final.odb \
 	    $(call run_router,scripts/check_floorplan.tcl,$(PNR_DIR)/check_floorplan_final.log) \
 	    && tail -1 $(PNR_DIR)/check_floorplan_final.log || { grep FAIL $(PNR_DIR)/check_floorplan_final.log; exit 1; }
+
+include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off and continuous integration
@@ -330,7 +326,7 @@ signoff: kit synth finish
 TEST_STEPS := kit-case bench ci-flow floorplan-check floorplan-case eqcheck early
 
 bench: kit
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/test/signoff -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/test/signoff -j $(THREADS)
 
 test:
 	@passed=0; failed=0; \
@@ -344,4 +340,4 @@ test:
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/kit_case $(BUILD)/synth $(BUILD)/synth_lanes8 $(COUNT_DIR) $(PNR_DIR) \
-	       $(ECO_DIR) $(EQUIV_DIR) $(EARLY_DIR) $(HANDOFF_DIR) $(BUILD)/test
+	       $(EQUIV_DIR) $(EARLY_DIR) $(HANDOFF_DIR) $(BUILD)/test
