@@ -400,7 +400,10 @@ proc next_in_chain {net output} {
             if {[[$iterm getMTerm] getName] eq "SCD"} {
                 return [list flop $inst $inverted]
             }
-            if {[[$iterm getMTerm] getName] ne "A" || [[$inst getMaster] findMTerm B] ne "NULL"} {
+            # The gate that holds a scan output low outside scan mode is the
+            # only two-input cell a chain may pass, and only on its A pin
+            set output_gate [string match "scan_out_gate_*" [$inst getName]]
+            if {[[$iterm getMTerm] getName] ne "A" || ([[$inst getMaster] findMTerm B] ne "NULL" && !$output_gate)} {
                 continue
             }
             if {[set out [$inst findITerm X]] ne "NULL"} {
