@@ -11,20 +11,25 @@ no part in it and worked from the requirements and the plan alone. They worked
 concrete cases through it and reported only faults they could show with a
 failing case. Findings D1 to D13 came from that review, and D14 to D16 from a
 second review of the fixed plan, which looked at the crossing and the resets.
-Every finding is fixed in the design. The findings are listed in the following
-table.
+D17 was found after layout by the project's four-state reset simulation. Every
+finding is fixed in the design, and the fix column describes it as built. The
+findings are listed in the following table.
 
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
 | Item | Failing case                                   | Severity | Fix, or reason for none                | Covered by                     |
 +======+================================================+==========+========================================+================================+
-| D1   | With three read slots per channel in a         | Serious  | The window port belongs cycle by cycle | Testbench run at LANES = 8     |
-|      | 16-cycle frame and reads on demand, a channel  |          | to the channel the lane processes.     | with profiles through all four |
-|      | whose delay falls by 4 samples over the line   |          | Each channel caches two words and      | word-boundary phases and the   |
-|      | (23.2 samples at depth 0, whole delay 3, 2, 1  |          | reads a new one in its own cycle as    | steepest slopes of both signs. |
-|      | and 0 over depths 131 to 8190) needs a new     |          | the first pipeline stage. Writes use   | Assertions check that every    |
-|      | word in four output periods in a row. In one   |          | the cycles without a read, from a      | read reaches the output        |
-|      | of them it gets no slot, so the lane stalls or |          | write buffer.                          | exactly 10 + C cycles later    |
-|      | uses a stale sample.                           |          |                                        | and never waits.               |
+| D1   | With three read slots per channel in a         | Serious  | The window port belongs cycle by cycle | The testbench's boundary run   |
+|      | 16-cycle frame and reads on demand, a channel  |          | to the channel the lane processes.     | at the design's LANES = 4,     |
+|      | whose delay falls by 4 samples over the line   |          | Each channel caches two words and      | with profiles through all four |
+|      | (23.2 samples at depth 0, whole delay 3, 2, 1  |          | reads a new one in its own cycle as    | word-boundary phases and the   |
+|      | and 0 over depths 131 to 8190) needs a new     |          | the first pipeline stage. Writes use   | steepest slopes of both signs. |
+|      | word in four output periods in a row. In one   |          | the cycles without a read, from a      | Assertions check that every    |
+|      | of them it gets no slot, so the lane stalls or |          | write buffer.                          | read reaches the output        |
+|      | uses a stale sample.                           |          |                                        | exactly 10 + C cycles later    |
+|      |                                                |          |                                        | and never waits. The design at |
+|      |                                                |          |                                        | LANES = 8 was checked with the |
+|      |                                                |          |                                        | same bench in a separate build |
+|      |                                                |          |                                        | when LANES was chosen.         |
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
 | D2   | Measured from the first to the last beam_valid | Serious  | beam_cycles is the sum over lines of   | Workload run, which prints the |
 |      | of several lines, the throughput includes the  |          | each line's span plus one. The         | three FIGURE lines over whole  |
@@ -33,18 +38,18 @@ table.
 |      | MS/s per lane.                                 |          |                                        |                                |
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
 | D3   | After a write (request and acknowledge toggles | Serious  | Each side sees the other side's reset  | Crossing runs: each reset      |
-|      | both 1), a ring reset alone clears the request |          | through an indicator that the other    | alone and both together in     |
-|      | toggle. If the core's synchronizer resolves    |          | reset sets asynchronously. While it is | every cycle of a transfer in   |
-|      | one edge before its reset indicator, the core  |          | set, the side copies the synchronized  | both directions, from random   |
-|      | sees a new request and replays the held one,   |          | toggle into its reference and does not | start states, with a random    |
-|      | or writes the reset value to address 0. In the |          | act. The held request and response     | extra synchronizer cycle. No   |
-|      | mirror case a core reset during a request lets |          | registers have no reset.               | write may be replayed, lost    |
-|      | the ring report a lost write as done. Zero-    |          |                                        | silently or falsely            |
-|      | delay simulation shows neither.                |          |                                        | acknowledged.                  |
+|      | both 1), a ring reset alone clears the request |          | through a ready chain that the other   | alone and both together in     |
+|      | toggle. If the core's synchronizer resolves    |          | reset clears asynchronously. While its | every cycle of a transfer in   |
+|      | one edge before its reset indicator, the core  |          | indicator is set, the side copies the  | both directions, from random   |
+|      | sees a new request and replays the held one,   |          | synchronized toggle into its reference | start states, with a random    |
+|      | or writes the reset value to address 0. In the |          | and does not act. The held request and | extra synchronizer cycle. No   |
+|      | mirror case a core reset during a request lets |          | reply registers have no reset.         | write may be replayed, lost    |
+|      | the ring report a lost write as done.          |          |                                        | silently or falsely            |
+|      | Zero-delay simulation shows neither.           |          |                                        | acknowledged.                  |
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
-| D4   | Line B starts in cycle 50, during line A's     | Serious  | Every table fetch and window read      | Testbench run with line starts |
-|      | preload. A's fetches of cycles 48 and 49       |          | carries its line tag. Data of an ended | at every cycle offset across   |
-|      | return after B has emptied the next-entry      |          | line is dropped and counted in         | the preload and aborts in      |
+| D4   | Line B starts in cycle 50, during line A's     | Serious  | A line start marks every table fetch   | Testbench run with line starts |
+|      | preload. A's fetches of cycles 48 and 49       |          | and window read in flight as stale.    | at every cycle offset across   |
+|      | return after B has emptied the next-entry      |          | Its data is dropped and counted in     | the preload and aborts in      |
 |      | buffers, so two channels run two segments with |          | STALE_COUNT.                           | steady state, against the      |
 |      | the neighbouring position's delay and weight,  |          |                                        | reference model.               |
 |      | and their buffers look full, so the right      |          |                                        |                                |
@@ -65,13 +70,13 @@ table.
 |      | the cell area, and 6.4% of the 8% cap with the |          |                                        |                                |
 |      | sample inputs. The plan had no budget for it.  |          |                                        |                                |
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
-| D7   | At LANES = 4 the depth advances by 2 per       | Minor    | Line lengths, depths and zone ends     | Testbench run of the longest   |
-|      | output, so a line of 8191 outputs reaches      |          | count input samples, at most 8191, at  | line at the chosen LANES.      |
+| D7   | At LANES = 4 the depth advances by 2 per       | Minor    | Line lengths, depths and zone ends     | The testbench's long-line run  |
+|      | output, so a line of 8191 outputs reaches      |          | count input samples, at most 8191, at  | at LANES = 4.                  |
 |      | depth 16,380 and beam_depth wraps at output    |          | both values of LANES.                  |                                |
 |      | 4096.                                          |          |                                        |                                |
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
-| D8   | The 45 ns ring budgets against the 40 ns shift | Minor    | The ring budgets apply in func only.   | Shift-mode timing of the sign- |
-|      | period leave about -5.5 ns.                    |          | In shift the functional ports are      | off run.                       |
+| D8   | The 45 ns ring budgets against the 40 ns shift | Minor    | The ring budgets apply in func only.   | Shift-mode timing of the       |
+|      | period leave about -5.5 ns.                    |          | In shift the functional ports are      | sign-off run.                  |
 |      |                                                |          | constrained at 40% of the period.      |                                |
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
 | D9   | A core reset during a ring table write moves   | Minor    | The macros' inputs come from registers | Table-reset run: rst_n         |
@@ -80,16 +85,17 @@ table.
 |      | the macro's setup and hold window, so another  |          | a core reset.                          |                                |
 |      | entry can be written.                          |          |                                        |                                |
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
-| D10  | sg13g2_slgcp_1 exists only at x1. Eight scan-  | Minor    | At most six flops per gate, or a       | Clock checks of the sign-off   |
-|      | flop clock pins and about 80 um of wire give   |          | buffer after the gate.                 | run.                           |
-|      | 152 ps of slew at the typical corner, over 150 |          |                                        |                                |
-|      | ps.                                            |          |                                        |                                |
+| D10  | sg13g2_slgcp_1 exists only at x1. Eight        | Minor    | At most six flops per gate, or a       | Clock checks of the sign-off   |
+|      | scan-flop clock pins and about 80 um of wire   |          | buffer after the gate.                 | run.                           |
+|      | give 152 ps of slew at the typical corner,     |          |                                        |                                |
+|      | over 150 ps.                                   |          |                                        |                                |
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
-| D11  | The clock path from the pin to the far corner  | Minor    | The trunk runs on Metal5 and Metal4    | Insertion-delay script.        |
-|      | of the west strip is about 2.5 mm. With an x8  |          | with repeaters at least 250 um apart.  |                                |
-|      | buffer every 100 um it costs about 2.5 ns      |          |                                        |                                |
-|      | before the first branch, and over 3.0 ns in    |          |                                        |                                |
-|      | all.                                           |          |                                        |                                |
+| D11  | The clock path from the pin to the far corner  | Minor    | The clock is routed on Metal4 and      | Insertion-delay script.        |
+|      | of the west strip is about 2.5 mm. With an x8  |          | Metal5. As built, the tree builder     |                                |
+|      | buffer every 100 um it costs about 2.5 ns      |          | lays the trunk from the pin, since a   |                                |
+|      | before the first branch, and over 3.0 ns in    |          | trunk built by hand to the plan's      |                                |
+|      | all.                                           |          | shape (R10) left the gated branches    |                                |
+|      |                                                |          | unbalanced. R11 measured 2.13 ns.      |                                |
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
 | D12  | Adding four cluster partials, rounding,        | Minor    | Cluster-sum registers stand beside the | Placed timing at the slow      |
 |      | shifting and saturating in one stage is about  |          | reduction switch, so the wire has a    | corner.                        |
@@ -102,15 +108,15 @@ table.
 |      | aspect 1.4, too short once the gaps between    |          | redesigned and reviewed.               |                                |
 |      | back-to-back macros are added.                 |          |                                        |                                |
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
-| D14  | After one completed write (LINE_LENGTH = 2000) | Serious  | Each domain's own reset also sets its  | Crossing runs, with odd and    |
-|      | the ring's request toggle is 1. A core reset   |          | indicator, through a settle counter of | even numbers of transfers      |
-|      | alone clears the core's synchronizer and       |          | at least 6 cycles after release, until | before each reset alone and an |
-|      | reference to 0 and LINE_LENGTH to its reset    |          | the toggle synchronizer has refilled   | access in the first cycle      |
-|      | value, while the ring's toggle stays 1. The    |          | and the reference has copied it. No    | after each reset ends.         |
-|      | core's indicator is set only by a ring reset,  |          | request is started or accepted before  |                                |
-|      | so it is clear, and about two clocks after     |          | then.                                  |                                |
-|      | release the core sees 1 against 0 and repeats  |          |                                        |                                |
-|      | the old write. In the mirror case a ring reset |          |                                        |                                |
+| D14  | After one completed write (LINE_LENGTH = 2000) | Serious  | The toggle chains have no reset, so a  | Crossing runs, with odd and    |
+|      | the ring's request toggle is 1. A core reset   |          | domain's own reset leaves them full,   | even numbers of transfers      |
+|      | alone clears the core's synchronizer and       |          | and its reference copies the toggle at | before each reset alone and an |
+|      | reference to 0 and LINE_LENGTH to its reset    |          | the first edge after release. The      | access in the first cycle      |
+|      | value, while the ring's toggle stays 1. The    |          | core's own reset also clears its       | after each reset ends.         |
+|      | core's indicator is set only by a ring reset,  |          | indicator's last two flops, which hold |                                |
+|      | so it is clear, and about two clocks after     |          | requests off for two cycles, and the   |                                |
+|      | release the core sees 1 against 0 and repeats  |          | ring node cannot take a request until  |                                |
+|      | the old write. In the mirror case a ring reset |          | a whole frame has arrived.             |                                |
 |      | alone, with the acknowledge toggle at 1,       |          |                                        |                                |
 |      | completes the next read at once with stale     |          |                                        |                                |
 |      | data. After an even number of transfers        |          |                                        |                                |
@@ -127,7 +133,7 @@ table.
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
 | D16  | The other domain's indicator changes           | Serious  | The indicator passes two more flops of | Crossing runs, with each reset |
 |      | asynchronously inside running logic. With the  |          | the receiving clock, without           | asserted in every cycle of a   |
-|      | core enabling a write to the 13-bit            |          | asynchronous set, before any logic     | transfer.                      |
+|      | core enabling a write to the 13-bit            |          | asynchronous clear, before any logic   | transfer.                      |
 |      | LINE_LENGTH shadow and ring_rst_n falling near |          | uses it. The toggle passes four flops, |                                |
 |      | that clk edge, the indicator removes the write |          | so it cannot overtake the indicator.   |                                |
 |      | enable inside the setup window, so some bits   |          |                                        |                                |
@@ -136,6 +142,13 @@ table.
 |      | ring node's state machine into an illegal      |          |                                        |                                |
 |      | state.                                         |          |                                        |                                |
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+| D17  | Every scan chain ends on a flop without reset, | Minor    | The stitching drives each scan_out[k]  | The project's four-state reset |
+|      | and stitching connected that flop straight to  |          | through an AND of the chain's last     | simulation of the finished     |
+|      | its scan_out port in place of the RTL's tie to |          | flop and scan_mode, so scan_out is 0   | netlist.                       |
+|      | 0. The four-state reset simulation of the      |          | outside scan mode.                     |                                |
+|      | finished netlist found all nine scan outputs   |          |                                        |                                |
+|      | unknown after both resets.                     |          |                                        |                                |
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
 
 
 -------------------------------------------------------------------------------
@@ -143,13 +156,15 @@ table.
 -------------------------------------------------------------------------------
 
 The reviewers also worked the following items through and found no fault: the
-table preload (64 fetches, last data in cycle 86), the minimum segment length,
-the ten-stage pipeline count, the window depth against a delay spread of about
-103 samples, pin counts and pitch on every edge, routing along the bands, the
-port budgets, static IR drop with TopMetal1 supply pins, case analysis of
-``scan_en`` and ``scan_mode`` across the modes, and scan chains inside one clock
-domain without lockup latches. The Arandal-RXBF Specification derives these
-figures.
+table preload (64 fetches, last data in cycle 86), the minimum segment length
+(12 samples of depth, which is 6 outputs at LANES = 4 and 12 at LANES = 8), the
+ten-stage pipeline count, the window depth against a delay spread of about 103
+samples, pin counts and pitch on every edge, routing along the bands, the port
+budgets, static IR drop with TopMetal1 supply pins, case analysis of ``scan_en``
+and ``scan_mode`` across the modes, and scan chains inside one clock domain
+without lockup latches. As built, the last preload data arrives 89 or 90 cycles
+after ``line_begin``, which the first step still follows by at least 112 cycles.
+The Arandal-RXBF Specification derives these figures.
 
 -------------------------------------------------------------------------------
 3  Status of the covering runs
@@ -157,4 +172,5 @@ figures.
 
 The table names the test or run that covers each finding. Their results are
 recorded with the runs, and a finding counts as closed only when its covering
-run has passed on the design as built.
+run has passed on the design as built. The four-state reset simulation that
+covers D17 passed on the finished netlists of runs R12 and R17.

@@ -7,14 +7,16 @@ Arandal-RXBF Integration Notes
 -------------------------------------------------------------------------------
 
 ``rxbf`` is a hard block of one level, with ten 256x48 SRAM macros and about
-32,000 standard cells from the approved list of IHP SG13G2. It sits between the
-on-die front end, which delivers 32 channels at 34 MS/s, and the envelope and
-scan-conversion block, and it is programmed over the chip's register ring. The
-outline is a rectangle 1.4 times taller than wide. Its size is fixed at RTL
-freeze from 52% starting utilization, estimated at 1,463 um by 2,048 um, and
-the LEF abstract of the hand-off gives the frozen figure and every pin position.
-The ports, the line protocol and the registers are defined in the Arandal-RXBF
-Interface, and the floorplan in the Arandal-RXBF Specification, section 9.
+45,800 standard cells from the approved list of IHP SG13G2, built with four
+lanes (LANES = 4). It sits between the on-die front end, which delivers 32
+channels at 34 MS/s, and the envelope and scan-conversion block, and it is
+programmed over the chip's register ring. The outline is a rectangle 1.4 times
+taller than wide, sized for 52% starting utilization. The first four-lane layout
+run (R11) gave a core of 1,562.9 by 2,188.6 um. The outline is frozen at RTL
+freeze, computed from the synthesis of the frozen RTL, and the LEF abstract of
+the hand-off gives the frozen figure and every pin position. The ports, the
+line protocol and the registers are defined in the Arandal-RXBF Interface, and
+the floorplan in the Arandal-RXBF Specification, section 10.
 
 -------------------------------------------------------------------------------
 2  Ports and budgets
@@ -45,7 +47,8 @@ the south edge and is static.
 
 The envelope block can rely on the fixed output timing of the Interface,
 section 5. Output n of a line leaves exactly 4 (L + n) + 16 cycles after its
-line start, with no stall, so depth can be tagged by cycle count as well as by
+line start, with no stall. At LANES = 4 one output leaves every 8 cycles and the
+depth advances by 2, so depth can be tagged by cycle count as well as by
 ``beam_depth``.
 
 -------------------------------------------------------------------------------
@@ -142,10 +145,13 @@ Chain   Clock         Contents
 In the functional mode ``scan_mode`` and ``scan_en`` must be held at 0. In the
 shift mode ``scan_mode`` is held at 1, ``scan_en`` enables the shift, and both
 clocks run at 25 MHz. ``scan_mode`` also makes each reset act straight from its
-pin. The chains contain no lockup latch, since the approved list has none, so
-the chip must not join chain 8 to a chain on ``clk`` without a lockup element of
-its own. The chain lengths are set when the chains are stitched and are listed
-in the sign-off record.
+pin. Each ``scan_out[k]`` leaves through an AND gate with ``scan_mode``, so the
+scan outputs are 0 in functional use, also during and after a reset, although
+every chain ends on a flop without reset. The chains contain no lockup latch,
+since the approved list has none, so the chip must not join chain 8 to a chain
+on ``clk`` without a lockup element of its own. The chain lengths are set when
+the chains are stitched and are listed in the sign-off record. In run R12 the
+chains on ``clk`` held 1975 or 1976 flops and chain 8 held 252.
 
 -------------------------------------------------------------------------------
 8  Hand-off

@@ -22,13 +22,14 @@ Two top-level parameters are visible at the interface.
 =============  ==========  ====================================================
 Parameter      Value       Meaning
 =============  ==========  ====================================================
-LANES          8 (or 4)    Lanes of the datapath
+LANES          4 (or 8)    Lanes of the datapath
 RING_NODE      6'h05       Node address on the register ring
 =============  ==========  ====================================================
 
 From LANES follow C = 32 / LANES, the number of ``clk`` cycles between
-outputs (4 or 8), and STEP = 8 / LANES, the depth advance per output (1 or 2).
-Either value gives 4.25 MS/s of beam samples per lane at 136 MHz.
+outputs, and STEP = 8 / LANES, the depth advance per output. At LANES = 4, C is
+8 and STEP is 2, and at LANES = 8 they are 4 and 1. Either value gives
+4.25 MS/s of beam samples per lane at 136 MHz.
 
 Cycles are counted on rising edges. A signal is said to be "in cycle k" when it
 holds that value at rising edge k. Inputs are sampled at that edge, and an
@@ -39,8 +40,8 @@ For a line, edge 0 is the edge at which ``line_start`` is sampled high.
 2  Ports
 -------------------------------------------------------------------------------
 
-Every output comes straight from a flip-flop. The ports are listed in the
-following table.
+Every functional output comes straight from a flip-flop. The ports are listed
+in the following table.
 
 ==================  =====  ===  ========  ===============================================
 Port                Width  Dir  Clock     Function
@@ -62,12 +63,15 @@ Port                Width  Dir  Clock     Function
 ``scan_mode``       1      in             Test mode, 0 in functional use
 ``scan_en``         1      in             Scan shift enable, 0 in functional use
 ``scan_in``         9      in             Scan chain inputs, chain 8 on ring_clk
-``scan_out``        9      out            Scan chain outputs
+``scan_out``        9      out            Scan chain outputs, 0 while ``scan_mode`` is 0
 ==================  =====  ===  ========  ===============================================
 
 Samples are two's complement. Channel c (0 to 31) belongs to sample window c/4
 and to cluster c/8. The scan ports have no function while ``scan_mode`` and
-``scan_en`` are 0.
+``scan_en`` are 0. Each ``scan_out[k]`` is the AND of the last flop of chain k
+and ``scan_mode``, so it reads 0 whenever ``scan_mode`` is 0, also during and
+after a reset. In the RTL, before the chains are stitched, ``scan_out`` is tied
+to 0.
 
 -------------------------------------------------------------------------------
 3  Line protocol and sample capture
@@ -221,8 +225,8 @@ program. A program is valid when, over the whole line and every channel:
 * the read position moves by 0 to 2 STEP samples from one output of a channel to
   the next;
 * every used segment is at least 12 samples of depth long, and every zone end
-  exceeds the previous one by at least 12 samples, which is 12 outputs at
-  LANES = 8 and 6 outputs at LANES = 4.
+  exceeds the previous one by at least 12 samples, at either value of LANES.
+  That is 6 outputs at LANES = 4 and 12 outputs at LANES = 8.
 
 With a valid program POSITION_ERROR_COUNT stays 0. Outside these rules the data
 of the affected outputs is undefined while their timing (section 5) still holds,
@@ -357,9 +361,8 @@ means that the tables keep their contents through either reset. Unused bits
 read 0 and ignore writes. A write to a read-only register is done (status 00)
 and has no effect. Every other address is unmapped.
 
-CONFIG is answered by the ring side, so it reads 16'h2008 in bits 15:0 and
-8'h10 in bits 23:16 (32'h0010_2008 at LANES = 8, 32'h0010_2004 at LANES = 4)
-also while the core is in reset.
+CONFIG is answered by the ring side, so it reads 32'h0010_2004 at LANES = 4
+(32'h0010_2008 at LANES = 8) also while the core is in reset.
 
 7.2  Control, shadowing and status
 ==================================
@@ -377,9 +380,14 @@ The five counters are 16 bits wide and saturate at 16'hFFFF. LINE_COUNT counts
 every line start that is not ignored, lines with N = 0 included. A read returns
 the count at the moment the read is served in the core.
 
-STALE_COUNT is a diagnostic. How much it grows at a line start depends on the
-fetch and read pipelines and is not defined. It stays 0 until the second line
-start after a core reset.
+STALE_COUNT counts the work in flight that a line start drops. It adds every
+window read issued in cycle 1 of the new line or in the two cycles before it,
+counted as the read reaches the lane's cache stage (at most LANES in one cycle),
+and every table fetch whose data returns for an ended line (at most one per
+table in one cycle). Which reads and fetches are in flight depends on the
+internal pipelines (Specification, section 5.4), so the amount that one line
+start adds is not defined. The count stays 0 until the second line start after
+a core reset.
 
 7.4  Table access
 =================

@@ -8,30 +8,64 @@ Arandal-RXBF Specification
 
 Arandal-RXBF (level and top module ``rxbf``) is the 32-channel receive
 beamformer of the portable ultrasound chip. It is implemented flat on IHP SG13G2
-with the approved cell list, at 136 MHz (7.35 ns) on the slow corner. The front
-end delivers 32 channels of 12-bit samples at 34 MS/s, one set every fourth
-``clk`` cycle. Each lane reads delayed samples of its channels from the sample
-windows, interpolates them at 1/16 sample, weights them and accumulates them. A
-reduction switch adds the cluster partials into one 24-bit beam sample per input
-sample. Tables and line parameters arrive over the chip's register ring on
-``ring_clk``.
+with the approved cell list and ten RM_IHPSG13_1P_256x48_c2_bm_bist macros, at
+136 MHz (7.35 ns) on the slow corner. The front end delivers 32 channels of
+12-bit samples at 34 MS/s, one set every fourth ``clk`` cycle. Each lane reads
+delayed samples of its channels from the sample windows, interpolates them at
+1/16 sample, weights them and accumulates them. A reduction switch adds the
+cluster partials into one 24-bit beam sample per input sample. Tables and line
+parameters arrive over the chip's register ring on ``ring_clk``.
 
 LANES sizes the datapath. It must divide the 32 channels evenly and give every
-cluster the same number of lanes, so its legal values are 4 and 8. At LANES = 8
-a lane carries C = 4 channels and one output leaves every 4 cycles. At
-LANES = 4 a lane carries C = 8 channels, one output leaves every 8 cycles and the
-depth advances by 2. Both give 4.25 MS/s per lane. Six lanes would leave some
-lanes with six channels and 3.8 MS/s, below the requirement. The plan is
-LANES = 8 at about 32,000 cells and ten RM_IHPSG13_1P_256x48_c2_bm_bist macros.
-LANES is fixed after the first synthesis at the value whose cell count is
-nearest 32,000, and the runs record that synthesis.
+cluster the same number of lanes, so its legal values are 4 and 8. The design
+uses LANES = 4 (section 2). A lane then carries C = 8 channels, one output
+leaves every 8 cycles and the depth advances by 2. At LANES = 8 a lane carries
+C = 4 channels and one output leaves every 4 cycles. Both give 4.25 MS/s per
+lane. Six lanes would leave some lanes with six channels and 3.8 MS/s, below the
+requirement.
 
 Everything seen at the ports and registers, including the arithmetic bit for
 bit, is defined in the Arandal-RXBF Interface. This document gives the design
 behind it and derives its limits.
 
 -------------------------------------------------------------------------------
-2  Units and data flow
+2  Sizing
+-------------------------------------------------------------------------------
+
+LANES was set after the first full synthesis of the RTL (flat, approved cells,
+slow corner) to the legal value whose cell count is nearest the planned 32,000
+cells. The two counts are given in the following table.
+
+=======  ===  ========  ==================
+LANES    C    Cells     Above 32,000
+=======  ===  ========  ==================
+8        4    58,517    26,517
+4        8    46,198    14,198
+=======  ===  ========  ==================
+
+Four lanes are nearer, so the design uses LANES = 4. Its count stays above the
+planned figure and is reported as it is, neither padded nor cut. LANES = 8
+remains a legal build of the same RTL. The latest synthesis of the current RTL
+gives about 45,800 cells at LANES = 4 (45,777 in runs R12 to R17).
+
+A build that keeps each unit as a module gave the counts by unit at LANES = 8
+in the following table. The tables with the delay and apodization states, and
+the ring node with its registers, make up the rest. Logic is optimized across
+the unit borders in that build, so the flat count remains the design's size.
+
+=======================  ======  =======
+Unit                     Count   Cells
+=======================  ======  =======
+Lane                     8       26,560
+Capture                  4       3,239
+Window                   8       3,221
+Reduction switch         1       2,196
+Line sequencer           1       601
+Input registers          1       386
+=======================  ======  =======
+
+-------------------------------------------------------------------------------
+3  Units and data flow
 -------------------------------------------------------------------------------
 
 Data flows from the west edge through the capture stages into the windows, from
@@ -56,32 +90,36 @@ Tables                   2         Profile and apodization SRAMs, fetch
 Reduction switch         1         Cluster sums, rounding, shift, saturation,
                                    ``beam_*`` registers
 Line sequencer           1         Line start, output timing, depth count,
-                                   abort and error counters
+                                   abort and error events
 Ring node and registers  1         Forwarding and decode on ``ring_clk``,
-                                   crossing, registers, table access
+                                   crossing, registers, five counters, table
+                                   access
 =======================  ========  ============================================
 
 Cluster k contains capture k, windows 2k and 2k+1 and LANES/4 lanes, and owns
 channels 8k to 8k+7. Each window's read data fans out to the lanes of its
-cluster. At LANES = 8 lane l carries the four channels of window l. At
-LANES = 4 the lane of cluster k carries all eight. Lane l processes channel
-l C + phi in phase phi of each output period, and all lanes run in lockstep.
+cluster. At LANES = 4 the single lane of cluster k carries all eight channels,
+phases 0 to 3 in window 2k and phases 4 to 7 in window 2k+1. At LANES = 8 lane l
+carries the four channels of window l. Lane l processes channel l C + phi in
+phase phi of each output period, and all lanes run in lockstep.
 
 The line sequencer drives one step interface to the delay and apodization units.
 It asks for the state of phase phi of every lane, and the units answer one cycle
 later with {di, f} and the weight for every lane. At each line start it sends a
-one-cycle ``line_begin`` with a new two-bit line tag, which makes the tables
-drop the old state and preload the new line.
+one-cycle ``line_begin``, which makes the tables clear their channel states,
+mark every fetch in flight as stale and preload the new line.
 
 -------------------------------------------------------------------------------
-3  Pipeline and latency
+4  Pipeline and latency
 -------------------------------------------------------------------------------
 
 Output n leaves in cycle T(n) = 4 (L + n) + 16 of its line (Interface,
-section 5). The read of the lane's phase-0 channel for output n is issued in
-cycle T(n) - (10 + C), and the read of phase phi follows phi cycles later. The
-path from that read to the output takes exactly 10 + C cycles and never waits
-for a slot. Its stages are given in the following table.
+section 5). Cycle 0 is the cycle in which ``line_start`` is sampled at the pin,
+and the registered line start acts in cycle 1. The read of the lane's phase-0
+channel for output n is issued in cycle T(n) - (10 + C), that is 18 cycles
+ahead at LANES = 4 (14 at LANES = 8), and the read of phase phi follows phi
+cycles later. The path from that read to the output takes exactly 10 + C cycles
+and never waits for a slot. Its stages are given in the following table.
 
 ==============================  ======  =======================================
 Stage                           Cycles  Content
@@ -90,25 +128,32 @@ SRAM access                     1       Address and enable at the macro
 Read data register              1       Register at the macro's pins
 Cache                           1       lo and hi words of the channel
 Select                          1       x[i] and x[i + 1] from the two words
-Interpolation                   1       17-bit weighted sum
-Weight multiply                 2       17 x 16 bits, two stages
+Interpolation                   1       16-bit weighted sum
+Weight multiply                 2       16 x 16 bits, signed by unsigned,
+                                        carry-save rows then the final add
 Accumulation                    C       Sum over the lane's C channels
 Cluster sum                     1       Register beside the reduction switch
-Reduction switch                1       Sum, round, shift, saturate
-Output register                 1       ``beam_*``
+Reduction switch                1       Sum and rounding
+Output register                 1       Shift, saturation, ``beam_*``
 ==============================  ======  =======================================
 
-The cluster-sum registers stand beside the switch, so the wire from each cluster
-(up to 1.1 mm) has a cycle of its own. A word that stays cached serves later
-outputs of the channel without a new read. Before the first output of a line
-every channel primes its cache with two reads, the first one output period (C
-cycles) ahead of the regular read.
+The step that asks the tables for a channel's state comes four cycles ahead of
+that channel's read. The four cycles hold the table answer, the read position,
+the cache decision and the port register. The cluster-sum registers stand beside
+the switch, so the wire from each cluster (up to 1.1 mm) has a cycle of its own.
+A word that stays cached serves later outputs of the channel without a new read.
+
+Before the first output of a line every channel primes its cache. A priming
+period, one output period (C cycles) ahead of output 0, reads the word that
+holds the channel's first sample, and output 0 then reads the word after it.
+The priming step of phase 0 is in cycle 4L + 2 - 2C, and its read is in cycle
+4L + 6 - 2C, which is T(0) - 10 - 2C.
 
 -------------------------------------------------------------------------------
-4  Memories and port schedules
+5  Memories and port schedules
 -------------------------------------------------------------------------------
 
-4.1  Memories
+5.1  Memories
 =============
 
 The ten macros are RM_IHPSG13_1P_256x48_c2_bm_bist behind the wrapper
@@ -125,10 +170,10 @@ Apodization table            {p[4:0], zone[2:0]}         Zone fields
 
 Each channel has 64 words, that is 256 samples, in its window. The macros'
 address, data and enable inputs come from registers without asynchronous reset
-that are cleared through ``core_srst_n`` (section 8.2), so a reset never moves
+that are cleared through ``core_srst_n`` (section 9.2), so a reset never moves
 them near a clock edge and never writes a word.
 
-4.2  Window port
+5.2  Window port
 ================
 
 In every cycle of the output period the window port belongs to the channel that
@@ -137,53 +182,81 @@ in its own cycle, as the first stage of that output's pipeline. No other read
 can claim that cycle, so a read never waits and never meets another read.
 
 A channel needs at most one read per output because its read position moves by
-at most 2 STEP samples per output (Interface, section 4.7). At LANES = 8 the
-move is at most 2 samples. When the word index of a channel moves to m', its
-position is at most 4m' + 1, because it was below 4m' one output earlier. The
-next move of the index needs a position of 4m' + 4, three samples on, which
-takes at least two outputs. A channel at LANES = 8 therefore reads in at most
-every second output period. At LANES = 4 the move is at most 4 samples, so it reads at
-most once per period, and the window's channels own only four of the eight
-cycles of the period.
+at most 2 STEP samples per output (Interface, section 4.7). At LANES = 4 the
+move is at most 4 samples, which crosses at most one word boundary. At
+LANES = 8 the move is at most 2 samples. When the word index of a channel moves
+to m', its position is at most 4m' + 1, because it was below 4m' one output
+earlier. The next move of the index needs a position of 4m' + 4, three samples
+on, which takes at least two outputs. In steady state a channel at LANES = 8
+therefore reads in at most every second output period. The exception is a line
+start, where the priming read, the read of output 0 and a read of output 1 can
+follow one another. A channel then still reads in at most three of any four
+consecutive output periods.
 
 Writes take the cycles without a read. The four channels of a window complete
-their words in the same cycle, once every 16 cycles, and the capture stage holds
-them in a write buffer. Any 8 consecutive cycles contain at most 4 reads of a
-window at either value of LANES. At LANES = 8 each channel has two turns in
-them and reads in one at most, and at LANES = 4 each channel has one turn. The
-four writes therefore finish within 8 cycles of the words being complete, well
-inside the 16-cycle frame. Over a 16-cycle frame a window makes at most 8 reads and 4
-writes, within the sixteen cycles that the requirements give each port.
+their words in the same cycle, once every 16 cycles, and the capture stage
+loads them into a write buffer. The first write of a batch can use the load
+cycle itself. Any 8 consecutive cycles hold at most 4 reads of a window at
+LANES = 4, where each channel has one turn in them, and in steady state at
+LANES = 8, where each channel has two turns and reads in one at most. The four
+writes then finish within 8 cycles of the load.
 
-The write latency W, from the edge that samples the last sample of a word to the
-edge that writes the word, is budgeted at 12 cycles: one each for the input
-register and the packing register, up to 8 in the write buffer, and 2 to spare.
-Section 7 uses that figure.
+At a line start at LANES = 8 that rule does not hold. The priming reads and the
+reads of outputs 0 and 1 can fill 12 consecutive cycles, so a window can see
+12 reads in 16 cycles. No 16 cycles hold more, by the three-in-four rule above.
+The four writes still fit, because a loading batch can use its load cycle, and
+every batch is written before the next one loads. Over a 16-cycle frame a window
+therefore makes at most 12 reads and 4 writes, within the sixteen cycles that
+the requirements give each port.
 
-4.3  Table port
+The write latency W runs from the edge that samples the last sample of a word
+at the pin to the edge that writes the word. It is 2 cycles at least, one for
+the input register and one for the port register, plus the cycles that the word
+waits in the buffer. W is at most 9 cycles at LANES = 4, and at LANES = 8
+outside a line start. At a line start at LANES = 8 the last word of a batch can
+wait 15 cycles, so W reaches 17. Section 8 takes the larger figure.
+
+5.3  Table port
 ===============
 
-Each table port runs a frame of 4 cycles. Slots 0, 1 and 2 serve fetches, in
-round-robin order over the channels whose next-entry buffer is empty. Slot 3
-serves ring reads and writes, so ring access never costs the datapath a fetch.
-Every fetch carries the line tag, and data that returns for an older line is
-dropped and counted.
+Each table port runs a frame of 4 cycles. Three cycles of each frame serve
+fetches, in round-robin order over the channels whose current or next entry is
+empty. The fourth serves ring reads and writes, so ring access never costs the
+datapath a fetch. A fetch passes the grant, the port register, the macro access
+and the read register, and its data is written to the channel state four cycles
+after the grant.
 
 At ``line_begin`` each table loads entries 0 and 1 of all 32 channels, 64
-fetches. Three fetches per frame place the 63rd fetch in cycle 82 and the 64th
-in cycle 84 after ``line_begin``, and its data is registered in cycle 86. The
-sequencer issues ``line_begin`` at least 110 cycles before the first step,
-which leaves 24 cycles in hand.
+fetches. The arbiter grants nothing in the ``line_begin`` cycle, so the 64th
+grant comes 85 or 86 cycles after it, and the last data is written 89 or 90
+cycles after it, depending on the slot in which ``line_begin`` falls. The
+sequencer must leave at least 110 cycles between ``line_begin`` and the first
+step, 20 more than the preload takes, and section 8 shows that it does.
 
-When a channel moves to a new segment or zone, its next-entry buffer empties
-and one fetch refills it. If all 32 channels change together, the 32 fetches
-take 11 frames, and the last data returns 46 cycles after the first change.
-Segments and zones are at least 12 samples of depth long (Interface, section
-4.7), which is 12 output periods at LANES = 8 and 6 at LANES = 4, or 48 cycles
-at either value. Every refill therefore lands before the channel's next change.
+When a channel moves to a new segment or zone, its next-entry buffer empties and
+one fetch refills it. If all 32 channels change at the same output, the 32
+fetches take about 11 frames, and the last data is written 46 or 47 cycles after
+the first change. Segments and zones are at least 12 samples of depth long
+(Interface, section 4.7), which is 6 outputs of 8 cycles at LANES = 4 and 12
+outputs of 4 cycles at LANES = 8, 48 cycles at either value. Every refill
+therefore lands before the channel's next change.
+
+5.4  Line starts
+================
+
+A line start acts in cycle 1 of the new line. The old line's output due in
+cycle 0 still leaves, because the pin itself stops the output registers from
+cycle 1 on. In the lanes the line start clears every stage, and each window
+read issued in cycle 1 or in the two cycles before it is marked stale. When such
+a read reaches the cache stage its data is dropped and it is counted, at most
+one per lane in a cycle. In the tables, ``line_begin`` (cycle 2) clears the live
+bit of every fetch between the grant and the return. Such a fetch is dropped and
+counted when it returns, at most one per table in a cycle. STALE_COUNT adds both
+counts. Fetching starts only at the first ``line_begin`` after a core reset, so
+the count stays 0 until the second line start.
 
 -------------------------------------------------------------------------------
-5  Arithmetic widths
+6  Arithmetic widths
 -------------------------------------------------------------------------------
 
 The widths follow from the ranges of the Interface, section 4.5, and no sum can
@@ -193,7 +266,7 @@ overflow. The least width of each value is given in the following table.
 Value                       Range                                  Bits
 ==========================  =====================================  ==========
 Sample x                    -2048 to 2047                          12 signed
-Interpolated y              -32768 to 32752                        17 signed
+Interpolated y              -32768 to 32752                        16 signed
 Weight                      0 to 65535                             16
 Product q                   -2,147,450,880 to 2,146,402,320        32 signed
 Lane or cluster partial     below 2^34 in magnitude (8 channels)   35 signed
@@ -205,14 +278,15 @@ Read position i             at most 8191 + 255 = 8446              14
 ==========================  =====================================  ==========
 
 The interpolated sample is a convex combination of two samples scaled by 16, so
-it stays within 16 times the sample range. The product is then below 2^31 in
+it stays within 16 times the sample range and fits 16 bits exactly. The lane
+forms it as 16 x0 + (x1 - x0) f modulo 2^16. The product is below 2^31 in
 magnitude. The sum of 32 products is below 2^36, since 32 x 32768 x 65535 is
 less than 2^36. The segment end is compared only with depths up to 8191, and
 grows only after a depth has reached it, so it never exceeds 8191 + 8191 and its
 14 bits cannot wrap.
 
 -------------------------------------------------------------------------------
-6  Delay accuracy
+7  Delay accuracy
 -------------------------------------------------------------------------------
 
 The delay accumulator d holds 20 fraction bits. The slope is stored with the
@@ -226,7 +300,7 @@ next. The start itself is quantized to 1/64 sample, at most 1/128 with
 rounding, and the two errors together stay below 1/64 sample.
 
 -------------------------------------------------------------------------------
-7  Bounds on the line latency
+8  Bounds on the line latency
 -------------------------------------------------------------------------------
 
 The line latency L (in samples) must let the newest sample of every output reach
@@ -236,14 +310,15 @@ L <= min(di) + 240. The derivation follows.
 
 Output n of a channel with read position i = n + di reads word m + 1 with
 m = i >> 2, whose last sample is 4m + 7 <= n + di + 7. That sample is sampled in
-cycle 4 (n + di + 7) and written W = 12 cycles later at most (section 4.2). The
+cycle 4 (n + di + 7) and written W = 17 cycles later at most (section 5.2). The
 earliest read of the word is the priming read, T(n) - 10 - 2C. The condition
 
-    4 (n + di + 7) + 12 <= 4 (L + n) + 16 - 10 - 2C
+    4 (n + di + 7) + 17 <= 4 (L + n) + 16 - 10 - 2C
 
-gives L >= di + 8.5 + C/2, that is di + 10.5 at LANES = 8 and di + 12.5 at
-LANES = 4. The rule L >= max(di) + 16 keeps at least 3.5 samples (14 cycles) in
-hand.
+gives L >= di + 9.75 + C/2, that is di + 13.75 at LANES = 4 and di + 11.75 at
+LANES = 8. The rule L >= max(di) + 16 keeps at least 2.25 samples (9 cycles) in
+hand. The words that wait longest at a line start hold samples near sample L,
+which no read needs that early, so the margin is larger in practice.
 
 The window holds 64 words per channel. Word m + 1 is overwritten by word
 m + 65, which is complete when sample 4m + 263 >= n + di + 260 arrives and is
@@ -256,16 +331,17 @@ gives L <= di + 259. The rule L <= min(di) + 240 keeps 19 samples in hand. Both
 rules together allow a delay spread of 224 samples across the aperture, against
 the 103 samples that the probe geometry needs.
 
-The lower bound L >= 32 comes from the preload. With L = 32, T(0) is cycle 144,
-and the first step of the line, one cycle ahead of the first priming read, falls
-no earlier than cycle 117 (LANES = 4). ``line_begin`` must come at least 110
-cycles before it, by cycle 7, which the registered ``line_start`` allows.
+The lower bound L >= 32 comes from the preload. ``line_begin`` is in cycle 2,
+and the priming step of phase 0 in cycle 4L + 2 - 2C, four cycles ahead of the
+priming read. At L = 32 and LANES = 4 the gap is 112 cycles (120 at
+LANES = 8), against the 110 that the sequencer must leave for the preload
+(section 5.3).
 
 -------------------------------------------------------------------------------
-8  Clocks, resets and crossings
+9  Clocks, resets, crossings and test
 -------------------------------------------------------------------------------
 
-8.1  Clocks
+9.1  Clocks
 ===========
 
 The clocks are given in the following table.
@@ -278,13 +354,13 @@ Clock         func      shift     Domain
 ============  ========  ========  ==========================================
 
 The two clocks are asynchronous. The ``clk`` tree is built from the pin at
-mid-height on the east edge with buffers of at most x8 and a fanout of at most
-8. Its trunk runs on Metal5 and Metal4 to the centre of each cluster region and
-of the control band, with repeaters at least 250 um apart. The path from the pin
-to the far corner of the west strip is 1.46 mm across and 1.02 mm up, about
-2.5 mm. Repeaters every 100 um would spend about 2.5 ns of the 3.0 ns on that
-path before its first branch. The targets of the tree are given in the
-following table.
+mid-height on the east edge with buffers of at most x8, and each leaf drives at
+most eight sinks, the Liberty fanout limit. The tree builder lays the trunk from
+the pin on Metal4 and Metal5. A trunk built by hand to the centre of each band
+(run R10) left the gated branches unbalanced and was dropped. Each macro has a
+clock buffer of its own beside its clock pin, fed from the tree net that brings
+it closest to a lead of 0.1 ns over the registers' mean. The targets of the
+tree are given in the following table.
 
 =========================================  ==============================================
 Item                                       Target
@@ -297,94 +373,139 @@ Clock gate load                            At most six flops, or a buffer after 
 =========================================  ==============================================
 
 The clock gate exists only as sg13g2_slgcp_1, which drives eight scan-flop
-clock pins and 80 um of wire at 152 ps, so a gate serves at most six flops
-directly. ``ring_clk`` has a small tree of its own at the east end of the
-control band.
+clock pins and 80 um of wire at 152 ps, so a gate with more than six loads gets
+an sg13g2_buf_4 after it. ``ring_clk`` has a small tree of its own at the east
+end of the control band. Run R17 measured 0.299 ns of spread over every sink
+and the macros 0.05 to 0.17 ns early at the slow corner, and run R11 measured
+2.13 ns of insertion delay.
 
-8.2  Resets
+9.2  Resets
 ===========
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through a
 two-flop synchronizer (``rxbf_reset_sync``) in their own domain. In
 ``scan_mode`` the synchronizer is bypassed and the pin drives the reset. The
-top level makes three reset nets:
+reset nets of the top level are given in the following table.
 
-* ``core_rst_n``, the synchronized core reset, asynchronous in assertion;
-* ``core_srst_n`` (``rxbf_reset_sync_full``), synchronous in assertion and
-  release, used as a synchronous reset by every register that reaches a table
-  or window macro's address, data or enable pins, and by all logic feeding those
-  registers;
-* ``ring_rst_n_s``, the synchronized ring reset.
+================  ===========================  ===================================
+Net               Made by                      Used by
+================  ===========================  ===================================
+``core_rst_n``    ``rxbf_reset_sync``,         CONTROL, shadow registers,
+                  asynchronous assertion       counters, ``beam_*`` registers,
+                                               the ring side's indicator of a
+                                               core reset
+``core_srst_n``   ``rxbf_reset_sync_full``,    Every register that reaches a
+                  synchronous assertion and    table or window macro's address,
+                  release                      data or enable pins, the logic
+                                               feeding them, and the core side
+                                               of the crossing, as a synchronous
+                                               reset
+``ring_rst_n_s``  ``rxbf_reset_sync`` on       Ring node, forward FIFO, ring side
+                  ``ring_clk``                 of the crossing, the core side's
+                                               indicator of a ring reset
+================  ===========================  ===================================
 
 Each reset must be held for at least 500 ns with both clocks running
 (Interface, section 8). The longest thing a reset must reach while still
-asserted is the other domain's indicator (section 8.3). A core reset sets the
+asserted is the other domain's indicator (section 9.3). A core reset clears the
 ring side's first two indicator flops at once, and the two further flops carry
-it to the ring logic within two ``ring_clk`` edges, which the logic acts on at
-the third, at most 300 ns after assertion. The table port needs three ``clk``
-edges to enter its synchronous reset. 500 ns is five ``ring_clk`` periods and 68
+it to the ring node within two ``ring_clk`` edges, which the node acts on at the
+third, at most 300 ns after assertion. The table port needs three ``clk`` edges
+to enter its synchronous reset. 500 ns is five ``ring_clk`` periods and 68
 ``clk`` periods, which covers both with two ring periods to spare.
 
-After release, each side's own indicator holds off requests for at least 6
-cycles of its clock, and the ring side's indicator of a core reset stays set for
-at least four ``ring_clk`` edges, 300 ns or more. The core has settled by then,
-after 2 synchronizer cycles and 6 settle cycles (about 60 ns). The ring side
-therefore answers with status 01 until at most 16 ``ring_clk`` cycles after the
-release, as the interface states.
+After a core reset, ``core_rst_n`` rises two ``clk`` edges after ``rst_n``, and
+the ring side's indicator clears four ``ring_clk`` edges after that. Requests
+other than to CONFIG are therefore answered with status 01 until about five
+``ring_clk`` cycles after ``rst_n`` rises, within the 16 that the interface
+allows. The core side accepts requests within a few ``clk`` cycles of its
+release, long before. After a ring reset, the core side's indicator clears four
+``clk`` edges after ``ring_rst_n_s`` rises, and the node can take its first
+request only after a whole frame has arrived.
 
-8.3  Crossing
+9.3  Crossing
 =============
 
-Register and table accesses cross from ``ring_clk`` to ``clk`` as a held
-request with a toggle, and come back as a held response with an acknowledge
-toggle. The rules are these:
+Register and table accesses cross from ``ring_clk`` to ``clk`` in
+``rxbf_ring_cdc`` as a held request with a request toggle, and come back as a
+held reply with an acknowledge toggle. The held request and reply registers have
+no reset. Each receiving side compares the last flop of the toggle's chain with
+a reference flop, which copies it at every edge, and a difference is a new
+request or reply. The core accepts a request only while its indicator of a ring
+reset is clear. The ring node takes a reply only while it waits for one, and an
+indicator of a core reset takes precedence there. The four chains are given in
+the following table.
 
-* The held request and response registers have no reset.
-* A toggle passes four flops of the receiving clock, two synchronizer flops and
-  two more, before the receiver compares it with its reference.
-* Each side sees the other side's reset through an indicator made of two flops
-  that the other reset sets asynchronously, followed by two flops without
-  asynchronous set that only the side's own reset clears. No logic uses the
-  indicator before it has passed all four.
-* Each side's own reset also sets its indicator, through a settle counter of at
-  least 6 cycles after its own release, so that the toggle synchronizer has
-  refilled and the reference has copied it before a request is started or
-  accepted.
-* While its indicator is set, a side copies the synchronized toggle into its
-  reference and does not act on it. The ring side answers new requests with
-  status 01, and ends a pending one with status 01 after a core reset or drops
-  it after its own reset.
+==================  ================  ================  =========================================
+Chain               Into              Flops             Reset
+==================  ================  ================  =========================================
+Request toggle      ``clk``           Two-flop          None
+                                      synchronizer and
+                                      two more
+Acknowledge toggle  ``ring_clk``      Two-flop          None
+                                      synchronizer and
+                                      two more
+Ring ready          ``clk``           Two-flop          Synchronizer cleared asynchronously by
+                                      synchronizer      ``ring_rst_n_s``, the two further flops
+                                      with input 1,     cleared synchronously by
+                                      and two more      ``core_srst_n``
+Core ready          ``ring_clk``      Two-flop          Synchronizer cleared asynchronously by
+                                      synchronizer      ``core_rst_n``, the two further flops
+                                      with input 1,     without reset
+                                      and two more
+==================  ================  ================  =========================================
 
-A reset sets the first two flops of the other side's indicator at once, so the
-indicator reaches the logic after two edges, while a toggle changed by the same
-reset needs four. The toggle therefore cannot overtake the indicator.
+The indicator of the other side's reset is set while the last flop of its ready
+chain is 0. The other side's reset clears the first two flops at once, so the
+indicator reaches the logic within two edges. A toggle changed by the same reset
+needs four edges, so it cannot overtake the indicator. While its indicator is
+set, a side copies the synchronized toggle into its reference and does not act
+on it. The ring node then answers new requests with status 01 and ends a
+pending one with status 01.
+
+A side's own reset clears its toggle and its reference but leaves the toggle
+chain from the other side full, because that chain has no reset. The reference
+copies the chain at the first edge after release. On the core side the own
+reset also clears the ready chain's two further flops, which hold the indicator
+set for two cycles after release, so the reference has copied the toggle before
+a request can be accepted. On the ring side the node needs eight cycles after
+release to receive a request frame, and its reference has copied the
+acknowledge toggle long before. A request pending at a ring reset is dropped.
 
 A request takes about 8 ``ring_clk`` cycles from its last byte to the response.
 Raising the toggle takes one or two ``ring_clk`` cycles, the crossing four
 ``clk`` cycles, the table slot and read up to seven ``clk`` cycles, and the way
 back four ``ring_clk`` edges.
 
-8.4  Scan
+9.4  Scan
 =========
 
 Scan is full scan with clock gating. The clock gates are sg13g2_slgcp_1 behind
 ``rxbf_clock_gate`` with the test enable on ``scan_en``, so every flop is
 clocked during shift. The gates sit on register banks with a common enable:
-packing registers, cache words, delay and weight states, and idle lanes. The
-chains are given in the following table.
+packing registers, cache words, delay and weight states, and the lane pipeline.
+The chains are given in the following table, with their lengths in run R12.
 
-======  ============  ====================================================
-Chain   Clock         Flops
-======  ============  ====================================================
-0 to 7  ``clk``       The core flops, stitched by location, balanced
-8       ``ring_clk``  Ring node, forward FIFO, ring side of the crossing
-======  ============  ====================================================
+======  ============  ===============================================  ==========
+Chain   Clock         Flops                                            Length
+======  ============  ===============================================  ==========
+0 to 7  ``clk``       The core flops, by stripes from west to east     1975, 1976
+8       ``ring_clk``  Ring node, forward FIFO, ring side of crossing   252
+======  ============  ===============================================  ==========
 
 Chains stay inside one clock domain, because the approved list has no latch for
 a lockup. No chain ends on the first stage of a synchronizer. The flops are
 swapped for scan flops after the floorplan and stitched by location after the
-first global placement, and both clocks shift at 25 MHz. The chain lengths are
-set then and come from the stitching run.
+first global placement. The core flops are split into eight stripes of equal
+count from west to east, and each chain runs north along the west half of its
+stripe and back south along the east half, so that it starts and ends at its
+pins on the south edge. Both clocks shift at 25 MHz.
+
+Every chain ends on a flop without reset. The stitching therefore drives each
+``scan_out[k]`` through an sg13g2_and2_1 of the chain's last flop and
+``scan_mode``, in place of the RTL's tie to 0, so that ``scan_out`` is 0 outside
+scan mode. The eight core gates share one sg13g2_buf_2 on ``scan_mode``, and
+the gates and buffer are kept through repair.
 
 The modes are given in the following table.
 
@@ -400,47 +521,54 @@ since the functional budgets of the limits hold in func only. ``scan_en`` is
 timed as an input and gets a buffer tree of its own.
 
 -------------------------------------------------------------------------------
-9  Floorplan
+10  Floorplan
 -------------------------------------------------------------------------------
 
-9.1  Outline
-============
+10.1  Outline
+=============
 
-The outline is a rectangle 1.4 times taller than wide, sized at RTL freeze so
-that the synthesized standard-cell area plus the ten macros fill 52% of it.
-With the first estimate of 0.85 mm2 of cells and 10 x 596.48 x 118.78 um =
-0.708 mm2 of macros, the derivation gives the figures in the following table.
+The outline is a rectangle 1.4 times taller than wide, sized so that the
+synthesized standard-cell area plus the ten macros fill 52% of it, and rounded
+to the 0.48 um site and the 3.78 um row. The floorplan script computes it from
+the netlist that it reads. The plan's first estimate of 0.85 mm2 of cells gave
+a core of about 1,463 by 2,048 um. The figures of the first four-lane run (R11,
+1.07 mm2 of cells) are derived in the following table, with
+10 x 596.48 x 118.78 um = 0.708 mm2 of macros.
 
-===================  ==========================================  ============
-Item                 Derivation                                  Estimate
-===================  ==========================================  ============
-Core area            (0.85 + 0.708) / 0.52                       3.00 mm2
-Core width           square root of (3.00 / 1.4)                 1,463 um
-Core height          1.4 x width                                 2,048 um
-Macro column height  10 x 118.78 um                              1,188 um
-Band height          (2,048 - 1,188 - 4 g) / 5                   172 - 0.8 g um
-East region width    1,463 - 60 - 596.48                         807 um
-===================  ==========================================  ============
+===================  ===========================================  ===============
+Item                 Derivation                                   R11
+===================  ===========================================  ===============
+Core area            (1.07 + 0.708) / 0.52                        3.42 mm2
+Core width           square root of (3.42 / 1.4), in sites        1,562.9 um
+Core height          1.4 x width, in rows                         2,188.6 um,
+                                                                  579 rows
+Macro column         two end macros of 32 rows, four back-to-     320 rows
+                     back pairs of 64 rows
+Back-to-back gap     64 rows less two macros                      4.36 um
+Band height          (579 - 320) / 5, in whole rows               51 rows,
+                                                                  192.8 um
+East region width    1,562.9 - 60 - 596.48                        906.4 um
+===================  ===========================================  ===============
 
-Here g is the gap between back-to-back macros, set in the floorplan script.
-The sizes are rounded to the 3.78 um row and the 0.48 um site. The frozen
-outline replaces these estimates at RTL freeze, computed by the same formula
-from the cell area of the synthesis run at freeze, and the run record gives it.
+The outline is frozen at RTL freeze, which has not yet happened. The frozen
+outline will be computed by the same script from the synthesis of the frozen
+RTL, and the run record will give it.
 
-The band height must be at least 120 um. At zero gap that holds while the
-synthesized cell area is at least 0.48 mm2, 44% below the estimate, and bands of
-150 um hold down to 0.69 mm2. If the frozen outline gives less than 120 um, the
-floorplan is redesigned and reviewed before layout goes on.
+The band height must be at least 120 um, and the floorplan script stops below
+that. With the row rounding above, 120 um bands hold while the synthesized cell
+area is at least about 0.52 mm2, and bands of 150 um, the plan's aim, down to
+about 0.73 mm2. If the frozen outline gives less than 120 um, the floorplan is
+redesigned and reviewed before layout goes on.
 
-9.2  Macros and bands
-=====================
+10.2  Macros and bands
+======================
 
 The ten macros stand in one column against the west strip. Each blocks Metal1
 to Metal4 and has its pins on its lower edge. They are paired so that the pin
 edges of a pair face a band of logic between them: the lower macro is mirrored
-(MX) and the upper one is unrotated (R0). A pair is 2 x 118.78 + 172 = 410 um
-high. From south to north the column holds the pairs and bands in the following
-table.
+(MX) and the upper one is unrotated (R0). A pair with its band is
+2 x 118.78 + 192.8 = 430.4 um high at R11. From south to north the column holds
+the pairs and bands in the following table.
 
 =====  ==========  ==============  =================
 Pair   Band        Lower (MX)      Upper (R0)
@@ -453,60 +581,87 @@ Pair   Band        Lower (MX)      Upper (R0)
 =====  ==========  ==============  =================
 
 The control band lies at mid-height. Capture and the window logic sit in the
-cluster bands. The lanes of a cluster, with their delay and weight states, sit
-in the east region at the height of their band. The reduction switch and the
-output registers sit at mid-height against the east edge. The ring node,
-registers and crossing sit at the east end of the control band. Vertical
-signals cross the macro column only in the west strip and the east region,
-because Metal5, the only free layer over a macro, runs horizontally.
+cluster bands. Soft keep-outs hold the placer 40 um off each macro's pin edge
+and 10 um off its ends. Vertical signals cross the macro column only in the west
+strip and the east region, because Metal5, the only free layer over a macro,
+runs horizontally. The placement guides are given in the following table.
 
-The west strip is 60 um wide and 2,048 um high. It holds the 385 input
-registers, about 26,500 um2 of scan flops in 123,000 um2, which leaves most of
-its area and tracks to the sample bus.
+=======================  =================================================  ==============
+Cells                    Region                                             Kept
+=======================  =================================================  ==============
+Sample registers (385)   West strip, 50 um wide up to the macros' end       Throughout
+                         keep-out, closed to other cells
+Reduction switch         350 um wide against the east edge, ending at       Throughout
+                         mid-height, sized for 40% density
+Lane and its states      East region of its cluster's zone, bounded         First global
+                         halfway to the next band                           placement
+Ring node and registers  350 um wide against the east edge, from            First global
+                         mid-height to the top of the control zone          placement
+``line_start`` register  Top row under its pin, fixed                       Throughout
+=======================  =================================================  ==============
 
-9.3  Pins
-=========
+The lane and ring guides are removed after the first global placement, which is
+then repeated incrementally, because kept regions act as fences for every other
+cell. With these guides (run R16) 73 to 96% of each lane's delay and weight
+states stayed in its zone.
 
-The pins are grouped by interface on the edges given in the following table.
+The west strip is 60 um wide and 2,188.6 um high at R11. Its 385 sample
+registers take about 26,500 um2 of scan flops in 131,000 um2, which leaves most
+of its area and tracks to the sample bus.
 
-======  =====  =======================================================  =======
+10.3  Pins
+==========
+
+The pins are grouped by interface on the edges given in the following table,
+with the pitches of R11.
+
+======  =====  =======================================================  ========
 Edge    Pins   Ports                                                    Pitch
-======  =====  =======================================================  =======
-West    385    ``smp_data`` in channel order from the south,            4.3 um
-               ``smp_valid`` at mid-height
-East    60     ``beam_*`` (38), ring (18), ``ring_clk``,                4 um
-               ``ring_rst_n``, ``clk``, ``rst_n``
-North   1      ``line_start``, above the east region                    none
-South   20     ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``    10 um
-======  =====  =======================================================  =======
+======  =====  =======================================================  ========
+West    385    ``smp_data`` in channel order from the south,            5.7 um
+               ``smp_valid`` at mid-height, over the core height
+East    60     ``clk``, ``rst_n`` at mid-height, ``beam_*`` (38)        4 um
+               below, ring ports (18), ``ring_clk``, ``ring_rst_n``
+               above
+North   1      ``line_start``, above the middle of the east region      none
+South   20     ``scan_in[k]`` and ``scan_out[k]`` side by side in       6 um
+               each chain's eighth of the edge, chain 8 near the
+               east end, ``scan_en`` and ``scan_mode`` in the middle
+======  =====  =======================================================  ========
 
-Each cluster's 96 sample pins spread over the 410 um of its macro pair, which
-gives 4.3 um, about ten Metal3 tracks per pin. The 60 east pins span 240 um at
-mid-height, within the control pair, with ``clk`` at the centre. The
+The side pins are on Metal3 and the end pins on Metal4. The sample pins are
+spread evenly over the core height, so each cluster's 96 bits enter near its
+band. ``clk`` and ``rst_n`` stand 12 um apart, and the beam and ring groups
+start 12 and 24 um from mid-height, all within the control pair. The
 ``line_start`` register stands at the north edge, and its delay is part of the
 fixed 16 cycles of T(n).
 
 -------------------------------------------------------------------------------
-10  Power grid
+11  Power grid
 -------------------------------------------------------------------------------
 
-Signals use Metal1 to Metal5, and the grid uses Metal5 and TopMetal1. The
-standard-cell rails on Metal1 connect through via stacks to vertical TopMetal1
-straps. Horizontal Metal5 straps tie the TopMetal1 straps together and cross
-each macro's VDD!, VDDARRAY! and VSS! pins on Metal4. The block's supply pins
-are the TopMetal1 straps. Nothing is drawn on TopMetal2, which belongs to the
-chip, so its rule for wide parallel lines does not arise inside the block, and a
-project script checks that the GDS holds no TopMetal2 shape.
+Signals use Metal1 to Metal5, and the grid uses Metal1 rails, Metal5 and
+TopMetal1. The standard-cell rails (0.44 um on Metal1) connect through via
+stacks to vertical TopMetal1 straps, 2.2 um wide at a 50.4 um pitch and centred
+in the core, so that the rail ends at either edge are equally near a strap.
+Over each macro, horizontal Metal5 straps, 2.0 um wide at a 20 um pitch, cross
+its VDD!, VDDARRAY! and VSS! pins on Metal4 and connect them to the TopMetal1
+straps. Elsewhere Metal5 is left to signals. VDDARRAY! shares the core supply.
+The block's supply pins are the TopMetal1 straps. Nothing is drawn on TopMetal2,
+which belongs to the chip, so its rule for wide parallel lines does not arise
+inside the block, and a project script checks that the GDS holds no TopMetal2
+shape.
 
 The static drop is limited to 2% of the supply on each rail, 24 mV at the
 nominal 1.2 V. At this single level the whole budget is the block's. Drops at
 the chip and block levels add, so a chip integrator must share the 2% between
 the chip grid and the block, and the block's measured drop tells how much is
-left for the chip. The strap widths and pitches are set in the grid script, and
-the static analysis of the sign-off run gives the drop.
+left for the chip. Run R17 read 0.23% on VDD and 0.31% on VSS, from the flow's
+own analysis at the typical corner with default activity. The sign-off run
+gives the figure that counts.
 
 -------------------------------------------------------------------------------
-11  Timing budgets
+12  Timing budgets
 -------------------------------------------------------------------------------
 
 The main budgets follow from the clock, the macros and the port budgets of the
@@ -543,5 +698,5 @@ through the write-buffer select logic, and the macros take up to 0.2 ns of early
 clock. The sample inputs take about 1.3%. Scan adds about 16 um2 to each flop
 (sg13g2_dfrbp_1 at 52.6 um2, sg13g2_sdfrbp_1 at 68.9 um2), and the tree and
 repairs add about 15%, which the 52% starting utilization allows for. These
-figures are estimates from the first area estimate and the Liberty views, and
-the routed runs give the measured ones.
+figures are estimates made before layout. Run R17 measured 3.96% of hold
+buffers after routing, and the routed runs keep the measured figures.
