@@ -24,8 +24,8 @@ module rxbf_tables #(
     input  wire                tbl_write,
     input  wire [7:0]          tbl_index,
     input  wire [47:0]         tbl_wdata,
-    output reg                 tbl_done,
-    output reg  [47:0]         tbl_rdata,
+    output wire                tbl_done,
+    output wire [47:0]         tbl_rdata,
     output wire                tbl_busy,
     output reg  [1:0]          cnt_stale_fetch_inc
 );
@@ -45,8 +45,9 @@ module rxbf_tables #(
         end
     end
 
-    // Fetching waits for the first line, so that no preload is under way
-    // when it starts and none of its fetches are counted as stale.
+    // Fetches wait for the first line after a reset. A preload started at
+    // reset could still be running when that line starts, and its fetches
+    // would then be counted as stale.
     always @(posedge clk) begin
         if (!core_srst_n) begin
             fetch_enable <= 1'b0;
@@ -71,6 +72,9 @@ module rxbf_tables #(
 
     wire ring_take = pending && !pending_issued && (slot == 2'd3);
 
+    // A request in the cycle of tbl_done is taken, as the old one ends there
+    wire accept = tbl_req && (!pending || ring_return);
+
     always @(posedge clk) begin
         if (!core_srst_n) begin
             pending        <= 1'b0;
@@ -78,7 +82,7 @@ module rxbf_tables #(
             pending_apod   <= 1'b0;
             pending_write  <= 1'b0;
             pending_index  <= 8'd0;
-        end else if (tbl_req && !pending) begin
+        end else if (accept) begin
             pending        <= 1'b1;
             pending_issued <= 1'b0;
             pending_apod   <= tbl_apod;
@@ -91,8 +95,9 @@ module rxbf_tables #(
         end
     end
 
+    // Write data of both macros
     always @(posedge clk) begin
-        if (tbl_req && !pending) begin
+        if (accept) begin
             pending_wdata <= tbl_wdata;
         end
     end
@@ -102,16 +107,15 @@ module rxbf_tables #(
             ring_port   <= 1'b0;
             ring_access <= 1'b0;
             ring_return <= 1'b0;
-            tbl_done    <= 1'b0;
         end else begin
             ring_port   <= ring_take;
             ring_access <= ring_port;
             ring_return <= ring_access;
-            tbl_done    <= ring_return;
         end
     end
 
     assign tbl_busy = pending;
+    assign tbl_done = ring_return;
 
     // ------------------------------------------------------------------------
     // Profile table
@@ -249,11 +253,9 @@ module rxbf_tables #(
     // Ring read data and counters
     // ------------------------------------------------------------------------
 
-    always @(posedge clk) begin
-        if (ring_return && !pending_write) begin
-            tbl_rdata <= pending_apod ? apod_data : profile_data;
-        end
-    end
+    // The read register holds the ring's entry only in the cycle of tbl_done,
+    // because the fetch in the following slot overwrites it.
+    assign tbl_rdata = pending_apod ? apod_data : profile_data;
 
     // The step comes from registers on the synchronous reset, so the answer's
     // valid follows the same reset and never drops ahead of the step.
