@@ -318,9 +318,14 @@ include scripts/checks.mk
 # Sign-off and continuous integration
 # ----------------------------------------------------------------------------
 
+# The own checks run even where the sign-off command fails. The command
+# stands on a line of its own, so that make -n only prints it.
+SIGNOFF_STATUS := $(BUILD)/signoff.status
+
 signoff: kit synth finish
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) checks
+	@signoff run $(SIGNOFF_CONFIG) -j $(THREADS) && echo 0 > $(SIGNOFF_STATUS) || echo 1 > $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory checks
+	@exit $$(cat $(SIGNOFF_STATUS))
 
 # Each step runs even after a failure, and the last line counts them
 TEST_STEPS := kit-case bench ci-flow floorplan-check floorplan-case eqcheck early
