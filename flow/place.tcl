@@ -112,6 +112,14 @@ source $flow_dir/scan_stitch.tcl
 save_stage 5_2_stitched
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every switching port gets its own buffer, so that the outside load and
+# driver meet one known cell. Clock inputs and constant ports are left out.
+buffer_ports -inputs -outputs
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
