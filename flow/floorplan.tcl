@@ -39,11 +39,12 @@ set row_height [microns [$site getHeight]]
 # outline to it after scan and repair have grown the cells
 odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
 
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_sites  [expr {round(sqrt($core_area / $core_aspect) / $site_width)}]
-set core_width  [expr {$core_sites * $site_width}]
-set core_rows   [expr {round($core_width * $core_aspect / $row_height)}]
-set core_height [expr {$core_rows * $row_height}]
+# The outline is frozen; the synthesized area only reports the fill it gives
+set core_width  [expr {$frozen_core_sites * $site_width}]
+set core_height [expr {$frozen_core_rows * $row_height}]
+set core_rows   $frozen_core_rows
+puts [format "outline: core %.2f by %.2f um, filled %.1f%% by the synthesized cells and macros" \
+    $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # The core's corner stands on the site and row grid
 set margin_x   [expr {ceil($core_margin / $site_width) * $site_width}]
@@ -109,6 +110,25 @@ foreach {band lower upper} $bands {
 }
 
 cut_rows -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+
+# The rows left between an end macro and the core edge are blocked. A cell
+# there joins its n-well to the wells at the macro's edge, which the kit's
+# deck then reads as wells of another net too close together (NW.b1).
+set core_y1 $margin_y
+set core_y2 [expr {$margin_y + $core_height}]
+dict for {role inst} $macros {
+    set box [$inst getBBox]
+    set x1 [expr {[microns [$box xMin]] - $end_keepout}]
+    set x2 [expr {[microns [$box xMax]] + $end_keepout}]
+    set y1 [microns [$box yMin]]
+    set y2 [microns [$box yMax]]
+    if {$core_y2 - $y2 < $band_height_min} {
+        odb::dbBlockage_create $block [dbu $x1] [dbu $y2] [dbu $x2] [dbu $core_y2]
+    }
+    if {$y1 - $core_y1 < $band_height_min} {
+        odb::dbBlockage_create $block [dbu $x1] [dbu $core_y1] [dbu $x2] [dbu $y1]
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Keep-outs

@@ -119,6 +119,9 @@ save_stage 5_2_stitched
 # driver meet one known cell. Clock inputs and constant ports are left out.
 buffer_ports -inputs -outputs
 
+# Supplies of the scan output gates and the port buffers
+global_connect
+
 # ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------

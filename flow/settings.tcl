@@ -53,6 +53,12 @@ set site_name           CoreSite
 set core_utilization    0.52
 set core_aspect         1.4
 set core_margin         10.0
+
+# Outline frozen at RTL freeze: the synthesized cells and the ten macros of
+# the frozen RTL (1,777,786 um2) fill 52.0% of a core of 3256 sites by 579
+# rows, 1562.88 by 2188.62 um
+set frozen_core_sites   3256
+set frozen_core_rows    579
 set west_strip_width    60.0
 set back_gap_min        4.0
 set band_height_min     120.0
