@@ -331,7 +331,7 @@ signoff: kit synth finish
 TEST_STEPS := kit-case bench ci-flow floorplan-check floorplan-case eqcheck early
 
 bench: kit
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/test/signoff -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/test/signoff -j $(THREADS)
 
 test:
 	@passed=0; failed=0; \
