@@ -12,9 +12,10 @@ lanes (LANES = 4). It sits between the on-die front end, which delivers 32
 channels at 34 MS/s, and the envelope and scan-conversion block, and it is
 programmed over the chip's register ring. The outline is a rectangle 1.4 times
 taller than wide, sized for 52% starting utilization. The first four-lane layout
-run (R11) gave a core of 1,562.9 by 2,188.6 um. The outline is frozen at RTL
-freeze, computed from the synthesis of the frozen RTL, and the LEF abstract of
-the hand-off gives the frozen figure and every pin position. The ports, the
+run (R11) gave a core of 1,562.9 by 2,188.6 um. The RTL was frozen at commit
+f1f901f, and the outline frozen with it is a die of 1,583.04 by 2,211.30 um
+around a core of 1,562.88 by 2,188.62 um. The LEF abstract of the hand-off
+gives every pin position. The ports, the
 line protocol and the registers are defined in the Arandal-RXBF Interface, and
 the floorplan in the Arandal-RXBF Specification, section 10.
 

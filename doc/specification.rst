@@ -550,9 +550,12 @@ Band height          (579 - 320) / 5, in whole rows               51 rows,
 East region width    1,562.9 - 60 - 596.48                        906.4 um
 ===================  ===========================================  ===============
 
-The outline is frozen at RTL freeze, which has not yet happened. The frozen
-outline will be computed by the same script from the synthesis of the frozen
-RTL, and the run record will give it.
+The RTL was frozen at commit f1f901f. Its synthesis gives 45,600 cells and
+1,777,786 um2 of cells and macros, which fill 52.0% of a core of 3,256 sites
+by 579 rows, that is 1,562.88 by 2,188.62 um (3.421 mm2). The die adds a
+margin of 10.08 um in x and 11.34 um in y on each side, for 1,583.04 by
+2,211.30 um (3.501 mm2). This outline is now fixed in the flow's settings,
+and the derivation above holds for it with the R11 figures unchanged.
 
 The band height must be at least 120 um, and the floorplan script stops below
 that. With the row rounding above, 120 um bands hold while the synthesized cell
