@@ -109,7 +109,7 @@ foreach {band lower upper} $bands {
     set band_start [expr {$band_start + $band_rows + $pair_rows}]
 }
 
-cut_rows -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+cut_rows -halo_width_x $macro_row_halo_x -halo_width_y $macro_row_halo
 
 # The rows left between an end macro and the core edge are blocked. A cell
 # there joins its n-well to the wells at the macro's edge, which the kit's

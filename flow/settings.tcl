@@ -66,6 +66,10 @@ set band_height_min     120.0
 # Placement rows stop this far from every macro edge
 set macro_row_halo      2.0
 
+# Rows stop further from a macro's east and west sides, so that a cell's
+# n-well stays 1.8 um clear of the wells at the macro's edge (NW.b1)
+set macro_row_halo_x    4.0
+
 # Soft keep-out in front of each macro's pin edge, and beside its ends
 set mouth_keepout       40.0
 set end_keepout         10.0
