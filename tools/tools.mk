@@ -47,7 +47,7 @@ gatesyn ref --top $(DESIGN) -G LANES=$(2) --threads $(THREADS) \
 endef
 
 # run_equivalence WORK_DIR: the folder holds job.yaml and its inputs in in/
-run_equivalence = cd $(1) && eqcheck --config job.yaml > eqcheck.out 2>&1
+run_equivalence = cd $(1) && eqcheck --config job.yaml > equivalence.out 2>&1
 
 EQUIV_JOB := tools/eqcheck/flow.yaml
 
