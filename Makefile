@@ -20,7 +20,7 @@ endif
 include tools/tools.mk
 
 .PHONY: all kit kit-case synth synth-lanes8 counts floorplan place cts route finish picture \
-        handoff eco ci-flow floorplan-check floorplan-case eqcheck early checks bench signoff test clean FORCE
+        handoff eco ci-flow floorplan-check floorplan-case equivalence early checks bench signoff test clean FORCE
 
 all: finish
 
@@ -278,7 +278,7 @@ floorplan-case: place
 	@echo "floorplan-case: refused as expected: $$(grep -m1 '^FAIL' $(PNR_DIR)/floorplan_case.log)"
 
 # Equivalence of the placed netlist, scan chains stitched, with the RTL
-EQUIV_DIR := $(BUILD)/eqcheck
+EQUIV_DIR := $(BUILD)/equivalence
 PLACED_NETLIST := $(PNR_DIR)/5_3_placed.v
 
 $(EQUIV_DIR)/inputs.sha: FORCE $(PLACED_NETLIST) $(NETLIST)
@@ -294,10 +294,10 @@ $(EQUIV_DIR)/verdict: $(EQUIV_DIR)/inputs.sha
 	@cp $(firstword $(LIB_SLOW)) $(EQUIV_DIR)/in/cells.lib
 	@cp $(SRAM_LIB_SLOW) $(EQUIV_DIR)/in/sram.lib
 	@cp $(EQUIV_JOB) $(EQUIV_DIR)/job.yaml
-	@$(call run_equivalence,"$$(realpath $(EQUIV_DIR))") || { tail -5 $(EQUIV_DIR)/eqcheck.out; exit 1; }
-	@tail -1 $(EQUIV_DIR)/eqcheck.out | tee $@
+	@$(call run_equivalence,"$$(realpath $(EQUIV_DIR))") || { tail -5 $(EQUIV_DIR)/equivalence.out; exit 1; }
+	@tail -1 $(EQUIV_DIR)/equivalence.out | tee $@
 
-eqcheck: $(EQUIV_DIR)/verdict
+equivalence: $(EQUIV_DIR)/verdict
 
 # Constraints and taps of the placed design in every mode and corner
 EARLY_DIR := $(BUILD)/early
@@ -328,7 +328,7 @@ signoff: kit synth finish
 	@exit $$(cat $(SIGNOFF_STATUS))
 
 # Each step runs even after a failure, and the last line counts them
-TEST_STEPS := kit-case bench ci-flow floorplan-check floorplan-case eqcheck early
+TEST_STEPS := kit-case bench ci-flow floorplan-check floorplan-case equivalence early
 
 bench: kit
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/test/signoff -j $(THREADS)
