@@ -39,18 +39,21 @@ R17    41cb6ff     finish     +0.859    0.000     +0.071    0         0    2,200
 R18    f1f901f     signoff    +0.728    0.000     +0.028    1         0    2,201,518   signoff_first.rst
 R19    f1f901f     finish     +0.845    0.000     +0.064    --        0    2,198,925   signoff_first.rst
 R20    f1f901f     finish     +0.804    0.000     +0.069    4         0    --          signoff_first.rst
-R21    f1f901f     signoff    +0.740    0.000     +0.035    1         0    2,193,027   signoff_final.rst
+R21    f1f901f     signoff    +0.694    0.000     +0.019    1         0    2,193,027   signoff_final.rst
+R22    f1f901f     signoff    +0.866    0.000     +0.026    1         0    2,192,990   signoff_final.rst
 =====  ==========  =========  ========  ========  ========  ========  ===  ==========  ========================
 
 Hold in brackets is before the clock tree, with ideal clocks, and is not
 repaired at that stage. Runs up to R10 are at eight lanes, the others at
-the chosen four lanes. R18 and R21 are whole sign-off runs on the Makefile's
+the chosen four lanes. R18, R21 and R22 are whole sign-off runs on the Makefile's
 build, whose WNS and hold are the command's over both modes and all corners;
 the other figures are the flow's own. R19 adds the port buffers, R20 the
-blocked end rows, and R21 is the present flow at the frozen RTL and outline. R13 is the ECO stage on a
+blocked end rows, R21 is the first run at the frozen RTL and outline, and
+R22, with rows cut 4 um from the macros' sides, is the present flow and the
+one that signed off. R13 is the ECO stage on a
 routed design that a test case had broken. R9 and R11 used the
 approved views that the project's own kit step writes, the others a copy
-made with the same list of 21 removed cells. R21's placed design is shown
+made with the same list of 21 removed cells. R22's placed design is shown
 below (macros green).
 
 .. image:: rxbf_placed.png
