@@ -19,9 +19,10 @@ project's own layout checks passed on the same database. `signoff/pending`
 lists no open item.
 
 The figures below come from run R22 (RTL frozen at commit f1f901f, layout
-flow at commit 7ae11a6, sign-off configuration at commit 900e6b8), recorded in `runs/signoff.csv` and
-`runs/signoff_final.rst`. Clock tree, hold buffer, TopMetal2, scan and reset
-figures come from the project's own checks on the same database.
+flow at commit 7ae11a6, sign-off configuration at commit 900e6b8). They are
+recorded in `runs/signoff.csv` and in the run record of R21 and R22 in
+`runs/`. The clock tree, hold buffer, TopMetal2, scan and reset figures come
+from the project's own checks on the same database.
 
 | Target | Limit | Measured (R22) |
 |---|---|---|
@@ -80,11 +81,12 @@ one runs. `build/` holds every result and is not part of the repository.
 
 ## Documents
 
-- `doc/specification.rst`: the design, its units, schedules, budgets, floorplan and clocking
-- `doc/interface.rst`: ports, line protocol, ring frames, registers and arithmetic
-- `doc/design_review.rst`: the review of the plan and its findings
-- `doc/integration.rst`: notes for chip integration
-- `runs/README.rst`: the table of layout and sign-off runs and their records
+The documents in `doc/` are the Arandal-RXBF Specification (the design, its
+units, schedules, budgets, floorplan and clocking), the Arandal-RXBF
+Interface (ports, line protocol, ring frames, registers and arithmetic), the
+Arandal-RXBF Design Review and the Arandal-RXBF Integration Notes. `runs/`
+holds the table of layout and sign-off runs and a record of each run that
+decided something.
 
 ## Open items
 
