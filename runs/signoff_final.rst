@@ -59,6 +59,11 @@ clocked 0.018 to 0.130 ns early (at most 0.2 ns), hold buffers 4.03% of the
 cell area (at most 8%), no TopMetal2 shape, nine scan chains shifted, and no
 output unknown after reset.
 
+After R22, ``make signoff`` ran as one command in a fresh clone at commit
+c85ce45 (41 minutes): ``SIGNOFF PASS rxbf: 29 passed``, with the
+record check holding all 21 figures of ``runs/signoff.csv`` and the
+project's own checks and their failing cases passing.
+
 3. Unchecked
 ============
 
