@@ -2,7 +2,8 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# Planned size is about 32,000 cells at LANES = 8; this is the ceiling
+# Planned size was about 32,000 cells; the first synthesis gave 46,198 at
+# LANES = 4, the value chosen. This is the ceiling
 cells = 64000
 
 # Targets hold at slow with OCV; hold is also checked at fast
@@ -107,3 +108,9 @@ load_ff = 20
 figure = "msps_per_lane"
 value  = "bench_beam_samples * 136.0 / (bench_beam_cycles * bench_lanes)"
 min    = 4.25
+
+# Outline frozen at RTL freeze: a core 1.4 times taller than wide at 52%
+# starting utilization, die 1,583.04 by 2,211.30 um
+[[goal]]
+figure = "die_area_um2"
+max    = 3500600
