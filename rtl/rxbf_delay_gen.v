@@ -45,6 +45,24 @@ module rxbf_delay_gen #(
     genvar lane;
     genvar member;
 
+    // The checks below start once the core reset has been applied. Before
+    // that the registers hold whatever power-up left in them, and the
+    // synchronous reset reaches them only while core_srst_n is low. The flag
+    // is for simulation only and makes no gate.
+`ifndef SYNTHESIS
+    reg reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (!core_srst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+`else
+    wire reset_seen = 1'b1;
+`endif
+
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
 
@@ -136,7 +154,7 @@ module rxbf_delay_gen #(
             // A commit lands one cycle after its step, so the next step of the
             // same channel must not come in that cycle.
             always @(posedge clk) begin
-                if (core_srst_n && step_valid && writeback_valid) begin
+                if (reset_seen && core_srst_n && step_valid && writeback_valid) begin
                     assert (writeback_phase != phase);
                 end
             end
@@ -152,7 +170,7 @@ module rxbf_delay_gen #(
             wire [13:0] current_end   = lane_fill_current ? {1'b0, fill_length} : writeback_end;
 
             always @(posedge clk) begin
-                if (core_srst_n && lane_fill_current) begin
+                if (reset_seen && core_srst_n && lane_fill_current) begin
                     assert (!writeback_valid);
                 end
             end

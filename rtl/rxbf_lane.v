@@ -444,6 +444,24 @@ module rxbf_lane #(
         end
     end
 
+    // The checks below start once the core reset has been applied. Before
+    // that the registers hold whatever power-up left in them, and the
+    // synchronous reset reaches them only while core_srst_n is low. The flag
+    // is for simulation only and makes no gate.
+`ifndef SYNTHESIS
+    reg reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (!core_srst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+`else
+    wire reset_seen = 1'b1;
+`endif
+
     // Every read is at the macro in the cycle it was planned for, and every
     // output period reaches the lane sum after exactly C + 7 cycles.
     generate
@@ -457,7 +475,7 @@ module rxbf_lane #(
             end
 
             always @(posedge clk) begin
-                if (core_srst_n) begin
+                if (reset_seen && core_srst_n) begin
                     assert (port_read[window] == planned);
                 end
             end
@@ -465,7 +483,7 @@ module rxbf_lane #(
     endgenerate
 
     always @(posedge clk) begin
-        if (core_srst_n) begin
+        if (reset_seen && core_srst_n) begin
             assert (issue_history[C+6] == lane_sum_valid);
         end
     end
