@@ -20,7 +20,7 @@ endif
 include tools/tools.mk
 
 .PHONY: all kit kit-case synth synth-lanes8 counts floorplan place cts route finish picture \
-        handoff eco ci-flow floorplan-check floorplan-case equivalence early checks bench signoff test clean FORCE
+        handoff corner-spef eco ci-flow floorplan-check floorplan-case equivalence early checks bench signoff test clean FORCE
 
 all: finish
 
@@ -227,27 +227,19 @@ picture: $(PNR_DIR)/$(PICTURE_STAGE).def
 	    || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
 	@echo "picture: $(PNR_DIR)/$(PICTURE_STAGE).png"
 
-# Hand-off views: GDS, netlist, parasitics, abstract, a timing model for
-# each corner and the constraints of each mode as the timer reads them
-HANDOFF_DIR := $(BUILD)/handoff
-FINAL       := $(PNR_DIR)/$(DESIGN)_final
+# Parasitics of each corner: the finished layout's nominal extraction with
+# its capacitance at the corner's maximum (slow) or minimum (fast) RC, as the
+# sign-off's corners read it
+CORNER_CAPACITANCE := slow:1.12 typical:1.0 fast:0.88
 
-# handoff_session LOG, LIBS, SDC, MODEL, LEF, SDC_OUT
-define handoff_session
-env HANDOFF_DB=$(FINAL).odb HANDOFF_SPEF=$(FINAL).spef HANDOFF_LIBS="$(2)" HANDOFF_SDC=$(3) \
-    HANDOFF_MODEL=$(4) HANDOFF_LEF=$(5) HANDOFF_SDC_OUT=$(6) \
-    $(call run_router,scripts/write_handoff.tcl,$(HANDOFF_DIR)/$(1).log) \
-    || { tail -20 $(HANDOFF_DIR)/$(1).log; exit 1; }
-endef
+$(PNR_DIR)/$(DESIGN)_final_%.spef: $(PNR_DIR)/$(DESIGN)_final.odb scripts/corner_spef.tcl
+	@factor=$$(echo $(CORNER_CAPACITANCE) | tr ' ' '\n' | sed -n 's/^$*://p'); \
+	 [ -n "$$factor" ] || { echo "no capacitance factor for corner $*"; exit 1; }; \
+	 tclsh scripts/corner_spef.tcl $(PNR_DIR)/$(DESIGN)_final.spef $@ $$factor
 
-handoff: finish
-	@mkdir -p $(HANDOFF_DIR)
-	@cp $(FINAL).gds $(FINAL).v $(FINAL).spef $(HANDOFF_DIR)/
-	@$(call handoff_session,slow,$(LIB_SLOW),$(FUNC_SDC),$(HANDOFF_DIR)/$(DESIGN)_slow_1p08V_125C.lib,$(HANDOFF_DIR)/$(DESIGN).lef,$(HANDOFF_DIR)/$(DESIGN)_func.sdc)
-	@$(call handoff_session,typ,$(LIB_TYP),$(FUNC_SDC),$(HANDOFF_DIR)/$(DESIGN)_typ_1p20V_25C.lib,,)
-	@$(call handoff_session,fast,$(LIB_FAST),$(FUNC_SDC),$(HANDOFF_DIR)/$(DESIGN)_fast_1p32V_m40C.lib,,)
-	@$(call handoff_session,shift,$(LIB_SLOW),$(SHIFT_SDC),,,$(HANDOFF_DIR)/$(DESIGN)_shift.sdc)
-	@ls $(HANDOFF_DIR) | grep -v '\.log$$' | sed 's|^|handoff: |'
+corner-spef: $(foreach corner,slow typical fast,$(PNR_DIR)/$(DESIGN)_final_$(corner).spef)
+
+include scripts/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Checks
