@@ -49,7 +49,8 @@ the south edge and is static.
 The envelope block can rely on the fixed output timing of the Interface,
 section 5. Output n of a line leaves exactly 4 (L + n) + 16 cycles after its
 line start, with no stall. At LANES = 4 one output leaves every 8 cycles and the
-depth advances by 2, so depth can be tagged by cycle count as well as by
+depth advances by 2, so the block delivers 17 MS/s, one beam sample for every
+second input sample. Depth can be tagged by cycle count as well as by
 ``beam_depth``.
 
 -------------------------------------------------------------------------------

@@ -28,8 +28,10 @@ RING_NODE      6'h05       Node address on the register ring
 
 From LANES follow C = 32 / LANES, the number of ``clk`` cycles between
 outputs, and STEP = 8 / LANES, the depth advance per output. At LANES = 4, C is
-8 and STEP is 2, and at LANES = 8 they are 4 and 1. Either value gives
-4.25 MS/s of beam samples per lane at 136 MHz.
+8 and STEP is 2, and at LANES = 8 they are 4 and 1. The block therefore
+delivers one beam sample for every second input sample (17 MS/s at 136 MHz)
+at LANES = 4, and one for every input sample (34 MS/s) at LANES = 8. Either
+value gives 4.25 MS/s of beam samples per lane.
 
 Cycles are counted on rising edges. A signal is said to be "in cycle k" when it
 holds that value at rising edge k. Inputs are sampled at that edge, and an

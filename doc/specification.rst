@@ -13,8 +13,10 @@ with the approved cell list and ten RM_IHPSG13_1P_256x48_c2_bm_bist macros, at
 12-bit samples at 34 MS/s, one set every fourth ``clk`` cycle. Each lane reads
 delayed samples of its channels from the sample windows, interpolates them at
 1/16 sample, weights them and accumulates them. A reduction switch adds the
-cluster partials into one 24-bit beam sample per input sample. Tables and line
-parameters arrive over the chip's register ring on ``ring_clk``.
+cluster partials into 24-bit beam samples. At LANES = 4 one beam sample leaves
+every 8 ``clk`` cycles and the depth advances by 2 input samples per output,
+so the block delivers 17 MS/s, half the input rate. Tables and line parameters
+arrive over the chip's register ring on ``ring_clk``.
 
 LANES sizes the datapath. It must divide the 32 channels evenly and give every
 cluster the same number of lanes, so its legal values are 4 and 8. The design

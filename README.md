@@ -4,7 +4,8 @@ Arandal-RXBF (`rxbf`) is the 32-channel receive beamformer of a portable
 ultrasound chip, implemented flat on IHP SG13G2 with the yield-approved cell
 list at 136 MHz (7.35 ns). Each channel is delayed by its own piecewise-linear
 focus delay, interpolated at 1/16 sample, weighted by its apodization and
-summed into one 24-bit beam sample for every input sample. Ten
+summed into 24-bit beam samples. With its four lanes one beam sample leaves
+every 8 cycles and the depth advances by two input samples (17 MS/s). Ten
 RM_IHPSG13_1P_256x48_c2_bm_bist macros hold the eight sample windows and the
 two tables, and the block is programmed over the chip's register ring on its
 own clock.
