@@ -58,3 +58,15 @@ EQUIV_JOB := tools/eqcheck/flow.yaml
 # run_simulator FILE_LIST, TOP, LOG: four-state gate-level simulation of the
 # final netlist, which exits 1 on $error or a failed assertion
 run_simulator = poppy sim -f $(1) --top $(2) -nospecify --threads $(THREADS) > $(3) 2>&1
+
+# run_rtl_bench FILE_LIST, TOP, LOG, OPTIONS: one run of the RTL testbench
+# in four states, which exits 1 on $error or a failed assertion; OPTIONS
+# holds its plusargs, parameters and start state
+run_rtl_bench = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps -nospecify --threads $(THREADS) $(4) > $(3) 2>&1
+
+# random_start SEED, MODULE: every register below MODULE starts from a random
+# two-state value
+random_start = --seed $(1) --two-state=random:$(1) --two-state-module $(2)
+
+# bench_parameter NAME, VALUE: a parameter of the testbench's top
+bench_parameter = -G $(1)=$(2)
