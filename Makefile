@@ -20,7 +20,7 @@ endif
 include tools/tools.mk
 
 .PHONY: all kit kit-case synth synth-lanes8 counts floorplan place cts route finish picture \
-        handoff corner-spef eco ci-flow floorplan-check floorplan-case equivalence early checks bench signoff test clean FORCE
+        handoff corner-spef bench-lanes8 bench-random eco ci-flow floorplan-check floorplan-case equivalence early checks bench signoff test clean FORCE
 
 all: finish
 
@@ -290,6 +290,50 @@ $(EQUIV_DIR)/verdict: $(EQUIV_DIR)/inputs.sha
 	@tail -1 $(EQUIV_DIR)/equivalence.out | tee $@
 
 equivalence: $(EQUIV_DIR)/verdict
+
+# ----------------------------------------------------------------------------
+# RTL testbench outside sign-off
+# ----------------------------------------------------------------------------
+
+# The kit's simulation models of the cells and the macro stand in for the
+# instances that the RTL makes
+BENCH_MODELS := $(KIT_SOURCE)/verilog/sg13g2_udp.v $(KIT_SOURCE)/verilog/sg13g2_stdcell.v \
+                $(SRAM_SOURCE)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_SOURCE)/verilog/$(SRAM).v
+BENCH_TB     := $(shell tclsh scripts/design_files.tcl $(DESIGN_JSON) bench.files 2>/dev/null)
+BENCH_TOP    := rxbf_tb
+BENCH_PERIOD := 7.35
+
+# bench_runs DIR, OPTIONS, RUNS: each line of RUNS is one run's plusargs. A
+# run passes when the simulator exits 0 and its last line is BENCH PASS.
+define bench_runs
+@rm -rf $(1) && mkdir -p $(1)
+@printf '%s\n' $(abspath $(BENCH_MODELS) $(RTL_FILES) $(BENCH_TB)) > $(1)/files.f
+@passed=0; failed=0; number=0; \
+while read -r plusargs; do \
+    number=$$((number + 1)); log=$(1)/run$$number.log; \
+    echo "$$plusargs" > $$log.args; \
+    if $(call run_rtl_bench,$(1)/files.f,$(BENCH_TOP),$$log,$(2) $$plusargs +period_ns=$(BENCH_PERIOD)) \
+       && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+        passed=$$((passed + 1)); echo "pass  $$plusargs"; \
+    else \
+        failed=$$((failed + 1)); echo "FAIL  $$plusargs ($$log)"; grep -m3 -E "BENCH FAIL|rror" $$log || tail -3 $$log; \
+    fi; \
+done < <(printf '%s\n' $(3)); \
+echo "$(notdir $(1)): $$passed passed, $$failed failed" | tee $(1)/summary; \
+[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+endef
+
+# Every sign-off run of the bench on the design built at LANES = 8
+bench-lanes8:
+	$(call bench_runs,$(BUILD)/bench_lanes8,$(call bench_parameter,DUT_LANES,8),"$$(tclsh scripts/design_files.tcl $(DESIGN_JSON) bench.plusargs lines)")
+
+# Runs from a random start state of every register of the design, before
+# the first reset, for three seeds each
+RANDOM_START_RUNS := +test=workload +test=resets +test=crossing@+seed=1 +test=registers
+
+bench-random:
+	$(call bench_runs,$(BUILD)/bench_random,,"$$(for seed in 1 2 3; do for run in $(RANDOM_START_RUNS); do \
+	    echo "$(call random_start,$$seed,$(DESIGN)) $${run//@/ }"; done; done)")
 
 # Constraints and taps of the placed design in every mode and corner
 EARLY_DIR := $(BUILD)/early

@@ -4,7 +4,11 @@
 
 `timescale 1ns/1ps
 
-module rxbf_tb;
+// DUT_LANES builds the design at another legal lane count; the bench reads
+// the count back from the CONFIG register and adapts to it
+module rxbf_tb #(
+    parameter int DUT_LANES = 4
+);
 
     import rxbf_model_pkg::*;
     import rxbf_image_pkg::rxbf_image;
@@ -70,7 +74,9 @@ module rxbf_tb;
     wire          ring_out_valid;
     wire  [8:0]   scan_out;
 
-    rxbf dut (
+    rxbf #(
+        .LANES(DUT_LANES)
+    ) dut (
         .clk            (clk),
         .rst_n          (rst_n),
         .smp_data       (smp_data),
