@@ -92,12 +92,16 @@ set_input_delay  {*}$ring_arrival -min 0.0 -add_delay [get_ports scan_en]
 # ----------------------------------------------------------------------------
 
 # In scan mode rst_n drives every core register's clear directly, through
-# the synchronizers' bypass. The pin has no clock, so its tree is bounded by
-# half the shift period and hold is not checked against a clock.
+# the synchronizers' bypass, so recovery and removal would be timed at some
+# 30,000 clear pins. The test protocol instead changes a reset pin only while
+# clk and ring_clk are both stopped, in shift and in capture, and starts the
+# next clock edge no earlier than 20 ns after the change (Integration Notes,
+# test section). The tree is bounded by those 20 ns, and with no clock edge
+# near a reset edge there is no removal check to make.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# ring_rst_n clears the ring registers the same way
+# ring_rst_n clears the ring registers the same way, under the same protocol
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 

@@ -147,7 +147,12 @@ Chain   Clock         Contents
 In the functional mode ``scan_mode`` and ``scan_en`` must be held at 0. In the
 shift mode ``scan_mode`` is held at 1, ``scan_en`` enables the shift, and both
 clocks run at 25 MHz. ``scan_mode`` also makes each reset act straight from its
-pin. Each ``scan_out[k]`` leaves through an AND gate with ``scan_mode``, so the
+pin, past the synchronizers, onto the clear pins of some 30,000 flops. The
+block's timing in shift bounds each reset tree by 20 ns and checks neither
+recovery nor removal against a clock, so the test program must follow this
+protocol, in shift and in capture alike: a reset pin changes only while
+``clk`` and ``ring_clk`` are both stopped, and the next clock edge comes no
+earlier than 20 ns after the change. Each ``scan_out[k]`` leaves through an AND gate with ``scan_mode``, so the
 scan outputs are 0 in functional use, also during and after a reset, although
 every chain ends on a flop without reset. The chains contain no lockup latch,
 since the approved list has none, so the chip must not join chain 8 to a chain
