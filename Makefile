@@ -316,7 +316,7 @@ while read -r plusargs; do \
        && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
         passed=$$((passed + 1)); echo "pass  $$plusargs"; \
     else \
-        failed=$$((failed + 1)); echo "FAIL  $$plusargs ($$log)"; grep -m3 -E "BENCH FAIL|rror" $$log || tail -3 $$log; \
+        failed=$$((failed + 1)); echo "FAIL  $$plusargs ($$log)"; grep -m3 -i -E "BENCH FAIL|error|assert" $$log || tail -3 $$log; \
     fi; \
 done < <(printf '%s\n' $(3)); \
 echo "$(notdir $(1)): $$passed passed, $$failed failed" | tee $(1)/summary; \
