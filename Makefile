@@ -219,10 +219,11 @@ finish:    $(PNR_DIR)/$(DESIGN)_final.def $(PNR_DIR)/$(DESIGN)_final.v $(PNR_DIR
 
 # A picture of one stage for the README. The router draws none, so the open
 # layout tool draws it from the stage's DEF.
-PICTURE_STAGE ?= $(DESIGN)_final
+PICTURE_STAGE   ?= $(DESIGN)_final
+PICTURE_ROUTING ?= $(if $(filter $(DESIGN)_final,$(PICTURE_STAGE)),1,0)
 
 picture: $(PNR_DIR)/$(PICTURE_STAGE).def
-	@env QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(PICTURE_STAGE) \
+	@env QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(PICTURE_STAGE) PICTURE_ROUTING=$(PICTURE_ROUTING) \
 	    openroad -exit -no_init -no_splash -threads $(THREADS) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
 	@echo "picture: $(PNR_DIR)/$(PICTURE_STAGE).png"
