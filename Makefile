@@ -365,7 +365,7 @@ signoff: kit synth finish
 	@exit $$(cat $(SIGNOFF_STATUS))
 
 # Each step runs even after a failure, and the last line counts them
-TEST_STEPS := kit-case bench ci-flow floorplan-check floorplan-case equivalence early
+TEST_STEPS := kit-case bench bench-lanes8 bench-random ci-flow floorplan-check floorplan-case equivalence early
 
 bench: kit
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/test/signoff -j $(THREADS)
