@@ -356,11 +356,14 @@ include scripts/checks.mk
 # ----------------------------------------------------------------------------
 
 # The own checks run even where the sign-off command fails. The command
-# stands on a line of its own, so that make -n only prints it.
+# stands on a line of its own, so that make -n only prints it. SIGNOFF_FLAGS
+# takes --record after a change that moves the main figures, and --release
+# for a release.
 SIGNOFF_STATUS := $(BUILD)/signoff.status
+SIGNOFF_FLAGS  ?=
 
 signoff: kit synth finish
-	@signoff run $(SIGNOFF_CONFIG) -j $(THREADS) && echo 0 > $(SIGNOFF_STATUS) || echo 1 > $(SIGNOFF_STATUS)
+	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) && echo 0 > $(SIGNOFF_STATUS) || echo 1 > $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory checks
 	@exit $$(cat $(SIGNOFF_STATUS))
 
