@@ -1,15 +1,17 @@
 # ============================================================================
-# check_clock_tree.tcl : insertion delay, skew and macro lead of clk
+# check_clock_tree.tcl : insertion delay, skew and macro lead per corner
 # ============================================================================
 
 source [file join [file dirname [info script]] .. flow stage.tcl]
 
-set corner     [setting_from_env CHECK_CORNER slow]
-set mode       [setting_from_env CHECK_MODE func]
-set check_db   [setting_from_env CHECK_DB $results_dir/${design_name}_final.odb]
-set spef_file  [setting_from_env CHECK_SPEF $results_dir/${design_name}_final.spef]
-set work_dir   [setting_from_env CHECK_WORK $project_dir/build/checks]
-set sdc_file   $project_dir/constraints/${design_name}_$mode.sdc
+set corner       [setting_from_env CHECK_CORNER slow]
+set mode         [setting_from_env CHECK_MODE func]
+set check_db     [setting_from_env CHECK_DB $results_dir/${design_name}_final.odb]
+set nominal_spef $results_dir/${design_name}_final.spef
+set spef_file    [setting_from_env CHECK_SPEF $results_dir/${design_name}_final_$corner.spef]
+set capacitance  [setting_from_env CHECK_CAPACITANCE ""]
+set work_dir     [setting_from_env CHECK_WORK $project_dir/build/checks]
+set sdc_file     $project_dir/constraints/${design_name}_$mode.sdc
 
 set insertion_limit 3.0
 set skew_limit      0.6
@@ -29,6 +31,53 @@ proc verdict {name ok detail} {
     }
 }
 
+proc give_up {name detail} {
+    verdict $name 0 $detail
+    puts "check_clock_tree $::corner $::mode: stopped, $::passed passed, $::failed failed"
+    exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics of the corner
+# ----------------------------------------------------------------------------
+
+proc capacitance_unit {path} {
+    set file [open $path r]
+    set unit ""
+    while {[gets $file line] >= 0 && ![regexp {^\*(D_NET|NAME_MAP|PORTS)} $line]} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)\s*$} $line -> value scale]} {
+            set unit [list $value [string toupper $scale]]
+            break
+        }
+    }
+    close $file
+    return $unit
+}
+
+foreach path [list $nominal_spef $spef_file] {
+    if {![file readable $path]} {
+        give_up "parasitics" "no SPEF at $path for the $corner corner"
+    }
+}
+if {![string is double -strict $capacitance]} {
+    give_up "parasitics" "no capacitance factor given for the $corner corner (CHECK_CAPACITANCE '$capacitance')"
+}
+
+# A corner file left from an earlier layout would time that layout's wires
+if {[file mtime $spef_file] < [file mtime $nominal_spef]} {
+    give_up "parasitics" "$spef_file is older than the extraction $nominal_spef"
+}
+
+lassign [capacitance_unit $nominal_spef] nominal_value nominal_scale
+lassign [capacitance_unit $spef_file] corner_value corner_scale
+if {![string is double -strict $nominal_value] || ![string is double -strict $corner_value]
+        || $nominal_scale ne $corner_scale} {
+    give_up "parasitics" "cannot compare the capacitance units of $nominal_spef and $spef_file"
+}
+set ratio [expr {$corner_value / $nominal_value}]
+verdict "parasitics" [expr {abs($ratio - $capacitance) < 1e-6}] \
+    [format "%s, capacitance x %.4g of the nominal extraction, x %.4g expected" $spef_file $ratio $capacitance]
+
 # ----------------------------------------------------------------------------
 # Design at one corner
 # ----------------------------------------------------------------------------
@@ -42,7 +91,7 @@ foreach {name cell_suffix sram_suffix} $corners {
     }
 }
 if {[llength $views] == 0} {
-    error "unknown corner '$corner'"
+    give_up "corner" "unknown corner '$corner'"
 }
 
 read_db $check_db
@@ -56,12 +105,13 @@ read_spef $spef_file
 file mkdir $work_dir
 set annotation $work_dir/annotation_${corner}_$mode.txt
 report_parasitic_annotation > $annotation
-if {![regexp {Found (\d+) unannotated drivers} [read [open $annotation]] -> unannotated]} {
-    error "cannot read the parasitic annotation report $annotation"
+set report [read [open $annotation]]
+if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
+    give_up "annotation" "cannot read the parasitic annotation report $annotation"
 }
-if {$unannotated > 0} {
-    error "$unannotated drivers have no parasitics in $spef_file"
-}
+verdict "annotation" [expr {$unannotated == 0 && $partial == 0}] \
+    "$unannotated drivers without parasitics and $partial in part"
 
 # A test case edits the design here to show that the checks catch it
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
@@ -82,26 +132,34 @@ foreach clock [all_clocks] {
         [list [get_property $port arrival_max_rise] [get_property $port arrival_min_rise]]
 }
 
-set sinks {}
+set sinks     {}
+set registers {}
+set macros    {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set name   [get_full_name $pin]
     set clocks [lmap clock [get_property $pin clocks] {get_full_name $clock}]
     if {[llength $clocks] != 1} {
-        error "$name is clocked by '$clocks', not by one clock"
+        give_up "sinks" "$name is clocked by '$clocks', not by one clock"
     }
     set clock  [lindex $clocks 0]
     set late   [get_property $pin arrival_max_rise]
     set early  [get_property $pin arrival_min_rise]
     if {![string is double -strict $late] || ![string is double -strict $early]
             || $early <= 0 || $late > 100} {
-        error "$name has no propagated clock arrival (late '$late', early '$early')"
+        give_up "sinks" "$name has no propagated clock arrival (late '$late', early '$early')"
     }
     lassign [dict get $origins $clock] port_late port_early
     set late   [expr {$late - $port_late}]
     set early  [expr {$early - $port_early}]
-    set master [get_property [get_cells -of_objects $pin] ref_name]
+    set cell   [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
     set kind   [expr {$master eq $sram_master ? "macro" : "flop"}]
     dict lappend sinks $clock [list $name $kind $late $early]
+    if {$kind eq "macro"} {
+        lappend macros [list $cell $pin $clock $late]
+    } else {
+        dict set registers [get_full_name $cell] [list $clock $late]
+    }
 }
 
 # The timer must see every flop of the database and all ten macros
@@ -112,21 +170,73 @@ foreach inst [[ord::get_db_block] getInsts] {
         incr flops
     }
 }
-set timed_flops  0
-set timed_macros {}
-dict for {clock entries} $sinks {
-    foreach entry $entries {
-        lassign $entry name kind
-        if {$kind eq "flop"} {
-            incr timed_flops
-        } else {
-            lappend timed_macros "$name on $clock"
-        }
+set core_macros [lsearch -all -exact -index 2 $macros $core_clock_port]
+verdict "sinks" [expr {[dict size $registers] == $flops && [llength $macros] == 10
+                       && [llength $core_macros] == 10}] \
+    "[dict size $registers] of $flops flops and [llength $macros] of 10 macros clocked,\
+     [llength $core_macros] of them by $core_clock_port"
+
+foreach clock [list $core_clock_port $ring_clock_port] {
+    if {![dict exists $sinks $clock]} {
+        give_up "sinks" "no sink is clocked by $clock"
     }
 }
-verdict "sinks" [expr {$timed_flops == $flops && [llength $timed_macros] == 10
-                       && [llength [lsearch -all $timed_macros "* on $core_clock_port"]] == 10}] \
-    "$timed_flops of $flops flops and [llength $timed_macros] of 10 macros clocked"
+
+# ----------------------------------------------------------------------------
+# Macro lead
+# ----------------------------------------------------------------------------
+
+# Each macro is set against the registers that launch its address, data and
+# enables and those that capture its read data, not against the whole tree.
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+puts [format "%-58s %8s %6s %8s %8s %8s %8s" "macro clock pin" arrival regs "reg min" "reg mean" "reg max" lead]
+set leads {}
+foreach macro $macros {
+    lassign $macro cell clock_pin clock late
+    set inputs  {}
+    set outputs {}
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_full_name $pin] eq [get_full_name $clock_pin]} {
+            continue
+        }
+        switch [get_property $pin direction] {
+            input  {lappend inputs $pin}
+            output {lappend outputs $pin}
+        }
+    }
+
+    set partners {}
+    foreach other [concat [get_fanin -to $inputs -startpoints_only -only_cells] \
+                          [get_fanout -from $outputs -endpoints_only -only_cells]] {
+        set name [get_full_name $other]
+        if {[dict exists $registers $name]} {
+            dict set partners $name [dict get $registers $name]
+        }
+    }
+    set arrivals {}
+    set foreign  0
+    dict for {name entry} $partners {
+        lassign $entry partner_clock partner_late
+        if {$partner_clock eq $clock} {
+            lappend arrivals $partner_late
+        } else {
+            incr foreign
+        }
+    }
+    set name [get_full_name $clock_pin]
+    if {[llength $arrivals] == 0 || $foreign > 0} {
+        give_up "macro lead" "$name exchanges data with [llength $arrivals] registers on $clock\
+                              and $foreign on other clocks"
+    }
+
+    set lead [expr {[mean $arrivals] - $late}]
+    dict lappend leads $clock $lead
+    puts [format "%-58s %8.3f %6d %8.3f %8.3f %8.3f %8.3f" $name $late [llength $arrivals] \
+        [tcl::mathfunc::min {*}$arrivals] [mean $arrivals] [tcl::mathfunc::max {*}$arrivals] $lead]
+}
 
 # ----------------------------------------------------------------------------
 # Figures
@@ -146,51 +256,52 @@ proc spread {values} {
     return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
 }
 
-puts "clock tree at $corner in $mode mode, ns from the clock port, rising edges"
-puts [format "%-10s %6s %6s %10s %10s %10s %10s" clock flops macros earliest insertion "skew late" "skew early"]
+# One row per clock, ns from the clock port on rising edges; make collects
+# the rows of every corner and mode into one table
+puts [format "limits: insertion %.1f, skew %.1f, macro lead %.1f at the %s corner" \
+    $insertion_limit $skew_limit $lead_limit $lead_corner]
+puts [format "%-8s %-6s %-9s %6s %6s %9s %9s %10s %10s %9s %9s" \
+    corner mode clock flops macros earliest insertion "skew late" "skew early" "lead min" "lead max"]
 set figures {}
-dict for {clock entries} $sinks {
-    set late  [column $entries 2]
-    set early [column $entries 3]
-    dict set figures $clock [list [tcl::mathfunc::max {*}$late] [spread $late] [spread $early]]
-    puts [format "%-10s %6d %6d %10.3f %10.3f %10.3f %10.3f" $clock \
+foreach clock [list $core_clock_port $ring_clock_port] {
+    set entries [dict get $sinks $clock]
+    set late    [column $entries 2]
+    set early   [column $entries 3]
+    set row [format "%-8s %-6s %-9s %6d %6d %9.3f %9.3f %10.3f %10.3f" $corner $mode $clock \
         [llength [column $entries 2 flop]] [llength [column $entries 2 macro]] \
         [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] [spread $late] [spread $early]]
-}
-
-# Only clk has limits; ring_clk is reported above without a verdict
-if {![dict exists $figures $core_clock_port]} {
-    error "no sink is clocked by $core_clock_port"
-}
-lassign [dict get $figures $core_clock_port] insertion skew_late skew_early
-verdict "insertion delay" [expr {$insertion <= $insertion_limit}] \
-    [format "%.3f ns, at most %.1f" $insertion $insertion_limit]
-verdict "skew" [expr {$skew_late <= $skew_limit && $skew_early <= $skew_limit}] \
-    [format "%.3f ns late and %.3f ns early over every sink, at most %.1f" $skew_late $skew_early $skew_limit]
-
-# ----------------------------------------------------------------------------
-# Macro lead
-# ----------------------------------------------------------------------------
-
-set core_sinks [dict get $sinks $core_clock_port]
-set flop_late  [column $core_sinks 2 flop]
-set flop_mean  [expr {[tcl::mathop::+ {*}$flop_late] / double([llength $flop_late])}]
-puts [format "%-60s %8s %8s" "macro clock pin" arrival lead]
-set leads {}
-foreach entry $core_sinks {
-    lassign $entry name kind late
-    if {$kind eq "macro"} {
-        lappend leads [expr {$flop_mean - $late}]
-        puts [format "%-60s %8.3f %8.3f" $name $late [lindex $leads end]]
+    if {[dict exists $leads $clock]} {
+        set clock_leads [dict get $leads $clock]
+        append row [format " %9.3f %9.3f" [tcl::mathfunc::min {*}$clock_leads] [tcl::mathfunc::max {*}$clock_leads]]
+    } else {
+        append row [format " %9s %9s" - -]
     }
+    puts $row
+    dict set figures $clock [list [tcl::mathfunc::max {*}$late] [spread $late] [spread $early]]
 }
-set lead [tcl::mathfunc::max {*}$leads]
-set lead_detail [format "macros clocked %.3f to %.3f ns ahead of the mean flop arrival of %.3f ns" \
-    [tcl::mathfunc::min {*}$leads] $lead $flop_mean]
+
+# ----------------------------------------------------------------------------
+# Limits
+# ----------------------------------------------------------------------------
+
+# The tree's limits hold for ring_clk as for clk, at every corner and mode
+foreach clock [list $core_clock_port $ring_clock_port] {
+    lassign [dict get $figures $clock] insertion skew_late skew_early
+    verdict "$clock insertion delay" [expr {$insertion <= $insertion_limit}] \
+        [format "%.3f ns, at most %.1f" $insertion $insertion_limit]
+    verdict "$clock skew" [expr {$skew_late <= $skew_limit && $skew_early <= $skew_limit}] \
+        [format "%.3f ns late and %.3f ns early over every sink, at most %.1f" \
+            $skew_late $skew_early $skew_limit]
+}
+
+set core_leads  [dict get $leads $core_clock_port]
+set lead_detail [format "macros clocked %.3f to %.3f ns ahead of their registers' mean" \
+    [tcl::mathfunc::min {*}$core_leads] [tcl::mathfunc::max {*}$core_leads]]
 if {$corner eq $lead_corner} {
-    verdict "macro lead" [expr {$lead <= $lead_limit}] [format "%s, at most %.1f" $lead_detail $lead_limit]
+    verdict "$core_clock_port macro lead" [expr {[tcl::mathfunc::max {*}$core_leads] <= $lead_limit}] \
+        [format "%s, at most %.1f" $lead_detail $lead_limit]
 } else {
-    puts "macro lead: $lead_detail"
+    puts "macro lead: $lead_detail, limited at the $lead_corner corner only"
 }
 
 # ----------------------------------------------------------------------------

@@ -40,30 +40,50 @@ own-checks check-cases:
 
 CLOCK_CORNERS := slow typical fast
 CLOCK_MODES   := func shift
-CLOCK_LINES   := '^(clk|ring_clk) |^(PASS|FAIL)|^macro lead|^check_clock_tree|^Error'
+CLOCK_LINES   := '^(PASS|FAIL)|^macro lead|^check_clock_tree|^Error'
+CLOCK_ROWS    := '^(limits:|corner |slow |typical |fast )'
 
-check-clocks: $(CHECK_DB)
+# Each corner reads its own parasitics, which make corner-spef writes for
+# the main build. Any other results folder must hold them already.
+ifeq ($(CHECK_RESULTS),$(PNR_DIR))
+CLOCK_SPEF := $(foreach corner,$(CLOCK_CORNERS),$(PNR_DIR)/$(DESIGN)_final_$(corner).spef)
+endif
+
+# clock_factor CORNER: the corner's capacitance factor, for the check to
+# compare with its SPEF
+clock_factor = $$(echo $(CORNER_CAPACITANCE) | tr ' ' '\n' | sed -n "s/^$(1)://p")
+
+check-clocks: $(CHECK_DB) $(CLOCK_SPEF)
 	@mkdir -p $(CHECK_DIR)
-	@failed=0; \
+	@failed=0; logs=; \
 	for corner in $(CLOCK_CORNERS); do \
 	    for mode in $(CLOCK_MODES); do \
 	        log=$(CHECK_DIR)/clock_tree_$${corner}_$$mode.log; \
+	        logs="$$logs $$log"; \
+	        echo "-- clock tree at $$corner in $$mode mode"; \
 	        $(call check_router,scripts/check_clock_tree.tcl,$$log, \
-	            CHECK_WORK=$(CHECK_DIR) CHECK_CORNER=$$corner CHECK_MODE=$$mode) || failed=$$((failed + 1)); \
+	            CHECK_WORK=$(CHECK_DIR) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
+	            CHECK_CAPACITANCE=$(call clock_factor,$$corner)) || failed=$$((failed + 1)); \
 	        grep -E $(CLOCK_LINES) $$log || tail -5 $$log; \
 	    done; \
 	done; \
+	echo "-- clock tree, ns from the clock port"; \
+	grep -h -E $(CLOCK_ROWS) $$logs | awk '!seen[$$0]++'; \
+	echo "check-clocks: $$failed of $$(echo $$logs | wc -w) sessions failed"; \
 	[ $$failed -eq 0 ]
 
 CLOCK_CASE := tests/cases/clock_macro_on_port.tcl
 
-case-clocks: $(CHECK_DB)
+case-clocks: $(CHECK_DB) $(filter %_slow.spef,$(CLOCK_SPEF))
 	@mkdir -p $(CASE_DIR)
 	@if $(call check_router,scripts/check_clock_tree.tcl,$(CASE_DIR)/clock_tree.log, \
-	        CHECK_WORK=$(CASE_DIR) CHECK_CASE=$(CLOCK_CASE)); then \
+	        CHECK_WORK=$(CASE_DIR) CHECK_CASE=$(CLOCK_CASE) CHECK_CORNER=slow CHECK_MODE=func \
+	        CHECK_CAPACITANCE=$(call clock_factor,slow)); then \
 	    echo "case-clocks: $(CLOCK_CASE) was accepted"; exit 1; \
 	fi
-	@grep -q '^FAIL skew' $(CASE_DIR)/clock_tree.log
+	@for item in 'clk skew' 'clk macro lead' 'ring_clk insertion delay' 'ring_clk skew'; do \
+	    grep -q "^FAIL $$item:" $(CASE_DIR)/clock_tree.log || { echo "case-clocks: no FAIL $$item"; exit 1; }; \
+	done
 	@echo "case-clocks: refused as expected:"; grep '^FAIL' $(CASE_DIR)/clock_tree.log
 
 # ----------------------------------------------------------------------------
