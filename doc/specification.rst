@@ -374,6 +374,12 @@ Clock slew at the typical corner           Below 150 ps
 Clock gate load                            At most six flops, or a buffer after the gate
 =========================================  ==============================================
 
+A macro's early clock is its lead over the mean arrival of the registers that
+launch its address, data, mask and enables or capture its read data. The
+targets hold for every sink of ``clk`` and ``ring_clk`` at every corner, in
+both modes, on the parasitics of each corner (maximum RC at slow, minimum RC
+at fast).
+
 The clock gate exists only as sg13g2_slgcp_1, which drives eight scan-flop
 clock pins and 80 um of wire at 152 ps, so a gate with more than six loads gets
 an sg13g2_buf_4 after it. ``ring_clk`` has a small tree of its own at the east
