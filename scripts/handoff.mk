@@ -7,6 +7,8 @@ HANDOFF_WORK := $(HANDOFF_DIR)/work
 VIEWS_DIR    := views
 FINAL        := $(PNR_DIR)/$(DESIGN)_final
 
+.PHONY: views check-views case-views
+
 # ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------
@@ -58,7 +60,8 @@ $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_pg.v &: $(FINAL).odb scrip
 
 # The models are timed without the port drivers of the functional
 # constraints, because the model writer counts the clock port's
-# driving cell into every arc.
+# driving cell into every arc. The layout's own port timing in check-views
+# reads the same file.
 VIEWS_SDC := $(HANDOFF_WORK)/$(DESIGN)_func_views.sdc
 
 $(VIEWS_SDC): $(FUNC_SDC)
@@ -95,3 +98,68 @@ $(HANDOFF_DIR)/$(DESIGN)_shift.sdc: $(SHIFT_SDC) $(FINAL).odb $(FINAL)_slow.spef
 	@$(call handoff_session,sdc_shift,HANDOFF_LIBS="$(LIB_SLOW)" HANDOFF_SPEF=$(FINAL)_slow.spef \
 	    HANDOFF_SDC=$(SHIFT_SDC) HANDOFF_SDC_OUT=$@)
 	@test -s $@
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+# The abstract and the models are kept in the repository, and the sign-off
+# compares them with the ones just built. This target renews them.
+VIEW_FILES := $(DESIGN).lef $(notdir $(HANDOFF_MODELS))
+
+views: $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES))
+	@mkdir -p $(VIEWS_DIR)
+	@for file in $(VIEW_FILES); do \
+	    if cmp -s $(HANDOFF_DIR)/$$file $(VIEWS_DIR)/$$file; then echo "views: $$file unchanged"; \
+	    else cp $(HANDOFF_DIR)/$$file $(VIEWS_DIR)/$$file; echo "views: $$file renewed"; fi; \
+	done
+
+# ----------------------------------------------------------------------------
+# Checks of the views
+# ----------------------------------------------------------------------------
+
+VIEWS_CHECK := $(HANDOFF_DIR)/check
+VIEWS_CASE  := tests/cases/views_pin_dropped.tcl
+
+# views_step STEP, LOG, SETTINGS: one step of the view check in a session
+# of its own. Its lines are shown, and a failure or a missing count sets
+# status to 1.
+define views_step
+if ! env VIEWS_STEP=$(1) VIEWS_NETLIST=$(FINAL).v VIEWS_TECH_LEF=$(TECH_LEF) VIEWS_SDC=$(VIEWS_SDC) \
+        VIEWS_WORK=$(VIEWS_CHECK) $(3) $(call run_router,scripts/check_views.tcl,$(2)); then status=1; fi; \
+grep -E '^(PASS|FAIL|edge |(east|west|north|south|inside) )' $(2) || true; \
+grep -q '^check_views $(1): [0-9]* passed, 0 failed' $(2) || { status=1; grep -m3 -iE 'error|^check_views' $(2) || tail -3 $(2); }
+endef
+
+# views_corner CORNER: the layout's own port timing, then the model
+define views_corner
+$(call views_step,layout,$(VIEWS_CHECK)/layout_$(1).log, \
+    VIEWS_CORNER=$(1) VIEWS_DB=$(FINAL).odb VIEWS_LIBS="$($(1)_libs)" VIEWS_SPEF=$(FINAL)_$(1).spef \
+    VIEWS_TABLE=$(VIEWS_CHECK)/port_timing_$(1).txt); \
+$(call views_step,model,$(VIEWS_CHECK)/model_$(1).log, \
+    VIEWS_CORNER=$(1) VIEWS_MODEL=$(HANDOFF_DIR)/$(DESIGN)_$($(1)_corner).lib VIEWS_LEF=$(HANDOFF_DIR)/$(DESIGN).lef \
+    VIEWS_TABLE=$(VIEWS_CHECK)/port_timing_$(1).txt);
+endef
+
+check-views: $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_MODELS) $(VIEWS_SDC) $(FINAL).v $(FINAL).def \
+             $(foreach corner,$(HANDOFF_CORNERS),$(FINAL)_$(corner).spef)
+	@rm -rf $(VIEWS_CHECK) && mkdir -p $(VIEWS_CHECK)
+	@status=0; \
+	$(call views_step,abstract,$(VIEWS_CHECK)/abstract.log, \
+	    VIEWS_LEF=$(HANDOFF_DIR)/$(DESIGN).lef VIEWS_DEF=$(FINAL).def); \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call views_corner,$(corner))) \
+	passed=$$(cat $(VIEWS_CHECK)/*.log | grep -c '^PASS' || true); \
+	failed=$$(cat $(VIEWS_CHECK)/*.log | grep -c '^FAIL' || true); \
+	echo "check-views: $$passed passed, $$failed failed"; \
+	[ $$status -eq 0 ] && [ $$failed -eq 0 ]
+
+# The abstract with one pin dropped must be refused
+case-views: $(HANDOFF_DIR)/$(DESIGN).lef $(FINAL).v $(FINAL).def
+	@rm -rf $(VIEWS_CHECK)/case && mkdir -p $(VIEWS_CHECK)/case
+	@tclsh $(VIEWS_CASE) $(HANDOFF_DIR)/$(DESIGN).lef $(VIEWS_CHECK)/case/$(DESIGN).lef
+	@status=0; \
+	$(call views_step,abstract,$(VIEWS_CHECK)/case/abstract.log, \
+	    VIEWS_LEF=$(VIEWS_CHECK)/case/$(DESIGN).lef VIEWS_DEF=$(FINAL).def); \
+	if [ $$status -eq 0 ]; then echo "case-views: $(VIEWS_CASE) was accepted"; exit 1; fi
+	@grep -q '^FAIL abstract pins: 1 missing (beam_valid)' $(VIEWS_CHECK)/case/abstract.log
+	@echo "case-views: refused as expected: $$(grep -m1 '^FAIL' $(VIEWS_CHECK)/case/abstract.log)"
