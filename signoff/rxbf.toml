@@ -137,3 +137,17 @@ scheme = "qualified"
 from   = ["u_ring.u_cdc.reply_hold"]
 to     = ["u_ring.u_node.held_data"]
 reason = "held reply word, stable from before the acknowledge toggle until the next request, loaded on the synchronized acknowledge toggle"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The committed abstract and timing models equal those that make handoff
+# writes from the finished layout
+[[rebuilt]]
+committed = "views/rxbf.lef"
+built     = "build/handoff/rxbf.lef"
+
+[[rebuilt]]
+committed = "views/rxbf_*.lib"
+built     = "build/handoff/rxbf_*.lib"
