@@ -343,7 +343,7 @@ early: kit $(PNR_DIR)/5_3_placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/5_3_placed.def --out $(EARLY_DIR) -j $(THREADS)
 
 # The project's own checks beside the sign-off command
-checks: kit-case own-checks check-cases
+checks: kit-case own-checks check-cases check-views case-views
 	@$(call check_layout,$(PNR_DIR)/$(DESIGN)_final.odb)
 	@env CHECK_DB=$(PNR_DIR)/$(DESIGN)_final.odb \
 	    $(call run_router,scripts/check_floorplan.tcl,$(PNR_DIR)/check_floorplan_final.log) \
@@ -362,7 +362,7 @@ include scripts/checks.mk
 SIGNOFF_STATUS := $(BUILD)/signoff.status
 SIGNOFF_FLAGS  ?=
 
-signoff: kit synth finish
+signoff: kit synth finish handoff
 	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) && echo 0 > $(SIGNOFF_STATUS) || echo 1 > $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory checks
 	@exit $$(cat $(SIGNOFF_STATUS))
