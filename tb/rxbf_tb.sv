@@ -4,8 +4,9 @@
 
 `timescale 1ns/1ps
 
-// DUT_LANES builds the design at another legal lane count; the bench reads
-// the count back from the CONFIG register and adapts to it
+// The design is built with its own parameters, because sign-off's mutant and
+// netlist runs replace it by a flat model that has none. DUT_LANES is the lane
+// count that a run expects, and a run fails when CONFIG reports another.
 module rxbf_tb #(
     parameter int DUT_LANES = 4
 );
@@ -74,9 +75,7 @@ module rxbf_tb #(
     wire          ring_out_valid;
     wire  [8:0]   scan_out;
 
-    rxbf #(
-        .LANES(DUT_LANES)
-    ) dut (
+    rxbf dut (
         .clk            (clk),
         .rst_n          (rst_n),
         .smp_data       (smp_data),
@@ -1296,6 +1295,8 @@ module rxbf_tb #(
             fail($sformatf("CONFIG reads %h", data));
             lanes = 8;
         end
+        else if (lanes != DUT_LANES)
+            fail($sformatf("the design has %0d lanes, the run expects %0d", lanes, DUT_LANES));
         step   = 8 / lanes;
         period = 32 / lanes;
     endtask
