@@ -6,55 +6,87 @@ Arandal-RXBF Integration Notes
 1  Block
 -------------------------------------------------------------------------------
 
-``rxbf`` is a hard block of one level, with ten 256x48 SRAM macros and about
-45,800 standard cells from the approved list of IHP SG13G2, built with four
-lanes (LANES = 4). It sits between the on-die front end, which delivers 32
-channels at 34 MS/s, and the envelope and scan-conversion block, and it is
-programmed over the chip's register ring. The outline is a rectangle 1.4 times
-taller than wide, sized for 52% starting utilization. The first four-lane layout
-run (R11) gave a core of 1,562.9 by 2,188.6 um. The RTL was frozen at commit
-f1f901f, and the outline frozen with it is a die of 1,583.04 by 2,211.30 um
-around a core of 1,562.88 by 2,188.62 um. The LEF abstract of the hand-off
-gives every pin position. The ports, the
-line protocol and the registers are defined in the Arandal-RXBF Interface, and
-the floorplan in the Arandal-RXBF Specification, section 10.
+``rxbf`` is the 32-channel receive beamformer of the chip, a hard block of one
+level built flat on IHP SG13G2 with the approved cell list and ten
+RM_IHPSG13_1P_256x48_c2_bm_bist macros, at four lanes (LANES = 4). It sits
+between the on-die front end, which delivers 32 channels of 12-bit samples at
+34 MS/s, and the envelope and scan-conversion block, which takes one 24-bit
+beam sample every 8 ``clk`` cycles (17 MS/s). It is programmed over the chip's
+register ring on its own clock. The ports, the line protocol, the registers
+and the arithmetic are defined in the Arandal-RXBF Interface, and the design
+behind them in the Arandal-RXBF Specification.
+
+The figures in these notes come from the release run named in the README
+unless a section names another run. The views are built by ``make handoff``
+(section 10).
 
 -------------------------------------------------------------------------------
-2  Ports and budgets
+2  Outline and pins
 -------------------------------------------------------------------------------
 
-The port groups, their edges and their budgets are given in the following
-table. A budget is the part of the clock period that belongs to the chip
-outside the block, counted from the mean arrival of the clock at the block's
-registers. Every input is also checked for hold against a minimum delay of 0.
+The block is a rectangle of 1,583.04 by 2,211.30 um (3.50 mm2) with its origin
+at the lower left corner. The core inside it is 1,562.88 by 2,188.62 um. The
+macros stand in a column along the west edge, and the logic bands lie between
+the macro pairs and east of the column (Specification, section 10).
 
-=============================  ======  ==============  ======  ==========  ===========
-Ports                          Edge    Clock           Mode    Input (ns)  Output (ns)
-=============================  ======  ==============  ======  ==========  ===========
-``smp_data``, ``smp_valid``    West    clk             func    2.9
-``line_start``                 North   clk             func    3.7
-``beam_*``                     East    clk             func                3.3
-``ring_in_*``                  East    ring_clk        func    45
-``ring_out_*``                 East    ring_clk        func                45
-``scan_in``, ``scan_en``       South   clk, ring_clk   shift   8
-``scan_out``                   South   clk, ring_clk   shift               8
-=============================  ======  ==============  ======  ==========  ===========
+The pins are given by edge in the following table. Positions are the pin
+centres along the edge, in um from the lower left corner, as the LEF abstract
+gives them.
+
+==========  ======  =========  =============================================  ================
+Edge        Layer   Direction  Ports                                          Span (um)
+==========  ======  =========  =============================================  ================
+West        Metal3  in         ``smp_data[383:0]``                            y 14.28 to 2197.02
+West        Metal3  in         ``smp_valid``                                  y 1105.86
+North       Metal4  in         ``line_start``                                 x 1119.84
+East        Metal3  out        ``beam_data[23:0]``                            y 945.84 to 1037.82
+East        Metal3  out        ``beam_valid``                                 y 1041.60
+East        Metal3  out        ``beam_depth[12:0]``                           y 1045.80 to 1093.68
+East        Metal3  in         ``clk``                                        y 1105.86
+East        Metal3  in         ``rst_n``                                      y 1117.62
+East        Metal3  in         ``ring_in_data[7:0]``, ``ring_in_valid``       y 1129.80 to 1161.72
+East        Metal3  in         ``ring_clk``                                   y 1165.50
+East        Metal3  in         ``ring_rst_n``                                 y 1169.70
+East        Metal3  out        ``ring_out_data[7:0]``, ``ring_out_valid``     y 1173.48 to 1205.82
+South       Metal4  in         ``scan_in[8:0]``                               x 104.64 to 1548.96
+South       Metal4  out        ``scan_out[8:0]``                              x 110.88 to 1555.20
+South       Metal4  in         ``scan_en``                                    x 788.64
+South       Metal4  in         ``scan_mode``                                  x 794.40
+==========  ======  =========  =============================================  ================
+
+The sample bus is spread over the whole west edge, channel by channel in the
+order of the sample windows, so that each window takes its channels straight
+from the edge. Each scan chain has its input and output pins side by side, in
+the eighth of the south edge that its stripe of flops occupies, and chain 8
+near the east end.
+
+-------------------------------------------------------------------------------
+3  Port budgets
+-------------------------------------------------------------------------------
+
+The port groups and their budgets are given in the following table. A budget
+is the part of the clock period that belongs to the chip outside the block,
+counted from the mean arrival of the clock at the block's registers. Every
+input is also checked for hold against a minimum delay of 0.
+
+=============================  ==============  ======  ==========  ===========
+Ports                          Clock           Mode    Input (ns)  Output (ns)
+=============================  ==============  ======  ==========  ===========
+``smp_data``, ``smp_valid``    clk             func    2.9
+``line_start``                 clk             func    3.7
+``beam_*``                     clk             func                3.3
+``ring_in_*``                  ring_clk        func    45
+``ring_out_*``                 ring_clk        func                45
+``scan_in``, ``scan_en``       clk, ring_clk   shift   8
+``scan_out``                   clk, ring_clk   shift               8
+=============================  ==============  ======  ==========  ===========
 
 Every input is timed with an sg13g2_buf_2 driver and every output with a 20 fF
 load. In shift the functional ports are constrained at 16 ns, 40% of the shift
-period. ``clk`` and ``rst_n`` enter at mid-height on the east edge, and
-``ring_clk``, ``ring_rst_n`` and the ring ports beside them. ``scan_mode`` is on
-the south edge and is static.
-
-The envelope block can rely on the fixed output timing of the Interface,
-section 5. Output n of a line leaves exactly 4 (L + n) + 16 cycles after its
-line start, with no stall. At LANES = 4 one output leaves every 8 cycles and the
-depth advances by 2, so the block delivers 17 MS/s, one beam sample for every
-second input sample. Depth can be tagged by cycle count as well as by
-``beam_depth``.
+period. ``scan_mode`` is static in every mode.
 
 -------------------------------------------------------------------------------
-3  Clocks
+4  Clocks
 -------------------------------------------------------------------------------
 
 The clocks are given in the following table.
@@ -66,119 +98,201 @@ Clock         func      shift     Source
 ``ring_clk``  10 MHz    25 MHz    The register ring, asynchronous to clk
 ============  ========  ========  =========================================
 
-The insertion delay of ``clk`` inside the block is at most 3.0 ns and its skew
-at most 0.6 ns, at every corner. The front end and the envelope block must be
-balanced to the same insertion figure, because the port budgets count from the
-mean clock arrival. The timing models of the hand-off carry the measured
-insertion delay at each corner. Both clocks must run during a reset.
+The port budgets count from the mean clock arrival at the block's registers,
+so the chip must balance the front end's and the envelope block's clocks to
+the block's insertion delay. The timing models carry that delay at each
+corner, given in the following table.
+
+==========  ==================  =================  ===================
+Corner      ``clk`` insertion   ``ring_clk``       Models
+==========  ==================  =================  ===================
+slow        1.648 to 1.926 ns   0.426 to 0.449 ns  slow_1p08V_125C
+typical     1.009 to 1.185 ns   0.266 to 0.282 ns  typ_1p20V_25C
+fast        0.654 to 0.776 ns   0.176 to 0.187 ns  fast_1p32V_m40C
+==========  ==================  =================  ===================
+
+The figures are the range of the model's insertion delay over the clock's
+registers at zero input slew. The setup, hold and clock-to-output arcs of the
+models already contain the tree, so the insertion delay serves the chip's
+clock balancing only.
+
+The block's own check of the tree (runs/clock_tree.rst) holds every sink, the
+ten macro clock pins included, to an insertion delay of 3.0 ns and a skew of
+0.6 ns at every corner and mode. Both clocks must run during a reset.
 
 -------------------------------------------------------------------------------
-4  Resets
+5  Resets
 -------------------------------------------------------------------------------
 
-``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active low,
-asserted asynchronously and released inside the block through two flops of
-their own clock, and each must be held low for at least 500 ns with both clocks
-running. They may be asserted alone, together or overlapping in any order.
+``rst_n`` resets the core and ``ring_rst_n`` the ring node. Both are active
+low, asserted asynchronously and released inside the block through two flops
+of their own clock. Each must be held low for at least 500 ns with both
+clocks running. They may be asserted alone, together or overlapping in any
+order, and the chip's power-on sequence needs nothing beyond that: assert
+both, start both clocks, release both after 500 ns.
 
 A core reset alone stops the running line, returns CONTROL, the shadow
-registers and the counters to their reset values and keeps the tables. The ring
-node keeps forwarding and answers requests to the core with status 01 until at
-most 16 ``ring_clk`` cycles after ``rst_n`` rises. CONTROL.enable is 0 after a
-core reset, so software must set it again before the next line start. A ring
-reset alone leaves the core running with its line parameters and drops a
-pending request without response. The Interface, section 8, gives the full
-behaviour.
+registers and the counters to their reset values and keeps the tables. The
+ring node keeps forwarding and answers requests to the core with status 01
+until at most 16 ``ring_clk`` cycles after ``rst_n`` rises. CONTROL.enable is
+0 after a core reset, so software must set it again before the next line
+start. A ring reset alone leaves the core running with its line parameters
+and drops a pending request without response. The Interface, section 8,
+gives the full behaviour.
 
 -------------------------------------------------------------------------------
-5  Register ring
+6  Programming over the ring
 -------------------------------------------------------------------------------
 
 The block is node RING_NODE = 6'h05 of the chip's ring, set by a top-level
 parameter. Frames are 8 bytes on consecutive ``ring_clk`` cycles with at least
-one idle cycle between frames. The ring master must follow these rules:
+one idle cycle between frames. At most one request to the node may be in
+flight, and software waits for the response of each request, which starts
+within 16 ``ring_clk`` cycles of the request's last byte when the ring is
+otherwise idle. A response is sent only once its access is done.
 
-* At most one request to this node is in flight. A second one is answered with
-  status 03 and not executed.
-* Software waits for the response of each request. There is no fixed response
-  latency, but without other traffic the response starts within 16
-  ``ring_clk`` cycles of the request's last byte.
-* Frames not addressed to the node pass through it with a latency of two
-  ``ring_clk`` cycles, and wait behind a response in a 16-byte FIFO. A response
-  can be held back while the ring carries frames with single idle cycles
-  between them, so the traffic must leave longer gaps from time to time.
-* After a core reset, the tables keep their contents, but a LO half must be
-  written again before the next HI half.
+A line is programmed in the following order:
 
-CONFIG (register 0) answers at any time outside a ring reset and reports LANES,
-which lets software check the build.
+#. Read CONFIG, which answers even during a core reset and gives LANES.
+#. Write each table entry that changes, its LO half and then its HI half.
+   The HI write stores the whole entry from the last LO write of either
+   table, so the two writes of one entry must not be split by a write to the
+   other table. After a core reset a LO write must come before the next HI
+   write.
+#. Write the shadow registers LINE_LENGTH, LINE_LATENCY, APERTURE_OFFSET and
+   OUTPUT_SHIFT.
+#. Write CONTROL with enable = 1.
+#. Start the line with ``line_start``.
 
--------------------------------------------------------------------------------
-6  Power
--------------------------------------------------------------------------------
-
-The block's supply pins are its vertical TopMetal1 straps, VDD and VSS. The
-grid inside uses Metal5 and TopMetal1, and signals use Metal1 to Metal5. The
-block draws nothing on TopMetal2, which belongs to the chip. The chip connects
-its TopMetal2 grid to the TopMetal1 straps and may route over the block on
-TopMetal2 only. The spacing rule of the kit for wide parallel TopMetal2 lines
-(TM2.bR) then applies to the chip's own straps.
-
-The static drop limit is 2% of the supply on each rail. At this single level the
-whole budget is the block's, and the sign-off record gives the drop measured
-with an ideal supply at the TopMetal1 pins. Drops at the chip and block levels
-add, so a chip integrator must share the 2% between the chip's grid and the
-block, and hold the block's share to the measured figure or tighten its grid.
+A shadow register reaches a line only in its cycle 0: a write whose response
+has begun before the line start reaches that line. A table write takes effect
+whole at one table slot, and a line started after the write's response has
+begun sees the new entry in every fetch. A table written while a line runs
+changes the entry for some fetches of that line and not others, so tables are
+rewritten between lines (STATUS bit 0 = 0). Frames for other nodes pass with a
+latency of two ``ring_clk`` cycles and wait behind a response in a 16-byte
+FIFO, so a ring that carries frames with single idle cycles between them must
+leave longer gaps from time to time.
 
 -------------------------------------------------------------------------------
-7  Scan
+7  Line protocol and output timing
+-------------------------------------------------------------------------------
+
+A line starts when ``line_start`` is 1 while CONTROL.enable is 1, in the
+cycle that also carries sample 0. Sample s is expected in cycle 4s of the line
+with ``smp_valid`` = 1. The output at depth n leaves in cycle
+
+    T(n) = 4 (L + n) + 16
+
+of its line with ``beam_valid`` = 1 and ``beam_depth`` = n, for n = 0, 2,
+4 ... below the line length N. Outputs leave every 8 cycles, in order of
+depth, with no stall, so the envelope block can tag depth by cycle count as
+well as by ``beam_depth``. The first output leaves between cycles 144 and
+1036. A line start while a line is still active aborts it: the old line's
+output in the new line's cycle 0 still leaves and no later one does. Line
+starts T(0) + 4N cycles apart lose no output.
+
+-------------------------------------------------------------------------------
+8  Power
+-------------------------------------------------------------------------------
+
+The block's supply pins are its vertical TopMetal1 straps, VDD and VSS, at
+1.2 V. The grid inside uses Metal5 and TopMetal1, and signals use Metal1 to
+Metal5. The block draws nothing on TopMetal2, which belongs to the chip. The
+chip connects its TopMetal2 grid to the TopMetal1 straps and may route over
+the block on TopMetal2 only. Its TopMetal2 lines over the block follow the
+kit's spacing rule for wide lines (TM2.bR): 5 um between lines where one is
+wider than 5 um and they run side by side for more than 50 um, in straps and
+rings too.
+
+The workload of the sign-off's power analysis (the testbench's workload run
+at the typical corner) draws 50.7 mW, an average of 42 mA from the 1.2 V
+supply. Its static drop inside the block, fed at the TopMetal1 pins as an
+ideal supply, is 0.86 mV on the worse rail, 0.072% of the supply. The chip's
+limit of 2% static drop per rail is shared between the chip's grid and the
+block, since their drops add. The block uses 3.6% of that budget, so the
+chip's grid may drop up to 1.93% at the block's pins.
+
+-------------------------------------------------------------------------------
+9  Test
 -------------------------------------------------------------------------------
 
 Scan is full scan with clock gating, in nine chains given in the following
-table.
+table with their lengths in the release run.
 
-======  ============  ============================================
-Chain   Clock         Contents
-======  ============  ============================================
-0 to 7  ``clk``       Core flops, balanced in length
-8       ``ring_clk``  Ring node and the ring side of the crossing
-======  ============  ============================================
+======  ============  ============================================  ======
+Chain   Clock         Contents                                      Flops
+======  ============  ============================================  ======
+0 to 7  ``clk``       Core flops, by stripes from west to east      1969, 1970
+8       ``ring_clk``  Ring node and the ring side of the crossing   252
+======  ============  ============================================  ======
 
-In the functional mode ``scan_mode`` and ``scan_en`` must be held at 0. In the
-shift mode ``scan_mode`` is held at 1, ``scan_en`` enables the shift, and both
-clocks run at 25 MHz. ``scan_mode`` also makes each reset act straight from its
-pin, past the synchronizers, onto the clear pins of some 30,000 flops. The
-block's timing in shift bounds each reset tree by 20 ns and checks neither
-recovery nor removal against a clock, so the test program must follow this
-protocol, in shift and in capture alike: a reset pin changes only while
-``clk`` and ``ring_clk`` are both stopped, and the next clock edge comes no
-earlier than 20 ns after the change. Each ``scan_out[k]`` leaves through an AND gate with ``scan_mode``, so the
-scan outputs are 0 in functional use, also during and after a reset, although
-every chain ends on a flop without reset. The chains contain no lockup latch,
-since the approved list has none, so the chip must not join chain 8 to a chain
-on ``clk`` without a lockup element of its own. The chain lengths are set when
-the chains are stitched and are listed in the sign-off record. In run R12 the
-chains on ``clk`` held 1975 or 1976 flops and chain 8 held 252.
+``scan_mode`` is static: 0 in functional use and 1 throughout test, in shift
+and in capture. ``scan_en`` enables the shift and is timed against both
+clocks with an 8 ns budget. Both clocks shift at 25 MHz. ``scan_mode`` opens
+the clock gates' test path and makes each reset act straight from its pin,
+past the synchronizers, onto the clear pins of some 30,000 flops. The block's
+timing in shift bounds each reset tree by 20 ns and checks neither recovery
+nor removal against a clock, so the test program must follow this protocol,
+in shift and in capture alike: a reset pin changes only while ``clk`` and
+``ring_clk`` are both stopped, and the next clock edge comes no earlier than
+20 ns after the change.
+
+Each ``scan_out[k]`` leaves through an AND gate with ``scan_mode``, so the
+scan outputs are 0 in functional use, also during and after a reset,
+although every chain ends on a flop without reset. The chains contain no
+lockup latch, since the approved list has none, so the chip must not join
+chain 8 to a chain on ``clk`` without a lockup element of its own.
 
 -------------------------------------------------------------------------------
-8  Hand-off
+10  Hand-off views
 -------------------------------------------------------------------------------
 
-The hand-off contains the views in the following table. The Makefile builds
-every one of them from a clean checkout.
+``make handoff`` builds the views from the finished layout that the sign-off
+signs off, into ``build/handoff``, and ``make signoff`` builds them before it
+runs the sign-off. The abstract and the three timing models are also kept in
+the repository's ``views`` folder, and every sign-off run shows them equal to
+the views just built. ``make check-views`` reads them back against the final
+netlist and the layout's own port timing at each corner. The views are given
+in the following table.
 
-================  =====================================================
-View              Content
-================  =====================================================
-GDS               Full layout, no TopMetal2 shape
-LEF abstract      Outline, pins, obstructions, supply pins on TopMetal1
-Timing models     Liberty at slow_1p08V_125C and fast_1p32V_m40C
-Netlist           Final routed netlist with the scan chains
-Constraints       SDC for func and shift
-Parasitics        SPEF of the routed block
-Sign-off record   The sign-off report and the runs, including any miss
-================  =====================================================
+=========================================  ==============================================
+File in ``build/handoff``                  Content
+=========================================  ==============================================
+``rxbf.gds``                               Layout streamed and merged with the cell and
+                                           macro layouts, no TopMetal2 shape
+``rxbf.lef``                               Abstract: outline, pins, supply pins on
+                                           TopMetal1, Metal1 to TopMetal1 obstructed
+``rxbf_slow_1p08V_125C.lib``               Timing model at slow, maximum RC
+``rxbf_typ_1p20V_25C.lib``                 Timing model at typical, nominal RC
+``rxbf_fast_1p32V_m40C.lib``               Timing model at fast, minimum RC
+``rxbf.v``                                 Final netlist for timing
+``rxbf_pg.v``                              Final netlist with supply connections
+``rxbf_slow_1p08V_125C.spef``              Parasitics at maximum RC
+``rxbf_typ_1p20V_25C.spef``                Parasitics at nominal RC
+``rxbf_fast_1p32V_m40C.spef``              Parasitics at minimum RC
+``rxbf_func.sdc``, ``rxbf_shift.sdc``      Constraints of each mode as the timer reads
+                                           them, clocks propagated
+=========================================  ==============================================
 
-Until the block signs off, the README and the sign-off record list every
-target that is still missed, with its best figure, and the hand-off is then
-built from the best routed database.
+The views have the following limits:
+
+* The parasitics come from one extraction of the finished layout with the
+  flow's extraction rules for IHP SG13G2, which is nominal. The maximum-RC
+  file scales every capacitance by 1.12 and the minimum-RC file by 0.88, as
+  the sign-off's corners do, and both keep the nominal resistance.
+* The SRAM macro's fast view is characterised at 1.32 V and -55 C and serves
+  the -40 C corner, since the kit ships no other. The fast model and the
+  block's hold figures rest on it.
+* The models cover the functional mode. Timing exceptions given with
+  ``-through`` or ``-to`` are left out of them, so paths under those
+  exceptions are modelled tighter than the layout times them. A model of the
+  shift mode would add setup and hold at ``scan_in`` and ``scan_en`` and
+  clock-to-output at ``scan_out`` at 25 MHz on both clocks, so that the chip
+  could time its chain joins and its ``scan_en`` distribution. None is built,
+  and the chip's scan timing rests on the budgets of section 3.
+* The constraint files are written from a session at the slow corner.
+* The GDS carries no metal or active fill, and the kit's density rules were
+  not run on it. The chip's fill step must cover the block.
+* The netlist with supply connections has not been through an LVS of its
+  own. The sign-off's LVS compares the GDS with the layout database.
