@@ -1,6 +1,6 @@
-=========================================
+==========================================
 R18: the first whole sign-off of the block
-=========================================
+==========================================
 
 1. Run
 ======
