@@ -48,8 +48,7 @@ module rxbf_delay_gen #(
     // The checks below start once the core reset has been applied. Before
     // that the registers hold whatever power-up left in them, and the
     // synchronous reset reaches them only while core_srst_n is low. The flag
-    // is for simulation only and makes no gate.
-`ifndef SYNTHESIS
+    // feeds the assertions alone, so synthesis removes it.
     reg reset_seen;
 
     initial reset_seen = 1'b0;
@@ -59,9 +58,6 @@ module rxbf_delay_gen #(
             reset_seen <= 1'b1;
         end
     end
-`else
-    wire reset_seen = 1'b1;
-`endif
 
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane

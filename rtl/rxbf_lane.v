@@ -447,8 +447,7 @@ module rxbf_lane #(
     // The checks below start once the core reset has been applied. Before
     // that the registers hold whatever power-up left in them, and the
     // synchronous reset reaches them only while core_srst_n is low. The flag
-    // is for simulation only and makes no gate.
-`ifndef SYNTHESIS
+    // feeds the assertions alone, so synthesis removes it.
     reg reset_seen;
 
     initial reset_seen = 1'b0;
@@ -458,9 +457,6 @@ module rxbf_lane #(
             reset_seen <= 1'b1;
         end
     end
-`else
-    wire reset_seen = 1'b1;
-`endif
 
     // Every read is at the macro in the cycle it was planned for, and every
     // output period reaches the lane sum after exactly C + 7 cycles.
