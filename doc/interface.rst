@@ -386,10 +386,14 @@ STALE_COUNT counts the work in flight that a line start drops. It adds every
 window read issued in cycle 1 of the new line or in the two cycles before it,
 counted as the read reaches the lane's cache stage (at most LANES in one cycle),
 and every table fetch whose data returns for an ended line (at most one per
-table in one cycle). Which reads and fetches are in flight depends on the
-internal pipelines (Specification, section 5.4), so the amount that one line
-start adds is not defined. The count stays 0 until the second line start after
-a core reset.
+table in one cycle). A read is issued at every output where the cache rule of
+section 4.6 reads a word. For the channel in phase phi = c mod C, the read of
+output n is issued in cycle T(n) - 10 - C + phi of its line, and the read of
+the first output's lo word in cycle T(0) - 10 - 2C + phi. A line start in a
+cycle later than every table read of the old line's fetches (section 9)
+therefore adds exactly the reads issued in its window. Otherwise the number of
+fetches that it adds depends on the fetch order, which is free. The count stays
+0 until the second line start after a core reset.
 
 7.4  Table access
 =================
@@ -429,9 +433,15 @@ New requests     Status 01, except CONFIG                    Ignored, no respons
 Pending request  Answered, never replayed (section 9)        No response (section 9)
 ===============  ==========================================  ==========================================
 
-After a core reset, requests other than to CONFIG are answered with status 01
-until at most 16 ``ring_clk`` cycles after ``rst_n`` rises. CONTROL.enable is 0
-after a core reset, so no line starts until a ring write sets it.
+After a core reset, let e be the second rising edge of ``clk`` that samples
+``rst_n`` high. A request to a register or table entry whose last byte is
+sampled at the third rising edge of ``ring_clk`` after e, or later, is served,
+and one whose last byte is sampled earlier is answered with status 01. A
+``ring_clk`` edge that falls together with e may count on either side. At the
+nominal clocks this ends less than 16 ``ring_clk`` cycles after ``rst_n``
+rises. CONTROL.enable is 0 after a core reset, so the first line start taken is
+the first one after a ring write sets it (section 9), and its sample 0 is the
+sample set of that cycle (section 3.2).
 
 After a ring reset, the node takes every frame whose byte 0 is sampled at the
 fifth ``ring_clk`` edge after ``ring_rst_n`` rises or later. A frame that
@@ -457,10 +467,18 @@ Ring write to a shadow register near a line start  The line takes the old or the
                                                    cycle 0 reaches the next one. In between, which
                                                    line it reaches first is free
 Two shadow writes around a line start              The line can take one new and one old value
-Ring table write during a line                     The entry changes whole at one table slot.
-                                                   Fetches before the slot return the old entry
-                                                   and later ones the new entry. Which fetches of
-                                                   the line see it is free
+Ring table write during a line                     The entry changes whole at one table slot,
+                                                   after the request's last byte is sampled and
+                                                   before the response begins. Fetches before
+                                                   the slot return the old entry and later ones
+                                                   the new entry. A line reads each entry at most
+                                                   once: entries 0 and 1 of every position by
+                                                   cycle 90, and entry j + 1 of a channel by
+                                                   cycle T(n) + 31 - C, where n is the output at
+                                                   which the channel moves to entry j. A write
+                                                   whose last byte is sampled after that cycle
+                                                   is not seen by the line. Which earlier
+                                                   fetches see it is free
 Ring table read during a line                      Reads the entry at its own slot, and never
                                                    delays a fetch or an output
 Two requests to the node                           The second is answered with status 03 and not
@@ -469,7 +487,11 @@ Line start during the table preload                The old line aborts as in sec
                                                    still active. Its fetches in flight are dropped
                                                    and the new line preloads afresh
 Line start while a line is running                 Abort as in section 5.2
-Write of CONTROL.enable near a line start          Whether that line start is taken is free
+Write of CONTROL.enable near a line start          A line start in a cycle after the response
+                                                   has begun on ``ring_out`` follows the new
+                                                   value, and one before the request's last byte
+                                                   is sampled follows the old value. In between,
+                                                   whether it is taken is free
 Counter clear near counted events                  Which events near the clear are counted is free
 Counter read while it counts                       The count when the read is served
 Unmapped address while the core is in reset        Status 01 or 02, which one is free
