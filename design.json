@@ -50,7 +50,8 @@
       "+test=resets",
       "+test=registers",
       "+test=valid",
-      "+test=saturate"
+      "+test=saturate",
+      "+test=priming"
     ]
   },
   "spec": "doc/specification.rst",

@@ -309,6 +309,67 @@ package rxbf_model_pkg;
             next_depth = n + step;
         endfunction
 
+        // --------------------------------------------------------------------
+        // Window reads issued in a span of line cycles
+        // --------------------------------------------------------------------
+
+        // The read of output n for the channel in phase phi is at the macro in
+        // cycle T(n) - 10 - C + phi, and the first output's low word is read
+        // one output period earlier. A later output reads where its word
+        // index changes, as the cache rule says.
+        function int reads_between(int first_cycle, int last_cycle);
+            int periods;
+            int reads;
+
+            periods = 4 * step;
+            reads   = 0;
+            for (int c = 0; c < CHANNELS; c++) begin
+                int        p;
+                int        segment_now;
+                bit [27:0] delay_now;
+                bit [13:0] end_now;
+                bit [47:0] entry;
+                int        word;
+                int        last_word;
+                int        cycle;
+
+                p           = (c - offset) & 31;
+                segment_now = 0;
+                delay_now   = 0;
+                end_now     = 0;
+                last_word   = -1;
+                for (int n = 0; n < length; n += step) begin
+                    cycle = output_time(latency, n) - 10 - periods + c % periods;
+                    if (cycle - periods > last_cycle)
+                        break;
+
+                    if (n == 0) begin
+                        entry     = profile[8 * p];
+                        delay_now = 28'(entry_start(entry)) << 14;
+                        end_now   = 14'(entry_length(entry));
+                    end
+                    else if (segment_now < 7 && n >= int'(end_now)) begin
+                        segment_now++;
+                        entry     = profile[8 * p + segment_now];
+                        delay_now = 28'(entry_start(entry)) << 14;
+                        end_now   = end_now + 14'(entry_length(entry));
+                    end
+                    else begin
+                        entry     = profile[8 * p + segment_now];
+                        delay_now = delay_now + 28'(longint'(entry_slope(entry)) * step);
+                    end
+                    word = ((n + int'(delay_now[27:20])) & 32'h3fff) >> 2;
+
+                    if (n == 0 && cycle - periods >= first_cycle && cycle - periods <= last_cycle)
+                        reads++;
+                    if ((n == 0 || word != last_word) && cycle >= first_cycle && cycle <= last_cycle)
+                        reads++;
+                    last_word = word;
+                end
+            end
+            return reads;
+        endfunction
+
     endclass
 
 endpackage

@@ -2256,6 +2256,112 @@ module rxbf_tb #(
     endtask
 
     // ========================================================================
+    // Test: first outputs of a line, from idle and after an abort
+    // ========================================================================
+
+    // Position p starts with a whole delay of top - 3 + p mod 4 and a
+    // fraction of at least 1/16, so that the first read position of every
+    // channel takes each place in its word as the aperture offset moves, and
+    // both samples count. The slope keeps the whole delay inside [1, top]
+    // over the line and moves the read position by 0 to 2 STEP per output.
+    task automatic program_first_positions(int top, int length);
+        for (int p = 0; p < 32; p++) begin
+            int     whole;
+            int     fraction;
+            longint rise;
+            longint fall;
+            int     slope;
+
+            whole    = top - 3 + p % 4;
+            fraction = (p % 8 < 2) ? 63 : $urandom_range(63, 4);
+            rise     = ((longint'(top - whole + 1) << 20) - (longint'(fraction) << 14) - 1) / length;
+            fall     = ((longint'(whole - 1) << 20) + (longint'(fraction) << 14)) / length;
+            if (rise > (1 << 20) - 1)
+                rise = (1 << 20) - 1;
+            if (fall > (1 << 20))
+                fall = 1 << 20;
+            case ($urandom_range(3, 0))
+                0:       slope = -int'(fall);
+                1:       slope = int'(rise);
+                default: slope = $urandom_range(int'(rise + fall), 0) - int'(fall);
+            endcase
+            image.set_entry(PROFILE, 8 * p, profile_entry(8191, slope, (whole << 6) | fraction));
+            image.make_zones(p, 1, 0, 0, 1, 65535);
+        end
+        program_entries(PROFILE, 1);
+        program_entries(APOD, 1);
+    endtask
+
+    task automatic test_priming();
+        int        latency;
+        int        length;
+        int        tops [2];
+        int        gap;
+        int        expected_stale;
+        bit [31:0] stale;
+
+        ring_period = PROGRAMMING_RING_NS;
+        power_on();
+        enable_lines();
+
+        // Lowest latency of a valid program: L = 32 with whole delays up to
+        // 16, then L = max(di) + 16 above 32. Each aperture offset modulo 4
+        // puts every channel's first sample at another place in its word, the
+        // last place included, where output 0 needs the word after it too.
+        length = 16;
+        tops   = '{16, $urandom_range(120, 40)};
+        foreach (tops[t]) begin
+            latency = tops[t] + 16;
+            program_first_positions(tops[t], length);
+            for (int place = 0; place < 4; place++) begin
+                set_line(length, latency, place + 4 * $urandom_range(7, 0), 12);
+                start_line();
+                finish_line();
+            end
+        end
+        check_counters(0);
+
+        // Aborts in steady state in every cycle of two output periods, while
+        // every lane accumulates with weights and samples at full scale. The
+        // read position moves by nearly 2 STEP per output, so that most
+        // outputs read a word, and STALE_COUNT must add exactly the reads
+        // issued in cycle 1 of the new line and the two cycles before it.
+        latency = 160;
+        length  = 100;
+        for (int p = 0; p < 32; p++) begin
+            int start;
+            int slope;
+            start = ($urandom_range(40, 20) << 6) | $urandom_range(63, 1);
+            slope = (p % 4 == 3) ? $urandom_range((1 << 20) - 1, 0) : (1 << 20) - 1;
+            image.set_entry(PROFILE, 8 * p, profile_entry(8191, slope, start));
+            image.make_zones(p, 1, 0, 0, 65535, 65535);
+        end
+        program_entries(PROFILE, 1);
+        program_entries(APOD, 1);
+        sample_mode = SAMPLES_EXTREME;
+        set_line(length, latency, $urandom_range(31, 0), 13);
+        write_reg(CONTROL, 32'h3);
+        expected_stale = 0;
+
+        start_line();
+        for (int k = 0; k < 2 * period + 4; k++) begin
+            gap = output_time(latency, step * $urandom_range(24, 2)) + k;
+            expected_stale += line_model.reads_between(gap - 1, gap + 1);
+            start_line_at(line_begin + gap);
+            wait_core(8);
+            read_reg(STALE_COUNT, stale);
+            if (stale != expected_stale)
+                fail($sformatf("STALE_COUNT reads %0d after an abort in line cycle %0d, expected %0d",
+                               stale, gap, expected_stale));
+        end
+        finish_line();
+        sample_mode = SAMPLES_RANDOM;
+        check_counters(0);
+        if (expected_stale == 0)
+            bench_fault("the aborts met no read in flight");
+    endtask
+
+    // ========================================================================
     // Main
     // ========================================================================
 
@@ -2276,6 +2382,7 @@ module rxbf_tb #(
             "registers":  test_registers();
             "valid":      test_valid();
             "saturate":   test_saturate();
+            "priming":    test_priming();
             default:      fail({"unknown test ", test_name});
         endcase
 
