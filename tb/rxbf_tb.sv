@@ -114,6 +114,8 @@ module rxbf_tb #(
     real    ring_delay  = 0.0;
     longint core_edges  = 0;
     longint ring_edges  = 0;
+    real    core_edge_time = 0.0;
+    real    ring_edge_time = 0.0;
 
     // Register and table image
     rxbf_image image = new();
@@ -328,6 +330,22 @@ module rxbf_tb #(
     // Index of the first rising clk edge after time t
     function automatic longint core_edge_after(real t);
         return longint'($floor(t / clk_period + 0.5)) + 1;
+    endfunction
+
+    // Time of a rising clk edge, and the first rising ring_clk edge after a
+    // time, while the ring clock keeps its period
+    function automatic real core_edge_at(longint cycle);
+        return core_edge_time + (cycle - core_edges) * clk_period;
+    endfunction
+
+    function automatic longint ring_edge_after(real t);
+        if (t < ring_edge_time)
+            return ring_edges;
+        return ring_edges + longint'($floor((t - ring_edge_time) / ring_period)) + 1;
+    endfunction
+
+    function automatic real ring_edge_at(longint index);
+        return ring_edge_time + (index - ring_edges) * ring_period;
     endfunction
 
     // Each function tests the handle on its own, because the simulator may
@@ -810,8 +828,10 @@ module rxbf_tb #(
         end
     end
 
-    always @(posedge clk)
+    always @(posedge clk) begin
         core_edges++;
+        core_edge_time = $realtime;
+    end
 
     // At the falling edge the outputs on the ports are those that a receiver
     // samples at the next rising edge, where the inputs driven now are sampled
@@ -869,6 +889,7 @@ module rxbf_tb #(
 
     always @(posedge ring_clk) begin
         ring_edges++;
+        ring_edge_time = $realtime;
         if (arrival_id >= 0) begin
             if (!requests[arrival_id].dropped) begin
                 foreach (requests[id])
@@ -966,6 +987,33 @@ module rxbf_tb #(
         int id;
         id = post_request(write, address, data);
         wait_answer(id, answered);
+        status    = answered ? requests[id].status : 8'hff;
+        read_data = answered ? requests[id].read_data : 32'h0;
+        requests.delete(id);
+    endtask
+
+    // One frame there and back, with its last byte sampled at the first ring
+    // edge after time t. The ring must be idle when it is asked for.
+    task automatic exchange_after(real t, bit write, bit [15:0] address, bit [31:0] data,
+                                  output bit answered, output bit [7:0] status,
+                                  output bit [31:0] read_data);
+        int     id;
+        longint last_edge;
+
+        tx_hold = 1;
+        id = post_request(write, address, data);
+        @(posedge ring_clk);
+        #(0.01);
+        last_edge = ring_edge_after(t);
+        if (tx_byte != 8 || tx_queue.size() != 1 || last_edge - 7 <= ring_edges + 1)
+            bench_fault($sformatf("frame to %h cannot end at ring edge %0d", address, last_edge));
+        tx_not_before = last_edge - 7;
+        tx_hold       = 0;
+
+        wait_answer(id, answered);
+        if (requests[id].arrived && requests[id].last_edge != last_edge)
+            bench_fault($sformatf("frame to %h ended at ring edge %0d, asked for %0d", address,
+                                  requests[id].last_edge, last_edge));
         status    = answered ? requests[id].status : 8'hff;
         read_data = answered ? requests[id].read_data : 32'h0;
         requests.delete(id);
@@ -1587,6 +1635,15 @@ module rxbf_tb #(
     // Test: line starts across the table preload, and aborts
     // ========================================================================
 
+    bit reads_stop = 0;
+    bit reads_done = 1;
+
+    task automatic table_reads();
+        while (!reads_stop)
+            check_entry($urandom_range(1, 0), $urandom_range(255, 0));
+        reads_done = 1;
+    endtask
+
     task automatic test_preload();
         int        latency;
         int        length;
@@ -1614,7 +1671,15 @@ module rxbf_tb #(
         enable_lines();
 
         // Clean lines through all the changes, at several aperture offsets
-        // and in each phase of the table ports' 4-cycle frame
+        // and in each phase of the table ports' 4-cycle frame. Table reads
+        // cross the ring at its nominal rate meanwhile, and each response must
+        // start within 16 ring cycles of its request.
+        ring_period = 100.0;
+        reads_stop  = 0;
+        reads_done  = 0;
+        fork
+            table_reads();
+        join_none
         for (int k = 0; k < 8; k++) begin
             offset = $urandom_range(31, 0);
             set_line(length, latency, offset, 9);
@@ -1623,6 +1688,11 @@ module rxbf_tb #(
             finish_line();
             check_counters(k == 0);
         end
+        reads_stop = 1;
+        while (!reads_done)
+            @(negedge ring_clk);
+        ring_period = PROGRAMMING_RING_NS;
+        wait_ring(4);
 
         // Line start at every cycle offset across the preload
         length = 40;
@@ -1672,24 +1742,74 @@ module rxbf_tb #(
     // Test: longest line
     // ========================================================================
 
+    // New contents for entry j of every position, the first one written by a
+    // frame whose last byte is sampled at the first ring edge after the given
+    // cycle, or as soon as the ring is free for cycle 0. Starts move by one
+    // sample and weights change, so that a line that used the new contents
+    // would show it.
+    task automatic rewrite_entries_after(longint cycle, int which, int index);
+        bit        answered;
+        bit [7:0]  status;
+        bit [31:0] data;
+
+        for (int p = 0; p < 32; p++) begin
+            bit [47:0] value;
+            value = image.entry[which][8 * p + index];
+            if (which == APOD)
+                value[15:0] = value[15:0] ^ 16'($urandom_range(65535, 1));
+            else if (value[13:6] < 8'd72)
+                value[13:6] = value[13:6] + 8'd1;
+            else
+                value[13:6] = value[13:6] - 8'd1;
+
+            if (p > 0 || cycle == 0) begin
+                write_entry(which, 8 * p + index, value);
+                continue;
+            end
+            write_reg(entry_address(which, 8 * p + index), value[31:0]);
+            if (current_cycle() + 40 > cycle)
+                bench_fault($sformatf("entry %0d rewritten too late for cycle %0d", index, cycle));
+            exchange_after(core_edge_at(cycle), 1, entry_address(which, 8 * p + index) + 16'd1,
+                           {16'($urandom), value[47:32]}, answered, status, data);
+            if (!answered || image.entry[which][8 * p + index] !== value)
+                fail($sformatf("table %0d entry %0d not written", which, 8 * p + index));
+        end
+    endtask
+
     task automatic test_longline();
-        int latency;
-        int length;
+        int     latency;
+        int     length;
+        int     first;
+        longint begin_cycle;
 
         ring_period = PROGRAMMING_RING_NS;
         power_on();
 
+        // Every position changes segment and zone at the same depths, so
+        // that all channels fetch their next entries after the same output
         latency = 160;
         length  = 8191;
         for (int p = 0; p < 32; p++) begin
-            image.make_profile(p, 4, 1500, 2500, 4, 140, length, 0, step);
-            image.make_zones(p, 3, 2000, 3000, 1, 65535);
+            image.make_profile(p, 4, 2000, 2000, 4, 140, length, 0, step);
+            image.make_zones(p, 3, 3000, 3000, 1, 65535);
         end
         program_entries(PROFILE, 4);
         program_entries(APOD, 3);
         set_line(length, latency, $urandom_range(31, 0), 11);
         enable_lines();
         start_line();
+        begin_cycle = line_begin;
+
+        // Entries that the line has read already change: entry 1 after cycle
+        // 90, and entry j + 1 after cycle T(n) + 31 - C of the output n at
+        // which the channels move to entry j. The line keeps the old contents.
+        first = $urandom_range(APOD, PROFILE);
+        rewrite_entries_after(begin_cycle + 90, first, 1);
+        rewrite_entries_after(0, 1 - first, 1);
+        rewrite_entries_after(begin_cycle + output_time(latency, 2000) + 31 - period, PROFILE, 2);
+        rewrite_entries_after(begin_cycle + output_time(latency, 3000) + 31 - period, APOD, 2);
+        rewrite_entries_after(begin_cycle + output_time(latency, 4000) + 31 - period, PROFILE, 3);
+
         finish_line();
         if (line_model.next_depth != outputs_of(length) * step)
             fail($sformatf("line ended at depth %0d", line_model.next_depth));
