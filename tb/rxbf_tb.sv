@@ -2071,6 +2071,76 @@ module rxbf_tb #(
             check_entry(APOD, 255);
     endtask
 
+    // Core reset released so that e, the second clk edge that samples rst_n
+    // high, is the chosen clk edge between two ring edges. A request whose
+    // last byte is sampled at the third ring edge after e is done, and one
+    // whose last byte comes a ring edge earlier is answered with status 01.
+    // After a done request, CONTROL.enable is written and a line starts in
+    // the first cycle after the write's response has begun on ring_out.
+    task automatic core_release_trial(bit expect_done, int choice, int frame_place);
+        int        id;
+        bit        answered;
+        longint    last_edge;
+        longint    release_edge;
+        real       margin;
+        real       window_start;
+        real       first_time;
+        int        choices;
+
+        // A clk edge within the margin of a ring edge could be counted on
+        // either side by the synchronizer, so e keeps clear of it
+        margin  = 0.3;
+        tx_hold = 1;
+        rst_n   = 1'b0;
+        id      = post_request(0, LINE_LATENCY, 0);
+        #(RESET_MIN_NS);
+
+        // Request frame on ring edges last - 7 to last, and e between ring
+        // edges last - 3 and last - 2, or last - 2 and last - 1
+        @(posedge ring_clk);
+        #(0.01);
+        last_edge    = ring_edges + 10;
+        window_start = ring_edge_at(last_edge - (expect_done ? 3 : 2)) + margin;
+        release_edge = core_edges + longint'($ceil((window_start - core_edge_time) / clk_period));
+        first_time   = core_edge_at(release_edge);
+        choices      = int'($floor((ring_period - 2.0 * margin - (first_time - window_start))
+                                   / clk_period)) + 1;
+        release_edge += choice % choices;
+        tx_not_before = last_edge - 7;
+        tx_hold       = 0;
+
+        // The sample stream keeps its 4-cycle frame, and e falls in each of
+        // its cycles over the trials
+        stream_phase = release_edge - frame_place;
+        #(core_edge_at(release_edge) - 1.5 * clk_period - $realtime);
+        rst_n = 1'b1;
+
+        wait_answer(id, answered);
+        if (!answered)
+            fail("request after a core reset not answered");
+        else if (requests[id].status != (expect_done ? 8'h00 : 8'h01))
+            fail($sformatf("status %h for a request ending %0s the third ring edge after release",
+                           requests[id].status, expect_done ? "at" : "before"));
+        else if (expect_done && requests[id].read_data !== image.register[LINE_LATENCY])
+            fail($sformatf("LINE_LATENCY reads %h after a core reset", requests[id].read_data));
+        requests.delete(id);
+        if (!expect_done)
+            return;
+
+        set_line(24, reset_latency, reset_offset, 10);
+        id = post_request(1, CONTROL, 32'd1);
+        do
+            @(negedge ring_clk);
+        while (!(requests[id].arrived && ring_out_valid === 1'b1 && ring_out_data === RESPONSE_HEADER));
+        image.write_register(CONTROL, 32'd1);
+        start_line_at(core_edge_after($realtime + ring_period / 2.0));
+        if (!started_taken)
+            bench_fault("line start after the enable was not asked for");
+        wait_answer(id, answered);
+        requests.delete(id);
+        finish_line();
+    endtask
+
     task automatic test_resets();
         // At 25 ns a whole frame fits inside a ring reset of the minimum length
         ring_period = 25.0;
@@ -2088,6 +2158,11 @@ module rxbf_tb #(
         ring_reset_mid_traffic();
         for (int trial = 0; trial < 12; trial++)
             min_reset_trial(trial % 3 + 1);
+
+        // Core reset releases at every clk edge between two ring edges
+        for (int choice = 0; choice < 4; choice++)
+            for (int done = 0; done < 2; done++)
+                core_release_trial(done, choice, (2 * choice + done) % 4);
     endtask
 
     // ========================================================================
