@@ -6,14 +6,15 @@ Arandal-RXBF Design Review
 1  Findings
 -------------------------------------------------------------------------------
 
-The implementation plan was reviewed before any design work by reviewers who had
-no part in it and worked from the requirements and the plan alone. They worked
-concrete cases through it and reported only faults they could show with a
-failing case. Findings D1 to D13 came from that review, and D14 to D16 from a
-second review of the fixed plan, which looked at the crossing and the resets.
-D17 was found after layout by the project's four-state reset simulation. Every
-finding is fixed in the design, and the fix column describes it as built. The
-findings are listed in the following table.
+The implementation plan was reviewed before any design work, independently of
+its writing and from the requirements and the plan alone. The review worked
+concrete cases through the plan and kept only faults that a failing case could
+show. Findings D1 to D13 came from that review, and D14 to D16 from a second
+review of the fixed plan, which looked at the crossing and the resets. D17 was
+found after layout by the project's four-state reset simulation. D18 came from
+the second review as well and was entered with its covering run. Every finding
+is fixed in the design, and the fix column describes it as built. The findings
+are listed in the following table.
 
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
 | Item | Failing case                                   | Severity | Fix, or reason for none                | Covered by                     |
@@ -149,14 +150,23 @@ findings are listed in the following table.
 |      | finished netlist found all nine scan outputs   |          |                                        |                                |
 |      | unknown after both resets.                     |          |                                        |                                |
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+| D18  | At a line start the caches hold no word of the | Serious  | Each channel primes its cache one      | The testbench's priming run:   |
+|      | new line. A channel whose first read position  |          | output period ahead of output 0. The   | lines at L = 32 with whole     |
+|      | is the last sample of its word, such as whole  |          | priming step reads the word that holds | delays 13 to 16, and at        |
+|      | delay 15 at L = 32, needs word m for x[i] and  |          | the first sample, in cycle             | L = max(di) + 16, with every   |
+|      | word m + 1 for x[i + 1] at output 0. That is   |          | T(0) - 10 - 2C, and output 0 reads the | channel's first sample at each |
+|      | two window reads in one output period, where   |          | word after it. The earlier read raises | place in its word, the last    |
+|      | the port gives the channel one read in its own |          | the lower bound on L to                | one included, and every output |
+|      | cycle, so output 0 would use a sample that was |          | di + 9.75 + C/2, which the rules       | checked bit for bit against    |
+|      | never read.                                    |          | L >= max(di) + 16 and L >= 32 cover.   | the model.                     |
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
 
 
 -------------------------------------------------------------------------------
 2  Checked and found to hold
 -------------------------------------------------------------------------------
 
-The reviewers also worked the following items through and found no fault: the
-table preload (64 fetches, last data in cycle 86), the minimum segment length
+The plan's review also found these items to hold: the table preload (64 fetches, last data in cycle 86), the minimum segment length
 (12 samples of depth, which is 6 outputs at LANES = 4 and 12 at LANES = 8), the
 ten-stage pipeline count, the window depth against a delay spread of about 103
 samples, pin counts and pitch on every edge, routing along the bands, the port
@@ -172,5 +182,28 @@ The Arandal-RXBF Specification derives these figures.
 
 The table names the test or run that covers each finding. Their results are
 recorded with the runs, and a finding counts as closed only when its covering
-run has passed on the design as built. The four-state reset simulation that
-covers D17 passed on the finished netlists of runs R12 and R17.
+run has passed on the design as built.
+
+The testbench's runs are named by their options. The runs that cover findings
+are given in the following table, with their result in the sign-off command's
+run of the bench at commit 624eb66 (the record "Mutant survivors and the bench
+runs that answer them", section 1, gives the command).
+
+======================================================  ============  ======
+Run                                                     Findings      Result
+======================================================  ============  ======
+``test=workload``                                       D2            pass
+``test=boundary``                                       D1            pass
+``test=crossing,seed=1``                                D3, D14, D16  pass
+``test=crossing,seed=2,ring_period_ns=30,every_cycle``  D3, D14, D16  pass
+``test=preload``                                        D4            pass
+``test=longline``                                       D7            pass
+``test=tablereset``                                     D9, D15       pass
+``test=priming``                                        D18           pass
+======================================================  ============  ======
+
+The resets, registers, valid and saturate runs cover requirements rather than
+a finding, and passed in the same run. The four-state reset simulation that
+covers D17 passed on the finished netlists of runs R12 and R17. The other
+findings are covered by checks of the sign-off command and the project's own
+scripts, whose results are in the run records.
