@@ -302,13 +302,14 @@ BENCH_MODELS := $(KIT_SOURCE)/verilog/sg13g2_udp.v $(KIT_SOURCE)/verilog/sg13g2_
                 $(SRAM_SOURCE)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_SOURCE)/verilog/$(SRAM).v
 BENCH_TB     := $(shell tclsh scripts/design_files.tcl $(DESIGN_JSON) bench.files 2>/dev/null)
 BENCH_TOP    := rxbf_tb
+BENCH_EXTRA  :=
 BENCH_PERIOD := 7.35
 
 # bench_runs DIR, OPTIONS, RUNS: each line of RUNS is one run's plusargs. A
 # run passes when the simulator exits 0 and its last line is BENCH PASS.
 define bench_runs
 @rm -rf $(1) && mkdir -p $(1)
-@printf '%s\n' $(abspath $(BENCH_MODELS) $(RTL_FILES) $(BENCH_TB)) > $(1)/files.f
+@printf '%s\n' $(abspath $(BENCH_MODELS) $(RTL_FILES) $(BENCH_TB) $(BENCH_EXTRA)) > $(1)/files.f
 @passed=0; failed=0; number=0; \
 while read -r plusargs; do \
     number=$$((number + 1)); log=$(1)/run$$number.log; \
@@ -324,7 +325,10 @@ echo "$(notdir $(1)): $$passed passed, $$failed failed" | tee $(1)/summary; \
 [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 endef
 
-# Every sign-off run of the bench on the design built at LANES = 8
+# Every sign-off run of the bench on the design built at LANES = 8, by a
+# configuration outside the sign-off's bench files
+bench-lanes8: BENCH_TOP   := rxbf_lanes8
+bench-lanes8: BENCH_EXTRA := tb/rxbf_lanes8.sv
 bench-lanes8:
 	$(call bench_runs,$(BUILD)/bench_lanes8,$(call bench_parameter,DUT_LANES,8),"$$(tclsh scripts/design_files.tcl $(DESIGN_JSON) bench.plusargs lines)")
 
