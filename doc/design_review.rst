@@ -27,10 +27,9 @@ are listed in the following table.
 |      | word in four output periods in a row. In one   |          | the cycles without a read, from a      | Assertions check that every    |
 |      | of them it gets no slot, so the lane stalls or |          | write buffer.                          | read reaches the output        |
 |      | uses a stale sample.                           |          |                                        | exactly 10 + C cycles later    |
-|      |                                                |          |                                        | and never waits. The design at |
-|      |                                                |          |                                        | LANES = 8 was checked with the |
-|      |                                                |          |                                        | same bench in a separate build |
-|      |                                                |          |                                        | when LANES was chosen.         |
+|      |                                                |          |                                        | and never waits. The same runs |
+|      |                                                |          |                                        | pass at LANES = 8 in make      |
+|      |                                                |          |                                        | bench-lanes8.                  |
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
 | D2   | Measured from the first to the last beam_valid | Serious  | beam_cycles is the sum over lines of   | Workload run, which prints the |
 |      | of several lines, the throughput includes the  |          | each line's span plus one. The         | three FIGURE lines over whole  |

@@ -123,11 +123,11 @@ preload, and the data of such a line is undefined.
 4. What was not checked
 =======================
 
-The scores are at LANES = 4, the design's value. The bench now builds the
-design with its own parameters, because the mutant and netlist runs of the
-sign-off command cannot take a parameter, so the Makefile's LANES = 8 target
-fails at its first CONFIG read until that target sets LANES another way. The
-new runs were run at LANES = 8 only in a build of the bench with LANES set,
-outside the repository, and passed there. The priming run checks outputs 0
-and 1 at the lowest latencies that the Interface allows, not at the lower
-bound of the Specification itself.
+The scores are at LANES = 4, the design's value. The bench builds the design
+with its own parameters, because the mutant and netlist runs of the sign-off
+command cannot take a parameter. ``make bench-lanes8`` sets LANES = 8 by a
+configuration outside the sign-off's bench files (commit 972c31f), and there
+all twelve runs, the new ones included, passed in the simulator. Mutants were
+not drawn at LANES = 8. The priming run checks outputs 0 and 1 at the lowest
+latencies that the Interface allows, not at the lower bound of the
+Specification itself.
