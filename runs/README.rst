@@ -41,6 +41,8 @@ R19    f1f901f     finish     +0.845    0.000     +0.064    --        0    2,198
 R20    f1f901f     finish     +0.804    0.000     +0.069    4         0    --          signoff_first.rst
 R21    f1f901f     signoff    +0.694    0.000     +0.019    1         0    2,193,027   signoff_final.rst
 R22    f1f901f     signoff    +0.866    0.000     +0.026    1         0    2,192,990   signoff_final.rst
+R23    51a949a     signoff    +0.866    0.000     +0.026    1         0    2,192,990   release.rst
+R24    51a949a     signoff    +0.866    0.000     +0.026    1         0    2,192,990   release.rst
 =====  ==========  =========  ========  ========  ========  ========  ===  ==========  ========================
 
 Hold in brackets is before the clock tree, with ideal clocks, and is not
@@ -49,8 +51,10 @@ the chosen four lanes. R18, R21 and R22 are whole sign-off runs on the Makefile'
 build, whose WNS and hold are the command's over both modes and all corners;
 the other figures are the flow's own. R19 adds the port buffers, R20 the
 blocked end rows, R21 is the first run at the frozen RTL and outline, and
-R22, with rows cut 4 um from the macros' sides, is the present flow and the
-one that signed off. R13 is the ECO stage on a
+R22, with rows cut 4 um from the macros' sides, is the present flow. R23
+and R24 are whole sign-off runs on the same layout after the closure
+changes, whose RTL differs from f1f901f in its assertions only and
+synthesizes to the same netlist. R13 is the ECO stage on a
 routed design that a test case had broken. R9 and R11 used the
 approved views that the project's own kit step writes, the others a copy
 made with the same list of 21 removed cells. R22's placed design is shown

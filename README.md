@@ -10,41 +10,46 @@ RM_IHPSG13_1P_256x48_c2_bm_bist macros hold the eight sample windows and the
 two tables, and the block is programmed over the chip's register ring on its
 own clock.
 
-<img src="runs/rxbf_placed.png" width="240" alt="placed rxbf: the macro column on the west, logic bands between the macro pairs">
+<img src="runs/rxbf_final.png" width="240" alt="finished rxbf layout: the column of ten SRAM macros on the west, the routed logic bands east of it">
 
 ## Status
 
-**Signed off.** The whole sign-off run R22 ended `SIGNOFF PASS rxbf: 29
-passed; not applicable: frozen, rebuilt, levels, faults, record`, and the
-project's own layout checks passed on the same database. `signoff/pending`
-lists no open item.
+**Signed off.** The whole sign-off run R24, made by `make signoff
+SIGNOFF_FLAGS=--record` on commit c6fd006, ended `SIGNOFF PASS rxbf: 30
+passed; not applicable: frozen, levels, faults, record`, and the project's
+own checks and their failing cases passed on the same database.
+`signoff/pending` lists no open item. The figures below come from R24 and
+are recorded in `runs/signoff.csv` and `runs/release.rst`. The clock tree,
+hold buffer, TopMetal2, scan, reset and hand-off view figures come from the
+project's own checks in the same run.
 
-The figures below come from run R22 (RTL frozen at commit f1f901f, layout
-flow at commit 7ae11a6, sign-off configuration at commit 900e6b8). They are
-recorded in `runs/signoff.csv` and in the run record of R21 and R22 in
-`runs/`. The clock tree, hold buffer, TopMetal2, scan and reset figures come
-from the project's own checks on the same database.
+The layout is the one of run R22: the RTL was frozen at commit f1f901f and
+changed since only in its assertions (below), the layout flow is that of
+commit 7ae11a6, and the synthesized netlist and the finished database are
+unchanged.
 
-| Target | Limit | Measured (R22) |
+| Target | Limit | Measured (R24) |
 |---|---|---|
 | Core clock, setup at slow with 5% OCV, 0.22 ns uncertainty | 7.35 ns, slack >= 0 | +0.866 ns (func), +6.589 ns (shift) |
-| Hold at slow and fast, 50 ps uncertainty | slack >= 0 | +0.026 ns (fast) |
+| Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.026 ns (fast) |
 | Ring clock | 100 ns, asynchronous | met, crossings bounded and checked |
 | Port budgets (samples 2.9, line start 3.7, beam 3.3, ring 45 ns) | met | met in func; shift at 40% of 40 ns |
-| Clock insertion delay, every sink, slow corner | <= 3.0 ns | 1.999 ns (own check) |
-| Clock skew, every sink incl. macro clock pins | <= 0.6 ns | 0.242 ns slow, 0.120 ns fast (own check) |
-| Macros clocked early, slow corner | <= 0.2 ns | 0.018 to 0.130 ns (own check) |
+| Clock insertion delay, every sink, clk and ring_clk, every corner and mode | <= 3.0 ns | 2.082 ns (clk, slow, maximum RC; own check) |
+| Clock skew, every sink incl. macro clock pins | <= 0.6 ns | 0.268 ns slow, 0.112 ns fast (own check) |
+| Macros clocked early, slow corner | <= 0.2 ns | 0.017 to 0.146 ns against their registers' mean (own check) |
 | Clock slew at registers, typical | <= 150 ps | 77 ps |
 | Throughput per lane | >= 4.25 MS/s | 4.257 MS/s (2,048 samples in 16,356 cycles, 4 lanes) |
-| Outline: aspect, starting utilization | 1.4, 52% | 1.400, 52.0% (core 1,562.88 x 2,188.62 um) |
+| Outline: aspect, starting utilization, die area | 1.4, 52%, <= 3,500,600 um2 | 1.400, 52.0%, 3,500,576 um2 (die 1,583.04 x 2,211.30 um) |
 | Static IR drop per rail | <= 2% | 0.072% (worst rail, workload power 50.7 mW) |
 | Hold buffers | <= 8% of cell area | 4.03% (own check) |
 | Signal layers / grid layers | Metal1-5 / Metal5, TopMetal1 | as required; no TopMetal2 shape (own check) |
 | Approved cell list | no other instance | all views from `make kit` (21 cells removed) |
+| Cells | <= 64,000 | 45,590 synthesized, 65,815 placed with fill, taps and tree |
 | DRC (kit deck, main and extra rules) and LVS | clean | 0 markers, LVS clean |
 | Scan: full scan with clock gating | 9 chains, shift at 25 MHz | 8 chains of 1,969-1,970 on clk, 1 of 252 on ring_clk; shift simulated on the final netlist |
-| Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 11 runs pass; 99.7% lines, 99.5% branches; 26/30 and 18/20 |
-| Equivalence, final netlist to RTL | proved | proved (64 of 50,287 points by 20,000 random cycles) |
+| Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 runs pass; 99.7% lines, 99.5% branches; 28/30 and 19/20 |
+| Equivalence, final netlist to RTL | proved | proved, but 67 of 50,287 compare points (the lane multipliers) rest on 20,000 random cycles |
+| Hand-off views | built and equal to the committed ones | equal (rebuilt check); own view check 33 of 33 |
 
 The design is flat, so the sign-off command's timing is its flat timing.
 
@@ -56,13 +61,19 @@ legal value nearest the planned 32,000 cells, so LANES = 4 was chosen, and
 the frozen RTL synthesizes to 45,600 cells. The count stays above the
 estimate and is reported as it is; most of it is the per-channel delay and
 apodization state (about 17,600 cells) and the four lanes (about 17,200).
+LANES = 8 remains a legal build of the same RTL, and `make bench-lanes8`
+runs the whole bench on it.
 
 ## RTL freeze and outline
 
 The RTL was frozen at commit f1f901f. Its 1,777,786 um2 of cells and macros
 fill 52.0% of a core of 1,562.88 by 2,188.62 um (aspect 1.400), inside a die
-of 1,583.04 by 2,211.30 um. Later RTL changes need a reason from a report, a
-review or a failing test.
+of 1,583.04 by 2,211.30 um. One change came after the freeze: the lane's and
+the delay generator's assertions now wait until the core reset has been seen
+(commit 51a949a), because from a random start state they fired before the
+synchronous reset had reached the registers. The change makes no gate, and
+the synthesized netlist is byte-identical to the frozen one
+(`runs/closure.rst`).
 
 ## Building
 
@@ -74,11 +85,26 @@ one runs. `build/` holds every result and is not part of the repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command of continuous integration: kit check, bench with mutants and coverage, flow through placement, placed-design and floorplan checks, equivalence of the placed netlist, early sign-off |
+| `make test` | The test command of continuous integration: kit check, bench with mutants and coverage, bench at LANES = 8 and from a random start, flow through placement, placed-design and floorplan checks, equivalence of the placed netlist, early sign-off |
 | `make finish` | Synthesis and every layout stage to the final database and GDS |
-| `make signoff` | Everything from a clean checkout to GDS, the whole sign-off run and the project's own checks |
-| `make checks` | The project's own checks and their failing cases |
-| `make handoff` | GDS, LEF abstract, timing models at each corner, final netlist, SPEF and constraints |
+| `make handoff` | The hand-off views into `build/handoff` (below) |
+| `make signoff` | Everything from a clean checkout to GDS and the hand-off views, the whole sign-off run and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` pass on to the command |
+| `make checks` | The project's own checks and their failing cases, the hand-off views' check included |
+| `make views` | Copies the abstract and the timing models into `views/` after a change |
+
+`make handoff` writes the views that chip integration takes, into
+`build/handoff`:
+
+| File | View |
+|---|---|
+| `rxbf.gds` | Merged layout, no TopMetal2 shape |
+| `rxbf.lef` | LEF abstract, also committed in `views/` |
+| `rxbf_slow_1p08V_125C.lib`, `rxbf_typ_1p20V_25C.lib`, `rxbf_fast_1p32V_m40C.lib` | Timing models in func, each with its corner's parasitics, also committed in `views/` |
+| `rxbf.v`, `rxbf_pg.v` | Final netlist, plain and with supply connections |
+| `rxbf_slow_1p08V_125C.spef`, `rxbf_typ_1p20V_25C.spef`, `rxbf_fast_1p32V_m40C.spef` | Parasitics at maximum, nominal and minimum RC |
+| `rxbf_func.sdc`, `rxbf_shift.sdc` | Constraints of each mode |
+
+The Arandal-RXBF Integration Notes describe the views and their limits.
 
 ## Documents
 
@@ -95,18 +121,29 @@ No sign-off check is open. These points are known and written down:
 
 - The cell count (45,600 at LANES = 4) is above the planned 32,000, as
   explained under Size.
-- The mutant score is exactly at its bar over all modules (26 of 30). The four
-  survivors (the apodization fetch request, the arbiter's round-robin mask, the
-  core reset synchronizer's first stage and the lane's kill at line start) have
-  no effect at the ports for a valid program, as far as the testbench can
-  show.
-- The RTL's immediate assertions in the delay generator and the lane fire
-  from a random start state before the synchronous reset has reached them.
-  Sign-off's runs start the RTL from zeros and netlists carry no assertions,
-  so nothing fails, but a random-start RTL simulation reports them.
-- The clock-tree check reads the flow's nominal extraction at every corner,
-  not a minimum and maximum RC set.
+- Three mutants survive: the profile arbiter's round-robin mask, the lane's
+  interpolation kill at a line start and one lane's preload flag in the delay
+  generator. `runs/mutants.rst` gives the runs tried and why no port can show
+  them for a valid program.
+- The parasitics of the slow and fast corners scale the nominal extraction's
+  capacitance by 1.12 and 0.88, as the sign-off's corners do, and keep its
+  resistance.
+- The macros' early clock is measured against the mean of the registers
+  that exchange data with them. Against the latest of those registers,
+  window 2 leads by 0.217 ns at the slow corner (`runs/clock_tree.rst`).
 - The SRAM's fast view is characterised at -55 C and serves the -40 C corner,
   since the kit ships no other.
-- The DRC ran without density rules and treats the SRAMs as the kit's black
-  boxes.
+- The DRC ran without density rules and without fill, and treats the SRAMs as
+  the kit's black boxes.
+- The timing models cover the functional mode only, and leave out timing
+  exceptions given with `-through` or `-to`. The netlist with supply
+  connections has had no LVS of its own.
+- The sign-off's comparison of the final netlist with the RTL settles 67 of
+  its 50,287 compare points (the lane multipliers) by 20,000 random cycles,
+  not by proof.
+- The reset protocol of the test mode (reset pins change only with both
+  clocks stopped) is written down but not simulated.
+- LANES = 8 runs the whole bench in the simulator; it was not synthesized or
+  laid out again after the first synthesis.
+- STATUS bit 1 always reads 0 over the ring, because a STATUS read is itself
+  the one pending request.
