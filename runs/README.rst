@@ -43,6 +43,8 @@ R21    f1f901f     signoff    +0.694    0.000     +0.019    1         0    2,193
 R22    f1f901f     signoff    +0.866    0.000     +0.026    1         0    2,192,990   signoff_final.rst
 R23    51a949a     signoff    +0.866    0.000     +0.026    1         0    2,192,990   release.rst
 R24    51a949a     signoff    +0.866    0.000     +0.026    1         0    2,192,990   release.rst
+R25    51a949a     signoff    +0.866    0.000     +0.026    1         0    2,192,990   release.rst
+R26    51a949a     release    +0.866    0.000     +0.026    1         0    2,192,990   release.rst
 =====  ==========  =========  ========  ========  ========  ========  ===  ==========  ========================
 
 Hold in brackets is before the clock tree, with ideal clocks, and is not
@@ -54,7 +56,9 @@ blocked end rows, R21 is the first run at the frozen RTL and outline, and
 R22, with rows cut 4 um from the macros' sides, is the present flow. R23
 and R24 are whole sign-off runs on the same layout after the closure
 changes, whose RTL differs from f1f901f in its assertions only and
-synthesizes to the same netlist. R13 is the ECO stage on a
+synthesizes to the same netlist. R25 rebuilt that layout from a fresh
+clone of the release commit with identical figures, and R26 is the release
+run on R25's build. R13 is the ECO stage on a
 routed design that a test case had broken. R9 and R11 used the
 approved views that the project's own kit step writes, the others a copy
 made with the same list of 21 removed cells. R22's placed design is shown

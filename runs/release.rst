@@ -1,5 +1,5 @@
 ===============================================
-R23 to R25: sign-off after closure, release 1.0
+R23 to R26: sign-off after closure, release 1.0
 ===============================================
 
 1. Runs
@@ -19,6 +19,10 @@ Run    Commit    Build and command
 R23    51a949a   Main build, ``make signoff``, while the new bench
                  runs were still being committed
 R24    c6fd006   Main build, ``make signoff SIGNOFF_FLAGS=--record``
+R25    bc904cf   Fresh clone, empty HOME, ``make signoff
+                 SIGNOFF_FLAGS=--record`` as one command
+R26    bc904cf   R25's build, ``signoff run signoff/rxbf.toml
+                 --release``
 =====  ========  ====================================================
 
 R23 ended ``SIGNOFF PASS rxbf: 31 passed`` with the own checks passing, but
@@ -70,8 +74,52 @@ The own clock-tree figures moved because the check now reads the slow
 corner at maximum RC (runs/clock_tree.rst), not because the tree changed.
 The new goal on the die area holds at 3,500,576 um2 against 3,500,600.
 
-3. Not checked
-==============
+3. Release 1.0: R25 and R26
+===========================
+
+Commit bc904cf is the release commit. R25 cloned it into an empty folder
+and ran ``make signoff SIGNOFF_FLAGS=--record`` as one command with an
+empty HOME and eight threads. It rebuilt the approved views, synthesis, every
+layout stage, the GDS and the hand-off views from nothing, and took 39
+minutes. It ended as follows.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  drc          3 of 3 items passed, 2188 s
+    SIGNOFF PASS rxbf: 30 passed; not applicable: frozen, levels, faults, record
+    own-checks: 5 passed, 0 failed
+    check-cases: 5 passed, 0 failed
+    check-views: 33 passed, 0 failed
+    case-views: refused as expected: FAIL abstract pins: 1 missing (beam_valid)
+
+Its 100 figures equal R24's, all but the bench's simulation time (14.1 s
+against 15.0 s), and the ``runs/signoff.csv`` that it wrote is
+byte-identical to the committed one. The README's figures, which come from
+R24, therefore stand for R25 unchanged. The clock-tree check gave the same
+figures at every corner and mode.
+
+The sign-off command refuses ``--release`` together with ``--record``
+("CI and releases compare figures with the record; write it in a run of your
+own"). R26 therefore ran the release on R25's build, holding its figures to
+the record that R25 had written:
+
+::
+
+    PASS  rebuilt      4 of 4 items passed, 2 s
+    PASS  drc          3 of 3 items passed, 890 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 956 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rxbf: 31 passed; not applicable: frozen, levels, faults
+
+R26 took 16 minutes. Its report marks the run as a release, and its figures
+equal R25's. A release of a block over 10,000 cells leaves the kit's extra
+DRC rules out; R24 and R25 ran them and found no marker.
+
+4. Not checked
+===============
 
 The DRC ran with the main and extra rules but without the density rules
 and fill, and treats the SRAM macros as the kit's black boxes. The sign-off's

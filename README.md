@@ -12,6 +12,18 @@ own clock.
 
 <img src="runs/rxbf_final.png" width="240" alt="finished rxbf layout: the column of ten SRAM macros on the west, the routed logic bands east of it">
 
+## Release 1.0
+
+Release 1.0 of rxbf is commit bc904cf. Run R25 cloned that commit into an
+empty folder and ran `make signoff SIGNOFF_FLAGS=--record` as one command
+with an empty HOME: it rebuilt everything from the RTL to the GDS and the
+hand-off views in 39 minutes and ended `SIGNOFF PASS rxbf: 30 passed`, with
+every own check passing and `runs/signoff.csv` unchanged. Run R26,
+`signoff run signoff/rxbf.toml --release` on R25's build, ended `SIGNOFF PASS
+rxbf: 31 passed; not applicable: frozen, levels, faults`. R25's figures
+equal those of R24 given below (`runs/release.rst`). Later commits change
+documents only.
+
 ## Status
 
 **Signed off.** The whole sign-off run R24, made by `make signoff
@@ -50,6 +62,17 @@ unchanged.
 | Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 runs pass; 99.7% lines, 99.5% branches; 28/30 and 19/20 |
 | Equivalence, final netlist to RTL | proved | proved, but 67 of 50,287 compare points (the lane multipliers) rest on 20,000 random cycles |
 | Hand-off views | built and equal to the committed ones | equal (rebuilt check); own view check 33 of 33 |
+
+The project's clock-tree check reads each corner's own parasitics and gives
+the following figures in ns, the same in func and shift (runs R24 and R25;
+`runs/clock_tree.rst`). Skew is over every sink, the ten macro clock pins
+included, and the macro lead is against each macro's own registers.
+
+| Corner | Parasitics | clk insertion | clk skew | Macro lead | ring_clk insertion / skew |
+|---|---|---|---|---|---|
+| slow | maximum RC | 2.082 | 0.268 | 0.017 to 0.146 | 0.584 / 0.010 |
+| typical | nominal | 1.281 | 0.167 | 0.008 to 0.095 | 0.361 / 0.006 |
+| fast | minimum RC | 0.836 | 0.112 | 0.002 to 0.061 | 0.233 / 0.004 |
 
 The design is flat, so the sign-off command's timing is its flat timing.
 
