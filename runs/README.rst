@@ -67,6 +67,12 @@ below (macros green).
 .. image:: rxbf_placed.png
    :width: 320
 
+The checks made on R22's layout after it signed off have records of their
+own: ``closure.rst`` (the findings settled and their runs), ``mutants.rst``
+(the new bench runs and mutant scores), ``clock_tree.rst`` (the clock tree
+on each corner's parasitics) and ``views.rst`` (the hand-off views and their
+check). ``release.rst`` records R23 to R26 and release 1.0.
+
 2. What the runs leave unchecked
 ================================
 
