@@ -6,9 +6,19 @@
 
 // The design is built with its own parameters, because sign-off's mutant and
 // netlist runs replace it by a flat model that has none. DUT_LANES is the lane
-// count that a run expects, and a run fails when CONFIG reports another.
+// count that a run expects, and a run fails when CONFIG reports another. The
+// eight-lane derivative is chosen by the define RXBF8 of its design
+// description.
+`ifdef RXBF8
+`define RXBF_DUT       rxbf8
+`define RXBF_DUT_LANES 8
+`else
+`define RXBF_DUT       rxbf
+`define RXBF_DUT_LANES 4
+`endif
+
 module rxbf_tb #(
-    parameter int DUT_LANES = 4
+    parameter int DUT_LANES = `RXBF_DUT_LANES
 );
 
     import rxbf_model_pkg::*;
@@ -75,7 +85,7 @@ module rxbf_tb #(
     wire          ring_out_valid;
     wire  [8:0]   scan_out;
 
-    rxbf dut (
+    `RXBF_DUT dut (
         .clk            (clk),
         .rst_n          (rst_n),
         .smp_data       (smp_data),
