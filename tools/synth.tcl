@@ -1,5 +1,5 @@
 # ============================================================================
-# synth.tcl : gatesyn synthesis of rxbf on the approved cells
+# synth.tcl : gatesyn synthesis of rxbf and rxbf8 on the approved cells
 # ============================================================================
 
 set out_dir $::env(SYNTH_DIR)
@@ -48,7 +48,12 @@ set include_options {}
 foreach folder $::env(SYNTH_INCLUDE) {
     lappend include_options -include $folder
 }
-read_rtl -top rxbf -parameter LANES=$::env(SYNTH_LANES) {*}$include_options {*}$::env(SYNTH_RTL)
+set top $::env(SYNTH_TOP)
+set parameters {}
+if {$::env(SYNTH_LANES) ne ""} {
+    lappend parameters -parameter LANES=$::env(SYNTH_LANES)
+}
+read_rtl -top $top {*}$parameters {*}$include_options {*}$::env(SYNTH_RTL)
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
@@ -61,7 +66,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == rxbf_clock_gate"]
 
 synthesize -stages $out_dir/stages
 
-write_netlist -flat -paths $out_dir/rxbf.v
+write_netlist -flat -paths $out_dir/$top.v
 
 # ----------------------------------------------------------------------------
 # Reports

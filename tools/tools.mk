@@ -11,9 +11,10 @@ THREADS ?= 4
 SYNTH_SCRIPT  := tools/synth.tcl
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
 
-# run_synthesis OUT_DIR, LANES, KEEP_UNITS (1 for a counting build)
+# run_synthesis OUT_DIR, TOP, LANES, KEEP_UNITS (1 for a counting build):
+# LANES is empty for a top that sets its own
 define run_synthesis
-env SYNTH_DIR=$(1) SYNTH_LANES=$(2) SYNTH_KEEP_UNITS=$(3) SYNTH_THREADS=$(THREADS) \
+env SYNTH_DIR=$(1) SYNTH_TOP=$(2) SYNTH_LANES=$(3) SYNTH_KEEP_UNITS=$(4) SYNTH_THREADS=$(THREADS) \
     SYNTH_RTL="$(RTL_FILES)" SYNTH_INCLUDE="$(RTL_INCLUDE)" SYNTH_SDC=$(FUNC_SDC) \
     SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) \
     SRAM_LEF=$(SRAM_LEF) SRAM_LIB_SLOW=$(SRAM_LIB_SLOW) \
@@ -38,9 +39,10 @@ run_router = laypnr -exit -no_init -no_splash -threads $(THREADS) $(1) > $(2) 2>
 
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
 
-# write_reference OUT_FILE, LANES: the RTL as golden, without the scan outputs
+# write_reference OUT_FILE, LANES: the RTL as golden, without the scan
+# outputs; LANES is empty for a top that sets its own
 define write_reference
-gatesyn ref --top $(DESIGN) -G LANES=$(2) --threads $(THREADS) \
+gatesyn ref --top $(DESIGN) $(if $(2),-G LANES=$(2)) --threads $(THREADS) \
     --lib $(KIT_DIR)/sg13g2_stdcell_approved_slow_1p08V_125C.lib --lib $(SRAM_LIB_SLOW) \
     --remove-port scan_out --findings $(1).findings -o $(1) $(RTL_FILES) \
     > $(1).log 2>&1
@@ -50,6 +52,9 @@ endef
 run_equivalence = cd $(1) && eqcheck --config job.yaml > equivalence.out 2>&1
 
 EQUIV_JOB := tools/eqcheck/flow.yaml
+
+# equivalence_job OUT_FILE: the job with the design's top on both sides
+equivalence_job = sed "s/_top: 'rxbf'$$/_top: '$(DESIGN)'/" $(EQUIV_JOB) > $(1)
 
 # ----------------------------------------------------------------------------
 # Simulation
