@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : rxbf build from RTL to GDS, checks and sign-off
+# Makefile : rxbf and rxbf8 builds from RTL to GDS, checks and sign-off
 # ============================================================================
 
 SHELL       := bash
@@ -8,10 +8,24 @@ SHELL       := bash
 .SUFFIXES:
 MAKEFLAGS   += --no-builtin-rules
 
-DESIGN       := rxbf
+BUILD  := build
+DESIGN ?= rxbf
+
+# rxbf runs at four lanes and keeps the top of the build folder. The
+# derivative rxbf8 is rxbf at eight lanes under a top of its own, and builds
+# in a folder of its own.
+ifeq ($(DESIGN),rxbf)
+DESIGN_JSON  := design.json
 DESIGN_LANES := 4
-LANES        ?= $(DESIGN_LANES)
-BUILD        := build
+DESIGN_BUILD := $(BUILD)
+else ifeq ($(DESIGN),rxbf8)
+DESIGN_JSON  := designs/rxbf8.json
+DESIGN_LANES := 8
+DESIGN_BUILD := $(BUILD)/rxbf8
+else
+$(error DESIGN must be rxbf or rxbf8)
+endif
+LANES ?= $(DESIGN_LANES)
 
 ifndef PDK_ROOT
 $(error PDK_ROOT must name the folder that holds ihp-sg13g2)
@@ -43,7 +57,6 @@ SRAM_LIB_TYP  := $(SRAM_SOURCE)/lib/$(SRAM)_typ_1p20V_25C.lib
 # It is the closest view the kit ships, and serves the fast corner.
 SRAM_LIB_FAST := $(SRAM_SOURCE)/lib/$(SRAM)_fast_1p32V_m55C.lib
 
-DESIGN_JSON := design.json
 RTL_FILES   := $(shell tclsh scripts/design_files.tcl $(DESIGN_JSON) files 2>/dev/null)
 RTL_INCLUDE := $(shell tclsh scripts/design_files.tcl $(DESIGN_JSON) inc 2>/dev/null)
 
@@ -51,7 +64,7 @@ FUNC_SDC        := constraints/rxbf_func.sdc
 SHIFT_SDC       := constraints/rxbf_shift.sdc
 FLOW_SDC        := constraints/rxbf_flow.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
-SIGNOFF_CONFIG  := signoff/rxbf.toml
+SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -105,38 +118,48 @@ kit-case:
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# LANES = 4 is the design's value, chosen from the first synthesis as the
-# count nearest the planned size, and goes to build/synth. LANES = 8 is
-# synthesized beside it for the size comparison.
+# LANES = 4 is rxbf's value, chosen from the first synthesis as the count
+# nearest the planned size, and goes to build/synth. rxbf at LANES = 8 is
+# synthesized beside it for the size comparison. rxbf8 sets its own lane
+# count and goes to build/rxbf8/synth.
 ifeq ($(filter 4 8,$(LANES)),)
 $(error LANES must be 4 or 8)
 endif
+ifeq ($(DESIGN),rxbf)
 SYNTH_DIR := $(BUILD)/synth$(if $(filter $(DESIGN_LANES),$(LANES)),,_lanes$(LANES))
-NETLIST   := $(BUILD)/synth/rxbf.v
+else
+SYNTH_DIR := $(DESIGN_BUILD)/synth
+endif
+NETLIST   := $(DESIGN_BUILD)/synth/$(DESIGN).v
 COUNT_DIR := $(BUILD)/counts
 
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl \
                $(KIT_LEF) $(firstword $(LIB_SLOW)) $(TECH_LEF) $(SRAM_LEF) $(SRAM_LIB_SLOW)
 
-# synthesis_rules DIR, LANES, KEEP_UNITS
+# synthesis_rules DIR, TOP, LANES, KEEP_UNITS: LANES is left empty for a
+# top that sets its own
 define synthesis_rules
 $(1)/inputs.sha: FORCE $(KIT_LEF) $(KIT_LIBS)
 	$$(if $$(RTL_FILES),,$$(error $(DESIGN_JSON) lists no RTL files))
-	$$(call stamp,$$(SYNTH_INPUTS),LANES=$(2) KEEP_UNITS=$(3) $(SYNTH_VERSION))
+	$$(call stamp,$$(SYNTH_INPUTS),TOP=$(2) LANES=$(3) KEEP_UNITS=$(4) $(SYNTH_VERSION))
 
-$(1)/rxbf.v: $(1)/inputs.sha
-	@echo "synthesis: LANES = $(2) into $(1)"
+$(1)/$(2).v: $(1)/inputs.sha
+	@echo "synthesis: $(2)$(if $(3), at LANES = $(3)) into $(1)"
 	@rm -rf $(1)/stages
-	@$$(call run_synthesis,$(1),$(2),$(3)) || { tail -20 $(1)/synth.log; exit 1; }
-	$(if $(filter 1,$(3)),@$$(call unit_counts,$(1)))
+	@$$(call run_synthesis,$(1),$(2),$(3),$(4)) || { tail -20 $(1)/synth.log; exit 1; }
+	$(if $(filter 1,$(4)),@$$(call unit_counts,$(1)))
 endef
 
-$(eval $(call synthesis_rules,$(BUILD)/synth,$(DESIGN_LANES),0))
-$(eval $(call synthesis_rules,$(BUILD)/synth_lanes8,8,0))
-$(eval $(call synthesis_rules,$(COUNT_DIR)/lanes8,8,1))
-$(eval $(call synthesis_rules,$(COUNT_DIR)/lanes4,4,1))
+ifeq ($(DESIGN),rxbf)
+$(eval $(call synthesis_rules,$(BUILD)/synth,rxbf,$(DESIGN_LANES),0))
+$(eval $(call synthesis_rules,$(BUILD)/synth_lanes8,rxbf,8,0))
+$(eval $(call synthesis_rules,$(COUNT_DIR)/lanes8,rxbf,8,1))
+$(eval $(call synthesis_rules,$(COUNT_DIR)/lanes4,rxbf,4,1))
+else
+$(eval $(call synthesis_rules,$(SYNTH_DIR),$(DESIGN),,0))
+endif
 
-synth: $(SYNTH_DIR)/rxbf.v
+synth: $(SYNTH_DIR)/$(DESIGN).v
 
 synth-lanes8: $(BUILD)/synth_lanes8/rxbf.v
 
@@ -158,10 +181,12 @@ counts: $(BUILD)/synth/rxbf.v $(BUILD)/synth_lanes8/rxbf.v $(COUNT_DIR)/lanes8/r
 # database of the step before it under RESULTS_DIR and saves its own there,
 # with a DEF beside it. The settings and helpers of flow/ count as inputs of
 # every step.
-PNR_DIR     := $(BUILD)/pnr
+PNR_DIR     := $(DESIGN_BUILD)/pnr
 STEPS       := floorplan pins scan_swap pdn place cts route eco finish
-FLOW_SHARED := $(filter-out $(STEPS:%=flow/%.tcl) flow/picture.tcl,$(wildcard flow/*))
+FLOW_SHARED := $(filter-out $(STEPS:%=flow/%.tcl) flow/picture.tcl flow/design_%.tcl,$(wildcard flow/*)) \
+               flow/design_$(DESIGN).tcl
 
+export DESIGN_NAME  := $(DESIGN)
 export RESULTS_DIR  := $(PNR_DIR)
 export FINISH_INPUT := 8_eco
 export NETLIST_FILE := $(NETLIST)
@@ -271,7 +296,7 @@ floorplan-case: place
 	@echo "floorplan-case: refused as expected: $$(grep -m1 '^FAIL' $(PNR_DIR)/floorplan_case.log)"
 
 # Equivalence of the placed netlist, scan chains stitched, with the RTL
-EQUIV_DIR := $(BUILD)/equivalence
+EQUIV_DIR := $(DESIGN_BUILD)/equivalence
 PLACED_NETLIST := $(PNR_DIR)/5_3_placed.v
 
 $(EQUIV_DIR)/inputs.sha: FORCE $(PLACED_NETLIST) $(NETLIST)
@@ -281,12 +306,12 @@ $(EQUIV_DIR)/inputs.sha: FORCE $(PLACED_NETLIST) $(NETLIST)
 $(EQUIV_DIR)/verdict: $(EQUIV_DIR)/inputs.sha
 	@echo "equivalence: $(PLACED_NETLIST) against the RTL"
 	@rm -rf $(EQUIV_DIR)/in $@ && mkdir -p $(EQUIV_DIR)/in
-	@$(call write_reference,$(EQUIV_DIR)/in/ref.v,$(DESIGN_LANES)) || { tail -20 $(EQUIV_DIR)/in/ref.v.log; exit 1; }
+	@$(call write_reference,$(EQUIV_DIR)/in/ref.v,$(if $(filter rxbf,$(DESIGN)),$(DESIGN_LANES))) || { tail -20 $(EQUIV_DIR)/in/ref.v.log; exit 1; }
 	@tclsh scripts/drop_ports.tcl $(PLACED_NETLIST) $(EQUIV_DIR)/in/net.v $(DESIGN) scan_out
-	@cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	@cp -r $(dir $(NETLIST))stages $(EQUIV_DIR)/in/stages
 	@cp $(firstword $(LIB_SLOW)) $(EQUIV_DIR)/in/cells.lib
 	@cp $(SRAM_LIB_SLOW) $(EQUIV_DIR)/in/sram.lib
-	@cp $(EQUIV_JOB) $(EQUIV_DIR)/job.yaml
+	@$(call equivalence_job,$(EQUIV_DIR)/job.yaml)
 	@$(call run_equivalence,"$$(realpath $(EQUIV_DIR))") || { tail -5 $(EQUIV_DIR)/equivalence.out; exit 1; }
 	@tail -1 $(EQUIV_DIR)/equivalence.out | tee $@
 
@@ -341,7 +366,7 @@ bench-random:
 	    echo "$(call random_start,$$seed,$(DESIGN)) $${run//@/ }"; done; done)")
 
 # Constraints and taps of the placed design in every mode and corner
-EARLY_DIR := $(BUILD)/early
+EARLY_DIR := $(DESIGN_BUILD)/early
 
 early: kit $(PNR_DIR)/5_3_placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/5_3_placed.def --out $(EARLY_DIR) -j $(THREADS)
@@ -363,7 +388,7 @@ include scripts/checks.mk
 # stands on a line of its own, so that make -n only prints it. SIGNOFF_FLAGS
 # takes --record after a change that moves the main figures, and --release
 # for a release.
-SIGNOFF_STATUS := $(BUILD)/signoff.status
+SIGNOFF_STATUS := $(DESIGN_BUILD)/signoff.status
 SIGNOFF_FLAGS  ?=
 
 signoff: kit synth finish handoff
@@ -375,7 +400,7 @@ signoff: kit synth finish handoff
 TEST_STEPS := kit-case bench bench-lanes8 bench-random ci-flow floorplan-check floorplan-case equivalence early
 
 bench: kit
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/test/signoff -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(DESIGN_BUILD)/test/signoff -j $(THREADS)
 
 test:
 	@passed=0; failed=0; \
@@ -388,5 +413,5 @@ test:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf $(BUILD)/kit $(BUILD)/kit_case $(BUILD)/synth $(BUILD)/synth_lanes8 $(COUNT_DIR) $(PNR_DIR) \
-	       $(EQUIV_DIR) $(EARLY_DIR) $(HANDOFF_DIR) $(BUILD)/test
+	rm -rf $(BUILD)/kit $(BUILD)/kit_case $(BUILD)/synth $(BUILD)/synth_lanes8 $(COUNT_DIR) $(SYNTH_DIR) $(PNR_DIR) \
+	       $(EQUIV_DIR) $(EARLY_DIR) $(HANDOFF_DIR) $(DESIGN_BUILD)/test

@@ -203,10 +203,16 @@ foreach inst [port_registers smp_*] {
 # ring node are guided for the first global placement only.
 set members {}
 foreach inst [$block getInsts] {
-    set parts [split [string map {\\ ""} [$inst getName]] .]
+    set parts [split [unit_path $inst] .]
     if {[llength $parts] > 1 && [string match $reduce_unit [lindex $parts 0]]} {
         lappend members $inst
     }
+}
+
+# A guide that matches nothing stops the flow, since the placement would
+# otherwise go on without it
+if {[llength $members] == 0} {
+    error "guide reduce: $instance_prefix$reduce_unit matches no cell"
 }
 
 set reduce_area 0.0
@@ -217,20 +223,18 @@ foreach inst $members {
 
 # The box stands against the east edge and ends at mid-height, with the
 # height that gives the guide density
-if {[llength $members] > 0} {
-    set middle  [expr {$margin_y + $core_height / 2}]
-    set core_x2 [expr {$margin_x + $core_width}]
-    set height  [expr {ceil($reduce_area / $guide_density / $guide_width / $row_height) * $row_height}]
-    set region  [odb::dbRegion_create $block reduce]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [dbu [expr {$core_x2 - $guide_width}]] [dbu [expr {$middle - $height}]] \
-        [dbu $core_x2] [dbu $middle]
-    foreach inst $members {
-        $region addInst $inst
-    }
-    puts [format "guide reduce: %d cells in %.0f by %.0f um at the east edge" [llength $members] \
-        $guide_width $height]
+set middle  [expr {$margin_y + $core_height / 2}]
+set core_x2 [expr {$margin_x + $core_width}]
+set height  [expr {ceil($reduce_area / $guide_density / $guide_width / $row_height) * $row_height}]
+set region  [odb::dbRegion_create $block reduce]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [dbu [expr {$core_x2 - $guide_width}]] [dbu [expr {$middle - $height}]] \
+    [dbu $core_x2] [dbu $middle]
+foreach inst $members {
+    $region addInst $inst
 }
+puts [format "guide reduce: %d cells in %.0f by %.0f um at the east edge" [llength $members] \
+    $guide_width $height]
 
 # ----------------------------------------------------------------------------
 # Ties

@@ -15,13 +15,13 @@ proc setting_from_env {name default} {
 # Paths
 # ----------------------------------------------------------------------------
 
-set design_name    rxbf
+set design_name    [setting_from_env DESIGN_NAME rxbf]
 set flow_dir       [file normalize [file dirname [info script]]]
 set project_dir    [file dirname $flow_dir]
 
 set results_dir    [setting_from_env RESULTS_DIR  $project_dir/build/pnr]
 set reports_dir    $results_dir/reports
-set netlist_file   [setting_from_env NETLIST_FILE $project_dir/build/synth/rxbf.v]
+set netlist_file   [setting_from_env NETLIST_FILE $project_dir/build/synth/$design_name.v]
 set sdc_file       [setting_from_env SDC_FILE     $project_dir/constraints/rxbf_flow.sdc]
 set kit_dir        [setting_from_env KIT_DIR      $project_dir/build/kit]
 
@@ -53,12 +53,6 @@ set site_name           CoreSite
 set core_utilization    0.52
 set core_aspect         1.4
 set core_margin         10.0
-
-# Outline frozen at RTL freeze: the synthesized cells and the ten macros of
-# the frozen RTL (1,777,786 um2) fill 52.0% of a core of 3256 sites by 579
-# rows, 1562.88 by 2188.62 um
-set frozen_core_sites   3256
-set frozen_core_rows    579
 set west_strip_width    60.0
 set back_gap_min        4.0
 set band_height_min     120.0
@@ -84,7 +78,7 @@ set bands {
 }
 
 # The reduction switch is held to the east edge by a region, found by its
-# instance name
+# instance name below the design's instance prefix
 set reduce_unit         {*reduce*}
 set guide_width         350.0
 set guide_density       0.4
@@ -149,7 +143,8 @@ set sync_first_stage    {*.meta*}
 set place_density       0.60
 
 # Units guided to their band for the first global placement, by instance
-# path: each lane's own, and its delay and weight states in the tables
+# path below the design's instance prefix: each lane's own, and its delay
+# and weight states in the tables
 set lane_units          {g_lane u_tables.u_delay_gen.g_lane u_tables.u_apod.g_lane}
 set ring_unit           u_ring
 
@@ -203,3 +198,10 @@ set eco_hold_margin     0.03
 # ----------------------------------------------------------------------------
 
 set finish_input        [setting_from_env FINISH_INPUT 7_route]
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+# Outline, instance prefix and the settings that differ for each design
+source $flow_dir/design_$design_name.tcl

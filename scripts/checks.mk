@@ -5,7 +5,7 @@
 # The checks read the finished layout of one results folder, the main
 # build's by default. Their outputs go to a folder of their own for each.
 CHECK_RESULTS ?= $(PNR_DIR)
-CHECK_DIR     := $(BUILD)/checks/$(notdir $(CHECK_RESULTS))
+CHECK_DIR     := $(DESIGN_BUILD)/checks/$(notdir $(CHECK_RESULTS))
 CHECK_DB      := $(CHECK_RESULTS)/$(DESIGN)_final.odb
 CASE_DIR      := $(CHECK_DIR)/cases
 

@@ -2,7 +2,7 @@
 # handoff.mk : the block's views for chip integration
 # ============================================================================
 
-HANDOFF_DIR  := $(BUILD)/handoff
+HANDOFF_DIR  := $(DESIGN_BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 VIEWS_DIR    := views
 FINAL        := $(PNR_DIR)/$(DESIGN)_final
