@@ -34,7 +34,7 @@ endif
 include tools/tools.mk
 
 .PHONY: all kit kit-case synth synth-lanes8 counts floorplan place cts route finish picture \
-        handoff corner-spef bench-lanes8 bench-random eco ci-flow floorplan-check floorplan-case equivalence early checks bench signoff test clean FORCE
+        handoff corner-spef lane-zones guide-case bench-lanes8 bench-random eco ci-flow floorplan-check floorplan-case equivalence early checks bench signoff test clean FORCE
 
 all: finish
 
@@ -270,6 +270,29 @@ include scripts/handoff.mk
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+
+# Share of each lane's cells that stay in their guide zone after the final
+# placement; the zones guide the first global placement only
+lane-zones: $(PNR_DIR)/$(DESIGN)_final.odb
+	@env ZONES_DB=$< $(call run_router,scripts/report_lane_zones.tcl,$(PNR_DIR)/lane_zones.log) \
+	    || { tail -5 $(PNR_DIR)/lane_zones.log; exit 1; }
+	@sed -n '/^lane /,$$p' $(PNR_DIR)/lane_zones.log | tee $(PNR_DIR)/reports/lane_zones.txt
+
+# A guide that matches nothing must stop the flow: rxbf8's netlist with the
+# instance prefix left out
+GUIDE_CASE     := tests/cases/guide_prefix_missing.tcl
+GUIDE_CASE_DIR := $(BUILD)/rxbf8/guide_case
+GUIDE_NETLIST  := $(BUILD)/rxbf8/synth/rxbf8.v
+
+guide-case: kit
+	@test -s $(GUIDE_NETLIST) || $(MAKE) --no-print-directory DESIGN=rxbf8 synth
+	@rm -rf $(GUIDE_CASE_DIR) && mkdir -p $(GUIDE_CASE_DIR)
+	@if env DESIGN_NAME=rxbf8 DESIGN_SETTINGS=$(GUIDE_CASE) RESULTS_DIR=$(GUIDE_CASE_DIR) NETLIST_FILE=$(GUIDE_NETLIST) \
+	        $(call run_router,flow/floorplan.tcl,$(GUIDE_CASE_DIR)/floorplan.log); then \
+	    echo "guide-case: $(GUIDE_CASE) was accepted"; exit 1; \
+	fi
+	@grep -q "guide reduce: \*reduce\* matches no cell" $(GUIDE_CASE_DIR)/floorplan.log
+	@echo "guide-case: stopped as expected: $$(grep -m1 'matches no cell' $(GUIDE_CASE_DIR)/floorplan.log)"
 
 # check_layout DATABASE: macros legal and every supply pin on a connected grid
 check_layout = env CHECK_DB=$(1) $(call run_router,scripts/check_placed.tcl,$(1:.odb=.check.log)) \

@@ -204,4 +204,4 @@ set finish_input        [setting_from_env FINISH_INPUT 7_route]
 # ----------------------------------------------------------------------------
 
 # Outline, instance prefix and the settings that differ for each design
-source $flow_dir/design_$design_name.tcl
+source [setting_from_env DESIGN_SETTINGS $flow_dir/design_$design_name.tcl]
