@@ -9,6 +9,7 @@ SHELL       := bash
 MAKEFLAGS   += --no-builtin-rules
 
 BUILD  := build
+comma  := ,
 DESIGN ?= rxbf
 
 # rxbf runs at four lanes and keeps the top of the build folder. The
@@ -419,17 +420,26 @@ signoff: kit synth finish handoff
 	$(MAKE) --no-print-directory checks
 	@exit $$(cat $(SIGNOFF_STATUS))
 
-# Each step runs even after a failure, and the last line counts them
-TEST_STEPS := kit-case bench bench-lanes8 bench-random ci-flow floorplan-check floorplan-case equivalence early
+# Each step runs even after a failure, and the last line counts them. A
+# step written DESIGN:TARGET runs for that design.
+TEST_STEPS := kit-case bench bench-lanes8 bench-random ci-flow floorplan-check floorplan-case equivalence early \
+              rxbf8:bench rxbf8:ci-flow rxbf8:floorplan-check rxbf8:floorplan-case rxbf8:equivalence rxbf8:early \
+              guide-case
+
+# rxbf8 shares rxbf's RTL and bench, so its mutants are left to its whole
+# sign-off, to keep continuous integration near 20 minutes
+BENCH_CHECKS := lock,design,bench,$(if $(filter rxbf,$(DESIGN)),mutants$(comma))coverage
 
 bench: kit
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(DESIGN_BUILD)/test/signoff -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(DESIGN_BUILD)/test/signoff -j $(THREADS)
 
 test:
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
 	    echo "== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    design=$(DESIGN); target=$$step; \
+	    case $$step in *:*) design=$${step%%:*}; target=$${step#*:};; esac; \
+	    if $(MAKE) --no-print-directory DESIGN=$$design $$target; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
