@@ -11,7 +11,7 @@ set nominal_spef $results_dir/${design_name}_final.spef
 set spef_file    [setting_from_env CHECK_SPEF $results_dir/${design_name}_final_$corner.spef]
 set capacitance  [setting_from_env CHECK_CAPACITANCE ""]
 set work_dir     [setting_from_env CHECK_WORK $project_dir/build/checks]
-set sdc_file     $project_dir/constraints/${design_name}_$mode.sdc
+set sdc_file     [setting_from_env CHECK_SDC ""]
 
 set insertion_limit 3.0
 set skew_limit      0.6
@@ -92,6 +92,9 @@ foreach {name cell_suffix sram_suffix} $corners {
 }
 if {[llength $views] == 0} {
     give_up "corner" "unknown corner '$corner'"
+}
+if {![file readable $sdc_file]} {
+    give_up "constraints" "no constraints of $mode mode at '$sdc_file' (CHECK_SDC)"
 }
 
 read_db $check_db

@@ -23,9 +23,11 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
 
 write_verilog $work_dir/${design_name}_reset.v
 
-# The macro's model needs FUNCTIONAL, which leaves out its timing checks
+# The macro's model needs FUNCTIONAL, which leaves out its timing checks,
+# and the testbench instantiates the top named by DESIGN_TOP
 set defines [open $work_dir/reset_defines.v w]
 puts $defines "`define FUNCTIONAL"
+puts $defines "`define DESIGN_TOP $design_name"
 close $defines
 
 set files [open $work_dir/reset_x.f w]

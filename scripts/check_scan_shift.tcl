@@ -58,9 +58,11 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
 
 write_verilog $work_dir/${design_name}_scan.v
 
-# The macro's model needs FUNCTIONAL, which leaves out its timing checks
+# The macro's model needs FUNCTIONAL, which leaves out its timing checks,
+# and the testbench instantiates the top named by DESIGN_TOP
 set plan [open $work_dir/scan_plan.v w]
 puts $plan "`define FUNCTIONAL"
+puts $plan "`define DESIGN_TOP $design_name"
 puts $plan "`define SCAN_CHAIN_LENGTHS \\"
 dict for {chain length} $lengths {
     puts $plan "    length\[$chain\] = $length; \\"

@@ -37,7 +37,8 @@ proc attempt {name script} {
     }
 }
 
-set step [setting VIEWS_STEP]
+set step   [setting VIEWS_STEP]
+set design [setting VIEWS_DESIGN]
 
 # ----------------------------------------------------------------------------
 # Ports of the final netlist
@@ -216,9 +217,9 @@ attempt "abstract" {
 }
 set db     [ord::get_db]
 set units  [[$db getTech] getDbUnitsPerMicron]
-set master [$db findMaster rxbf]
+set master [$db findMaster $design]
 if {$master eq "NULL"} {
-    verdict abstract 0 "$lef holds no macro rxbf"
+    verdict abstract 0 "$lef holds no macro $design"
     finish
 }
 
@@ -393,14 +394,14 @@ set model  [setting VIEWS_MODEL]
 attempt "model at $corner" {
     read_liberty $model
 }
-set cells [get_lib_cells -quiet */rxbf]
+set cells [get_lib_cells -quiet */$design]
 if {[llength $cells] != 1} {
-    verdict "model at $corner" 0 "$model holds [llength $cells] cells named rxbf"
+    verdict "model at $corner" 0 "$model holds [llength $cells] cells named $design"
     finish
 }
 
 set model_pins {}
-foreach pin [get_lib_pins -quiet */rxbf/*] {
+foreach pin [get_lib_pins -quiet */$design/*] {
     dict set model_pins [get_name $pin] [get_property $pin direction]
 }
 set difference [port_differences $ports $model_pins]
@@ -428,20 +429,20 @@ verdict "insertion delay at $corner" [expr {[dict size $insertion] == 2}] \
                                        : "no clock tree path of clk in $model"}]
 
 # The model in a one-instance design with the layout's ports
-set wrapper [file join [setting VIEWS_WORK] rxbf_views_$corner.v]
+set wrapper [file join [setting VIEWS_WORK] ${design}_views_$corner.v]
 set file [open $wrapper w]
-puts $file "module rxbf_views ([join [lmap declaration $declarations {lindex $declaration 3}] {, }]);"
+puts $file "module ${design}_views ([join [lmap declaration $declarations {lindex $declaration 3}] {, }]);"
 foreach declaration $declarations {
     lassign $declaration direction msb lsb name
     puts $file "  $direction [expr {$msb eq {} ? {} : "\[$msb:$lsb\] "}]$name;"
 }
-puts $file "  rxbf u_block ([join [lmap declaration $declarations {format ".%s(%s)" [lindex $declaration 3] [lindex $declaration 3]}] {, }]);"
+puts $file "  $design u_block ([join [lmap declaration $declarations {format ".%s(%s)" [lindex $declaration 3] [lindex $declaration 3]}] {, }]);"
 puts $file "endmodule"
 close $file
 
 attempt "model timing at $corner" {
     read_verilog $wrapper
-    link_design rxbf_views
+    link_design ${design}_views
     set ::clock_tree_built 1
     read_sdc [setting VIEWS_SDC]
 }

@@ -40,6 +40,7 @@ own-checks check-cases:
 
 CLOCK_CORNERS := slow typical fast
 CLOCK_MODES   := func shift
+CLOCK_SDC     := func:$(FUNC_SDC) shift:$(SHIFT_SDC)
 CLOCK_LINES   := '^(PASS|FAIL)|^macro lead|^check_clock_tree|^Error'
 CLOCK_ROWS    := '^(limits:|corner |slow |typical |fast )'
 
@@ -53,7 +54,10 @@ endif
 # compare with its SPEF
 clock_factor = $$(echo $(CORNER_CAPACITANCE) | tr ' ' '\n' | sed -n "s/^$(1)://p")
 
-check-clocks: $(CHECK_DB) $(CLOCK_SPEF)
+# clock_sdc MODE: the constraints of the mode
+clock_sdc = $$(echo $(CLOCK_SDC) | tr ' ' '\n' | sed -n "s/^$(1)://p")
+
+check-clocks: $(CHECK_DB) $(CLOCK_SPEF) $(FUNC_SDC) $(SHIFT_SDC)
 	@mkdir -p $(CHECK_DIR)
 	@failed=0; logs=; \
 	for corner in $(CLOCK_CORNERS); do \
@@ -62,7 +66,7 @@ check-clocks: $(CHECK_DB) $(CLOCK_SPEF)
 	        logs="$$logs $$log"; \
 	        echo "-- clock tree at $$corner in $$mode mode"; \
 	        $(call check_router,scripts/check_clock_tree.tcl,$$log, \
-	            CHECK_WORK=$(CHECK_DIR) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
+	            CHECK_WORK=$(CHECK_DIR) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=$(call clock_sdc,$$mode) \
 	            CHECK_CAPACITANCE=$(call clock_factor,$$corner)) || failed=$$((failed + 1)); \
 	        grep -E $(CLOCK_LINES) $$log || tail -5 $$log; \
 	    done; \
@@ -77,7 +81,7 @@ CLOCK_CASE := tests/cases/clock_macro_on_port.tcl
 case-clocks: $(CHECK_DB) $(filter %_slow.spef,$(CLOCK_SPEF))
 	@mkdir -p $(CASE_DIR)
 	@if $(call check_router,scripts/check_clock_tree.tcl,$(CASE_DIR)/clock_tree.log, \
-	        CHECK_WORK=$(CASE_DIR) CHECK_CASE=$(CLOCK_CASE) CHECK_CORNER=slow CHECK_MODE=func \
+	        CHECK_WORK=$(CASE_DIR) CHECK_CASE=$(CLOCK_CASE) CHECK_CORNER=slow CHECK_MODE=func CHECK_SDC=$(FUNC_SDC) \
 	        CHECK_CAPACITANCE=$(call clock_factor,slow)); then \
 	    echo "case-clocks: $(CLOCK_CASE) was accepted"; exit 1; \
 	fi

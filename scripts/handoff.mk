@@ -125,7 +125,7 @@ VIEWS_CASE  := tests/cases/views_pin_dropped.tcl
 # of its own. Its lines are shown, and a failure or a missing count sets
 # status to 1.
 define views_step
-if ! env VIEWS_STEP=$(1) VIEWS_NETLIST=$(FINAL).v VIEWS_TECH_LEF=$(TECH_LEF) VIEWS_SDC=$(VIEWS_SDC) \
+if ! env VIEWS_STEP=$(1) VIEWS_DESIGN=$(DESIGN) VIEWS_NETLIST=$(FINAL).v VIEWS_TECH_LEF=$(TECH_LEF) VIEWS_SDC=$(VIEWS_SDC) \
         VIEWS_WORK=$(VIEWS_CHECK) $(3) $(call run_router,scripts/check_views.tcl,$(2)); then status=1; fi; \
 grep -E '^(PASS|FAIL|edge |(east|west|north|south|inside) )' $(2) || true; \
 grep -q '^check_views $(1): [0-9]* passed, 0 failed' $(2) || { status=1; grep -m3 -iE 'error|^check_views' $(2) || tail -3 $(2); }

@@ -38,7 +38,7 @@ module rxbf_reset_x_tb;
         forever #RING_HALF_PERIOD ring_clk = ~ring_clk;
     end
 
-    rxbf dut (
+    `DESIGN_TOP dut (
         .clk            (clk),
         .rst_n          (rst_n),
         .ring_clk       (ring_clk),

@@ -18,7 +18,7 @@ module rxbf_scan_shift_tb;
     always #HALF_PERIOD clk      = ~clk;
     always #HALF_PERIOD ring_clk = ~ring_clk;
 
-    rxbf dut (
+    `DESIGN_TOP dut (
         .clk            (clk),
         .rst_n          (1'b1),
         .ring_clk       (ring_clk),

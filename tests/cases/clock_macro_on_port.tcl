@@ -14,7 +14,7 @@ $clock_pin connect [[$block findBTerm $core_clock_port] getNet]
 # slow corner, so that the ring_clk insertion delay and skew checks fail.
 # The new nets have no parasitics, which the check has already counted.
 foreach inst [$block getInsts] {
-    if {[string match "${ring_unit}*" [$inst getName]]
+    if {[string match "${ring_unit}*" [unit_path $inst]]
             && [$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"} {
         set ring_flop $inst
         break

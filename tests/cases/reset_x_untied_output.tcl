@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
 
 set register ""
 foreach inst [$block getInsts] {
-    if {[string match {u_ring.u_node.u_fifo.read_pointer\[0\]$*} [string map {\\ ""} [$inst getName]]]} {
+    if {[string match {u_ring.u_node.u_fifo.read_pointer\[0\]$*} [unit_path $inst]]} {
         set register $inst
     }
 }
