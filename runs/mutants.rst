@@ -131,3 +131,124 @@ all twelve runs, the new ones included, passed in the simulator. Mutants were
 not drawn at LANES = 8. The priming run checks outputs 0 and 1 at the lowest
 latencies that the Interface allows, not at the lower bound of the
 Specification itself.
+
+5. Eight-lane derivative rxbf8
+==============================
+
+5.1 Runs
+--------
+
+The mutant check of rxbf8 caught 26 of the 30 mutants drawn over all modules,
+exactly its bar, and 20 of the 20 drawn in control logic, on the bench as of
+commit 8bbe76c. Mutants 7, 10, 11 and 15 (all modules) survived. Two of them
+now fail the resets run, which gained the steps in the following table. Both
+check rules that the Interface already states, so no document changed.
+
+========  ==================================================================  ============
+Run       Test                                                                Mutants
+========  ==================================================================  ============
+resets    Core reset asserted a quarter cycle after the rising edge that      7
+          launches a nonzero beam sample, with beam_data checked at that
+          cycle's falling edge
+resets    CONTROL.enable written by the request whose last byte is at the     11
+          third ring edge after release, a line start in the first cycle
+          after its response begins, and the counters read after the line
+========  ==================================================================  ============
+
+The scores come from the following command, run on the working tree on top of
+commit e01905b.
+
+::
+
+    signoff run signoff/rxbf8.toml --only lock,design,bench,mutants,coverage --out build/helper_mutants/rxbf8 -j 4
+
+5.2 Result
+----------
+
+The command ended as follows.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 447 s
+            note: survivor 10 (all): rtl/rxbf_window.v:33: u_rxbf.g_cluster[3].g_window[1]
+            .u_window.write_candidates[1] stuck at 1 in '|write_candidates', in the logic
+            of u_rxbf.g_cluster[3].g_window[1].u_window.write_wanted
+            note: survivor 15 (all): rtl/rxbf_sync2.v:15: u_rxbf.u_ring.u_cdc
+            .u_request_sync.sync inverted
+
+The mutants report gives the two that are now caught, and their failing lines
+follow.
+
+::
+
+    7,all,caught,test=resets,rtl/rxbf_reduce.v:85: u_rxbf.u_reduce.beam_data is never reset
+    11,all,caught,test=resets,"rtl/rxbf_tables.v:55: u_rxbf.u_line_seq.line_begin inverted
+                               in 'fetch_enable <= 1'b1;', in the logic of u_rxbf.u_tables.fetch_enable"
+
+    7    test=resets   ERROR at 466445.700 ns: cycle 63463: beam_data 115078 and
+                       beam_depth 0000 while not valid
+    11   test=resets   ERROR at 470912.500 ns: STALE_COUNT reads 9, expected 0
+
+The figures before and after are compared in the following table.
+
+==============================  ====================  ====================
+Figure                          8bbe76c               e01905b and bench
+==============================  ====================  ====================
+Mutants caught, all modules     26 of 30              28 of 30
+Mutants caught, control         20 of 20              20 of 20
+Line coverage                   99.75%                99.75%
+Branch coverage                 99.46%                99.46%
+Bench runs passed               12 of 12              12 of 12
+Bench time, all runs            25.8 s                21.7 s
+==============================  ====================  ====================
+
+The resets run now simulates 471 us instead of 464 us. The bench time moves
+with the load of the machine more than with that change. rxbf's own check
+(``--out build/helper_mutants/rxbf``) on the same tree kept its figures: 12 of
+12 runs pass, 28 of 30 and 19 of 20 mutants with survivors 10, 22 and 93,
+99.75% of lines and 99.46% of branches.
+
+Mutant 7 drops the asynchronous clear of ``beam_data``, so a core reset that
+comes after the edge of an output leaves the sample on the port with
+``beam_valid`` low until the next edge. The earlier resets fell there only by
+chance. Mutant 11 lets the table ports start fetching at the release of the
+core reset instead of at the first ``line_begin``. The preload that this
+starts takes 85 to 90 cycles, and the new step starts its line 45 cycles
+after the release with the ring at 25 ns, so fetches are still in flight and STALE_COUNT is no
+longer 0 after the first line.
+
+5.3 Survivors
+-------------
+
+**Mutant 10** lets window 7 take a write in every cycle without a read or a
+pending word. That write stores channel 28's most recently loaded word at the
+address it was loaded for, because the buffer and its word index change only
+at a load and every load's own write comes first. The macro therefore already
+holds that word, unless the load's write was lost to a core reset, after which
+the windows are undefined, or to a later load, which only a broken program
+causes. A valid program reads only words of its own line that were written
+before the read (Specification, section 8), so no port shows the extra writes.
+Every run of the bench passed on the mutant, the new resets steps included.
+
+**Mutant 15** inverts the synchronized request toggle. The core acts only on a
+change of the toggle, found by comparing the chain's last flop with a
+reference flop, and an inversion of both sides leaves every change in place.
+The reference is cleared by the core reset, but the ring-ready flops are
+cleared with it and mask the comparison for the two cycles in which the
+reference copies the chain. A proof of ``rxbf_ring_cdc`` against the mutated
+copy (abc pdr, both clocks and resets free, from a start of zeros) found them
+equal at every output, and the same setup found a counterexample at step 10
+when ``captured_write`` was inverted instead. The proof was run outside the
+project and is not kept.
+
+5.4 What was not checked
+------------------------
+
+The new step for mutant 11 runs the ring at 25 ns, as the whole resets run
+does. At the nominal 100 ns ring clock the first line start that the
+Interface guarantees to be taken comes 136 cycles or more after the release,
+after the preload of the mutant has ended, and an earlier one may or may not
+be taken.
+The Interface gives only the nominal ring frequency, while the bench runs the
+ring at 10, 25, 30 and 100 ns. The gate-level runs were not repeated with the
+new steps.

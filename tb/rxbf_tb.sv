@@ -2086,8 +2086,11 @@ module rxbf_tb #(
     // last byte is sampled at the third ring edge after e is done, and one
     // whose last byte comes a ring edge earlier is answered with status 01.
     // After a done request, CONTROL.enable is written and a line starts in
-    // the first cycle after the write's response has begun on ring_out.
-    task automatic core_release_trial(bit expect_done, int choice, int frame_place);
+    // the first cycle after the write's response has begun on ring_out. With
+    // enable_first the request at the boundary is that write itself, and the
+    // line runs on the reset values of the shadows.
+    task automatic core_release_trial(bit expect_done, int choice, int frame_place,
+                                      bit enable_first = 0);
         int        id;
         bit        answered;
         longint    last_edge;
@@ -2102,7 +2105,10 @@ module rxbf_tb #(
         margin  = 0.3;
         tx_hold = 1;
         rst_n   = 1'b0;
-        id      = post_request(0, LINE_LATENCY, 0);
+        if (enable_first)
+            id = post_request(1, CONTROL, 32'd1);
+        else
+            id = post_request(0, LINE_LATENCY, 0);
         #(RESET_MIN_NS);
 
         // Request frame on ring edges last - 7 to last, and e between ring
@@ -2124,6 +2130,26 @@ module rxbf_tb #(
         stream_phase = release_edge - frame_place;
         #(core_edge_at(release_edge) - 1.5 * clk_period - $realtime);
         rst_n = 1'b1;
+
+        // Line start as early as the ring allows, while a preload begun at the
+        // release would still be running
+        if (enable_first) begin
+            do
+                @(negedge ring_clk);
+            while (!(requests[id].arrived && ring_out_valid === 1'b1
+                     && ring_out_data === RESPONSE_HEADER));
+            image.write_register(CONTROL, 32'd1);
+            start_line_at(core_edge_after($realtime + ring_period / 2.0));
+            if (!started_taken)
+                bench_fault("line start after the enable was not asked for");
+            wait_answer(id, answered);
+            if (!answered || requests[id].status != 8'h00)
+                fail("enable at the third ring edge after release not done");
+            requests.delete(id);
+            finish_line();
+            check_counters(1);
+            return;
+        end
 
         wait_answer(id, answered);
         if (!answered)
@@ -2173,6 +2199,18 @@ module rxbf_tb #(
         for (int choice = 0; choice < 4; choice++)
             for (int done = 0; done < 2; done++)
                 core_release_trial(done, choice, (2 * choice + done) % 4);
+
+        // Core reset asserted early in the cycle of a nonzero beam sample,
+        // whose data must fall with beam_valid
+        reset_line_setup();
+        start_line();
+        do begin
+            @(posedge clk);
+            #(0.25 * clk_period);
+        end while (line_running() && !(beam_valid === 1'b1 && beam_data !== 24'd0));
+        if (!line_running())
+            bench_fault("no nonzero beam sample to reset in");
+        core_release_trial(1, 0, 0, 1);
     endtask
 
     // ========================================================================
