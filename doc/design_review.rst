@@ -12,9 +12,11 @@ concrete cases through the plan and kept only faults that a failing case could
 show. Findings D1 to D13 came from that review, and D14 to D16 from a second
 review of the fixed plan, which looked at the crossing and the resets. D17 was
 found after layout by the project's four-state reset simulation. D18 came from
-the second review as well and was entered with its covering run. Every finding
-is fixed in the design, and the fix column describes it as built. The findings
-are listed in the following table.
+the second review as well and was entered with its covering run. E1 and E2
+came from a review of the eight-lane derivative rxbf8, made in the same way
+from the requirements, rxbf8's plan and limits, and rxbf's documents, settings
+and run records. Every finding is fixed in the design, and the fix column
+describes it as built. The findings are listed in the following table.
 
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
 | Item | Failing case                                   | Severity | Fix, or reason for none                | Covered by                     |
@@ -159,6 +161,28 @@ are listed in the following table.
 |      | cycle, so output 0 would use a sample that was |          | di + 9.75 + C/2, which the rules       | checked bit for bit against    |
 |      | never read.                                    |          | L >= max(di) + 16 and L >= 32 cover.   | the model.                     |
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+| E1   | Kept through the final placement, the lane     | Serious  | The zones guide the first global       | make lane-zones on rxbf8's     |
+|      | zones fence every other cell. At eight lanes,  |          | placement only and are then removed.   | final layout, and make         |
+|      | regions for the lanes and their states left    |          | Lane 2k takes the lower half of its    | guide-case, which runs rxbf8's |
+|      | the shared delay logic up to 900 um from       |          | cluster's zone and lane 2k+1 the upper | floorplan with the prefix left |
+|      | clusters 0 and 3, and placed slack fell from   |          | half. The share of each lane's cells   | out and must be refused.       |
+|      | +0.563 to -4.999 ns (R2). With the lanes alone |          | in its zone is reported after the      |                                |
+|      | in the regions, placement stopped at 106.5%    |          | final placement. Every guide pattern   |                                |
+|      | utilization, and a suggested region fenced as  |          | takes the top's instance prefix, and   |                                |
+|      | well (R14, -3.270 ns). Tree and repair buffers |          | the flow stops when a pattern matches  |                                |
+|      | belong to no region. Under rxbf8's wrapper     |          | no cell.                               |                                |
+|      | top, a guide pattern without the instance      |          |                                        |                                |
+|      | prefix matches no cell, so every guide would   |          |                                        |                                |
+|      | be silently empty.                             |          |                                        |                                |
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+| E2   | At 52% and aspect 1.4, rxbf8's 1,978,035 um2   | Minor    | The core is fixed at 3,435 sites by    | The goals check of rxbf8's     |
+|      | of cells and macros need a core of 3,434.08    |          | 611 rows (51.94%, aspect 1.401), a die | sign-off and the project's     |
+|      | sites by 610.50 rows. Rounded up both ways, as |          | of 1,668.96 by 2,332.26 um, and the    | floorplan check.               |
+|      | rxbf's outline is, that is 3,435 by 611 and a  |          | limits hold die_area_um2 at most       |                                |
+|      | die of 3,892,449 um2. The die-area bound had   |          | 3,892,500.                             |                                |
+|      | been written for 3,434 by 610, so it did not   |          |                                        |                                |
+|      | admit the rounding it claimed.                 |          |                                        |                                |
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
 
 
 -------------------------------------------------------------------------------
@@ -206,3 +230,25 @@ a finding, and passed in the same run. The four-state reset simulation that
 covers D17 passed on the finished netlists of runs R12 and R17. The other
 findings are covered by checks of the sign-off command and the project's own
 scripts, whose results are in the run records.
+
+The findings on rxbf8 are covered by the checks in the following table, with
+their results on rxbf8's first layout, run R27. The guide case runs on rxbf8's
+synthesized netlist.
+
+=================================  ========  ==========================================
+Check                              Findings  Result
+=================================  ========  ==========================================
+``make lane-zones``                E1        lanes 0 to 7 at 76.7, 55.3, 55.6, 67.8,
+                                             71.1, 60.8, 55.2 and 75.9% in their zones
+``make guide-case``                E1        refused as required, with ``guide reduce:
+                                             *reduce* matches no cell``
+Goals check of rxbf8's sign-off    E2        pass, die_area_um2 3,892,449, at most
+                                             3,892,500
+Floorplan check                    E2        pass, 19 of 19 items, utilization 51.95%,
+                                             aspect 1.401
+=================================  ========  ==========================================
+
+On rxbf's released layout the same report gives 87.5, 75.7, 76.9 and 90.6% for
+its four lanes, each of which has its cluster's whole zone. The floorplan check
+counts the cells by their LEF sizes, which puts the fill at 51.95% against the
+51.94% of the synthesized area.

@@ -16,9 +16,17 @@ register ring on its own clock. The ports, the line protocol, the registers
 and the arithmetic are defined in the Arandal-RXBF Interface, and the design
 behind them in the Arandal-RXBF Specification.
 
+The eight-lane derivative ``rxbf8`` is the same RTL at LANES = 8 under a top
+of its own with rxbf's ports. It delivers one beam sample every 4 ``clk``
+cycles, one for each input sample (34 MS/s). Its port budgets, clocks, resets,
+programming and test protocol are rxbf's, and the sections below add its
+figures where they differ.
+
 The figures in these notes come from the release run named in the README
-unless a section names another run. The views are built by ``make handoff``
-(section 10).
+unless a section names another run. rxbf8's figures come from run R27, its
+first layout, on which the sign-off ran without DRC, the comparison of the
+views and the record, and 28 checks passed. rxbf8 is therefore not yet signed
+off. The views are built by ``make handoff`` (section 10).
 
 -------------------------------------------------------------------------------
 2  Outline and pins
@@ -59,6 +67,40 @@ order of the sample windows, so that each window takes its channels straight
 from the edge. Each scan chain has its input and output pins side by side, in
 the eighth of the south edge that its stripe of flops occupies, and chain 8
 near the east end.
+
+rxbf8 is a rectangle of 1,668.96 by 2,332.26 um (3.89 mm2), with a core of
+1,648.80 by 2,309.58 um and the same column and bands (Specification,
+section 10.4). Its pins are given in the following table, read from its LEF
+abstract in the same way.
+
+==========  ======  =========  =============================================  ================
+Edge        Layer   Direction  Ports                                          Span (um)
+==========  ======  =========  =============================================  ================
+West        Metal3  in         ``smp_data[383:0]``                            y 14.28 to 2317.98
+West        Metal3  in         ``smp_valid``                                  y 1166.34
+North       Metal4  in         ``line_start``                                 x 1162.56
+East        Metal3  out        ``beam_data[23:0]``                            y 1006.32 to 1098.30
+East        Metal3  out        ``beam_valid``                                 y 1102.08
+East        Metal3  out        ``beam_depth[12:0]``                           y 1106.28 to 1154.16
+East        Metal3  in         ``clk``                                        y 1166.34
+East        Metal3  in         ``rst_n``                                      y 1178.10
+East        Metal3  in         ``ring_in_data[7:0]``, ``ring_in_valid``       y 1190.28 to 1222.20
+East        Metal3  in         ``ring_clk``                                   y 1225.98
+East        Metal3  in         ``ring_rst_n``                                 y 1230.18
+East        Metal3  out        ``ring_out_data[7:0]``, ``ring_out_valid``     y 1233.96 to 1266.30
+South       Metal4  in         ``scan_in[8:0]``                               x 109.92 to 1634.88
+South       Metal4  out        ``scan_out[8:0]``                              x 116.16 to 1641.12
+South       Metal4  in         ``scan_en``                                    x 831.36
+South       Metal4  in         ``scan_mode``                                  x 837.60
+==========  ======  =========  =============================================  ================
+
+Every group keeps rxbf's edge, layer, direction and order. Only the positions
+differ, because the outline is larger. The sample pins spread over the taller
+west edge at a pitch of 6.0 um instead of 5.7 um. The east pins keep their
+pitch and their offsets from ``clk``, which stays at mid-height, so the whole
+group sits 60.48 um higher. ``line_start`` stays above the middle of the east
+region, 42.72 um further east, and the scan pins keep their places in the
+eighths and the middle of the wider south edge.
 
 -------------------------------------------------------------------------------
 3  Port budgets
@@ -116,9 +158,24 @@ registers at zero input slew. The setup, hold and clock-to-output arcs of the
 models already contain the tree, so the insertion delay serves the chip's
 clock balancing only.
 
-The block's own check of the tree (runs/clock_tree.rst) holds every sink, the
+rxbf8's models carry the insertion delays given in the following table, read
+the same way from the rising arcs of the minimum and maximum clock tree paths
+at the first input slew index (0 ns).
+
+==========  ==================  =================  ===================
+Corner      ``clk`` insertion   ``ring_clk``       Models
+==========  ==================  =================  ===================
+slow        1.794 to 2.272 ns   0.439 to 0.477 ns  slow_1p08V_125C
+typical     1.110 to 1.396 ns   0.273 to 0.298 ns  typ_1p20V_25C
+fast        0.716 to 0.899 ns   0.181 to 0.199 ns  fast_1p32V_m40C
+==========  ==================  =================  ===================
+
+The block's own check of the tree (run record "Clock tree at the corner
+parasitics") holds every sink, the
 ten macro clock pins included, to an insertion delay of 3.0 ns and a skew of
-0.6 ns at every corner and mode. Both clocks must run during a reset.
+0.6 ns at every corner and mode. In run R27 it measured rxbf8's ``clk`` at
+2.496, 1.529 and 0.980 ns of insertion and 0.466, 0.277 and 0.176 ns of skew
+at slow, typical and fast. Both clocks must run during a reset.
 
 -------------------------------------------------------------------------------
 5  Resets
@@ -190,7 +247,8 @@ depth, with no stall, so the envelope block can tag depth by cycle count as
 well as by ``beam_depth``. The first output leaves between cycles 144 and
 1036. A line start while a line is still active aborts it: the old line's
 output in the new line's cycle 0 still leaves and no later one does. Line
-starts T(0) + 4N cycles apart lose no output.
+starts T(0) + 4N cycles apart lose no output. In rxbf8 the outputs leave every
+4 cycles, for n = 0, 1, 2 ... below N, with the same T(n).
 
 -------------------------------------------------------------------------------
 8  Power
@@ -213,25 +271,31 @@ limit of 2% static drop per rail is shared between the chip's grid and the
 block, since their drops add. The block uses 3.6% of that budget, so the
 chip's grid may drop up to 1.93% at the block's pins.
 
+rxbf8 draws 62.09 mW in the same analysis (run R27), about 51.7 mA from the
+1.2 V supply. Its worse rail is VSS at 0.70 mV (0.058%), and VDD drops
+0.60 mV (0.050%). rxbf8 uses 2.9% of the shared budget, so the chip's grid may
+drop up to 1.94% at its pins.
+
 -------------------------------------------------------------------------------
 9  Test
 -------------------------------------------------------------------------------
 
 Scan is full scan with clock gating, in nine chains given in the following
-table with their lengths in the release run.
+table with their lengths in rxbf's release run and in rxbf8's run R27.
 
-======  ============  ============================================  ======
-Chain   Clock         Contents                                      Flops
-======  ============  ============================================  ======
-0 to 7  ``clk``       Core flops, by stripes from west to east      1969, 1970
-8       ``ring_clk``  Ring node and the ring side of the crossing   252
-======  ============  ============================================  ======
+======  ============  ============================================  ==========  ==========
+Chain   Clock         Contents                                      rxbf        rxbf8
+======  ============  ============================================  ==========  ==========
+0 to 7  ``clk``       Core flops, by stripes from west to east      1969, 1970  2212, 2213
+8       ``ring_clk``  Ring node and the ring side of the crossing   252         252
+======  ============  ============================================  ==========  ==========
 
 ``scan_mode`` is static: 0 in functional use and 1 throughout test, in shift
 and in capture. ``scan_en`` enables the shift and is timed against both
 clocks with an 8 ns budget. Both clocks shift at 25 MHz. ``scan_mode`` opens
 the clock gates' test path and makes each reset act straight from its pin,
-past the synchronizers, onto the clear pins of some 30,000 flops. The block's
+past the synchronizers, onto the clear pins of every flop that has one. The
+block's
 timing in shift bounds each reset tree by 20 ns and checks neither recovery
 nor removal against a clock, so the test program must follow this protocol,
 in shift and in capture alike: a reset pin changes only while ``clk`` and
@@ -274,6 +338,15 @@ File in ``build/handoff``                  Content
 ``rxbf_func.sdc``, ``rxbf_shift.sdc``      Constraints of each mode as the timer reads
                                            them, clocks propagated
 =========================================  ==============================================
+
+``make DESIGN=rxbf8 handoff`` builds rxbf8's views from its finished layout
+into ``build/rxbf8/handoff``, under the same names with ``rxbf8`` in place of
+``rxbf`` (``rxbf8.gds``, ``rxbf8.lef``, ``rxbf8_<corner>.lib`` and so on).
+The ``views`` folder keeps ``rxbf8.lef`` and ``rxbf8_<corner>.lib`` for the
+three corners. They were built from R27's layout, and
+``make DESIGN=rxbf8 check-views`` passed on them. R27 did not run the
+sign-off's comparison of the kept views with the built ones, nor DRC, so
+rxbf8's GDS has not been through the kit's DRC.
 
 The views have the following limits:
 

@@ -19,12 +19,19 @@ so the block delivers 17 MS/s, half the input rate. Tables and line parameters
 arrive over the chip's register ring on ``ring_clk``.
 
 LANES sizes the datapath. It must divide the 32 channels evenly and give every
-cluster the same number of lanes, so its legal values are 4 and 8. The design
-uses LANES = 4 (section 2). A lane then carries C = 8 channels, one output
-leaves every 8 cycles and the depth advances by 2. At LANES = 8 a lane carries
-C = 4 channels and one output leaves every 4 cycles. Both give 4.25 MS/s per
-lane. Six lanes would leave some lanes with six channels and 3.8 MS/s, below the
+cluster the same number of lanes, so its legal values are 4 and 8. rxbf uses
+LANES = 4 (section 2). A lane then carries C = 8 channels, one output leaves
+every 8 cycles and the depth advances by 2. At LANES = 8 a lane carries C = 4
+channels and one output leaves every 4 cycles. Both give 4.25 MS/s per lane.
+Six lanes would leave some lanes with six channels and 3.8 MS/s, below the
 requirement.
+
+The eight-lane derivative rxbf8 (level and top module ``rxbf8``) is the same
+frozen RTL at LANES = 8. Its top has rxbf's ports and holds rxbf as the single
+instance ``u_rxbf``. rxbf8 delivers one beam sample for each input sample,
+34 MS/s, with one output every 4 cycles and a read-to-output latency of
+10 + C = 14 cycles. rxbf is released and does not change. Figures of builds
+and runs in this document are rxbf's unless rxbf8 is named.
 
 Everything seen at the ports and registers, including the arithmetic bit for
 bit, is defined in the Arandal-RXBF Interface. This document gives the design
@@ -45,7 +52,7 @@ LANES    C    Cells     Above 32,000
 4        8    46,198    14,198
 =======  ===  ========  ==================
 
-Four lanes are nearer, so the design uses LANES = 4. Its count stays above the
+Four lanes are nearer, so rxbf uses LANES = 4. Its count stays above the
 planned figure and is reported as it is, neither padded nor cut. LANES = 8
 remains a legal build of the same RTL. The latest synthesis of the current RTL
 gives about 45,800 cells at LANES = 4 (45,777 in runs R12 to R17).
@@ -53,7 +60,8 @@ gives about 45,800 cells at LANES = 4 (45,777 in runs R12 to R17).
 A build that keeps each unit as a module gave the counts by unit at LANES = 8
 in the following table. The tables with the delay and apodization states, and
 the ring node with its registers, make up the rest. Logic is optimized across
-the unit borders in that build, so the flat count remains the design's size.
+the unit borders in that build, so the flat count, not the sum of the units,
+gives the size.
 
 =======================  ======  =======
 Unit                     Count   Cells
@@ -65,6 +73,17 @@ Reduction switch         1       2,196
 Line sequencer           1       601
 Input registers          1       386
 =======================  ======  =======
+
+rxbf8, the frozen RTL at LANES = 8, has the size given in the following table.
+
+===========================================================  ===============
+Item                                                         rxbf8
+===========================================================  ===============
+Cells of the synthesized netlist, the ten macros included    58,724
+Area of the synthesized cells and the macros                 1,978,035 um2
+Cells in the sign-off's size check, buffers and ties aside   56,190
+Registers                                                    17,954
+===========================================================  ===============
 
 -------------------------------------------------------------------------------
 3  Units and data flow
@@ -492,14 +511,15 @@ Scan is full scan with clock gating. The clock gates are sg13g2_slgcp_1 behind
 ``rxbf_clock_gate`` with the test enable on ``scan_en``, so every flop is
 clocked during shift. The gates sit on register banks with a common enable:
 packing registers, cache words, delay and weight states, and the lane pipeline.
-The chains are given in the following table, with their lengths in run R12.
+The chains are given in the following table, with their lengths in rxbf's run
+R12 and in rxbf8's run R27.
 
-======  ============  ===============================================  ==========
-Chain   Clock         Flops                                            Length
-======  ============  ===============================================  ==========
-0 to 7  ``clk``       The core flops, by stripes from west to east     1975, 1976
-8       ``ring_clk``  Ring node, forward FIFO, ring side of crossing   252
-======  ============  ===============================================  ==========
+======  ============  ===============================================  ==========  ==========
+Chain   Clock         Flops                                            rxbf        rxbf8
+======  ============  ===============================================  ==========  ==========
+0 to 7  ``clk``       The core flops, by stripes from west to east     1975, 1976  2212, 2213
+8       ``ring_clk``  Ring node, forward FIFO, ring side of crossing   252         252
+======  ============  ===============================================  ==========  ==========
 
 Chains stay inside one clock domain, because the approved list has no latch for
 a lockup. No chain ends on the first stage of a synchronizer. The flops are
@@ -562,7 +582,7 @@ The RTL was frozen at commit f1f901f. Its synthesis gives 45,600 cells and
 1,777,786 um2 of cells and macros, which fill 52.0% of a core of 3,256 sites
 by 579 rows, that is 1,562.88 by 2,188.62 um (3.421 mm2). The die adds a
 margin of 10.08 um in x and 11.34 um in y on each side, for 1,583.04 by
-2,211.30 um (3.501 mm2). This outline is now fixed in the flow's settings,
+2,211.30 um (3.501 mm2). rxbf's outline is now fixed in the flow's settings,
 and the derivation above holds for it with the R11 figures unchanged.
 
 The band height must be at least 120 um, and the floorplan script stops below
@@ -646,6 +666,64 @@ band. ``clk`` and ``rst_n`` stand 12 um apart, and the beam and ring groups
 start 12 and 24 um from mid-height, all within the control pair. The
 ``line_start`` register stands at the north edge, and its delay is part of the
 fixed 16 cycles of T(n).
+
+10.4  Floorplan of rxbf8
+========================
+
+rxbf8's outline follows rxbf's rule and margins. At 52% fill and an aspect of
+1.4, its synthesized cells and the ten macros (1,978,035 um2) need a core of
+3,434.08 sites by 610.50 rows. The core is rounded up to whole sites and rows,
+so that the fill stays at or below 52%. The derivation is given in the
+following table.
+
+=================  ==========================================  ====================
+Item               Derivation                                  rxbf8
+=================  ==========================================  ====================
+Core area          1.978 / 0.52                                3.804 mm2
+Core width         square root of (3.804 / 1.4), rounded up    3,435 sites,
+                   from 3,434.08 sites                         1,648.80 um
+Core height        1.4 x width, rounded up from 610.50 rows    611 rows,
+                                                               2,309.58 um
+Fill, aspect       1.978 / 3.808 mm2, 2,309.58 / 1,648.80       51.94%, 1.401
+Die                core plus 10.08 um at the sides and         1,668.96 by
+                   11.34 um at top and bottom                  2,332.26 um,
+                                                               3,892,449 um2
+Macro column       as in rxbf                                  320 rows
+Band height        (611 - 320) / 5, in whole rows              58 rows, 219.24 um
+Back-to-back gap   64 rows less two macros                     4.36 um
+East region width  1,648.80 - 60 - 596.48                      992.3 um
+=================  ==========================================  ====================
+
+The outline is fixed in rxbf8's flow settings, and the limits hold the die at
+most 3,892,500 um2. The column holds rxbf's pairs and bands (section 10.2) at
+the heights given in the following table, in um from the lower edge of the
+die.
+
+=========  ==========  ==========  ==============  ==============
+Band       Lower edge  Upper edge  Lower half      Upper half
+=========  ==========  ==========  ==============  ==============
+Cluster 0  132.30      351.54      Lane 0          Lane 1
+Cluster 1  593.46      812.70      Lane 2          Lane 3
+Control    1,054.62    1,273.86
+Cluster 2  1,515.80    1,735.02    Lane 4          Lane 5
+Cluster 3  1,976.94    2,196.18    Lane 6          Lane 7
+=========  ==========  ==========  ==============  ==============
+
+Each cluster band carries two lanes. The cluster's zone in the east region,
+bounded halfway to the next band as in rxbf, is split into two halves that
+meet at the band's centre line. Lane 2k takes the lower half, next to window
+2k, and lane 2k+1 the upper half, next to window 2k+1, so the read bus of
+window 2k+j runs straight east to lane 2k+j. As in rxbf, the lane and ring
+zones guide only the first global placement and are then removed, and the
+reduction switch is held to the east edge at mid-height throughout. Every
+guide pattern takes the top's instance prefix (``u_rxbf.``), and the floorplan
+stops when a pattern matches no cell. ``make lane-zones`` reports the share of
+each lane's cells in its half after the final placement (Design Review, E1).
+
+The pins keep rxbf's edges, layers and order (section 10.3). Over the longer
+west edge the sample pitch grows to 6.0 um, and the east groups keep their
+offsets from mid-height. The Arandal-RXBF Integration Notes, section 2, give
+the positions.
 
 -------------------------------------------------------------------------------
 11  Power grid
