@@ -171,9 +171,8 @@ fast        0.716 to 0.899 ns   0.181 to 0.199 ns  fast_1p32V_m40C
 ==========  ==================  =================  ===================
 
 The block's own check of the tree (run record "Clock tree at the corner
-parasitics") holds every sink, the
-ten macro clock pins included, to an insertion delay of 3.0 ns and a skew of
-0.6 ns at every corner and mode. In run R27 it measured rxbf8's ``clk`` at
+parasitics") holds every sink, the ten macro clock pins included, to an
+insertion delay of 3.0 ns and a skew of 0.6 ns at every corner and mode. In run R27 it measured rxbf8's ``clk`` at
 2.496, 1.529 and 0.980 ns of insertion and 0.466, 0.277 and 0.176 ns of skew
 at slow, typical and fast. Both clocks must run during a reset.
 
@@ -295,8 +294,7 @@ and in capture. ``scan_en`` enables the shift and is timed against both
 clocks with an 8 ns budget. Both clocks shift at 25 MHz. ``scan_mode`` opens
 the clock gates' test path and makes each reset act straight from its pin,
 past the synchronizers, onto the clear pins of every flop that has one. The
-block's
-timing in shift bounds each reset tree by 20 ns and checks neither recovery
+block's timing in shift bounds each reset tree by 20 ns and checks neither recovery
 nor removal against a clock, so the test program must follow this protocol,
 in shift and in capture alike: a reset pin changes only while ``clk`` and
 ``ring_clk`` are both stopped, and the next clock edge comes no earlier than
