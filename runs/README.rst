@@ -45,6 +45,8 @@ R23    51a949a     signoff    +0.866    0.000     +0.026    1         0    2,192
 R24    51a949a     signoff    +0.866    0.000     +0.026    1         0    2,192,990   release.rst
 R25    51a949a     signoff    +0.866    0.000     +0.026    1         0    2,192,990   release.rst
 R26    51a949a     release    +0.866    0.000     +0.026    1         0    2,192,990   release.rst
+R27    8bbe76c     finish     +0.765    0.000     +0.043    1         0    2,423,962   rxbf8.rst
+R28    8bbe76c     signoff    +0.704    0.000     +0.028    1         0    2,423,962   rxbf8.rst
 =====  ==========  =========  ========  ========  ========  ========  ===  ==========  ========================
 
 Hold in brackets is before the clock tree, with ideal clocks, and is not
@@ -58,7 +60,11 @@ and R24 are whole sign-off runs on the same layout after the closure
 changes, whose RTL differs from f1f901f in its assertions only and
 synthesizes to the same netlist. R25 rebuilt that layout from a fresh
 clone of the release commit with identical figures, and R26 is the release
-run on R25's build. R13 is the ECO stage on a
+run on R25's build. R27 to R30 are the eight-lane derivative rxbf8, whose
+RTL is the frozen one under the top of commit 8bbe76c: R27 is its first
+layout with the sign-off command run on it without DRC, R28 a whole
+sign-off in a clone, R29 the recorded whole sign-off in a fresh clone and
+for rxbf8, on a layout rebuilt byte-identical to R22's. R13 is the ECO stage on a
 routed design that a test case had broken. R9 and R11 used the
 approved views that the project's own kit step writes, the others a copy
 made with the same list of 21 removed cells. R22's placed design is shown
@@ -71,7 +77,9 @@ The checks made on R22's layout after it signed off have records of their
 own: ``closure.rst`` (the findings settled and their runs), ``mutants.rst``
 (the new bench runs and mutant scores), ``clock_tree.rst`` (the clock tree
 on each corner's parasitics) and ``views.rst`` (the hand-off views and their
-check). ``release.rst`` records R23 to R26 and release 1.0.
+check). ``release.rst`` records R23 to R26 and release 1.0, and ``rxbf8.rst`` the
+derivative rxbf8. rxbf8's routed layout is shown
+in ``rxbf8_final.png``.
 
 2. What the runs leave unchecked
 ================================
