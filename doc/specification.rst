@@ -710,13 +710,13 @@ Cluster 3  1,976.94    2,196.18    Lane 6          Lane 7
 =========  ==========  ==========  ==============  ==============
 
 Each cluster band carries two lanes. The cluster's zone in the east region,
-bounded halfway to the next band as in rxbf, is split into two halves that
-meet at the band's centre line. Lane 2k takes the lower half, next to window
+bounded halfway to the next band as in rxbf, is split into two equal halves,
+which meet within 2 um of the band's centre line. Lane 2k takes the lower half, next to window
 2k, and lane 2k+1 the upper half, next to window 2k+1, so the read bus of
 window 2k+j runs straight east to lane 2k+j. As in rxbf, the lane and ring
 zones guide only the first global placement and are then removed, and the
 reduction switch is held to the east edge at mid-height throughout. Every
-guide pattern takes the top's instance prefix (``u_rxbf.``), and the floorplan
+guide pattern takes the top's instance prefix (``u_rxbf.``), and the flow
 stops when a pattern matches no cell. ``make lane-zones`` reports the share of
 each lane's cells in its half after the final placement (Design Review, E1).
 
