@@ -18,3 +18,22 @@ rxbf,setup_slack_ns,0.865804
 rxbf,synth_cells,45590
 rxbf,timed_endpoints,82193
 rxbf,wire_length_um,4.1196e+06
+rxbf8,bench_beam_cycles,16372
+rxbf8,bench_beam_samples,4096
+rxbf8,bench_lanes,8
+rxbf8,bench_workload_from_ns,328325
+rxbf8,bench_workload_to_ns,461014
+rxbf8,cell_area_um2,1.71546e+06
+rxbf8,core_area_um2,3.80804e+06
+rxbf8,die_area_um2,3.89245e+06
+rxbf8,excepted_endpoints,37004
+rxbf8,exceptions,19
+rxbf8,hold_slack_ns,0.02847
+rxbf8,max_delays_ns,27.35
+rxbf8,msps_per_lane,4.25312
+rxbf8,period_ns,7.35
+rxbf8,power_mw,62.0872
+rxbf8,setup_slack_ns,0.703838
+rxbf8,synth_cells,58714
+rxbf8,timed_endpoints,91891
+rxbf8,wire_length_um,4.69479e+06
