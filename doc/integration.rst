@@ -24,9 +24,9 @@ figures where they differ.
 
 The figures in these notes come from the release run named in the README
 unless a section names another run. rxbf8's figures come from run R27, its
-first layout, on which the sign-off ran without DRC, the comparison of the
-views and the record, and 28 checks passed. rxbf8 is therefore not yet signed
-off. The views are built by ``make handoff`` (section 10).
+first layout. The whole sign-off runs R28 and R29 rebuilt that layout
+unchanged, and R29, the recorded run of release 1.1, ended ``SIGNOFF PASS
+rxbf8``. The views are built by ``make handoff`` (section 10).
 
 -------------------------------------------------------------------------------
 2  Outline and pins
@@ -172,9 +172,9 @@ fast        0.716 to 0.899 ns   0.181 to 0.199 ns  fast_1p32V_m40C
 
 The block's own check of the tree (run record "Clock tree at the corner
 parasitics") holds every sink, the ten macro clock pins included, to an
-insertion delay of 3.0 ns and a skew of 0.6 ns at every corner and mode. In run R27 it measured rxbf8's ``clk`` at
-2.496, 1.529 and 0.980 ns of insertion and 0.466, 0.277 and 0.176 ns of skew
-at slow, typical and fast. Both clocks must run during a reset.
+insertion delay of 3.0 ns and a skew of 0.6 ns at every corner and mode.
+In run R27 it measured rxbf8's ``clk`` at 2.496, 1.529 and 0.980 ns of
+insertion and 0.466, 0.277 and 0.176 ns of skew at slow, typical and fast. Both clocks must run during a reset.
 
 -------------------------------------------------------------------------------
 5  Resets
@@ -342,9 +342,9 @@ into ``build/rxbf8/handoff``, under the same names with ``rxbf8`` in place of
 ``rxbf`` (``rxbf8.gds``, ``rxbf8.lef``, ``rxbf8_<corner>.lib`` and so on).
 The ``views`` folder keeps ``rxbf8.lef`` and ``rxbf8_<corner>.lib`` for the
 three corners. They were built from R27's layout, and
-``make DESIGN=rxbf8 check-views`` passed on them. R27 did not run the
-sign-off's comparison of the kept views with the built ones, nor DRC, so
-rxbf8's GDS has not been through the kit's DRC.
+``make DESIGN=rxbf8 check-views`` passed on them. In R29 the sign-off found
+them equal to the views that it rebuilt from nothing, and the GDS passed the
+kit's DRC with no marker.
 
 The views have the following limits:
 

@@ -47,11 +47,14 @@ R25    51a949a     signoff    +0.866    0.000     +0.026    1         0    2,192
 R26    51a949a     release    +0.866    0.000     +0.026    1         0    2,192,990   release.rst
 R27    8bbe76c     finish     +0.765    0.000     +0.043    1         0    2,423,962   rxbf8.rst
 R28    8bbe76c     signoff    +0.704    0.000     +0.028    1         0    2,423,962   rxbf8.rst
+R29    8bbe76c     signoff    +0.704    0.000     +0.028    1         0    2,423,962   rxbf8.rst
+R30    8bbe76c     release    +0.704    0.000     +0.028    1         0    2,423,962   rxbf8.rst
+R31    51a949a     signoff    +0.866    0.000     +0.026    1         0    2,192,990   rxbf8.rst
 =====  ==========  =========  ========  ========  ========  ========  ===  ==========  ========================
 
 Hold in brackets is before the clock tree, with ideal clocks, and is not
 repaired at that stage. Runs up to R10 are at eight lanes, the others at
-the chosen four lanes. R18, R21 and R22 are whole sign-off runs on the Makefile's
+the chosen four lanes, but for R27 to R30, rxbf8 at eight. R18, R21 and R22 are whole sign-off runs on the Makefile's
 build, whose WNS and hold are the command's over both modes and all corners;
 the other figures are the flow's own. R19 adds the port buffers, R20 the
 blocked end rows, R21 is the first run at the frozen RTL and outline, and
@@ -64,7 +67,8 @@ run on R25's build. R27 to R30 are the eight-lane derivative rxbf8, whose
 RTL is the frozen one under the top of commit 8bbe76c: R27 is its first
 layout with the sign-off command run on it without DRC, R28 a whole
 sign-off in a clone, R29 the recorded whole sign-off in a fresh clone and
-for rxbf8, on a layout rebuilt byte-identical to R22's. R13 is the ECO stage on a
+R30 its release run (release 1.1). R31 is rxbf's whole sign-off after the
+changes made for rxbf8, on a layout rebuilt byte-identical to R22's. R13 is the ECO stage on a
 routed design that a test case had broken. R9 and R11 used the
 approved views that the project's own kit step writes, the others a copy
 made with the same list of 21 removed cells. R22's placed design is shown
@@ -77,8 +81,8 @@ The checks made on R22's layout after it signed off have records of their
 own: ``closure.rst`` (the findings settled and their runs), ``mutants.rst``
 (the new bench runs and mutant scores), ``clock_tree.rst`` (the clock tree
 on each corner's parasitics) and ``views.rst`` (the hand-off views and their
-check). ``release.rst`` records R23 to R26 and release 1.0, and ``rxbf8.rst`` the
-derivative rxbf8. rxbf8's routed layout is shown
+check). ``release.rst`` records R23 to R26 and release 1.0, and ``rxbf8.rst`` R27 to
+R31, the derivative rxbf8 and release 1.1. rxbf8's routed layout is shown
 in ``rxbf8_final.png``.
 
 2. What the runs leave unchecked

@@ -156,11 +156,12 @@ resets    CONTROL.enable written by the request whose last byte is at the     11
 ========  ==================================================================  ============
 
 The scores come from the following command, run on the working tree on top of
-commit e01905b.
+commit e01905b (committed as 6c44ea5), with OUT a folder of its own under
+``build``. R29 repeated them on the committed bench.
 
 ::
 
-    signoff run signoff/rxbf8.toml --only lock,design,bench,mutants,coverage --out build/helper_mutants/rxbf8 -j 4
+    signoff run signoff/rxbf8.toml --only lock,design,bench,mutants,coverage --out OUT -j 4
 
 5.2 Result
 ----------
@@ -204,8 +205,8 @@ Bench time, all runs            25.8 s                21.7 s
 
 The resets run now simulates 471 us instead of 464 us. The bench time moves
 with the load of the machine more than with that change. rxbf's own check
-(``--out build/helper_mutants/rxbf``) on the same tree kept its figures: 12 of
-12 runs pass, 28 of 30 and 19 of 20 mutants with survivors 10, 22 and 93,
+(the same command on ``signoff/rxbf.toml``, with an output folder of its
+own) on the same tree kept its figures: 12 of 12 runs pass, 28 of 30 and 19 of 20 mutants with survivors 10, 22 and 93,
 99.75% of lines and 99.46% of branches.
 
 Mutant 7 drops the asynchronous clear of ``beam_data``, so a core reset that

@@ -1,6 +1,6 @@
-============================================
-R27 and R28: the eight-lane derivative rxbf8
-============================================
+========================================================
+R27 to R31: the eight-lane derivative rxbf8, release 1.1
+========================================================
 
 1. Runs
 =======
@@ -18,6 +18,10 @@ Run    Commit    Build and command
 R27    08dacb0   Main build, ``make DESIGN=rxbf8 finish``, then the sign-off
                  command without DRC, views and record (``--only``)
 R28    ea9b1be   Clone, ``make DESIGN=rxbf8 signoff``
+R29    0bc6172   Fresh clone, empty HOME, ``make DESIGN=rxbf8 signoff
+                 SIGNOFF_FLAGS=--record`` as one command
+R30    da712d2   R29's build, ``signoff run signoff/rxbf8.toml --release``
+R31    da712d2   Main build, ``make signoff``: rxbf after the changes
 =====  ========  ==========================================================
 
 The layout was made once. The later runs rebuilt it from the same netlist
@@ -130,7 +134,90 @@ Hold buffers take 3.66% of the cell area, the eight clk chains hold 2,212
 to 2,213 flops and the ring_clk chain 252, and every chain shifts on the
 final netlist.
 
-4. Not checked
+4. Record and release 1.1 (R29, R30)
+====================================
+
+R29 cloned commit 0bc6172 into an empty folder and ran ``make DESIGN=rxbf8
+signoff SIGNOFF_FLAGS=--record`` as one command with an empty HOME and eight
+threads. It rebuilt the approved views, synthesis, every layout stage, the
+GDS and the hand-off views from nothing, took 50 minutes, and ended as
+follows.
+
+::
+
+    PASS  bench        16 of 16 items passed, 91 s
+    PASS  mutants      2 of 2 items passed, 1170 s
+    PASS  rebuilt      4 of 4 items passed, 2 s
+    PASS  drc          3 of 3 items passed, 2782 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rxbf8: 30 passed; not applicable: frozen, levels, faults, record
+    own-checks: 5 passed, 0 failed
+    check-cases: 5 passed, 0 failed
+    check-views: 33 passed, 0 failed
+    case-views: refused as expected: FAIL abstract pins: 1 missing (beam_valid)
+    check_placed: 10 macros legal, every supply pin on a connected grid
+    check_floorplan: 19 passed, 0 failed
+
+Its figures equal R28's, all but the mutants, which the two new steps of the
+resets run raised from 26 to 28 of 30 (20 of 20 in control logic both
+times), and the bench's simulation time. The record added rxbf8's 19 rows
+to ``runs/signoff.csv`` and left rxbf's rows as they were. Commit da712d2
+adds that file to 0bc6172 and otherwise changes documents only.
+
+The sign-off command refuses ``--release`` together with ``--record``, so
+R30 ran the release on R29's build, brought to da712d2, holding its figures
+to the record that R29 had written.
+
+::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  drc          3 of 3 items passed, 797 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 957 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rxbf8: 31 passed; not applicable: frozen, levels, faults
+
+R30 took 16 minutes. Its report marks the run as a release, and its record
+check held all 21 items to R29's figures. A release of a block over 10,000
+cells leaves the kit's extra DRC rules out; R28 and R29 ran them and found
+no marker. Commit da712d2 is release 1.1: rxbf 1.0 unchanged and rxbf8 1.0
+added.
+
+The continuous integration's ``make test`` ran once through ``.ci/run`` in a
+fresh clone of commit 848c4aa (later commits up to da712d2 change documents
+and the record only) with an empty HOME and four threads, while R28 shared
+the machine. It passed 16 of 16 steps in 20 minutes 18 seconds, rxbf8's bench,
+flow through placement, placed-design and floorplan checks and their case,
+equivalence, early sign-off and the guide case among them.
+
+5. rxbf after the changes (R31)
+===============================
+
+R31 ran ``make signoff`` for rxbf in the main build at commit da712d2, after
+every change made for rxbf8. Synthesis gave the byte-identical netlist, every
+layout stage's DEF equalled the released one, and the hand-off views equalled
+the committed ones. It took 37 minutes and ended as follows.
+
+::
+
+    PASS  rebuilt      4 of 4 items passed, 2 s
+    PASS  drc          3 of 3 items passed, 2192 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rxbf: 31 passed; not applicable: frozen, levels, faults
+    own-checks: 5 passed, 0 failed
+    check-cases: 5 passed, 0 failed
+    check-views: 33 passed, 0 failed
+    case-views: refused as expected: FAIL abstract pins: 1 missing (beam_valid)
+    check_placed: 10 macros legal, every supply pin on a connected grid
+    check_floorplan: 19 passed, 0 failed
+
+Its 100 figures equal R24's, all but the bench's simulation time (15.5 s
+against 15.0 s), and its record check held rxbf's 21 items to the rows that
+R24 and R25 wrote. The own clock-tree check gave R24's figures at every
+corner and mode (2.082 ns insertion and 0.268 ns skew at slow). rxbf's
+mutant score stayed at 28 of 30 and 19 of 20 with the new resets steps.
+
+6. Not checked
 ==============
 
 The DRC ran with the main and extra rules but without the density rules
