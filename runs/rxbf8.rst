@@ -224,5 +224,7 @@ The DRC ran with the main and extra rules but without the density rules
 and fill, and treats the SRAM macros as the kit's black boxes. The
 sign-off's RTL comparison settled 72 of 56,089 compare points (the lane
 multipliers) by 20,000 random cycles. The macro lead is judged against the
-mean of each macro's own registers, as for rxbf. The models cover the
+mean of each macro's own registers, as for rxbf; against the latest of them,
+window 5 leads by 0.303 ns at the slow corner, and windows 2, 3, 6 and 7 by
+0.186 to 0.265 ns. The models cover the
 functional mode only.

@@ -237,7 +237,7 @@ written down:
   keeps every toggle. `runs/mutants.rst`, section 5, argues both invisible
   at the ports; the proof for the second was run outside the project and is
   not kept.
-- Three mutants survive: the profile arbiter's round-robin mask, the lane's
+- Three of rxbf's mutants survive: the profile arbiter's round-robin mask, the lane's
   interpolation kill at a line start and one lane's preload flag in the delay
   generator. `runs/mutants.rst` gives the runs tried and why no port can show
   them for a valid program.
@@ -247,6 +247,9 @@ written down:
 - The macros' early clock is measured against the mean of the registers
   that exchange data with them. Against the latest of those registers,
   window 2 leads by 0.217 ns at the slow corner (`runs/clock_tree.rst`).
+  In rxbf8 window 5 leads its latest register by 0.303 ns and four more
+  windows by 0.205 to 0.265 ns (R29's own check), against 0.111 ns at most
+  against the mean.
 - The SRAM's fast view is characterised at -55 C and serves the -40 C corner,
   since the kit ships no other.
 - The DRC ran without density rules and without fill, and treats the SRAMs as
@@ -255,8 +258,8 @@ written down:
   exceptions given with `-through` or `-to`. The netlist with supply
   connections has had no LVS of its own.
 - The sign-off's comparison of the final netlist with the RTL settles 67 of
-  its 50,287 compare points (the lane multipliers) by 20,000 random cycles,
-  not by proof.
+  its 50,287 compare points in rxbf, and 72 of 56,089 in rxbf8 (the lane
+  multipliers), by 20,000 random cycles, not by proof.
 - The reset protocol of the test mode (reset pins change only with both
   clocks stopped) is written down but not simulated.
 - rxbf8's lanes keep 55 to 77% of their cells in their halves of the
