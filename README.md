@@ -247,8 +247,8 @@ written down:
 - The macros' early clock is measured against the mean of the registers
   that exchange data with them. Against the latest of those registers,
   window 2 leads by 0.217 ns at the slow corner (`runs/clock_tree.rst`).
-  In rxbf8 window 5 leads its latest register by 0.303 ns and four more
-  windows by 0.205 to 0.265 ns (R29's own check), against 0.111 ns at most
+  In rxbf8 window 5 leads its latest register by 0.303 ns and windows 2, 3
+  and 6 by 0.205 to 0.265 ns (R29's own check), against 0.111 ns at most
   against the mean.
 - The SRAM's fast view is characterised at -55 C and serves the -40 C corner,
   since the kit ships no other.
