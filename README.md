@@ -53,7 +53,9 @@ own checks and their failing cases passed on the same database.
 `signoff/pending` lists no open item. The figures below come from R24 and
 are recorded in `runs/signoff.csv` and `runs/release.rst`. The clock tree,
 hold buffer, TopMetal2, scan, reset and hand-off view figures come from the
-project's own checks in the same run.
+project's own checks in the same run. Run R31, `make signoff` at commit
+da712d2 after the changes made for rxbf8, passed again with every figure
+equal to R24's but the simulation time (`runs/rxbf8.rst`).
 
 The layout is the one of run R22: the RTL was frozen at commit f1f901f and
 changed since only in its assertions (below), the layout flow is that of
