@@ -107,14 +107,38 @@ read_spef $spef_file
 
 file mkdir $work_dir
 set annotation $work_dir/annotation_${corner}_$mode.txt
-report_parasitic_annotation > $annotation
+report_parasitic_annotation -report_unannotated > $annotation
 set report [read [open $annotation]]
-if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]
+if {![regexp {Found (\d+) unannotated drivers} $report -> listed]
         || ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
     give_up "annotation" "cannot read the parasitic annotation report $annotation"
 }
+
+# An output left open, as on the spare gates, has no wire to annotate. Every
+# other driver in the list counts, and so does a name that cannot be found.
+set unannotated 0
+set open_outputs 0
+set section ""
+foreach line [split $report \n] {
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
+        continue
+    }
+    set name [string trim $line]
+    if {$section ne "unannotated" || $name eq ""} {
+        continue
+    }
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+        incr open_outputs
+    } else {
+        incr unannotated
+    }
+}
+if {$unannotated + $open_outputs != $listed} {
+    give_up "annotation" "the report lists $listed unannotated drivers, [expr {$unannotated + $open_outputs}] read"
+}
 verdict "annotation" [expr {$unannotated == 0 && $partial == 0}] \
-    "$unannotated drivers without parasitics and $partial in part"
+    "$unannotated drivers without parasitics and $partial in part, $open_outputs open outputs left out"
 
 # A test case edits the design here to show that the checks catch it
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
