@@ -10,3 +10,6 @@ set frozen_core_rows    579
 
 # The design's units stand at the top of the netlist
 set instance_prefix     ""
+
+# Spare groups that the grid gives on this outline
+set spare_groups        194

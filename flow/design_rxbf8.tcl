@@ -10,3 +10,6 @@ set frozen_core_rows    611
 
 # rxbf stands below the top as one instance
 set instance_prefix     u_rxbf.
+
+# Spare groups that the grid gives on this outline
+set spare_groups        221

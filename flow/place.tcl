@@ -68,6 +68,10 @@ foreach region $guides {
     }
     odb::dbRegion_destroy $region
 }
+
+# Spare groups stand fixed on their grid before the placement goes on
+source $flow_dir/spares.tcl
+
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 save_stage 5_1_global
 

@@ -149,6 +149,24 @@ set lane_units          {g_lane u_tables.u_delay_gen.g_lane u_tables.u_apod.g_la
 set ring_unit           u_ring
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One group on each point of a grid over the logic area, for fixes in metal
+# alone. The group count of each design stands with its outline.
+set spare_pitch         120.0
+set spare_reach         100.0
+set spare_flop          sg13g2_sdfrbp_1
+set spare_flops         2
+set spare_gates         {sg13g2_nand2_1 4  sg13g2_nor2_1 4  sg13g2_inv_2 2  sg13g2_buf_2 2
+                         sg13g2_mux2_1 1   sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_xor2_1 1}
+set spare_diode         sg13g2_antennanp
+set spare_tie           sg13g2_tielo
+set spare_tie_fanout    8
+set core_reset_unit     u_core_reset
+set ring_reset_unit     u_ring_reset
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
@@ -158,8 +176,12 @@ set clock_fanout          8
 set gate_fanout           6
 set gate_buffer           sg13g2_buf_4
 set macro_clock_buffer    sg13g2_buf_4
-set macro_clock_lead      0.10
-set macro_clock_tolerance 0.08
+
+# Each macro's clock aims 0.06 ns ahead of the registers' mean, within 0.05.
+# The feeds are chosen on placement estimates, and the extracted slow corner
+# reads up to 0.04 ns more lead, against a limit of 0.2.
+set macro_clock_lead      0.06
+set macro_clock_tolerance 0.05
 set macro_feed_reach      250.0
 set macro_feed_trials     6
 set trunk_levels          4
