@@ -34,7 +34,7 @@ endif
 
 include tools/tools.mk
 
-.PHONY: all kit kit-case synth synth-lanes8 counts floorplan place cts route finish picture \
+.PHONY: all kit kit-case synth synth-lanes8 counts floorplan place cts route finish picture spare-picture \
         handoff corner-spef lane-zones guide-case bench-lanes8 bench-random eco ci-flow floorplan-check floorplan-case equivalence early checks bench signoff test clean FORCE
 
 all: finish
@@ -254,6 +254,15 @@ picture: $(PNR_DIR)/$(PICTURE_STAGE).def
 	    || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
 	@echo "picture: $(PNR_DIR)/$(PICTURE_STAGE).png"
 
+# The finished placement with the spare groups marked. The picture above
+# can mark no cell without a window, so the layout viewer draws this one.
+spare-picture: $(PNR_DIR)/$(DESIGN)_final.def scripts/spare_picture.py
+	@env QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/spare_picture.py -rd def_file=$< \
+	    -rd lef_files="$(TECH_LEF) $(KIT_LEF) $(SRAM_LEF)" \
+	    -rd png_out=$(PNR_DIR)/$(DESIGN)_spares.png > $(PNR_DIR)/spare_picture.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/spare_picture.log; exit 1; }
+	@tail -1 $(PNR_DIR)/spare_picture.log
+
 # Parasitics of each corner: the finished layout's nominal extraction with
 # its capacitance at the corner's maximum (slow) or minimum (fast) RC, as the
 # sign-off's corners read it
@@ -422,9 +431,10 @@ signoff: kit synth finish handoff
 
 # Each step runs even after a failure, and the last line counts them. A
 # step written DESIGN:TARGET runs for that design.
-TEST_STEPS := kit-case bench bench-lanes8 bench-random ci-flow floorplan-check floorplan-case equivalence early \
-              rxbf8:bench rxbf8:ci-flow rxbf8:floorplan-check rxbf8:floorplan-case rxbf8:equivalence rxbf8:early \
-              guide-case
+TEST_STEPS := kit-case bench bench-lanes8 bench-random ci-flow floorplan-check floorplan-case spare-check-placed \
+              spare-case-placed equivalence early \
+              rxbf8:bench rxbf8:ci-flow rxbf8:floorplan-check rxbf8:floorplan-case rxbf8:spare-check-placed \
+              rxbf8:equivalence rxbf8:early guide-case
 
 # rxbf8 shares rxbf's RTL and bench, so its mutants are left to its whole
 # sign-off, to keep continuous integration near 20 minutes

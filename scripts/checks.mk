@@ -9,10 +9,10 @@ CHECK_DIR     := $(DESIGN_BUILD)/checks/$(notdir $(CHECK_RESULTS))
 CHECK_DB      := $(CHECK_RESULTS)/$(DESIGN)_final.odb
 CASE_DIR      := $(CHECK_DIR)/cases
 
-CHECK_STEPS := check-clocks check-hold check-tm2 check-scan check-xreset
-CASE_STEPS  := case-clocks case-hold case-tm2 case-scan case-xreset
+CHECK_STEPS := check-clocks check-hold check-tm2 check-scan check-xreset check-spares
+CASE_STEPS  := case-clocks case-hold case-tm2 case-scan case-xreset case-spares
 
-.PHONY: own-checks check-cases $(CHECK_STEPS) $(CASE_STEPS)
+.PHONY: own-checks check-cases $(CHECK_STEPS) $(CASE_STEPS) spare-check-placed spare-case-placed
 
 # check_router SCRIPT, LOG, SETTINGS: a check script in the router on the
 # chosen results folder
@@ -205,3 +205,40 @@ case-xreset: $(CHECK_DB)
 	@if [ "$$(cat $(CASE_DIR)/reset/status)" = 0 ]; then echo "case-xreset: $(XRESET_CASE) was accepted"; exit 1; fi
 	@grep -q '^FAIL ring_out_valid' $(CASE_DIR)/reset/simulation.log
 	@echo "case-xreset: refused as expected: $$(grep -m1 '^FAIL ring_out_valid' $(CASE_DIR)/reset/simulation.log)"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+SPARE_LINES := '^(PASS|FAIL|check_spares|Error)'
+
+check-spares: $(CHECK_DB)
+	@mkdir -p $(CHECK_DIR)
+	@if $(call check_router,scripts/check_spares.tcl,$(CHECK_DIR)/spares.log); then status=0; else status=1; fi; \
+	grep -E $(SPARE_LINES) $(CHECK_DIR)/spares.log || tail -5 $(CHECK_DIR)/spares.log; \
+	[ $$status -eq 0 ]
+
+SPARE_CASE := tests/cases/spares_group_removed.tcl
+
+case-spares: $(CHECK_DB)
+	@mkdir -p $(CASE_DIR)
+	@if $(call check_router,scripts/check_spares.tcl,$(CASE_DIR)/spares.log,CHECK_CASE=$(SPARE_CASE)); then \
+	    echo "case-spares: $(SPARE_CASE) was accepted"; exit 1; \
+	fi
+	@grep -q '^FAIL spare groups' $(CASE_DIR)/spares.log
+	@echo "case-spares: refused as expected: $$(grep -m1 '^FAIL spare groups' $(CASE_DIR)/spares.log)"
+
+# The same check and case on the placed database, as continuous integration
+# runs them. There is no clock tree yet, and each spare flop's clock pin is
+# on the port.
+spare-check-placed: $(PNR_DIR)/5_3_placed.odb
+	@env CHECK_DB=$< $(call run_router,scripts/check_spares.tcl,$(PNR_DIR)/check_spares_placed.log) \
+	    && tail -1 $(PNR_DIR)/check_spares_placed.log || { grep -E '^(FAIL|Error)' $(PNR_DIR)/check_spares_placed.log; exit 1; }
+
+spare-case-placed: $(PNR_DIR)/5_3_placed.odb
+	@if env CHECK_DB=$< CHECK_CASE=$(SPARE_CASE) \
+	        $(call run_router,scripts/check_spares.tcl,$(PNR_DIR)/case_spares_placed.log); then \
+	    echo "spare-case-placed: $(SPARE_CASE) was accepted"; exit 1; \
+	fi
+	@grep -q '^FAIL spare groups' $(PNR_DIR)/case_spares_placed.log
+	@echo "spare-case-placed: refused as expected: $$(grep -m1 '^FAIL spare groups' $(PNR_DIR)/case_spares_placed.log)"

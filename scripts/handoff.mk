@@ -29,7 +29,8 @@ HANDOFF_SPEFS  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$
 HANDOFF_FILES  := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef \
                   $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_pg.v \
                   $(HANDOFF_MODELS) $(HANDOFF_SPEFS) \
-                  $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc
+                  $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc \
+                  $(HANDOFF_DIR)/$(DESIGN)_spares.csv
 
 # ----------------------------------------------------------------------------
 # Views
@@ -99,13 +100,22 @@ $(HANDOFF_DIR)/$(DESIGN)_shift.sdc: $(SHIFT_SDC) $(FINAL).odb $(FINAL)_slow.spef
 	    HANDOFF_SDC=$(SHIFT_SDC) HANDOFF_SDC_OUT=$@)
 	@test -s $@
 
+# Spare cells by group, for metal-only changes at chip level
+$(HANDOFF_DIR)/$(DESIGN)_spares.csv: $(FINAL).odb scripts/write_spare_map.tcl
+	@echo "handoff: spare cell map"
+	@mkdir -p $(HANDOFF_WORK)
+	@env HANDOFF_DB=$(FINAL).odb HANDOFF_SPARES=$@ $(call run_router,scripts/write_spare_map.tcl,$(HANDOFF_WORK)/spares.log) \
+	    || { tail -20 $(HANDOFF_WORK)/spares.log; exit 1; }
+	@test -s $@
+
 # ----------------------------------------------------------------------------
 # Committed views
 # ----------------------------------------------------------------------------
 
-# The abstract and the models are kept in the repository, and the sign-off
-# compares them with the ones just built. This target renews them.
-VIEW_FILES := $(DESIGN).lef $(notdir $(HANDOFF_MODELS))
+# The abstract, the models and the spare map are kept in the repository, and
+# the sign-off compares the abstract and models with the ones just built.
+# This target renews them.
+VIEW_FILES := $(DESIGN).lef $(notdir $(HANDOFF_MODELS)) $(DESIGN)_spares.csv
 
 views: $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES))
 	@mkdir -p $(VIEWS_DIR)

@@ -151,3 +151,8 @@ built     = "build/handoff/rxbf.lef"
 [[rebuilt]]
 committed = "views/rxbf_*.lib"
 built     = "build/handoff/rxbf_*.lib"
+
+# The committed spare map equals the one that make handoff writes
+[[rebuilt]]
+committed = "views/rxbf_spares.csv"
+built     = "build/handoff/rxbf_spares.csv"

@@ -151,3 +151,8 @@ built     = "build/rxbf8/handoff/rxbf8.lef"
 [[rebuilt]]
 committed = "views/rxbf8_*.lib"
 built     = "build/rxbf8/handoff/rxbf8_*.lib"
+
+# The committed spare map equals the one that make handoff writes
+[[rebuilt]]
+committed = "views/rxbf8_spares.csv"
+built     = "build/rxbf8/handoff/rxbf8_spares.csv"

@@ -1,0 +1,628 @@
+# ============================================================================
+# check_spares.tcl : spare cell groups of a placed or finished layout
+# ============================================================================
+
+source [file join [file dirname [info script]] .. flow stage.tcl]
+
+set check_db    [setting_from_env CHECK_DB $results_dir/${design_name}_final.odb]
+set chain_file  [setting_from_env CHECK_CHAINS $results_dir/scan_chains.json]
+
+set passed 0
+set failed 0
+
+proc verdict {name ok detail} {
+    if {$ok} {
+        incr ::passed
+        puts "PASS $name: $detail"
+    } else {
+        incr ::failed
+        puts "FAIL $name: $detail"
+    }
+}
+
+proc finish {} {
+    puts "check_spares: $::passed passed, $::failed failed"
+    exit [expr {$::failed > 0}]
+}
+
+# A short list of problems for a verdict line
+proc listed {problems {none none}} {
+    if {[llength $problems] == 0} {
+        return $none
+    }
+    set text [string map {\\ ""} [join [lrange $problems 0 4] "; "]]
+    if {[llength $problems] > 5} {
+        append text "; [expr {[llength $problems] - 5}] more"
+    }
+    return $text
+}
+
+# ----------------------------------------------------------------------------
+# Settings and database
+# ----------------------------------------------------------------------------
+
+set missing {}
+foreach name {spare_groups spare_reach spare_flop spare_flops spare_gates spare_diode spare_tie
+              spare_tie_fanout core_reset_unit ring_reset_unit instance_prefix} {
+    if {![info exists $name]} {
+        lappend missing $name
+    }
+}
+if {[llength $missing] > 0} {
+    verdict "spare settings" 0 "the flow settings lack [join $missing {, }]"
+    finish
+}
+if {![file exists $check_db]} {
+    verdict "spare database" 0 "no database at $check_db"
+    finish
+}
+
+read_db $check_db
+set block [ord::get_db_block]
+
+# A test case edits the design here to show that the check catches it
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+    source $::env(CHECK_CASE)
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Role of each cell in its group, from the instance name, and its master
+set roles {}
+for {set index 0} {$index < $spare_flops} {incr index} {
+    dict set roles flop$index $spare_flop
+}
+foreach {master count} $spare_gates {
+    regexp {^[^_]+_(.+)_\d+$} $master -> base
+    for {set index 0} {$index < $count} {incr index} {
+        dict set roles ${base}_$index $master
+    }
+}
+dict set roles diode $spare_diode
+
+set groups {}
+set spares {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_g(\d{3})_(.+)$} [$inst getName] -> group role]} {
+        dict lappend groups $group $inst
+        if {[regexp {^flop\d+$} $role]} {
+            set kind flop
+        } elseif {[regexp {^tie\d+$} $role]} {
+            set kind tie
+        } elseif {$role eq "diode"} {
+            set kind diode
+        } else {
+            set kind gate
+        }
+        dict set spares $inst [list $group $role $kind]
+    }
+}
+set groups [dict create {*}[lsort -stride 2 -index 0 $groups]]
+
+proc spares_of {kinds} {
+    set found {}
+    dict for {inst entry} $::spares {
+        if {[lindex $entry 2] in $kinds} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+set flops [spares_of flop]
+set any_spares [expr {[dict size $spares] > 0}]
+
+# ----------------------------------------------------------------------------
+# Netlist helpers
+# ----------------------------------------------------------------------------
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# A buffer or inverter has one signal input A and one output X or Y
+set buffer_masters {}
+proc is_buffer {inst} {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {![dict exists $::buffer_masters $name]} {
+        set inputs {}
+        set outputs {}
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            if {[$mterm getIoType] eq "INPUT"} {
+                lappend inputs [$mterm getName]
+            } elseif {[$mterm getIoType] eq "OUTPUT"} {
+                lappend outputs [$mterm getName]
+            }
+        }
+        dict set ::buffer_masters $name [expr {$inputs eq "A" && $outputs in {X Y}}]
+    }
+    return [dict get $::buffer_masters $name]
+}
+
+# The net before a pin and a run of buffers and inverters, the inverters
+# counted, and the cell that ended the run (empty at a port or an open net)
+proc trace_back {iterm} {
+    set net [$iterm getNet]
+    set inversions 0
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]] > 0} {
+            return [list $net $inversions ""]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "" || ![is_buffer $driver]} {
+            return [list $net $inversions $driver]
+        }
+        if {[$driver findITerm Y] ne "NULL"} {
+            incr inversions
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [list $net $inversions ""]
+}
+
+proc port_of {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
+        return ""
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]] \
+                 [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]]]
+}
+
+# ----------------------------------------------------------------------------
+# Group count
+# ----------------------------------------------------------------------------
+
+set incomplete {}
+dict for {group members} $groups {
+    set counts {}
+    set strangers {}
+    foreach inst $members {
+        set role [lindex [dict get $spares $inst] 1]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^tie\d+$} $role] && $master eq $spare_tie} {
+            dict incr counts tie
+        } elseif {[dict exists $roles $role]} {
+            dict incr counts $master
+        } else {
+            lappend strangers $role
+        }
+    }
+    set wanted [dict create $spare_flop $spare_flops $spare_diode 1]
+    foreach {master count} $spare_gates {
+        dict incr wanted $master $count
+    }
+    dict for {master count} $wanted {
+        set have [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
+        if {$have != $count} {
+            lappend incomplete "g$group has $have of $count $master"
+        }
+    }
+    if {![dict exists $counts tie]} {
+        lappend incomplete "g$group has no $spare_tie"
+    }
+    if {[llength $strangers] > 0} {
+        lappend incomplete "g$group holds [join $strangers {, }]"
+    }
+}
+verdict "spare groups" [expr {[dict size $groups] == $spare_groups && $spare_groups > 0 && [llength $incomplete] == 0}] \
+    [format "%d groups of %d cells, %d expected; incomplete: %s" [dict size $groups] [dict size $spares] \
+        $spare_groups [listed $incomplete]]
+
+# ----------------------------------------------------------------------------
+# Reach
+# ----------------------------------------------------------------------------
+
+set centres {}
+dict for {group members} $groups {
+    set boxes [lmap inst $members {$inst getBBox}]
+    set x1 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set y1 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set x2 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y2 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    lappend centres [list $group [microns [expr {($x1 + $x2) / 2.0}]] [microns [expr {($y1 + $y2) / 2.0}]]]
+}
+
+# Logic cells, with fillers, decaps, taps and antenna diodes left out
+set logic {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {![string match CORE* [$master getType]] || [$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_ANTENNACELL}
+            || [string match sg13g2_fill_* $name] || [string match sg13g2_decap_* $name]
+            || [string match *tap* $name] || $name eq $spare_diode || [dict exists $spares $inst]
+            || ![$inst isPlaced]} {
+        continue
+    }
+    lappend logic [list {*}[centre_of $inst] $inst]
+}
+
+# Cells are taken in row order, so that the group nearest the last cell is
+# mostly near the next one too. A cell within the reach of that group, and
+# no farther from it than the farthest cell found so far, needs no search.
+set farthest 0.0
+set farthest_cell ""
+set beyond 0
+if {[llength $centres] > 0} {
+    set recent [lindex $centres 0]
+    foreach cell [lsort -real -index 1 [lsort -real -index 0 $logic]] {
+        lassign $cell x y inst
+        lassign $recent group gx gy
+        if {hypot($x - $gx, $y - $gy) <= min($farthest, $spare_reach)} {
+            continue
+        }
+        set nearest Inf
+        foreach centre $centres {
+            lassign $centre group gx gy
+            if {abs($x - $gx) >= $nearest} {
+                continue
+            }
+            set distance [expr {hypot($x - $gx, $y - $gy)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set recent $centre
+            }
+        }
+        if {$nearest > $spare_reach} {
+            incr beyond
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_cell [list $inst $x $y [lindex $recent 0]]
+        }
+    }
+}
+if {[llength $centres] == 0 || [llength $logic] == 0} {
+    verdict "spare reach" 0 "[llength $centres] spare groups for [llength $logic] logic cells"
+} elseif {$farthest_cell eq ""} {
+    verdict "spare reach" 1 "every logic cell stands on a group centre"
+} else {
+    lassign $farthest_cell inst x y group
+    verdict "spare reach" [expr {$beyond == 0}] \
+        [format "farthest logic cell %s (%s at %.1f, %.1f um) is %.1f um from the centre of g%s, limit %.1f um; %d of %d cells beyond" \
+            [string map {\\ ""} [$inst getName]] [[$inst getMaster] getName] $x $y $farthest $group $spare_reach \
+            $beyond [llength $logic]]
+}
+
+# ----------------------------------------------------------------------------
+# Ties
+# ----------------------------------------------------------------------------
+
+# Every input of a gate and the diode, and each flop's D, on a tie net of
+# its own group
+set problems [expr {$any_spares ? "" : [list "no spare cells"]}]
+set tied 0
+set tied_data 0
+foreach inst [spares_of {gate diode flop}] {
+    lassign [dict get $spares $inst] group role kind
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
+            continue
+        }
+        if {$kind eq "flop" && [$mterm getName] ne "D"} {
+            continue
+        }
+        set pin "[$inst getName]/[$mterm getName]"
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            lappend problems "$pin open"
+            continue
+        }
+        set driver [driver_of $net]
+        if {$driver eq "" || [[$driver getMaster] getName] ne $spare_tie
+                || ![string match "spare_g${group}_tie*" [$driver getName]]} {
+            lappend problems "$pin on [$net getName], not a tie of g$group"
+            continue
+        }
+        incr tied
+        if {$kind eq "flop"} {
+            incr tied_data
+        }
+    }
+}
+
+set most_loads 0
+foreach inst [spares_of tie] {
+    lassign [dict get $spares $inst] group
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} {
+        lappend problems "[$inst getName] drives nothing"
+        continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        incr loads
+        if {![string match "spare_g${group}_*" [[$iterm getInst] getName]]} {
+            lappend problems "[$net getName] reaches [[$iterm getInst] getName]"
+        }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+        lappend problems "[$net getName] reaches a port"
+    }
+    if {$loads > $spare_tie_fanout} {
+        lappend problems "[$inst getName] drives $loads loads"
+    }
+    set most_loads [expr {max($most_loads, $loads)}]
+}
+verdict "spare ties" [expr {[llength $problems] == 0}] \
+    [format "%d inputs on %d %s, D of %d flops tied low among them, at most %d loads a tie (limit %d); %s" \
+        $tied [llength [spares_of tie]] $spare_tie $tied_data $most_loads $spare_tie_fanout [listed $problems]]
+
+# ----------------------------------------------------------------------------
+# Open outputs
+# ----------------------------------------------------------------------------
+
+set problems [expr {$any_spares ? "" : [list "no spare cells"]}]
+set open 0
+foreach inst [spares_of gate] {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+            lappend problems "[$inst getName]/[[$iterm getMTerm] getName] on [$net getName]"
+        } else {
+            incr open
+        }
+    }
+}
+verdict "spare outputs" [expr {[llength $problems] == 0}] \
+    "$open gate outputs open; connected: [listed $problems]"
+
+# ----------------------------------------------------------------------------
+# Fixing
+# ----------------------------------------------------------------------------
+
+set problems [expr {$any_spares ? "" : [list "no spare cells"]}]
+set untouchable 0
+set fixed 0
+dict for {inst entry} $spares {
+    lassign $entry group role kind
+    set master [[$inst getMaster] getName]
+    if {$kind ne "flop"} {
+        if {[$inst isDoNotTouch]} {
+            incr untouchable
+        } else {
+            lappend problems "[$inst getName] not dont_touch"
+        }
+    }
+    if {[$inst getPlacementStatus] in {FIRM LOCKED}} {
+        incr fixed
+    } else {
+        lappend problems "[$inst getName] [$inst getPlacementStatus]"
+    }
+    if {$kind eq "tie"} {
+        set want $spare_tie
+    } elseif {[dict exists $roles $role]} {
+        set want [dict get $roles $role]
+    } else {
+        set want ""
+    }
+    if {$master ne $want} {
+        lappend problems "[$inst getName] is $master"
+    }
+}
+verdict "spare dont_touch" [expr {[llength $problems] == 0}] \
+    [format "%d gates, diodes and ties dont_touch, %d of %d cells fixed, masters as named; %s" \
+        $untouchable $fixed [dict size $spares] [listed $problems]]
+
+# ----------------------------------------------------------------------------
+# Flop clock
+# ----------------------------------------------------------------------------
+
+set problems [expr {[llength $flops] ? "" : [list "no spare flops"]}]
+set flop_clock {}
+set ring_groups {}
+set clock_counts [dict create $core_clock_port 0 $ring_clock_port 0]
+foreach inst $flops {
+    lassign [dict get $spares $inst] group
+    lassign [trace_back [$inst findITerm CLK]] net inversions stop
+    set port [port_of $net]
+    if {$stop ne ""} {
+        set gate [expr {[$stop findITerm GATE] ne "NULL" || [$stop findITerm GCLK] ne "NULL"}]
+        lappend problems "[$inst getName] behind [expr {$gate ? "clock gate" : [[$stop getMaster] getName]}] [$stop getName]"
+    } elseif {$port ni [list $core_clock_port $ring_clock_port]} {
+        lappend problems "[$inst getName] on '$port'"
+    } elseif {$inversions % 2} {
+        lappend problems "[$inst getName] clock inverted"
+    } else {
+        dict set flop_clock $inst $port
+        dict incr clock_counts $port
+        if {$port eq $ring_clock_port} {
+            dict incr ring_groups $group
+        }
+    }
+}
+if {[dict size $ring_groups] != 1 || [lindex [dict values $ring_groups] 0] != $spare_flops} {
+    lappend problems "$ring_clock_port flops by group: [expr {[dict size $ring_groups] ? $ring_groups : "none"}]"
+}
+set ring_group [expr {[dict size $ring_groups] == 1 ? "g[lindex [dict keys $ring_groups] 0]" : "none"}]
+verdict "spare flop clock" [expr {[llength $problems] == 0}] \
+    [format "%d flops on %s, %d on %s (%s), ungated; %s" [dict get $clock_counts $core_clock_port] $core_clock_port \
+        [dict get $clock_counts $ring_clock_port] $ring_clock_port $ring_group [listed $problems]]
+
+# ----------------------------------------------------------------------------
+# Flop reset
+# ----------------------------------------------------------------------------
+
+# Each reset is the output of the scan mode multiplexer behind its
+# synchronizer's second stage
+proc reset_net {unit} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set path [unit_path $inst]
+        if {$path ne "$unit.sync" && ![string match "$unit.sync\$*" $path]} {
+            continue
+        }
+        if {[set output [$inst findITerm Q]] eq "NULL" || [set net [$output getNet]] eq "NULL"} {
+            return ""
+        }
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "A0" && [set output [[$iterm getInst] findITerm X]] ne "NULL"} {
+                return [$output getNet]
+            }
+        }
+    }
+    return ""
+}
+
+set problems [expr {[llength $flops] ? "" : [list "no spare flops"]}]
+set reset_nets [dict create $core_clock_port [reset_net $core_reset_unit] $ring_clock_port [reset_net $ring_reset_unit]]
+dict for {port net} $reset_nets {
+    if {$net eq "" || $net eq "NULL"} {
+        lappend problems "no reset multiplexer behind the synchronizer of $port"
+    }
+}
+set on_reset 0
+foreach inst $flops {
+    set port [expr {[dict exists $flop_clock $inst] ? [dict get $flop_clock $inst] : $core_clock_port}]
+    set want [dict get $reset_nets $port]
+    lassign [trace_back [$inst findITerm RESET_B]] net inversions stop
+    if {$want eq "" || $want eq "NULL"} {
+        continue
+    }
+    if {$net eq "NULL"} {
+        lappend problems "[$inst getName] reset open"
+    } elseif {[$net getName] ne [$want getName] || $inversions % 2} {
+        lappend problems "[$inst getName] reset from [$net getName], not [$want getName]"
+    } else {
+        incr on_reset
+    }
+}
+verdict "spare flop reset" [expr {[llength $problems] == 0}] \
+    [format "%d of %d flops on the reset of their clock (%s for %s, %s for %s); %s" $on_reset [llength $flops] \
+        $core_reset_unit $core_clock_port $ring_reset_unit $ring_clock_port [listed $problems]]
+
+# ----------------------------------------------------------------------------
+# Flop scan
+# ----------------------------------------------------------------------------
+
+# Chain and clock of each spare flop in the list written at stitching
+set problems [expr {[llength $flops] ? "" : [list "no spare flops"]}]
+set listed_chains {}
+if {![file exists $chain_file]} {
+    lappend problems "no chain list at $chain_file"
+} else {
+    set file [open $chain_file]
+    set text [read $file]
+    close $file
+    foreach entry [lrange [split [string map [list "\{\"chain\":" \x01] $text] \x01] 1 end] {
+        if {![regexp {^\s*(\d+),\s*"clock":\s*"([^"]*)"} $entry -> chain clock]} {
+            continue
+        }
+        foreach {match name} [regexp -all -inline {"(spare_g\d{3}_[^"]*)"} $entry] {
+            dict set listed_chains $name [list $chain $clock]
+        }
+    }
+}
+
+# The next scan input after a net, through buffers and inverters, or a
+# scan output gate or port
+proc next_scan_input {net} {
+    set queue [list $net 0]
+    set seen {}
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue current inverted]
+        if {[dict exists $seen [$current getName]]} {
+            continue
+        }
+        dict set seen [$current getName] 1
+        foreach bterm [$current getBTerms] {
+            if {[string match "$::scan_out_port\\\[*" [$bterm getName]]} {
+                return [list [$bterm getName] $inverted]
+            }
+        }
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD"} {
+                return [list [$inst getName] $inverted]
+            }
+            if {$pin eq "A" && [string match "scan_out_gate_*" [$inst getName]]} {
+                return [list [$inst getName] $inverted]
+            }
+            if {$pin eq "A" && [is_buffer $inst]} {
+                set output [$inst getFirstOutput]
+                if {[$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet] [expr {[[$output getMTerm] getName] eq "Y" ? !$inverted : $inverted}]
+                }
+            }
+        }
+    }
+    return {}
+}
+
+set linked 0
+foreach inst $flops {
+    set name [$inst getName]
+    set port [expr {[dict exists $flop_clock $inst] ? [dict get $flop_clock $inst] : ""}]
+
+    lassign [trace_back [$inst findITerm SCE]] net inversions stop
+    if {[port_of $net] ne $scan_enable_port || $stop ne "" || $inversions % 2} {
+        lappend problems "$name SCE not from $scan_enable_port"
+    }
+
+    if {![dict exists $listed_chains $name]} {
+        lappend problems "$name in no chain"
+    } else {
+        lassign [dict get $listed_chains $name] chain clock
+        set want_clock [expr {$chain == $scan_chain_ring ? $ring_clock_port : $core_clock_port}]
+        if {($chain >= $scan_chains_core && $chain != $scan_chain_ring) || $clock ne $want_clock || $clock ne $port} {
+            lappend problems "$name on [expr {$port eq "" ? "no clock" : $port}] in chain $chain of $clock"
+        }
+    }
+
+    lassign [trace_back [$inst findITerm SCD]] net inversions stop
+    set source [port_of $net]
+    if {$stop ne ""} {
+        set output [$stop findITerm Q]
+        set good [expr {[$stop findITerm CLK] ne "NULL" && $output ne "NULL" && [$output getNet] ne "NULL"
+                        && [[$output getNet] getName] eq [$net getName]}]
+    } else {
+        set good [string match "$scan_in_port\\\[*" $source]
+    }
+    set good [expr {$good && $inversions % 2 == 0}]
+    if {!$good} {
+        lappend problems "$name SCD from [expr {$stop ne "" ? [$stop getName] : ($source ne "" ? $source : "nothing")}]"
+    }
+
+    set next [next_scan_input [[$inst findITerm Q] getNet]]
+    if {[$inst findITerm Q] eq "NULL" || [[$inst findITerm Q] getNet] eq "NULL"} {
+        lappend problems "$name Q open"
+    } elseif {$next eq "" || [lindex $next 1]} {
+        lappend problems "$name Q reaches no scan input"
+    } else {
+        incr linked
+    }
+}
+verdict "spare flop scan" [expr {[llength $problems] == 0}] \
+    [format "%d of %d flops linked, SCE on %s, each in a chain of its clock; %s" $linked [llength $flops] \
+        $scan_enable_port [listed $problems]]
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+finish
