@@ -15,8 +15,10 @@ found after layout by the project's four-state reset simulation. D18 came from
 the second review as well and was entered with its covering run. E1 and E2
 came from a review of the eight-lane derivative rxbf8, made in the same way
 from the requirements, rxbf8's plan and limits, and rxbf's documents, settings
-and run records. Every finding is fixed in the design, and the fix column
-describes it as built. The findings are listed in the following table.
+and run records. Findings F1 to F5, from the review of the spare cells of
+release 1.2, are kept in section 4. Every finding in this section is fixed in
+the design, and the fix column describes it as built. The findings are listed
+in the following table.
 
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
 | Item | Failing case                                   | Severity | Fix, or reason for none                | Covered by                     |
@@ -252,3 +254,74 @@ On rxbf's released layout the same report gives 87.5, 75.7, 76.9 and 90.6% for
 its four lanes, each of which has its cluster's whole zone. The floorplan check
 counts the cells by their LEF sizes, which puts the fill at 51.95% against the
 51.94% of the synthesized area.
+
+-------------------------------------------------------------------------------
+4  Spare cells for release 1.2
+-------------------------------------------------------------------------------
+
+Release 1.2 lays both designs out again with groups of spare cells, so that
+the next fix can be made in metal alone (Specification, section 12). Findings
+F1 to F5 came from a review of that work, made in the same way from the
+requirements, the plan for the spares, the released flow scripts and the
+sign-off command's notes on ECOs and its frozen check. F1, F2, F4 and F5 are
+fixed in the layout flow, and F3 is a rule for the ECO that follows. The
+findings are listed in the following table.
+
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Item | Failing case                                   | Severity | Fix, or reason for none                | Covered by                     |
++======+================================================+==========+========================================+================================+
+| F1   | The first plan tied the spare flops' scan      | Serious  | The spare flops are stitched into the  | The floorplan check, the scan  |
+|      | enable low and their reset inactive. The       |          | chains by location, with scan enable   | shift simulation on the final  |
+|      | commonest fix, one register with reset, must   |          | on scan_en, reset on the core reset    | netlist, and the spare check.  |
+|      | then tap scan_en and the core reset, whose     |          | and only D tied low, so a used spare   |                                |
+|      | drivers are already at the fanout limit of 8,  |          | needs only D and Q rewired.            |                                |
+|      | and must break a chain or give up full scan.   |          |                                        |                                |
+|      | Before any fix, the project's floorplan check  |          |                                        |                                |
+|      | counts every scan flop and fails on each spare |          |                                        |                                |
+|      | as unchained with its enable undriven, and the |          |                                        |                                |
+|      | stitcher takes every clk scan flop anyway.     |          |                                        |                                |
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+| F2   | The west strip, closed to all but the 385      | Minor    | A group whose grid point lies in a     | The farthest-cell figure of    |
+|      | sample registers, and the reduction switch's   |          | kept region joins that region before   | the spare check.               |
+|      | region are kept through the flow. Groups on    |          | legalization, and the reach is         |                                |
+|      | grid points inside them are moved out at       |          | measured after legalization.           |                                |
+|      | legalization, and a spare flop (18.24 um wide) |          |                                        |                                |
+|      | does not fit the 6 um of row beside the        |          |                                        |                                |
+|      | macros, so input and output registers end 120  |          |                                        |                                |
+|      | to 145 um from a spare flop.                   |          |                                        |                                |
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+| F3   | A used spare keeps its cell and place, so the  | Serious  | The ECO keeps base_layers with no      | The frozen check of the ECO's  |
+|      | frozen check needs no exception for it. With   |          | exception, and its script rewires      | sign-off. Not yet run, since   |
+|      | an exception for the spare cells, a repair     |          | only, with no resizing, buffering or   | the ECO is the next job.       |
+|      | step in the ECO that upsized a used spare      |          | legalization.                          |                                |
+|      | would pass a change that needs new base masks. |          |                                        |                                |
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+| F4   | A group is about 320 um2 with its ties. A 120  | Minor    | The 120 um grid and the 100 um reach   | The count and reach of the     |
+|      | um grid over rxbf's 2.43 mm2 of placeable      |          | set the count. The count of each       | spare check.                   |
+|      | logic area gives about 170 groups, 3.7% of the |          | design is a design setting, and the    |                                |
+|      | 1.484 mm2 of cells, against the 2% that the    |          | flow stops when its grid gives         |                                |
+|      | plan budgeted. At 2% the reach grows to about  |          | another.                               |                                |
+|      | 116 um.                                        |          |                                        |                                |
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+| F5   | Every spare flop was on clk. A fix in the ring | Minor    | The group nearest the ring node        | The clock line of the spare    |
+|      | node would need a ring-domain flop moved onto  |          | carries its two flops on ring_clk,     | check and the scan shift       |
+|      | a ring_clk leaf that already has 8 sinks, and  |          | with the ring reset, in chain 8.       | simulation.                    |
+|      | a flop taken into chain 8 from a clk chain     |          |                                        |                                |
+|      | would unbalance the clk chains.                |          |                                        |                                |
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+
+The covering checks are given in the following table, with their results on
+the layouts of release 1.2 (runs R34 and R35, and the whole runs named in the
+README). The frozen check runs with the ECO, which is the next job.
+
+==============================================  ========  ===================================
+Check                                           Findings  Result
+==============================================  ========  ===================================
+Floorplan check                                 F1        19 of 19 passed on both designs
+Scan shift simulation on the final netlist      F1, F5    9 of 9 chains shift on both designs
+Spare check, group count and reach              F2, F4    194 and 221 groups, farthest cell
+                                                          91.8 and 89.4 um
+Spare check, clock, reset and chain of flops    F1, F5    passed, 2 flops on ring_clk in
+                                                          chain 8 in each design
+Frozen check of the ECO's sign-off              F3        not yet run, next job
+==============================================  ========  ===================================

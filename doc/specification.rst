@@ -511,14 +511,14 @@ Scan is full scan with clock gating. The clock gates are sg13g2_slgcp_1 behind
 ``rxbf_clock_gate`` with the test enable on ``scan_en``, so every flop is
 clocked during shift. The gates sit on register banks with a common enable:
 packing registers, cache words, delay and weight states, and the lane pipeline.
-The chains are given in the following table, with their lengths in rxbf's run
-R12 and in rxbf8's run R27.
+The chains are given in the following table, with their lengths in the
+layouts of release 1.2 (runs R34 and R35), spare flops included (section 12.5).
 
 ======  ============  ===============================================  ==========  ==========
 Chain   Clock         Flops                                            rxbf        rxbf8
 ======  ============  ===============================================  ==========  ==========
-0 to 7  ``clk``       The core flops, by stripes from west to east     1975, 1976  2212, 2213
-8       ``ring_clk``  Ring node, forward FIFO, ring side of crossing   252         252
+0 to 7  ``clk``       The core flops, by stripes from west to east     2017, 2018  2266, 2267
+8       ``ring_clk``  Ring node, forward FIFO, ring side of crossing   254         254
 ======  ============  ===============================================  ==========  ==========
 
 Chains stay inside one clock domain, because the approved list has no latch for
@@ -750,7 +750,168 @@ own analysis at the typical corner with default activity. The sign-off run
 gives the figure that counts.
 
 -------------------------------------------------------------------------------
-12  Timing budgets
+12  Spare cells
+-------------------------------------------------------------------------------
+
+Release 1.2 lays rxbf and rxbf8 out again from the same netlists, outlines,
+floorplans, clocks and chains, with groups of spare cells spread over the
+logic, so that a fix after the base masks can be made in metal alone. The
+spares take no part in the function until a fix uses them.
+
+12.1  Group
+===========
+
+A group contains two reset scan flops, sixteen gates, one antenna diode and the
+tie cells that hold their inputs low. Its cells are given in the following
+table. Every instance stands at the top level of the block, in rxbf8 as well,
+and NNN is the group number in three digits from 000.
+
+================  =====  ==========  ===========================================
+Cell              Count  Width (um)  Instances
+================  =====  ==========  ===========================================
+sg13g2_sdfrbp_1   2      18.24       ``spare_gNNN_flop0``, ``spare_gNNN_flop1``
+sg13g2_nand2_1    4      1.92        ``spare_gNNN_nand2_0`` to ``nand2_3``
+sg13g2_nor2_1     4      1.92        ``spare_gNNN_nor2_0`` to ``nor2_3``
+sg13g2_inv_2      2      1.92        ``spare_gNNN_inv_0``, ``spare_gNNN_inv_1``
+sg13g2_buf_2      2      2.40        ``spare_gNNN_buf_0``, ``spare_gNNN_buf_1``
+sg13g2_mux2_1     1      4.80        ``spare_gNNN_mux2_0``
+sg13g2_a21oi_1    1      2.40        ``spare_gNNN_a21oi_0``
+sg13g2_o21ai_1    1      2.40        ``spare_gNNN_o21ai_0``
+sg13g2_xor2_1     1      3.84        ``spare_gNNN_xor2_0``
+sg13g2_antennanp  1      1.44        ``spare_gNNN_diode``
+sg13g2_tielo      5      1.92        ``spare_gNNN_tie0`` to ``tie4``
+================  =====  ==========  ===========================================
+
+Every input of a gate, the diode's pin and the D pin of each flop are tied low.
+That is 34 pins, and at the Liberty fanout limit of 8 they need five tie
+cells, which drive the nets ``spare_gNNN_low0`` to ``low4`` and reach no cell
+outside their group. Gate outputs have no net, and the flops' Q_N pins are
+open. The cells are 84.96 um wide in all, so a group takes 321 um2 at the
+row height of 3.78 um. It is placed in three rows about its grid point: the
+flops in the row below, the gates in the point's own row, and the ties and
+the diode in the row above. The group is then 37.44 um wide, the length of
+its gates, and 11.34 um high.
+
+12.2  Grid and count
+====================
+
+One group stands on each point of a grid of about 120 um over every placeable
+logic area. Each kind of area has its own grid, so that no cell is left out
+of reach at the macro column's edges:
+
+* The west strip takes one column at its centre.
+* The east region takes columns from half a pitch inside its west edge, the
+  east end keep-out of the macros, to half a pitch inside the east edge of
+  the core. The reduction switch's region lies inside it.
+* The strip and the east region share rows from half a pitch above the south
+  edge of the core to half a pitch below its north edge.
+* Each cluster and control band takes the columns from half a pitch inside
+  the west end of the macros to half a pitch inside their east end, on two
+  rows. Each row lies just clear of the mouth keep-out of one macro of the
+  pair (section 10.2), so that all three rows of a group clear it. A single
+  row at the band's centre would leave the cells at the band's edges out of
+  reach, and a group in a mouth would take the tracks on which the macro's
+  pins fan out.
+
+Each span holds the whole number of pitches nearest to its length divided by
+120 um, and the points divide it evenly. A point inside a macro or a hard
+placement blockage is dropped, and a point that falls in a mouth keep-out
+moves out of it towards the band's centre. On both outlines no point is
+dropped or moved. A group whose point lies in a region kept through the flow
+(the west strip of sample registers or the reduction switch) joins that
+region before legalization, so that it is not pushed out of the region.
+
+The group count of each design is a design setting, and the flow stops when
+its grid gives a different count. A change of outline or floorplan therefore
+cannot change the spares unnoticed. The counts and areas of the layouts of
+release 1.2 (runs R34 and R35) are given in the following table. The outline does not
+change, so the spares raise the fill of the core above the starting 52%.
+
+==============================================  ==========  ==========
+Item                                            rxbf        rxbf8
+==============================================  ==========  ==========
+Groups: west strip, east region, bands          18, 126,    19, 152,
+                                                50          50
+Groups in all                                   194         221
+Spare cells                                     4,656       5,304
+Spare cell area (um2)                           62,303      70,974
+Share of the final standard-cell area           4.0%        3.9%
+Starting fill, synthesized cells and macros     52.0%       51.9%
+Starting fill with the spares                   53.8%       53.8%
+==============================================  ==========  ==========
+
+12.3  Reach
+===========
+
+After legalization no logic cell may lie more than 100 um from the centre of a
+group. The distance is measured in a straight line from the cell's centre to
+the centre of the box around the group's cells. Logic cells are the placed
+standard cells other than the spares and the fill, decap, tap and antenna
+cells. On a grid of 129.4 by 121.7 um, the widest pitch of either outline, no
+place is farther than 88.8 um from a point, half the diagonal of a pitch, and
+the limit leaves the rest for legalization.
+
+12.4  Placement
+===============
+
+The groups are inserted after the first global placement, once the lane and
+ring guides are removed (section 10.2). Every cell is then legalized, and the
+spares are fixed where they land, before the incremental global placement and
+the scan stitching. Every later stage, the clock tree, repair and routing
+included, therefore works around them. The gates, the diode and the ties carry
+``dont_touch``, so that repair neither resizes nor buffers them. The flops are
+fixed but carry no ``dont_touch``, which would stop the tree builder at their
+clock pins.
+
+12.5  Spare flops
+=================
+
+The spare flops are connected as given in the following table. The ring group
+is the one group whose grid point lies nearest the mean position of the ring
+node's cells after the first global placement.
+
+=========  ======================================  ============================
+Pin        Flops of the other groups               Flops of the ring group
+=========  ======================================  ============================
+CLK        ``clk``, from an ungated leaf           ``ring_clk``
+RESET_B    ``core_rst_n``                          ``ring_rst_n_s``
+SCE        ``scan_en``                             ``scan_en``
+SCD, Q     A chain of 0 to 7, by location          Chain 8
+D          Tie low                                 Tie low
+=========  ======================================  ============================
+
+An ungated leaf is one whose path back to the ``clk`` pin passes only the
+tree's buffers and inverters and no clock gate. The reset nets are those of
+section 9.2, taken after the scan-mode multiplexer of each synchronizer. The
+stitching takes the spare flops with every other scan flop of their clock, so
+the chains stay balanced, and in capture each spare flop loads 0. The spare
+flops count in the clock tree's targets (section 9.1) and in the chain
+lengths of section 9.4.
+
+12.6  Use in a metal-only fix
+=============================
+
+A fix uses the spares by rewiring only. A gate is used by moving the inputs
+that the fix needs from the tie onto the fix's nets and connecting its output.
+Its other inputs stay on the tie. A flop is used by moving D from the tie to
+the fix's logic and connecting Q to the fix's loads. Its clock, reset, scan
+enable and chain link stay, so the fix adds no clock sink, chain link or reset
+tap. The diode can be connected to a net of the fix that breaks an antenna
+rule. No cell is added, resized, buffered or moved, and no legalization runs,
+so every cell keeps its master and its place. The ECO's sign-off keeps
+``base_layers`` in its frozen check with no exception, for the spares or any
+other cell, because a used spare keeps its cell and place.
+
+The finished layout writes a spare map with the place, group and clock of
+every spare cell, for the ECO's scripts (Integration Notes, section 11). The
+project's spare check holds the final database to the rules of this section:
+the group count of the design setting with every group complete, the reach,
+the ties and open outputs, ``dont_touch`` and fixed placement, and the clock,
+reset, scan enable and chain of every spare flop. Its report gives the
+farthest logic cell and the clock of the spare flops.
+
+-------------------------------------------------------------------------------
+13  Timing budgets
 -------------------------------------------------------------------------------
 
 The main budgets follow from the clock, the macros and the port budgets of the

@@ -231,16 +231,14 @@ causes. A valid program reads only words of its own line that were written
 before the read (Specification, section 8), so no port shows the extra writes.
 Every run of the bench passed on the mutant, the new resets steps included.
 
-**Mutant 15** inverts the synchronized request toggle. The core acts only on a
-change of the toggle, found by comparing the chain's last flop with a
-reference flop, and an inversion of both sides leaves every change in place.
-The reference is cleared by the core reset, but the ring-ready flops are
-cleared with it and mask the comparison for the two cycles in which the
-reference copies the chain. A proof of ``rxbf_ring_cdc`` against the mutated
-copy (abc pdr, both clocks and resets free, from a start of zeros) found them
-equal at every output, and the same setup found a counterexample at step 10
-when ``captured_write`` was inverted instead. The proof was run outside the
-project and is not kept.
+**Mutant 15** inverts the synchronized request toggle. It is argued to be
+invisible at the ports, as follows. The core acts only on a change of the
+toggle, found by comparing the chain's last flop with a reference flop, and
+the inversion reaches both, so every change stays in place. The reference is
+cleared by the core reset, but the ring-ready flops are cleared with it and
+mask the comparison for the two cycles in which the reference copies the
+chain. Every run of the bench passed on the mutant. No proof of the argument
+is kept in the project, so mutant 15 stays a listed survivor.
 
 5.4 What was not checked
 ------------------------
@@ -252,4 +250,4 @@ after the preload of the mutant has ended, and an earlier one may or may not
 be taken.
 The Interface gives only the nominal ring frequency, while the bench runs the
 ring at 10, 25, 30 and 100 ns. The gate-level runs were not repeated with the
-new steps.
+new steps. The argument for mutant 15 was not checked by a proof.
