@@ -4,36 +4,36 @@ rxbf,bench_beam_samples,2048
 rxbf,bench_lanes,4
 rxbf,bench_workload_from_ns,328325
 rxbf,bench_workload_to_ns,460985
-rxbf,cell_area_um2,1.48449e+06
+rxbf,cell_area_um2,1.55077e+06
 rxbf,core_area_um2,3.42055e+06
 rxbf,die_area_um2,3.50058e+06
-rxbf,excepted_endpoints,33104
+rxbf,excepted_endpoints,34656
 rxbf,exceptions,19
-rxbf,hold_slack_ns,0.026425
+rxbf,hold_slack_ns,0.062782
 rxbf,max_delays_ns,27.35
 rxbf,msps_per_lane,4.25728
 rxbf,period_ns,7.35
-rxbf,power_mw,50.683
-rxbf,setup_slack_ns,0.865804
+rxbf,power_mw,54.2175
+rxbf,setup_slack_ns,0.83209
 rxbf,synth_cells,45590
-rxbf,timed_endpoints,82193
-rxbf,wire_length_um,4.1196e+06
+rxbf,timed_endpoints,84133
+rxbf,wire_length_um,4.19064e+06
 rxbf8,bench_beam_cycles,16372
 rxbf8,bench_beam_samples,4096
 rxbf8,bench_lanes,8
 rxbf8,bench_workload_from_ns,328325
 rxbf8,bench_workload_to_ns,461014
-rxbf8,cell_area_um2,1.71546e+06
+rxbf8,cell_area_um2,1.81205e+06
 rxbf8,core_area_um2,3.80804e+06
 rxbf8,die_area_um2,3.89245e+06
-rxbf8,excepted_endpoints,37004
+rxbf8,excepted_endpoints,38772
 rxbf8,exceptions,19
-rxbf8,hold_slack_ns,0.02847
+rxbf8,hold_slack_ns,0.073891
 rxbf8,max_delays_ns,27.35
 rxbf8,msps_per_lane,4.25312
 rxbf8,period_ns,7.35
-rxbf8,power_mw,62.0872
-rxbf8,setup_slack_ns,0.703838
+rxbf8,power_mw,66.4246
+rxbf8,setup_slack_ns,0.702817
 rxbf8,synth_cells,58714
-rxbf8,timed_endpoints,91891
-rxbf8,wire_length_um,4.69479e+06
+rxbf8,timed_endpoints,94101
+rxbf8,wire_length_um,4.84266e+06
