@@ -22,11 +22,10 @@ cycles, one for each input sample (34 MS/s). Its port budgets, clocks, resets,
 programming and test protocol are rxbf's, and the sections below add its
 figures where they differ.
 
-The figures in these notes come from the release run named in the README
-unless a section names another run. rxbf8's figures come from run R27, its
-first layout. The whole sign-off runs R28 and R29 rebuilt that layout
-unchanged, and R29, the recorded run of release 1.1, ended ``SIGNOFF PASS
-rxbf8``. The views are built by ``make handoff`` (section 10).
+The figures in these notes come from release 1.2, whose layouts carry spare
+cells (section 11): rxbf's from run R36 and rxbf8's from run R37, the
+recorded whole sign-off runs of that release, unless a section names another
+run. The views are built by ``make handoff`` (section 10).
 
 -------------------------------------------------------------------------------
 2  Outline and pins
@@ -148,9 +147,9 @@ corner, given in the following table.
 ==========  ==================  =================  ===================
 Corner      ``clk`` insertion   ``ring_clk``       Models
 ==========  ==================  =================  ===================
-slow        1.648 to 1.926 ns   0.426 to 0.449 ns  slow_1p08V_125C
-typical     1.009 to 1.185 ns   0.266 to 0.282 ns  typ_1p20V_25C
-fast        0.654 to 0.776 ns   0.176 to 0.187 ns  fast_1p32V_m40C
+slow        1.679 to 1.939 ns   0.417 to 0.448 ns  slow_1p08V_125C
+typical     1.033 to 1.190 ns   0.260 to 0.279 ns  typ_1p20V_25C
+fast        0.674 to 0.787 ns   0.173 to 0.186 ns  fast_1p32V_m40C
 ==========  ==================  =================  ===================
 
 The figures are the range of the model's insertion delay over the clock's
@@ -165,16 +164,18 @@ at the first input slew index (0 ns).
 ==========  ==================  =================  ===================
 Corner      ``clk`` insertion   ``ring_clk``       Models
 ==========  ==================  =================  ===================
-slow        1.794 to 2.272 ns   0.439 to 0.477 ns  slow_1p08V_125C
-typical     1.110 to 1.396 ns   0.273 to 0.298 ns  typ_1p20V_25C
-fast        0.716 to 0.899 ns   0.181 to 0.199 ns  fast_1p32V_m40C
+slow        1.668 to 2.037 ns   0.430 to 0.475 ns  slow_1p08V_125C
+typical     1.036 to 1.267 ns   0.267 to 0.296 ns  typ_1p20V_25C
+fast        0.681 to 0.827 ns   0.177 to 0.198 ns  fast_1p32V_m40C
 ==========  ==================  =================  ===================
 
 The block's own check of the tree (run record "Clock tree at the corner
 parasitics") holds every sink, the ten macro clock pins included, to an
 insertion delay of 3.0 ns and a skew of 0.6 ns at every corner and mode.
-In run R27 it measured rxbf8's ``clk`` at 2.496, 1.529 and 0.980 ns of
-insertion and 0.466, 0.277 and 0.176 ns of skew at slow, typical and fast. Both clocks must run during a reset.
+In run R36 it measured rxbf's ``clk`` at 2.104, 1.291 and 0.850 ns of
+insertion and 0.243, 0.148 and 0.105 ns of skew at slow, typical and fast,
+and in run R37 rxbf8's at 2.219, 1.378 and 0.896 ns of insertion and 0.355,
+0.217 and 0.133 ns of skew. Both clocks must run during a reset.
 
 -------------------------------------------------------------------------------
 5  Resets
@@ -263,30 +264,30 @@ wider than 5 um and they run side by side for more than 50 um, in straps and
 rings too.
 
 The workload of the sign-off's power analysis (the testbench's workload run
-at the typical corner) draws 50.7 mW, an average of 42 mA from the 1.2 V
+at the typical corner) draws 54.2 mW, an average of 45 mA from the 1.2 V
 supply. Its static drop inside the block, fed at the TopMetal1 pins as an
-ideal supply, is 0.86 mV on the worse rail, 0.072% of the supply. The chip's
+ideal supply, is 0.84 mV on the worse rail, 0.070% of the supply. The chip's
 limit of 2% static drop per rail is shared between the chip's grid and the
-block, since their drops add. The block uses 3.6% of that budget, so the
-chip's grid may drop up to 1.93% at the block's pins.
+block, since their drops add. The block uses 3.5% of that budget, so the
+chip's grid may drop up to 1.93% at the block's pins. The spare flops and
+their clock tree add 3.5 mW to release 1.0's 50.7 mW.
 
-rxbf8 draws 62.09 mW in the same analysis (run R27), about 51.7 mA from the
-1.2 V supply. Its worse rail is VSS at 0.70 mV (0.058%), and VDD drops
-0.60 mV (0.050%). rxbf8 uses 2.9% of the shared budget, so the chip's grid may
-drop up to 1.94% at its pins.
+rxbf8 draws 66.4 mW in the same analysis, about 55 mA from the 1.2 V supply.
+Its worse rail drops 0.71 mV (0.059%), so it uses 3.0% of the shared budget,
+and the chip's grid may drop up to 1.94% at its pins.
 
 -------------------------------------------------------------------------------
 9  Test
 -------------------------------------------------------------------------------
 
 Scan is full scan with clock gating, in nine chains given in the following
-table with their lengths in rxbf's release run and in rxbf8's run R27.
+table with their lengths in release 1.2 (runs R34 and R35), spare flops included.
 
 ======  ============  ============================================  ==========  ==========
 Chain   Clock         Contents                                      rxbf        rxbf8
 ======  ============  ============================================  ==========  ==========
-0 to 7  ``clk``       Core flops, by stripes from west to east      1969, 1970  2212, 2213
-8       ``ring_clk``  Ring node and the ring side of the crossing   252         252
+0 to 7  ``clk``       Core flops, by stripes from west to east      2017, 2018  2267, 2268
+8       ``ring_clk``  Ring node and the ring side of the crossing   254         254
 ======  ============  ============================================  ==========  ==========
 
 ``scan_mode`` is static: 0 in functional use and 1 throughout test, in shift
@@ -312,9 +313,9 @@ chain 8 to a chain on ``clk`` without a lockup element of its own.
 
 ``make handoff`` builds the views from the finished layout that the sign-off
 signs off, into ``build/handoff``, and ``make signoff`` builds them before it
-runs the sign-off. The abstract and the three timing models are also kept in
-the repository's ``views`` folder, and every sign-off run shows them equal to
-the views just built. ``make check-views`` reads them back against the final
+runs the sign-off. The abstract, the three timing models and the spare map
+are also kept in the repository's ``views`` folder, and every sign-off run
+shows them equal to the views just built. ``make check-views`` reads them back against the final
 netlist and the layout's own port timing at each corner. The views are given
 in the following table.
 
@@ -335,16 +336,18 @@ File in ``build/handoff``                  Content
 ``rxbf_fast_1p32V_m40C.spef``              Parasitics at minimum RC
 ``rxbf_func.sdc``, ``rxbf_shift.sdc``      Constraints of each mode as the timer reads
                                            them, clocks propagated
+``rxbf_spares.csv``                        Spare cells with their places, groups and
+                                           clocks (section 11)
 =========================================  ==============================================
 
 ``make DESIGN=rxbf8 handoff`` builds rxbf8's views from its finished layout
 into ``build/rxbf8/handoff``, under the same names with ``rxbf8`` in place of
 ``rxbf`` (``rxbf8.gds``, ``rxbf8.lef``, ``rxbf8_<corner>.lib`` and so on).
-The ``views`` folder keeps ``rxbf8.lef`` and ``rxbf8_<corner>.lib`` for the
-three corners. They were built from R27's layout, and
-``make DESIGN=rxbf8 check-views`` passed on them. In R29 the sign-off found
-them equal to the views that it rebuilt from nothing, and the GDS passed the
-kit's DRC with no marker.
+The ``views`` folder keeps ``rxbf8.lef``, ``rxbf8_<corner>.lib`` for the
+three corners and ``rxbf8_spares.csv``. Both designs' views were built from
+the layouts of release 1.2, and ``make check-views`` passed on them. In R36
+and R37 the sign-off found them equal to the views that it rebuilt from
+nothing, and the GDS passed the kit's DRC with no marker.
 
 The views have the following limits:
 
@@ -367,3 +370,65 @@ The views have the following limits:
   not run on it. The chip's fill step must cover the block.
 * The netlist with supply connections has not been through an LVS of its
   own. The sign-off's LVS compares the GDS with the layout database.
+
+-------------------------------------------------------------------------------
+11  Spare cells
+-------------------------------------------------------------------------------
+
+From release 1.2 both designs carry groups of spare cells on a grid of about
+120 um over their logic, so that a fix after the base masks can be made in
+metal alone. A group holds two scan flops with reset, sixteen gates, one
+antenna diode and its tie cells, and no logic cell may lie more than 100 um
+from a group (Specification, section 12). Every spare instance stands at the
+top level of the block with a name that starts with ``spare_gNNN_``, NNN
+being the group number. The counts of release 1.2 are given in the following
+table.
+
+==============================  ==========  ==========
+Item                            rxbf        rxbf8
+==============================  ==========  ==========
+Groups                          194         221
+Spare cells                     4,656       5,304
+Spare flops on ``clk``          386         440
+Spare flops on ``ring_clk``     2           2
+==============================  ==========  ==========
+
+``make handoff`` writes a spare map of each design from its finished layout,
+``rxbf_spares.csv`` and ``rxbf8_spares.csv``, for the scripts of a
+metal-only fix, and the repository's ``views`` folder keeps a copy. The map
+has a comment line that names its source, a header line and one line for
+each spare cell, ordered by group, with
+the columns given in the following table.
+
+=============  ==============================================================
+Column         Content
+=============  ==============================================================
+``instance``   Instance name, such as ``spare_g012_nand2_3``
+``cell``       Cell name, such as ``sg13g2_nand2_1``
+``x_um``       x of the cell's lower left corner, in um from the block's origin
+``y_um``       y of the cell's lower left corner, in um from the block's origin
+``group``      Group number, without leading zeros
+``clock``      Clock port of a spare flop (``clk`` or ``ring_clk``), empty for
+               other cells
+=============  ==============================================================
+
+The spare flops are scan flops and take part in test like every other flop.
+The flops of one group, the group nearest the ring node, are clocked by
+``ring_clk``, reset by the ring reset ``ring_rst_n_s`` and stitched into
+chain 8. All other spare flops are clocked from ungated leaves of ``clk``,
+reset by the core reset ``core_rst_n`` and stitched into chains 0 to 7 by
+location. Every spare flop takes its scan enable from ``scan_en``, and its D
+pin is tied low, so it captures 0. The chain lengths of section 9 include
+them.
+
+A metal-only fix may use the spares as follows:
+
+* A gate is used by moving the inputs that the fix needs off their tie onto
+  the fix's nets and connecting its output to the fix's net. Its other inputs
+  stay on the tie.
+* A flop is used by rewiring D and Q only. D moves from its tie to the fix's
+  logic and Q gains the fix's loads, while its clock, reset, scan enable and
+  chain link stay.
+* The diode can be connected to a net of the fix that breaks an antenna rule.
+* No cell is added, resized or moved, so the layout below Metal1 does not
+  change. The ECO's frozen check holds the base layers with no exception.

@@ -517,7 +517,7 @@ layouts of release 1.2 (runs R34 and R35), spare flops included (section 12.5).
 ======  ============  ===============================================  ==========  ==========
 Chain   Clock         Flops                                            rxbf        rxbf8
 ======  ============  ===============================================  ==========  ==========
-0 to 7  ``clk``       The core flops, by stripes from west to east     2017, 2018  2266, 2267
+0 to 7  ``clk``       The core flops, by stripes from west to east     2017, 2018  2267, 2268
 8       ``ring_clk``  Ring node, forward FIFO, ring side of crossing   254         254
 ======  ============  ===============================================  ==========  ==========
 

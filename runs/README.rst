@@ -50,6 +50,14 @@ R28    8bbe76c     signoff    +0.704    0.000     +0.028    1         0    2,423
 R29    8bbe76c     signoff    +0.704    0.000     +0.028    1         0    2,423,962   rxbf8.rst
 R30    8bbe76c     release    +0.704    0.000     +0.028    1         0    2,423,962   rxbf8.rst
 R31    51a949a     signoff    +0.866    0.000     +0.026    1         0    2,192,990   rxbf8.rst
+R32    51a949a     finish     +0.788    0.000     +0.066    1         0    2,257,663   spares.rst
+R33    8bbe76c     finish     +0.795    0.000     +0.073    --        0    2,494,081   spares.rst
+R34    51a949a     finish     +0.843    0.000     +0.075    1         0    2,259,274   spares.rst
+R35    8bbe76c     finish     +0.738    0.000     +0.081    1         0    2,520,549   spares.rst
+R36    51a949a     signoff    +0.832    0.000     +0.063    1         0    2,259,274   spares.rst
+R37    8bbe76c     signoff    +0.703    0.000     +0.074    1         0    2,520,549   spares.rst
+R38    51a949a     release    +0.832    0.000     +0.063    1         0    2,259,274   spares.rst
+R39    8bbe76c     release    +0.703    0.000     +0.074    1         0    2,520,549   spares.rst
 =====  ==========  =========  ========  ========  ========  ========  ===  ==========  ========================
 
 Hold in brackets is before the clock tree, with ideal clocks, and is not
@@ -68,7 +76,12 @@ RTL is the frozen one under the top of commit 8bbe76c: R27 is its first
 layout with the sign-off command run on it without DRC, R28 a whole
 sign-off in a clone, R29 the recorded whole sign-off in a fresh clone and
 R30 its release run (release 1.1). R31 is rxbf's whole sign-off after the
-changes made for rxbf8, on a layout rebuilt byte-identical to R22's. R13 is the ECO stage on a
+changes made for rxbf8, on a layout rebuilt byte-identical to R22's. R32
+to R39 lay both designs out again with spare cells (release 1.2): R32 and
+R33 with a first grid that left cells out of reach, R34 and R35 with the
+grid of each logic area, R36 and R37 the recorded whole sign-off runs in
+fresh clones, and R38 and R39 their release runs. Their overflow is one
+track on one edge, as before; R33's was not kept. R13 is the ECO stage on a
 routed design that a test case had broken. R9 and R11 used the
 approved views that the project's own kit step writes, the others a copy
 made with the same list of 21 removed cells. R22's placed design is shown
@@ -81,9 +94,12 @@ The checks made on R22's layout after it signed off have records of their
 own: ``closure.rst`` (the findings settled and their runs), ``mutants.rst``
 (the new bench runs and mutant scores), ``clock_tree.rst`` (the clock tree
 on each corner's parasitics) and ``views.rst`` (the hand-off views and their
-check). ``release.rst`` records R23 to R26 and release 1.0, and ``rxbf8.rst`` R27 to
-R31, the derivative rxbf8 and release 1.1. rxbf8's routed layout is shown
-in ``rxbf8_final.png``.
+check). ``release.rst`` records R23 to R26 and release 1.0, ``rxbf8.rst`` R27 to
+R31, the derivative rxbf8 and release 1.1, and ``spares.rst`` R32 to R39, the
+spare cells and release 1.2. The routed layouts of release 1.2 are shown in
+``rxbf_final.png`` and ``rxbf8_final.png``, and their spare groups in
+``rxbf_spares.png`` and ``rxbf8_spares.png``. ``rxbf_placed.png`` above is
+R22's, without spares.
 
 2. What the runs leave unchecked
 ================================
