@@ -72,11 +72,13 @@ SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
 # ----------------------------------------------------------------------------
 
 # stamp FILES, SETTINGS: $@ is rewritten only when the bytes of a file or the
-# settings change, so that a stage never reruns for a date alone
+# settings change, so that a stage never reruns for a date alone. The new
+# stamp takes the shell's process number, so that two builds sharing a stamp
+# (the approved views of rxbf and rxbf8) do not take each other's file.
 define stamp
 @mkdir -p $(@D)
-@{ echo '$(strip $(2))'; sha256sum $(1) < /dev/null; } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.new.$$$$; { echo '$(strip $(2))'; sha256sum $(1) < /dev/null; } > $$new; \
+    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 FORCE:
