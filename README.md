@@ -40,7 +40,8 @@ signoff/rxbf.toml --release` and `signoff run signoff/rxbf8.toml --release`
 on R36's and R37's builds brought to that commit, ended `SIGNOFF PASS rxbf:
 31 passed; not applicable: frozen, levels, faults` and `SIGNOFF PASS rxbf8:
 31 passed; not applicable: frozen, levels, faults` (`runs/spares.rst`).
-Later commits change documents only.
+Later commits change documents, and commit 5e5cb9f the way the Makefile
+writes its content stamps, which leaves every stamp and stage as it was.
 
 ## Release 1.1
 
