@@ -279,6 +279,10 @@ among them::
     check_spares: 8 passed, 0 failed
     19 passed, 0 failed
 
+It ran again in a fresh clone of commit 0735462, after the change to the
+Makefile's content stamps, with an empty HOME and four threads on an
+otherwise idle machine, and passed 19 of 19 steps in 13 minutes 49 seconds.
+
 6. Before and after
 ===================
 
