@@ -28,7 +28,7 @@ module rxbf_regs (
     output wire [47:0] tbl_wdata,
     input  wire        tbl_done,
     input  wire [47:0] tbl_rdata,
-    input  wire        tbl_busy,
+    input  wire        tbl_busy,       // read by no register since STATUS bit 1 became the error flag
 
     input  wire        cnt_line_inc,
     input  wire        cnt_abort_inc,
@@ -173,6 +173,18 @@ module rxbf_regs (
         end
     end
 
+    // Error flag
+    reg error_flag;
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n)
+            error_flag <= 1'b0;
+        else if (counter_clear)
+            error_flag <= 1'b0;
+        else if (cnt_valid_err_inc | (|cnt_pos_err_inc))
+            error_flag <= 1'b1;
+    end
+
     // ------------------------------------------------------------------------
     // Read data
     // ------------------------------------------------------------------------
@@ -186,7 +198,7 @@ module rxbf_regs (
             REG_LINE_LATENCY:         register_data = {24'd0, line_latency};
             REG_APERTURE_OFFSET:      register_data = {27'd0, aperture_offset};
             REG_OUTPUT_SHIFT:         register_data = {27'd0, output_shift};
-            REG_STATUS:               register_data = {30'd0, tbl_busy, line_active};
+            REG_STATUS:               register_data = {30'd0, error_flag, line_active};
             REG_LINE_COUNT:           register_data = {16'd0, line_count};
             REG_ABORT_COUNT:          register_data = {16'd0, abort_count};
             REG_VALID_ERROR_COUNT:    register_data = {16'd0, valid_error_count};
