@@ -49,7 +49,7 @@
       "+test=tablereset",
       "+test=resets",
       "+test=registers",
-      "+test=valid",
+      "+test=valid,errorflag",
       "+test=saturate",
       "+test=priming"
     ]

@@ -30,6 +30,14 @@ package rxbf_image_pkg;
         endcase
     endfunction
 
+    // STATUS word from the line state and the two error counts
+    function automatic bit [31:0] status_word(bit active, int valid_errors,
+                                              int position_errors);
+        bit error;
+        error = valid_errors != 0 || position_errors != 0;
+        return {30'd0, error, active};
+    endfunction
+
     // ========================================================================
     // What the design holds, as far as the bench knows it. A value that a
     // reset left open is either the old or the new one until it is read.

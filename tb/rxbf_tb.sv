@@ -24,6 +24,7 @@ module rxbf_tb #(
     import rxbf_model_pkg::*;
     import rxbf_image_pkg::rxbf_image;
     import rxbf_image_pkg::register_mask;
+    import rxbf_image_pkg::status_word;
 
     // ========================================================================
     // Constants
@@ -136,6 +137,11 @@ module rxbf_tb #(
     int expected_valid_errors;
     int expected_position_errors;
     int lines_since_clear;
+
+    // STATUS bit 1 as the expected counts give it, and its last change
+    bit  error_flag      = 0;
+    real error_flag_time = 0.0;
+    bit  counters_open   = 0;
 
     // Reset history
     real    core_asserts  [$];
@@ -291,6 +297,17 @@ module rxbf_tb #(
         expected_valid_errors    = 0;
         expected_position_errors = 0;
         lines_since_clear        = 0;
+        void'(expected_error_flag());
+    endfunction
+
+    function automatic bit expected_error_flag();
+        bit [31:0] word;
+        word = status_word(0, expected_valid_errors, expected_position_errors);
+        if (word[1] != error_flag) begin
+            error_flag      = word[1];
+            error_flag_time = $realtime;
+        end
+        return error_flag;
     endfunction
 
     function automatic int saturated(int count);
@@ -387,6 +404,7 @@ module rxbf_tb #(
             expected_position_errors += line_model.position_errors;
         else if (line_model.position_errors != 0)
             bench_fault("position error in a valid program");
+        void'(expected_error_flag());
     endfunction
 
     function automatic bit [383:0] new_samples();
@@ -628,6 +646,26 @@ module rxbf_tb #(
         end
     endfunction
 
+    // Bit 1 of every STATUS read that is done. The design counts a valid
+    // error two cycles after the bench, and the bench adds the position
+    // errors of a line with jumps only when the line ends. Bit 1 may
+    // therefore take either value for a request that arrives less than eight
+    // cycles after the expected flag changes, or before, while a line with
+    // jumps runs, and while a test leaves the counts open. Bit 0 is judged
+    // where a test knows the line state.
+    function automatic void check_status_read(real arrival, bit [31:0] data);
+        bit flag;
+        bit either;
+
+        flag   = expected_error_flag();
+        either = counters_open || (line_jumps && !line_closed)
+                 || error_flag_time >= arrival - 8.0 * clk_period;
+        if (data[31:2] != 30'd0 || (!either && data[1] != flag))
+            fail($sformatf("STATUS reads %h, bit 1 expected %0d with %0d valid and %0d position errors",
+                           data, flag, saturated(expected_valid_errors),
+                           saturated(expected_position_errors)));
+    endfunction
+
     function automatic void judge_response(int id, bit [7:0] status, bit [31:0] data,
                                            longint edge_index);
         request_t request;
@@ -684,6 +722,8 @@ module rxbf_tb #(
         if (!request.write && request.address == CONFIG && status == 8'h00 && lanes != 0
             && data !== config_value())
             fail($sformatf("CONFIG reads %h", data));
+        if (!request.write && request.address == STATUS && status == 8'h00)
+            check_status_read(request.arrival, data);
 
         if (request.quiet && ring_period >= 99.0 && !hit && !core_settle && !ring_settle
             && edge_index > request.last_edge + 16)
@@ -852,6 +892,7 @@ module rxbf_tb #(
         if (core_checking)
             check_beam(cycle);
         drive_core(cycle);
+        void'(expected_error_flag());
     end
 
     always @(negedge rst_n) begin
@@ -1040,6 +1081,7 @@ module rxbf_tb #(
     localparam int OPERATION_WRITE_ENTRY = 3;
     localparam int OPERATION_READ_ENTRY  = 4;
     localparam int OPERATION_CHECK_ENTRY = 5;
+    localparam int OPERATION_STATUS      = 6;
 
     typedef struct {
         int        kind;
@@ -1104,6 +1146,9 @@ module rxbf_tb #(
                 if (answered && operation.kind == OPERATION_CHECK && low !== operation.value[31:0])
                     fail($sformatf("register %h reads %h, expected %h", operation.address, low,
                                    operation.value[31:0]));
+                if (answered && operation.kind == OPERATION_STATUS && low[0] !== operation.value[0])
+                    fail($sformatf("STATUS reads %h, line active expected %0d", low,
+                                   operation.value[0]));
                 if (answered && operation.kind == OPERATION_IMAGE) begin
                     text = image.check_register(operation.address, low);
                     if (text != "")
@@ -1185,6 +1230,15 @@ module rxbf_tb #(
         operate(OPERATION_CHECK, 0, 0, address, 0, 0, expected, answered, status, result);
     endtask
 
+    // Reads STATUS where the line state is known. Its other bits are judged
+    // with the response.
+    task automatic check_status(bit active);
+        bit        answered;
+        bit [7:0]  status;
+        bit [47:0] result;
+        operate(OPERATION_STATUS, 0, 0, STATUS, 0, 0, 48'(active), answered, status, result);
+    endtask
+
     // Reads a read-write register, and settles a value that a reset left open
     task automatic check_image(bit [15:0] address);
         bit        answered;
@@ -1216,6 +1270,7 @@ module rxbf_tb #(
 
     task automatic check_counters(bit stale_zero);
         bit [31:0] data;
+        read_reg(STATUS, data);
         check_reg(LINE_COUNT, saturated(expected_lines));
         check_reg(ABORT_COUNT, saturated(expected_aborts));
         check_reg(VALID_ERROR_COUNT, saturated(expected_valid_errors));
@@ -1914,7 +1969,7 @@ module rxbf_tb #(
     task automatic check_after_core_reset();
         for (int a = 1; a <= 5; a++)
             check_image(16'(a));
-        check_reg(STATUS, 32'd0);
+        check_status(0);
         check_counters(1);
         for (int k = 0; k < 2; k++)
             check_entry(PROFILE, 8 * $urandom_range(31, 0));
@@ -2232,7 +2287,7 @@ module rxbf_tb #(
         // Reset values
         for (int a = 1; a <= 5; a++)
             check_image(16'(a));
-        check_reg(STATUS, 32'd0);
+        check_status(0);
         check_counters(1);
 
         // Read-write registers keep only their own bits
@@ -2335,13 +2390,13 @@ module rxbf_tb #(
         enable_lines();
         start_line();
         wait_core(20);
-        check_reg(STATUS, 32'd0);
+        check_status(0);
         set_line(2000, 64, 3, 10);
         start_line();
         wait_core(100);
-        check_reg(STATUS, 32'd1);
+        check_status(1);
         finish_line();
-        check_reg(STATUS, 32'd0);
+        check_status(0);
         check_counters(0);
 
         // A valid error and an abort, then a clear
@@ -2605,29 +2660,241 @@ module rxbf_tb #(
     endtask
 
     // ========================================================================
+    // Test: error flag
+    // ========================================================================
+
+    // STATUS, both error counts and STATUS again, with no error in flight.
+    // Bit 1 must be set exactly while a count is nonzero.
+    task automatic read_error_state(bit active, output int valid_count,
+                                    output int position_count);
+        bit [31:0] first;
+        bit [31:0] last;
+        bit [31:0] valid_data;
+        bit [31:0] position_data;
+        bit [31:0] expected;
+
+        read_reg(STATUS, first);
+        read_reg(VALID_ERROR_COUNT, valid_data);
+        read_reg(POSITION_ERROR_COUNT, position_data);
+        read_reg(STATUS, last);
+        expected = status_word(active, int'(valid_data), int'(position_data));
+        if (first !== expected || last !== expected)
+            fail($sformatf("STATUS reads %h and %h around %0d valid and %0d position errors, expected %h",
+                           first, last, valid_data, position_data, expected));
+        valid_count    = int'(valid_data);
+        position_count = int'(position_data);
+    endtask
+
+    // Counter clear with one valid error at the given offset in clk cycles
+    // from the first clk edge after the ring edge that samples the clear's
+    // last byte. Which errors near a clear are counted is free, so the counts
+    // stay open until they are read back.
+    task automatic clear_trial(int offset, output int counted);
+        longint    last_edge;
+        longint    cycle;
+        real       phase;
+        bit        answered;
+        bit [7:0]  status;
+        bit [31:0] data;
+        int        position_count;
+
+        // That ring edge comes 0.1 to 0.2 clk periods after a clk edge, and
+        // the next four ring edges keep clear of clk edges too, so that the
+        // clear falls in the same cycle after it in every trial
+        wait_ring(2);
+        last_edge = ring_edge_after($realtime + 20.0 * ring_period);
+        for (int k = 0; k < 100; k++) begin
+            phase = ring_edge_at(last_edge) - core_edge_at(core_edge_after(ring_edge_at(last_edge)) - 1);
+            if (phase >= 0.1 * clk_period && phase <= 0.2 * clk_period)
+                break;
+            last_edge++;
+        end
+        if (phase < 0.1 * clk_period || phase > 0.2 * clk_period)
+            bench_fault("no ring edge at the phase of the clear trials");
+        cycle = core_edge_after(ring_edge_at(last_edge)) + offset;
+        if ((cycle - line_begin) % 4 == 0)
+            drop_at[cycle] = 1;
+        else
+            extra_at[cycle] = 1;
+
+        counters_open = 1;
+        exchange_after(ring_edge_at(last_edge) - 0.5 * ring_period, 1, CONTROL, 32'h3,
+                       answered, status, data);
+        if (!answered || status != 8'h00)
+            fail($sformatf("counter clear: status %h", status));
+        while (current_cycle() < cycle + 16)
+            @(negedge clk);
+
+        read_error_state(1, counted, position_count);
+        if (counted > 1 || position_count != 0)
+            fail($sformatf("%0d valid and %0d position errors after a clear near one valid error",
+                           counted, position_count));
+        expected_valid_errors    = counted;
+        expected_position_errors = position_count;
+        counters_open            = 0;
+    endtask
+
+    task automatic test_errorflag();
+        int        jumps [4] = '{0, 8, 16, 24};
+        bit [47:0] saved [4];
+        int        valid_count;
+        int        position_count;
+        int        counted;
+        int        first_counted;
+        int        last_cleared;
+        bit [31:0] data;
+
+        ring_period = PROGRAMMING_RING_NS;
+        power_on();
+        check_status(0);
+        check_counters(1);
+
+        for (int p = 0; p < 32; p++) begin
+            image.make_profile(p, 1, 0, 0, 17, 23, 8191, 0, step);
+            image.make_zones(p, 1, 0, 0, 1, 65535);
+        end
+        program_entries(PROFILE, 1);
+        program_entries(APOD, 1);
+        enable_lines();
+
+        // One valid error
+        set_line(240, 40, $urandom_range(31, 0), 10);
+        check_status(0);
+        start_line();
+        extra_at[line_begin + 4 * 30 + 2] = 1;
+        wait_core(4 * 30 + 20);
+        check_status(1);
+        finish_line();
+        check_status(0);
+        check_counters(0);
+        read_error_state(0, valid_count, position_count);
+        if (valid_count != 1 || position_count != 0)
+            bench_fault("the valid error step gave another count");
+
+        // Writes without bit 1 of CONTROL leave the flag set
+        write_reg(CONTROL, 32'h1);
+        write_reg(OUTPUT_SHIFT, 32'd11);
+        check_status(0);
+
+        write_reg(CONTROL, 32'h3);
+        check_status(0);
+        check_counters(1);
+
+        // Position errors. Positions move to a second segment at depth 40
+        // whose start lies 10 samples further on: one position, then two and
+        // then four. Their channels share a phase, so that the count takes
+        // 1, 2 and 4 in one cycle.
+        set_line(80, 64, $urandom_range(31, 0), 10);
+        foreach (jumps[k]) begin
+            bit [47:0] entry;
+            entry    = image.entry[PROFILE][8 * jumps[k]];
+            saved[k] = entry;
+            write_entry(PROFILE, 8 * jumps[k],
+                        profile_entry(40, entry_slope(entry), entry_start(entry)));
+            write_entry(PROFILE, 8 * jumps[k] + 1,
+                        profile_entry(8191, 0, entry_start(entry) + (10 << 6)));
+            if (k == 2)
+                continue;
+
+            check_status(0);
+            next_line_jumps = 1;
+            start_line();
+            finish_line();
+            close_line();
+            next_line_jumps = 0;
+            check_status(0);
+            check_counters(0);
+            read_error_state(0, valid_count, position_count);
+            if (valid_count != 0 || position_count != k + 1)
+                bench_fault($sformatf("%0d jumping positions gave %0d position errors", k + 1,
+                                      position_count));
+
+            write_reg(CONTROL, 32'h3);
+            check_status(0);
+        end
+        foreach (jumps[k])
+            write_entry(PROFILE, 8 * jumps[k], saved[k]);
+        check_counters(1);
+
+        // Clears around one valid error, in every cycle from well before the
+        // clear to well after it, so that one error meets the clear in its
+        // own cycle
+        set_line(8191, 255, $urandom_range(31, 0), 10);
+        start_line();
+        first_counted = 99;
+        last_cleared  = -99;
+        for (int offset = 0; offset <= 13; offset++) begin
+            clear_trial(offset, counted);
+            if (counted != 0 && offset < first_counted)
+                first_counted = offset;
+            if (counted == 0)
+                last_cleared = offset;
+        end
+        $display("clear trials: last error cleared at offset %0d, first counted at %0d",
+                 last_cleared, first_counted);
+        if (first_counted != last_cleared + 1)
+            bench_fault("the trials did not find the cycle of the clear");
+
+        // A valid error in every cycle takes the count to saturation, where
+        // it stays with the flag set
+        inverted_valid = 1;
+        while (expected_valid_errors < 65535 + 64) begin
+            if (!line_running())
+                start_line();
+            wait_core(16);
+        end
+        check_reg(VALID_ERROR_COUNT, 32'hffff);
+        read_reg(STATUS, data);
+        wait_core(64);
+        check_reg(VALID_ERROR_COUNT, 32'hffff);
+        read_reg(STATUS, data);
+        inverted_valid = 0;
+
+        // Core reset with the flag set
+        pulse_reset(CORE, RESET_MIN_NS);
+        settle();
+        check_status(0);
+        check_counters(1);
+    endtask
+
+    // ========================================================================
     // Main
     // ========================================================================
 
     initial begin
+        string tests [$];
+        int    from;
+
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         void'($urandom(seed));
         clear_counters();
 
-        case (test_name)
-            "workload":   test_workload();
-            "boundary":   test_boundary();
-            "crossing":   test_crossing();
-            "preload":    test_preload();
-            "longline":   test_longline();
-            "tablereset": test_tablereset();
-            "resets":     test_resets();
-            "registers":  test_registers();
-            "valid":      test_valid();
-            "saturate":   test_saturate();
-            "priming":    test_priming();
-            default:      fail({"unknown test ", test_name});
-        endcase
+        // A run may name several tests, separated by commas, which run in
+        // order, each from its own power-on
+        from = 0;
+        for (int i = 0; i <= test_name.len(); i++)
+            if (i == test_name.len() || test_name[i] == ",") begin
+                tests.push_back(test_name.substr(from, i - 1));
+                from = i + 1;
+            end
+
+        foreach (tests[k])
+            case (tests[k])
+                "workload":   test_workload();
+                "boundary":   test_boundary();
+                "crossing":   test_crossing();
+                "preload":    test_preload();
+                "longline":   test_longline();
+                "tablereset": test_tablereset();
+                "resets":     test_resets();
+                "registers":  test_registers();
+                "valid":      test_valid();
+                "saturate":   test_saturate();
+                "priming":    test_priming();
+                "errorflag":  test_errorflag();
+                default:      fail({"unknown test ", tests[k]});
+            endcase
 
         wait_ring(4);
         foreach (requests[id])

@@ -1,0 +1,62 @@
+# ============================================================================
+# gate_bench.mk : directed testbench runs on a gate netlist and RTL
+# ============================================================================
+
+GATE_NETLIST ?= $(PNR_DIR)/$(DESIGN)_final.v
+GATE_TEST    ?= errorflag
+GATE_DIR     := $(DESIGN_BUILD)/gate_bench
+FLAG_DIR     := $(DESIGN_BUILD)/bench_flag
+
+.PHONY: bench-gate bench-flag
+
+# bench_plan DIR: the time unit, the macro model's functional view, and the
+# eight-lane top for rxbf8
+define bench_plan
+{ echo '`timescale 1ns/1ps'; echo '`define FUNCTIONAL'; \
+  $(if $(filter rxbf8,$(DESIGN)),echo '`define RXBF8';) } > $(1)/plan.v
+endef
+
+# bench_verdict DIR, NAME, WHAT: the run's lines and one verdict line. A run
+# passes when the simulator exits 0 and the log ends with BENCH PASS.
+define bench_verdict
+grep -m 40 -E '^(ERROR|BENCH|clear trials|Checked)' $(1)/simulation.log || tail -20 $(1)/simulation.log; \
+if [ $$status -eq 0 ] && [ "$$(tail -1 $(1)/simulation.log)" = "BENCH PASS" ] \
+   && ! grep -q "BENCH FAIL" $(1)/simulation.log; then \
+    echo "$(2): PASS, $(3) in $$seconds s"; \
+else \
+    echo "$(2): FAIL, $(3) in $$seconds s, see $(1)/simulation.log"; exit 1; \
+fi
+endef
+
+# ----------------------------------------------------------------------------
+# Gate netlist
+# ----------------------------------------------------------------------------
+
+# The netlist is not a prerequisite, so that a stale layout is never rebuilt
+# here. It runs with the kit's cell and macro models from an unknown state.
+bench-gate:
+	@[ -f $(GATE_NETLIST) ] || { echo "bench-gate: FAIL, no netlist $(GATE_NETLIST)"; exit 1; }
+	@rm -rf $(GATE_DIR) && mkdir -p $(GATE_DIR)
+	@$(call bench_plan,$(GATE_DIR))
+	@printf '%s\n' $(abspath $(GATE_DIR)/plan.v $(BENCH_MODELS) $(GATE_NETLIST) $(BENCH_TB)) \
+	    +test=$(GATE_TEST) +period_ns=$(BENCH_PERIOD) > $(GATE_DIR)/files.f
+	@start=$$(date +%s); \
+	$(call simulate,$(GATE_DIR)/files.f,$(BENCH_TOP),$(GATE_DIR)/simulation.log); \
+	seconds=$$(( $$(date +%s) - start )); \
+	$(call bench_verdict,$(GATE_DIR),bench-gate,test=$(GATE_TEST) on $(GATE_NETLIST))
+
+# ----------------------------------------------------------------------------
+# RTL with the error flag checked in every cycle
+# ----------------------------------------------------------------------------
+
+# The check is bound into the register block, which only the RTL has, and
+# sign-off's bench may not reach inside the design, so it runs here alone
+bench-flag:
+	@rm -rf $(FLAG_DIR) && mkdir -p $(FLAG_DIR)
+	@$(call bench_plan,$(FLAG_DIR))
+	@printf '%s\n' $(abspath $(FLAG_DIR)/plan.v $(BENCH_MODELS) $(RTL_FILES) $(BENCH_TB) \
+	    tb/rxbf_error_flag_check.sv) +test=$(GATE_TEST) +period_ns=$(BENCH_PERIOD) > $(FLAG_DIR)/files.f
+	@start=$$(date +%s); \
+	$(call simulate,$(FLAG_DIR)/files.f,$(BENCH_TOP),$(FLAG_DIR)/simulation.log); \
+	seconds=$$(( $$(date +%s) - start )); \
+	$(call bench_verdict,$(FLAG_DIR),bench-flag,test=$(GATE_TEST) on the RTL)
