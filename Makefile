@@ -35,7 +35,8 @@ endif
 include tools/tools.mk
 
 .PHONY: all kit kit-case synth synth-lanes8 counts floorplan place cts route finish picture spare-picture \
-        handoff corner-spef lane-zones guide-case bench-lanes8 bench-random eco ci-flow floorplan-check floorplan-case equivalence early checks bench signoff test clean FORCE
+        handoff corner-spef lane-zones guide-case bench-lanes8 bench-random eco base base-case ci-flow floorplan-check floorplan-case \
+        equivalence early checks bench signoff test clean FORCE
 
 all: finish
 
@@ -133,8 +134,21 @@ SYNTH_DIR := $(BUILD)/synth$(if $(filter $(DESIGN_LANES),$(LANES)),,_lanes$(LANE
 else
 SYNTH_DIR := $(DESIGN_BUILD)/synth
 endif
-NETLIST   := $(DESIGN_BUILD)/synth/$(DESIGN).v
 COUNT_DIR := $(BUILD)/counts
+
+# The layout is built from the released RTL, the design's list with each
+# file that base/ holds taken from there, so that a metal-only change starts
+# from the released database. Its netlist and final DEF must match the sums
+# recorded at the release.
+BASE_DIR       := $(DESIGN_BUILD)/base
+BASE_SYNTH_DIR := $(BASE_DIR)/synth
+BASE_NETLIST   := $(BASE_SYNTH_DIR)/$(DESIGN).v
+BASE_RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(wildcard base/$(file)),base/$(file),$(file)))
+BASE_HASHES    := base/release_1.2.sha256
+NETLIST        := $(BASE_NETLIST)
+
+# check_base VIEW, FILE: the file against the sum of that view of the design
+check_base = tclsh scripts/check_base.tcl $(BASE_HASHES) $(DESIGN) $(1) $(2)
 
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl \
                $(KIT_LEF) $(firstword $(LIB_SLOW)) $(TECH_LEF) $(SRAM_LEF) $(SRAM_LIB_SLOW)
@@ -161,6 +175,14 @@ $(eval $(call synthesis_rules,$(COUNT_DIR)/lanes4,rxbf,4,1))
 else
 $(eval $(call synthesis_rules,$(SYNTH_DIR),$(DESIGN),,0))
 endif
+
+# Release base
+$(eval $(call synthesis_rules,$(BASE_SYNTH_DIR),$(DESIGN),$(if $(filter rxbf,$(DESIGN)),$(DESIGN_LANES)),0))
+
+$(BASE_SYNTH_DIR)/inputs.sha $(BASE_NETLIST): private RTL_FILES := $(BASE_RTL_FILES)
+
+$(BASE_SYNTH_DIR)/netlist.ok: $(BASE_NETLIST) $(BASE_HASHES) scripts/check_base.tcl
+	@$(call check_base,netlist,$<) | tee $@
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
@@ -191,7 +213,6 @@ FLOW_SHARED := $(filter-out $(STEPS:%=flow/%.tcl) flow/picture.tcl flow/design_%
 
 export DESIGN_NAME  := $(DESIGN)
 export RESULTS_DIR  := $(PNR_DIR)
-export FINISH_INPUT := 8_eco
 export NETLIST_FILE := $(NETLIST)
 export SDC_FILE     := $(FLOW_SDC)
 export KIT_DIR THREADS
@@ -199,15 +220,18 @@ export KIT_DIR THREADS
 LAYOUT_INPUTS = $(FLOW_SHARED) $(FLOW_SDC) $(FUNC_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl \
                 $(TECH_LEF) $(KIT_LEF) $(KIT_LIBS) $(SRAM_LEF) $(SRAM_LIB_SLOW) $(SRAM_LIB_TYP) $(SRAM_LIB_FAST)
 
-# layout_step SCRIPT, INPUT, OUTPUT_STAGE
+# layout_step SCRIPT, INPUT, OUTPUT_STAGE, NAME, SETTINGS: NAME names the
+# stamp and log of a script that runs more than once, and SETTINGS go to its
+# environment
 define layout_step
-$(PNR_DIR)/$(1).sha: FORCE $(2) $(KIT_LEF) $(KIT_LIBS)
-	$$(call stamp,flow/$(1).tcl $(2) $$(LAYOUT_INPUTS),$(ROUTER_VERSION))
+$(PNR_DIR)/$(or $(4),$(1)).sha: FORCE $(2) $(KIT_LEF) $(KIT_LIBS)
+	$$(call stamp,flow/$(1).tcl $(2) $$(LAYOUT_INPUTS),$(ROUTER_VERSION) $(5))
 
-$(PNR_DIR)/$(3).odb: $(PNR_DIR)/$(1).sha
-	@echo "layout: flow/$(1).tcl"
+$(PNR_DIR)/$(3).odb: $(PNR_DIR)/$(or $(4),$(1)).sha
+	@echo "layout: flow/$(1).tcl$(if $(4), to $(3))"
 	@rm -f $$@
-	@$$(call run_router,flow/$(1).tcl,$(PNR_DIR)/$(1).log) || { tail -30 $(PNR_DIR)/$(1).log; exit 1; }
+	@$(if $(5),env $(5)) $$(call run_router,flow/$(1).tcl,$(PNR_DIR)/$(or $(4),$(1)).log) \
+	    || { tail -30 $(PNR_DIR)/$(or $(4),$(1)).log; exit 1; }
 	@test -s $$@ || { echo "layout: flow/$(1).tcl saved no $$@"; exit 1; }
 endef
 
@@ -219,7 +243,22 @@ $(eval $(call layout_step,place,$(PNR_DIR)/4_pdn.odb,5_3_placed))
 $(eval $(call layout_step,cts,$(PNR_DIR)/5_3_placed.odb,6_cts))
 $(eval $(call layout_step,route,$(PNR_DIR)/6_cts.odb,7_route))
 $(eval $(call layout_step,eco,$(PNR_DIR)/7_route.odb,8_eco))
-$(eval $(call layout_step,finish,$(PNR_DIR)/8_eco.odb,$(DESIGN)_final))
+
+# The released layout is finished as the base. The metal-only change turns
+# it into 9_patch, which is finished as the design's final layout.
+BASE_DEF := $(PNR_DIR)/$(DESIGN)_base.def
+BASE_OK  := $(PNR_DIR)/base.ok
+
+$(eval $(call layout_step,finish,$(PNR_DIR)/8_eco.odb,$(DESIGN)_base,base_finish,FINISH_INPUT=8_eco FINISH_STAGE=$(DESIGN)_base))
+
+$(PNR_DIR)/floorplan.sha: $(BASE_SYNTH_DIR)/netlist.ok
+
+$(BASE_OK): $(BASE_SYNTH_DIR)/netlist.ok $(BASE_DEF) $(BASE_HASHES) scripts/check_base.tcl
+	@{ cat $(BASE_SYNTH_DIR)/netlist.ok; $(call check_base,def,$(BASE_DEF)); } | tee $@
+
+include eco/eco.mk
+
+$(eval $(call layout_step,finish,$(PNR_DIR)/9_patch.odb,$(DESIGN)_final,finish,FINISH_INPUT=9_patch FINISH_STAGE=$(DESIGN)_final))
 
 # DEF and netlist of a database, for sign-off, equivalence and hand-off
 $(PNR_DIR)/%.def $(PNR_DIR)/%.v &: $(PNR_DIR)/%.odb scripts/export_views.tcl
@@ -231,18 +270,19 @@ $(PNR_DIR)/%.def $(PNR_DIR)/%.v &: $(PNR_DIR)/%.odb scripts/export_views.tcl
 # replace the LEF abstracts
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
 
-$(PNR_DIR)/$(DESIGN)_final.gds: $(PNR_DIR)/$(DESIGN)_final.def scripts/merge_gds.py
-	@echo "layout: GDS merge"
+$(PNR_DIR)/%.gds: $(PNR_DIR)/%.def scripts/merge_gds.py
+	@echo "layout: GDS merge of $*"
 	@klayout -zz -r scripts/merge_gds.py -rd def_file=$< -rd gds_out=$@ -rd top=$(DESIGN) \
 	    -rd technology=$(KLAYOUT_TECH) -rd lef_files="$(TECH_LEF) $(KIT_LEF) $(SRAM_LEF)" \
-	    -rd cell_gds="$(KIT_GDS) $(SRAM_GDS)" > $(PNR_DIR)/merge_gds.log 2>&1 \
-	    || { tail -20 $(PNR_DIR)/merge_gds.log; exit 1; }
+	    -rd cell_gds="$(KIT_GDS) $(SRAM_GDS)" > $(PNR_DIR)/$*.merge.log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/$*.merge.log; exit 1; }
 
 floorplan: $(PNR_DIR)/4_pdn.odb
 place:     $(PNR_DIR)/5_3_placed.def $(PNR_DIR)/5_3_placed.v
 cts:       $(PNR_DIR)/6_cts.odb
 route:     $(PNR_DIR)/7_route.odb
 eco:       $(PNR_DIR)/8_eco.odb
+base:      $(BASE_OK)
 finish:    $(PNR_DIR)/$(DESIGN)_final.def $(PNR_DIR)/$(DESIGN)_final.v $(PNR_DIR)/$(DESIGN)_final.gds
 
 # A picture of one stage for the README. The router draws none, so the open
@@ -290,14 +330,14 @@ lane-zones: $(PNR_DIR)/$(DESIGN)_final.odb
 	    || { tail -5 $(PNR_DIR)/lane_zones.log; exit 1; }
 	@sed -n '/^lane /,$$p' $(PNR_DIR)/lane_zones.log | tee $(PNR_DIR)/reports/lane_zones.txt
 
-# A guide that matches nothing must stop the flow: rxbf8's netlist with the
-# instance prefix left out
+# A guide that matches nothing must stop the flow: the netlist that rxbf8's
+# layout reads, with the instance prefix left out
 GUIDE_CASE     := tests/cases/guide_prefix_missing.tcl
 GUIDE_CASE_DIR := $(BUILD)/rxbf8/guide_case
-GUIDE_NETLIST  := $(BUILD)/rxbf8/synth/rxbf8.v
+GUIDE_NETLIST  := $(BUILD)/rxbf8/base/synth/rxbf8.v
 
 guide-case: kit
-	@test -s $(GUIDE_NETLIST) || $(MAKE) --no-print-directory DESIGN=rxbf8 synth
+	@test -s $(GUIDE_NETLIST) || $(MAKE) --no-print-directory DESIGN=rxbf8 $(GUIDE_NETLIST)
 	@rm -rf $(GUIDE_CASE_DIR) && mkdir -p $(GUIDE_CASE_DIR)
 	@if env DESIGN_NAME=rxbf8 DESIGN_SETTINGS=$(GUIDE_CASE) RESULTS_DIR=$(GUIDE_CASE_DIR) NETLIST_FILE=$(GUIDE_NETLIST) \
 	        $(call run_router,flow/floorplan.tcl,$(GUIDE_CASE_DIR)/floorplan.log); then \
@@ -305,6 +345,19 @@ guide-case: kit
 	fi
 	@grep -q "guide reduce: \*reduce\* matches no cell" $(GUIDE_CASE_DIR)/floorplan.log
 	@echo "guide-case: stopped as expected: $$(grep -m1 'matches no cell' $(GUIDE_CASE_DIR)/floorplan.log)"
+
+# A base DEF with one cell moved must be refused
+BASE_CASE     := tests/cases/base_def_moved_cell.tcl
+BASE_CASE_DIR := $(BASE_DIR)/case
+
+base-case: $(BASE_DEF)
+	@rm -rf $(BASE_CASE_DIR) && mkdir -p $(BASE_CASE_DIR)
+	@tclsh $(BASE_CASE) $(BASE_DEF) $(BASE_CASE_DIR)/$(notdir $(BASE_DEF))
+	@if $(call check_base,def,$(BASE_CASE_DIR)/$(notdir $(BASE_DEF))) 2> $(BASE_CASE_DIR)/check.err; then \
+	    echo "base-case: $(BASE_CASE) was accepted"; exit 1; \
+	fi
+	@grep -q "^check_base: .* differs from release" $(BASE_CASE_DIR)/check.err
+	@echo "base-case: refused as expected: $$(head -1 $(BASE_CASE_DIR)/check.err)"
 
 # check_layout DATABASE: macros legal and every supply pin on a connected grid
 check_layout = env CHECK_DB=$(1) $(call run_router,scripts/check_placed.tcl,$(1:.odb=.check.log)) \
@@ -330,16 +383,19 @@ floorplan-case: place
 	@grep -q "^FAIL macro orientation" $(PNR_DIR)/floorplan_case.log
 	@echo "floorplan-case: refused as expected: $$(grep -m1 '^FAIL' $(PNR_DIR)/floorplan_case.log)"
 
-# Equivalence of the placed netlist, scan chains stitched, with the RTL
+# Equivalence of the placed netlist, scan chains stitched, with the RTL it
+# was built from, which is the released one
 EQUIV_DIR := $(DESIGN_BUILD)/equivalence
 PLACED_NETLIST := $(PNR_DIR)/5_3_placed.v
+
+$(EQUIV_DIR)/inputs.sha $(EQUIV_DIR)/verdict: private RTL_FILES := $(BASE_RTL_FILES)
 
 $(EQUIV_DIR)/inputs.sha: FORCE $(PLACED_NETLIST) $(NETLIST)
 	$(call stamp,$(PLACED_NETLIST) $(NETLIST) $(DESIGN_JSON) $(RTL_FILES) $(EQUIV_JOB) \
 	             $(firstword $(LIB_SLOW)) $(SRAM_LIB_SLOW) scripts/drop_ports.tcl,$(EQUIV_VERSION))
 
 $(EQUIV_DIR)/verdict: $(EQUIV_DIR)/inputs.sha
-	@echo "equivalence: $(PLACED_NETLIST) against the RTL"
+	@echo "equivalence: $(PLACED_NETLIST) against the released RTL"
 	@rm -rf $(EQUIV_DIR)/in $@ && mkdir -p $(EQUIV_DIR)/in
 	@$(call write_reference,$(EQUIV_DIR)/in/ref.v,$(if $(filter rxbf,$(DESIGN)),$(DESIGN_LANES))) || { tail -20 $(EQUIV_DIR)/in/ref.v.log; exit 1; }
 	@tclsh scripts/drop_ports.tcl $(PLACED_NETLIST) $(EQUIV_DIR)/in/net.v $(DESIGN) scan_out
@@ -414,6 +470,7 @@ checks: kit-case own-checks check-cases check-views case-views
 	    && tail -1 $(PNR_DIR)/check_floorplan_final.log || { grep FAIL $(PNR_DIR)/check_floorplan_final.log; exit 1; }
 
 include scripts/checks.mk
+include scripts/gate_bench.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off and continuous integration
@@ -434,7 +491,7 @@ signoff: kit synth finish handoff
 # Each step runs even after a failure, and the last line counts them. A
 # step written DESIGN:TARGET runs for that design.
 TEST_STEPS := kit-case bench bench-lanes8 bench-random ci-flow floorplan-check floorplan-case spare-check-placed \
-              spare-case-placed equivalence early \
+              spare-case-placed equivalence early base base-case \
               rxbf8:bench rxbf8:ci-flow rxbf8:floorplan-check rxbf8:floorplan-case rxbf8:spare-check-placed \
               rxbf8:equivalence rxbf8:early guide-case
 
@@ -458,5 +515,5 @@ test:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf $(BUILD)/kit $(BUILD)/kit_case $(BUILD)/synth $(BUILD)/synth_lanes8 $(COUNT_DIR) $(SYNTH_DIR) $(PNR_DIR) \
-	       $(EQUIV_DIR) $(EARLY_DIR) $(HANDOFF_DIR) $(DESIGN_BUILD)/test
+	rm -rf $(BUILD)/kit $(BUILD)/kit_case $(BUILD)/synth $(BUILD)/synth_lanes8 $(COUNT_DIR) $(SYNTH_DIR) $(BASE_DIR) \
+	       $(PNR_DIR) $(EQUIV_DIR) $(EARLY_DIR) $(HANDOFF_DIR) $(DESIGN_BUILD)/test

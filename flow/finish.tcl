@@ -4,6 +4,14 @@
 
 source [file join [file dirname [info script]] stage.tcl]
 
+# A layout finished under another name, such as the base of a metal-only
+# change, keeps its reports in a folder of that name
+set finish_stage [setting_from_env FINISH_STAGE ${design_name}_final]
+if {$finish_stage ne "${design_name}_final"} {
+    set reports_dir $reports_dir/$finish_stage
+    file mkdir $reports_dir
+}
+
 open_stage $finish_input 1
 
 set block [ord::get_db_block]
@@ -72,15 +80,15 @@ puts $hold_line
 
 # The block is fed over its TopMetal1 straps, which are its supply pins
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $results_dir/${design_name}_final.spef
-read_spef $results_dir/${design_name}_final.spef
+write_spef $results_dir/$finish_stage.spef
+read_spef $results_dir/$finish_stage.spef
 
 foreach net [list $power_net $ground_net] {
     analyze_power_grid -net $net -corner typical -source_type FULL \
         -voltage_file $reports_dir/ir_$net.csv -error_file $reports_dir/ir_$net.err
 }
 
-save_stage ${design_name}_final
+save_stage $finish_stage
 
 # ----------------------------------------------------------------------------
 # Reports
