@@ -11,6 +11,19 @@ def   = "build/pnr/rxbf_final.def"
 gds   = "build/pnr/rxbf_final.gds"
 
 # ----------------------------------------------------------------------------
+# Metal-only change of release 1.2
+# ----------------------------------------------------------------------------
+
+# The final layout is the released one with spare cells rewired, so every
+# cell, its place, the tree, the pins and every shape from Via3 up stay as
+# they were
+[frozen]
+start  = "build/pnr/rxbf_base.def"
+keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+reason = "the error flag of STATUS bit 1 is made on spare cells of release 1.2, in Metal1 to Metal3 with Via1 and Via2"
+
+# ----------------------------------------------------------------------------
 # Corners on the approved cell views
 # ----------------------------------------------------------------------------
 
