@@ -13,7 +13,7 @@ PATCH_LIST   := eco/$(DESIGN)_patch.csv
 PATCH_SCRIPTS := eco/patch.tcl eco/wiring.py eco/route_branches.tcl eco/splice.tcl
 PATCH_BASE   := $(PNR_DIR)/$(DESIGN)_base.odb
 
-.PHONY: patch
+.PHONY: patch patch-paths
 
 PATCH_MERGE = --cut-def $(PNR_DIR)/9_2_cut.def --plan $(PNR_DIR)/9_2_plan.txt \
               --pins $(PNR_DIR)/9_1_connected_pins.txt --tech-lef $(TECH_LEF)
@@ -47,3 +47,21 @@ $(PNR_DIR)/9_patch.odb: $(PNR_DIR)/patch.sha
 	@test -s $@ || { echo "layout: the patch saved no $@"; exit 1; }
 
 patch: $(PNR_DIR)/9_patch.odb
+
+# Slack of the paths into the flag and from it to the read data, at every
+# corner and mode, for the record of the patch
+PATCH_PATHS_DIR := $(DESIGN_BUILD)/checks/patch_paths
+
+patch-paths: $(PNR_DIR)/$(DESIGN)_final.odb $(foreach corner,slow typical fast,$(PNR_DIR)/$(DESIGN)_final_$(corner).spef)
+	@mkdir -p $(PATCH_PATHS_DIR)
+	@failed=0; \
+	for corner in slow typical fast; do \
+	    for mode in func shift; do \
+	        sdc=$$([ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC)); \
+	        log=$(PATCH_PATHS_DIR)/$${corner}_$$mode.log; \
+	        env CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=$$sdc PATCH_LIST=$(PATCH_LIST) \
+	            $(call run_router,scripts/report_patch_paths.tcl,$$log) || failed=$$((failed + 1)); \
+	        grep -E '^(patch paths|FAIL)' $$log || { tail -3 $$log; failed=$$((failed + 1)); }; \
+	    done; \
+	done; \
+	[ $$failed -eq 0 ]
