@@ -346,7 +346,7 @@ Address         Name                   Type  Reset   Fields
 16'h0003        LINE_LATENCY           RWS   64      [7:0] L
 16'h0004        APERTURE_OFFSET        RWS   0       [4:0] A
 16'h0005        OUTPUT_SHIFT           RWS   0       [4:0] S
-16'h0008        STATUS                 RO    live    [0] line active, [1] table access pending
+16'h0008        STATUS                 RO    live    [0] line active, [1] error
 16'h0009        LINE_COUNT             RO    0       [15:0] lines started
 16'h000A        ABORT_COUNT            RO    0       [15:0] lines aborted
 16'h000B        VALID_ERROR_COUNT      RO    0       [15:0] missing and misplaced samples
@@ -372,8 +372,16 @@ CONFIG is answered by the ring side, so it reads 32'h0010_2004 at LANES = 4
 Writing CONTROL sets enable from bit 0. Writing 1 to bit 1 clears the five
 counters, and bit 1 reads 0. The shadow registers are read and written at any
 time and reach a line only in its cycle 0. STATUS bit 0 is 1 while a line is
-active. Because the node serves one request at a time, a read of STATUS always
-returns 0 in bit 1.
+active.
+
+STATUS bit 1 (error) is 1 while VALID_ERROR_COUNT or POSITION_ERROR_COUNT is
+nonzero, so software can watch both in one read. It is a register beside the
+counters, on ``clk`` and the core reset. It is set in a cycle in which either
+counter takes a nonzero increment and cleared by the counter clear and by a
+core reset. A clear in the same cycle as an increment wins, as it does for the
+counters. At every cycle, and so at every read served, bit 1 equals
+(VALID_ERROR_COUNT != 0) or (POSITION_ERROR_COUNT != 0). Up to release 1.2,
+bit 1 showed a pending table access and always read 0.
 
 7.3  Counters
 =============
@@ -492,7 +500,8 @@ Write of CONTROL.enable near a line start          A line start in a cycle after
                                                    value, and one before the request's last byte
                                                    is sampled follows the old value. In between,
                                                    whether it is taken is free
-Counter clear near counted events                  Which events near the clear are counted is free
+Counter clear near counted events                  Which events near the clear are counted is free.
+                                                   STATUS bit 1 follows the counters that result
 Counter read while it counts                       The count when the read is served
 Unmapped address while the core is in reset        Status 01 or 02, which one is free
 Table access while the core is in reset            Status 01, not executed, read data 0
