@@ -178,6 +178,54 @@ proc port_of {net} {
     return [[lindex [$net getBTerms] 0] getName]
 }
 
+proc plain {name} {
+    return [string map {\\ ""} $name]
+}
+
+# The patch list writes names as the netlist has them, without escapes
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc net_name {net} {
+    return [expr {$net eq "NULL" ? "" : [plain [$net getName]]}]
+}
+
+proc pin_name {iterm} {
+    return "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+# Whether a pin sits on a tie net of the given group
+proc on_own_tie {iterm group} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [driver_of $net]
+    return [expr {$driver ne "" && [[$driver getMaster] getName] eq $::spare_tie
+                  && [string match "spare_g${group}_tie*" [$driver getName]]}]
+}
+
+# Input pins on the net of an output pin
+proc loads_of {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    set loads {}
+    foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} {
+            lappend loads $other
+        }
+    }
+    return $loads
+}
+
+proc ports_on {iterm} {
+    set net [$iterm getNet]
+    return [expr {$net eq "NULL" ? {} : [lmap bterm [$net getBTerms] {$bterm getName}]}]
+}
+
 proc centre_of {inst} {
     set box [$inst getBBox]
     return [list [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]] \
@@ -300,14 +348,93 @@ if {[llength $centres] == 0 || [llength $logic] == 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Patch list
+# ----------------------------------------------------------------------------
+
+# The placed database is checked before the patch is applied, with
+# CHECK_PATCHED=0. There every listed pin must still be on its former net.
+set patch_file [setting_from_env PATCH_LIST $project_dir/eco/${design_name}_patch.csv]
+set patched    [expr {[setting_from_env CHECK_PATCHED 1] ne "0"}]
+
+set patch_rows {}
+set problems {}
+if {![file readable $patch_file]} {
+    lappend problems "no patch list at $patch_file"
+} else {
+    set file [open $patch_file]
+    set number 0
+    while {[gets $file line] >= 0} {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#" || [string match instance,* $line]} {
+            continue
+        }
+        set fields [split $line ,]
+        lassign $fields inst_name pin before after
+        if {[llength $fields] != 4 || $inst_name eq "" || $pin eq "" || $after eq ""} {
+            lappend problems "line $number unreadable: $line"
+        } elseif {[dict exists $patch_rows $inst_name/$pin]} {
+            lappend problems "line $number lists $inst_name/$pin again"
+        } else {
+            dict set patch_rows $inst_name/$pin [list $before $after]
+        }
+    }
+    close $file
+    if {[dict size $patch_rows] == 0} {
+        lappend problems "$patch_file lists no connection"
+    }
+}
+
+set used {}
+set matched 0
+dict for {key row} $patch_rows {
+    lassign $row before after
+    regexp {^(.+)/([^/]+)$} $key -> inst_name pin
+    set inst [$block findInst [db_name $inst_name]]
+    if {$inst eq "NULL"} {
+        lappend problems "no instance $inst_name"
+        continue
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        lappend problems "$inst_name has no pin $pin"
+        continue
+    }
+    if {$patched && [string match spare_* $inst_name]} {
+        dict set used $inst_name 1
+    }
+    set want [expr {$patched ? $after : $before}]
+    set have [net_name [$iterm getNet]]
+    if {$have ne $want} {
+        lappend problems [format "%s on %s, not on its %s net %s" $key [expr {$have eq "" ? "no net" : $have}] \
+            [expr {$patched ? "new" : "former"}] [expr {$want eq "" ? "(open)" : $want}]]
+        continue
+    }
+    incr matched
+}
+verdict "spare patch list" [expr {[llength $problems] == 0}] \
+    [format "%d of %d rows of %s %s; %s" $matched [dict size $patch_rows] $patch_file \
+        [expr {$patched ? "applied" : "not applied yet, as expected before the patch"}] [listed $problems]]
+
+# New net of a pin that the applied list rewires, or empty
+proc listed_net {iterm} {
+    set key [pin_name $iterm]
+    if {!$::patched || ![dict exists $::patch_rows $key]} {
+        return ""
+    }
+    return [lindex [dict get $::patch_rows $key] 1]
+}
+
+# ----------------------------------------------------------------------------
 # Ties
 # ----------------------------------------------------------------------------
 
 # Every input of a gate and the diode, and each flop's D, on a tie net of
-# its own group
+# its own group, except the pins that the list rewires
 set problems [expr {$any_spares ? "" : [list "no spare cells"]}]
 set tied 0
 set tied_data 0
+set rewired 0
 foreach inst [spares_of {gate diode flop}] {
     lassign [dict get $spares $inst] group role kind
     foreach iterm [$inst getITerms] {
@@ -316,6 +443,10 @@ foreach inst [spares_of {gate diode flop}] {
             continue
         }
         if {$kind eq "flop" && [$mterm getName] ne "D"} {
+            continue
+        }
+        if {[listed_net $iterm] ne ""} {
+            incr rewired
             continue
         }
         set pin "[$inst getName]/[$mterm getName]"
@@ -351,7 +482,7 @@ foreach inst [spares_of tie] {
             continue
         }
         incr loads
-        if {![string match "spare_g${group}_*" [[$iterm getInst] getName]]} {
+        if {![string match "spare_g${group}_*" [[$iterm getInst] getName]] && [listed_net $iterm] ne [net_name $net]} {
             lappend problems "[$net getName] reaches [[$iterm getInst] getName]"
         }
     }
@@ -364,22 +495,26 @@ foreach inst [spares_of tie] {
     set most_loads [expr {max($most_loads, $loads)}]
 }
 verdict "spare ties" [expr {[llength $problems] == 0}] \
-    [format "%d inputs on %d %s, D of %d flops tied low among them, at most %d loads a tie (limit %d); %s" \
-        $tied [llength [spares_of tie]] $spare_tie $tied_data $most_loads $spare_tie_fanout [listed $problems]]
+    [format "%d inputs on %d %s, D of %d flops tied low among them, %d rewired by the list, at most %d loads a tie (limit %d); %s" \
+        $tied [llength [spares_of tie]] $spare_tie $tied_data $rewired $most_loads $spare_tie_fanout [listed $problems]]
 
 # ----------------------------------------------------------------------------
 # Open outputs
 # ----------------------------------------------------------------------------
 
+# Outputs that the list connects are held to its loads under Use below
 set problems [expr {$any_spares ? "" : [list "no spare cells"]}]
 set open 0
+set connected 0
 foreach inst [spares_of gate] {
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} {
             continue
         }
         set net [$iterm getNet]
-        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        if {[listed_net $iterm] ne ""} {
+            incr connected
+        } elseif {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
             lappend problems "[$inst getName]/[[$iterm getMTerm] getName] on [$net getName]"
         } else {
             incr open
@@ -387,7 +522,68 @@ foreach inst [spares_of gate] {
     }
 }
 verdict "spare outputs" [expr {[llength $problems] == 0}] \
-    "$open gate outputs open; connected: [listed $problems]"
+    "$open gate outputs open, $connected connected by the list; otherwise connected: [listed $problems]"
+
+# ----------------------------------------------------------------------------
+# Use
+# ----------------------------------------------------------------------------
+
+# A pin of the scan path behind a flop's Q
+proc scan_load {iterm} {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    return [expr {$pin eq "SCD" || ($pin eq "A" && ([is_buffer $inst] || [string match "scan_out_gate_*" [$inst getName]]))}]
+}
+
+# Every spare input off its tie and every load on a spare output must have
+# a row in the list. A flop's Q keeps its scan path besides.
+set problems {}
+foreach inst [spares_of {gate diode flop}] {
+    lassign [dict get $spares $inst] group role kind
+    set name [plain [$inst getName]]
+    set changes {}
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        set pin [$mterm getName]
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        if {[$mterm getIoType] eq "INPUT"} {
+            if {($kind ne "flop" || $pin eq "D") && [listed_net $iterm] eq "" && ![on_own_tie $iterm $group]} {
+                set net [net_name [$iterm getNet]]
+                lappend changes "$pin on [expr {$net eq "" ? "no net" : $net}]"
+            }
+            continue
+        }
+        set scan_output [expr {$kind eq "flop" && $pin eq "Q"}]
+        set strangers {}
+        foreach load [loads_of $iterm] {
+            if {[listed_net $load] ne [net_name [$iterm getNet]] && !($scan_output && [scan_load $load])} {
+                lappend strangers [pin_name $load]
+            }
+        }
+        foreach port [ports_on $iterm] {
+            if {!($scan_output && [string match "$scan_out_port\\\[*" $port])} {
+                lappend strangers "port $port"
+            }
+        }
+        if {[llength $strangers] > 0} {
+            lappend changes "$pin driving [join $strangers {, }]"
+        }
+    }
+    if {[llength $changes] == 0} {
+        continue
+    }
+    if {[dict exists $used $name]} {
+        lappend problems "$name not as listed ([join $changes {, }])"
+    } else {
+        lappend problems "$name used but not in the patch list ([join $changes {, }])"
+    }
+}
+set used_names [lsort [dict keys $used]]
+verdict "spare use" [expr {[llength $problems] == 0}] \
+    [format "%d spares used by the list%s; %s" [llength $used_names] \
+        [expr {[llength $used_names] ? " ([join $used_names {, }])" : ""}] [listed $problems]]
 
 # ----------------------------------------------------------------------------
 # Fixing
@@ -511,6 +707,36 @@ foreach inst $flops {
 verdict "spare flop reset" [expr {[llength $problems] == 0}] \
     [format "%d of %d flops on the reset of their clock (%s for %s, %s for %s); %s" $on_reset [llength $flops] \
         $core_reset_unit $core_clock_port $ring_reset_unit $ring_clock_port [listed $problems]]
+
+# ----------------------------------------------------------------------------
+# Used flops
+# ----------------------------------------------------------------------------
+
+# A flop taken by the list must run on the core clock and reset, because
+# the registers it serves do
+set problems {}
+set reports {}
+set core_reset [dict get $reset_nets $core_clock_port]
+foreach inst $flops {
+    set name [plain [$inst getName]]
+    if {![dict exists $used $name]} {
+        continue
+    }
+    set port [expr {[dict exists $flop_clock $inst] ? [dict get $flop_clock $inst] : "no clock port"}]
+    lassign [trace_back [$inst findITerm RESET_B]] net inversions stop
+    set reset [net_name $net]
+    set core [expr {$core_reset ni {"" NULL} && $reset eq [net_name $core_reset] && $inversions % 2 == 0}]
+    lappend reports [format "%s clock %s from %s, reset %s%s" $name [net_name [[$inst findITerm CLK] getNet]] $port \
+        [expr {$reset eq "" ? "open" : $reset}] [expr {$core ? " of $core_reset_unit" : ""}]]
+    if {$port ne $core_clock_port} {
+        lappend problems "$name on $port, not $core_clock_port"
+    }
+    if {!$core} {
+        lappend problems "$name reset not from $core_reset_unit"
+    }
+}
+verdict "spare used flops" [expr {[llength $problems] == 0}] \
+    "[expr {[llength $reports] ? [join $reports {; }] : {no spare flop used}}]; [listed $problems]"
 
 # ----------------------------------------------------------------------------
 # Flop scan

@@ -10,7 +10,7 @@ CHECK_DB      := $(CHECK_RESULTS)/$(DESIGN)_final.odb
 CASE_DIR      := $(CHECK_DIR)/cases
 
 CHECK_STEPS := check-clocks check-hold check-tm2 check-scan check-xreset check-spares
-CASE_STEPS  := case-clocks case-hold case-tm2 case-scan case-xreset case-spares
+CASE_STEPS  := case-clocks case-hold case-tm2 case-scan case-xreset case-spares case-spares-unlisted
 
 .PHONY: own-checks check-cases $(CHECK_STEPS) $(CASE_STEPS) spare-check-placed spare-case-placed
 
@@ -210,11 +210,15 @@ case-xreset: $(CHECK_DB)
 # Spare cells
 # ----------------------------------------------------------------------------
 
-SPARE_LINES := '^(PASS|FAIL|check_spares|Error)'
+# The finished layout carries the patch list. The placed database comes
+# before it, so there the check expects every listed pin on its former net.
+SPARE_LINES   := '^(PASS|FAIL|check_spares|Error)'
+SPARE_PATCHED := PATCH_LIST=$(PATCH_LIST)
+SPARE_PLACED  := PATCH_LIST=$(PATCH_LIST) CHECK_PATCHED=0
 
 check-spares: $(CHECK_DB)
 	@mkdir -p $(CHECK_DIR)
-	@if $(call check_router,scripts/check_spares.tcl,$(CHECK_DIR)/spares.log); then status=0; else status=1; fi; \
+	@if $(call check_router,scripts/check_spares.tcl,$(CHECK_DIR)/spares.log,$(SPARE_PATCHED)); then status=0; else status=1; fi; \
 	grep -E $(SPARE_LINES) $(CHECK_DIR)/spares.log || tail -5 $(CHECK_DIR)/spares.log; \
 	[ $$status -eq 0 ]
 
@@ -222,21 +226,37 @@ SPARE_CASE := tests/cases/spares_group_removed.tcl
 
 case-spares: $(CHECK_DB)
 	@mkdir -p $(CASE_DIR)
-	@if $(call check_router,scripts/check_spares.tcl,$(CASE_DIR)/spares.log,CHECK_CASE=$(SPARE_CASE)); then \
+	@if $(call check_router,scripts/check_spares.tcl,$(CASE_DIR)/spares.log,CHECK_CASE=$(SPARE_CASE) $(SPARE_PATCHED)); then \
 	    echo "case-spares: $(SPARE_CASE) was accepted"; exit 1; \
 	fi
 	@grep -q '^FAIL spare groups' $(CASE_DIR)/spares.log
 	@echo "case-spares: refused as expected: $$(grep -m1 '^FAIL spare groups' $(CASE_DIR)/spares.log)"
 
+# The case names the spare that it rewired, and the check must name it too
+UNLISTED_CASE := tests/cases/spare_used_unlisted.tcl
+UNLISTED_LOG  := $(CASE_DIR)/spares_unlisted.log
+
+case-spares-unlisted: $(CHECK_DB)
+	@mkdir -p $(CASE_DIR)
+	@if $(call check_router,scripts/check_spares.tcl,$(UNLISTED_LOG),CHECK_CASE=$(UNLISTED_CASE) $(SPARE_PATCHED)); then \
+	    echo "case-spares-unlisted: $(UNLISTED_CASE) was accepted"; exit 1; \
+	fi
+	@spare=$$(sed -n 's|^case: \(spare_g[0-9]*_[a-z0-9_]*\)/.*|\1|p' $(UNLISTED_LOG)); \
+	if [ -z "$$spare" ]; then echo "case-spares-unlisted: the case rewired no spare"; tail -5 $(UNLISTED_LOG); exit 1; fi; \
+	grep -q "^FAIL spare use: .*$$spare used but not in the patch list" $(UNLISTED_LOG) \
+	    || { echo "case-spares-unlisted: no FAIL spare use naming $$spare"; grep -E $(SPARE_LINES) $(UNLISTED_LOG); exit 1; }
+	@grep '^case:' $(UNLISTED_LOG)
+	@echo "case-spares-unlisted: refused as expected: $$(grep -m1 '^FAIL spare use' $(UNLISTED_LOG))"
+
 # The same check and case on the placed database, as continuous integration
 # runs them. There is no clock tree yet, and each spare flop's clock pin is
 # on the port.
 spare-check-placed: $(PNR_DIR)/5_3_placed.odb
-	@env CHECK_DB=$< $(call run_router,scripts/check_spares.tcl,$(PNR_DIR)/check_spares_placed.log) \
+	@env CHECK_DB=$< $(SPARE_PLACED) $(call run_router,scripts/check_spares.tcl,$(PNR_DIR)/check_spares_placed.log) \
 	    && tail -1 $(PNR_DIR)/check_spares_placed.log || { grep -E '^(FAIL|Error)' $(PNR_DIR)/check_spares_placed.log; exit 1; }
 
 spare-case-placed: $(PNR_DIR)/5_3_placed.odb
-	@if env CHECK_DB=$< CHECK_CASE=$(SPARE_CASE) \
+	@if env CHECK_DB=$< CHECK_CASE=$(SPARE_CASE) $(SPARE_PLACED) \
 	        $(call run_router,scripts/check_spares.tcl,$(PNR_DIR)/case_spares_placed.log); then \
 	    echo "spare-case-placed: $(SPARE_CASE) was accepted"; exit 1; \
 	fi
