@@ -30,7 +30,7 @@ HANDOFF_FILES  := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef \
                   $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_pg.v \
                   $(HANDOFF_MODELS) $(HANDOFF_SPEFS) \
                   $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc \
-                  $(HANDOFF_DIR)/$(DESIGN)_spares.csv
+                  $(HANDOFF_DIR)/$(DESIGN)_spares.csv $(HANDOFF_DIR)/$(DESIGN)_masks.txt
 
 # ----------------------------------------------------------------------------
 # Views
@@ -108,6 +108,28 @@ $(HANDOFF_DIR)/$(DESIGN)_spares.csv: $(FINAL).odb scripts/write_spare_map.tcl
 	    || { tail -20 $(HANDOFF_WORK)/spares.log; exit 1; }
 	@test -s $@
 
+# Layers that the metal-only patch changed, from the streams before and after
+KLAYOUT_LAYERS := $(dir $(KLAYOUT_TECH))sg13g2.lyp
+
+$(HANDOFF_DIR)/$(DESIGN)_masks.txt: $(PNR_DIR)/$(DESIGN)_base.gds $(FINAL).gds scripts/compare_masks.py
+	@echo "handoff: changed masks"
+	@mkdir -p $(HANDOFF_WORK)
+	@klayout -zz -r scripts/compare_masks.py -rd base_gds=$(PNR_DIR)/$(DESIGN)_base.gds -rd final_gds=$(FINAL).gds \
+	    -rd top=$(DESIGN) -rd layer_file=$(KLAYOUT_LAYERS) -rd threads=$(THREADS) -rd report=$@ \
+	    > $(HANDOFF_WORK)/masks.log 2>&1 || { tail -20 $(HANDOFF_WORK)/masks.log; exit 1; }
+	@tail -1 $(HANDOFF_WORK)/masks.log
+
+# The patch area with the used spares and the new wires. The viewer runs
+# with -z, not -zz, because the title and names need its font database.
+.PHONY: patch-picture
+
+patch-picture: $(FINAL).def $(PATCH_LIST) scripts/patch_picture.py
+	@env QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/patch_picture.py -rd design=$(DESIGN) \
+	    -rd def_file=$(FINAL).def -rd lef_files="$(TECH_LEF) $(KIT_LEF) $(SRAM_LEF)" -rd tech_lef=$(TECH_LEF) \
+	    -rd wires=$(PNR_DIR)/9_4_wires.txt -rd patch_list=$(PATCH_LIST) -rd png_out=$(PNR_DIR)/$(DESIGN)_patch.png \
+	    > $(PNR_DIR)/patch_picture.log 2>&1 || { tail -20 $(PNR_DIR)/patch_picture.log; exit 1; }
+	@tail -1 $(PNR_DIR)/patch_picture.log
+
 # ----------------------------------------------------------------------------
 # Committed views
 # ----------------------------------------------------------------------------
@@ -115,7 +137,7 @@ $(HANDOFF_DIR)/$(DESIGN)_spares.csv: $(FINAL).odb scripts/write_spare_map.tcl
 # The abstract, the models and the spare map are kept in the repository, and
 # the sign-off compares the abstract and models with the ones just built.
 # This target renews them.
-VIEW_FILES := $(DESIGN).lef $(notdir $(HANDOFF_MODELS)) $(DESIGN)_spares.csv
+VIEW_FILES := $(DESIGN).lef $(notdir $(HANDOFF_MODELS)) $(DESIGN)_spares.csv $(DESIGN)_masks.txt
 
 views: $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES))
 	@mkdir -p $(VIEWS_DIR)
