@@ -169,3 +169,9 @@ built     = "build/handoff/rxbf_*.lib"
 [[rebuilt]]
 committed = "views/rxbf_spares.csv"
 built     = "build/handoff/rxbf_spares.csv"
+
+# The committed list of changed masks equals the one that make handoff
+# writes from the base and final streams
+[[rebuilt]]
+committed = "views/rxbf_masks.txt"
+built     = "build/handoff/rxbf_masks.txt"

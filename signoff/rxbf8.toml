@@ -169,3 +169,9 @@ built     = "build/rxbf8/handoff/rxbf8_*.lib"
 [[rebuilt]]
 committed = "views/rxbf8_spares.csv"
 built     = "build/rxbf8/handoff/rxbf8_spares.csv"
+
+# The committed list of changed masks equals the one that make handoff
+# writes from the base and final streams
+[[rebuilt]]
+committed = "views/rxbf8_masks.txt"
+built     = "build/rxbf8/handoff/rxbf8_masks.txt"
