@@ -60,3 +60,35 @@ bench-flag:
 	$(call simulate,$(FLAG_DIR)/files.f,$(BENCH_TOP),$(FLAG_DIR)/simulation.log); \
 	seconds=$$(( $$(date +%s) - start )); \
 	$(call bench_verdict,$(FLAG_DIR),bench-flag,test=$(GATE_TEST) on the RTL)
+
+# ----------------------------------------------------------------------------
+# Hand-made faults of the error flag
+# ----------------------------------------------------------------------------
+
+# The sign-off's mutant draw takes no mutant in the flag's few lines, so each
+# fault of tests/mutants/flag_mutants.py runs the errorflag test on the RTL
+# and must be caught
+FLAG_MUTANT_DIR := $(DESIGN_BUILD)/flag_mutants
+FLAG_MUTANTS    := tests/mutants/flag_mutants.py
+
+.PHONY: flag-mutants
+
+flag-mutants:
+	@rm -rf $(FLAG_MUTANT_DIR) && mkdir -p $(FLAG_MUTANT_DIR)
+	@survived=0; total=0; \
+	for fault in $$(python3 $(FLAG_MUTANTS) list); do \
+	    total=$$((total + 1)); dir=$(FLAG_MUTANT_DIR)/$$fault; mkdir -p $$dir; \
+	    python3 $(FLAG_MUTANTS) $$fault rtl/rxbf_regs.v $$dir/rxbf_regs.v || exit 1; \
+	    $(call bench_plan,$$dir); \
+	    printf '%s\n' $(abspath $(BENCH_MODELS)) $$(for file in $(abspath $(RTL_FILES)); do \
+	        [ "$$(basename $$file)" = rxbf_regs.v ] && echo $$(realpath $$dir/rxbf_regs.v) || echo $$file; done) \
+	        $$(realpath $$dir/plan.v) $(abspath $(BENCH_TB)) +test=$(GATE_TEST) +period_ns=$(BENCH_PERIOD) > $$dir/files.f; \
+	    $(call simulate,$$dir/files.f,$(BENCH_TOP),$$dir/simulation.log); \
+	    if [ $$status -eq 0 ] && [ "$$(tail -1 $$dir/simulation.log)" = "BENCH PASS" ]; then \
+	        survived=$$((survived + 1)); echo "SURVIVED $$fault"; \
+	    else \
+	        echo "killed   $$fault: $$(grep -m1 -E '^(ERROR|BENCH FAIL)' $$dir/simulation.log || tail -1 $$dir/simulation.log)"; \
+	    fi; \
+	done; \
+	echo "flag-mutants: $$((total - survived)) of $$total killed by test=$(GATE_TEST)"; \
+	[ $$survived -eq 0 ]
