@@ -491,7 +491,8 @@ signoff: kit synth finish handoff
 # Each step runs even after a failure, and the last line counts them. A
 # step written DESIGN:TARGET runs for that design.
 TEST_STEPS := kit-case bench bench-lanes8 bench-random flag-mutants ci-flow floorplan-check floorplan-case spare-check-placed \
-              spare-case-placed equivalence early base base-case bench-flag check-spares case-spares-unlisted \
+              spare-case-placed equivalence early base base-case bench-flag flag-base-case check-spares case-spares-unlisted \
+              gate-final gate-base-case \
               rxbf8:bench rxbf8:ci-flow rxbf8:floorplan-check rxbf8:floorplan-case rxbf8:spare-check-placed \
               rxbf8:equivalence rxbf8:early guide-case
 

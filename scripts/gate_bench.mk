@@ -92,3 +92,38 @@ flag-mutants:
 	done; \
 	echo "flag-mutants: $$((total - survived)) of $$total killed by test=$(GATE_TEST)"; \
 	[ $$survived -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Cases on release 1.2
+# ----------------------------------------------------------------------------
+
+# The errorflag test must fail on the released registers unit, whose STATUS
+# bit 1 always reads 0, and on the base netlist
+BASE_FLAG_DIR := $(DESIGN_BUILD)/bench_flag_base
+
+.PHONY: flag-base-case gate-base-case
+
+flag-base-case:
+	@rm -rf $(BASE_FLAG_DIR) && mkdir -p $(BASE_FLAG_DIR)
+	@$(call bench_plan,$(BASE_FLAG_DIR))
+	@printf '%s\n' $(abspath $(BASE_FLAG_DIR)/plan.v $(BENCH_MODELS) $(BASE_RTL_FILES) $(BENCH_TB)) \
+	    +test=$(GATE_TEST) +period_ns=$(BENCH_PERIOD) > $(BASE_FLAG_DIR)/files.f
+	@$(call simulate,$(BASE_FLAG_DIR)/files.f,$(BENCH_TOP),$(BASE_FLAG_DIR)/simulation.log); \
+	if [ $$status -eq 0 ] && [ "$$(tail -1 $(BASE_FLAG_DIR)/simulation.log)" = "BENCH PASS" ]; then \
+	    echo "flag-base-case: test=$(GATE_TEST) passed on the released registers unit"; exit 1; \
+	fi; \
+	echo "flag-base-case: failed as expected on the released registers unit: $$(grep -m1 '^ERROR' $(BASE_FLAG_DIR)/simulation.log)"; \
+	echo "flag-base-case: $$(grep -m1 'BENCH FAIL' $(BASE_FLAG_DIR)/simulation.log)"
+
+gate-base-case: $(PNR_DIR)/$(DESIGN)_base.v
+	@if $(MAKE) --no-print-directory bench-gate GATE_NETLIST=$< > $(DESIGN_BUILD)/gate_base_case.log 2>&1; then \
+	    echo "gate-base-case: test=$(GATE_TEST) passed on $<"; exit 1; \
+	fi
+	@grep -q "^bench-gate: FAIL" $(DESIGN_BUILD)/gate_base_case.log
+	@echo "gate-base-case: failed as expected: $$(grep -m1 '^ERROR' $(DESIGN_BUILD)/gate_base_case.log)"
+
+# The errorflag test on the patched final netlist, built first if need be
+.PHONY: gate-final
+
+gate-final: $(PNR_DIR)/$(DESIGN)_final.v
+	@$(MAKE) --no-print-directory bench-gate GATE_NETLIST=$<
