@@ -410,6 +410,8 @@ Column         Content
 ``group``      Group number, without leading zeros
 ``clock``      Clock port of a spare flop (``clk`` or ``ring_clk``), empty for
                other cells
+``used``       ``yes`` for a spare that a metal-only change has taken, from the
+               design's patch list, empty otherwise
 =============  ==============================================================
 
 The spare flops are scan flops and take part in test like every other flop.
@@ -426,9 +428,37 @@ A metal-only fix may use the spares as follows:
 * A gate is used by moving the inputs that the fix needs off their tie onto
   the fix's nets and connecting its output to the fix's net. Its other inputs
   stay on the tie.
-* A flop is used by rewiring D and Q only. D moves from its tie to the fix's
-  logic and Q gains the fix's loads, while its clock, reset, scan enable and
-  chain link stay.
+* A flop is used by rewiring D and its outputs only. D moves from its tie to
+  the fix's logic and Q (or the open Q_N) gains the fix's loads, while its
+  clock, reset, scan enable and chain link stay.
 * The diode can be connected to a net of the fix that breaks an antenna rule.
 * No cell is added, resized or moved, so the layout below Metal1 does not
   change. The ECO's frozen check holds the base layers with no exception.
+
+-------------------------------------------------------------------------------
+12  Release 1.3
+-------------------------------------------------------------------------------
+
+Release 1.3 gives STATUS bit 1 the error flag (Interface, section 7.2) and is
+made on the masks of release 1.2 by rewiring spare cells (Specification,
+section 14). The outline, pins, abstract, clock tree, scan chains, supply
+grid and every cell with its place are those of release 1.2. Only Metal1,
+Via1, Metal2, Via2 and Metal3 change, as ``rxbf_masks.txt`` and
+``rxbf8_masks.txt`` list from a comparison of the two streams layer by
+layer, so a chip that has taken release 1.2 takes 1.3 by those five masks.
+The timing models are renewed and differ from those of release 1.2 in the
+fifth decimal of a few arcs. The spare maps mark the used cells, which are
+given in the following table.
+
+=======  ================================================================  =====
+Design   Used spares                                                       Count
+=======  ================================================================  =====
+rxbf     ``spare_g077_flop0``, ``nand2_0``, ``nor2_0`` to ``nor2_3``       6
+rxbf8    ``spare_g095_flop0``, ``nand2_3``, ``nor2_0`` to ``nor2_2``,      7
+         ``a21oi_0``, and ``spare_g096_inv_0``
+=======  ================================================================  =====
+
+The flag's flop is a spare on ``clk`` with the core reset, in the chain of
+its group, so the chain lengths of section 9 are unchanged. Software that
+polled VALID_ERROR_COUNT and POSITION_ERROR_COUNT may read STATUS instead;
+bit 1 was 0 in earlier releases.

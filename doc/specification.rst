@@ -950,3 +950,130 @@ clock. The sample inputs take about 1.3%. Scan adds about 16 um2 to each flop
 repairs add about 15%, which the 52% starting utilization allows for. These
 figures are estimates made before layout. Run R17 measured 3.96% of hold
 buffers after routing, and the routed runs keep the measured figures.
+
+-------------------------------------------------------------------------------
+14  Metal-only change of release 1.3
+-------------------------------------------------------------------------------
+
+Release 1.3 gives STATUS bit 1 the error flag of the Interface (section 7.2)
+in place of the table's busy signal, which always read 0. It is the first
+change of the RTL after its freeze, and its reason is the change request for
+that flag: software polls both error counters in one read. The change is made
+in rxbf and rxbf8 on the masks of release 1.2 by rewiring spare cells only.
+The changed RTL is the reference. It is synthesized for equivalence and the
+testbench and is never laid out.
+
+14.1  Reference
+===============
+
+The registers unit gains one register beside the counters, on ``clk`` and
+the core reset. Its next state is
+
+  error_next = not clear and (error or valid increment or position increment /= 0)
+
+where clear is the counter clear of CONTROL bit 1. The STATUS read multiplexer
+takes the register in place of the busy signal, which stays a port of the
+unit and is read no more. Both designs take the change, since they share the
+RTL.
+
+14.2  Base
+==========
+
+The change starts from each design's routed database of release 1.2. That
+database is rebuilt from files that the change does not touch: the design's
+RTL list with the registers unit of release 1.2, which is kept apart from the
+design's RTL. The build holds the base to release 1.2 by the SHA-256 sums of
+its synthesized netlist and its final DEF, taken from a clean build of commit
+3ac82c1, and stops on a difference. The GDS holds its write time and is
+compared layer by layer instead. The base check refuses a DEF with one cell
+moved by 0.48 um.
+
+14.3  Patch
+===========
+
+A committed list for each design gives every rewired pin as instance, pin,
+net before and net after, and the patch stage applies exactly that list. No
+cell is added, removed, resized or moved, no legalization or repair runs, and
+the used spares keep their names. The stage lifts ``dont_touch`` on the used
+cells and the tie nets that it edits, rewires them and sets it again. The
+groups were chosen near the registers unit among those whose flops are on
+``clk`` with the core reset, so never the ring group, and whose gates leave
+no other spare input without its tie when their ties are cut.
+
+The mapping of each design is given in the following table. At four lanes the
+position increment never exceeds four, so its bit 3 never rises and rxbf
+takes four increment bits. rxbf8 takes five.
+
+=======================  ==========================================  ==========================================
+Net                      rxbf (group 77)                             rxbf8 (groups 95 and 96)
+=======================  ==========================================  ==========================================
+``error_none_a``         NOR2 of the valid increment and position    Same
+                         bit 0 (``nor2_0``)
+``error_none_b``         NOR2 of position bits 1 and 2 (``nor2_1``)  Same
+``error_increment``      NAND2 of the two (``nand2_0``)              Same (``nand2_3``)
+``error_hold_n``         NOR2 of the flag and ``error_increment``    Same
+                         (``nor2_2``)
+``error_position3_n``    --                                          Inverse of position bit 3 (group 96
+                                                                     ``inv_0``)
+``error_next``           NOR2 of the clear and ``error_hold_n``      A21OI of ``error_hold_n`` and
+                         (``nor2_3``)                                ``error_position3_n``, with the clear
+                                                                     (``a21oi_0``)
+Flag                     ``flop0``, D from ``error_next``            ``flop0``, D from ``error_next``
+Read multiplexer         ``_035466_`` B1 from the busy signal to     ``_043678_`` B1 likewise
+                         the flag's Q
+=======================  ==========================================  ==========================================
+
+In rxbf8, bit 3 runs on Metal5 past group 95 and comes down only at its
+loads, so it is taken there by an inverter of group 96, east of the loads. The
+flag's clock, reset, scan enable and chain link are those of the spare flop,
+so the chains and the tree do not change. rxbf uses 6 of its 4,656 spare cells and rxbf8 7 of its 5,304, and
+every other spare keeps its ties and open outputs.
+
+14.4  Masks
+===========
+
+Every base shape of every net stays on Via3 and the layers above it. A
+removed connection is cut beside its pin: the Via1 or Metal1 on the pin is
+removed, Metal1 and Metal2 wire on or over the pin is clipped back by 0.3 and
+0.36 um, and wire on Metal1 to Metal3 with Via1 and Via2 that led only to the
+removed pin comes off, leaf by leaf, so that none is left open or under its
+minimum area. A leaf that holds a Via3 stays. A new connection is a new branch
+on Metal1 to Metal3 with Via1 and Via2, from the new pin to its net's own
+wiring or a pin on it. The branches are routed in a session that holds every
+other wire as fixed metal, and are spliced into the patched database. Nets
+whose base wire reaches above Metal3 are branched first, with the upper
+layers in the router's session and the nets held to the branch layers, and
+the rest after them with the router held to Metal3.
+
+The stage's own check compares the patched DEF with the base: everything
+outside the nets is equal, every net outside the list is unchanged, and the
+touched nets differ only on Metal1 to Metal3, Via1 and Via2. The hand-off
+lists the changed masks from a layer-by-layer comparison of the two GDS files.
+
+14.5  Timing of the new paths
+=============================
+
+The new paths start at the registered increments and the counter clear and
+end at the flag, and start at the flag and pass the read multiplexer to the
+reply register. Their worst slacks over both modes are given in the following
+table (make patch-paths on the layouts of runs R40 and R41). No hold buffer
+was needed.
+
+=========  ======================  ======================  ======================  ======================
+Corner     rxbf into the flag      rxbf flag to read data  rxbf8 into the flag     rxbf8 flag to read data
+           setup / hold (ns)       setup / hold (ns)       setup / hold (ns)       setup / hold (ns)
+=========  ======================  ======================  ======================  ======================
+slow       +3.797 / +0.749         +4.891 / +1.408         +3.245 / +0.963         +4.836 / +1.573
+typical    +5.104 / +0.439         +5.789 / +0.835         +4.820 / +0.558         +5.732 / +0.933
+fast       +5.830 / +0.262         +6.290 / +0.510         +5.680 / +0.331         +6.247 / +0.568
+=========  ======================  ======================  ======================  ======================
+
+14.6  Sign-off
+==============
+
+Each configuration holds the final layout to its base with the frozen check:
+ports, clock tree, placement, base layers, pins, pin order and outline, and
+every shape on Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1, with no
+exception. Equivalence compares the patched netlist with the synthesis of the
+changed RTL, and the RTL check with the changed RTL. Every other target is as
+for release 1.2.
