@@ -114,8 +114,10 @@ if {![regexp {Found (\d+) unannotated drivers} $report -> listed]
     give_up "annotation" "cannot read the parasitic annotation report $annotation"
 }
 
-# An output left open, as on the spare gates, has no wire to annotate. Every
-# other driver in the list counts, and so does a name that cannot be found.
+# An output left open, as on the spare gates, has no wire to annotate, and
+# neither has a driver whose net has no load left, as a spare tie whose
+# inputs a metal-only change took. Every other driver in the list counts,
+# and so does a name that cannot be found.
 set unannotated 0
 set open_outputs 0
 set section ""
@@ -128,7 +130,12 @@ foreach line [split $report \n] {
         continue
     }
     set iterm [[ord::get_db_block] findITerm $name]
-    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+    set loads -1
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+    if {$iterm ne "NULL" && ([$iterm getNet] eq "NULL" || $loads == 0)} {
         incr open_outputs
     } else {
         incr unannotated
