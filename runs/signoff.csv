@@ -9,15 +9,15 @@ rxbf,core_area_um2,3.42055e+06
 rxbf,die_area_um2,3.50058e+06
 rxbf,excepted_endpoints,34656
 rxbf,exceptions,19
-rxbf,hold_slack_ns,0.062782
+rxbf,hold_slack_ns,0.062775
 rxbf,max_delays_ns,27.35
 rxbf,msps_per_lane,4.25728
 rxbf,period_ns,7.35
-rxbf,power_mw,54.2175
-rxbf,setup_slack_ns,0.83209
-rxbf,synth_cells,45590
-rxbf,timed_endpoints,84133
-rxbf,wire_length_um,4.19064e+06
+rxbf,power_mw,54.1014
+rxbf,setup_slack_ns,0.832089
+rxbf,synth_cells,45577
+rxbf,timed_endpoints,84135
+rxbf,wire_length_um,4.19132e+06
 rxbf8,bench_beam_cycles,16372
 rxbf8,bench_beam_samples,4096
 rxbf8,bench_lanes,8
@@ -32,8 +32,8 @@ rxbf8,hold_slack_ns,0.073891
 rxbf8,max_delays_ns,27.35
 rxbf8,msps_per_lane,4.25312
 rxbf8,period_ns,7.35
-rxbf8,power_mw,66.4246
+rxbf8,power_mw,66.2657
 rxbf8,setup_slack_ns,0.702817
-rxbf8,synth_cells,58714
-rxbf8,timed_endpoints,94101
-rxbf8,wire_length_um,4.84266e+06
+rxbf8,synth_cells,58510
+rxbf8,timed_endpoints,94103
+rxbf8,wire_length_um,4.84344e+06
