@@ -291,8 +291,8 @@ findings are listed in the following table.
 |      | to 145 um from a spare flop.                   |          |                                        |                                |
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
 | F3   | A used spare keeps its cell and place, so the  | Serious  | The ECO keeps base_layers with no      | The frozen check of the ECO's  |
-|      | frozen check needs no exception for it. With   |          | exception, and its script rewires      | sign-off. Not yet run, since   |
-|      | an exception for the spare cells, a repair     |          | only, with no resizing, buffering or   | the ECO is the next job.       |
+|      | frozen check needs no exception for it. With   |          | exception, and its script rewires      | sign-off, run with release 1.3 |
+|      | an exception for the spare cells, a repair     |          | only, with no resizing, buffering or   | (section 5).                   |
 |      | step in the ECO that upsized a used spare      |          | legalization.                          |                                |
 |      | would pass a change that needs new base masks. |          |                                        |                                |
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
@@ -312,7 +312,7 @@ findings are listed in the following table.
 
 The covering checks are given in the following table, with their results on
 the layouts of release 1.2 (runs R34 and R35, and the whole runs named in the
-README). The frozen check runs with the ECO, which is the next job.
+README). The frozen check ran with the ECO of release 1.3.
 
 ==============================================  ========  ===================================
 Check                                           Findings  Result
@@ -323,5 +323,75 @@ Spare check, group count and reach              F2, F4    194 and 221 groups, fa
                                                           91.8 and 89.4 um
 Spare check, clock, reset and chain of flops    F1, F5    passed, 2 flops on ring_clk in
                                                           chain 8 in each design
-Frozen check of the ECO's sign-off              F3        not yet run, next job
+Frozen check of the ECO's sign-off              F3        passed in release 1.3 (section 5)
+==============================================  ========  ===================================
+
+-------------------------------------------------------------------------------
+5  Metal-only change for release 1.3
+-------------------------------------------------------------------------------
+
+Release 1.3 makes STATUS bit 1 the error flag on the masks of release 1.2 by
+rewiring spare cells (Specification, section 14). Findings G1 to G5 came from
+a review of the plan for that change, made from the requirements, the
+released registers, ring, tables and line sequencer RTL, the register map, the
+spare cell flow and check, the sign-off configuration, the Makefile's
+synthesis and GDS rules, and the sign-off command's notes on the frozen check
+and on ECOs. The flag's definition was found to agree with the counters'
+reset, clear priority and saturation. The findings are listed in the
+following table.
+
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Item | Failing case                                   | Severity | Fix                                    | Covered by                     |
++======+================================================+==========+========================================+================================+
+| G1   | The final GDS holds its write time, so two     | Serious  | The base is held by the sums of its    | The base check, which passes   |
+|      | clean builds of release 1.2 give different     |          | synthesized netlist and final DEF from | on a clean rebuild of both     |
+|      | sums and a base check on the GDS would stop    |          | a clean build of 3ac82c1, and the GDS  | designs and refuses a DEF with |
+|      | every build.                                   |          | files are compared layer by layer.     | one cell moved (base-case).    |
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+| G2   | Both design descriptions list the shared RTL,  | Serious  | The base is synthesized from the       | The base check in each build,  |
+|      | so an edited registers unit gives a base       |          | design's list with the registers unit  | the fresh-clone runs included. |
+|      | netlist that carries the flag and is no longer |          | of release 1.2, kept apart; the RTL,   |                                |
+|      | release 1.2.                                   |          | model and testbench move on.           |                                |
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+| G3   | The spare group nearest the registers unit in  | Serious  | The flag takes a spare flop on clk     | The crossings and equivalence  |
+|      | rxbf (g086) is on ring_clk with the ring       |          | with the core reset, never one of the  | checks, and the spare check's  |
+|      | reset. A flag there would sample clk signals   |          | ring group (g077 in rxbf, g095 in      | clock and reset of each used   |
+|      | without a synchronizer and be cleared by the   |          | rxbf8).                                | flop.                          |
+|      | wrong reset.                                   |          |                                        |                                |
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+| G4   | The busy, increment and clear nets run far,    | Serious  | Every base shape stays on Via3 and     | The frozen check with the      |
+|      | some on Metal4 and Metal5. Rerouting them      |          | above. Cuts are made beside the pins,  | held layers, the patch stage's |
+|      | would remove base shapes there, and the usual  |          | branches run on Metal1 to Metal3 from  | own check, DRC and LVS.        |
+|      | ECO round lets the router move neighbours.     |          | the pin to the net's wiring, and only  |                                |
+|      |                                                |          | the branches are routed, with every    |                                |
+|      |                                                |          | other wire held.                       |                                |
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+| G5   | The spare gates, ties and tie nets carry       | Minor    | The patch stage lifts dont_touch on    | The spare check on the patched |
+|      | dont_touch, which refuses a new connection,    |          | the used cells and edited tie nets,    | database, and its case with a  |
+|      | and the spare check fails any spare without    |          | rewires and sets it again.             | used spare left out of the     |
+|      | it.                                            |          |                                        | list.                          |
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+
+The covering checks are given in the following table, with their results
+in the whole sign-off runs of release 1.3 made from fresh clones (R42 for
+rxbf, R43 for rxbf8) unless another run is named.
+
+==============================================  ========  ===================================
+Check                                           Findings  Result
+==============================================  ========  ===================================
+Base check, netlist and final DEF sums          G1, G2    equal on both designs in R42 and
+                                                          R43 and in the main builds
+Base check's case, one cell moved in the DEF    G1        refused (make base-case)
+Crossings                                       G3        11 of 11 items passed on both
+Equivalence to the changed RTL's synthesis      G3        6 of 6 items passed on both
+Spare check, clock and reset of used flops      G3, G5    spare_g077_flop0 and
+                                                          spare_g095_flop0 on clk with the
+                                                          core reset; 11 of 11 on both
+Frozen check with the held layers               G4        13 of 13 items passed on both,
+                                                          no cell added, removed, resized
+                                                          or moved
+Patch stage's own check                         G4        passed: only Metal1 to Metal3,
+                                                          Via1 and Via2 change
+DRC and LVS                                     G4        clean on both
+Spare check's case, a used spare not listed     G5        refused on both designs
 ==============================================  ========  ===================================

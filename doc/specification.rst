@@ -79,11 +79,16 @@ rxbf8, the frozen RTL at LANES = 8, has the size given in the following table.
 ===========================================================  ===============
 Item                                                         rxbf8
 ===========================================================  ===============
-Cells of the synthesized netlist, the ten macros included    58,724
+Cells of the synthesized netlist, the ten macros aside       58,714
 Area of the synthesized cells and the macros                 1,978,035 um2
 Cells in the sign-off's size check, buffers and ties aside   56,190
 Registers                                                    17,954
 ===========================================================  ===============
+
+Cell counts of a synthesized netlist leave the ten macros aside throughout,
+as the sign-off's record does. The synthesis of the RTL with the error flag
+of release 1.3 gives 45,577 cells for rxbf and 58,510 for rxbf8, and the
+layouts keep the netlists of release 1.2 (section 14).
 
 -------------------------------------------------------------------------------
 3  Units and data flow

@@ -58,6 +58,13 @@ R36    51a949a     signoff    +0.832    0.000     +0.063    1         0    2,259
 R37    8bbe76c     signoff    +0.703    0.000     +0.074    1         0    2,520,549   spares.rst
 R38    51a949a     release    +0.832    0.000     +0.063    1         0    2,259,274   spares.rst
 R39    8bbe76c     release    +0.703    0.000     +0.074    1         0    2,520,549   spares.rst
+R40    ed555de     patch      +0.843    0.000     +0.075    1         0    2,259,274   patch.rst
+R41    ed555de     patch      +0.738    0.000     +0.081    1         0    2,520,549   patch.rst
+R42    ed555de     signoff    +0.832    0.000     +0.063    1         0    2,259,274   patch.rst
+R43    ed555de     signoff    +0.703    0.000     +0.074    1         0    2,520,549   patch.rst
+R44    ed555de     release    R44WNS    0.000     R44HOLD   1         0    2,259,274   patch.rst
+R45    ed555de     release    R45WNS    0.000     R45HOLD   1         0    2,520,549   patch.rst
+R46    ed555de     signoff    R46WNS    0.000     R46HOLD   1         0    2,520,549   patch.rst
 =====  ==========  =========  ========  ========  ========  ========  ===  ==========  ========================
 
 Hold in brackets is before the clock tree, with ideal clocks, and is not
@@ -95,8 +102,12 @@ own: ``closure.rst`` (the findings settled and their runs), ``mutants.rst``
 (the new bench runs and mutant scores), ``clock_tree.rst`` (the clock tree
 on each corner's parasitics) and ``views.rst`` (the hand-off views and their
 check). ``release.rst`` records R23 to R26 and release 1.0, ``rxbf8.rst`` R27 to
-R31, the derivative rxbf8 and release 1.1, and ``spares.rst`` R32 to R39, the
-spare cells and release 1.2. The routed layouts of release 1.2 are shown in
+R31, the derivative rxbf8 and release 1.1, ``spares.rst`` R32 to R39, the
+spare cells and release 1.2, and ``patch.rst`` R40 to R46, the error flag as
+a metal-only patch and release 1.3. R40 to R46 lay out the released netlists
+of release 1.2 and patch them to the function of the RTL of ed555de, the
+commit that the table gives; R40 and R41 are rxbf and rxbf8 in the main
+build, with the flow's own final timing. The routed layouts of release 1.2 are shown in
 ``rxbf_final.png`` and ``rxbf8_final.png``, and their spare groups in
 ``rxbf_spares.png`` and ``rxbf8_spares.png``. ``rxbf_placed.png`` above is
 R22's, without spares.

@@ -113,7 +113,7 @@ static drop, worst rail (VSS)              0.058% (0.70 mV)
 power, workload at typical                 62.1 mW
 throughput per lane                        4.2531 MS/s
 die area                                   3,892,449 um2
-cells, size check / synthesized            56,190 / 58,724
+cells, size check / synth., macros aside   56,190 / 58,714
 mutants caught, all / control              26/30, 20/20
 line / branch coverage                     99.75 / 99.46%
 =========================================  ====================

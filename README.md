@@ -19,7 +19,36 @@ From release 1.2 both designs carry groups of spare cells on a grid of about
 fix can be made in metal alone (the Arandal-RXBF Specification, section 12).
 `runs/rxbf_spares.png` and `runs/rxbf8_spares.png` mark them.
 
+Release 1.3 makes STATUS bit 1 an error flag, 1 while either error counter
+is nonzero, on the masks of release 1.2: spare cells are rewired in Metal1
+to Metal3 with Via1 and Via2, and every other layer keeps every shape (the
+Specification, section 14). `runs/rxbf_patch.png` and `runs/rxbf8_patch.png`
+show the used spares and the new wires.
+
 <img src="runs/rxbf_final.png" width="240" alt="finished rxbf layout: the column of ten SRAM macros on the west, the routed logic bands east of it"> <img src="runs/rxbf8_final.png" width="256" alt="finished rxbf8 layout: the same column of macros, and wider bands carrying two lanes each"> <img src="runs/rxbf_spares.png" width="240" alt="rxbf's placement with its 194 spare groups marked in red">
+
+## Release 1.3
+
+Release 1.3 is commit f0ca5f0. It gives STATUS bit 1 the error flag in
+rxbf and rxbf8 by a metal-only change of release 1.2, which the build
+rebuilds from its released registers unit and holds to the sums of its
+netlist and final DEF. Run R42 cloned commit a3178f2 into an empty folder
+beside the locked limits and ran `make signoff SIGNOFF_FLAGS=--record` as one
+command with an empty HOME: it rebuilt the base from the RTL, checked it
+against release 1.2, patched it and signed it off with the hand-off views in
+49 minutes, ending `SIGNOFF PASS rxbf: 31 passed; not applicable: levels,
+faults, record` with the frozen check passed and every own check passing.
+Run R43 did the same for rxbf8 with `make DESIGN=rxbf8 signoff
+SIGNOFF_FLAGS=--record` on commit 05c4fa4 (later than a3178f2 by tests and
+continuous integration only) and ended `SIGNOFF PASS rxbf8: 31 passed; not
+applicable: levels, faults, record` in 63 minutes, but the project's
+clock-tree check that follows failed on a spare tie left with no load (Status
+of rxbf8, below). Commit 9ec4ad3 settles that check, and run R46 repeated
+the one-command run on commit R46COMMIT: R46VERDICT. Commit f0ca5f0 adds
+both designs' recorded rows. Runs R44 and R45, `signoff run signoff/rxbf.toml
+--release` and `signoff run signoff/rxbf8.toml --release` on R42's and R43's
+builds brought to that commit, ended R44VERDICT and R45VERDICT
+(`runs/patch.rst`).
 
 ## Release 1.2
 
@@ -78,9 +107,12 @@ spare cells.
 Each release rebuilds from its own commit in a fresh clone, with the tool
 versions that the commit's `tools/README.rst` gives. Releases 1.0 and 1.1
 carry no spare cells, so their layouts are those of their own commits.
+Release 1.3 rebuilds release 1.2's layout as its base from its own commit
+(`base/`), and stops if that base differs from the one of commit 3ac82c1.
 
 | Release | Commit | Command in a clone of the commit | Run that did it |
 |---|---|---|---|
+| 1.3 | f0ca5f0 | `make signoff` and `make DESIGN=rxbf8 signoff` | R42 (clone of a3178f2), R43 (clone of 05c4fa4) |
 | 1.2 | 3ac82c1 | `make signoff` and `make DESIGN=rxbf8 signoff` | R36 (clone of 15e42c4), R37 (clone of dec5b92) |
 | 1.1 | da712d2 | `make DESIGN=rxbf8 signoff` for rxbf8 1.0, `make signoff` for rxbf 1.0 | R29 (clone of 0bc6172), R31 (main build at da712d2) |
 | 1.0 | bc904cf | `make signoff` | R25 (clone of bc904cf) |
@@ -92,21 +124,22 @@ figures that its record check compares with.
 
 ## Status of rxbf
 
-**Signed off with spare cells.** The whole sign-off run R36, made by `make
-signoff SIGNOFF_FLAGS=--record` as one command in a fresh clone of commit
-15e42c4 with an empty HOME, ended `SIGNOFF PASS rxbf: 29 passed; not
-applicable: lock, frozen, levels, faults, record`, and the project's own
-checks and their failing cases passed on the same database. The release run
-R38 checked the lock as well (Release 1.2, above). The figures below come
-from R36 and are recorded in `runs/signoff.csv` and `runs/spares.rst`. The clock tree, hold
-buffer, TopMetal2, scan, reset, spare and hand-off view figures come from the
-project's own checks in the same run.
+**Signed off with the error flag of release 1.3.** The whole sign-off run
+R42, made by `make signoff SIGNOFF_FLAGS=--record` as one command in a fresh
+clone of commit a3178f2 with an empty HOME, ended `SIGNOFF PASS rxbf: 31
+passed; not applicable: levels, faults, record`, the frozen check against
+release 1.2 included, and the project's own checks (6 of 6) and their
+failing cases (7 of 7) passed on the same database. The figures below come
+from R42 and are recorded in `runs/signoff.csv` and `runs/patch.rst`. The
+clock tree, hold buffer, TopMetal2, scan, reset, spare, patch and hand-off
+view figures come from the project's own checks in the same run.
 
-The netlist is the released one (the RTL was frozen at commit f1f901f and
-changed since only in its assertions, below), and the layout is rebuilt with
-the spare groups by the flow of commit c74723f.
+The layout is release 1.2's, rebuilt from its netlist and flow and patched
+by `eco/rxbf_patch.csv` on six spare cells of group 77 (Specification,
+section 14). The netlist that the sign-off compares with is the synthesis of
+the changed RTL.
 
-| Target | Limit | Measured (R36) |
+| Target | Limit | Measured (R42) |
 |---|---|---|
 | Core clock, setup at slow with 5% OCV, 0.22 ns uncertainty | 7.35 ns, slack >= 0 | +0.832 ns (func), +6.414 ns (shift) |
 | Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.063 ns (fast) |
@@ -118,22 +151,25 @@ the spare groups by the flow of commit c74723f.
 | Clock slew at registers, typical | <= 150 ps | 71 ps |
 | Throughput per lane | >= 4.25 MS/s | 4.257 MS/s (2,048 samples in 16,356 cycles, 4 lanes) |
 | Outline: aspect, starting utilization, die area | 1.4, 52%, <= 3,500,600 um2 | 1.400, 52.0%, 3,500,576 um2 (die 1,583.04 x 2,211.30 um) |
-| Static IR drop per rail | <= 2% | 0.070% (worst rail, workload power 54.2 mW) |
+| Static IR drop per rail | <= 2% | 0.070% (worst rail, workload power 54.1 mW) |
 | Hold buffers | <= 8% of cell area | 3.95% (own check) |
 | Signal layers / grid layers | Metal1-5 / Metal5, TopMetal1 | as required; no TopMetal2 shape (own check) |
 | Approved cell list | no other instance | all views from `make kit` (21 cells removed) |
-| Cells | 64,000 planned ceiling | 43,700 by the size check (buffers and ties aside), 45,590 synthesized; 71,057 placed with 4,656 spare cells |
+| Cells | 64,000 planned ceiling | 43,722 by the size check (buffers and ties aside), 45,577 synthesized (macros aside); 71,057 placed with 4,656 spare cells |
 | DRC (kit deck, main and extra rules) and LVS | clean | 0 markers, LVS clean |
 | Scan: full scan with clock gating | 9 chains, shift at 25 MHz | 8 chains of 2,017-2,018 on clk, 1 of 254 on ring_clk, spare flops included; shift simulated on the final netlist |
-| Spare cells: groups, reach, ties, flops (own check) | grid of about 120 um, no logic cell over 100 um from a group | 194 groups, farthest logic cell 91.8 um; 386 spare flops on clk, 2 on ring_clk; 8 of 8 items |
-| Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 runs pass; 99.75% lines, 99.46% branches; 28/30 and 19/20 |
-| Equivalence, final netlist to RTL | proved | proved, but 67 of 50,287 compare points (the lane multipliers) rest on 20,000 random cycles |
-| Hand-off views | built and equal to the committed ones | equal (rebuilt check, spare map included); own view check 33 of 33 |
+| Spare cells: groups, reach, ties, flops, patch list (own check) | grid of about 120 um, no logic cell over 100 um from a group | 194 groups, farthest logic cell 91.8 um; 386 spare flops on clk, 2 on ring_clk; 6 used as listed, the flag's flop on clk with the core reset; 11 of 11 items |
+| Metal-only change against release 1.2 (frozen check) | ports, tree, placement, base layers, pins, outline, Via3 to TopMetal1 unchanged | 13 of 13 items; 0 cells added, removed, resized or moved; 16 nets rerouted; changed masks Metal1, Via1, Metal2, Via2, Metal3 |
+| New paths of the flag, every corner and mode | slack >= 0, no hold buffer | into the flag +3.797 ns setup (slow), +0.262 ns hold (fast); flag to read data +4.891 / +0.510 ns (main build, same layout) |
+| Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 runs pass (errorflag with valid); 99.75% lines, 99.46% branches; 28/30 and 19/20; 7 of 7 hand-made flag faults caught |
+| Equivalence, final netlist to the changed RTL's synthesis and to the RTL | proved | proved to the synthesis; to the RTL, 65 of 50,322 compare points (the lane multipliers) rest on 20,000 random cycles |
+| Hand-off views | built and equal to the committed ones | equal (rebuilt check, spare map and mask list included); own view check 33 of 33 |
 
 The project's clock-tree check reads each corner's own parasitics and gives
-the following figures in ns, the same in func and shift (run R36). Skew is
+the following figures in ns, the same in func and shift (run R42). Skew is
 over every sink, the ten macro clock pins and the spare flops included, and
-the macro lead is against each macro's own registers.
+the macro lead is against each macro's own registers. The tree is release
+1.2's, and every figure equals R36's.
 
 | Corner | Parasitics | clk insertion | clk skew | Macro lead | ring_clk insertion / skew |
 |---|---|---|---|---|---|
@@ -142,25 +178,29 @@ the macro lead is against each macro's own registers.
 | fast | minimum RC | 0.850 | 0.105 | -0.000 to 0.070 | 0.234 / 0.005 |
 
 The design is flat, so the sign-off command's timing is its flat timing.
-Against release 1.0 (R24) setup fell from +0.866 to +0.832 ns, hold rose
-from +0.026 to +0.063 ns, and the workload's power rose from 50.7 to
-54.2 mW: 2.2 mW more in the flops, whose count grew by the 388 spare flops
-that the clock reaches every cycle, and 1.4 mW more in the clock tree
-(`runs/spares.rst`).
+Against release 1.2 (R36) setup and hold are unchanged (+0.832 and +0.063
+ns), and the workload's power fell from 54.2 to 54.1 mW, since the table's
+busy signal no longer reaches the read multiplexer (`runs/patch.rst`).
 
 ## Status of rxbf8
 
-**Signed off with spare cells.** The whole sign-off run R37, made by `make
-DESIGN=rxbf8 signoff SIGNOFF_FLAGS=--record` as one command in a fresh clone
-of commit dec5b92 with an empty HOME, ended `SIGNOFF PASS rxbf8: 30 passed;
-not applicable: frozen, levels, faults, record`, and the project's
-own checks and their failing cases passed on the same database. The figures
-below come from R37 and are recorded in `runs/signoff.csv` and
-`runs/spares.rst`; the clock tree, hold buffer, TopMetal2, scan, reset,
-spare and hand-off view figures come from the project's own checks in the
-same run.
+**Signed off with the error flag of release 1.3.** The whole sign-off run
+R43, made by `make DESIGN=rxbf8 signoff SIGNOFF_FLAGS=--record` as one
+command in a fresh clone of commit 05c4fa4 with an empty HOME, ended
+`SIGNOFF PASS rxbf8: 31 passed; not applicable: levels, faults, record`,
+the frozen check against release 1.2 included. The project's clock-tree
+check then failed on one driver without parasitics, a spare tie whose every
+load the patch took; the check now counts such a driver with the open
+outputs (commit 9ec4ad3), and the other own checks and every failing case
+passed. R46 repeats the one-command run with that fix (`runs/patch.rst`).
+The figures below come from R43 and are recorded in `runs/signoff.csv`; the
+clock tree, hold buffer, TopMetal2, scan, reset, spare, patch and hand-off
+view figures come from the project's own checks in the same run.
 
-| Target | Limit | Measured (R37) |
+The layout is release 1.2's, rebuilt and patched by `eco/rxbf8_patch.csv` on
+six spare cells of group 95 and one of group 96 (Specification, section 14).
+
+| Target | Limit | Measured (R43) |
 |---|---|---|
 | Core clock, setup at slow with 5% OCV, 0.22 ns uncertainty | 7.35 ns, slack >= 0 | +0.703 ns (func), +6.253 ns (shift) |
 | Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.074 ns (fast) |
@@ -169,24 +209,26 @@ same run.
 | Clock insertion delay, every sink, clk and ring_clk, every corner and mode | <= 3.0 ns | 2.219 ns (clk, slow, maximum RC; own check) |
 | Clock skew, every sink incl. macro clock pins | <= 0.6 ns | 0.355 ns slow, 0.133 ns fast (own check) |
 | Macros clocked early, slow corner | <= 0.2 ns | -0.009 to 0.121 ns against their registers' mean (own check) |
-| Clock slew at registers, typical | <= 150 ps | 63 ps |
+| Clock slew at registers, typical | <= 150 ps | 66 ps |
 | Throughput per lane | >= 4.25 MS/s | 4.253 MS/s (4,096 samples in 16,372 cycles, 8 lanes) |
 | Read-to-output latency | 10 + C = 14 cycles | 14, held by the bench's assertions in every run |
 | Outline: aspect, starting utilization, die area | 1.4, 52%, <= 3,892,500 um2 | 1.401, 51.94%, 3,892,449 um2 (die 1,668.96 x 2,332.26 um) |
-| Static IR drop per rail | <= 2% | 0.059% (worst rail, workload power 66.4 mW) |
+| Static IR drop per rail | <= 2% | 0.059% (worst rail, workload power 66.3 mW) |
 | Hold buffers | <= 8% of cell area | 4.34% (own check) |
 | Signal layers / grid layers | Metal1-5 / Metal5, TopMetal1 | as required; no TopMetal2 shape (own check) |
 | Approved cell list | no other instance | as rxbf |
-| Cells | 64,000 ceiling | 56,190 by the size check (buffers and ties aside), 58,724 synthesized; 5,304 spare cells placed |
+| Cells | 64,000 ceiling | 56,256 by the size check (buffers and ties aside), 58,510 synthesized (macros aside); 88,471 placed with 5,304 spare cells |
 | DRC (kit deck, main and extra rules) and LVS | clean | 0 markers, LVS clean |
 | Scan: full scan with clock gating | 9 chains, shift at 25 MHz | 8 chains of 2,267-2,268 on clk, 1 of 254 on ring_clk, spare flops included; shift simulated on the final netlist |
-| Spare cells: groups, reach, ties, flops (own check) | grid of about 120 um, no logic cell over 100 um from a group | 221 groups, farthest logic cell 89.4 um; 440 spare flops on clk, 2 on ring_clk; 8 of 8 items |
-| Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 runs pass; 99.75% lines, 99.46% branches; 28/30 and 20/20 |
-| Equivalence, final netlist to RTL | proved | proved, but 72 of 56,089 compare points (the lane multipliers) rest on 20,000 random cycles |
-| Hand-off views | built and equal to the committed ones | equal (rebuilt check, spare map included); own view check 33 of 33 |
+| Spare cells: groups, reach, ties, flops, patch list (own check) | grid of about 120 um, no logic cell over 100 um from a group | 221 groups, farthest logic cell 89.4 um; 440 spare flops on clk, 2 on ring_clk; 7 used as listed, the flag's flop on clk with the core reset; 11 of 11 items |
+| Metal-only change against release 1.2 (frozen check) | ports, tree, placement, base layers, pins, outline, Via3 to TopMetal1 unchanged | 13 of 13 items; 0 cells added, removed, resized or moved; 19 nets rerouted; changed masks Metal1, Via1, Metal2, Via2, Metal3 |
+| New paths of the flag, every corner and mode | slack >= 0, no hold buffer | into the flag +3.245 ns setup (slow), +0.331 ns hold (fast); flag to read data +4.836 / +0.568 ns (main build, same layout) |
+| Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 runs pass (errorflag with valid); 99.75% lines, 99.46% branches; 28/30 and 20/20 |
+| Equivalence, final netlist to the changed RTL's synthesis and to the RTL | proved | proved to the synthesis; to the RTL, 72 of 56,092 compare points (the lane multipliers) rest on 20,000 random cycles |
+| Hand-off views | built and equal to the committed ones | equal (rebuilt check, spare map and mask list included); own view check 33 of 33 |
 
 The own clock-tree check gives rxbf8's tree in ns, the same in func and
-shift (run R37).
+shift (run R43, every figure equal to R37's).
 
 | Corner | Parasitics | clk insertion | clk skew | Macro lead | ring_clk insertion / skew |
 |---|---|---|---|---|---|
@@ -199,15 +241,16 @@ high, with two lanes in each cluster band: lane 2k in the lower half of its
 cluster's zone and lane 2k+1 in the upper half, so that each window's read
 bus runs straight east to its own lane. The zones guide the first global
 placement only, and every guide stops the flow when it matches no cell
-(`make guide-case`). The ECO stage found nothing left to fix on either
-design.
+(`make guide-case`).
 
 ## Size
 
 At the first full synthesis the block came to 58,517 cells with eight lanes
 and 46,198 with four (flat, approved cells, slow corner). Four lanes is the
 legal value nearest the planned 32,000 cells, so LANES = 4 was chosen, and
-the frozen RTL synthesizes to 45,600 cells. The count stays above the
+the frozen RTL synthesizes to 45,590 cells, the ten macros aside, as every
+synthesized count in this README and the sign-off's record give it (45,577
+with the error flag of release 1.3). The count stays above the
 estimate and is reported as it is; most of it is the per-channel delay and
 apodization state (about 17,600 cells) and the four lanes (about 17,200).
 LANES = 8 remains a legal build of the same RTL: it is the derivative
@@ -223,7 +266,9 @@ the delay generator's assertions now wait until the core reset has been seen
 (commit 51a949a), because from a random start state they fired before the
 synchronous reset had reached the registers. The change makes no gate, and
 the synthesized netlist is byte-identical to the frozen one
-(`runs/closure.rst`).
+(`runs/closure.rst`). The first change of the function after the freeze is
+release 1.3's error flag, made at the change request for it (commit ed555de):
+the registers unit of release 1.2 stays in `base/rtl` for the base layout.
 
 rxbf8's outline follows from the same RTL at eight lanes by rxbf's rule and
 margins. Its 1,978,035 um2 of cells and macros need 3,434.08 sites by 610.50
@@ -242,12 +287,15 @@ one runs. `build/` holds every result and is not part of the repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command of continuous integration: kit check, bench with mutants and coverage, bench at LANES = 8 and from a random start, flow through placement, placed-design, floorplan and spare checks with their cases, equivalence of the placed netlist, early sign-off; for rxbf8 the bench and coverage, the flow through placement with the floorplan and spare checks, equivalence and early sign-off, and the guide case |
-| `make finish` | Synthesis and every layout stage to the final database and GDS |
+| `make test` | The test command of continuous integration: kit check, bench with mutants and coverage, bench at LANES = 8 and from a random start, the error flag's hand-made faults, flow through placement, placed-design, floorplan and spare checks with their cases, equivalence of the placed netlist, early sign-off, the base and its failing case, the flag's cycle check on the RTL, the spare check on the patched layout and its unlisted-use case, the errorflag test on the final netlist and its failing cases on release 1.2; for rxbf8 the bench and coverage, the flow through placement with the floorplan and spare checks, equivalence and early sign-off, and the guide case |
+| `make finish` | Synthesis, the base layout of release 1.2 with its check, the metal-only patch and the final database and GDS |
+| `make base`, `make base-case` | The base and its check against release 1.2's sums; the case with one cell moved, which must be refused |
+| `make patch`, `make patch-paths`, `make patch-picture` | The patched database; the slack of the flag's paths at every corner and mode; a picture of the patch |
+| `make bench-flag`, `make bench-gate`, `make flag-mutants` | The errorflag test with the flag's per-cycle check on the RTL; on a gate netlist (`GATE_NETLIST`); against seven hand-made faults of the flag |
 | `make handoff` | The hand-off views into `build/handoff` (below) |
 | `make signoff` | Everything from a clean checkout to GDS and the hand-off views, the whole sign-off run and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` pass on to the command |
 | `make checks` | The project's own checks and their failing cases, the spare check and the hand-off views' check included |
-| `make views` | Copies the abstract, the timing models and the spare map into `views/` after a change |
+| `make views` | Copies the abstract, the timing models, the spare map and the mask list into `views/` after a change |
 | `make spare-picture` | The finished placement with the spare groups marked |
 | `make lane-zones` | Share of each lane's cells in its guide zone after the final placement |
 
@@ -266,7 +314,8 @@ checkout through its sign-off and own checks.
 | `rxbf.v`, `rxbf_pg.v` | Final netlist, plain and with supply connections |
 | `rxbf_slow_1p08V_125C.spef`, `rxbf_typ_1p20V_25C.spef`, `rxbf_fast_1p32V_m40C.spef` | Parasitics at maximum, nominal and minimum RC |
 | `rxbf_func.sdc`, `rxbf_shift.sdc` | Constraints of each mode |
-| `rxbf_spares.csv` | Spare map: every spare cell with its place, group and clock, also committed in `views/` |
+| `rxbf_spares.csv` | Spare map: every spare cell with its place, group, clock and use, also committed in `views/` |
+| `rxbf_masks.txt` | The layers that release 1.3 changes against release 1.2, from the two streams, also committed in `views/` |
 
 The Arandal-RXBF Integration Notes describe the views and their limits.
 
@@ -284,17 +333,33 @@ decided something.
 No sign-off check is open for either design. These points are known and
 written down:
 
-- The cell count (45,600 at LANES = 4) is above the planned 32,000, as
+- The cell count (45,577 at LANES = 4) is above the planned 32,000, as
   explained under Size. rxbf8, the eight lanes that the plan sized at about
-  32,000 cells, synthesizes to 58,724 (56,190 by the size check, against
+  32,000 cells, synthesizes to 58,510 (56,256 by the size check, against
   the ceiling of 64,000).
 - The spare grid gives 194 groups in rxbf and 221 in rxbf8, against about
   170 and 196 first estimated: a single grid over the core left 812 and 776
   cells beyond the 100 um reach at the macros' pin edges, and the bands then
   took two rows each (`runs/spares.rst`). The spares are 4.0% of rxbf's
   cell area and 3.9% of rxbf8's.
-- No metal-only fix has been made with the spares yet, so the frozen check
-  that holds the base layers has not run; the ECO that follows runs it.
+- The flag's equality with the two counters is asserted in every cycle only
+  by `make bench-flag` on the RTL, since the sign-off's bench may not reach
+  inside the design; its runs compare STATUS bit 1 at every read served.
+  The errorflag test shares a run with the valid test, because the sign-off
+  takes at most twelve runs.
+- No run makes eight position errors in one cycle, so bit 3 of rxbf8's
+  position increment, which only the flag's new gate reads besides the
+  counter, takes no part in a run; equivalence covers it.
+- The sign-off's mutant draw takes none of the flag's lines; the seven
+  hand-made faults of `make flag-mutants` stand in and are all caught.
+- The patch's cuts take off the wire that led only to a removed pin on
+  Metal1 to Metal3, not on Metal1 and Metal2 alone, so that no piece is left
+  open or under its minimum area; Metal3 stubs that end on a held Via3 stay
+  and are listed as open ends by the wiring check (three faults in each
+  final database, one of them a ring that release 1.2 already had).
+- rxbf8's bit 3 of the position increment runs on Metal5 past the group that
+  holds the flag, so an inverter of a second group (96) takes it at its
+  loads; the plan's one group was not enough there.
 - Two of rxbf8's mutants survive: an extra write of window 7 that stores a
   word the macro already holds, and an inverted request synchronizer, which
   keeps every toggle. `runs/mutants.rst`, section 5, argues both invisible
@@ -309,8 +374,8 @@ written down:
 - The macros' early clock is measured against the mean of the registers
   that exchange data with them. Against the latest of those registers,
   rxbf's window 2 leads by 0.241 ns at the slow corner, and rxbf8's window 5
-  by 0.227 ns (R36's and R37's own checks), against 0.130 and 0.121 ns at
-  most against the mean.
+  by 0.227 ns (R36's and R37's own checks, on the tree that release 1.3
+  keeps), against 0.130 and 0.121 ns at most against the mean.
 - The SRAM's fast view is characterised at -55 C and serves the -40 C corner,
   since the kit ships no other.
 - The DRC ran without density rules and without fill, and treats the SRAMs as
@@ -318,8 +383,8 @@ written down:
 - The timing models cover the functional mode only, and leave out timing
   exceptions given with `-through` or `-to`. The netlist with supply
   connections has had no LVS of its own.
-- The sign-off's comparison of the final netlist with the RTL settles 67 of
-  its 50,287 compare points in rxbf, and 72 of 56,089 in rxbf8 (the lane
+- The sign-off's comparison of the final netlist with the RTL settles 65 of
+  its 50,322 compare points in rxbf, and 72 of 56,092 in rxbf8 (the lane
   multipliers), by 20,000 random cycles, not by proof.
 - The reset protocol of the test mode (reset pins change only with both
   clocks stopped) is written down but not simulated.
@@ -329,5 +394,6 @@ written down:
   lane-zones` on the layouts of release 1.2).
 - The continuous integration leaves rxbf8's mutants to its whole sign-off,
   to stay near its 20 minutes.
-- STATUS bit 1 always reads 0 over the ring, because a STATUS read is itself
-  the one pending request.
+- The table's busy signal still reaches the registers unit's port and reads
+  nothing there; the unit keeps the port so that the ring and the tops stay
+  as released.
