@@ -62,9 +62,9 @@ R40    ed555de     patch      +0.843    0.000     +0.075    1         0    2,259
 R41    ed555de     patch      +0.738    0.000     +0.081    1         0    2,520,549   patch.rst
 R42    ed555de     signoff    +0.832    0.000     +0.063    1         0    2,259,274   patch.rst
 R43    ed555de     signoff    +0.703    0.000     +0.074    1         0    2,520,549   patch.rst
-R44    ed555de     release    R44WNS    0.000     R44HOLD   1         0    2,259,274   patch.rst
+R44    ed555de     release    +0.832    0.000     +0.063    1         0    2,259,274   patch.rst
 R45    ed555de     release    R45WNS    0.000     R45HOLD   1         0    2,520,549   patch.rst
-R46    ed555de     signoff    R46WNS    0.000     R46HOLD   1         0    2,520,549   patch.rst
+R46    ed555de     checks     +0.703    0.000     +0.074    1         0    2,520,549   patch.rst
 =====  ==========  =========  ========  ========  ========  ========  ===  ==========  ========================
 
 Hold in brackets is before the clock tree, with ideal clocks, and is not

@@ -26,8 +26,8 @@ R44    f0ca5f0   ``signoff run signoff/rxbf.toml --release`` on R42's build
                  brought to the commit of both records
 R45    f0ca5f0   ``signoff run signoff/rxbf8.toml --release`` on R43's build
                  likewise
-R46    R46COMMIT rxbf8: ``make DESIGN=rxbf8 signoff SIGNOFF_FLAGS=--record``
-                 again in a fresh clone, after the clock-tree check's fix
+R46    78f2fe7   rxbf8: ``make DESIGN=rxbf8 checks`` on R43's build brought to
+                 a commit with the clock-tree check's fix
 =====  ========  ==============================================================
 
 Continuous integration (``.ci/run`` in a fresh clone of 05c4fa4 with an
@@ -124,12 +124,48 @@ its wire off: nothing is left to extract. The check now counts a driver whose
 net has no load with the open outputs (commit 9ec4ad3). It
 still fails when a load-carrying net (``error_next``) is taken out of the
 slow SPEF, and passes in all six sessions on rxbf8's main build. The other
-five own checks and all seven failing cases passed in R43. R46 repeats the
-one-command run with the fix.
+five own checks and all seven failing cases passed in R43. R46 ran the own
+checks again on R43's build, brought to commit 78f2fe7, which holds the fix
+and changes no input of the layout: the own checks passed 6 of 6, the cases
+7 of 7, the views check 33 of 33 and the floorplan check 19 of 19. The
+one-command run was not repeated.
 
-R46TEXT
+5. Bench
+========
 
-5. Before and after
+The errorflag test (a valid error, position errors of one, two and four in a
+cycle, reads of STATUS and both counters around each, clears at fourteen
+offsets from an increment, a counter at 16'hFFFF and a core reset) runs in
+the sign-off's bench within the valid run. Outside the sign-off it was run
+as follows (main build, four threads).
+
+==================================================  ============================================
+Run                                                 Result
+==================================================  ============================================
+``make bench-flag``, RTL with the per-cycle check   pass
+``make flag-base-case``, registers unit of 1.2      fails as it must: 32 errors, the first
+                                                    ``STATUS reads 00000001, bit 1 expected 1
+                                                    with 1 valid and 0 position errors``
+``make gate-base-case``, base netlists              fails as it must, on both designs, the
+                                                    same first error
+``make gate-final``, final netlists                 pass on both designs, 4 and 11 s
+``make flag-mutants``                               7 of 7 faults caught: no position term,
+                                                    no valid term, position bit 0 only, no
+                                                    clear, no reset, cleared by any register
+                                                    write, set winning over clear
+==================================================  ============================================
+
+A fault list with one unchanged text made ``make flag-mutants`` fail
+(``SURVIVED no_change``). The pictures ``rxbf_patch.png`` and
+``rxbf8_patch.png`` show the used spares and the new wires of each design.
+
+.. image:: rxbf_patch.png
+   :width: 320
+
+.. image:: rxbf8_patch.png
+   :width: 320
+
+6. Before and after
 ===================
 
 The main figures of release 1.3 are given in the following tables against
@@ -184,7 +220,7 @@ longer reaches the read multiplexer. The synthesis of the changed RTL gives
 13 cells fewer in rxbf and 204 fewer in rxbf8; that netlist is compared, not
 laid out.
 
-6. Unchecked and open
+7. Unchecked and open
 =====================
 
 - The per-cycle equality of STATUS bit 1 with the two counters is asserted

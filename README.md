@@ -43,8 +43,10 @@ SIGNOFF_FLAGS=--record` on commit 05c4fa4 (later than a3178f2 by tests and
 continuous integration only) and ended `SIGNOFF PASS rxbf8: 31 passed; not
 applicable: levels, faults, record` in 63 minutes, but the project's
 clock-tree check that follows failed on a spare tie left with no load (Status
-of rxbf8, below). Commit 9ec4ad3 settles that check, and run R46 repeated
-the one-command run on commit R46COMMIT: R46VERDICT. Commit f0ca5f0 adds
+of rxbf8, below). Commit 9ec4ad3 settles that check, and run R46 ran the
+own checks again on R43's build brought to commit 78f2fe7: 6 of 6 passed,
+with every failing case refused; the one-command run was not repeated.
+Commit f0ca5f0 adds
 both designs' recorded rows. Runs R44 and R45, `signoff run signoff/rxbf.toml
 --release` and `signoff run signoff/rxbf8.toml --release` on R42's and R43's
 builds brought to that commit, ended R44VERDICT and R45VERDICT
@@ -192,7 +194,8 @@ the frozen check against release 1.2 included. The project's clock-tree
 check then failed on one driver without parasitics, a spare tie whose every
 load the patch took; the check now counts such a driver with the open
 outputs (commit 9ec4ad3), and the other own checks and every failing case
-passed. R46 repeats the one-command run with that fix (`runs/patch.rst`).
+passed. R46 ran the own checks on R43's build again with that fix: 6 of 6,
+cases 7 of 7, views 33 of 33 (`runs/patch.rst`).
 The figures below come from R43 and are recorded in `runs/signoff.csv`; the
 clock tree, hold buffer, TopMetal2, scan, reset, spare, patch and hand-off
 view figures come from the project's own checks in the same run.
