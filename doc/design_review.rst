@@ -393,5 +393,6 @@ Frozen check with the held layers               G4        13 of 13 items passed 
 Patch stage's own check                         G4        passed: only Metal1 to Metal3,
                                                           Via1 and Via2 change
 DRC and LVS                                     G4        clean on both
-Spare check's case, a used spare not listed     G5        refused on both designs
+Spare check's case, a used spare not listed     G5        refused on both designs (R42, and
+                                                          R46 for rxbf8)
 ==============================================  ========  ===================================

@@ -63,7 +63,7 @@ R41    ed555de     patch      +0.738    0.000     +0.081    1         0    2,520
 R42    ed555de     signoff    +0.832    0.000     +0.063    1         0    2,259,274   patch.rst
 R43    ed555de     signoff    +0.703    0.000     +0.074    1         0    2,520,549   patch.rst
 R44    ed555de     release    +0.832    0.000     +0.063    1         0    2,259,274   patch.rst
-R45    ed555de     release    R45WNS    0.000     R45HOLD   1         0    2,520,549   patch.rst
+R45    ed555de     release    +0.703    0.000     +0.074    1         0    2,520,549   patch.rst
 R46    ed555de     checks     +0.703    0.000     +0.074    1         0    2,520,549   patch.rst
 =====  ==========  =========  ========  ========  ========  ========  ===  ==========  ========================
 

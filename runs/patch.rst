@@ -124,11 +124,22 @@ its wire off: nothing is left to extract. The check now counts a driver whose
 net has no load with the open outputs (commit 9ec4ad3). It
 still fails when a load-carrying net (``error_next``) is taken out of the
 slow SPEF, and passes in all six sessions on rxbf8's main build. The other
-five own checks and all seven failing cases passed in R43. R46 ran the own
+five own checks passed in R43, and make stopped there, before the failing
+cases and the views check. R46 ran the own
 checks again on R43's build, brought to commit 78f2fe7, which holds the fix
 and changes no input of the layout: the own checks passed 6 of 6, the cases
 7 of 7, the views check 33 of 33 and the floorplan check 19 of 19. The
 one-command run was not repeated.
+
+Commit f0ca5f0 adds both designs' recorded rows. R44, the release run of
+rxbf on R42's build brought to that commit, ended ``SIGNOFF PASS rxbf: 32
+passed; not applicable: levels, faults``, its record check holding 21 of 21
+figures. R45, the release run of rxbf8 on R43's build brought to the same
+commit, ended ``SIGNOFF PASS rxbf8: 32 passed; not applicable: levels,
+faults``, its record check 21 of 21.
+
+Continuous integration passed again in a fresh clone of d0c031d, 28 of 28
+steps in 15 min 53 s.
 
 5. Bench
 ========

@@ -49,8 +49,11 @@ with every failing case refused; the one-command run was not repeated.
 Commit f0ca5f0 adds
 both designs' recorded rows. Runs R44 and R45, `signoff run signoff/rxbf.toml
 --release` and `signoff run signoff/rxbf8.toml --release` on R42's and R43's
-builds brought to that commit, ended R44VERDICT and R45VERDICT
-(`runs/patch.rst`).
+builds brought to that commit, ended `SIGNOFF PASS rxbf: 32 passed; not
+applicable: levels, faults` and `SIGNOFF PASS rxbf8: 32 passed; not
+applicable: levels, faults`, each record check holding 21 of 21 figures
+(`runs/patch.rst`). Later commits change documents only. Continuous
+integration passed 28 of 28 steps in a fresh clone of d0c031d.
 
 ## Release 1.2
 
@@ -193,9 +196,9 @@ command in a fresh clone of commit 05c4fa4 with an empty HOME, ended
 the frozen check against release 1.2 included. The project's clock-tree
 check then failed on one driver without parasitics, a spare tie whose every
 load the patch took; the check now counts such a driver with the open
-outputs (commit 9ec4ad3), and the other own checks and every failing case
-passed. R46 ran the own checks on R43's build again with that fix: 6 of 6,
-cases 7 of 7, views 33 of 33 (`runs/patch.rst`).
+outputs (commit 9ec4ad3). The other five own checks passed, and make stopped
+before the failing cases. R46 ran the own checks on R43's build again with
+that fix: 6 of 6, cases 7 of 7, views 33 of 33 (`runs/patch.rst`).
 The figures below come from R43 and are recorded in `runs/signoff.csv`; the
 clock tree, hold buffer, TopMetal2, scan, reset, spare, patch and hand-off
 view figures come from the project's own checks in the same run.
