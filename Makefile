@@ -35,7 +35,7 @@ endif
 include tools/tools.mk
 
 .PHONY: all kit kit-case synth synth-lanes8 counts floorplan place cts route finish picture spare-picture \
-        handoff corner-spef lane-zones guide-case bench-lanes8 bench-random eco base base-case ci-flow floorplan-check floorplan-case \
+        handoff corner-spef lane-zones guide-case bench-lanes8 bench-random eco ci-flow floorplan-check floorplan-case \
         equivalence early checks bench signoff test clean FORCE
 
 all: finish
@@ -136,19 +136,11 @@ SYNTH_DIR := $(DESIGN_BUILD)/synth
 endif
 COUNT_DIR := $(BUILD)/counts
 
-# The layout is built from the released RTL, the design's list with each
-# file that base/ holds taken from there, so that a metal-only change starts
-# from the released database. Its netlist and final DEF must match the sums
-# recorded at the release.
-BASE_DIR       := $(DESIGN_BUILD)/base
-BASE_SYNTH_DIR := $(BASE_DIR)/synth
-BASE_NETLIST   := $(BASE_SYNTH_DIR)/$(DESIGN).v
+# The layout is built from the design's own netlist. The registers unit of
+# release 1.2, before the error flag, stays in base/ for the case that the
+# bench must fail on it.
 BASE_RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(wildcard base/$(file)),base/$(file),$(file)))
-BASE_HASHES    := base/release_1.2.sha256
-NETLIST        := $(BASE_NETLIST)
-
-# check_base VIEW, FILE: the file against the sum of that view of the design
-check_base = tclsh scripts/check_base.tcl $(BASE_HASHES) $(DESIGN) $(1) $(2)
+NETLIST        := $(SYNTH_DIR)/$(DESIGN).v
 
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl \
                $(KIT_LEF) $(firstword $(LIB_SLOW)) $(TECH_LEF) $(SRAM_LEF) $(SRAM_LIB_SLOW)
@@ -175,14 +167,6 @@ $(eval $(call synthesis_rules,$(COUNT_DIR)/lanes4,rxbf,4,1))
 else
 $(eval $(call synthesis_rules,$(SYNTH_DIR),$(DESIGN),,0))
 endif
-
-# Release base
-$(eval $(call synthesis_rules,$(BASE_SYNTH_DIR),$(DESIGN),$(if $(filter rxbf,$(DESIGN)),$(DESIGN_LANES)),0))
-
-$(BASE_SYNTH_DIR)/inputs.sha $(BASE_NETLIST): private RTL_FILES := $(BASE_RTL_FILES)
-
-$(BASE_SYNTH_DIR)/netlist.ok: $(BASE_NETLIST) $(BASE_HASHES) scripts/check_base.tcl
-	@$(call check_base,netlist,$<) | tee $@
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
@@ -244,21 +228,19 @@ $(eval $(call layout_step,cts,$(PNR_DIR)/5_3_placed.odb,6_cts))
 $(eval $(call layout_step,route,$(PNR_DIR)/6_cts.odb,7_route))
 $(eval $(call layout_step,eco,$(PNR_DIR)/7_route.odb,8_eco))
 
-# The released layout is finished as the base. The metal-only change turns
-# it into 9_patch, which is finished as the design's final layout.
-BASE_DEF := $(PNR_DIR)/$(DESIGN)_base.def
-BASE_OK  := $(PNR_DIR)/base.ok
+# A metal-only change (ECO_PATCH names its patch list) finishes the routed
+# database as the base, patches it into 9_patch and finishes that as the
+# final layout. Without one, the routed database is finished as it is.
+ECO_PATCH ?=
+BASE_DEF  := $(PNR_DIR)/$(DESIGN)_base.def
 
+ifneq ($(ECO_PATCH),)
 $(eval $(call layout_step,finish,$(PNR_DIR)/8_eco.odb,$(DESIGN)_base,base_finish,FINISH_INPUT=8_eco FINISH_STAGE=$(DESIGN)_base))
-
-$(PNR_DIR)/floorplan.sha: $(BASE_SYNTH_DIR)/netlist.ok
-
-$(BASE_OK): $(BASE_SYNTH_DIR)/netlist.ok $(BASE_DEF) $(BASE_HASHES) scripts/check_base.tcl
-	@{ cat $(BASE_SYNTH_DIR)/netlist.ok; $(call check_base,def,$(BASE_DEF)); } | tee $@
-
 include eco/eco.mk
-
 $(eval $(call layout_step,finish,$(PNR_DIR)/9_patch.odb,$(DESIGN)_final,finish,FINISH_INPUT=9_patch FINISH_STAGE=$(DESIGN)_final))
+else
+$(eval $(call layout_step,finish,$(PNR_DIR)/8_eco.odb,$(DESIGN)_final,finish,FINISH_INPUT=8_eco FINISH_STAGE=$(DESIGN)_final))
+endif
 
 # DEF and netlist of a database, for sign-off, equivalence and hand-off
 $(PNR_DIR)/%.def $(PNR_DIR)/%.v &: $(PNR_DIR)/%.odb scripts/export_views.tcl
@@ -282,7 +264,6 @@ place:     $(PNR_DIR)/5_3_placed.def $(PNR_DIR)/5_3_placed.v
 cts:       $(PNR_DIR)/6_cts.odb
 route:     $(PNR_DIR)/7_route.odb
 eco:       $(PNR_DIR)/8_eco.odb
-base:      $(BASE_OK)
 finish:    $(PNR_DIR)/$(DESIGN)_final.def $(PNR_DIR)/$(DESIGN)_final.v $(PNR_DIR)/$(DESIGN)_final.gds
 
 # A picture of one stage for the README. The router draws none, so the open
@@ -334,7 +315,7 @@ lane-zones: $(PNR_DIR)/$(DESIGN)_final.odb
 # layout reads, with the instance prefix left out
 GUIDE_CASE     := tests/cases/guide_prefix_missing.tcl
 GUIDE_CASE_DIR := $(BUILD)/rxbf8/guide_case
-GUIDE_NETLIST  := $(BUILD)/rxbf8/base/synth/rxbf8.v
+GUIDE_NETLIST  := $(BUILD)/rxbf8/synth/rxbf8.v
 
 guide-case: kit
 	@test -s $(GUIDE_NETLIST) || $(MAKE) --no-print-directory DESIGN=rxbf8 $(GUIDE_NETLIST)
@@ -345,19 +326,6 @@ guide-case: kit
 	fi
 	@grep -q "guide reduce: \*reduce\* matches no cell" $(GUIDE_CASE_DIR)/floorplan.log
 	@echo "guide-case: stopped as expected: $$(grep -m1 'matches no cell' $(GUIDE_CASE_DIR)/floorplan.log)"
-
-# A base DEF with one cell moved must be refused
-BASE_CASE     := tests/cases/base_def_moved_cell.tcl
-BASE_CASE_DIR := $(BASE_DIR)/case
-
-base-case: $(BASE_DEF)
-	@rm -rf $(BASE_CASE_DIR) && mkdir -p $(BASE_CASE_DIR)
-	@tclsh $(BASE_CASE) $(BASE_DEF) $(BASE_CASE_DIR)/$(notdir $(BASE_DEF))
-	@if $(call check_base,def,$(BASE_CASE_DIR)/$(notdir $(BASE_DEF))) 2> $(BASE_CASE_DIR)/check.err; then \
-	    echo "base-case: $(BASE_CASE) was accepted"; exit 1; \
-	fi
-	@grep -q "^check_base: .* differs from release" $(BASE_CASE_DIR)/check.err
-	@echo "base-case: refused as expected: $$(head -1 $(BASE_CASE_DIR)/check.err)"
 
 # check_layout DATABASE: macros legal and every supply pin on a connected grid
 check_layout = env CHECK_DB=$(1) $(call run_router,scripts/check_placed.tcl,$(1:.odb=.check.log)) \
@@ -384,18 +352,16 @@ floorplan-case: place
 	@echo "floorplan-case: refused as expected: $$(grep -m1 '^FAIL' $(PNR_DIR)/floorplan_case.log)"
 
 # Equivalence of the placed netlist, scan chains stitched, with the RTL it
-# was built from, which is the released one
+# was built from
 EQUIV_DIR := $(DESIGN_BUILD)/equivalence
 PLACED_NETLIST := $(PNR_DIR)/5_3_placed.v
-
-$(EQUIV_DIR)/inputs.sha $(EQUIV_DIR)/verdict: private RTL_FILES := $(BASE_RTL_FILES)
 
 $(EQUIV_DIR)/inputs.sha: FORCE $(PLACED_NETLIST) $(NETLIST)
 	$(call stamp,$(PLACED_NETLIST) $(NETLIST) $(DESIGN_JSON) $(RTL_FILES) $(EQUIV_JOB) \
 	             $(firstword $(LIB_SLOW)) $(SRAM_LIB_SLOW) scripts/drop_ports.tcl,$(EQUIV_VERSION))
 
 $(EQUIV_DIR)/verdict: $(EQUIV_DIR)/inputs.sha
-	@echo "equivalence: $(PLACED_NETLIST) against the released RTL"
+	@echo "equivalence: $(PLACED_NETLIST) against the RTL"
 	@rm -rf $(EQUIV_DIR)/in $@ && mkdir -p $(EQUIV_DIR)/in
 	@$(call write_reference,$(EQUIV_DIR)/in/ref.v,$(if $(filter rxbf,$(DESIGN)),$(DESIGN_LANES))) || { tail -20 $(EQUIV_DIR)/in/ref.v.log; exit 1; }
 	@tclsh scripts/drop_ports.tcl $(PLACED_NETLIST) $(EQUIV_DIR)/in/net.v $(DESIGN) scan_out
@@ -491,8 +457,8 @@ signoff: kit synth finish handoff
 # Each step runs even after a failure, and the last line counts them. A
 # step written DESIGN:TARGET runs for that design.
 TEST_STEPS := kit-case bench bench-lanes8 bench-random flag-mutants ci-flow floorplan-check floorplan-case spare-check-placed \
-              spare-case-placed equivalence early base base-case bench-flag flag-base-case check-spares case-spares-unlisted \
-              gate-final gate-base-case \
+              spare-case-placed equivalence early bench-flag flag-base-case check-spares case-spares-unlisted \
+              gate-final \
               rxbf8:bench rxbf8:ci-flow rxbf8:floorplan-check rxbf8:floorplan-case rxbf8:spare-check-placed \
               rxbf8:equivalence rxbf8:early guide-case
 
@@ -516,5 +482,5 @@ test:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf $(BUILD)/kit $(BUILD)/kit_case $(BUILD)/synth $(BUILD)/synth_lanes8 $(COUNT_DIR) $(SYNTH_DIR) $(BASE_DIR) \
+	rm -rf $(BUILD)/kit $(BUILD)/kit_case $(BUILD)/synth $(BUILD)/synth_lanes8 $(COUNT_DIR) $(SYNTH_DIR) \
 	       $(PNR_DIR) $(EQUIV_DIR) $(EARLY_DIR) $(HANDOFF_DIR) $(DESIGN_BUILD)/test

@@ -9,7 +9,7 @@
 # whose base wire reaches above Metal3 are branched first, with the upper
 # layers in the router's session, and the rest after them with the router
 # held to Metal3.
-PATCH_LIST   := eco/$(DESIGN)_patch.csv
+PATCH_LIST   := $(ECO_PATCH)
 PATCH_SCRIPTS := eco/patch.tcl eco/wiring.py eco/route_branches.tcl eco/splice.tcl
 PATCH_BASE   := $(PNR_DIR)/$(DESIGN)_base.odb
 
@@ -18,7 +18,7 @@ PATCH_BASE   := $(PNR_DIR)/$(DESIGN)_base.odb
 PATCH_MERGE = --cut-def $(PNR_DIR)/9_2_cut.def --plan $(PNR_DIR)/9_2_plan.txt \
               --pins $(PNR_DIR)/9_1_connected_pins.txt --tech-lef $(TECH_LEF)
 
-$(PNR_DIR)/patch.sha: FORCE $(BASE_OK) $(PATCH_BASE) $(KIT_LEF) $(KIT_LIBS)
+$(PNR_DIR)/patch.sha: FORCE $(PATCH_BASE) $(KIT_LEF) $(KIT_LIBS)
 	$(call stamp,$(PATCH_LIST) $(PATCH_SCRIPTS) $(PATCH_BASE) $(LAYOUT_INPUTS),$(ROUTER_VERSION))
 
 $(PNR_DIR)/9_patch.odb: $(PNR_DIR)/patch.sha

@@ -101,7 +101,7 @@ flag-mutants:
 # bit 1 always reads 0, and on the base netlist
 BASE_FLAG_DIR := $(DESIGN_BUILD)/bench_flag_base
 
-.PHONY: flag-base-case gate-base-case
+.PHONY: flag-base-case
 
 flag-base-case:
 	@rm -rf $(BASE_FLAG_DIR) && mkdir -p $(BASE_FLAG_DIR)
@@ -114,13 +114,6 @@ flag-base-case:
 	fi; \
 	echo "flag-base-case: failed as expected on the released registers unit: $$(grep -m1 '^ERROR' $(BASE_FLAG_DIR)/simulation.log)"; \
 	echo "flag-base-case: $$(grep -m1 'BENCH FAIL' $(BASE_FLAG_DIR)/simulation.log)"
-
-gate-base-case: $(PNR_DIR)/$(DESIGN)_base.v
-	@if $(MAKE) --no-print-directory bench-gate GATE_NETLIST=$< > $(DESIGN_BUILD)/gate_base_case.log 2>&1; then \
-	    echo "gate-base-case: test=$(GATE_TEST) passed on $<"; exit 1; \
-	fi
-	@grep -q "^bench-gate: FAIL" $(DESIGN_BUILD)/gate_base_case.log
-	@echo "gate-base-case: failed as expected: $$(grep -m1 '^ERROR' $(DESIGN_BUILD)/gate_base_case.log)"
 
 # The errorflag test on the patched final netlist, built first if need be
 .PHONY: gate-final

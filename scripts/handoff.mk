@@ -30,7 +30,7 @@ HANDOFF_FILES  := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef \
                   $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_pg.v \
                   $(HANDOFF_MODELS) $(HANDOFF_SPEFS) \
                   $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc \
-                  $(HANDOFF_DIR)/$(DESIGN)_spares.csv $(HANDOFF_DIR)/$(DESIGN)_masks.txt
+                  $(HANDOFF_DIR)/$(DESIGN)_spares.csv $(if $(ECO_PATCH),$(HANDOFF_DIR)/$(DESIGN)_masks.txt)
 
 # ----------------------------------------------------------------------------
 # Views
@@ -108,7 +108,7 @@ $(HANDOFF_DIR)/$(DESIGN)_spares.csv: $(FINAL).odb scripts/write_spare_map.tcl
 	    || { tail -20 $(HANDOFF_WORK)/spares.log; exit 1; }
 	@test -s $@
 
-# Layers that the metal-only patch changed, from the streams before and after
+# Layers that a metal-only patch changed, from the streams before and after
 KLAYOUT_LAYERS := $(dir $(KLAYOUT_TECH))sg13g2.lyp
 
 $(HANDOFF_DIR)/$(DESIGN)_masks.txt: $(PNR_DIR)/$(DESIGN)_base.gds $(FINAL).gds scripts/compare_masks.py
@@ -137,7 +137,7 @@ patch-picture: $(FINAL).def $(PATCH_LIST) scripts/patch_picture.py
 # The abstract, the models and the spare map are kept in the repository, and
 # the sign-off compares the abstract and models with the ones just built.
 # This target renews them.
-VIEW_FILES := $(DESIGN).lef $(notdir $(HANDOFF_MODELS)) $(DESIGN)_spares.csv $(DESIGN)_masks.txt
+VIEW_FILES := $(DESIGN).lef $(notdir $(HANDOFF_MODELS)) $(DESIGN)_spares.csv $(if $(ECO_PATCH),$(DESIGN)_masks.txt)
 
 views: $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES))
 	@mkdir -p $(VIEWS_DIR)
