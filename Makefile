@@ -439,6 +439,33 @@ include scripts/checks.mk
 include scripts/gate_bench.mk
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The operating power over the beamforming window, as the sign-off counts it,
+# and the whole-run average that releases 1.0 to 1.3 gave, each from the
+# power check alone on the finished layout
+POWER_DIR := $(DESIGN_BUILD)/power
+TYP_LIB   := $(KIT_DIR)/sg13g2_stdcell_approved_typ_1p20V_25C.lib
+
+.PHONY: power power-wholerun power-table
+
+power: kit $(PNR_DIR)/$(DESIGN)_final.def
+	signoff run $(SIGNOFF_CONFIG) --only power --out $(POWER_DIR)/operating -j $(THREADS)
+
+power-wholerun: kit $(PNR_DIR)/$(DESIGN)_final.def
+	signoff run signoff/$(DESIGN)_wholerun.toml --only power --out $(POWER_DIR)/wholerun -j $(THREADS)
+
+# Table by unit from the instance report of a power run; POWER_RUN names the
+# run's folder (a whole sign-off's by default)
+POWER_RUN ?= $(BUILD)/signoff/$(DESIGN)
+
+power-table: $(PNR_DIR)/$(DESIGN)_final.v
+	@python3 scripts/power_table.py --instances $(POWER_RUN)/power/instances.tsv --netlist $< --liberty $(TYP_LIB) \
+	    $(if $(filter rxbf8,$(DESIGN)),--prefix u_rxbf.) --run $(notdir $(POWER_RUN)) --csv $(POWER_RUN)/power_table.csv \
+	    | tee $(POWER_RUN)/power_table.txt
+
+# ----------------------------------------------------------------------------
 # Sign-off and continuous integration
 # ----------------------------------------------------------------------------
 
