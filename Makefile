@@ -485,7 +485,8 @@ signoff: kit synth finish handoff
 # step written DESIGN:TARGET runs for that design.
 TEST_STEPS := kit-case bench bench-lanes8 bench-random flag-mutants ci-flow floorplan-check floorplan-case spare-check-placed \
               spare-case-placed equivalence early bench-flag flag-base-case check-spares case-spares-unlisted \
-              gate-final \
+              check-spares-listed case-spares-branch-off case-spares-branch-on case-spares-branch-removed \
+              case-spares-free-clock case-spares-q-buffer case-spares-no-list gate-final \
               rxbf8:bench rxbf8:ci-flow rxbf8:floorplan-check rxbf8:floorplan-case rxbf8:spare-check-placed \
               rxbf8:equivalence rxbf8:early guide-case
 

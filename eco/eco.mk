@@ -10,7 +10,7 @@
 # layers in the router's session, and the rest after them with the router
 # held to Metal3.
 PATCH_LIST   := $(ECO_PATCH)
-PATCH_SCRIPTS := eco/patch.tcl eco/wiring.py eco/route_branches.tcl eco/splice.tcl
+PATCH_SCRIPTS := eco/patch.tcl eco/patch_list.tcl eco/wiring.py eco/route_branches.tcl eco/splice.tcl
 PATCH_BASE   := $(PNR_DIR)/$(DESIGN)_base.odb
 
 .PHONY: patch patch-paths

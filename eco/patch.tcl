@@ -1,121 +1,29 @@
 # ============================================================================
-# patch.tcl : rewires spare cells by the committed patch list
+# patch.tcl : rewires spare cells by a patch list
 # ============================================================================
 
 source [file join [file dirname [info script]] .. flow stage.tcl]
 
-set patch_file [setting_from_env PATCH_LIST $project_dir/eco/${design_name}_patch.csv]
+set patch_file [setting_from_env PATCH_LIST ""]
 set base_stage [setting_from_env PATCH_BASE ${design_name}_base]
 set out_stage  [setting_from_env PATCH_OUTPUT 9_1_connected]
+
+source [file join $project_dir eco patch_list.tcl]
 
 read_views
 read_db $results_dir/$base_stage.odb
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Patch list
-# ----------------------------------------------------------------------------
-
-# Names are written as the netlist has them, so brackets are escaped here
-proc db_name {name} {
-    return [string map {[ \\[ ] \\]} $name]
-}
-
-set rows {}
-set file [open $patch_file]
-while {[gets $file line] >= 0} {
-    set line [string trim $line]
-    if {$line eq "" || [string index $line 0] eq "#" || [string match instance,* $line]} {
-        continue
-    }
-    set fields [split $line ,]
-    if {[llength $fields] != 4} {
-        error "patch: malformed line in $patch_file: $line"
-    }
-    lappend rows $fields
-}
-close $file
-if {[llength $rows] == 0} {
-    error "patch: $patch_file lists no connection"
-}
-
-# ----------------------------------------------------------------------------
-# Check every row against the base
-# ----------------------------------------------------------------------------
-
-set used_insts {}
-set edited_nets {}
-set pin_lines {}
-foreach row $rows {
-    lassign $row inst_name pin_name before after
-    set inst [$block findInst [db_name $inst_name]]
-    if {$inst eq "NULL"} {
-        error "patch: no instance $inst_name"
-    }
-    set iterm [$inst findITerm $pin_name]
-    if {$iterm eq "NULL"} {
-        error "patch: $inst_name has no pin $pin_name"
-    }
-    set net [$iterm getNet]
-    set net_name [expr {$net eq "NULL" ? "" : [string map {\\ ""} [$net getName]]}]
-    if {$net_name ne $before} {
-        error "patch: $inst_name/$pin_name is on '$net_name', the list expects '$before'"
-    }
-    if {$after eq ""} {
-        error "patch: $inst_name/$pin_name gets no net"
-    }
-    if {[lsearch -exact $used_insts $inst] < 0} {
-        lappend used_insts $inst
-    }
-    foreach name [list $before $after] {
-        if {$name ne "" && [lsearch -exact $edited_nets $name] < 0} {
-            lappend edited_nets $name
-        }
-    }
-}
-
-# ----------------------------------------------------------------------------
 # Rewire
 # ----------------------------------------------------------------------------
 
-# The spares and their ties carry dont_touch, which refuses any new
-# connection, so it is lifted for the edit and set again after it
-set touched {}
-foreach inst $used_insts {
-    if {[$inst isDoNotTouch]} {
-        $inst setDoNotTouch 0
-        lappend touched $inst
-    }
-}
-foreach name $edited_nets {
-    set net [$block findNet [db_name $name]]
-    if {$net ne "NULL" && [$net isDoNotTouch]} {
-        $net setDoNotTouch 0
-        lappend touched $net
-    }
-}
-
-set created 0
-foreach row $rows {
-    lassign $row inst_name pin_name before after
-    set iterm [[$block findInst [db_name $inst_name]] findITerm $pin_name]
-    set net [$block findNet [db_name $after]]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block [db_name $after]]
-        $net setSigType SIGNAL
-        incr created
-    }
-    if {[$iterm getNet] ne "NULL"} {
-        $iterm disconnect
-    }
-    $iterm connect $net
-}
-
-foreach object $touched {
-    $object setDoNotTouch 1
-}
-puts "patch: [llength $rows] pins rewired on [llength $used_insts] cells, $created nets created,\
-      dont_touch lifted and set again on [llength $touched] objects"
+set rows [read_patch_list $patch_file]
+set implied [enable_rows $block $rows]
+lappend rows {*}$implied
+lassign [apply_patch_rows $block $rows] used_insts edited_nets created touched
+puts "patch: [llength $rows] pins rewired on [llength $used_insts] cells, [llength $implied] of them implied by branch\
+      enables, $created nets created, dont_touch lifted and set again on $touched objects"
 
 # ----------------------------------------------------------------------------
 # Pins for the wiring edit

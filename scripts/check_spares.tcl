@@ -1,5 +1,5 @@
 # ============================================================================
-# check_spares.tcl : spare cell groups of a placed or finished layout
+# check_spares.tcl : spare cells and branches of a placed or finished layout
 # ============================================================================
 
 source [file join [file dirname [info script]] .. flow stage.tcl]
@@ -43,7 +43,7 @@ proc listed {problems {none none}} {
 
 set missing {}
 foreach name {spare_groups spare_reach spare_flop spare_flops spare_gates spare_diode spare_tie
-              spare_tie_fanout core_reset_unit ring_reset_unit instance_prefix} {
+              spare_tie_fanout core_reset_unit ring_reset_unit instance_prefix bands} {
     if {![info exists $name]} {
         lappend missing $name
     }
@@ -114,6 +114,34 @@ proc spares_of {kinds} {
 set flops [spares_of flop]
 set any_spares [expr {[dict size $spares] > 0}]
 
+
+# Branch cells: each logic area's clock gate for its spare flops, with a
+# tie-low on the gate's enable and a tie-high beside it, and the same for
+# the ring group on ring_clk
+set branch_gate_cell sg13g2_slgcp_1
+set branch_high_cell sg13g2_tiehi
+
+set branch_cells {}
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_branch_(.+)_(gate|tielo|tiehi)$} [$inst getName] -> area role]} {
+        dict set branch_cells $inst [list $area $role]
+    }
+}
+
+proc branch_cell {area role} {
+    set inst [[ord::get_db_block] findInst spare_branch_${area}_$role]
+    return [expr {$inst eq "NULL" ? "" : $inst}]
+}
+
+proc branch_gates {} {
+    set found {}
+    dict for {inst entry} $::branch_cells {
+        if {[lindex $entry 1] eq "gate"} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
 # ----------------------------------------------------------------------------
 # Netlist helpers
 # ----------------------------------------------------------------------------
@@ -232,6 +260,43 @@ proc centre_of {inst} {
                  [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]]]
 }
 
+
+# Input pins and ports behind a net, through buffers and inverters, and the
+# count of buffers passed
+proc loads_behind {net} {
+    set loads {}
+    set ports {}
+    set buffers 0
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue current]
+        if {$current eq "NULL" || [dict exists $seen $current]} {
+            continue
+        }
+        dict set seen $current 1
+        lappend ports {*}[lmap bterm [$current getBTerms] {$bterm getName}]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_buffer $inst]} {
+                incr buffers
+                lappend queue [[$inst getFirstOutput] getNet]
+            } else {
+                lappend loads $iterm
+            }
+        }
+    }
+    return [list $loads $ports $buffers]
+}
+
+proc distance {first second} {
+    lassign [centre_of $first] x1 y1
+    lassign [centre_of $second] x2 y2
+    return [expr {hypot($x1 - $x2, $y1 - $y2)}]
+}
 # ----------------------------------------------------------------------------
 # Group count
 # ----------------------------------------------------------------------------
@@ -286,14 +351,14 @@ dict for {group members} $groups {
     lappend centres [list $group [microns [expr {($x1 + $x2) / 2.0}]] [microns [expr {($y1 + $y2) / 2.0}]]]
 }
 
-# Logic cells, with fillers, decaps, taps and antenna diodes left out
+# Logic cells, with fillers, decaps, taps, antenna diodes and spares left out
 set logic {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     if {![string match CORE* [$master getType]] || [$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_ANTENNACELL}
             || [string match sg13g2_fill_* $name] || [string match sg13g2_decap_* $name]
-            || [string match *tap* $name] || $name eq $spare_diode || [dict exists $spares $inst]
+            || [string match *tap* $name] || $name eq $spare_diode || [string match spare_* [$inst getName]]
             || ![$inst isPlaced]} {
         continue
     }
@@ -351,14 +416,18 @@ if {[llength $centres] == 0 || [llength $logic] == 0} {
 # Patch list
 # ----------------------------------------------------------------------------
 
-# The placed database is checked before the patch is applied, with
-# CHECK_PATCHED=0. There every listed pin must still be on its former net.
-set patch_file [setting_from_env PATCH_LIST $project_dir/eco/${design_name}_patch.csv]
+# Without a patch list no spare may be used and every branch is off. The
+# placed database is checked before the patch is applied, with
+# CHECK_PATCHED=0, and there every listed pin must still be on its former net.
+set patch_file [setting_from_env PATCH_LIST ""]
 set patched    [expr {[setting_from_env CHECK_PATCHED 1] ne "0"}]
 
 set patch_rows {}
 set problems {}
-if {![file readable $patch_file]} {
+if {$patch_file eq ""} {
+    set patch_text "no patch list, so no spare is used"
+} elseif {![file readable $patch_file]} {
+    set patch_text "0 rows read"
     lappend problems "no patch list at $patch_file"
 } else {
     set file [open $patch_file]
@@ -385,11 +454,30 @@ if {![file readable $patch_file]} {
     }
 }
 
+# A branch is turned on by one row that moves its gate's enable from the
+# tie-low's net to the tie-high's. A row for the tie-high's output may stand
+# beside it. No other pin of a branch may change.
 set used {}
+set enabled {}
+set enable_rows 0
 set matched 0
 dict for {key row} $patch_rows {
     lassign $row before after
     regexp {^(.+)/([^/]+)$} $key -> inst_name pin
+    if {[regexp {^spare_branch_(.+)_(gate|tielo|tiehi)$} $inst_name -> area role]} {
+        if {$role eq "gate" && $pin eq "GATE"} {
+            if {$before ne "spare_branch_${area}_off"} {
+                lappend problems "$key moves from '$before', not from spare_branch_${area}_off"
+            } else {
+                incr enable_rows
+                if {$patched} {
+                    dict set enabled $area 1
+                }
+            }
+        } elseif {!($role eq "tiehi" && $pin eq "L_HI")} {
+            lappend problems "$key is no branch enable"
+        }
+    }
     set inst [$block findInst [db_name $inst_name]]
     if {$inst eq "NULL"} {
         lappend problems "no instance $inst_name"
@@ -412,9 +500,12 @@ dict for {key row} $patch_rows {
     }
     incr matched
 }
-verdict "spare patch list" [expr {[llength $problems] == 0}] \
-    [format "%d of %d rows of %s %s; %s" $matched [dict size $patch_rows] $patch_file \
-        [expr {$patched ? "applied" : "not applied yet, as expected before the patch"}] [listed $problems]]
+if {$patch_file ne "" && [file readable $patch_file]} {
+    set patch_text [format "%d of %d rows of %s %s, with %d branch enable%s" $matched [dict size $patch_rows] \
+        $patch_file [expr {$patched ? "applied" : "not applied yet, as expected before the patch"}] $enable_rows \
+        [expr {$enable_rows == 1 ? "" : "s"}]]
+}
+verdict "spare patch list" [expr {[llength $problems] == 0}] "$patch_text; [listed $problems]"
 
 # New net of a pin that the applied list rewires, or empty
 proc listed_net {iterm} {
@@ -424,7 +515,6 @@ proc listed_net {iterm} {
     }
     return [lindex [dict get $::patch_rows $key] 1]
 }
-
 # ----------------------------------------------------------------------------
 # Ties
 # ----------------------------------------------------------------------------
@@ -528,15 +618,47 @@ verdict "spare outputs" [expr {[llength $problems] == 0}] \
 # Use
 # ----------------------------------------------------------------------------
 
-# A pin of the scan path behind a flop's Q
-proc scan_load {iterm} {
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    return [expr {$pin eq "SCD" || ($pin eq "A" && ([is_buffer $inst] || [string match "scan_out_gate_*" [$inst getName]]))}]
+# Loads behind a flop's Q. The scan path runs through buffers and inverters
+# that are no spares to the next flop's SCD, a scan output gate or a scan
+# output port. Any other load, also one behind such a buffer, must have its
+# row in the list.
+proc q_strangers {iterm} {
+    set strangers {}
+    set queue [list [$iterm getNet] ""]
+    set seen {}
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net behind]
+        if {$net eq "NULL" || [dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        set where [expr {$behind eq "" ? "" : " behind $behind"}]
+        foreach bterm [$net getBTerms] {
+            if {![string match "$::scan_out_port\\\[*" [$bterm getName]]} {
+                lappend strangers "port [$bterm getName]$where"
+            }
+        }
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal] || [listed_net $load] eq [net_name $net]} {
+                continue
+            }
+            set inst [$load getInst]
+            set pin  [[$load getMTerm] getName]
+            if {$pin eq "SCD" || ($pin eq "A" && [string match "scan_out_gate_*" [$inst getName]])} {
+                continue
+            }
+            if {$pin eq "A" && [is_buffer $inst] && ![string match spare_* [$inst getName]]} {
+                lappend queue [[$inst getFirstOutput] getNet] [plain [$inst getName]]
+                continue
+            }
+            lappend strangers "[pin_name $load]$where"
+        }
+    }
+    return $strangers
 }
 
 # Every spare input off its tie and every load on a spare output must have
-# a row in the list. A flop's Q keeps its scan path besides.
+# a row in the list
 set problems {}
 foreach inst [spares_of {gate diode flop}] {
     lassign [dict get $spares $inst] group role kind
@@ -555,15 +677,16 @@ foreach inst [spares_of {gate diode flop}] {
             }
             continue
         }
-        set scan_output [expr {$kind eq "flop" && $pin eq "Q"}]
-        set strangers {}
-        foreach load [loads_of $iterm] {
-            if {[listed_net $load] ne [net_name [$iterm getNet]] && !($scan_output && [scan_load $load])} {
-                lappend strangers [pin_name $load]
+        if {$kind eq "flop" && $pin eq "Q"} {
+            set strangers [q_strangers $iterm]
+        } else {
+            set strangers {}
+            foreach load [loads_of $iterm] {
+                if {[listed_net $load] ne [net_name [$iterm getNet]]} {
+                    lappend strangers [pin_name $load]
+                }
             }
-        }
-        foreach port [ports_on $iterm] {
-            if {!($scan_output && [string match "$scan_out_port\\\[*" $port])} {
+            foreach port [ports_on $iterm] {
                 lappend strangers "port $port"
             }
         }
@@ -584,7 +707,6 @@ set used_names [lsort [dict keys $used]]
 verdict "spare use" [expr {[llength $problems] == 0}] \
     [format "%d spares used by the list%s; %s" [llength $used_names] \
         [expr {[llength $used_names] ? " ([join $used_names {, }])" : ""}] [listed $problems]]
-
 # ----------------------------------------------------------------------------
 # Fixing
 # ----------------------------------------------------------------------------
@@ -618,45 +740,304 @@ dict for {inst entry} $spares {
         lappend problems "[$inst getName] is $master"
     }
 }
+
+# Branch cells and their tie nets, the tie-high's only once the list uses it
+set branch_nets 0
+dict for {inst entry} $branch_cells {
+    if {[$inst isDoNotTouch]} {
+        incr untouchable
+    } else {
+        lappend problems "[$inst getName] not dont_touch"
+    }
+    if {[$inst getPlacementStatus] in {FIRM LOCKED}} {
+        incr fixed
+    } else {
+        lappend problems "[$inst getName] [$inst getPlacementStatus]"
+    }
+    if {[lindex $entry 1] in {tielo tiehi} && [set net [[$inst getFirstOutput] getNet]] ne "NULL"} {
+        if {[$net isDoNotTouch]} {
+            incr branch_nets
+        } else {
+            lappend problems "net [$net getName] not dont_touch"
+        }
+    }
+}
 verdict "spare dont_touch" [expr {[llength $problems] == 0}] \
-    [format "%d gates, diodes and ties dont_touch, %d of %d cells fixed, masters as named; %s" \
-        $untouchable $fixed [dict size $spares] [listed $problems]]
+    [format "%d gates, diodes, ties and branch cells dont_touch with %d branch tie nets, %d of %d cells fixed, masters as named; %s" \
+        $untouchable $branch_nets $fixed [expr {[dict size $spares] + [dict size $branch_cells]}] [listed $problems]]
+
+# ----------------------------------------------------------------------------
+# Branches
+# ----------------------------------------------------------------------------
+
+# Logic area of each group from its centre: the west strip, the east region
+# or the band between a macro pair, numbered from the south (band0)
+set macros    [column_macros]
+set column_x1 Inf
+set column_x2 -Inf
+dict for {role inst} $macros {
+    set box [$inst getBBox]
+    set column_x1 [expr {min($column_x1, [microns [$box xMin]])}]
+    set column_x2 [expr {max($column_x2, [microns [$box xMax]])}]
+}
+set band_names {}
+set band_spans {}
+set number 0
+foreach {band lower upper} $bands {
+    dict set band_names band$number $band
+    lappend band_spans band$number [microns [[[dict get $macros $lower] getBBox] yMax]] \
+        [microns [[[dict get $macros $upper] getBBox] yMin]]
+    incr number
+}
+
+proc area_at {x y} {
+    if {$x < $::column_x1} {
+        return strip
+    }
+    if {$x > $::column_x2} {
+        return east
+    }
+    foreach {area bottom top} $::band_spans {
+        if {$y > $bottom && $y < $top} {
+            return $area
+        }
+    }
+    return ""
+}
+
+# The ring group is the one whose flops reach the ring branch, or ring_clk
+# where there is no ring branch
+set ring_gate   [branch_cell ring gate]
+set flop_trace  {}
+set ring_groups {}
+foreach inst $flops {
+    lassign [dict get $spares $inst] group
+    set trace [trace_back [$inst findITerm CLK]]
+    dict set flop_trace $inst $trace
+    lassign $trace net inversions stop
+    if {$ring_gate ne "" ? ($stop eq $ring_gate) : ($stop eq "" && [port_of $net] eq $ring_clock_port)} {
+        dict incr ring_groups $group
+    }
+}
+
+set problems {}
+set area_groups {}
+foreach centre $centres {
+    lassign $centre group x y
+    if {[dict exists $ring_groups $group]} {
+        continue
+    }
+    set area [area_at $x $y]
+    if {$area eq ""} {
+        lappend problems [format "g%s at %.1f, %.1f um lies in no logic area" $group $x $y]
+    } else {
+        dict lappend area_groups $area $group
+    }
+}
+
+# Branches that the areas and the ring group need, each as its name, gate
+# and clock port
+set served {}
+set group_gate {}
+dict for {area members} $area_groups {
+    set gate [branch_cell $area gate]
+    if {$gate eq ""} {
+        set title [expr {[dict exists $band_names $area] ? "[dict get $band_names $area], " : ""}]
+        lappend problems "no branch gate for $area ($title[llength $members] groups)"
+        continue
+    }
+    lappend served $area $gate $core_clock_port
+    foreach group $members {
+        dict set group_gate $group $gate
+    }
+}
+if {[dict size $ring_groups] > 0} {
+    if {$ring_gate eq ""} {
+        lappend problems "no branch gate for the ring group"
+    } else {
+        lappend served ring $ring_gate $ring_clock_port
+        foreach group [dict keys $ring_groups] {
+            dict set group_gate $group $ring_gate
+        }
+    }
+}
+foreach gate [branch_gates] {
+    if {$gate ni $served} {
+        lappend problems "[$gate getName] serves no logic area"
+    }
+}
+
+# Gate pins and the sinks behind each gate
+set gate_port {}
+set sinks 0
+set tree_buffers 0
+foreach {branch gate port} $served {
+    set name [$gate getName]
+    if {[[$gate getMaster] getName] ne $branch_gate_cell} {
+        lappend problems "$name is [[$gate getMaster] getName]"
+        continue
+    }
+    foreach {pin want} [list CLK $port SCE $scan_enable_port] {
+        lassign [trace_back [$gate findITerm $pin]] net inversions stop
+        set source [port_of $net]
+        if {$stop ne ""} {
+            lappend problems "$name/$pin behind [[$stop getMaster] getName] [plain [$stop getName]]"
+        } elseif {$source ne $want || $inversions % 2} {
+            lappend problems "$name/$pin from '$source'[expr {$inversions % 2 ? " inverted" : ""}], not $want"
+        } elseif {$pin eq "CLK"} {
+            dict set gate_port $gate $port
+        }
+    }
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        lappend problems "$name/GCLK open"
+        continue
+    }
+    if {[net_name $net] ne "spare_branch_${branch}_clk"} {
+        lappend problems "$name/GCLK on [net_name $net], not spare_branch_${branch}_clk"
+    }
+    lassign [loads_behind $net] loads ports buffers
+    incr tree_buffers $buffers
+    set count 0
+    foreach load $loads {
+        set inst [$load getInst]
+        if {[dict exists $spares $inst] && [lindex [dict get $spares $inst] 2] eq "flop"
+                && [[$load getMTerm] getName] eq "CLK"} {
+            incr count
+        } else {
+            lappend problems "$name clocks [pin_name $load]"
+        }
+    }
+    foreach port $ports {
+        lappend problems "$name reaches port $port"
+    }
+    if {$count == 0} {
+        lappend problems "$name clocks no spare flop"
+    }
+    incr sinks $count
+}
+verdict "spare branches" [expr {[llength $problems] == 0}] \
+    [format "%d branches for %d logic areas and the ring group, gates on their clock and %s, %d spare flops behind them through %d buffers; %s" \
+        [expr {[llength $served] / 3}] [dict size $area_groups] $scan_enable_port $sinks $tree_buffers [listed $problems]]
+
+# ----------------------------------------------------------------------------
+# Branch ties
+# ----------------------------------------------------------------------------
+
+# Each gate's enable sits alone on the net of its own tie-low. The tie-high
+# stands beside it with its output open, until a row of the list moves the
+# enable onto it. Both ties stay near the gate, so that the move is a short
+# branch on the lower metals.
+set branch_tie_reach 20.0
+
+proc input_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+set problems [expr {[llength $served] ? "" : [list "no branches"]}]
+set off_count 0
+foreach {branch gate port} $served {
+    set name  [$gate getName]
+    set on    [dict exists $enabled $branch]
+    set low   [branch_cell $branch tielo]
+    set high  [branch_cell $branch tiehi]
+    set off   spare_branch_${branch}_off
+    set enable [[$gate findITerm GATE] getNet]
+
+    foreach {tie master} [list $low $spare_tie $high $branch_high_cell] {
+        if {$tie eq ""} {
+            lappend problems "$name has no [expr {$master eq $spare_tie ? "tie-low" : "tie-high"}]"
+        } elseif {[[$tie getMaster] getName] ne $master} {
+            lappend problems "[$tie getName] is [[$tie getMaster] getName]"
+        } elseif {[distance $tie $gate] > $branch_tie_reach} {
+            lappend problems [format "%s stands %.1f um from its gate" [$tie getName] [distance $tie $gate]]
+        }
+    }
+    if {$low ne ""} {
+        set net [[$low getFirstOutput] getNet]
+        if {$net eq "NULL" || [net_name $net] ne $off} {
+            lappend problems "[$low getName] drives [expr {$net eq "NULL" ? "nothing" : [net_name $net]}], not $off"
+        } elseif {[input_count $net] != ($on ? 0 : 1) || [llength [$net getBTerms]] > 0} {
+            lappend problems "$off has [input_count $net] loads and [llength [$net getBTerms]] ports"
+        }
+    }
+    if {$high ne "" && !$on} {
+        set net [[$high getFirstOutput] getNet]
+        if {$net ne "NULL" && ([input_count $net] > 0 || [llength [$net getBTerms]] > 0)} {
+            lappend problems "[$high getName] drives [net_name $net], and no row of the list turns the branch on"
+        }
+    }
+
+    if {$enable eq "NULL"} {
+        lappend problems "$name/GATE open"
+    } elseif {$on} {
+        if {$high eq "" || [driver_of $enable] ne $high} {
+            lappend problems "$name/GATE on [net_name $enable], not on the net of spare_branch_${branch}_tiehi"
+        } elseif {[input_count $enable] != 1 || [llength [$enable getBTerms]] > 0} {
+            lappend problems "[net_name $enable] has [input_count $enable] loads and [llength [$enable getBTerms]] ports"
+        }
+    } elseif {$high ne "" && [driver_of $enable] eq $high} {
+        lappend problems "$name/GATE on [net_name $enable] of [$high getName], which the patch list does not turn on"
+    } elseif {[net_name $enable] ne $off || $low eq "" || [driver_of $enable] ne $low} {
+        lappend problems "$name/GATE on [net_name $enable], not on $off"
+    } else {
+        incr off_count
+    }
+}
+verdict "spare branch ties" [expr {[llength $problems] == 0}] \
+    [format "%d branches off on their own tie-low, %d turned on by the list, ties within %.1f um of their gate; %s" \
+        $off_count [dict size $enabled] $branch_tie_reach [listed $problems]]
 
 # ----------------------------------------------------------------------------
 # Flop clock
 # ----------------------------------------------------------------------------
 
+# Each spare flop's clock runs back through buffers and inverters to the
+# branch gate of its own area, or of the ring group
 set problems [expr {[llength $flops] ? "" : [list "no spare flops"]}]
 set flop_clock {}
-set ring_groups {}
 set clock_counts [dict create $core_clock_port 0 $ring_clock_port 0]
 foreach inst $flops {
     lassign [dict get $spares $inst] group
-    lassign [trace_back [$inst findITerm CLK]] net inversions stop
-    set port [port_of $net]
-    if {$stop ne ""} {
-        set gate [expr {[$stop findITerm GATE] ne "NULL" || [$stop findITerm GCLK] ne "NULL"}]
-        lappend problems "[$inst getName] behind [expr {$gate ? "clock gate" : [[$stop getMaster] getName]}] [$stop getName]"
-    } elseif {$port ni [list $core_clock_port $ring_clock_port]} {
-        lappend problems "[$inst getName] on '$port'"
-    } elseif {$inversions % 2} {
-        lappend problems "[$inst getName] clock inverted"
-    } else {
-        dict set flop_clock $inst $port
-        dict incr clock_counts $port
-        if {$port eq $ring_clock_port} {
-            dict incr ring_groups $group
+    lassign [dict get $flop_trace $inst] net inversions stop
+    set name [plain [$inst getName]]
+    set want [expr {[dict exists $group_gate $group] ? [dict get $group_gate $group] : ""}]
+    set want_name [expr {$want eq "" ? "a branch gate" : [$want getName]}]
+    if {$stop eq ""} {
+        set port [port_of $net]
+        if {$port in [list $core_clock_port $ring_clock_port]} {
+            dict set flop_clock $inst $port
         }
+        lappend problems "$name on [expr {$port eq "" ? "no clock" : $port}] without $want_name"
+        continue
+    }
+    if {[dict exists $gate_port $stop]} {
+        dict set flop_clock $inst [dict get $gate_port $stop]
+    }
+    if {$stop ne $want} {
+        lappend problems "$name behind [[$stop getMaster] getName] [plain [$stop getName]], not $want_name"
+    } elseif {$inversions % 2} {
+        lappend problems "$name clock inverted"
+    } elseif {[dict exists $flop_clock $inst]} {
+        dict incr clock_counts [dict get $flop_clock $inst]
     }
 }
+set ring_group none
 if {[dict size $ring_groups] != 1 || [lindex [dict values $ring_groups] 0] != $spare_flops} {
-    lappend problems "$ring_clock_port flops by group: [expr {[dict size $ring_groups] ? $ring_groups : "none"}]"
+    lappend problems "ring group flops by group: [expr {[dict size $ring_groups] ? $ring_groups : "none"}]"
+} else {
+    set ring_group g[lindex [dict keys $ring_groups] 0]
 }
-set ring_group [expr {[dict size $ring_groups] == 1 ? "g[lindex [dict keys $ring_groups] 0]" : "none"}]
 verdict "spare flop clock" [expr {[llength $problems] == 0}] \
-    [format "%d flops on %s, %d on %s (%s), ungated; %s" [dict get $clock_counts $core_clock_port] $core_clock_port \
-        [dict get $clock_counts $ring_clock_port] $ring_clock_port $ring_group [listed $problems]]
-
+    [format "%d flops behind the area branches of %s, %d behind the ring branch of %s (%s); %s" \
+        [dict get $clock_counts $core_clock_port] $core_clock_port [dict get $clock_counts $ring_clock_port] \
+        $ring_clock_port $ring_group [listed $problems]]
 # ----------------------------------------------------------------------------
 # Flop reset
 # ----------------------------------------------------------------------------
@@ -713,7 +1094,7 @@ verdict "spare flop reset" [expr {[llength $problems] == 0}] \
 # ----------------------------------------------------------------------------
 
 # A flop taken by the list must run on the core clock and reset, because
-# the registers it serves do
+# the registers it serves do, and the same list must turn its branch on
 set problems {}
 set reports {}
 set core_reset [dict get $reset_nets $core_clock_port]
@@ -726,8 +1107,15 @@ foreach inst $flops {
     lassign [trace_back [$inst findITerm RESET_B]] net inversions stop
     set reset [net_name $net]
     set core [expr {$core_reset ni {"" NULL} && $reset eq [net_name $core_reset] && $inversions % 2 == 0}]
-    lappend reports [format "%s clock %s from %s, reset %s%s" $name [net_name [[$inst findITerm CLK] getNet]] $port \
+    set gate [lindex [dict get $flop_trace $inst] 2]
+    set branch [expr {[dict exists $branch_cells $gate] ? [lindex [dict get $branch_cells $gate] 0] : ""}]
+    set on [expr {$branch ne "" && [dict exists $enabled $branch]}]
+    lappend reports [format "%s clock %s from %s behind %s (%s), reset %s%s" $name [net_name [[$inst findITerm CLK] getNet]] \
+        $port [expr {$branch eq "" ? "no branch" : [$gate getName]}] [expr {$on ? "on" : "off"}] \
         [expr {$reset eq "" ? "open" : $reset}] [expr {$core ? " of $core_reset_unit" : ""}]]
+    if {!$on} {
+        lappend problems "$name used with [expr {$branch eq "" ? "no branch" : "its branch [$gate getName] off"}]"
+    }
     if {$port ne $core_clock_port} {
         lappend problems "$name on $port, not $core_clock_port"
     }

@@ -10,7 +10,9 @@ CHECK_DB      := $(CHECK_RESULTS)/$(DESIGN)_final.odb
 CASE_DIR      := $(CHECK_DIR)/cases
 
 CHECK_STEPS := check-clocks check-hold check-tm2 check-scan check-xreset check-spares
-CASE_STEPS  := case-clocks case-hold case-tm2 case-scan case-xreset case-spares case-spares-unlisted
+CASE_STEPS  := case-clocks case-hold case-tm2 case-scan case-xreset case-spares case-spares-unlisted check-spares-listed \
+               case-spares-branch-off case-spares-branch-on case-spares-branch-removed case-spares-free-clock \
+               case-spares-q-buffer case-spares-no-list
 
 .PHONY: own-checks check-cases $(CHECK_STEPS) $(CASE_STEPS) spare-check-placed spare-case-placed
 
@@ -210,11 +212,13 @@ case-xreset: $(CHECK_DB)
 # Spare cells
 # ----------------------------------------------------------------------------
 
-# The finished layout carries the patch list. The placed database comes
-# before it, so there the check expects every listed pin on its former net.
+# The finished layout carries the patch list of ECO_PATCH, where there is
+# one, and without it no spare may be used. The placed database comes
+# before the patch, so there the check expects every listed pin on its
+# former net.
 SPARE_LINES   := '^(PASS|FAIL|check_spares|Error)'
-SPARE_PATCHED := PATCH_LIST=$(PATCH_LIST)
-SPARE_PLACED  := PATCH_LIST=$(PATCH_LIST) CHECK_PATCHED=0
+SPARE_PATCHED := PATCH_LIST=$(ECO_PATCH)
+SPARE_PLACED  := PATCH_LIST=$(ECO_PATCH) CHECK_PATCHED=0
 
 check-spares: $(CHECK_DB)
 	@mkdir -p $(CHECK_DIR)
@@ -232,25 +236,110 @@ case-spares: $(CHECK_DB)
 	@grep -q '^FAIL spare groups' $(CASE_DIR)/spares.log
 	@echo "case-spares: refused as expected: $$(grep -m1 '^FAIL spare groups' $(CASE_DIR)/spares.log)"
 
-# The case names the spare that it rewired, and the check must name it too
+# refuse_case LOG, SETTINGS: the check with a case applied must fail, and
+# the case must say what it changed
+define refuse_case
+@mkdir -p $(CASE_DIR)
+@if $(call check_router,scripts/check_spares.tcl,$(1),$(2)); then echo "$@: the case was accepted"; exit 1; fi
+@grep '^case:' $(1) || { echo "$@: the case changed nothing"; grep -E $(SPARE_LINES) $(1) || tail -5 $(1); exit 1; }
+endef
+
+# expect_line LOG: the check's line that names what the case changed, which
+# the shell variable pattern matches
+expect_line = grep -q -E "$$pattern" $(1) || { echo "$@: no line matches $$pattern"; grep -E $(SPARE_LINES) $(1); exit 1; }; \
+              echo "$@: refused as expected: $$(grep -m1 -E "$$pattern" $(1))"
+
+# The case rewires a spare of its own list's groups without a row, and the
+# check must name it
+SMALL_PATCH   := tests/cases/spare_patch_small.csv
 UNLISTED_CASE := tests/cases/spare_used_unlisted.tcl
 UNLISTED_LOG  := $(CASE_DIR)/spares_unlisted.log
 
 case-spares-unlisted: $(CHECK_DB)
-	@mkdir -p $(CASE_DIR)
-	@if $(call check_router,scripts/check_spares.tcl,$(UNLISTED_LOG),CHECK_CASE=$(UNLISTED_CASE) $(SPARE_PATCHED)); then \
-	    echo "case-spares-unlisted: $(UNLISTED_CASE) was accepted"; exit 1; \
-	fi
+	$(call refuse_case,$(UNLISTED_LOG),CHECK_CASE=$(UNLISTED_CASE) PATCH_LIST=$(SMALL_PATCH))
 	@spare=$$(sed -n 's|^case: \(spare_g[0-9]*_[a-z0-9_]*\)/.*|\1|p' $(UNLISTED_LOG)); \
-	if [ -z "$$spare" ]; then echo "case-spares-unlisted: the case rewired no spare"; tail -5 $(UNLISTED_LOG); exit 1; fi; \
-	grep -q "^FAIL spare use: .*$$spare used but not in the patch list" $(UNLISTED_LOG) \
-	    || { echo "case-spares-unlisted: no FAIL spare use naming $$spare"; grep -E $(SPARE_LINES) $(UNLISTED_LOG); exit 1; }
-	@grep '^case:' $(UNLISTED_LOG)
-	@echo "case-spares-unlisted: refused as expected: $$(grep -m1 '^FAIL spare use' $(UNLISTED_LOG))"
+	pattern="^FAIL spare use: .*$$spare used but not in the patch list"; \
+	$(call expect_line,$(UNLISTED_LOG))
+
+# The small list applied by itself, a used flop with its branch turned on,
+# must pass
+LISTED_CASE := tests/cases/spare_patch_rows.tcl
+LISTED_LOG  := $(CASE_DIR)/spares_listed.log
+
+check-spares-listed: $(CHECK_DB)
+	@mkdir -p $(CASE_DIR)
+	@if $(call check_router,scripts/check_spares.tcl,$(LISTED_LOG),CHECK_CASE=$(LISTED_CASE) PATCH_LIST=$(SMALL_PATCH)); then \
+	    status=0; else status=1; fi; \
+	grep -E '^case:|^FAIL|^PASS spare (patch list|used flops|branch ties)|^check_spares' $(LISTED_LOG) || tail -5 $(LISTED_LOG); \
+	[ $$status -eq 0 ]
+
+# The same flop used by a list that leaves its branch off
+BRANCH_OFF_PATCH := tests/cases/spare_flop_branch_off.csv
+BRANCH_OFF_LOG   := $(CASE_DIR)/spares_branch_off.log
+
+case-spares-branch-off: $(CHECK_DB)
+	$(call refuse_case,$(BRANCH_OFF_LOG),CHECK_CASE=$(LISTED_CASE) PATCH_LIST=$(BRANCH_OFF_PATCH))
+	@pattern="^FAIL spare used flops: .*spare_g000_flop0 used with its branch spare_branch_strip_gate off"; \
+	$(call expect_line,$(BRANCH_OFF_LOG))
+
+# A branch turned on with no row in the list
+BRANCH_ON_CASE := tests/cases/spare_branch_turned_on.tcl
+BRANCH_ON_LOG  := $(CASE_DIR)/spares_branch_on.log
+
+case-spares-branch-on: $(CHECK_DB)
+	$(call refuse_case,$(BRANCH_ON_LOG),CHECK_CASE=$(BRANCH_ON_CASE) $(SPARE_PATCHED))
+	@gate=$$(sed -n 's|^case: \(spare_branch_[a-z0-9]*_gate\)/GATE .*|\1|p' $(BRANCH_ON_LOG)); \
+	pattern="^FAIL spare branch ties: .*$$gate/GATE on [^ ]+ of [^ ]+, which the patch list does not turn on"; \
+	$(call expect_line,$(BRANCH_ON_LOG))
+
+# An area's branch gate and ties lost
+BRANCH_GONE_CASE := tests/cases/spare_branch_removed.tcl
+BRANCH_GONE_LOG  := $(CASE_DIR)/spares_branch_removed.log
+
+case-spares-branch-removed: $(CHECK_DB)
+	$(call refuse_case,$(BRANCH_GONE_LOG),CHECK_CASE=$(BRANCH_GONE_CASE) $(SPARE_PATCHED))
+	@area=$$(sed -n 's|^case: branch \([a-z0-9]*\) removed.*|\1|p' $(BRANCH_GONE_LOG)); \
+	pattern="^FAIL spare branches: .*no branch gate for $$area \("; \
+	$(call expect_line,$(BRANCH_GONE_LOG))
+
+# A spare flop moved ahead of its branch gate onto the free clock
+FREE_CLOCK_CASE := tests/cases/spare_flop_free_clock.tcl
+FREE_CLOCK_LOG  := $(CASE_DIR)/spares_free_clock.log
+
+case-spares-free-clock: $(CHECK_DB)
+	$(call refuse_case,$(FREE_CLOCK_LOG),CHECK_CASE=$(FREE_CLOCK_CASE) $(SPARE_PATCHED))
+	@flop=$$(sed -n 's|^case: \(spare_g[0-9]*_flop[0-9]\)/CLK .*|\1|p' $(FREE_CLOCK_LOG)); \
+	gate=$$(sed -n 's|^case: .* ahead of \(spare_branch_[a-z0-9]*_gate\)$$|\1|p' $(FREE_CLOCK_LOG)); \
+	pattern="^FAIL spare flop clock: .*$$flop on clk without $$gate"; \
+	$(call expect_line,$(FREE_CLOCK_LOG))
+
+# A logic input behind a buffer on a spare flop's Q, which the rule of
+# release 1.3 took for the scan path
+Q_BUFFER_CASE := tests/cases/spare_q_buffer_load.tcl
+Q_BUFFER_LOG  := $(CASE_DIR)/spares_q_buffer.log
+
+case-spares-q-buffer: $(CHECK_DB)
+	$(call refuse_case,$(Q_BUFFER_LOG),CHECK_CASE=$(Q_BUFFER_CASE) $(SPARE_PATCHED))
+	@flop=$$(sed -n 's|^case: .* on \(spare_g[0-9]*_flop[0-9]\)/Q$$|\1|p' $(Q_BUFFER_LOG)); \
+	buffer=$$(sed -n 's|^case: .* behind \([^ ]*\) on spare_g.*|\1|p' $(Q_BUFFER_LOG)); \
+	pattern="^FAIL spare use: .*$$flop used but not in the patch list \(Q driving [^)]* behind $$buffer\)"; \
+	$(call expect_line,$(Q_BUFFER_LOG))
+
+# A patch list named but missing
+MISSING_PATCH := tests/cases/no_such_patch.csv
+MISSING_LOG   := $(CASE_DIR)/spares_no_list.log
+
+case-spares-no-list: $(CHECK_DB)
+	@mkdir -p $(CASE_DIR)
+	@if $(call check_router,scripts/check_spares.tcl,$(MISSING_LOG),PATCH_LIST=$(MISSING_PATCH)); then \
+	    echo "$@: a missing list was accepted"; exit 1; \
+	fi
+	@pattern="^FAIL spare patch list: .*no patch list at $(MISSING_PATCH)"; \
+	$(call expect_line,$(MISSING_LOG))
 
 # The same check and case on the placed database, as continuous integration
 # runs them. There is no clock tree yet, and each spare flop's clock pin is
-# on the port.
+# on its branch gate's output net.
 spare-check-placed: $(PNR_DIR)/5_3_placed.odb
 	@env CHECK_DB=$< $(SPARE_PLACED) $(call run_router,scripts/check_spares.tcl,$(PNR_DIR)/check_spares_placed.log) \
 	    && tail -1 $(PNR_DIR)/check_spares_placed.log || { grep -E '^(FAIL|Error)' $(PNR_DIR)/check_spares_placed.log; exit 1; }

@@ -104,7 +104,7 @@ $(HANDOFF_DIR)/$(DESIGN)_shift.sdc: $(SHIFT_SDC) $(FINAL).odb $(FINAL)_slow.spef
 $(HANDOFF_DIR)/$(DESIGN)_spares.csv: $(FINAL).odb scripts/write_spare_map.tcl
 	@echo "handoff: spare cell map"
 	@mkdir -p $(HANDOFF_WORK)
-	@env HANDOFF_DB=$(FINAL).odb HANDOFF_SPARES=$@ $(call run_router,scripts/write_spare_map.tcl,$(HANDOFF_WORK)/spares.log) \
+	@env HANDOFF_DB=$(FINAL).odb HANDOFF_SPARES=$@ PATCH_LIST=$(ECO_PATCH) $(call run_router,scripts/write_spare_map.tcl,$(HANDOFF_WORK)/spares.log) \
 	    || { tail -20 $(HANDOFF_WORK)/spares.log; exit 1; }
 	@test -s $@
 

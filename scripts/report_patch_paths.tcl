@@ -9,11 +9,16 @@ set mode       [setting_from_env CHECK_MODE func]
 set sdc_file   [setting_from_env CHECK_SDC ""]
 set check_db   [setting_from_env CHECK_DB $results_dir/${design_name}_final.odb]
 set spef_file  [setting_from_env CHECK_SPEF $results_dir/${design_name}_final_$corner.spef]
-set patch_file [setting_from_env PATCH_LIST $project_dir/eco/${design_name}_patch.csv]
+set patch_file [setting_from_env PATCH_LIST ""]
 
 # ----------------------------------------------------------------------------
 # Patch list
 # ----------------------------------------------------------------------------
+
+if {$patch_file eq "" || ![file readable $patch_file]} {
+    puts "FAIL patch paths: no patch list at '$patch_file'"
+    exit 1
+}
 
 # The flops whose D the list moves end the new paths; the other cells of
 # the list that are no spares are the read multiplexer's gates

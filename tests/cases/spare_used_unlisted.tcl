@@ -2,9 +2,12 @@
 # spare_used_unlisted.tcl : a spare NAND2 input rewired without a list row
 # ============================================================================
 
-# Input A of an unused spare NAND2 moves from its tie to the output net of
-# the nearest logic cell, as a fix would that forgot its row in the patch
-# list. The check must fail and name the spare.
+# The rows of the case's own patch list are applied first. Input A of an
+# unused spare NAND2 then moves from its tie to the output net of the
+# nearest logic cell, as a fix would that forgot its row in the list. The
+# check must fail and name that spare.
+source [file join [file dirname [info script]] spare_patch_rows.tcl]
+
 set block    [ord::get_db_block]
 set core     [$block getCoreArea]
 set middle_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
