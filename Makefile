@@ -462,7 +462,7 @@ POWER_RUN ?= $(BUILD)/signoff/$(DESIGN)
 
 power-table: $(PNR_DIR)/$(DESIGN)_final.v
 	@python3 scripts/power_table.py --instances $(POWER_RUN)/power/instances.tsv --netlist $< --liberty $(TYP_LIB) \
-	    $(if $(filter rxbf8,$(DESIGN)),--prefix u_rxbf.) --run $(notdir $(POWER_RUN)) --csv $(POWER_RUN)/power_table.csv \
+	    $(if $(filter rxbf8,$(DESIGN)),--prefix u_rxbf.) --run $(notdir $(POWER_RUN)) --csv $(POWER_RUN)/power_table.csv --rst $(POWER_RUN)/power_table.rst \
 	    | tee $(POWER_RUN)/power_table.txt
 
 # ----------------------------------------------------------------------------

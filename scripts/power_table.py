@@ -7,7 +7,7 @@ joined to the final netlist.
 
     power_table.py --instances DIR/power/instances.tsv --netlist FINAL.v
                    --liberty TYPICAL.lib [--prefix u_rxbf.] [--run NAME]
-                   [--csv OUT.csv]
+                   [--csv OUT.csv] [--rst OUT.rst]
 
 Flops, clock gates, clock buffers and macros are found from the netlist and
 the Liberty. Clock buffers are those that the clock ports reach through
@@ -114,6 +114,7 @@ def main():
     parser.add_argument("--prefix", default="")
     parser.add_argument("--run", default="")
     parser.add_argument("--csv")
+    parser.add_argument("--rst", help="the same table as a reStructuredText simple table")
     args = parser.parse_args()
 
     directions = read_liberty(args.liberty)
@@ -308,6 +309,25 @@ def main():
     print(f"flops clocked in every cycle: {int(free)} of {int(flops)} ({100.0 * free / flops:.1f} %)")
     print(f"clock gates: {len(gates)}, clock buffers: {len(clock_buffers)} "
           f"({sum(1 for gate in clock_buffers.values() if gate)} behind a gate)")
+
+    if args.rst:
+        heads = ["Unit", "Flops", "Gated", "Flops mW", "Gates mW", "Ahead mW", "Behind mW", "SRAM mW",
+                 "Logic mW", "Rebuf mW", "Hold mW", "Total mW"]
+        keys = [column for column in columns if column != "gates"]
+        lines = []
+        for unit in rows + ["total"]:
+            row = totals if unit == "total" else table[unit]
+            lines.append([unit] + [f"{row[key]:.2f}" if key.endswith("mW") else f"{int(row[key]):,}"
+                                   for key in keys])
+        widths = [max(len(heads[index]), *(len(line[index]) for line in lines)) for index in range(len(heads))]
+        rule = "  ".join("=" * width for width in widths)
+
+        def join(cells):
+            return "  ".join(cell.ljust(widths[0]) if index == 0 else cell.rjust(widths[index])
+                             for index, cell in enumerate(cells))
+
+        with open(args.rst, "w") as handle:
+            handle.write("\n".join([rule, join(heads), rule] + [join(line) for line in lines] + [rule]) + "\n")
 
     if args.csv:
         with open(args.csv, "w", newline="") as handle:
