@@ -73,6 +73,7 @@ module rxbf #(
 
     rxbf_input_reg u_input (
         .clk          (clk),
+        .scan_en      (scan_en),
         .smp_data     (smp_data),
         .smp_valid    (smp_valid),
         .line_start   (line_start),
@@ -112,6 +113,7 @@ module rxbf #(
     wire [13:0] lane_step_base;
 
     wire        sum_token;
+    wire        total_token;
     wire        out_token;
     wire [12:0] out_depth;
     wire [4:0]  out_shift;
@@ -131,6 +133,7 @@ module rxbf #(
     ) u_line_seq (
         .clk                 (clk),
         .core_srst_n         (core_srst_n),
+        .scan_en             (scan_en),
         .line_start          (line_start),
         .line_start_q        (line_start_q),
         .smp_valid_q         (smp_valid_q),
@@ -157,6 +160,7 @@ module rxbf #(
         .lane_step_phase     (lane_step_phase),
         .lane_step_base      (lane_step_base),
         .sum_token           (sum_token),
+        .total_token         (total_token),
         .out_token           (out_token),
         .out_depth           (out_depth),
         .out_shift           (out_shift),
@@ -184,7 +188,6 @@ module rxbf #(
     wire [47:0] tbl_wdata;
     wire        tbl_done;
     wire [47:0] tbl_rdata;
-    wire        tbl_busy;
 
     rxbf_tables #(
         .LANES (LANES)
@@ -210,7 +213,6 @@ module rxbf #(
         .tbl_wdata           (tbl_wdata),
         .tbl_done            (tbl_done),
         .tbl_rdata           (tbl_rdata),
-        .tbl_busy            (tbl_busy),
         .cnt_stale_fetch_inc (cnt_stale_fetch_inc)
     );
 
@@ -263,6 +265,7 @@ module rxbf #(
                 rxbf_window u_window (
                     .clk            (clk),
                     .core_srst_n    (core_srst_n),
+                    .scan_en        (scan_en),
                     .read_request   (window_read_request[W]),
                     .read_address   (window_read_address[8*W +: 8]),
                     .port_read      (window_port_read[W]),
@@ -325,9 +328,11 @@ module rxbf #(
     ) u_reduce (
         .clk            (clk),
         .core_rst_n     (core_rst_n),
+        .scan_en        (scan_en),
         .lane_sum       (lane_sum),
         .lane_sum_valid (lane_sum_valid),
         .sum_token      (sum_token),
+        .total_token    (total_token),
         .out_token      (out_token),
         .out_depth      (out_depth),
         .out_shift      (out_shift),
@@ -348,6 +353,7 @@ module rxbf #(
         .ring_rst_n_s        (ring_rst_n_s),
         .clk                 (clk),
         .core_rst_n          (core_rst_n),
+        .scan_en             (scan_en),
         .ring_in_data        (ring_in_data),
         .ring_in_valid       (ring_in_valid),
         .ring_out_data       (ring_out_data),
@@ -365,7 +371,6 @@ module rxbf #(
         .tbl_wdata           (tbl_wdata),
         .tbl_done            (tbl_done),
         .tbl_rdata           (tbl_rdata),
-        .tbl_busy            (tbl_busy),
         .cnt_line_inc        (cnt_line_inc),
         .cnt_abort_inc       (cnt_abort_inc),
         .cnt_valid_err_inc   (cnt_valid_err_inc),

@@ -175,6 +175,16 @@ module rxbf_delay_gen #(
             // Channel states
             // ----------------------------------------------------------------
 
+            // Flag clock of the lane
+            wire flag_clk;
+
+            rxbf_clock_gate u_flag_gate (
+                .clk         (clk),
+                .enable      (!core_srst_n | line_begin | lane_fill | (commit & change)),
+                .test_enable (scan_en),
+                .gated_clk   (flag_clk)
+            );
+
             for (member = 0; member < CHANNELS; member = member + 1) begin : g_channel
 
                 localparam CHANNEL = lane * CHANNELS + member;
@@ -200,7 +210,7 @@ module rxbf_delay_gen #(
                 assign fill_current_all[member] = fill_current;
 
                 // Flags
-                always @(posedge clk) begin
+                always @(posedge flag_clk) begin
                     if (!core_srst_n || line_begin) begin
                         current_valid <= 1'b0;
                         next_valid    <= 1'b0;

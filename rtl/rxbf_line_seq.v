@@ -7,6 +7,7 @@ module rxbf_line_seq #(
 ) (
     input  wire             clk,
     input  wire             core_srst_n,
+    input  wire             scan_en,
 
     // Pin and pin registers
     input  wire             line_start,
@@ -46,6 +47,7 @@ module rxbf_line_seq #(
 
     // Output schedule
     output wire             sum_token,
+    output wire             total_token,
     output wire             out_token,
     output reg  [12:0]      out_depth,
     output reg  [4:0]       out_shift,
@@ -98,13 +100,19 @@ module rxbf_line_seq #(
     wire line_start_pin = line_start & enable_q;
 
     reg [12:0] line_length;
+    wire       parameter_clk;
 
-    always @(posedge clk) begin
-        if (line_start_now) begin
-            line_length <= par_length;
-            line_offset <= par_offset;
-            out_shift   <= par_shift;
-        end
+    rxbf_clock_gate u_parameter_gate (
+        .clk         (clk),
+        .enable      (line_start_now),
+        .test_enable (scan_en),
+        .gated_clk   (parameter_clk)
+    );
+
+    always @(posedge parameter_clk) begin
+        line_length <= par_length;
+        line_offset <= par_offset;
+        out_shift   <= par_shift;
     end
 
     always @(posedge clk) begin
@@ -128,10 +136,20 @@ module rxbf_line_seq #(
     wire        period_end      = (phase == LAST_PHASE);
     wire        wait_done       = seq_wait & (wait_count == 10'd0);
 
-    always @(posedge clk) begin
+    // Latency count
+    wire wait_clk;
+
+    rxbf_clock_gate u_wait_gate (
+        .clk         (clk),
+        .enable      (line_start_now | seq_wait),
+        .test_enable (scan_en),
+        .gated_clk   (wait_clk)
+    );
+
+    always @(posedge wait_clk) begin
         if (line_start_now) begin
             wait_count <= {par_latency, 2'b00} - LEAD;
-        end else if (seq_wait) begin
+        end else begin
             wait_count <= wait_count - 10'd1;
         end
     end
@@ -209,8 +227,9 @@ module rxbf_line_seq #(
 
     wire output_due = token_chain[C + 12] & ~line_start_now;
 
-    assign sum_token = token_chain[C + 10];
-    assign out_token = output_due & ~line_start_pin;
+    assign sum_token   = token_chain[C + 10];
+    assign total_token = token_chain[C + 11];
+    assign out_token   = output_due & ~line_start_pin;
 
     // ------------------------------------------------------------------------
     // Line end
@@ -225,7 +244,6 @@ module rxbf_line_seq #(
 
     always @(posedge clk) begin
         if (!core_srst_n) begin
-            out_depth   <= 13'd0;
             last_output <= 1'b0;
             line_ending <= 1'b0;
             line_active <= 1'b0;
@@ -233,11 +251,26 @@ module rxbf_line_seq #(
             last_output <= output_due & out_last & ~line_start_now;
             line_ending <= last_output & ~line_start_now;
             line_active <= line_active_d;
-            if (line_start_now) begin
-                out_depth <= 13'd0;
-            end else if (output_due) begin
-                out_depth <= out_next_depth[12:0];
-            end
+        end
+    end
+
+    // Depth count
+    wire depth_clk;
+
+    rxbf_clock_gate u_depth_gate (
+        .clk         (clk),
+        .enable      (!core_srst_n | line_start_now | output_due),
+        .test_enable (scan_en),
+        .gated_clk   (depth_clk)
+    );
+
+    always @(posedge depth_clk) begin
+        if (!core_srst_n) begin
+            out_depth <= 13'd0;
+        end else if (line_start_now) begin
+            out_depth <= 13'd0;
+        end else begin
+            out_depth <= out_next_depth[12:0];
         end
     end
 

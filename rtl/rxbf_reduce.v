@@ -7,10 +7,12 @@ module rxbf_reduce #(
 ) (
     input  wire                clk,
     input  wire                core_rst_n,
+    input  wire                scan_en,
 
     input  wire [LANES*35-1:0] lane_sum,
     input  wire [LANES-1:0]    lane_sum_valid,
     input  wire                sum_token,
+    input  wire                total_token,
     input  wire                out_token,
     input  wire [12:0]         out_depth,
     input  wire [4:0]          out_shift,
@@ -44,7 +46,16 @@ module rxbf_reduce #(
         end
     endgenerate
 
-    always @(posedge clk) begin
+    wire cluster_clk;
+
+    rxbf_clock_gate u_cluster_gate (
+        .clk         (clk),
+        .enable      (sum_token),
+        .test_enable (scan_en),
+        .gated_clk   (cluster_clk)
+    );
+
+    always @(posedge cluster_clk) begin
         cluster_sum <= cluster_input;
     end
 
@@ -64,7 +75,17 @@ module rxbf_reduce #(
 
     reg signed [TOTAL_W-1:0] total;
 
-    always @(posedge clk) begin
+    // The total loads one cycle after the cluster sums.
+    wire total_clk;
+
+    rxbf_clock_gate u_total_gate (
+        .clk         (clk),
+        .enable      (total_token),
+        .test_enable (scan_en),
+        .gated_clk   (total_clk)
+    );
+
+    always @(posedge total_clk) begin
         total <= widen(cluster_sum[34:0]) + widen(cluster_sum[69:35]) +
                  widen(cluster_sum[104:70]) + widen(cluster_sum[139:105]) + round_bias;
     end

@@ -28,7 +28,6 @@ module rxbf_regs (
     output wire [47:0] tbl_wdata,
     input  wire        tbl_done,
     input  wire [47:0] tbl_rdata,
-    input  wire        tbl_busy,       // read by no register since STATUS bit 1 became the error flag
 
     input  wire        cnt_line_inc,
     input  wire        cnt_abort_inc,

@@ -10,6 +10,7 @@ module rxbf_ring #(
     input  wire        ring_rst_n_s,
     input  wire        clk,
     input  wire        core_rst_n,
+    input  wire        scan_en,
 
     input  wire [7:0]  ring_in_data,
     input  wire        ring_in_valid,
@@ -30,7 +31,6 @@ module rxbf_ring #(
     output wire [47:0] tbl_wdata,
     input  wire        tbl_done,
     input  wire [47:0] tbl_rdata,
-    input  wire        tbl_busy,
 
     input  wire        cnt_line_inc,
     input  wire        cnt_abort_inc,
@@ -98,6 +98,7 @@ module rxbf_ring #(
         .clk             (clk),
         .core_rst_n      (core_rst_n),
         .core_srst_n     (core_srst_n),
+        .scan_en         (scan_en),
         .access_start    (access_start),
         .access_write    (access_write),
         .access_addr     (access_addr),
@@ -130,7 +131,6 @@ module rxbf_ring #(
         .tbl_wdata           (tbl_wdata),
         .tbl_done            (tbl_done),
         .tbl_rdata           (tbl_rdata),
-        .tbl_busy            (tbl_busy),
         .cnt_line_inc        (cnt_line_inc),
         .cnt_abort_inc       (cnt_abort_inc),
         .cnt_valid_err_inc   (cnt_valid_err_inc),

@@ -18,6 +18,7 @@ module rxbf_ring_cdc (
     input  wire        clk,
     input  wire        core_rst_n,
     input  wire        core_srst_n,
+    input  wire        scan_en,
     output wire        access_start,
     output wire        access_write,
     output wire [10:0] access_addr,
@@ -150,17 +151,24 @@ module rxbf_ring_cdc (
     reg        captured_write;
     reg [10:0] captured_addr;
     reg [31:0] captured_data;
+    wire       captured_clk;
 
-    always @(posedge clk) begin
-        if (request_accept) begin
-            captured_write <= ~request_read;
-            captured_addr  <= request_addr;
-            captured_data  <= request_data;
-        end
+    rxbf_clock_gate u_captured_gate (
+        .clk         (clk),
+        .enable      (request_accept),
+        .test_enable (scan_en),
+        .gated_clk   (captured_clk)
+    );
+
+    always @(posedge captured_clk) begin
+        captured_write <= ~request_read;
+        captured_addr  <= request_addr;
+        captured_data  <= request_data;
     end
 
     // Acknowledge toggle and held reply
     reg [31:0] reply_hold;
+    wire       reply_clk;
 
     always @(posedge clk) begin
         if (!core_srst_n)
@@ -169,9 +177,15 @@ module rxbf_ring_cdc (
             ack_toggle <= ~ack_toggle;
     end
 
-    always @(posedge clk) begin
-        if (access_done)
-            reply_hold <= access_rdata;
+    rxbf_clock_gate u_reply_gate (
+        .clk         (clk),
+        .enable      (access_done),
+        .test_enable (scan_en),
+        .gated_clk   (reply_clk)
+    );
+
+    always @(posedge reply_clk) begin
+        reply_hold <= access_rdata;
     end
 
     assign access_start = start;

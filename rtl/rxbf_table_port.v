@@ -5,6 +5,7 @@
 module rxbf_table_port (
     input  wire        clk,
     input  wire        core_srst_n,
+    input  wire        scan_en,
     input  wire        fetch_enable,
     input  wire        line_begin,
     input  wire [4:0]  line_offset,
@@ -12,6 +13,7 @@ module rxbf_table_port (
     input  wire [31:0] want,
     input  wire [95:0] want_index,
     input  wire        ring_take,
+    input  wire        ring_access,
     input  wire        ring_write,
     input  wire [7:0]  ring_index,
     output reg         sram_enable,
@@ -88,22 +90,41 @@ module rxbf_table_port (
         if (!core_srst_n) begin
             sram_enable  <= 1'b0;
             sram_write   <= 1'b0;
-            sram_address <= 8'd0;
             port_fetch   <= 1'b0;
-            port_live    <= 1'b0;
-            port_channel <= 5'd0;
         end else if (slot == 2'd3) begin
             sram_enable  <= ring_take;
             sram_write   <= ring_take && ring_write;
-            sram_address <= ring_index;
             port_fetch   <= 1'b0;
-            port_live    <= 1'b0;
-            port_channel <= 5'd0;
         end else begin
             sram_enable  <= grant_valid;
             sram_write   <= 1'b0;
-            sram_address <= {grant_position, grant_index};
             port_fetch   <= grant_valid;
+        end
+    end
+
+    // Address and fetch fields load only for a used slot. In an idle slot
+    // the macro's enable is low and the fetch bit is clear, and nothing
+    // reads them.
+    wire address_clk;
+
+    rxbf_clock_gate u_address_gate (
+        .clk         (clk),
+        .enable      (!core_srst_n | ring_take | grant_valid),
+        .test_enable (scan_en),
+        .gated_clk   (address_clk)
+    );
+
+    always @(posedge address_clk) begin
+        if (!core_srst_n) begin
+            sram_address <= 8'd0;
+            port_live    <= 1'b0;
+            port_channel <= 5'd0;
+        end else if (slot == 2'd3) begin
+            sram_address <= ring_index;
+            port_live    <= 1'b0;
+            port_channel <= 5'd0;
+        end else begin
+            sram_address <= {grant_position, grant_index};
             port_live    <= !line_begin;
             port_channel <= grant_channel;
         end
@@ -140,7 +161,18 @@ module rxbf_table_port (
         end
     end
 
-    always @(posedge clk) begin
+    // The read data arrives two cycles after its slot, so this clock follows
+    // the access stage and not the slot.
+    wire read_clk;
+
+    rxbf_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (access_fetch | ring_access),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always @(posedge read_clk) begin
         read_data <= sram_read_data;
     end
 
@@ -163,7 +195,16 @@ module rxbf_table_port (
         fill_onehot[return_channel] = fill_valid;
     end
 
-    always @(posedge clk) begin
+    wire busy_clk;
+
+    rxbf_clock_gate u_busy_gate (
+        .clk         (clk),
+        .enable      (!core_srst_n | line_begin | (|want) | fill_valid),
+        .test_enable (scan_en),
+        .gated_clk   (busy_clk)
+    );
+
+    always @(posedge busy_clk) begin
         if (!core_srst_n) begin
             busy <= 32'd0;
         end else if (line_begin) begin

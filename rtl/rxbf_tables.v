@@ -26,7 +26,6 @@ module rxbf_tables #(
     input  wire [47:0]         tbl_wdata,
     output wire                tbl_done,
     output wire [47:0]         tbl_rdata,
-    output wire                tbl_busy,
     output reg  [1:0]          cnt_stale_fetch_inc
 );
 
@@ -79,15 +78,9 @@ module rxbf_tables #(
         if (!core_srst_n) begin
             pending        <= 1'b0;
             pending_issued <= 1'b0;
-            pending_apod   <= 1'b0;
-            pending_write  <= 1'b0;
-            pending_index  <= 8'd0;
         end else if (accept) begin
             pending        <= 1'b1;
             pending_issued <= 1'b0;
-            pending_apod   <= tbl_apod;
-            pending_write  <= tbl_write;
-            pending_index  <= tbl_index;
         end else if (ring_return) begin
             pending        <= 1'b0;
         end else if (ring_take) begin
@@ -95,11 +88,40 @@ module rxbf_tables #(
         end
     end
 
-    // Write data of both macros
-    always @(posedge clk) begin
-        if (accept) begin
-            pending_wdata <= tbl_wdata;
+    // Request fields
+    wire request_clk;
+
+    rxbf_clock_gate u_request_gate (
+        .clk         (clk),
+        .enable      (!core_srst_n | accept),
+        .test_enable (scan_en),
+        .gated_clk   (request_clk)
+    );
+
+    always @(posedge request_clk) begin
+        if (!core_srst_n) begin
+            pending_apod  <= 1'b0;
+            pending_write <= 1'b0;
+            pending_index <= 8'd0;
+        end else begin
+            pending_apod  <= tbl_apod;
+            pending_write <= tbl_write;
+            pending_index <= tbl_index;
         end
+    end
+
+    // Write data of both macros
+    wire wdata_clk;
+
+    rxbf_clock_gate u_wdata_gate (
+        .clk         (clk),
+        .enable      (accept),
+        .test_enable (scan_en),
+        .gated_clk   (wdata_clk)
+    );
+
+    always @(posedge wdata_clk) begin
+        pending_wdata <= tbl_wdata;
     end
 
     always @(posedge clk) begin
@@ -114,7 +136,6 @@ module rxbf_tables #(
         end
     end
 
-    assign tbl_busy = pending;
     assign tbl_done = ring_return;
 
     // ------------------------------------------------------------------------
@@ -135,6 +156,7 @@ module rxbf_tables #(
     rxbf_table_port u_profile_port (
         .clk            (clk),
         .core_srst_n    (core_srst_n),
+        .scan_en        (scan_en),
         .fetch_enable   (fetch_enable),
         .line_begin     (line_begin),
         .line_offset    (line_offset),
@@ -142,6 +164,7 @@ module rxbf_tables #(
         .want           (profile_want),
         .want_index     (profile_index),
         .ring_take      (ring_take && !pending_apod),
+        .ring_access    (ring_access && !pending_apod),
         .ring_write     (pending_write),
         .ring_index     (pending_index),
         .sram_enable    (profile_enable),
@@ -201,6 +224,7 @@ module rxbf_tables #(
     rxbf_table_port u_apod_port (
         .clk            (clk),
         .core_srst_n    (core_srst_n),
+        .scan_en        (scan_en),
         .fetch_enable   (fetch_enable),
         .line_begin     (line_begin),
         .line_offset    (line_offset),
@@ -208,6 +232,7 @@ module rxbf_tables #(
         .want           (apod_want),
         .want_index     (apod_index),
         .ring_take      (ring_take && pending_apod),
+        .ring_access    (ring_access && pending_apod),
         .ring_write     (pending_write),
         .ring_index     (pending_index),
         .sram_enable    (apod_enable),
@@ -254,7 +279,7 @@ module rxbf_tables #(
     // ------------------------------------------------------------------------
 
     // The read register holds the ring's entry only in the cycle of tbl_done,
-    // because the fetch in the following slot overwrites it.
+    // because a fetch in the following slot can overwrite it.
     assign tbl_rdata = pending_apod ? apod_data : profile_data;
 
     // The step comes from registers on the synchronous reset, so the answer's

@@ -5,6 +5,7 @@
 module rxbf_window (
     input  wire         clk,
     input  wire         core_srst_n,
+    input  wire         scan_en,
 
     // Read of the lane's current channel
     input  wire         read_request,
@@ -54,7 +55,18 @@ module rxbf_window (
     reg [7:0] port_address;
     reg [1:0] write_select;
 
-    always @(posedge clk) begin
+    // The clock also runs in the cycle after the last access, so that the
+    // macro's enable falls instead of repeating that access.
+    wire port_clk;
+
+    rxbf_clock_gate u_port_gate (
+        .clk         (clk),
+        .enable      (!core_srst_n | read_request | write_wanted | port_enable),
+        .test_enable (scan_en),
+        .gated_clk   (port_clk)
+    );
+
+    always @(posedge port_clk) begin
         if (!core_srst_n) begin
             port_enable <= 1'b0;
             port_write  <= 1'b0;
@@ -64,7 +76,7 @@ module rxbf_window (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge port_clk) begin
         port_address <= read_request ? read_address : {write_channel, write_word};
         write_select <= write_channel;
     end
@@ -100,10 +112,17 @@ module rxbf_window (
         end
     end
 
-    always @(posedge clk) begin
-        if (access_read) begin
-            read_data <= macro_data;
-        end
+    wire read_clk;
+
+    rxbf_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (access_read),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always @(posedge read_clk) begin
+        read_data <= macro_data;
     end
 
 endmodule
