@@ -35,7 +35,7 @@ endif
 include tools/tools.mk
 
 .PHONY: all kit kit-case synth synth-lanes8 counts floorplan place cts route finish picture spare-picture \
-        handoff corner-spef lane-zones guide-case bench-lanes8 bench-random eco ci-flow floorplan-check floorplan-case \
+        handoff corner-spef lane-zones gate-enables guide-case bench-lanes8 bench-random eco ci-flow floorplan-check floorplan-case \
         equivalence early checks bench signoff test clean FORCE
 
 all: finish
@@ -310,6 +310,29 @@ lane-zones: $(PNR_DIR)/$(DESIGN)_final.odb
 	@env ZONES_DB=$< $(call run_router,scripts/report_lane_zones.tcl,$(PNR_DIR)/lane_zones.log) \
 	    || { tail -5 $(PNR_DIR)/lane_zones.log; exit 1; }
 	@sed -n '/^lane /,$$p' $(PNR_DIR)/lane_zones.log | tee $(PNR_DIR)/reports/lane_zones.txt
+
+# Setup and hold on the enable of every clock gate, at each corner and mode
+# of the finished layout. GATE_NAMES narrows the report to the gates that its
+# glob patterns match, and each pattern must match one (write ? or \[ for a
+# bracket of an instance name).
+GATE_NAMES  ?=
+ENABLE_DIR  := $(DESIGN_BUILD)/gate_enables
+ENABLE_SPEF := $(foreach corner,slow typical fast,$(PNR_DIR)/$(DESIGN)_final_$(corner).spef)
+
+gate-enables: $(PNR_DIR)/$(DESIGN)_final.odb $(ENABLE_SPEF) $(FUNC_SDC) $(SHIFT_SDC)
+	@mkdir -p $(ENABLE_DIR)
+	@failed=0; sessions=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	    for mode in $(CLOCK_MODES); do \
+	        log=$(ENABLE_DIR)/$${corner}_$$mode.log; \
+	        sessions=$$((sessions + 1)); \
+	        env CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=$(call clock_sdc,$$mode) GATE_NAMES="$(GATE_NAMES)" \
+	            $(call run_router,scripts/report_gate_enables.tcl,$$log) || failed=$$((failed + 1)); \
+	        grep -E '^(worst|FAIL|gate enables)' $$log || tail -5 $$log; \
+	    done; \
+	done; \
+	echo "gate-enables: $$failed of $$sessions sessions failed"; \
+	[ $$failed -eq 0 ]
 
 # A guide that matches nothing must stop the flow: the netlist that rxbf8's
 # layout reads, with the instance prefix left out

@@ -32,6 +32,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # and the functional paths are timed at the shift period.
 set_case_analysis 1 [get_ports scan_mode]
 
+# The spare flops' branch gates have their enable tied low, and in shift
+# their test enable passes the clock. The timer reads a gate's enable alone
+# and would stop those branches, so their enable counts as 1 here.
+set_case_analysis 1 [get_pins -quiet spare_branch_*_gate/GATE]
+
 # ----------------------------------------------------------------------------
 # Port drive and load
 # ----------------------------------------------------------------------------

@@ -42,9 +42,12 @@ if {[dict size $macro_clocks] != 10} {
 
 # Leaves drive eight sinks, the Liberty fanout limit. The builder lays the
 # trunk from the clock pin itself: a trunk built by hand to each band left
-# the gated branches unbalanced (see the run records).
+# the gated branches unbalanced (see the run records). Each clock gate,
+# those of the spare branches included, stands at the root of its own
+# subtree, which the builder balances against the rest of the tree.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_size $clock_fanout
+    -sink_clustering_size $clock_fanout -max_slew $clock_slew_aim -max_skew $clock_skew_spend \
+    -distance_between_buffers $clock_buffer_distance
 
 # Each macro gets a buffer of its own beside its clock pin, fed from a net
 # of the tree that has room for one more load and no clock gate on its way
@@ -203,6 +206,77 @@ foreach inst [$block getInsts] {
 puts "clock gates given a buffer: $gate_buffers"
 
 # ----------------------------------------------------------------------------
+# Slew at the clock pins
+# ----------------------------------------------------------------------------
+
+# Worst slew at a pin at one corner, rising or falling
+proc corner_slew {pin corner} {
+    with_output_to_variable text {report_slews -corner $corner -digits 4 $pin}
+    set worst 0.0
+    foreach {pair low high} [regexp -all -inline {([0-9.]+):([0-9.]+)} $text] {
+        set worst [expr {max($worst, $high)}]
+    }
+    return $worst
+}
+
+# Buffers of the tree with the clock pins that they drive: flops, and the
+# clock gates at the roots of the gated subtrees
+proc clock_pin_drivers {kind} {
+    set drivers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [set net [$output getNet]] eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            set flop [expr {[$load findITerm Q] ne "NULL"}]
+            set gate [expr {[$load findITerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"}]
+            if {$iterm ne $output && (($kind in {flop any} && $flop) || ($kind in {gate any} && $gate))} {
+                lappend pins [get_pins [string map {\\ ""} [$iterm getName]]]
+            }
+        }
+        if {[llength $pins] > 0} {
+            dict set drivers $inst $pins
+        }
+    }
+    return $drivers
+}
+
+proc worst_slew {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        set worst [expr {max($worst, [corner_slew $pin $::leaf_slew_corner])}]
+    }
+    return $worst
+}
+
+# A buffer whose flops or gates see more than the limit takes the next
+# size up, until none is left over it or the largest size is reached. The
+# builder holds its slew aim at the flops alone, and a gate far up the tree
+# can be left on a slow edge.
+estimate_parasitics -placement
+set drivers [clock_pin_drivers any]
+set resized 0
+for {set round 0} {$round < [llength $clock_buffers]} {incr round} {
+    set over 0
+    dict for {inst pins} $drivers {
+        set index [lsearch -exact $clock_buffers [[$inst getMaster] getName]]
+        if {$index >= 0 && $index < [llength $clock_buffers] - 1 && [worst_slew $pins] > $leaf_slew_limit} {
+            replace_cell [get_cells [string map {\\ ""} [$inst getName]]] [lindex $clock_buffers $index+1]
+            incr over
+        }
+    }
+    if {$over == 0} {
+        break
+    }
+    incr resized $over
+    estimate_parasitics -placement
+}
+puts "tree buffers sized up for slew: $resized"
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
@@ -260,6 +334,81 @@ puts $offsets [format "%-22s %8.3f" "skew, every sink" \
 close $offsets
 puts [read [open $reports_dir/cts_arrivals.txt]]
 report_clock_skew -hold -digits 3           >> $report
+
+# Leaf buffers by size, with the worst slew at their flops, and the worst
+# slew at a clock gate
+set sizes {}
+set worst_leaf {0.0 none}
+dict for {inst pins} [clock_pin_drivers flop] {
+    dict incr sizes [[$inst getMaster] getName]
+    set slew [worst_slew $pins]
+    if {$slew > [lindex $worst_leaf 0]} {
+        set worst_leaf [list $slew [$inst getName]]
+    }
+}
+set worst_gate {0.0 none}
+dict for {inst pins} [clock_pin_drivers gate] {
+    foreach pin $pins {
+        set slew [corner_slew $pin $leaf_slew_corner]
+        if {$slew > [lindex $worst_gate 0]} {
+            set worst_gate [list $slew [get_full_name $pin]]
+        }
+    }
+}
+set leaf_report [open $reports_dir/cts_leaves.txt w]
+puts $leaf_report [format "%-22s %8s" "leaf buffer" count]
+foreach master [lsort [dict keys $sizes]] {
+    puts $leaf_report [format "%-22s %8d" $master [dict get $sizes $master]]
+}
+foreach {title worst} [list "worst leaf slew" $worst_leaf "worst gate slew" $worst_gate] {
+    puts $leaf_report [format "%-22s %8.3f ns at %s, at %s, limit %.3f" $title \
+        [lindex $worst 0] $leaf_slew_corner [lindex $worst 1] $leaf_slew_limit]
+}
+close $leaf_report
+puts [read [open $reports_dir/cts_leaves.txt]]
+
+# Each clock gate: its own loads, the buffers and levels of its subtree,
+# and the buffers ahead of it that serve it alone and so run in every cycle
+proc subtree {net} {
+    set buffers 0
+    set levels  0
+    set sinks   0
+    foreach iterm [$net getITerms] {
+        set output [[$iterm getInst] findITerm X]
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lassign [subtree [$output getNet]] below depth count
+            incr buffers [expr {$below + 1}]
+            set levels [expr {max($levels, $depth + 1)}]
+            incr sinks $count
+        } else {
+            incr sinks
+        }
+    }
+    return [list $buffers $levels $sinks]
+}
+
+set gates [open $reports_dir/cts_gates.txt w]
+puts $gates [format "%-58s %5s %7s %6s %5s %5s" "clock gate" loads buffers levels sinks ahead]
+foreach inst [$block getInsts] {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    set ahead 0
+    set net [[$inst findITerm CLK] getNet]
+    while {[llength [$net getITerms]] == 2 && [set driver [driver_of $net]] ne ""
+            && [set input [$driver findITerm A]] ne "NULL"} {
+        incr ahead
+        set net [$input getNet]
+    }
+    lassign [subtree [$output getNet]] buffers levels sinks
+    puts $gates [format "%-58s %5d %7d %6d %5d %5d" [string map {\\ ""} [$inst getName]] \
+        [expr {[llength [[$output getNet] getITerms]] - 1}] $buffers $levels $sinks $ahead]
+}
+close $gates
 
 # Trunk of the core tree: its top levels from the clock pin, with the length
 # of each wire from the cell before

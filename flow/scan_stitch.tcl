@@ -130,6 +130,26 @@ proc keep_sync_off_end {order clock} {
     error "every flop of a chain on $clock is a synchronizer's first stage"
 }
 
+# The spare flops of a chain follow its other flops, in the same order, and
+# end it. Their branches are off in func, so a spare flop launches nothing
+# there, and a flop after one would take an untimed scan input. The last
+# spare feeds only the scan output's gate, which scan_mode holds in func.
+proc spares_last {order clock} {
+    set spares {}
+    set others {}
+    foreach inst $order {
+        if {[string match spare_* [$inst getName]]} {
+            lappend spares $inst
+        } else {
+            lappend others $inst
+        }
+    }
+    if {[llength $spares] == 0} {
+        return [keep_sync_off_end $others $clock]
+    }
+    return [concat [keep_sync_off_end $others $clock] $spares]
+}
+
 # Core flops split into stripes of equal count from west to east. Each
 # chain runs north along the west half of its stripe and back south along
 # the east half, so that it starts and ends by its pins on the south edge.
@@ -144,10 +164,10 @@ for {set chain 0} {$chain < $scan_chains_core} {incr chain} {
     set west   [lmap member [lrange $core_by_x $first [expr {$middle - 1}]] {lindex $member 1}]
     set east   [lmap member [lrange $core_by_x $middle $last] {lindex $member 1}]
     set order  [concat [snake $west 1 $row_pitch] [snake $east 0 $row_pitch]]
-    dict set chains $chain [list $core_clock_port [keep_sync_off_end $order $core_clock_port]]
+    dict set chains $chain [list $core_clock_port [spares_last $order $core_clock_port]]
 }
 set ring_order [snake [dict get $chain_flops ring] 0 $row_pitch]
-dict set chains $scan_chain_ring [list $ring_clock_port [keep_sync_off_end $ring_order $ring_clock_port]]
+dict set chains $scan_chain_ring [list $ring_clock_port [spares_last $ring_order $ring_clock_port]]
 
 # ----------------------------------------------------------------------------
 # Stitch

@@ -162,6 +162,8 @@ set spare_gates         {sg13g2_nand2_1 4  sg13g2_nor2_1 4  sg13g2_inv_2 2  sg13
                          sg13g2_mux2_1 1   sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_xor2_1 1}
 set spare_diode         sg13g2_antennanp
 set spare_tie           sg13g2_tielo
+set spare_branch_gate   sg13g2_slgcp_1
+set spare_branch_on     sg13g2_tiehi
 set spare_tie_fanout    8
 set core_reset_unit     u_core_reset
 set ring_reset_unit     u_ring_reset
@@ -173,6 +175,27 @@ set ring_reset_unit     u_ring_reset
 set clock_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_root_buffer     sg13g2_buf_8
 set clock_fanout          8
+
+# The builder sizes the tree for this slew at the registers, at the slow
+# corner. It gives at most about 110 ps at the typical corner before
+# extraction, inside the leaf limit of 120 ps there, which leaves 30 ps to the
+# sign-off's 150 ps for the extracted wires. Its own default of 92.5 ps chose
+# x8 and x4 leaves where x2 serves.
+set clock_slew_aim        0.16
+set leaf_slew_limit       0.120
+set leaf_slew_corner      typical
+
+# No skew is spent on purpose, and repair keeps the tree as built. Left
+# free, repair slowed a west branch of rxbf8 by 0.3 ns for the profile
+# table's read path, and the flops of the input register on that branch
+# took the skew at the slow corner to 0.51 ns of the 0.6 ns limit.
+set clock_skew_spend      0
+
+# Clock gates hang on the upper levels of the tree. Without a bound on the
+# wire between two cells of the tree, some of them sat on nets up to 1.1 mm
+# long with 0.21 ns of slew at the typical corner.
+set clock_buffer_distance 600.0
+
 set gate_fanout           6
 set gate_buffer           sg13g2_buf_4
 set macro_clock_buffer    sg13g2_buf_4

@@ -51,7 +51,8 @@ foreach name {inputs reduce} {
 # pitch inside the south edge to half a pitch inside the north edge. Each
 # band between the macros takes two rows, one clear of each mouth, since a
 # single row leaves the cells at the band's edges out of reach. Counts round
-# to the nearest whole pitch.
+# to the nearest whole pitch. Bands are numbered from south to north, and
+# the area names (strip, east, band0 to band4) name the gated branches.
 proc grid_line {first last pitch} {
     set steps [expr {max(1, round(($last - $first) / $pitch))}]
     set step  [expr {($last - $first) / $steps}]
@@ -98,10 +99,14 @@ set areas   {}
 lappend areas strip [list [expr {($strip_x1 + $strip_x2) / 2}]] $rows
 lappend areas east [grid_line [expr {$east_x1 + $spare_pitch / 2}] [expr {$core_x2 - $spare_pitch / 2}] $spare_pitch] $rows
 set band_columns [grid_line [expr {$column_x1 + $spare_pitch / 2}] [expr {$column_x2 - $spare_pitch / 2}] $spare_pitch]
+set band_number  0
+set band_names   {}
 foreach {band lower upper} $bands {
     set bottom [expr {[lindex [box_microns [[dict get $macros $lower] getBBox]] 3] + $mouth_keepout + $mouth_clear}]
     set top    [expr {[lindex [box_microns [[dict get $macros $upper] getBBox]] 1] - $mouth_keepout - $mouth_clear}]
-    lappend areas $band $band_columns [list $bottom $top]
+    lappend areas band$band_number $band_columns [list $bottom $top]
+    dict set band_names band$band_number $band
+    incr band_number
 }
 
 # A point on a macro or a hard blockage is dropped. One in a macro's mouth
@@ -133,7 +138,7 @@ foreach {area columns area_rows} $areas {
                     incr moved
                 }
             }
-            lappend points [list $x $point_y]
+            lappend points [list $x $point_y $area]
             incr count
         }
     }
@@ -252,19 +257,35 @@ proc place_row {insts x y} {
     }
 }
 
+# A group in a kept region joins it with every cell it adds
+proc join_kept {insts x y} {
+    set joined 0
+    dict for {name entry} $::kept {
+        lassign $entry region box
+        if {[inside $x $y $box]} {
+            foreach inst $insts {
+                $region addInst $inst
+            }
+            set joined 1
+        }
+    }
+    return $joined
+}
+
 set spares   {}
 set number   0
 set joined   0
+set branches {}
 foreach point $points {
-    lassign $point x y
-    set group [format "spare_g%03d" $number]
-    set ring  [expr {$number == $ring_group}]
+    lassign $point x y area
+    set group  [format "spare_g%03d" $number]
+    set ring   [expr {$number == $ring_group}]
+    set branch [expr {$ring ? "ring" : $area}]
 
-    # Flops
+    # Flops, clocked once their branch stands
     set flops {}
     for {set index 0} {$index < $spare_flops} {incr index} {
         set flop [odb::dbInst_create $block [master $spare_flop] ${group}_flop$index]
-        [$flop findITerm CLK] connect [expr {$ring ? $ring_clock : $core_clock}]
         [$flop findITerm RESET_B] connect [expr {$ring ? $ring_reset : $core_reset}]
         [$flop findITerm SCE] connect $enable_net
         lappend flops $flop
@@ -309,15 +330,8 @@ foreach point $points {
     place_row [concat $ties [list $diode]] $x [expr {$y + $row_height}]
 
     set members [concat $flops $gates [list $diode] $ties]
-    dict for {name entry} $kept {
-        lassign $entry region box
-        if {[inside $x $y $box]} {
-            foreach inst $members {
-                $region addInst $inst
-            }
-            incr joined
-        }
-    }
+    incr joined [join_kept $members $x $y]
+    dict lappend branches $branch [list $x $y $flops]
     foreach inst [concat $gates [list $diode] $ties] {
         $inst setDoNotTouch 1
     }
@@ -326,6 +340,68 @@ foreach point $points {
     }
     lappend spares {*}$members
     incr number
+}
+
+# ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+
+# The flops of each area, and those of the ring group, hang on one clock
+# gate whose enable is held low by a tie of its own, so they take no clock
+# in functional use. The test enable passes the clock in shift. A metal-only
+# fix that uses a flop moves the gate's enable to the tie-high beside it.
+# The branch cells take the row just above the group nearest the area's
+# centre, or just below the ring group.
+set branch_report {}
+dict for {branch members} $branches {
+    set centre_x 0.0
+    set centre_y 0.0
+    foreach member $members {
+        lassign $member x y
+        set centre_x [expr {$centre_x + $x / [llength $members]}]
+        set centre_y [expr {$centre_y + $y / [llength $members]}]
+    }
+    set nearest Inf
+    foreach member $members {
+        lassign $member x y
+        set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
+        if {$distance < $nearest} {
+            set nearest  $distance
+            set branch_x $x
+            set branch_y [expr {$branch eq "ring" ? $y - 2 * $row_height : $y + 2 * $row_height}]
+        }
+    }
+
+    set name   spare_branch_$branch
+    set gate   [odb::dbInst_create $block [master $spare_branch_gate] ${name}_gate]
+    set tielo  [odb::dbInst_create $block [master $spare_tie] ${name}_tielo]
+    set tiehi  [odb::dbInst_create $block [master $spare_branch_on] ${name}_tiehi]
+    set off    [odb::dbNet_create $block ${name}_off]
+    set gated  [odb::dbNet_create $block ${name}_clk]
+    $gated setSigType CLOCK
+    [$tielo findITerm L_LO] connect $off
+    [$gate findITerm GATE] connect $off
+    [$gate findITerm SCE] connect $enable_net
+    [$gate findITerm CLK] connect [expr {$branch eq "ring" ? $ring_clock : $core_clock}]
+    [$gate findITerm GCLK] connect $gated
+    set flop_count 0
+    foreach member $members {
+        foreach flop [lindex $member 2] {
+            [$flop findITerm CLK] connect $gated
+            incr flop_count
+        }
+    }
+
+    set cells [list $gate $tielo $tiehi]
+    place_row $cells $branch_x $branch_y
+    join_kept $cells $branch_x $branch_y
+    foreach inst $cells {
+        $inst setDoNotTouch 1
+    }
+    $off setDoNotTouch 1
+    lappend spares {*}$cells
+    lappend branch_report [format "%-26s %3d flops, gate at %.1f %.1f um" "branch $branch" $flop_count \
+        $branch_x $branch_y]
 }
 
 # ----------------------------------------------------------------------------
@@ -359,7 +435,8 @@ set core_area [expr {($core_x2 - $core_x1) * ($core_y2 - $core_y1)}]
 
 set report [open $reports_dir/spares.txt w]
 foreach {area columns area_rows} $areas {
-    puts $report [format "%-26s %d columns from %.1f um, %d rows from %.1f um, %d groups" "grid $area" \
+    set title [expr {[dict exists $band_names $area] ? "$area ([dict get $band_names $area])" : $area}]
+    puts $report [format "%-26s %d columns from %.1f um, %d rows from %.1f um, %d groups" "grid $title" \
         [llength $columns] [lindex $columns 0] [llength $area_rows] [lindex $area_rows 0] [dict get $area_counts $area]]
 }
 puts $report [format "%-26s %d" "points dropped" $dropped]
@@ -367,6 +444,7 @@ puts $report [format "%-26s %d" "points moved out of mouths" $moved]
 puts $report [format "%-26s %d" "groups" $number]
 puts $report [format "%-26s %d" "groups in kept regions" $joined]
 puts $report [format "%-26s %s" "ring group" [format "spare_g%03d" $ring_group]]
+puts $report [join $branch_report \n]
 puts $report [format "%-26s %d" "cells" [llength $spares]]
 puts $report [format "%-26s %.1f um2" "area" $spare_area]
 puts $report [format "%-26s %.2f %% of the core" "fill with spares" [expr {100 * $cell_area / $core_area}]]

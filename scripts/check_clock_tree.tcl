@@ -166,12 +166,52 @@ foreach clock [all_clocks] {
         [list [get_property $port arrival_max_rise] [get_property $port arrival_min_rise]]
 }
 
+# The spare flops stand behind branch gates whose enable is tied low, so in
+# func they take no clock at all. Each must be one whose branch is off; in
+# shift the test enable opens the branch and every flop is clocked.
+proc branch_off {pin} {
+    set net [[[ord::get_db_block] findITerm [string map {\\ ""} [get_full_name $pin]]] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        if {[$driver findITerm GCLK] ne "NULL"} {
+            set enable [[$driver findITerm GATE] getNet]
+            if {![string match spare_branch_*_gate [$driver getName]] || $enable eq "NULL"} {
+                return 0
+            }
+            foreach iterm [$enable getITerms] {
+                if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm L_LO] ne "NULL"} {
+                    return 1
+                }
+            }
+            return 0
+        }
+        if {[$driver findITerm A] eq "NULL"} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
 set sinks     {}
 set registers {}
 set macros    {}
+set stopped   0
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set name   [get_full_name $pin]
     set clocks [lmap clock [get_property $pin clocks] {get_full_name $clock}]
+    if {[llength $clocks] == 0 && $mode eq "func" && [branch_off $pin]} {
+        incr stopped
+        continue
+    }
     if {[llength $clocks] != 1} {
         give_up "sinks" "$name is clocked by '$clocks', not by one clock"
     }
@@ -205,10 +245,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 set core_macros [lsearch -all -exact -index 2 $macros $core_clock_port]
-verdict "sinks" [expr {[dict size $registers] == $flops && [llength $macros] == 10
+verdict "sinks" [expr {[dict size $registers] + $stopped == $flops && [llength $macros] == 10
                        && [llength $core_macros] == 10}] \
-    "[dict size $registers] of $flops flops and [llength $macros] of 10 macros clocked,\
-     [llength $core_macros] of them by $core_clock_port"
+    "[dict size $registers] of $flops flops clocked and $stopped stopped behind spare branches that are off,\
+     [llength $macros] of 10 macros clocked, [llength $core_macros] of them by $core_clock_port"
 
 foreach clock [list $core_clock_port $ring_clock_port] {
     if {![dict exists $sinks $clock]} {
