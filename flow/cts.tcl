@@ -49,6 +49,110 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_fanout -max_slew $clock_slew_aim -max_skew $clock_skew_spend \
     -distance_between_buffers $clock_buffer_distance
 
+# ----------------------------------------------------------------------------
+# Clock gate loads
+# ----------------------------------------------------------------------------
+
+# A clock gate exists at x1 only, so one that still drives more than six
+# clock pins gets a buffer to drive them
+set gate_buffers 0
+foreach inst [$block getInsts] {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+            if {$iterm ne $output} {
+                lappend loads [get_pins [string map {\\ ""} [$iterm getName]]]
+            }
+        }
+    }
+    if {[llength $loads] > $gate_fanout} {
+        set name [$inst getName]
+        insert_buffer -buffer_cell $gate_buffer -load_pins $loads \
+            -buffer_name ${name}_drive -net_name ${name}_drive_clk
+        incr gate_buffers
+    }
+}
+puts "clock gates given a buffer: $gate_buffers"
+
+# ----------------------------------------------------------------------------
+# Slew at the clock pins
+# ----------------------------------------------------------------------------
+
+# Worst slew at a pin at one corner, rising or falling
+proc corner_slew {pin corner} {
+    with_output_to_variable text {report_slews -corner $corner -digits 4 $pin}
+    set worst 0.0
+    foreach {pair low high} [regexp -all -inline {([0-9.]+):([0-9.]+)} $text] {
+        set worst [expr {max($worst, $high)}]
+    }
+    return $worst
+}
+
+# Buffers of the tree with the clock pins that they drive: flops, and the
+# clock gates at the roots of the gated subtrees
+proc clock_pin_drivers {kind} {
+    set drivers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [set net [$output getNet]] eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            set flop [expr {[$load findITerm Q] ne "NULL"}]
+            set gate [expr {[$load findITerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"}]
+            if {$iterm ne $output && (($kind in {flop any} && $flop) || ($kind in {gate any} && $gate))} {
+                lappend pins [get_pins [string map {\\ ""} [$iterm getName]]]
+            }
+        }
+        if {[llength $pins] > 0} {
+            dict set drivers $inst $pins
+        }
+    }
+    return $drivers
+}
+
+proc worst_slew {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        set worst [expr {max($worst, [corner_slew $pin $::leaf_slew_corner])}]
+    }
+    return $worst
+}
+
+# A buffer whose flops or gates see more than the limit takes the next
+# size up, until none is left over it or the largest size is reached. The
+# builder holds its slew aim at the flops alone, and a gate far up the tree
+# can be left on a slow edge.
+estimate_parasitics -placement
+set drivers [clock_pin_drivers any]
+set resized 0
+for {set round 0} {$round < [llength $clock_buffers]} {incr round} {
+    set over 0
+    dict for {inst pins} $drivers {
+        set index [lsearch -exact $clock_buffers [[$inst getMaster] getName]]
+        if {$index >= 0 && $index < [llength $clock_buffers] - 1 && [worst_slew $pins] > $leaf_slew_limit} {
+            replace_cell [get_cells [string map {\\ ""} [$inst getName]]] [lindex $clock_buffers $index+1]
+            incr over
+        }
+    }
+    if {$over == 0} {
+        break
+    }
+    incr resized $over
+    estimate_parasitics -placement
+}
+puts "tree buffers sized up for slew: $resized"
+
+# ----------------------------------------------------------------------------
+# Macro clocks
+# ----------------------------------------------------------------------------
+
 # Each macro gets a buffer of its own beside its clock pin, fed from a net
 # of the tree that has room for one more load and no clock gate on its way
 # from the port. Of the feeds within reach whose arrival suits best, each
@@ -175,106 +279,6 @@ dict for {role iterm} $macro_clocks {
     puts [format "%-22s fed from %s, %.3f ns off its lead" $role [$feed getName] $miss]
 }
 detailed_placement
-
-# ----------------------------------------------------------------------------
-# Clock gate loads
-# ----------------------------------------------------------------------------
-
-# A clock gate exists at x1 only, so one that still drives more than six
-# clock pins gets a buffer to drive them
-set gate_buffers 0
-foreach inst [$block getInsts] {
-    set output [$inst findITerm GCLK]
-    if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} {
-        continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-            if {$iterm ne $output} {
-                lappend loads [get_pins [string map {\\ ""} [$iterm getName]]]
-            }
-        }
-    }
-    if {[llength $loads] > $gate_fanout} {
-        set name [$inst getName]
-        insert_buffer -buffer_cell $gate_buffer -load_pins $loads \
-            -buffer_name ${name}_drive -net_name ${name}_drive_clk
-        incr gate_buffers
-    }
-}
-puts "clock gates given a buffer: $gate_buffers"
-
-# ----------------------------------------------------------------------------
-# Slew at the clock pins
-# ----------------------------------------------------------------------------
-
-# Worst slew at a pin at one corner, rising or falling
-proc corner_slew {pin corner} {
-    with_output_to_variable text {report_slews -corner $corner -digits 4 $pin}
-    set worst 0.0
-    foreach {pair low high} [regexp -all -inline {([0-9.]+):([0-9.]+)} $text] {
-        set worst [expr {max($worst, $high)}]
-    }
-    return $worst
-}
-
-# Buffers of the tree with the clock pins that they drive: flops, and the
-# clock gates at the roots of the gated subtrees
-proc clock_pin_drivers {kind} {
-    set drivers {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set output [$inst findITerm X]
-        if {$output eq "NULL" || [set net [$output getNet]] eq "NULL" || [$net getSigType] ne "CLOCK"} {
-            continue
-        }
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set load [$iterm getInst]
-            set flop [expr {[$load findITerm Q] ne "NULL"}]
-            set gate [expr {[$load findITerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"}]
-            if {$iterm ne $output && (($kind in {flop any} && $flop) || ($kind in {gate any} && $gate))} {
-                lappend pins [get_pins [string map {\\ ""} [$iterm getName]]]
-            }
-        }
-        if {[llength $pins] > 0} {
-            dict set drivers $inst $pins
-        }
-    }
-    return $drivers
-}
-
-proc worst_slew {pins} {
-    set worst 0.0
-    foreach pin $pins {
-        set worst [expr {max($worst, [corner_slew $pin $::leaf_slew_corner])}]
-    }
-    return $worst
-}
-
-# A buffer whose flops or gates see more than the limit takes the next
-# size up, until none is left over it or the largest size is reached. The
-# builder holds its slew aim at the flops alone, and a gate far up the tree
-# can be left on a slow edge.
-estimate_parasitics -placement
-set drivers [clock_pin_drivers any]
-set resized 0
-for {set round 0} {$round < [llength $clock_buffers]} {incr round} {
-    set over 0
-    dict for {inst pins} $drivers {
-        set index [lsearch -exact $clock_buffers [[$inst getMaster] getName]]
-        if {$index >= 0 && $index < [llength $clock_buffers] - 1 && [worst_slew $pins] > $leaf_slew_limit} {
-            replace_cell [get_cells [string map {\\ ""} [$inst getName]]] [lindex $clock_buffers $index+1]
-            incr over
-        }
-    }
-    if {$over == 0} {
-        break
-    }
-    incr resized $over
-    estimate_parasitics -placement
-}
-puts "tree buffers sized up for slew: $resized"
 
 # ----------------------------------------------------------------------------
 # Timing repair
