@@ -619,9 +619,9 @@ verdict "spare outputs" [expr {[llength $problems] == 0}] \
 # ----------------------------------------------------------------------------
 
 # Loads behind a flop's Q. The scan path runs through buffers and inverters
-# that are no spares to the next flop's SCD, a scan output gate or a scan
-# output port. Any other load, also one behind such a buffer, must have its
-# row in the list.
+# that are no spares to the next flop's SCD, or through a scan output gate to
+# a scan output port. Any other load, also one behind such a buffer or gate,
+# must have its row in the list.
 proc q_strangers {iterm} {
     set strangers {}
     set queue [list [$iterm getNet] ""]
@@ -644,7 +644,11 @@ proc q_strangers {iterm} {
             }
             set inst [$load getInst]
             set pin  [[$load getMTerm] getName]
-            if {$pin eq "SCD" || ($pin eq "A" && [string match "scan_out_gate_*" [$inst getName]])} {
+            if {$pin eq "SCD"} {
+                continue
+            }
+            if {$pin eq "A" && [string match "scan_out_gate_*" [$inst getName]]} {
+                lappend queue [[$inst getFirstOutput] getNet] [plain [$inst getName]]
                 continue
             }
             if {$pin eq "A" && [is_buffer $inst] && ![string match spare_* [$inst getName]]} {
