@@ -233,6 +233,27 @@ foreach net [$block getNets] {
 set lead_arrival [expr {[mean [register_arrivals]] - $macro_clock_lead}]
 set feed_aim     [expr {$lead_arrival - [mean $leaf_delays]}]
 
+# A feed's driver takes the macro's buffer as one more load, and is sized up
+# with it where the slew at its loads passes the limit, before the macro's
+# arrival is judged
+proc fit_driver {driver} {
+    set output [$driver findITerm X]
+    set pins {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {$iterm ne $output} {
+            lappend pins [get_pins [string map {\\ ""} [$iterm getName]]]
+        }
+    }
+    while {[worst_slew $pins] > $::leaf_slew_limit} {
+        set index [lsearch -exact $::clock_buffers [[$driver getMaster] getName]]
+        if {$index < 0 || $index >= [llength $::clock_buffers] - 1} {
+            break
+        }
+        replace_cell [get_cells [string map {\\ ""} [$driver getName]]] [lindex $::clock_buffers $index+1]
+        estimate_parasitics -placement
+    }
+}
+
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
 dict for {role iterm} $macro_clocks {
     lassign [$iterm getAvgXY] found x y
@@ -260,21 +281,33 @@ dict for {role iterm} $macro_clocks {
         }
         foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$macro_feed_trials - 1}]] {
             set feed [lindex $candidate 1]
+            set driver [lindex [dict get $feeds $feed] 0]
+            set original [[$driver getMaster] getName]
             lappend tried $feed
             [$buffer findITerm A] connect $feed
             estimate_parasitics -placement
+            fit_driver $driver
             set miss [expr {abs([pin_arrival $iterm] - $lead_arrival)}]
             if {$best eq "" || $miss < [lindex $best 0]} {
-                set best [list $miss $feed]
+                set best [list $miss $feed [[$driver getMaster] getName]]
             }
             [$buffer findITerm A] disconnect
+            if {[[$driver getMaster] getName] ne $original} {
+                replace_cell [get_cells [string map {\\ ""} [$driver getName]]] $original
+                estimate_parasitics -placement
+            }
         }
         if {$best ne "" && [lindex $best 0] <= $macro_clock_tolerance} {
             break
         }
     }
-    lassign $best miss feed
+    lassign $best miss feed size
+    set driver [lindex [dict get $feeds $feed] 0]
+    if {[[$driver getMaster] getName] ne $size} {
+        replace_cell [get_cells [string map {\\ ""} [$driver getName]]] $size
+    }
     [$buffer findITerm A] connect $feed
+    estimate_parasitics -placement
     dict unset feeds $feed
     puts [format "%-22s fed from %s, %.3f ns off its lead" $role [$feed getName] $miss]
 }
