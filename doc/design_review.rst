@@ -396,3 +396,65 @@ DRC and LVS                                     G4        clean on both
 Spare check's case, a used spare not listed     G5        refused on both designs (R42, and
                                                           R46 for rxbf8)
 ==============================================  ========  ===================================
+
+-------------------------------------------------------------------------------
+6  Power recovery for release 2.0
+-------------------------------------------------------------------------------
+
+Release 2.0 gates the clocks of register groups that hold between loads
+(Specification, section 15). Findings H1 to H5 came from a review of that
+plan, made from the requirements, the released input register, reduction
+switch, window, ring crossing, table port, delay and apodization RTL, the
+Interface's output and ring sections, the testbench's output checks, and the
+power of each instance of release 1.3's rxbf over the beamforming window,
+joined to its final netlist. Each fault comes from one enable given to a
+register group whose registers change in different cycles, on clears or on
+the return to idle. The findings are listed in the following table.
+
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Item | Failing case                                   | Severity | Fix                                    | Covered by                     |
++======+================================================+==========+========================================+================================+
+| H1   | ``beam_valid``, ``beam_data`` and              | Serious  | The cluster sums load on the sum       | The testbench's check of       |
+|      | ``beam_depth`` load on the output token and    |          | token and the total one cycle later;   | ``beam_*`` in every cycle of   |
+|      | return to 0 in the next cycle. Gated on the    |          | the 38 output flops stay on the free   | every run, equivalence, and    |
+|      | token, they hold for seven more cycles at four |          | clock.                                 | the throughput goal of the     |
+|      | lanes, so each depth leaves eight times. The   |          |                                        | workload run.                  |
+|      | cluster sums are valid two cycles before the   |          |                                        |                                |
+|      | output token, so a gate on the output slot     |          |                                        |                                |
+|      | adds the next output's products.               |          |                                        |                                |
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+| H2   | Gated on ``smp_valid``, ``smp_valid_q`` stays  | Serious  | Only the 384 sample-data flops are     | The testbench's valid,         |
+|      | 1 after a missing sample, so capture stores    |          | gated; the valid and line-start flops  | errorflag and boundary runs.   |
+|      | the previous sample in place of 0 and the      |          | stay free.                             |                                |
+|      | valid error is not counted, and                |          |                                        |                                |
+|      | ``line_start_q`` stays 1 for four cycles, so   |          |                                        |                                |
+|      | the line restarts three times.                 |          |                                        |                                |
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+| H3   | Only the captured request loads on the         | Serious  | The captured request loads on its      | The testbench's crossing,      |
+|      | synchronized toggle. A gate on the toggle      |          | acceptance, the reply on access done,  | resets and tablereset runs,    |
+|      | hangs the first ring access, a gated           |          | the table read register in the access  | and the crossings check.       |
+|      | synchronizer or reset indicator replays a held |          | stage (a fetch or a ring access).      |                                |
+|      | request after a ring reset, and a table read   |          | Toggles, pulses, synchronizers and the |                                |
+|      | register gated on the used slot returns the    |          | reset indicator stay free.             |                                |
+|      | previous entry, since it loads two cycles      |          |                                        |                                |
+|      | later.                                         |          |                                        |                                |
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+| H4   | The delay and weight states' flags are set by  | Serious  | A gate's enable is the OR of every     | The testbench runs that load   |
+|      | fetch returns and cleared by a line start and  |          | condition that changes a register      | and restart lines, and the     |
+|      | the core reset, none of which is a step. A     |          | behind it (load, fill, synchronous     | power check's macro power.     |
+|      | window's port enable gated on an access stays  |          | clear, reset clear, return to idle),   |                                |
+|      | 1 after the last one, so the macro repeats it  |          | stated for each group in the           |                                |
+|      | in every idle cycle (about 2.9 mW a window).   |          | Specification; control flops that fall |                                |
+|      |                                                |          | back to 0 stay free.                   |                                |
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+| H5   | The planned 10% needed 10.4 mW and the named   | Minor    | Each goal is set from its own design's | The power goal of each         |
+|      | groups give about 10.7 mW only if every enable |          | sources: rxbf at most 93.0 mW (8%),    | configuration and the tables   |
+|      | is as idle as estimated; the lane pipeline     |          | rxbf8 at most 124.0 mW (6%).           | by unit before and after.      |
+|      | gives nothing.                                 |          |                                        |                                |
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+
+Two minor points were taken in the same way. The leaf buffers are sized for
+120 ps of slew at the typical corner before extraction, which leaves a
+margin to the sign-off's 150 ps. Each branch gate of the spare flops has a
+tie-low of its own, since the spare ties already carry up to seven loads of
+the Liberty's eight.

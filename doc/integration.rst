@@ -408,20 +408,31 @@ Column         Content
 ``x_um``       x of the cell's lower left corner, in um from the block's origin
 ``y_um``       y of the cell's lower left corner, in um from the block's origin
 ``group``      Group number, without leading zeros
-``clock``      Clock port of a spare flop (``clk`` or ``ring_clk``), empty for
-               other cells
+``clock``      Clock port of a spare flop or branch gate (``clk`` or
+               ``ring_clk``), empty for other cells
+``branch``     Branch gate of a spare flop, and of the gate and ties of that
+               branch, empty for other cells (from release 2.0)
 ``used``       ``yes`` for a spare that a metal-only change has taken, from the
-               design's patch list, empty otherwise
+               design's patch list, and for the gate and tie-high of a branch
+               that it turns on, empty otherwise
 =============  ==============================================================
 
 The spare flops are scan flops and take part in test like every other flop.
 The flops of one group, the group nearest the ring node, are clocked by
 ``ring_clk``, reset by the ring reset ``ring_rst_n_s`` and stitched into
-chain 8. All other spare flops are clocked from ungated leaves of ``clk``,
-reset by the core reset ``core_rst_n`` and stitched into chains 0 to 7 by
-location. Every spare flop takes its scan enable from ``scan_en``, and its D
-pin is tied low, so it captures 0. The chain lengths of section 9 include
-them.
+chain 8. All other spare flops are clocked from ``clk``, reset by the core
+reset ``core_rst_n`` and stitched into chains 0 to 7. Every spare flop takes
+its scan enable from ``scan_en``, and its D pin is tied low, so it captures
+0. The chain lengths of section 9 include them.
+
+From release 2.0 the spare flops of each logic area stand behind one branch
+gate, ``spare_branch_<area>_gate`` (``strip``, ``east``, ``band0`` to
+``band4`` from south to north, and ``ring`` for the ring group). Its enable
+is held low by the tie-low ``spare_branch_<area>_tielo``, so in functional
+mode the branch takes no clock, and its test enable is ``scan_en``, so the
+flops shift. The tie-high ``spare_branch_<area>_tiehi`` stands beside the
+gate with its output open. The spare flops end their chains (Specification,
+section 15.3).
 
 A metal-only fix may use the spares as follows:
 
@@ -430,7 +441,11 @@ A metal-only fix may use the spares as follows:
   stay on the tie.
 * A flop is used by rewiring D and its outputs only. D moves from its tie to
   the fix's logic and Q (or the open Q_N) gains the fix's loads, while its
-  clock, reset, scan enable and chain link stay.
+  clock, reset, scan enable and chain link stay. From release 2.0 the same
+  patch list also moves the enable of the flop's branch gate from its
+  tie-low's net to the tie-high beside it, which turns on the whole branch.
+  The list's format is given in Patch lists for metal-only changes,
+  sections 1 and 2.
 * The diode can be connected to a net of the fix that breaks an antenna rule.
 * No cell is added, resized or moved, so the layout below Metal1 does not
   change. The ECO's frozen check holds the base layers with no exception.

@@ -878,20 +878,21 @@ node's cells after the first global placement.
 =========  ======================================  ============================
 Pin        Flops of the other groups               Flops of the ring group
 =========  ======================================  ============================
-CLK        ``clk``, from an ungated leaf           ``ring_clk``
+CLK        The area's branch gate on ``clk``       The ring branch gate on ``ring_clk``
 RESET_B    ``core_rst_n``                          ``ring_rst_n_s``
 SCE        ``scan_en``                             ``scan_en``
 SCD, Q     A chain of 0 to 7, by location          Chain 8
 D          Tie low                                 Tie low
 =========  ======================================  ============================
 
-An ungated leaf is one whose path back to the ``clk`` pin passes only the
-tree's buffers and inverters and no clock gate. The reset nets are those of
-section 9.2, taken after the scan-mode multiplexer of each synchronizer. The
-stitching takes the spare flops with every other scan flop of their clock, so
-the chains stay balanced, and in capture each spare flop loads 0. The spare
-flops count in the clock tree's targets (section 9.1) and in the chain
-lengths of section 9.4.
+Release 2.0 puts the spare flops of each area behind a branch gate whose
+enable is tied low (section 15.3). Before it they took an ungated leaf of the
+tree. The reset nets are those of section 9.2, taken after the scan-mode
+multiplexer of each synchronizer. The stitching takes the spare flops with
+every other scan flop of their clock, so the chains stay balanced, and puts
+them at the end of each chain. In capture each spare flop loads 0. The spare
+flops count in the clock tree's targets (section 9.1) in shift, and in the
+chain lengths of section 9.4.
 
 12.6  Use in a metal-only fix
 =============================
@@ -1082,3 +1083,156 @@ every shape on Via3, Metal4, Via4, Metal5, TopVia1 and TopMetal1, with no
 exception. Equivalence compares the patched netlist with the synthesis of the
 changed RTL, and the RTL check with the changed RTL. Every other target is as
 for release 1.2.
+
+-------------------------------------------------------------------------------
+15  Power recovery of release 2.0
+-------------------------------------------------------------------------------
+
+Release 2.0 lowers the block's operating power by stopping the clock of
+registers that hold their value between loads. The function at the ports is
+unchanged in every cycle, and every target of the earlier releases holds.
+It is a new mask set for rxbf and rxbf8, built from the RTL up. The RTL
+changes add clock gates and their enables only, and no multicycle or false
+path comes with them.
+
+15.1  Operating power
+=====================
+
+The operating power is the sign-off's power figure at the typical corner in
+``func``, on the testbench's workload run, counted from the run's
+``workload_from_ns`` figure to its ``workload_to_ns`` figure. That window
+holds the beamforming lines alone (133 us of the run's 476 us). The table
+loads over the ring before it are left out. The static drop is checked at
+that power. Releases 1.0 to 1.3 gave the average over the whole run, which
+is still measured for comparison and is given beside the operating power.
+The goals are given in the following table.
+
+======  ==================================  =====================  ============
+Design  Release 1.3, operating / whole run  Goal, operating power  Reduction
+======  ==================================  =====================  ============
+rxbf    101.4 / 54.1 mW                     at most 93.0 mW        8%
+rxbf8   132.2 / 66.3 mW                     at most 124.0 mW       6%
+======  ==================================  =====================  ============
+
+15.2  Gated register groups
+===========================
+
+Each new gate is an ``sg13g2_slgcp_1`` with its test enable on ``scan_en``,
+like the gates of the earlier releases, so every register behind it shifts in
+scan. A gate's enable is the OR of every condition that changes a register
+behind it: its load, a fill, a synchronous clear, the core reset's clear and
+the return to an idle value. Pulses, handshake toggles and their references,
+synchronizers, shift registers and control flops that fall back to 0 after
+one cycle stay on the free clock, and so do the 38 output flops of
+``beam_*``, ``smp_valid_q`` and ``line_start_q``. None of the gated registers
+has an asynchronous reset. The groups are given in the following table, with
+paths of rxbf (rxbf8 adds the prefix ``u_rxbf.``). The reason for each is
+its share of the release 1.3 power by unit (run record of the power
+recovery, section 1).
+
+============================================  ==================================  ============  ==========================================  ======================================
+Gate                                          Registers                           Flops         Enable (terms ORed)                         Held while stopped
+============================================  ==================================  ============  ==========================================  ======================================
+``u_input.u_data_gate``                       ``smp_data_q``                      384           ``smp_valid`` pin                           Last valid sample, which capture reads
+                                                                                                                                            only while ``smp_valid_q`` is set
+``u_reduce.u_cluster_gate``                   ``cluster_sum``                     140           Sum token                                   Cluster sums of the last output
+``u_reduce.u_total_gate``                     ``total``                           38            Total token, the sum token one cycle later  Total of the last output
+``u_port_gate`` of each window (8)            ``port_enable``, ``port_write``,    12 each       Core reset, read request, write wanted,     Port enable 0 (macro idle), address
+                                              ``port_address``, ``write_select``                ``port_enable`` (the return to idle)        and select as last loaded
+``u_read_gate`` of each window (8)            ``read_data``                       48 each       Macro read in the cycle before              Last word read
+``u_flag_gate`` of each lane, delay states    Valid flags and segment count of    40 (rxbf),    Core reset, line start, a fill of the       Flags and segment counts
+                                              the lane's channels                 20 (rxbf8)    lane, a committed segment change in the
+                                                                                                lane
+``u_flag_gate`` of each lane, weight states   Valid flags and zone of the lane's  40 (rxbf),    Core reset, line start, a fill of the       Flags and zones
+                                              channels                            20 (rxbf8)    lane, a committed zone change in the lane
+``u_address_gate`` of each table port (2)     ``sram_address``, ``port_live``,    14 each       Core reset, a ring take, a grant (the used  Last used slot's fields, unread while
+                                              ``port_channel``                                  slots)                                      the macro enable is 0
+``u_read_gate`` of each table port (2)        ``read_data``                       48 each       A fetch or a ring access at the macro (the  Last entry read
+                                                                                                access stage, two cycles after the slot)
+``u_busy_gate`` of each table port (2)        ``busy``                            32 each       Core reset, line start, a fetch request of  In-flight mask, 0 once every fetch has
+                                                                                                the table, a fill                           returned
+``u_tables.u_request_gate``                   Ring request's table, write flag    10            Core reset, acceptance of a ring request    Last accepted request
+                                              and index
+``u_tables.u_wdata_gate``                     ``pending_wdata``                   48            Acceptance of a ring request                Last write data
+``u_ring.u_cdc.u_captured_gate``              ``captured_write``,                 44            Acceptance of the synchronized request      Last accepted request
+                                              ``captured_addr``,
+                                              ``captured_data``
+``u_ring.u_cdc.u_reply_gate``                 ``reply_hold``                      32            Access done                                 Last reply
+``u_line_seq.u_parameter_gate``               Line length, offset and output      23            Line start                                  The active line's parameters
+                                              shift
+``u_line_seq.u_wait_gate``                    ``wait_count``                      10            Line start, latency wait                    Count left when the wait ended
+``u_line_seq.u_depth_gate``                   ``out_depth``                       13            Core reset, line start, an output due       Depth of the line's next output
+============================================  ==================================  ============  ==========================================  ======================================
+
+rxbf gains 40 gates and rxbf8 48, and 1,730 flops move behind a gate in
+both: 14,422 of rxbf's 16,009 synthesized registers and 15,930 of rxbf8's
+17,955 stand behind a gate, against 12,692 and 14,200 in release 1.3. The
+table ports' macro enable, write flag and fetch flag fall back to 0 after one
+slot and stay free. The read register of a table port loads in the access
+stage, so a gate on the used slot would return the previous entry.
+
+Three groups differ from the plan. The total's enable is the line
+sequencer's token one stage after the sum token, taken from its token chain,
+so no flop is added. The delay and weight states share one gate a lane,
+since a channel has only five flag flops, and their enable takes a committed
+change rather than every step. The table ports' busy masks, 32 flops a port
+that change only on a fetch, a fill, a line start or a reset, are gated
+too. The lane pipeline, the lane outputs of the delay and weight states and
+the delay write-back registers load in every step of a line and stay free.
+The lane's cached words (384 flops), the arbiters' last-grant registers and
+the registers unit were not gated in this release.
+
+The registers unit's table-busy input, unread since release 1.3, is removed
+with the wires that brought it from the tables.
+
+15.3  Spare flop branches
+=========================
+
+The spare flops of each logic area stand on one gated branch of their own.
+The areas are the west strip, the east region and the five bands between
+the macros (``band0`` to ``band4`` from south to north), and the ring group's
+two flops take a branch of ``ring_clk``. Each branch has the cells given in
+the following table, placed in a row above the group nearest the area's
+centre (below the ring group for the ring branch), fixed and
+``dont_touch`` like the other spares.
+
+==============================  ==================  =========================================================
+Cell                            Master              Connection
+==============================  ==================  =========================================================
+``spare_branch_<area>_gate``    ``sg13g2_slgcp_1``  CLK from ``clk`` (``ring_clk``), SCE on ``scan_en``,
+                                                    GCLK on ``spare_branch_<area>_clk`` to the area's flops
+``spare_branch_<area>_tielo``   ``sg13g2_tielo``    Drives ``spare_branch_<area>_off``, the gate's enable
+                                                    alone
+``spare_branch_<area>_tiehi``   ``sg13g2_tiehi``    Output open, for a metal-only change that turns the
+                                                    branch on
+==============================  ==================  =========================================================
+
+In ``func`` every branch is off, so the spare flops and the tree buffers
+behind the gates take no clock. In shift the test enable opens the gates,
+and the spare flops shift in their chains. The spare flops of each chain
+follow its other flops and end it, so that in ``func`` no flop takes its
+scan input from a spare flop that has no clock. The last one feeds the scan
+output's gate, which ``scan_mode`` holds in ``func``. The timer reads a gate's
+enable alone, so the shift constraints set each branch gate's enable to 1,
+as its test enable makes it in that mode.
+
+A metal-only change that uses a spare flop moves its branch gate's enable
+from the tie-low's net to the tie-high beside it, which turns the whole
+branch on (Integration Notes, section 12).
+
+15.4  Clock tree
+================
+
+Each new gate stands at the root of its own subtree, as the gates of the
+earlier releases do, so the buffers behind it stop with its flops. The tree
+builder aims at 160 ps of slew at the registers at the slow corner, which
+gives at most 110 ps at the typical corner before extraction, inside the
+leaf limit of 120 ps there and 30 ps short of the sign-off's 150 ps. Its own
+default of 92.5 ps chose the largest buffers for most leaves. The builder
+spends no skew on purpose (maximum skew 0), so that repair keeps the tree as
+built, and no wire of the tree runs over 600 um between two of its cells,
+which keeps the clock gates' own clock slew within the leaf limit. A tree
+buffer whose flops or gates see more than 120 ps at the typical corner
+before extraction is sized up one step. The insertion, skew and macro lead
+targets of section 9.1 hold over every sink, the spare flops included in
+shift.
