@@ -4,20 +4,20 @@ rxbf,bench_beam_samples,2048
 rxbf,bench_lanes,4
 rxbf,bench_workload_from_ns,328325
 rxbf,bench_workload_to_ns,460985
-rxbf,cell_area_um2,1.55077e+06
+rxbf,cell_area_um2,1.55253e+06
 rxbf,core_area_um2,3.42055e+06
 rxbf,die_area_um2,3.50058e+06
-rxbf,excepted_endpoints,34656
-rxbf,exceptions,19
-rxbf,hold_slack_ns,0.062775
+rxbf,excepted_endpoints,34756
+rxbf,exceptions,20
+rxbf,hold_slack_ns,0.050378
 rxbf,max_delays_ns,27.35
 rxbf,msps_per_lane,4.25728
 rxbf,period_ns,7.35
-rxbf,power_mw,54.1014
-rxbf,setup_slack_ns,0.832089
-rxbf,synth_cells,45577
-rxbf,timed_endpoints,84135
-rxbf,wire_length_um,4.19132e+06
+rxbf,power_mw,86.4787
+rxbf,setup_slack_ns,0.930261
+rxbf,synth_cells,44513
+rxbf,timed_endpoints,83492
+rxbf,wire_length_um,4.34691e+06
 rxbf8,bench_beam_cycles,16372
 rxbf8,bench_beam_samples,4096
 rxbf8,bench_lanes,8
