@@ -477,3 +477,24 @@ The flag's flop is a spare on ``clk`` with the core reset, in the chain of
 its group, so the chain lengths of section 9 are unchanged. Software that
 polled VALID_ERROR_COUNT and POSITION_ERROR_COUNT may read STATUS instead;
 bit 1 was 0 in earlier releases.
+
+-------------------------------------------------------------------------------
+13  Release 2.0
+-------------------------------------------------------------------------------
+
+Release 2.0 is a new mask set for both designs, with clock gating that
+lowers the operating power (Specification, section 15). The function at the
+ports, the register map, the line protocol, the outline, the pins and their
+shapes, the supply straps and the nine scan chains with their lengths are
+those of release 1.3. Every layer changes, and the abstract changes only in
+its obstructions and the pins' antenna figures. The timing models are
+rebuilt and must be read again. The spare map gains the ``branch`` column
+(section 11), and a metal-only change of release 2.0 that uses a spare flop
+turns on its branch as section 11 describes. No list of changed masks is
+made, since release 2.0 does not start from the masks of release 1.3.
+
+The block's power is now given as the operating power over the
+beamforming lines of the workload (section 8). The figures that releases
+1.0 to 1.3 gave (50.7, 54.2 and 54.1 mW for rxbf) are averages over the
+whole workload run, table loads included, and compare only with the
+whole-run figures of section 8.

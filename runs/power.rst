@@ -22,12 +22,12 @@ window, the goal and the frozen section. The tables by unit below come from
 ``make power-table`` (``scripts/power_table.py``) on each run's instance
 report and the final netlist.
 
-=====  ========  ======  ===============  =================  =========
+=====  ========  ======  ===============  ==================  ==========
 Run    Commit    Design  Operating power  Whole run (R42/43)  Time
-=====  ========  ======  ===============  =================  =========
+=====  ========  ======  ===============  ==================  ==========
 R47    9886b6d   rxbf    101.45 mW        54.1 mW             2 min 20 s
 R48    9886b6d   rxbf8   132.22 mW        66.3 mW             2 min 48 s
-=====  ========  ======  ===============  =================  =========
+=====  ========  ======  ===============  ==================  ==========
 
 Both equal the figures that the plan quotes for release 1.3 (101.4 and
 132.2 mW). The power check's own groups for R47 were 47.24 mW sequential,
@@ -183,3 +183,144 @@ spare cells          442     442      0.00      0.01      0.01       0.00     0.
 clock trunk            0       0      0.00      0.00      3.28       0.00     0.00      0.00      0.00     0.00      3.28
 total             18,397  16,372     54.39      0.72      6.21       8.19    22.84     15.65      5.03     1.39    114.42
 ================  ======  ======  ========  ========  ========  =========  =======  ========  ========  =======  ========
+
+3. Clock tree, gate enables and rebuffers
+=========================================
+
+The first complete layouts of both designs (R51, with the clock-tree
+changes) failed the project's clock-tree check at the slow corner after
+extraction: skew over every sink 0.629 ns in rxbf and 0.621 ns in rxbf8
+against 0.6, and macros up to 0.482 and 0.324 ns ahead of their own
+registers against 0.2. The tree step sized its leaves for slew after it had
+chosen each macro's feed, so a feed whose leaf was later sized up clocked
+its macro 0.44 ns early (rxbf's profile table). Moving the sizing ahead of
+the feeds (commit 0c5c00c) cured rxbf but left rxbf8's profile table port
+0.46 ns late: an x2 leaf that also fed a macro's buffer drove 0.124 pF with
+0.40 ns of slew at slow into the port's read gate. From commit f6394fb a
+feed's driver is sized up with the macro's buffer as its load before the
+macro's arrival is judged, and the tree's skew over every sink at
+placement fell from 0.46 to 0.161 ns (rxbf) and 0.167 ns (rxbf8). The
+project's clock-tree check on the finished layouts then gave the figures
+below (main build at f6394fb, ``make checks``, slow corner, func and shift
+alike).
+
+=================================  =============  =============  =============  =============
+Figure                             rxbf 1.3       rxbf 2.0       rxbf8 1.3      rxbf8 2.0
+=================================  =============  =============  =============  =============
+Insertion, clk                     2.104 ns       2.303 ns       2.219 ns       2.342 ns
+Skew over every sink               0.243 ns       0.246 ns       0.355 ns       0.240 ns
+Macro lead                         0.008..0.130   -0.052..0.067  -0.009..0.121  0.009..0.147
+Leaf buffers x2 / x4 / x8          87/1208/927    1485/857/153   72/1641/888    2201/626/99
+Worst leaf slew, typical, placed   0.082 ns       0.113 ns       0.064 ns       0.111 ns
+=================================  =============  =============  =============  =============
+
+The leaf counts and slews of release 1.3 are those of the same flow before
+the change, on release 1.3's RTL (the leaf report is new in release 2.0).
+Every gate stands at the root of its subtree: the tree step's gate report
+lists each gate's single load on its output, and no gate drives more than
+six pins. A spare branch gate has up to 47 buffers in five levels behind
+it (the east area of rxbf) and none of its own ahead of it.
+
+``make gate-enables`` times every gate's enable at each corner and mode. It
+found no miss in either design (220 of rxbf's 228 gates timed and 8 spare
+branch gates tied low; 232 of rxbf8's 240). The worst enable of each new
+group, at slow for setup and at fast for hold, in func:
+
+================================  ============  ============  ============  ============
+Group                             rxbf setup    rxbf hold     rxbf8 setup   rxbf8 hold
+================================  ============  ============  ============  ============
+input register data               +2.552 ns     +0.434 ns     +2.692 ns     +0.392 ns
+reduction cluster sums            +5.657 ns     +0.309 ns     +5.582 ns     +0.386 ns
+reduction total                   +5.644 ns     +0.313 ns     +5.690 ns     +0.325 ns
+window port (8)                   +2.586 ns     +0.356 ns     +1.848 ns     +0.315 ns
+window read data (8)              +5.364 ns     +0.347 ns     +5.368 ns     +0.231 ns
+delay state flags (per lane)      +1.741 ns     +0.437 ns     +2.075 ns     +0.418 ns
+weight state flags (per lane)     +1.700 ns     +0.369 ns     +2.209 ns     +0.506 ns
+table port address (2)            +3.622 ns     +0.280 ns     +4.304 ns     +0.335 ns
+table port read data (2)          +4.064 ns     +0.515 ns     +4.363 ns     +0.517 ns
+table port busy (2)               +3.254 ns     +0.416 ns     +3.181 ns     +0.504 ns
+ring request fields               +4.399 ns     +0.468 ns     +3.553 ns     +0.314 ns
+ring write data                   +4.509 ns     +0.442 ns     +4.919 ns     +0.420 ns
+crossing captured request         +5.172 ns     +0.440 ns     +5.203 ns     +0.346 ns
+crossing reply                    +4.449 ns     +0.457 ns     +4.530 ns     +0.412 ns
+line parameters                   +3.765 ns     +0.852 ns     +3.923 ns     +0.833 ns
+latency count                     +4.265 ns     +0.376 ns     +4.133 ns     +0.341 ns
+output depth                      +3.235 ns     +0.573 ns     +3.076 ns     +0.501 ns
+================================  ============  ============  ============  ============
+
+The sample enable comes from the ``smp_valid`` pin within its 2.9 ns budget
+and leaves 2.55 ns (rxbf) and 2.69 ns (rxbf8) at the input register's gate
+at slow, which covers the gate's place in the tree.
+
+The placement rebuffers were read on release 1.3's flow: 7,740 of rxbf's
+final cells are ``rebuffer*`` cells of the timing-driven global placement's
+own repair, most of them fanout trees under the Liberty limit of eight, and
+30% of them the tree of the scan enable, which does not switch in func. Two
+trials removed those with more than 1.0 ns (then 0.3 ns) of slack and
+repaired again; the repair put 4,928 buffers back and setup fell to -0.92
+ns before timing repair, and a third trial on single-load rebuffers saved
+0.02 mW for -0.60 ns. Nothing was changed, and the 4.3 mW that they draw in
+release 2.0 is the switching of high-fanout control nets.
+
+4. Release 2.0 against release 1.3
+==================================
+
+R53 and R54 are the whole sign-off runs of release 2.0, each made by
+``make signoff SIGNOFF_FLAGS=--record`` (``DESIGN=rxbf8`` for R54) as one
+command in a fresh clone beside the locked limits with an empty HOME
+(``runs/README.rst``). The tables by unit come from ``make power-table`` on
+each run's instance report; the whole-run figures from ``make
+power-wholerun`` on the main build, whose final DEF is byte-identical to the
+runs'. rxbf of release 2.0 (R53), by unit:
+
+================  ======  ======  ========  ========  ========  =========  =======  ========  ========  =======  ========
+Unit               Flops   Gated  Flops mW  Gates mW  Ahead mW  Behind mW  SRAM mW  Logic mW  Rebuf mW  Hold mW  Total mW
+================  ======  ======  ========  ========  ========  =========  =======  ========  ========  =======  ========
+lanes              5,056   4,604     19.61      0.11      0.68       3.34     0.00      6.08      1.93     0.03     31.78
+windows              488     480      1.46      0.08      0.09       0.31    22.56      0.24      0.18     0.21     25.13
+capture            2,744   2,712      3.77      0.05      0.12       0.44     0.00      1.25      0.49     0.90      7.01
+delay generator    3,992   3,680      7.03      0.19      0.68       0.70     0.00      1.33      1.06     0.01     10.99
+apodization        2,080   2,016      0.74      0.14      0.23       0.00     0.00      0.39      0.62     0.00      2.13
+table memories         0       0      0.00      0.00      0.01       0.00     0.23      0.00      0.00     0.00      0.24
+table ports          420     246      1.08      0.02      0.09       0.01     0.00      0.04      0.03     0.00      1.26
+input register       386     384      0.98      0.00      0.00       0.20     0.00      0.08      0.00     0.28      1.54
+reduction switch     216     178      0.72      0.01      0.04       0.03     0.00      0.08      0.01     0.02      0.92
+line sequencer       135      46      0.59      0.01      0.05       0.01     0.00      0.07      0.03     0.00      0.75
+ring crossing         97      76      0.06      0.00      0.00       0.00     0.00      0.00      0.00     0.00      0.07
+ring node            240       0      0.10      0.00      0.03       0.00     0.00      0.00      0.00     0.00      0.13
+registers            147       0      0.84      0.00      0.15       0.00     0.00      0.00      0.00     0.00      0.99
+ring                   2       0      0.01      0.00      0.00       0.00     0.00      0.00      0.00     0.00      0.01
+resets                 6       0      0.02      0.00      0.00       0.00     0.00      0.00      0.00     0.00      0.02
+spare cells          388     388      0.00      0.01      0.01       0.00     0.00      0.00      0.00     0.00      0.03
+clock trunk            0       0      0.00      0.00      3.47       0.00     0.00      0.00      0.00     0.00      3.47
+total             16,397  14,810     37.04      0.63      5.63       5.03    22.79      9.56      4.35     1.45     86.48
+================  ======  ======  ========  ========  ========  =========  =======  ========  ========  =======  ========
+
+1,587 of 16,397 flops (9.7%) take a clock in every cycle, against 3,704
+(22.6%) in release 1.3, behind 228 gates (180 before). Against release
+1.3, flop power fell by 10.20 mW, the buffers ahead of the gates by 4.78
+mW and the logic by 0.51 mW, and the macros, rebuffers and hold buffers
+moved by less than 0.3 mW each. The before-and-after figures of rxbf, release 1.3 from R42
+and R47 and release 2.0 from R53:
+
+================================  ==============  ==============
+Figure                            Release 1.3     Release 2.0
+================================  ==============  ==============
+Operating power                   101.45 mW       86.48 mW
+Whole-run power                   54.10 mW        37.61 mW
+Clock power (sign-off's group)    15.97 mW        11.27 mW
+Setup, slow, func                 +0.832 ns       +0.930 ns
+Hold, fast                        +0.063 ns       +0.050 ns
+Insertion, slow (own check)       2.104 ns        2.303 ns
+Skew, slow (own check)            0.243 ns        0.246 ns
+Static IR drop                    0.070%          0.058%
+Hold buffers                      3.95%           4.94%
+Fill, cells and macros            66.05%          66.10%
+Cells synthesized, macros aside   45,577          44,513
+Cells placed                      71,057          72,365
+Clock gates                       180             228
+Flops behind a gate               12,692          14,810
+================================  ==============  ==============
+
+The IR drop of release 1.3 is at its whole-run power, that of release 2.0
+at its operating power, as the sign-off computes each.

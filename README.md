@@ -25,6 +25,13 @@ to Metal3 with Via1 and Via2, and every other layer keeps every shape (the
 Specification, section 14). `runs/rxbf_patch.png` and `runs/rxbf8_patch.png`
 show the used spares and the new wires.
 
+Release 2.0 is a new mask set for both designs that lowers the operating
+power, counted over the beamforming lines of the workload, by clock gating:
+40 new gates in rxbf (48 in rxbf8) stop the registers that hold between
+loads, the spare flops stand on gated branches that are off, and the clock
+tree's leaves are sized for slew rather than the largest drive. The function
+is unchanged at the ports in every cycle (the Specification, section 15).
+
 <img src="runs/rxbf_final.png" width="240" alt="finished rxbf layout: the column of ten SRAM macros on the west, the routed logic bands east of it"> <img src="runs/rxbf8_final.png" width="256" alt="finished rxbf8 layout: the same column of macros, and wider bands carrying two lanes each"> <img src="runs/rxbf_spares.png" width="240" alt="rxbf's placement with its 194 spare groups marked in red">
 
 ## Release 1.3
@@ -114,6 +121,8 @@ versions that the commit's `tools/README.rst` gives. Releases 1.0 and 1.1
 carry no spare cells, so their layouts are those of their own commits.
 Release 1.3 rebuilds release 1.2's layout as its base from its own commit
 (`base/`), and stops if that base differs from the one of commit 3ac82c1.
+Release 2.0 builds its own layout from its RTL and no longer makes that
+base; a later metal-only change on it names its patch list in `ECO_PATCH`.
 
 | Release | Commit | Command in a clone of the commit | Run that did it |
 |---|---|---|---|
@@ -129,63 +138,62 @@ figures that its record check compares with.
 
 ## Status of rxbf
 
-**Signed off with the error flag of release 1.3.** The whole sign-off run
-R42, made by `make signoff SIGNOFF_FLAGS=--record` as one command in a fresh
-clone of commit a3178f2 with an empty HOME, ended `SIGNOFF PASS rxbf: 31
-passed; not applicable: levels, faults, record`, the frozen check against
-release 1.2 included, and the project's own checks (6 of 6) and their
-failing cases (7 of 7) passed on the same database. The figures below come
-from R42 and are recorded in `runs/signoff.csv` and `runs/patch.rst`. The
-clock tree, hold buffer, TopMetal2, scan, reset, spare, patch and hand-off
-view figures come from the project's own checks in the same run.
+**Signed off as release 2.0.** The whole sign-off run R53, made by `make
+signoff SIGNOFF_FLAGS=--record` as one command in a fresh clone of commit
+f30d536 beside the locked limits with an empty HOME, ended `SIGNOFF PASS
+rxbf: 30 passed; not applicable: frozen, levels, faults, record` in 46
+minutes, with the operating power goal met, and the project's own checks
+(6 of 6) and their failing cases (14 of 14) passed on the same database.
+The figures below come from R53 and are recorded in `runs/signoff.csv` and
+`runs/power.rst`. The clock tree, hold buffer, TopMetal2, scan, reset, spare
+and hand-off view figures come from the project's own checks in the same
+run, the gate enables and the whole-run power from the main build of the
+same commit, whose final DEF and netlist are byte-identical to R53's.
 
-The layout is release 1.2's, rebuilt from its netlist and flow and patched
-by `eco/rxbf_patch.csv` on six spare cells of group 77 (Specification,
-section 14). The netlist that the sign-off compares with is the synthesis of
-the changed RTL.
-
-| Target | Limit | Measured (R42) |
+| Target | Limit | Measured (R53) |
 |---|---|---|
-| Core clock, setup at slow with 5% OCV, 0.22 ns uncertainty | 7.35 ns, slack >= 0 | +0.832 ns (func), +6.414 ns (shift) |
-| Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.063 ns (fast) |
+| Operating power, typical, over the beamforming window | <= 93.0 mW (release 1.3: 101.45 mW, R47) | 86.48 mW (-14.8%); whole run 37.61 mW (release 1.3: 54.1 mW) |
+| Core clock, setup at slow with 5% OCV, 0.22 ns uncertainty | 7.35 ns, slack >= 0 | +0.930 ns (func), +6.642 ns (shift) |
+| Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.050 ns (fast) |
+| Clock gate enables, every corner and mode | slack >= 0 | worst new gate +1.700 ns setup (slow), +0.280 ns hold (fast), own report |
 | Ring clock | 100 ns, asynchronous | met, crossings bounded and checked |
 | Port budgets (samples 2.9, line start 3.7, beam 3.3, ring 45 ns) | met | met in func; shift at 40% of 40 ns |
-| Clock insertion delay, every sink, clk and ring_clk, every corner and mode | <= 3.0 ns | 2.104 ns (clk, slow, maximum RC; own check) |
-| Clock skew, every sink incl. macro clock pins | <= 0.6 ns | 0.243 ns slow, 0.105 ns fast (own check) |
-| Macros clocked early, slow corner | <= 0.2 ns | 0.008 to 0.130 ns against their registers' mean (own check) |
-| Clock slew at registers, typical | <= 150 ps | 71 ps |
+| Clock insertion delay, every sink, clk and ring_clk, every corner and mode | <= 3.0 ns | 2.303 ns (clk, slow, maximum RC; own check) |
+| Clock skew, every sink incl. macro clock pins | <= 0.6 ns | 0.246 ns slow, 0.116 ns fast (own check) |
+| Macros clocked early, slow corner | <= 0.2 ns | -0.052 to 0.067 ns against their registers' mean (own check) |
+| Clock slew at registers, typical | <= 150 ps | 103 ps (leaves sized for 120 ps before extraction) |
 | Throughput per lane | >= 4.25 MS/s | 4.257 MS/s (2,048 samples in 16,356 cycles, 4 lanes) |
+| Read-to-output latency | 10 + C = 18 cycles | 18, held by the bench's assertions in every run |
 | Outline: aspect, starting utilization, die area | 1.4, 52%, <= 3,500,600 um2 | 1.400, 52.0%, 3,500,576 um2 (die 1,583.04 x 2,211.30 um) |
-| Static IR drop per rail | <= 2% | 0.070% (worst rail, workload power 54.1 mW) |
-| Hold buffers | <= 8% of cell area | 3.95% (own check) |
+| Static IR drop per rail | <= 2% | 0.058% (worst rail, at the operating power) |
+| Hold buffers | <= 8% of cell area | 4.94% (own check) |
 | Signal layers / grid layers | Metal1-5 / Metal5, TopMetal1 | as required; no TopMetal2 shape (own check) |
 | Approved cell list | no other instance | all views from `make kit` (21 cells removed) |
-| Cells | 64,000 planned ceiling | 43,722 by the size check (buffers and ties aside), 45,577 synthesized (macros aside); 71,057 placed with 4,656 spare cells |
+| Cells | 64,000 planned ceiling | 42,746 by the size check (buffers and ties aside), 44,513 synthesized (macros aside); 72,365 placed with 4,680 spare cells |
 | DRC (kit deck, main and extra rules) and LVS | clean | 0 markers, LVS clean |
-| Scan: full scan with clock gating | 9 chains, shift at 25 MHz | 8 chains of 2,017-2,018 on clk, 1 of 254 on ring_clk, spare flops included; shift simulated on the final netlist |
-| Spare cells: groups, reach, ties, flops, patch list (own check) | grid of about 120 um, no logic cell over 100 um from a group | 194 groups, farthest logic cell 91.8 um; 386 spare flops on clk, 2 on ring_clk; 6 used as listed, the flag's flop on clk with the core reset; 11 of 11 items |
-| Metal-only change against release 1.2 (frozen check) | ports, tree, placement, base layers, pins, outline, Via3 to TopMetal1 unchanged | 13 of 13 items; 0 cells added, removed, resized or moved; 16 nets rerouted; changed masks Metal1, Via1, Metal2, Via2, Metal3 |
-| New paths of the flag, every corner and mode | slack >= 0, no hold buffer | into the flag +3.797 ns setup (slow), +0.262 ns hold (fast); flag to read data +4.891 / +0.510 ns (main build, same layout) |
-| Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 runs pass (errorflag with valid); 99.75% lines, 99.46% branches; 28/30 and 19/20; 7 of 7 hand-made flag faults caught |
-| Equivalence, final netlist to the changed RTL's synthesis and to the RTL | proved | proved to the synthesis; to the RTL, 65 of 50,322 compare points (the lane multipliers) rest on 20,000 random cycles |
-| Hand-off views | built and equal to the committed ones | equal (rebuilt check, spare map and mask list included); own view check 33 of 33 |
+| Scan: full scan with clock gating | 9 chains, shift at 25 MHz | 8 chains of 2,017-2,018 on clk, 1 of 254 on ring_clk, spare flops at their ends; shift simulated on the final netlist |
+| Spare cells and branches (own check) | grid of about 120 um, no logic cell over 100 um from a group | 194 groups, farthest logic cell 89.7 um; 386 spare flops behind 7 branch gates of clk and 2 behind the ring branch, every branch off; 13 of 13 items |
+| Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 runs pass; 99.75% lines, 99.455% branches (release 1.3: 99.464%, the same two branches uncovered); 28/30 and 19/20, survivors those of release 1.3 |
+| Equivalence, final netlist to the synthesis and to the RTL | proved | proved to the synthesis; to the RTL, 67 of 50,290 compare points (the lane multipliers) rest on 20,000 random cycles |
+| Hand-off views | built and equal to the committed ones | equal (rebuilt check, spare map included); own view check 33 of 33 |
 
 The project's clock-tree check reads each corner's own parasitics and gives
-the following figures in ns, the same in func and shift (run R42). Skew is
-over every sink, the ten macro clock pins and the spare flops included, and
-the macro lead is against each macro's own registers. The tree is release
-1.2's, and every figure equals R36's.
+the following figures in ns (run R53). Skew is over every sink, the ten
+macro clock pins included, and the spare flops too in shift; in func they
+stand behind branches that are off, and the check counts them as stopped.
 
 | Corner | Parasitics | clk insertion | clk skew | Macro lead | ring_clk insertion / skew |
 |---|---|---|---|---|---|
-| slow | maximum RC | 2.104 | 0.243 | 0.008 to 0.130 | 0.590 / 0.016 |
-| typical | nominal | 1.291 | 0.148 | 0.007 to 0.094 | 0.363 / 0.008 |
-| fast | minimum RC | 0.850 | 0.105 | -0.000 to 0.070 | 0.234 / 0.005 |
+| slow | maximum RC | 2.303 | 0.246 | -0.052 to 0.067 | 0.656 / 0.030 |
+| typical | nominal | 1.411 | 0.148 | -0.013 to 0.049 | 0.404 / 0.017 |
+| fast | minimum RC | 0.929 | 0.116 | 0.005 to 0.042 | 0.258 / 0.009 |
 
 The design is flat, so the sign-off command's timing is its flat timing.
-Against release 1.2 (R36) setup and hold are unchanged (+0.832 and +0.063
-ns), and the workload's power fell from 54.2 to 54.1 mW, since the table's
-busy signal no longer reaches the read multiplexer (`runs/patch.rst`).
+Against release 1.3 (R42), setup rose from +0.832 to +0.930 ns and hold
+fell from +0.063 to +0.050 ns; the clock tree is longer (2.303 against
+2.104 ns at slow), since its leaves are smaller, and the hold buffers grew
+from 3.95% to 4.94% of the cell area. The tables by unit before and after
+are in `runs/power.rst`.
 
 ## Status of rxbf8
 
@@ -293,15 +301,16 @@ one runs. `build/` holds every result and is not part of the repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command of continuous integration: kit check, bench with mutants and coverage, bench at LANES = 8 and from a random start, the error flag's hand-made faults, flow through placement, placed-design, floorplan and spare checks with their cases, equivalence of the placed netlist, early sign-off, the base and its failing case, the flag's cycle check on the RTL, the spare check on the patched layout and its unlisted-use case, the errorflag test on the final netlist and its failing cases on release 1.2; for rxbf8 the bench and coverage, the flow through placement with the floorplan and spare checks, equivalence and early sign-off, and the guide case |
-| `make finish` | Synthesis, the base layout of release 1.2 with its check, the metal-only patch and the final database and GDS |
-| `make base`, `make base-case` | The base and its check against release 1.2's sums; the case with one cell moved, which must be refused |
-| `make patch`, `make patch-paths`, `make patch-picture` | The patched database; the slack of the flag's paths at every corner and mode; a picture of the patch |
+| `make test` | The test command of continuous integration: kit check, bench with mutants and coverage, bench at LANES = 8 and from a random start, the error flag's hand-made faults, flow through placement, placed-design, floorplan and spare checks with their cases, equivalence of the placed netlist, early sign-off, the flag's cycle check on the RTL and its failing case on release 1.2's registers, the spare check on the final layout with its cases (unlisted use, a branch turned on or left off, a branch removed, a spare flop on the free clock, a load behind a buffer on a spare Q, a missing patch list), the errorflag test on the final netlist; for rxbf8 the bench and coverage, the flow through placement with the floorplan and spare checks, equivalence and early sign-off, and the guide case |
+| `make finish` | Synthesis, the layout stages and the final database and GDS |
+| `make power`, `make power-wholerun`, `make power-table` | The sign-off's power check alone over the beamforming window; the same over the whole workload run, as releases 1.0 to 1.3 gave it; the table by unit from a power run's instance report (`POWER_RUN`) |
+| `make gate-enables` | Setup and hold on every clock gate's enable at each corner and mode of the finished layout |
+| `make ECO_PATCH=<list> finish`, `make patch-paths`, `make patch-picture` | A metal-only change on the routed database by a patch list (Patch lists for metal-only changes); the slack of its paths; a picture of it |
 | `make bench-flag`, `make bench-gate`, `make flag-mutants` | The errorflag test with the flag's per-cycle check on the RTL; on a gate netlist (`GATE_NETLIST`); against seven hand-made faults of the flag |
 | `make handoff` | The hand-off views into `build/handoff` (below) |
 | `make signoff` | Everything from a clean checkout to GDS and the hand-off views, the whole sign-off run and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` pass on to the command |
 | `make checks` | The project's own checks and their failing cases, the spare check and the hand-off views' check included |
-| `make views` | Copies the abstract, the timing models, the spare map and the mask list into `views/` after a change |
+| `make views` | Copies the abstract, the timing models and the spare map into `views/` after a change (and the mask list of a metal-only change) |
 | `make spare-picture` | The finished placement with the spare groups marked |
 | `make lane-zones` | Share of each lane's cells in its guide zone after the final placement |
 
@@ -320,8 +329,8 @@ checkout through its sign-off and own checks.
 | `rxbf.v`, `rxbf_pg.v` | Final netlist, plain and with supply connections |
 | `rxbf_slow_1p08V_125C.spef`, `rxbf_typ_1p20V_25C.spef`, `rxbf_fast_1p32V_m40C.spef` | Parasitics at maximum, nominal and minimum RC |
 | `rxbf_func.sdc`, `rxbf_shift.sdc` | Constraints of each mode |
-| `rxbf_spares.csv` | Spare map: every spare cell with its place, group, clock and use, also committed in `views/` |
-| `rxbf_masks.txt` | The layers that release 1.3 changes against release 1.2, from the two streams, also committed in `views/` |
+| `rxbf_spares.csv` | Spare map: every spare cell with its place, group, clock, branch gate and use, also committed in `views/` |
+| `rxbf_masks.txt` | With `ECO_PATCH` only: the layers that the metal-only change alters, from the streams before and after it |
 
 The Arandal-RXBF Integration Notes describe the views and their limits.
 
