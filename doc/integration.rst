@@ -263,18 +263,25 @@ kit's spacing rule for wide lines (TM2.bR): 5 um between lines where one is
 wider than 5 um and they run side by side for more than 50 um, in straps and
 rings too.
 
-The workload of the sign-off's power analysis (the testbench's workload run
-at the typical corner) draws 54.2 mW, an average of 45 mA from the 1.2 V
-supply. Its static drop inside the block, fed at the TopMetal1 pins as an
-ideal supply, is 0.84 mV on the worse rail, 0.070% of the supply. The chip's
-limit of 2% static drop per rail is shared between the chip's grid and the
-block, since their drops add. The block uses 3.5% of that budget, so the
-chip's grid may drop up to 1.93% at the block's pins. The spare flops and
-their clock tree add 3.5 mW to release 1.0's 50.7 mW.
+The block's operating power is the sign-off's power analysis at the typical
+corner over the beamforming lines of the testbench's workload run, from its
+first line start to its last output, with the table loads over the ring
+before them left out. In release 2.0 rxbf draws 86.5 mW there, an average of
+72 mA from the 1.2 V supply (run R53). Its static drop inside the block at
+that power, fed at the TopMetal1 pins as an ideal supply, is 0.69 mV on the
+worse rail, 0.058% of the supply. The chip's limit of 2% static drop per
+rail is shared between the chip's grid and the block, since their drops add.
+The block uses 2.9% of that budget, so the chip's grid may drop up to 1.94%
+at the block's pins. rxbf8 draws 114.8 mW (about 96 mA), and its worse rail
+drops 0.68 mV (0.057%) in the main build of the same commit (run R52).
 
-rxbf8 draws 66.4 mW in the same analysis, about 55 mA from the 1.2 V supply.
-Its worse rail drops 0.71 mV (0.059%), so it uses 3.0% of the shared budget,
-and the chip's grid may drop up to 1.94% at its pins.
+The average over the whole workload run, table loads included, is the
+figure that releases 1.0 to 1.3 gave: rxbf 50.7, 54.2 and 54.1 mW and rxbf8
+62.1, 66.4 and 66.3 mW. For release 2.0 it is 37.6 mW for rxbf and 48.0 mW
+for rxbf8. Only these whole-run figures compare with the earlier releases.
+Release 1.3 drew 101.4 mW (rxbf) and 132.2 mW (rxbf8) over the beamforming
+lines. The clock gates of release 2.0 and their effect by unit are given in
+the Specification, section 15.
 
 -------------------------------------------------------------------------------
 9  Test

@@ -65,6 +65,14 @@ R43    ed555de     signoff    +0.703    0.000     +0.074    1         0    2,520
 R44    ed555de     release    +0.832    0.000     +0.063    1         0    2,259,274   patch.rst
 R45    ed555de     release    +0.703    0.000     +0.074    1         0    2,520,549   patch.rst
 R46    ed555de     checks     +0.703    0.000     +0.074    1         0    2,520,549   patch.rst
+R47    ed555de     power      +0.832    0.000     +0.063    1         0    2,259,274   power.rst
+R48    ed555de     power      +0.703    0.000     +0.074    1         0    2,520,549   power.rst
+R49    69fd026     power      +0.811    0.000     +0.057    --        --   --          power.rst
+R50    69fd026     power      --        --        --        --        --   --          power.rst
+R51    69fd026     power      +0.903    0.000     +0.032    --        --   --          power.rst
+R51    69fd026     power      +0.842    0.000     +0.030    --        --   --          power.rst
+R52    69fd026     partial    +0.928    0.000     +0.057    3         0    --          power.rst
+R53    69fd026     signoff    +0.930    0.000     +0.050    1         0    2,261,030   power.rst
 =====  ==========  =========  ========  ========  ========  ========  ===  ==========  ========================
 
 Hold in brackets is before the clock tree, with ideal clocks, and is not

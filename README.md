@@ -264,7 +264,8 @@ and 46,198 with four (flat, approved cells, slow corner). Four lanes is the
 legal value nearest the planned 32,000 cells, so LANES = 4 was chosen, and
 the frozen RTL synthesizes to 45,590 cells, the ten macros aside, as every
 synthesized count in this README and the sign-off's record give it (45,577
-with the error flag of release 1.3). The count stays above the
+with the error flag of release 1.3, and 44,513 in release 2.0, whose clock
+gates take the place of the hold multiplexers of five register groups). The count stays above the
 estimate and is reported as it is; most of it is the per-channel delay and
 apodization state (about 17,600 cells) and the four lanes (about 17,200).
 LANES = 8 remains a legal build of the same RTL: it is the derivative
@@ -282,7 +283,9 @@ synchronous reset had reached the registers. The change makes no gate, and
 the synthesized netlist is byte-identical to the frozen one
 (`runs/closure.rst`). The first change of the function after the freeze is
 release 1.3's error flag, made at the change request for it (commit ed555de):
-the registers unit of release 1.2 stays in `base/rtl` for the base layout.
+the registers unit of release 1.2 stays in `base/rtl` for the bench's case
+that must fail on it. Release 2.0 adds clock gates and their enables only
+(commit 69fd026) and removes the registers unit's unread table-busy input.
 
 rxbf8's outline follows from the same RTL at eight lanes by rxbf's rule and
 margins. Its 1,978,035 um2 of cells and macros need 3,434.08 sites by 610.50
@@ -348,10 +351,10 @@ decided something.
 No sign-off check is open for either design. These points are known and
 written down:
 
-- The cell count (45,577 at LANES = 4) is above the planned 32,000, as
-  explained under Size. rxbf8, the eight lanes that the plan sized at about
-  32,000 cells, synthesizes to 58,510 (56,256 by the size check, against
-  the ceiling of 64,000).
+- The cell count (44,513 at LANES = 4 in release 2.0) is above the planned
+  32,000, as explained under Size. rxbf8, the eight lanes that the plan
+  sized at about 32,000 cells, synthesizes to 57,412 (against the ceiling of
+  64,000).
 - The spare grid gives 194 groups in rxbf and 221 in rxbf8, against about
   170 and 196 first estimated: a single grid over the core left 812 and 776
   cells beyond the 100 um reach at the macros' pin edges, and the bands then
@@ -367,14 +370,6 @@ written down:
   counter, takes no part in a run; equivalence covers it.
 - The sign-off's mutant draw takes none of the flag's lines; the seven
   hand-made faults of `make flag-mutants` stand in and are all caught.
-- The patch's cuts take off the wire that led only to a removed pin on
-  Metal1 to Metal3, not on Metal1 and Metal2 alone, so that no piece is left
-  open or under its minimum area; Metal3 stubs that end on a held Via3 stay
-  and are listed as open ends by the wiring check (three faults in each
-  final database, one of them a ring that release 1.2 already had).
-- rxbf8's bit 3 of the position increment runs on Metal5 past the group that
-  holds the flag, so an inverter of a second group (96) takes it at its
-  loads; the plan's one group was not enough there.
 - Two of rxbf8's mutants survive: an extra write of window 7 that stores a
   word the macro already holds, and an inverted request synchronizer, which
   keeps every toggle. `runs/mutants.rst`, section 5, argues both invisible
@@ -387,10 +382,7 @@ written down:
   capacitance by 1.12 and 0.88, as the sign-off's corners do, and keep its
   resistance.
 - The macros' early clock is measured against the mean of the registers
-  that exchange data with them. Against the latest of those registers,
-  rxbf's window 2 leads by 0.241 ns at the slow corner, and rxbf8's window 5
-  by 0.227 ns (R36's and R37's own checks, on the tree that release 1.3
-  keeps), against 0.130 and 0.121 ns at most against the mean.
+  that exchange data with them, not against the latest of them.
 - The SRAM's fast view is characterised at -55 C and serves the -40 C corner,
   since the kit ships no other.
 - The DRC ran without density rules and without fill, and treats the SRAMs as
@@ -398,9 +390,10 @@ written down:
 - The timing models cover the functional mode only, and leave out timing
   exceptions given with `-through` or `-to`. The netlist with supply
   connections has had no LVS of its own.
-- The sign-off's comparison of the final netlist with the RTL settles 65 of
-  its 50,322 compare points in rxbf, and 72 of 56,092 in rxbf8 (the lane
-  multipliers), by 20,000 random cycles, not by proof.
+- The sign-off's comparison of the final netlist with the RTL settles 67 of
+  its 50,290 compare points in rxbf (R53), and 72 of 56,092 in rxbf8 in
+  release 1.3 (the lane multipliers), by 20,000 random cycles, not by
+  proof.
 - The reset protocol of the test mode (reset pins change only with both
   clocks stopped) is written down but not simulated.
 - rxbf8's lanes keep 52.5 to 76.0% of their cells in their halves of the
@@ -409,6 +402,23 @@ written down:
   lane-zones` on the layouts of release 1.2).
 - The continuous integration leaves rxbf8's mutants to its whole sign-off,
   to stay near its 20 minutes.
-- The table's busy signal still reaches the registers unit's port and reads
-  nothing there; the unit keeps the port so that the ring and the tops stay
-  as released.
+- The branch coverage of release 2.0 is 99.455% (365 of 367), against
+  99.464% (371 of 373) for release 1.3: the same two branches stay
+  uncovered, and six always-covered arms left with the loads that moved into
+  the clock gates. The testbench is locked, and the RTL change may add
+  enables and gates only, so the figure stands as it is.
+- The sign-off's timer reads a clock gate's enable alone, so with a branch
+  gate's enable tied low it would stop the spare flops in shift too. The
+  shift constraints set each branch gate's enable to 1, as the test enable
+  makes it in that mode, with its reason beside it; in func the spare flops
+  take no clock and end their chains, so no flop takes its scan input from
+  one.
+- The metal-only change stage was run on release 2.0 with a small patch list
+  that turns a branch on (its scripts by hand on a copy of the database, the
+  spare check passing on the result), not through `make ECO_PATCH=...`.
+- The placement rebuffers (4.3 mW in rxbf) were read and left: removing
+  those with slack to spare broke setup before repair, and the repair put
+  most of them back (`runs/power.rst`, section 3).
+- The lane's cached words (384 flops), the arbiters' last-grant registers
+  and the registers unit stay on the free clock; they were not needed for
+  the goals.
