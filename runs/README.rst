@@ -73,6 +73,7 @@ R51    69fd026     power      +0.903    0.000     +0.032    --        --   --   
 R51    69fd026     power      +0.842    0.000     +0.030    --        --   --          power.rst
 R52    69fd026     partial    +0.928    0.000     +0.057    3         0    --          power.rst
 R53    69fd026     signoff    +0.930    0.000     +0.050    1         0    2,261,030   power.rst
+R55    69fd026     patch      --        --        --        1         0    --          power.rst
 =====  ==========  =========  ========  ========  ========  ========  ===  ==========  ========================
 
 Hold in brackets is before the clock tree, with ideal clocks, and is not

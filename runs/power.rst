@@ -324,3 +324,30 @@ Flops behind a gate               12,692          14,810
 
 The IR drop of release 1.3 is at its whole-run power, that of release 2.0
 at its operating power, as the sign-off computes each.
+
+5. Metal-only change on release 2.0
+===================================
+
+R55 tried the metal-only change stage on release 2.0, since its patch list
+now carries a branch gate's enable: ``make ECO_PATCH=tests/cases/spare_patch_small.csv
+finish`` at commit d835a67 in a build folder of its own, four threads, 2 min
+15 s from synthesis. The list takes spare flop 0 of group 0 with a NAND2 and
+an inverter of the same group, and turns on the west strip's branch by
+moving its gate's enable to the tie-high beside it. The stage's lines:
+
+::
+
+  patch: 6 pins rewired on 5 cells, 1 of them implied by branch enables, 3 nets created
+  branches: call 1 of the router in the lower phase leaves 0 violations
+  splice: check_wiring counts 2 faults
+  patch check: Metal1      6 shapes added,    7 removed
+  patch check: Metal2     20 shapes added,   13 removed
+  patch check: Metal3      8 shapes added,    6 removed
+  patch check: Via1        6 shapes added,    4 removed
+  patch check: Via2        5 shapes added,    4 removed
+  patch check: PASS
+
+The spare check with the same list passed 13 of 13 items, with the used
+flop behind its branch gate, now on. The two wiring faults are open stubs
+of the kind that release 1.3 left too. No sign-off ran on this layout; it
+shows only that the stage serves release 2.0.

@@ -413,9 +413,12 @@ written down:
   makes it in that mode, with its reason beside it; in func the spare flops
   take no clock and end their chains, so no flop takes its scan input from
   one.
-- The metal-only change stage was run on release 2.0 with a small patch list
-  that turns a branch on (its scripts by hand on a copy of the database, the
-  spare check passing on the result), not through `make ECO_PATCH=...`.
+- The metal-only change stage was run on release 2.0 only as a trial (R55,
+  `make ECO_PATCH=tests/cases/spare_patch_small.csv finish` in a build folder
+  of its own): five rows, one of them turning on the west strip's branch,
+  rewired with Metal1 to Metal3, Via1 and Via2 only, the patch check and the
+  spare check (13 of 13) passing; the router's wiring check counts two open
+  stubs, as in release 1.3. No sign-off ran on that trial layout.
 - The placement rebuffers (4.3 mW in rxbf) were read and left: removing
   those with slack to spare broke setup before repair, and the repair put
   most of them back (`runs/power.rst`, section 3).
