@@ -458,3 +458,29 @@ Two minor points were taken in the same way. The leaf buffers are sized for
 margin to the sign-off's 150 ps. Each branch gate of the spare flops has a
 tie-low of its own, since the spare ties already carry up to seven loads of
 the Liberty's eight.
+
+The covering checks are given in the following table, with their results
+in the whole sign-off runs of release 2.0 made from fresh clones (R53 for
+rxbf, R54 for rxbf8). The testbench is the one locked at release 1.3, and
+none of its files changed.
+
+================================================  ========  =====================================
+Check                                             Findings  Result
+================================================  ========  =====================================
+Testbench, every run (``beam_*`` compared in      H1        12 of 12 runs pass on the RTL, on the
+every cycle), on the RTL and both netlists                  synthesized and on the final netlist
+                                                            from every start (gatesim 24 of 24)
+Equivalence to the synthesis and to the RTL       H1        6 of 6 and 7 of 7 items
+Throughput goal of the workload run               H1        4.257 MS/s (rxbf), 4.253 MS/s
+                                                            (rxbf8), at least 4.25
+Runs valid and errorflag, boundary                H2        pass
+Runs crossing (two), resets, tablereset;          H3        pass; crossings 11 of 11 items, the
+crossings check                                             captured request qualified by its
+                                                            gate
+Runs that load and restart lines (workload,       H4        pass
+preload, longline, priming, boundary)
+Macro power of the power check, against release   H4        22.79 mW (rxbf), 22.84 mW (rxbf8),
+1.3 over the same window                                    against 22.81 and 22.86 mW
+Power goal of each configuration                  H5        86.48 mW at most 93.0 (rxbf),
+                                                            114.76 mW at most 124.0 (rxbf8)
+================================================  ========  =====================================

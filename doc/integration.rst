@@ -273,7 +273,7 @@ worse rail, 0.058% of the supply. The chip's limit of 2% static drop per
 rail is shared between the chip's grid and the block, since their drops add.
 The block uses 2.9% of that budget, so the chip's grid may drop up to 1.94%
 at the block's pins. rxbf8 draws 114.8 mW (about 96 mA), and its worse rail
-drops 0.68 mV (0.057%) in the main build of the same commit (run R52).
+drops 0.68 mV (0.057%), 2.8% of the shared budget (run R54).
 
 The average over the whole workload run, table loads included, is the
 figure that releases 1.0 to 1.3 gave: rxbf 50.7, 54.2 and 54.1 mW and rxbf8

@@ -88,7 +88,9 @@ Registers                                                    17,954
 Cell counts of a synthesized netlist leave the ten macros aside throughout,
 as the sign-off's record does. The synthesis of the RTL with the error flag
 of release 1.3 gives 45,577 cells for rxbf and 58,510 for rxbf8, and the
-layouts keep the netlists of release 1.2 (section 14).
+layouts keep the netlists of release 1.2 (section 14). The RTL of release
+2.0, with its clock gates, gives 44,513 and 57,412 cells, and each design is
+laid out from its own netlist (section 15).
 
 -------------------------------------------------------------------------------
 3  Units and data flow

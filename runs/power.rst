@@ -325,6 +325,82 @@ Flops behind a gate               12,692          14,810
 The IR drop of release 1.3 is at its whole-run power, that of release 2.0
 at its operating power, as the sign-off computes each.
 
+rxbf8 of release 2.0 (R54), by unit:
+
+================  ======  ======  ========  ========  ========  =========  =======  ========  ========  =======  ========
+Unit               Flops   Gated  Flops mW  Gates mW  Ahead mW  Behind mW  SRAM mW  Logic mW  Rebuf mW  Hold mW  Total mW
+================  ======  ======  ========  ========  ========  =========  =======  ========  ========  =======  ========
+lanes              6,600   6,080     31.90      0.14      0.80       5.92     0.00     11.04      2.55     0.07     52.42
+windows              488     480      1.80      0.08      0.09       0.32    22.61      0.07      0.08     0.24     25.30
+capture            2,744   2,712      3.74      0.05      0.16       0.42     0.00      1.28      0.49     0.74      6.89
+delay generator    4,336   3,712     10.92      0.25      1.07       1.24     0.00      2.00      1.09     0.03     16.61
+apodization        2,144   2,016      1.34      0.15      0.39       0.00     0.00      0.75      0.72     0.02      3.36
+table memories         0       0      0.00      0.00      0.01       0.00     0.23      0.00      0.00     0.00      0.24
+table ports          420     246      1.10      0.02      0.16       0.01     0.00      0.05      0.03     0.00      1.37
+input register       386     384      1.02      0.00      0.00       0.18     0.00      0.09      0.00     0.34      1.64
+reduction switch     216     178      0.94      0.01      0.03       0.07     0.00      0.35      0.13     0.01      1.54
+line sequencer       129      46      0.59      0.01      0.05       0.01     0.00      0.10      0.07     0.00      0.82
+ring crossing         97      76      0.06      0.00      0.00       0.00     0.00      0.00      0.00     0.00      0.07
+ring node            240       0      0.10      0.00      0.03       0.00     0.00      0.00      0.00     0.00      0.13
+registers            147       0      0.84      0.00      0.13       0.00     0.00      0.00      0.00     0.00      0.97
+ring                   2       0      0.01      0.00      0.00       0.00     0.00      0.00      0.00     0.00      0.01
+resets                 6       0      0.03      0.00      0.00       0.00     0.00      0.00      0.00     0.00      0.03
+spare cells          442     442      0.00      0.01      0.01       0.00     0.00      0.02      0.00     0.00      0.05
+clock trunk            0       0      0.00      0.00      3.32       0.00     0.00      0.00      0.00     0.00      3.32
+total             18,397  16,372     54.39      0.72      6.25       8.18    22.84     15.76      5.17     1.46    114.76
+================  ======  ======  ========  ========  ========  =========  =======  ========  ========  =======  ========
+
+2,025 of 18,397 flops (11.0%) take a clock in every cycle, against 4,196
+(22.8%) in release 1.3, behind 240 gates (184 before). Flop power fell by
+10.53 mW and the buffers ahead of the gates by 5.81 mW. The before-and-after
+figures of rxbf8, release 1.3 from R43 and R48 and release 2.0 from R54:
+
+================================  ==============  ==============
+Figure                            Release 1.3     Release 2.0
+================================  ==============  ==============
+Operating power                   132.22 mW       114.76 mW
+Whole-run power                   66.30 mW        48.04 mW
+Clock power (sign-off's group)    21.33 mW        15.13 mW
+Setup, slow, func                 +0.703 ns       +0.928 ns
+Hold, fast                        +0.074 ns       +0.057 ns
+Insertion, slow (own check)       2.219 ns        2.342 ns
+Skew, slow (own check)            0.355 ns        0.240 ns
+Static IR drop                    0.059%          0.057%
+Hold buffers                      4.34%           4.36%
+Fill, cells and macros            66.19%          65.67%
+Cells synthesized, macros aside   58,510          57,412
+Cells placed                      88,471          86,864
+Clock gates                       184             240
+Flops behind a gate               14,200          16,372
+================================  ==============  ==============
+
+The sign-off's power and goal items of the two runs:
+
+::
+
+  R53  power  total     86.48 mW on the run test=workload, mode func, corner typ_1p20V_25C
+  R53  goals  power_mw  86.479 (at most 93)
+  R53  goals  msps_per_lane  4.2573 (at least 4.25)
+  R54  power  total     114.76 mW on the run test=workload, mode func, corner typ_1p20V_25C
+  R54  goals  power_mw  114.76 (at most 124)
+  R54  goals  msps_per_lane  4.2531 (at least 4.25)
+  both: activity is counted from 328325 to about 460990 ns of the run's 476300 to 476400
+
+The worst setup path of each design at slow in func runs from a macro's
+read data to a read register that now stands behind its read gate, a
+window's in rxbf and the apodization table port's in rxbf8:
+
+::
+
+  R53  setup/func/slow  +0.930 ns  g_cluster[2].g_window[0].u_window.u_sram.u_macro/A_DOUT[38]
+                                   to g_cluster[2].g_window[0].u_window.read_data[38]/D
+  R53  hold/func/fast   +0.050 ns
+  R54  setup/func/slow  +0.928 ns  u_rxbf.u_tables.u_apod_sram.u_macro/A_DOUT[35]
+                                   to u_rxbf.u_tables.u_apod_port.read_data[35]/D
+  R54  hold/func/fast   +0.057 ns  u_rxbf.g_cluster[1].u_capture.buffer_words[17]/Q
+                                   to u_rxbf.g_cluster[1].g_window[0].u_window.u_sram.u_macro/A_DIN[17]
+
+
 5. Metal-only change on release 2.0
 ===================================
 
