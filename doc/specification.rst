@@ -1220,7 +1220,7 @@ as its test enable makes it in that mode.
 
 A metal-only change that uses a spare flop moves its branch gate's enable
 from the tie-low's net to the tie-high beside it, which turns the whole
-branch on (Integration Notes, section 12).
+branch on (Integration Notes, section 11).
 
 15.4  Clock tree
 ================
@@ -1238,3 +1238,24 @@ buffer whose flops or gates see more than 120 ps at the typical corner
 before extraction is sized up one step. The insertion, skew and macro lead
 targets of section 9.1 hold over every sink, the spare flops included in
 shift.
+
+15.5  Results
+=============
+
+Both designs of release 2.0 were signed off by whole runs of the sign-off
+command from fresh clones, R53 for rxbf and R54 for rxbf8, with every
+target of the requirements met. The operating power and the figures that
+moved most are given in the following table, beside release 1.3.
+
+================================  ==================  ==================
+Figure                            rxbf, 1.3 / 2.0     rxbf8, 1.3 / 2.0
+================================  ==================  ==================
+Operating power                   101.45 / 86.48 mW   132.22 / 114.76 mW
+Goal                              93.0 mW             124.0 mW
+Whole-run power                   54.1 / 37.6 mW      66.3 / 48.0 mW
+Flops clocked in every cycle      22.6 / 9.7%         22.8 / 11.0%
+Clock gates                       180 / 228           184 / 240
+Setup slack, slow                 +0.832 / +0.930 ns  +0.703 / +0.928 ns
+Hold slack, fast                  +0.063 / +0.050 ns  +0.074 / +0.057 ns
+Clock insertion, slow             2.104 / 2.303 ns    2.219 / 2.342 ns
+================================  ==================  ==================

@@ -73,7 +73,10 @@ R51    69fd026     power      +0.903    0.000     +0.032    --        --   --   
 R51    69fd026     power      +0.842    0.000     +0.030    --        --   --          power.rst
 R52    69fd026     partial    +0.928    0.000     +0.057    3         0    --          power.rst
 R53    69fd026     signoff    +0.930    0.000     +0.050    1         0    2,261,030   power.rst
+R54    69fd026     signoff    +0.928    0.000     +0.057    3         0    2,500,856   power.rst
 R55    69fd026     patch      --        --        --        1         0    --          power.rst
+R56    69fd026     release    +0.930    0.000     +0.050    1         0    2,261,030   power.rst
+R57    69fd026     release    +0.928    0.000     +0.057    3         0    2,500,856   power.rst
 =====  ==========  =========  ========  ========  ========  ========  ===  ==========  ========================
 
 Hold in brackets is before the clock tree, with ideal clocks, and is not
@@ -102,6 +105,15 @@ routed design that a test case had broken. R9 and R11 used the
 approved views that the project's own kit step writes, the others a copy
 made with the same list of 21 removed cells. R22's placed design is shown
 below (macros green).
+
+R47 and R48 measured release 1.3's layouts with the operating-power window
+of release 2.0. R49 to R51 are the power checks of the two attempts, with
+the sign-off's timing groups on R49 and R51; R51 has a row for each design.
+R52 is rxbf8's main build at the final flow with the sign-off's timing,
+logic, power and drop checks. R53 and R54 are the whole sign-off runs of
+release 2.0 from fresh clones, R56 and R57 their release runs, and R55 a
+trial of the metal-only change stage on release 2.0. Their figures are the
+command's, and their overflow the last global route's.
 
 .. image:: rxbf_placed.png
    :width: 320

@@ -427,3 +427,47 @@ The spare check with the same list passed 13 of 13 items, with the used
 flop behind its branch gate, now on. The two wiring faults are open stubs
 of the kind that release 1.3 left too. No sign-off ran on this layout; it
 shows only that the stage serves release 2.0.
+
+6. Runs of the release
+======================
+
+The runs that sign release 2.0 off are given in the following table. Each
+used four threads.
+
+=====  ========  ==============================================================
+Run    Commit    What was run
+=====  ========  ==============================================================
+R53    f30d536   rxbf: ``make signoff SIGNOFF_FLAGS=--record`` as one command
+                 in a fresh clone beside the locked limits, empty HOME, 46
+                 min: ``SIGNOFF PASS rxbf: 30 passed; not applicable: frozen,
+                 levels, faults, record``; own checks 6 of 6, cases 14 of 14,
+                 views 33 of 33, floorplan 19 of 19
+R54    f30d536   rxbf8: ``make DESIGN=rxbf8 signoff SIGNOFF_FLAGS=--record``
+                 in the same way, 55 min: ``SIGNOFF PASS rxbf8: 30 passed;
+                 not applicable: frozen, levels, faults, record``; own checks
+                 6 of 6, cases 14 of 14, views 33 of 33, floorplan 19 of 19
+R56    1874f7c   ``signoff run signoff/rxbf.toml --release`` on R53's build
+                 brought to the commit of both records, 24 min: ``SIGNOFF
+                 PASS rxbf: 31 passed; not applicable: frozen, levels,
+                 faults``, record 21 of 21
+R57    1874f7c   ``signoff run signoff/rxbf8.toml --release`` on R54's build
+                 likewise, 29 min: ``SIGNOFF PASS rxbf8: 31 passed; not
+                 applicable: frozen, levels, faults``, record 21 of 21
+=====  ========  ==============================================================
+
+Both clones built the same netlists and final DEFs as the main build of
+f6394fb, byte for byte. Continuous integration
+(``.ci/run`` in a fresh clone of a5ad9d4 with an empty HOME) passed 32 of 32
+steps in 17 min 6 s while R53 shared the machine. The release runs leave
+out the kit's extra DRC rules, as the command does for a release of over
+10,000 cells; R53 and R54 ran them.
+
+rxbf8's draw of control mutants caught 19 of 20 (release 1.3: 20 of 20).
+The survivor holds the lane's access-read flag out of the synchronous core
+reset (``rtl/rxbf_lane.v``, line 180). The flag is loaded from the issue
+stage in every other cycle, and that stage is cleared by the same reset, so
+the mutant differs only in the first cycle of a reset that lasts longer
+than one cycle, which the core reset's synchronizer always gives. That is
+an argument, not a proof, and the testbench is locked in this release, so
+no test was added. The draw of rxbf, and the all-module draw of rxbf8, keep
+the survivors of release 1.3.

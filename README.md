@@ -32,7 +32,31 @@ loads, the spare flops stand on gated branches that are off, and the clock
 tree's leaves are sized for slew rather than the largest drive. The function
 is unchanged at the ports in every cycle (the Specification, section 15).
 
-<img src="runs/rxbf_final.png" width="240" alt="finished rxbf layout: the column of ten SRAM macros on the west, the routed logic bands east of it"> <img src="runs/rxbf8_final.png" width="256" alt="finished rxbf8 layout: the same column of macros, and wider bands carrying two lanes each"> <img src="runs/rxbf_spares.png" width="240" alt="rxbf's placement with its 194 spare groups marked in red">
+<img src="runs/rxbf_release2.png" width="240" alt="finished rxbf layout of release 2.0 (main build at f6394fb, byte-identical to R53's): the column of ten SRAM macros on the west, the routed logic bands east of it"> <img src="runs/rxbf8_release2.png" width="256" alt="finished rxbf8 layout of release 2.0: the same column of macros, and wider bands carrying two lanes each"> <img src="runs/rxbf_spares.png" width="240" alt="rxbf's placement of release 1.2 with its 194 spare groups marked in red">
+
+## Release 2.0
+
+Release 2.0 is commit 1874f7c, a new mask set for rxbf and rxbf8 with
+clock gating that lowers the operating power, counted over the beamforming
+lines of the workload run, from 101.45 to 86.48 mW in rxbf (goal 93.0 mW)
+and from 132.22 to 114.76 mW in rxbf8 (goal 124.0 mW). The whole-run
+averages that earlier releases gave fall from 54.1 to 37.6 mW and from 66.3
+to 48.0 mW. Run R53 cloned commit f30d536 into an empty folder beside the
+locked limits and ran `make signoff SIGNOFF_FLAGS=--record` as one command
+with an empty HOME: it built rxbf from the RTL to the GDS and the hand-off
+views and signed it off in 46 minutes, ending `SIGNOFF PASS rxbf: 30 passed;
+not applicable: frozen, levels, faults, record`, with every own check and
+case passing. Run R54 did the same for rxbf8 with `make DESIGN=rxbf8 signoff
+SIGNOFF_FLAGS=--record` in 55 minutes and ended `SIGNOFF PASS rxbf8: 30
+passed; not applicable: frozen, levels, faults, record`. Commit 1874f7c
+adds both designs' recorded rows. Runs R56 and R57, `signoff run
+signoff/rxbf.toml --release` and `signoff run signoff/rxbf8.toml --release`
+on R53's and R54's builds brought to that commit, ended `SIGNOFF PASS rxbf:
+31 passed; not applicable: frozen, levels, faults` and `SIGNOFF PASS rxbf8:
+31 passed; not applicable: frozen, levels, faults`, each record check
+holding 21 of 21 figures. Later commits change documents only. Continuous integration passed 32 of 32 steps in a fresh
+clone of a5ad9d4 (17 minutes, with R53 sharing the machine). The tables by
+unit, the attempts and the clock-tree fixes are in `runs/power.rst`.
 
 ## Release 1.3
 
@@ -126,6 +150,7 @@ base; a later metal-only change on it names its patch list in `ECO_PATCH`.
 
 | Release | Commit | Command in a clone of the commit | Run that did it |
 |---|---|---|---|
+| 2.0 | 1874f7c | `make signoff` and `make DESIGN=rxbf8 signoff` | R53, R54 (clones of f30d536) |
 | 1.3 | f0ca5f0 | `make signoff` and `make DESIGN=rxbf8 signoff` | R42 (clone of a3178f2), R43 (clone of 05c4fa4) |
 | 1.2 | 3ac82c1 | `make signoff` and `make DESIGN=rxbf8 signoff` | R36 (clone of 15e42c4), R37 (clone of dec5b92) |
 | 1.1 | da712d2 | `make DESIGN=rxbf8 signoff` for rxbf8 1.0, `make signoff` for rxbf 1.0 | R29 (clone of 0bc6172), R31 (main build at da712d2) |
@@ -197,65 +222,57 @@ are in `runs/power.rst`.
 
 ## Status of rxbf8
 
-**Signed off with the error flag of release 1.3.** The whole sign-off run
-R43, made by `make DESIGN=rxbf8 signoff SIGNOFF_FLAGS=--record` as one
-command in a fresh clone of commit 05c4fa4 with an empty HOME, ended
-`SIGNOFF PASS rxbf8: 31 passed; not applicable: levels, faults, record`,
-the frozen check against release 1.2 included. The project's clock-tree
-check then failed on one driver without parasitics, a spare tie whose every
-load the patch took; the check now counts such a driver with the open
-outputs (commit 9ec4ad3). The other five own checks passed, and make stopped
-before the failing cases. R46 ran the own checks on R43's build again with
-that fix: 6 of 6, cases 7 of 7, views 33 of 33 (`runs/patch.rst`).
-The figures below come from R43 and are recorded in `runs/signoff.csv`; the
-clock tree, hold buffer, TopMetal2, scan, reset, spare, patch and hand-off
-view figures come from the project's own checks in the same run.
+**Signed off as release 2.0.** The whole sign-off run R54, made by `make
+DESIGN=rxbf8 signoff SIGNOFF_FLAGS=--record` as one command in a fresh clone
+of commit f30d536 beside the locked limits with an empty HOME, ended
+`SIGNOFF PASS rxbf8: 30 passed; not applicable: frozen, levels, faults,
+record` in 55 minutes, with the operating power goal met, and the project's
+own checks (6 of 6) and their failing cases (14 of 14) passed on the same
+database. The figures below come from R54 and are recorded in
+`runs/signoff.csv` and `runs/power.rst`; the clock tree, hold buffer,
+TopMetal2, scan, reset, spare and hand-off view figures come from the
+project's own checks in the same run, the gate enables and the whole-run
+power from the main build of the same commit.
 
-The layout is release 1.2's, rebuilt and patched by `eco/rxbf8_patch.csv` on
-six spare cells of group 95 and one of group 96 (Specification, section 14).
-
-| Target | Limit | Measured (R43) |
+| Target | Limit | Measured (R54) |
 |---|---|---|
-| Core clock, setup at slow with 5% OCV, 0.22 ns uncertainty | 7.35 ns, slack >= 0 | +0.703 ns (func), +6.253 ns (shift) |
-| Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.074 ns (fast) |
+| Operating power, typical, over the beamforming window | <= 124.0 mW (release 1.3: 132.22 mW, R48) | 114.76 mW (-13.2%); whole run 48.04 mW (release 1.3: 66.3 mW) |
+| Core clock, setup at slow with 5% OCV, 0.22 ns uncertainty | 7.35 ns, slack >= 0 | +0.928 ns (func), +6.217 ns (shift) |
+| Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.057 ns (fast) |
+| Clock gate enables, every corner and mode | slack >= 0 | worst new gate +1.848 ns setup (slow), +0.231 ns hold (fast), own report |
 | Ring clock | 100 ns, asynchronous | met, crossings bounded and checked |
 | Port budgets (samples 2.9, line start 3.7, beam 3.3, ring 45 ns) | met | met in func; shift at 40% of 40 ns |
-| Clock insertion delay, every sink, clk and ring_clk, every corner and mode | <= 3.0 ns | 2.219 ns (clk, slow, maximum RC; own check) |
-| Clock skew, every sink incl. macro clock pins | <= 0.6 ns | 0.355 ns slow, 0.133 ns fast (own check) |
-| Macros clocked early, slow corner | <= 0.2 ns | -0.009 to 0.121 ns against their registers' mean (own check) |
-| Clock slew at registers, typical | <= 150 ps | 66 ps |
+| Clock insertion delay, every sink, clk and ring_clk, every corner and mode | <= 3.0 ns | 2.342 ns (clk, slow, maximum RC; own check) |
+| Clock skew, every sink incl. macro clock pins | <= 0.6 ns | 0.240 ns slow, 0.118 ns fast (own check) |
+| Macros clocked early, slow corner | <= 0.2 ns | 0.009 to 0.147 ns against their registers' mean (own check) |
+| Clock slew at registers, typical | <= 150 ps | 99 ps |
 | Throughput per lane | >= 4.25 MS/s | 4.253 MS/s (4,096 samples in 16,372 cycles, 8 lanes) |
 | Read-to-output latency | 10 + C = 14 cycles | 14, held by the bench's assertions in every run |
 | Outline: aspect, starting utilization, die area | 1.4, 52%, <= 3,892,500 um2 | 1.401, 51.94%, 3,892,449 um2 (die 1,668.96 x 2,332.26 um) |
-| Static IR drop per rail | <= 2% | 0.059% (worst rail, workload power 66.3 mW) |
-| Hold buffers | <= 8% of cell area | 4.34% (own check) |
+| Static IR drop per rail | <= 2% | 0.057% (worst rail, at the operating power) |
+| Hold buffers | <= 8% of cell area | 4.36% (own check) |
 | Signal layers / grid layers | Metal1-5 / Metal5, TopMetal1 | as required; no TopMetal2 shape (own check) |
 | Approved cell list | no other instance | as rxbf |
-| Cells | 64,000 ceiling | 56,256 by the size check (buffers and ties aside), 58,510 synthesized (macros aside); 88,471 placed with 5,304 spare cells |
+| Cells | 64,000 ceiling | 55,087 by the size check (buffers and ties aside), 57,412 synthesized (macros aside); 86,864 placed with 5,328 spare cells |
 | DRC (kit deck, main and extra rules) and LVS | clean | 0 markers, LVS clean |
-| Scan: full scan with clock gating | 9 chains, shift at 25 MHz | 8 chains of 2,267-2,268 on clk, 1 of 254 on ring_clk, spare flops included; shift simulated on the final netlist |
-| Spare cells: groups, reach, ties, flops, patch list (own check) | grid of about 120 um, no logic cell over 100 um from a group | 221 groups, farthest logic cell 89.4 um; 440 spare flops on clk, 2 on ring_clk; 7 used as listed, the flag's flop on clk with the core reset; 11 of 11 items |
-| Metal-only change against release 1.2 (frozen check) | ports, tree, placement, base layers, pins, outline, Via3 to TopMetal1 unchanged | 13 of 13 items; 0 cells added, removed, resized or moved; 19 nets rerouted; changed masks Metal1, Via1, Metal2, Via2, Metal3 |
-| New paths of the flag, every corner and mode | slack >= 0, no hold buffer | into the flag +3.245 ns setup (slow), +0.331 ns hold (fast); flag to read data +4.836 / +0.568 ns (main build, same layout) |
-| Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 runs pass (errorflag with valid); 99.75% lines, 99.46% branches; 28/30 and 20/20 |
-| Equivalence, final netlist to the changed RTL's synthesis and to the RTL | proved | proved to the synthesis; to the RTL, 72 of 56,092 compare points (the lane multipliers) rest on 20,000 random cycles |
-| Hand-off views | built and equal to the committed ones | equal (rebuilt check, spare map and mask list included); own view check 33 of 33 |
+| Scan: full scan with clock gating | 9 chains, shift at 25 MHz | 8 chains of 2,267-2,268 on clk, 1 of 254 on ring_clk, spare flops at their ends; shift simulated on the final netlist |
+| Spare cells and branches (own check) | grid of about 120 um, no logic cell over 100 um from a group | 221 groups, farthest logic cell 89.6 um; 440 spare flops behind 7 branch gates of clk and 2 behind the ring branch, every branch off; 13 of 13 items |
+| Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 runs pass; 99.75% lines, 99.452% branches; 28/30 and 19/20 (release 1.3: 20/20; open items) |
+| Equivalence, final netlist to the synthesis and to the RTL | proved | proved to the synthesis; to the RTL, 70 of 56,092 compare points (the lane multipliers) rest on 20,000 random cycles |
+| Hand-off views | built and equal to the committed ones | equal (rebuilt check, spare map included); own view check 33 of 33 |
 
-The own clock-tree check gives rxbf8's tree in ns, the same in func and
-shift (run R43, every figure equal to R37's).
+The own clock-tree check gives rxbf8's tree in ns (run R54), the same in
+func and shift, with the spare flops stopped in func as in rxbf.
 
 | Corner | Parasitics | clk insertion | clk skew | Macro lead | ring_clk insertion / skew |
 |---|---|---|---|---|---|
-| slow | maximum RC | 2.219 | 0.355 | -0.009 to 0.121 | 0.648 / 0.034 |
-| typical | nominal | 1.378 | 0.217 | -0.002 to 0.083 | 0.398 / 0.021 |
-| fast | minimum RC | 0.896 | 0.133 | -0.004 to 0.058 | 0.255 / 0.015 |
+| slow | maximum RC | 2.342 | 0.240 | 0.009 to 0.147 | 0.726 / 0.026 |
+| typical | nominal | 1.443 | 0.154 | 0.013 to 0.099 | 0.447 / 0.015 |
+| fast | minimum RC | 0.936 | 0.118 | 0.024 to 0.065 | 0.283 / 0.009 |
 
-The floorplan is rxbf's column of macros and five bands, 58 rows (219.2 um)
-high, with two lanes in each cluster band: lane 2k in the lower half of its
-cluster's zone and lane 2k+1 in the upper half, so that each window's read
-bus runs straight east to its own lane. The zones guide the first global
-placement only, and every guide stops the flow when it matches no cell
-(`make guide-case`).
+Against release 1.3 (R43), setup rose from +0.703 to +0.928 ns and hold fell
+from +0.074 to +0.057 ns; the skew over every sink fell from 0.355 to 0.240
+ns at slow.
 
 ## Size
 
@@ -373,7 +390,11 @@ written down:
 - Two of rxbf8's mutants survive: an extra write of window 7 that stores a
   word the macro already holds, and an inverted request synchronizer, which
   keeps every toggle. `runs/mutants.rst`, section 5, argues both invisible
-  at the ports; no proof of either is kept in the project.
+  at the ports; no proof of either is kept in the project. In release 2.0
+  rxbf8's control draw also has a survivor (19 of 20, against 20 of 20 in
+  release 1.3): the lane's access-read flag held out of the synchronous
+  core reset, argued invisible in `runs/power.rst`, section 6. The testbench
+  is locked in this release, so no test was added for it.
 - Three of rxbf's mutants survive: the profile arbiter's round-robin mask, the lane's
   interpolation kill at a line start and one lane's preload flag in the delay
   generator. `runs/mutants.rst` gives the runs tried and why no port can show
