@@ -248,6 +248,63 @@ latency count                     +4.265 ns     +0.376 ns     +4.133 ns     +0.3
 output depth                      +3.235 ns     +0.573 ns     +3.076 ns     +0.501 ns
 ================================  ============  ============  ============  ============
 
+Each new gate's worst enable path, setup at slow and hold at fast in func
+(su and ho, in ns; rxbf8's paths carry the prefix ``u_rxbf.``; a lane gate
+that only rxbf8 has shows -- for rxbf):
+
+============================================================  =========  =========  =========  =========
+Gate                                                          rxbf su    rxbf ho    rxbf8 su   rxbf8 ho
+============================================================  =========  =========  =========  =========
+``g_cluster[0].g_window[0].u_window.u_port_gate``             +2.829     +0.390     +2.666     +0.329
+``g_cluster[0].g_window[0].u_window.u_read_gate``             +5.520     +0.358     +5.847     +0.233
+``g_cluster[0].g_window[1].u_window.u_port_gate``             +2.731     +0.387     +2.336     +0.335
+``g_cluster[0].g_window[1].u_window.u_read_gate``             +5.560     +0.347     +5.853     +0.231
+``g_cluster[1].g_window[0].u_window.u_port_gate``             +2.687     +0.385     +2.631     +0.317
+``g_cluster[1].g_window[0].u_window.u_read_gate``             +5.364     +0.420     +5.707     +0.299
+``g_cluster[1].g_window[1].u_window.u_port_gate``             +2.630     +0.360     +2.503     +0.422
+``g_cluster[1].g_window[1].u_window.u_read_gate``             +5.378     +0.411     +5.368     +0.451
+``g_cluster[2].g_window[0].u_window.u_port_gate``             +2.586     +0.393     +2.631     +0.362
+``g_cluster[2].g_window[0].u_window.u_read_gate``             +5.450     +0.380     +5.486     +0.362
+``g_cluster[2].g_window[1].u_window.u_port_gate``             +3.127     +0.405     +2.428     +0.315
+``g_cluster[2].g_window[1].u_window.u_read_gate``             +5.455     +0.463     +5.648     +0.303
+``g_cluster[3].g_window[0].u_window.u_port_gate``             +2.699     +0.364     +1.967     +0.419
+``g_cluster[3].g_window[0].u_window.u_read_gate``             +5.774     +0.354     +5.922     +0.263
+``g_cluster[3].g_window[1].u_window.u_port_gate``             +2.645     +0.356     +1.848     +0.406
+``g_cluster[3].g_window[1].u_window.u_read_gate``             +5.641     +0.412     +5.861     +0.279
+``u_input.u_data_gate``                                       +2.552     +0.434     +2.692     +0.392
+``u_line_seq.u_depth_gate``                                   +3.235     +0.573     +3.076     +0.501
+``u_line_seq.u_parameter_gate``                               +3.765     +0.852     +3.923     +0.833
+``u_line_seq.u_wait_gate``                                    +4.265     +0.376     +4.133     +0.341
+``u_reduce.u_cluster_gate``                                   +5.657     +0.309     +5.582     +0.386
+``u_reduce.u_total_gate``                                     +5.644     +0.313     +5.690     +0.325
+``u_ring.u_cdc.u_captured_gate``                              +5.172     +0.440     +5.203     +0.346
+``u_ring.u_cdc.u_reply_gate``                                 +4.449     +0.457     +4.530     +0.412
+``u_tables.u_apod.g_lane[0].u_flag_gate``                     +1.850     +0.513     +2.539     +0.530
+``u_tables.u_apod.g_lane[1].u_flag_gate``                     +2.100     +0.369     +2.259     +0.556
+``u_tables.u_apod.g_lane[2].u_flag_gate``                     +1.821     +0.467     +2.209     +0.574
+``u_tables.u_apod.g_lane[3].u_flag_gate``                     +1.700     +0.426     +2.398     +0.563
+``u_tables.u_apod.g_lane[4].u_flag_gate``                     --         --         +2.361     +0.533
+``u_tables.u_apod.g_lane[5].u_flag_gate``                     --         --         +2.224     +0.506
+``u_tables.u_apod.g_lane[6].u_flag_gate``                     --         --         +2.247     +0.524
+``u_tables.u_apod.g_lane[7].u_flag_gate``                     --         --         +2.348     +0.507
+``u_tables.u_apod_port.u_address_gate``                       +3.856     +0.280     +4.304     +0.454
+``u_tables.u_apod_port.u_busy_gate``                          +3.254     +0.416     +3.181     +0.508
+``u_tables.u_apod_port.u_read_gate``                          +4.635     +0.515     +4.556     +0.536
+``u_tables.u_delay_gen.g_lane[0].u_flag_gate``                +1.855     +0.479     +2.183     +0.418
+``u_tables.u_delay_gen.g_lane[1].u_flag_gate``                +2.148     +0.437     +2.587     +0.447
+``u_tables.u_delay_gen.g_lane[2].u_flag_gate``                +1.741     +0.556     +2.590     +0.564
+``u_tables.u_delay_gen.g_lane[3].u_flag_gate``                +1.830     +0.532     +2.794     +0.522
+``u_tables.u_delay_gen.g_lane[4].u_flag_gate``                --         --         +2.086     +0.559
+``u_tables.u_delay_gen.g_lane[5].u_flag_gate``                --         --         +2.454     +0.570
+``u_tables.u_delay_gen.g_lane[6].u_flag_gate``                --         --         +2.075     +0.532
+``u_tables.u_delay_gen.g_lane[7].u_flag_gate``                --         --         +2.378     +0.538
+``u_tables.u_profile_port.u_address_gate``                    +3.622     +0.350     +4.598     +0.335
+``u_tables.u_profile_port.u_busy_gate``                       +3.385     +0.490     +3.276     +0.504
+``u_tables.u_profile_port.u_read_gate``                       +4.064     +0.544     +4.363     +0.517
+``u_tables.u_request_gate``                                   +4.399     +0.468     +3.553     +0.314
+``u_tables.u_wdata_gate``                                     +4.509     +0.442     +4.919     +0.420
+============================================================  =========  =========  =========  =========
+
 The sample enable comes from the ``smp_valid`` pin within its 2.9 ns budget
 and leaves 2.55 ns (rxbf) and 2.69 ns (rxbf8) at the input register's gate
 at slow, which covers the gate's place in the tree.
