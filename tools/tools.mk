@@ -15,7 +15,7 @@ SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
 # LANES is empty for a top that sets its own
 define run_synthesis
 env SYNTH_DIR=$(1) SYNTH_TOP=$(2) SYNTH_LANES=$(3) SYNTH_KEEP_UNITS=$(4) SYNTH_THREADS=$(THREADS) \
-    SYNTH_RTL="$(RTL_FILES)" SYNTH_INCLUDE="$(RTL_INCLUDE)" SYNTH_SDC=$(FUNC_SDC) \
+    SYNTH_RTL="$(RTL_FILES)" SYNTH_INCLUDE="$(RTL_INCLUDE)" SYNTH_SDC=$(DESIGN_SDC) \
     SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) KIT_DIR=$(KIT_DIR) TECH_LEF=$(TECH_LEF) \
     SRAM_LEF=$(SRAM_LEF) SRAM_LIB_SLOW=$(SRAM_LIB_SLOW) \
     gatesyn $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1
