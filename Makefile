@@ -15,14 +15,24 @@ DESIGN ?= rxbf
 # rxbf runs at four lanes and keeps the top of the build folder. The
 # derivative rxbf8 is rxbf at eight lanes under a top of its own, and builds
 # in a folder of its own.
+#
+# rxbf's one layout is signed off in two grades, rxbf at 136 MHz and rxbf160
+# at 160 MHz, and is synthesized and laid out at 160 MHz. rxbf8 has one grade
+# at 136 MHz.
 ifeq ($(DESIGN),rxbf)
-DESIGN_JSON  := design.json
-DESIGN_LANES := 4
-DESIGN_BUILD := $(BUILD)
+DESIGN_JSON   := design.json
+DESIGN_LANES  := 4
+DESIGN_BUILD  := $(BUILD)
+DESIGN_GRADES := rxbf rxbf160
+DESIGN_SDC    := constraints/rxbf160_func.sdc
+FLOW_SDC      := constraints/rxbf160_flow.sdc
 else ifeq ($(DESIGN),rxbf8)
-DESIGN_JSON  := designs/rxbf8.json
-DESIGN_LANES := 8
-DESIGN_BUILD := $(BUILD)/rxbf8
+DESIGN_JSON   := designs/rxbf8.json
+DESIGN_LANES  := 8
+DESIGN_BUILD  := $(BUILD)/rxbf8
+DESIGN_GRADES := rxbf8
+DESIGN_SDC    := constraints/rxbf_func.sdc
+FLOW_SDC      := constraints/rxbf_flow.sdc
 else
 $(error DESIGN must be rxbf or rxbf8)
 endif
@@ -62,9 +72,10 @@ SRAM_LIB_FAST := $(SRAM_SOURCE)/lib/$(SRAM)_fast_1p32V_m55C.lib
 RTL_FILES   := $(shell tclsh scripts/design_files.tcl $(DESIGN_JSON) files 2>/dev/null)
 RTL_INCLUDE := $(shell tclsh scripts/design_files.tcl $(DESIGN_JSON) inc 2>/dev/null)
 
+# FUNC_SDC is the functional sign-off file of the design's first grade, and
+# DESIGN_SDC the functional file that synthesis and layout are constrained by
 FUNC_SDC        := constraints/rxbf_func.sdc
 SHIFT_SDC       := constraints/rxbf_shift.sdc
-FLOW_SDC        := constraints/rxbf_flow.sdc
 SIGNOFF_SDC_DIR := /opt/signoff
 SIGNOFF_CONFIG  := signoff/$(DESIGN).toml
 
@@ -142,7 +153,7 @@ COUNT_DIR := $(BUILD)/counts
 BASE_RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(wildcard base/$(file)),base/$(file),$(file)))
 NETLIST        := $(SYNTH_DIR)/$(DESIGN).v
 
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl \
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SCRIPT) $(DESIGN_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl \
                $(KIT_LEF) $(firstword $(LIB_SLOW)) $(TECH_LEF) $(SRAM_LEF) $(SRAM_LIB_SLOW)
 
 # synthesis_rules DIR, TOP, LANES, KEEP_UNITS: LANES is left empty for a
@@ -201,7 +212,7 @@ export NETLIST_FILE := $(NETLIST)
 export SDC_FILE     := $(FLOW_SDC)
 export KIT_DIR THREADS
 
-LAYOUT_INPUTS = $(FLOW_SHARED) $(FLOW_SDC) $(FUNC_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl \
+LAYOUT_INPUTS = $(FLOW_SHARED) $(FLOW_SDC) $(DESIGN_SDC) $(SIGNOFF_SDC_DIR)/sdc.tcl \
                 $(TECH_LEF) $(KIT_LEF) $(KIT_LIBS) $(SRAM_LEF) $(SRAM_LIB_SLOW) $(SRAM_LIB_TYP) $(SRAM_LIB_FAST)
 
 # layout_step SCRIPT, INPUT, OUTPUT_STAGE, NAME, SETTINGS: NAME names the
@@ -312,14 +323,14 @@ lane-zones: $(PNR_DIR)/$(DESIGN)_final.odb
 	@sed -n '/^lane /,$$p' $(PNR_DIR)/lane_zones.log | tee $(PNR_DIR)/reports/lane_zones.txt
 
 # Setup and hold on the enable of every clock gate, at each corner and mode
-# of the finished layout. GATE_NAMES narrows the report to the gates that its
+# of the finished layout, with the functional file of the fastest grade. GATE_NAMES narrows the report to the gates that its
 # glob patterns match, and each pattern must match one (write ? or \[ for a
 # bracket of an instance name).
 GATE_NAMES  ?=
 ENABLE_DIR  := $(DESIGN_BUILD)/gate_enables
 ENABLE_SPEF := $(foreach corner,slow typical fast,$(PNR_DIR)/$(DESIGN)_final_$(corner).spef)
 
-gate-enables: $(PNR_DIR)/$(DESIGN)_final.odb $(ENABLE_SPEF) $(FUNC_SDC) $(SHIFT_SDC)
+gate-enables: $(PNR_DIR)/$(DESIGN)_final.odb $(ENABLE_SPEF) $(DESIGN_SDC) $(SHIFT_SDC)
 	@mkdir -p $(ENABLE_DIR)
 	@failed=0; sessions=0; \
 	for corner in $(CLOCK_CORNERS); do \
@@ -474,7 +485,9 @@ TYP_LIB   := $(KIT_DIR)/sg13g2_stdcell_approved_typ_1p20V_25C.lib
 .PHONY: power power-wholerun power-table
 
 power: kit $(PNR_DIR)/$(DESIGN)_final.def
-	signoff run $(SIGNOFF_CONFIG) --only power --out $(POWER_DIR)/operating -j $(THREADS)
+	for grade in $(DESIGN_GRADES); do \
+	    signoff run signoff/$$grade.toml --only power --out $(POWER_DIR)/operating_$$grade -j $(THREADS); \
+	done
 
 power-wholerun: kit $(PNR_DIR)/$(DESIGN)_final.def
 	signoff run signoff/$(DESIGN)_wholerun.toml --only power --out $(POWER_DIR)/wholerun -j $(THREADS)
@@ -496,11 +509,20 @@ power-table: $(PNR_DIR)/$(DESIGN)_final.v
 # stands on a line of its own, so that make -n only prints it. SIGNOFF_FLAGS
 # takes --record after a change that moves the main figures, and --release
 # for a release.
+# Each grade is signed off in turn, into build/signoff/GRADE, or
+# build/signoff/GRADE_TAG with SIGNOFF_TAG set, so that a recorded run's
+# reports are kept apart from a later release run.
 SIGNOFF_STATUS := $(DESIGN_BUILD)/signoff.status
 SIGNOFF_FLAGS  ?=
+SIGNOFF_TAG    ?=
 
 signoff: kit synth finish handoff
-	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) && echo 0 > $(SIGNOFF_STATUS) || echo 1 > $(SIGNOFF_STATUS)
+	@echo 0 > $(SIGNOFF_STATUS)
+	@for grade in $(DESIGN_GRADES); do \
+	    echo "sign-off of $$grade"; \
+	    signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$grade$(if $(SIGNOFF_TAG),_$(SIGNOFF_TAG)) -j $(THREADS) \
+	        || echo 1 > $(SIGNOFF_STATUS); \
+	done
 	$(MAKE) --no-print-directory checks
 	@exit $$(cat $(SIGNOFF_STATUS))
 
@@ -517,8 +539,12 @@ TEST_STEPS := kit-case bench bench-lanes8 bench-random flag-mutants ci-flow floo
 # sign-off, to keep continuous integration near 20 minutes
 BENCH_CHECKS := lock,design,bench,$(if $(filter rxbf,$(DESIGN)),mutants$(comma))coverage
 
+# A further grade runs the bench at its own clock
 bench: kit
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(DESIGN_BUILD)/test/signoff -j $(THREADS)
+	for grade in $(filter-out $(DESIGN),$(DESIGN_GRADES)); do \
+	    signoff run signoff/$$grade.toml --only lock,design,bench --out $(DESIGN_BUILD)/test/signoff_$$grade -j $(THREADS); \
+	done
 
 test:
 	@passed=0; failed=0; \

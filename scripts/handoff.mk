@@ -24,12 +24,13 @@ slow_libs    := $(LIB_SLOW)
 typical_libs := $(LIB_TYP)
 fast_libs    := $(LIB_FAST)
 
+GRADE_SDCS     := $(foreach grade,$(filter-out $(DESIGN),$(DESIGN_GRADES)),$(HANDOFF_DIR)/$(grade)_func.sdc)
 HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$($(corner)_corner).lib)
 HANDOFF_SPEFS  := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$($(corner)_corner).spef)
 HANDOFF_FILES  := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef \
                   $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_pg.v \
                   $(HANDOFF_MODELS) $(HANDOFF_SPEFS) \
-                  $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc \
+                  $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc $(GRADE_SDCS) \
                   $(HANDOFF_DIR)/$(DESIGN)_spares.csv $(if $(ECO_PATCH),$(HANDOFF_DIR)/$(DESIGN)_masks.txt)
 
 # ----------------------------------------------------------------------------
@@ -92,6 +93,14 @@ $(HANDOFF_DIR)/$(DESIGN)_func.sdc: $(FUNC_SDC) $(FINAL).odb $(FINAL)_slow.spef $
 	@echo "handoff: constraints of func"
 	@$(call handoff_session,sdc_func,HANDOFF_LIBS="$(LIB_SLOW)" HANDOFF_SPEF=$(FINAL)_slow.spef \
 	    HANDOFF_SDC=$(FUNC_SDC) HANDOFF_SDC_OUT=$@)
+	@test -s $@
+
+# A further grade's functional constraints; its shift constraints are the
+# design's own
+$(HANDOFF_DIR)/%_func.sdc: constraints/%_func.sdc $(FINAL).odb $(FINAL)_slow.spef $(LIB_SLOW) scripts/write_handoff.tcl
+	@echo "handoff: constraints of func for $*"
+	@$(call handoff_session,sdc_func_$*,HANDOFF_LIBS="$(LIB_SLOW)" HANDOFF_SPEF=$(FINAL)_slow.spef \
+	    HANDOFF_SDC=$< HANDOFF_SDC_OUT=$@)
 	@test -s $@
 
 $(HANDOFF_DIR)/$(DESIGN)_shift.sdc: $(SHIFT_SDC) $(FINAL).odb $(FINAL)_slow.spef $(LIB_SLOW) scripts/write_handoff.tcl
