@@ -15,8 +15,30 @@ set sdc_file     [setting_from_env CHECK_SDC ""]
 
 set insertion_limit 3.0
 set skew_limit      0.6
-set lead_limit      0.2
 set lead_corner     slow
+
+# Macro lead rule of each design. rxbf8 keeps the lead over the mean of the
+# registers that exchange data with the macro (Specification, section 9.1).
+# rxbf at 6.25 ns is held to the lead as the timer sees it: the macro's late
+# arrival against its read registers' early arrival after reconvergence
+# credit, at least the floor for the read path and at most the smaller of
+# the ceiling and what the macro's own input setup allows (section 16).
+switch $design_name {
+    rxbf8 {
+        set lead_rule    mean
+        set lead_limit   0.2
+    }
+    rxbf {
+        set lead_rule    timed
+        set lead_floor   0.05
+        set lead_ceiling 0.25
+        set lead_mode    func
+    }
+    default {
+        puts "FAIL macro lead: no lead rule for design '$design_name'"
+        exit 1
+    }
+}
 
 set passed 0
 set failed 0
@@ -232,7 +254,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     if {$kind eq "macro"} {
         lappend macros [list $cell $pin $clock $late]
     } else {
-        dict set registers [get_full_name $cell] [list $clock $late]
+        dict set registers [get_full_name $cell] [list $clock $late $early $pin]
     }
 }
 
@@ -260,16 +282,11 @@ foreach clock [list $core_clock_port $ring_clock_port] {
 # Macro lead
 # ----------------------------------------------------------------------------
 
-# Each macro is set against the registers that launch its address, data and
-# enables and those that capture its read data, not against the whole tree.
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-puts [format "%-58s %8s %6s %8s %8s %8s %8s" "macro clock pin" arrival regs "reg min" "reg mean" "reg max" lead]
-set leads {}
-foreach macro $macros {
-    lassign $macro cell clock_pin clock late
+proc macro_pins {cell clock_pin} {
     set inputs  {}
     set outputs {}
     foreach pin [get_pins -of_objects $cell] {
@@ -281,35 +298,200 @@ foreach macro $macros {
             output {lappend outputs $pin}
         }
     }
+    return [list $inputs $outputs]
+}
 
-    set partners {}
-    foreach other [concat [get_fanin -to $inputs -startpoints_only -only_cells] \
-                          [get_fanout -from $outputs -endpoints_only -only_cells]] {
-        set name [get_full_name $other]
-        if {[dict exists $registers $name]} {
-            dict set partners $name [dict get $registers $name]
+# Clock path of a sink from the clock port down, through buffers, inverters
+# and clock gates: one entry per driver pin, with the inversions below it
+proc clock_path {pin} {
+    set path     {}
+    set inverted 0
+    set net      [get_nets -quiet -of_objects $pin]
+    for {set depth 0} {$net ne "" && $depth < 64} {incr depth} {
+        set port [get_ports -quiet -of_objects $net]
+        if {$port ne ""} {
+            return [linsert $path 0 [list $port $inverted]]
         }
-    }
-    set arrivals {}
-    set foreign  0
-    dict for {name entry} $partners {
-        lassign $entry partner_clock partner_late
-        if {$partner_clock eq $clock} {
-            lappend arrivals $partner_late
-        } else {
-            incr foreign
+        set driver ""
+        foreach candidate [get_pins -quiet -of_objects $net] {
+            if {[get_property $candidate direction] eq "output"} {
+                set driver $candidate
+            }
         }
+        if {$driver eq ""} {
+            break
+        }
+        set path [linsert $path 0 [list $driver $inverted]]
+        if {[string match */Y [get_full_name $driver]]} {
+            set inverted [expr {!$inverted}]
+        }
+        set input ""
+        foreach candidate [get_pins -quiet -of_objects [get_cells -of_objects $driver]] {
+            if {[regexp {/(CLK|A)$} [get_full_name $candidate]]} {
+                set input $candidate
+            }
+        }
+        if {$input eq ""} {
+            break
+        }
+        set net [get_nets -quiet -of_objects $input]
     }
-    set name [get_full_name $clock_pin]
-    if {[llength $arrivals] == 0 || $foreign > 0} {
-        give_up "macro lead" "$name exchanges data with [llength $arrivals] registers on $clock\
-                              and $foreign on other clocks"
+    return {}
+}
+
+# Late less early arrival at the last pin that two clock paths share, the
+# credit that the timer gives back on a path between the two sinks
+proc reconvergence_credit {launch_path capture_path} {
+    set common ""
+    foreach launch $launch_path capture $capture_path {
+        if {$launch eq "" || $capture eq ""
+                || [get_full_name [lindex $launch 0]] ne [get_full_name [lindex $capture 0]]} {
+            break
+        }
+        set common $launch
+    }
+    if {$common eq ""} {
+        return 0.0
+    }
+    lassign $common object inverted
+    set edge [expr {$inverted ? "fall" : "rise"}]
+    return [expr {[get_property $object arrival_max_$edge] - [get_property $object arrival_min_$edge]}]
+}
+
+set leads {}
+if {$lead_rule eq "mean"} {
+
+    # Each macro is set against the registers that launch its address, data
+    # and enables and those that capture its read data, not against the
+    # whole tree
+    puts [format "%-58s %8s %6s %8s %8s %8s %8s" "macro clock pin" arrival regs "reg min" "reg mean" "reg max" lead]
+    foreach macro $macros {
+        lassign $macro cell clock_pin clock late
+        lassign [macro_pins $cell $clock_pin] inputs outputs
+
+        set partners {}
+        foreach other [concat [get_fanin -to $inputs -startpoints_only -only_cells] \
+                              [get_fanout -from $outputs -endpoints_only -only_cells]] {
+            set name [get_full_name $other]
+            if {[dict exists $registers $name]} {
+                dict set partners $name [dict get $registers $name]
+            }
+        }
+        set arrivals {}
+        set foreign  0
+        dict for {name entry} $partners {
+            lassign $entry partner_clock partner_late
+            if {$partner_clock eq $clock} {
+                lappend arrivals $partner_late
+            } else {
+                incr foreign
+            }
+        }
+        set name [get_full_name $clock_pin]
+        if {[llength $arrivals] == 0 || $foreign > 0} {
+            give_up "macro lead" "$name exchanges data with [llength $arrivals] registers on $clock\
+                                  and $foreign on other clocks"
+        }
+
+        set lead [expr {[mean $arrivals] - $late}]
+        dict lappend leads $clock $lead
+        puts [format "%-58s %8.3f %6d %8.3f %8.3f %8.3f %8.3f" $name $late [llength $arrivals] \
+            [tcl::mathfunc::min {*}$arrivals] [mean $arrivals] [tcl::mathfunc::max {*}$arrivals] $lead]
     }
 
-    set lead [expr {[mean $arrivals] - $late}]
-    dict lappend leads $clock $lead
-    puts [format "%-58s %8.3f %6d %8.3f %8.3f %8.3f %8.3f" $name $late [llength $arrivals] \
-        [tcl::mathfunc::min {*}$arrivals] [mean $arrivals] [tcl::mathfunc::max {*}$arrivals] $lead]
+} else {
+
+    # Each macro against the registers that capture its read data. A
+    # register's lead is its early clock arrival plus the credit at the
+    # last pin that its clock path shares with the macro's, less the
+    # macro's late arrival, and the macro's lead is the least of these.
+    set timed {}
+    foreach macro $macros {
+        lassign $macro cell clock_pin clock late
+        lassign [macro_pins $cell $clock_pin] inputs outputs
+        set name  [get_full_name $clock_pin]
+        set role  [macro_role $name]
+
+        lassign [dict get $origins $clock] port_late port_early
+        set macro_path [clock_path $clock_pin]
+        if {[llength $macro_path] == 0} {
+            give_up "macro lead" "cannot trace the clock of $name to its port"
+        }
+        set reads    0
+        set earliest ""
+        set best     ""
+        foreach other [get_fanout -from $outputs -endpoints_only -only_cells] {
+            set register [get_full_name $other]
+            if {![dict exists $registers $register]} {
+                continue
+            }
+            lassign [dict get $registers $register] read_clock read_late read_early read_pin
+            if {$read_clock ne $clock} {
+                give_up "macro lead" "$name is read by $register on $read_clock"
+            }
+            set read_path [clock_path $read_pin]
+            if {[llength $read_path] == 0} {
+                give_up "macro lead" "cannot trace the clock of $register to its port"
+            }
+            set credit [reconvergence_credit $macro_path $read_path]
+            set lead   [expr {$read_early + $credit - $late + $port_early - $port_late}]
+            incr reads
+            if {$earliest eq "" || $read_early < $earliest} {
+                set earliest $read_early
+            }
+            if {$best eq "" || $lead < [lindex $best 0]} {
+                set best [list $lead $read_early $credit $other]
+            }
+        }
+        if {$reads == 0} {
+            give_up "macro lead" "no register on $clock captures the read data of $name"
+        }
+        lassign $best lead read_early credit reader
+
+        # Worst setup slack at the pins that the macro captures on its own
+        # clock edge, which the lead takes from
+        set slack ""
+        foreach pin $inputs {
+            if {![regexp {/(A_DIN|A_ADDR|A_WEN|A_MEN)(\[\d+\])?$} [get_full_name $pin]]} {
+                continue
+            }
+            set value [get_property $pin slack_max]
+            if {[string is double -strict $value] && ($slack eq "" || $value < $slack)} {
+                set slack $value
+            }
+        }
+        if {$slack eq ""} {
+            give_up "macro lead" "no setup check at the inputs of $name"
+        }
+        set ceiling [expr {min($lead_ceiling, $lead + $slack)}]
+
+        set state ok
+        if {$lead < $lead_floor} {
+            set state low
+        } elseif {$lead > $lead_ceiling} {
+            set state high
+        } elseif {$slack < 0} {
+            set state setup
+        }
+        dict lappend leads $clock $lead
+        lappend timed [list $role $name $late $reads $earliest $read_early $credit $lead $slack $ceiling $state $cell $reader]
+    }
+
+    # The path of the macro with the least lead, for comparison with the
+    # timer's own credit
+    set least [lindex [lsort -real -index 7 $timed] 0]
+    report_checks -path_delay max -from [lindex $least 11] -to [lindex $least 12] -format full_clock_expanded -digits 4 \
+        > $work_dir/lead_path_${corner}_$mode.txt
+
+    puts [format "timed lead of each macro at %s in %s mode, ns from the clock port" $corner $mode]
+    puts [format "%-16s %8s %6s %9s %9s %7s %7s %8s %8s  %s" \
+        macro arrival reads earliest "read early" credit lead "input" ceiling verdict]
+    foreach entry [lsort -dictionary -index 0 $timed] {
+        lassign $entry role name late reads earliest read_early credit lead slack ceiling state
+        puts [format "%-16s %8.3f %6d %9.3f %9.3f %7.3f %7.3f %8.3f %8.3f  %s" \
+            $role $late $reads $earliest $read_early $credit $lead $slack $ceiling $state]
+    }
+    puts ""
 }
 
 # ----------------------------------------------------------------------------
@@ -332,8 +514,13 @@ proc spread {values} {
 
 # One row per clock, ns from the clock port on rising edges; make collects
 # the rows of every corner and mode into one table
-puts [format "limits: insertion %.1f, skew %.1f, macro lead %.1f at the %s corner" \
-    $insertion_limit $skew_limit $lead_limit $lead_corner]
+if {$lead_rule eq "mean"} {
+    puts [format "limits: insertion %.1f, skew %.1f, macro lead %.1f at the %s corner" \
+        $insertion_limit $skew_limit $lead_limit $lead_corner]
+} else {
+    puts [format "limits: insertion %.1f, skew %.1f, macro lead as timed %.2f to %.2f at the %s corner in %s mode" \
+        $insertion_limit $skew_limit $lead_floor $lead_ceiling $lead_corner $lead_mode]
+}
 puts [format "%-8s %-6s %-9s %6s %6s %9s %9s %10s %10s %9s %9s" \
     corner mode clock flops macros earliest insertion "skew late" "skew early" "lead min" "lead max"]
 set figures {}
@@ -368,14 +555,35 @@ foreach clock [list $core_clock_port $ring_clock_port] {
             $skew_late $skew_early $skew_limit]
 }
 
-set core_leads  [dict get $leads $core_clock_port]
-set lead_detail [format "macros clocked %.3f to %.3f ns ahead of their registers' mean" \
-    [tcl::mathfunc::min {*}$core_leads] [tcl::mathfunc::max {*}$core_leads]]
-if {$corner eq $lead_corner} {
-    verdict "$core_clock_port macro lead" [expr {[tcl::mathfunc::max {*}$core_leads] <= $lead_limit}] \
-        [format "%s, at most %.1f" $lead_detail $lead_limit]
+set core_leads [dict get $leads $core_clock_port]
+if {$lead_rule eq "mean"} {
+    set lead_detail [format "macros clocked %.3f to %.3f ns ahead of their registers' mean" \
+        [tcl::mathfunc::min {*}$core_leads] [tcl::mathfunc::max {*}$core_leads]]
+    if {$corner eq $lead_corner} {
+        verdict "$core_clock_port macro lead" [expr {[tcl::mathfunc::max {*}$core_leads] <= $lead_limit}] \
+            [format "%s, at most %.1f" $lead_detail $lead_limit]
+    } else {
+        puts "macro lead: $lead_detail, limited at the $lead_corner corner only"
+    }
 } else {
-    puts "macro lead: $lead_detail, limited at the $lead_corner corner only"
+    set lead_detail [format "macros clocked %.3f to %.3f ns ahead of their read registers as timed" \
+        [tcl::mathfunc::min {*}$core_leads] [tcl::mathfunc::max {*}$core_leads]]
+    set misses {}
+    foreach entry $timed {
+        lassign $entry role name late reads earliest read_early credit lead slack ceiling state
+        switch $state {
+            low   {lappend misses [format "%s %.3f below %.2f" $role $lead $lead_floor]}
+            high  {lappend misses [format "%s %.3f above %.2f" $role $lead $lead_ceiling]}
+            setup {lappend misses [format "%s %.3f with input setup slack %.3f" $role $lead $slack]}
+        }
+    }
+    if {$corner eq $lead_corner && $mode eq $lead_mode} {
+        verdict "$core_clock_port macro lead" [expr {[llength $misses] == 0}] \
+            [format "%s, at least %.2f and at most the smaller of %.2f and each macro's input setup; outside: %s" \
+                $lead_detail $lead_floor $lead_ceiling [expr {[llength $misses] ? [join $misses ", "] : "none"}]]
+    } else {
+        puts "macro lead: $lead_detail, limited at the $lead_corner corner in $lead_mode mode only"
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -45,6 +45,7 @@ CLOCK_MODES   := func shift
 CLOCK_SDC     := func:$(FUNC_SDC) shift:$(SHIFT_SDC)
 CLOCK_LINES   := '^(PASS|FAIL)|^macro lead|^check_clock_tree|^Error'
 CLOCK_ROWS    := '^(limits:|corner |slow |typical |fast )'
+LEAD_CORNER   := slow
 
 # Each corner reads its own parasitics, which make corner-spef writes for
 # the main build. Any other results folder must hold them already.
@@ -75,6 +76,7 @@ check-clocks: $(CHECK_DB) $(CLOCK_SPEF) $(FUNC_SDC) $(SHIFT_SDC)
 	done; \
 	echo "-- clock tree, ns from the clock port"; \
 	grep -h -E $(CLOCK_ROWS) $$logs | awk '!seen[$$0]++'; \
+	sed -n '/^timed lead of each macro/,/^$$/p' $(CHECK_DIR)/clock_tree_$(LEAD_CORNER)_func.log; \
 	echo "check-clocks: $$failed of $$(echo $$logs | wc -w) sessions failed"; \
 	[ $$failed -eq 0 ]
 
