@@ -14,7 +14,11 @@ CASE_STEPS  := case-clocks case-hold case-tm2 case-scan case-xreset case-spares 
                case-spares-branch-off case-spares-branch-on case-spares-branch-removed case-spares-free-clock \
                case-spares-q-buffer case-spares-no-list
 
-.PHONY: own-checks check-cases $(CHECK_STEPS) $(CASE_STEPS) spare-check-placed spare-case-placed
+# The lead as timed is rxbf's rule alone
+CASE_STEPS  += $(if $(filter rxbf,$(DESIGN)),case-clocks-lead)
+
+.PHONY: own-checks check-cases $(CHECK_STEPS) $(CASE_STEPS) spare-check-placed spare-case-placed \
+        case-clocks-lead
 
 # check_router SCRIPT, LOG, SETTINGS: a check script in the router on the
 # chosen results folder
@@ -93,6 +97,38 @@ case-clocks: $(CHECK_DB) $(filter %_slow.spef,$(CLOCK_SPEF))
 	    grep -q "^FAIL $$item:" $(CASE_DIR)/clock_tree.log || { echo "case-clocks: no FAIL $$item"; exit 1; }; \
 	done
 	@echo "case-clocks: refused as expected:"; grep '^FAIL' $(CASE_DIR)/clock_tree.log
+
+# rxbf's lead as timed: a macro fed late must be named below the floor. The
+# check also runs without the case, so that the fall of that macro's lead
+# shows where the layout already misses the rule.
+LEAD_CASE := tests/cases/clock_macro_late_feed.tcl
+
+# lead_session LOG, CASE: the check at the slow corner in func mode
+lead_session = $(call check_router,scripts/check_clock_tree.tcl,$(1), \
+    CHECK_WORK=$(CASE_DIR) CHECK_CASE=$(2) CHECK_CORNER=$(LEAD_CORNER) CHECK_MODE=func CHECK_SDC=$(FUNC_SDC) \
+    CHECK_CAPACITANCE=$(call clock_factor,$(LEAD_CORNER)))
+
+# macro_lead LOG, MACRO: the lead of one macro in the check's table
+macro_lead = awk -v macro="$(2)" '/^timed lead of each macro/ {table = 1} \
+                 table && index($$0, macro " ") == 1 {print $$(NF - 3)}' $(1)
+
+case-clocks-lead: $(CHECK_DB) $(filter %_$(LEAD_CORNER).spef,$(CLOCK_SPEF))
+	@mkdir -p $(CASE_DIR)
+	@$(call lead_session,$(CASE_DIR)/clock_lead_plain.log,) || true
+	@if $(call lead_session,$(CASE_DIR)/clock_lead.log,$(LEAD_CASE)); then \
+	    echo "$@: $(LEAD_CASE) was accepted"; exit 1; \
+	fi
+	@macro=$$(sed -n 's/^case: \(.*\) A_CLK behind .*/\1/p' $(CASE_DIR)/clock_lead.log); \
+	before=$$($(call macro_lead,$(CASE_DIR)/clock_lead_plain.log,$$macro)); \
+	after=$$($(call macro_lead,$(CASE_DIR)/clock_lead.log,$$macro)); \
+	[ -n "$$macro" ] && [ -n "$$before" ] && [ -n "$$after" ] \
+	    || { echo "$@: no lead for '$$macro' in both runs"; grep -E $(CLOCK_LINES) $(CASE_DIR)/clock_lead.log; exit 1; }; \
+	awk -v before=$$before -v after=$$after 'BEGIN {exit !(after < before - 0.2)}' \
+	    || { echo "$@: $$macro lead $$before ns without the case, $$after with it"; exit 1; }; \
+	pattern="^FAIL clk macro lead: .*$$macro $$after below"; \
+	grep -q -E "$$pattern" $(CASE_DIR)/clock_lead.log || { echo "$@: no line matches $$pattern"; exit 1; }; \
+	echo "$@: refused as expected, $$macro lead $$before ns without the case and $$after with it:"; \
+	grep '^FAIL clk macro lead' $(CASE_DIR)/clock_lead.log
 
 # ----------------------------------------------------------------------------
 # Hold buffers
