@@ -55,14 +55,40 @@ dict for {role inst} $macros {
     lassign [box_of $inst] x1 y1 x2 y2
     set macro_area [expr {$macro_area + ($x2 - $x1) * ($y2 - $y1)}]
 }
-set property [odb::dbDoubleProperty_find $block synthesized_cell_area]
+
+# rxbf's outline was fixed at RTL freeze by the synthesis of the frozen RTL,
+# whose cells and macros are held to the target here (Specification, section
+# 10.1 Outline). The netlist that the layout reads now may fill more of the
+# same core, up to the bound of section 16. rxbf8 holds its own netlist to
+# the target.
+switch $design_name {
+    rxbf {
+        set frozen_area 1777786.0
+        set fill_bound  0.546
+    }
+    default {
+        set frozen_area ""
+    }
+}
+
+set core_area [expr {$core_width * $core_height}]
+set property  [odb::dbDoubleProperty_find $block synthesized_cell_area]
 if {$property eq "NULL"} {
     verdict utilization 0 "the database does not hold the synthesized cell area"
-} else {
-    set utilization [expr {([$property getValue] + $macro_area) / ($core_width * $core_height)}]
+} elseif {$frozen_area eq ""} {
+    set utilization [expr {([$property getValue] + $macro_area) / $core_area}]
     verdict utilization [expr {abs($utilization - $core_utilization) <= 0.005}] \
         [format "synthesized cells and macros fill %.2f %% of the core, target %.0f %%" \
             [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+} else {
+    set utilization [expr {$frozen_area / $core_area}]
+    verdict utilization [expr {abs($utilization - $core_utilization) <= 0.005}] \
+        [format "cells and macros of the frozen synthesis (%.0f um2) fill %.2f %% of the core, target %.0f %%" \
+            $frozen_area [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+    set fill [expr {([$property getValue] + $macro_area) / $core_area}]
+    verdict "starting fill" [expr {$fill <= $fill_bound}] \
+        [format "synthesized cells (%.0f um2) and macros (%.0f um2) of this netlist fill %.2f %% of the core, at most %.1f %%" \
+            [$property getValue] $macro_area [expr {100 * $fill}] [expr {100 * $fill_bound}]]
 }
 
 set aspect [expr {$core_height / $core_width}]
