@@ -528,7 +528,8 @@ signoff: kit synth finish handoff
 
 # Each step runs even after a failure, and the last line counts them. A
 # step written DESIGN:TARGET runs for that design.
-TEST_STEPS := kit-case bench bench-lanes8 bench-random flag-mutants ci-flow floorplan-check floorplan-case spare-check-placed \
+TEST_STEPS := kit-case bench bench-lanes8 bench-random flag-mutants ci-flow floorplan-check floorplan-case floorplan-case-fill \
+              spare-check-placed \
               spare-case-placed equivalence early bench-flag flag-base-case check-spares case-spares-unlisted \
               check-spares-listed case-spares-branch-off case-spares-branch-on case-spares-branch-removed \
               case-spares-free-clock case-spares-q-buffer case-spares-no-list gate-final \

@@ -18,7 +18,7 @@ CASE_STEPS  := case-clocks case-hold case-tm2 case-scan case-xreset case-spares 
 CASE_STEPS  += $(if $(filter rxbf,$(DESIGN)),case-clocks-lead)
 
 .PHONY: own-checks check-cases $(CHECK_STEPS) $(CASE_STEPS) spare-check-placed spare-case-placed \
-        case-clocks-lead
+        case-clocks-lead floorplan-case-fill
 
 # check_router SCRIPT, LOG, SETTINGS: a check script in the router on the
 # chosen results folder
@@ -129,6 +129,24 @@ case-clocks-lead: $(CHECK_DB) $(filter %_$(LEAD_CORNER).spef,$(CLOCK_SPEF))
 	grep -q -E "$$pattern" $(CASE_DIR)/clock_lead.log || { echo "$@: no line matches $$pattern"; exit 1; }; \
 	echo "$@: refused as expected, $$macro lead $$before ns without the case and $$after with it:"; \
 	grep '^FAIL clk macro lead' $(CASE_DIR)/clock_lead.log
+
+# ----------------------------------------------------------------------------
+# Starting fill
+# ----------------------------------------------------------------------------
+
+# rxbf's placed database with a larger netlist than its own: the frozen
+# outline still passes and the starting fill must fail
+FILL_CASE := tests/cases/floorplan_fill_grown.tcl
+FILL_LOG  := $(CASE_DIR)/floorplan_fill.log
+
+floorplan-case-fill: $(CHECK_RESULTS)/5_3_placed.odb
+	@mkdir -p $(CASE_DIR)
+	@if $(call check_router,scripts/check_floorplan.tcl,$(FILL_LOG),CHECK_DB=$< CHECK_CASE=$(FILL_CASE)); then \
+	    echo "$@: $(FILL_CASE) was accepted"; exit 1; \
+	fi
+	@grep -q '^FAIL starting fill' $(FILL_LOG) && [ "$$(grep -c '^FAIL' $(FILL_LOG))" = 1 ] \
+	    || { echo "$@: not refused on the starting fill alone"; grep -E '^(case|FAIL|Error)' $(FILL_LOG); exit 1; }
+	@echo "$@: refused as expected: $$(grep -m1 '^FAIL' $(FILL_LOG))"
 
 # ----------------------------------------------------------------------------
 # Hold buffers
