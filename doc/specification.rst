@@ -1259,3 +1259,68 @@ Setup slack, slow                 +0.832 / +0.930 ns  +0.703 / +0.928 ns
 Hold slack, fast                  +0.063 / +0.050 ns  +0.074 / +0.057 ns
 Clock insertion, slow             2.104 / 2.303 ns    2.219 / 2.342 ns
 ================================  ==================  ==================
+
+16.x  Clock-tree and floorplan checks
+=====================================
+
+The project's clock-tree and floorplan checks set their macro lead and
+outline rules for each design, as given in the following table. rxbf8 keeps
+the rules of release 2.0. Insertion delay and skew over every sink stay at
+3.0 and 0.6 ns at every corner and mode for both designs.
+
+================  ==========================================  ====================================
+Item              rxbf                                        rxbf8
+================  ==========================================  ====================================
+Macro lead        As timed, at least 0.05 ns, at slow in      Over the mean of the registers that
+                  func mode                                   exchange data with the macro, at
+                                                              most 0.2 ns at slow (section 9.1)
+Lead ceiling      The smaller of 0.25 ns and the lead plus    None
+                  the worst setup slack at the macro's
+                  A_DIN, A_ADDR, A_WEN and A_MEN pins
+Outline           The frozen synthesis (1,777,786 um2 of      Synthesized cells and macros fill
+                  cells and macros) fills 52 +/- 0.5% of      52 +/- 0.5% of the core
+                  the core (section 10.1)
+Starting fill     Synthesized cells and macros of the         None
+                  current netlist fill at most 54.6%
+================  ==========================================  ====================================
+
+The lead as timed is found for each register that captures the macro's
+A_DOUT. It is the register's early clock arrival, plus the late less the
+early arrival at the last pin that the two clock paths share, less the
+macro's late arrival at A_CLK. The middle term is the reconvergence credit
+that the timer gives on the read path. The macro's lead is the least over
+its read registers. The lead plus the input slack is the largest lead at
+which the macro's own input setup still holds, so a negative slack fails the
+ceiling. The check writes the read path of the macro with the least lead in
+full, and its reconvergence line agrees with the credit computed by the check
+(0.0344 ns for window 4).
+
+The bound on the starting fill is 5% above the frozen 52%. On the frozen core
+it leaves room for 1,159,110 um2 of cells, 9.3% more than release 2.0.
+
+Release 2.0's rxbf gives the figures in the following table at the slow
+corner. Every macro is fed from the tree near its root and fails the floor,
+which is the starting point of the fast grade. The input slack is given with
+the constraints at 7.35 and at 6.25 ns, and the leads are the same with both.
+
+=================  ========  ======  ======  ==============  ==============
+Macro              A_CLK     Credit  Lead    Input, 7.35 ns  Input, 6.25 ns
+=================  ========  ======  ======  ==============  ==============
+Window 0           2.146     0.052   -0.143  3.979           2.879
+Window 1           2.127     0.052   -0.149  1.347           0.247
+Window 2           2.136     0.052   -0.148  2.127           1.027
+Window 3           2.165     0.034   -0.201  3.055           1.955
+Window 4           2.257     0.034   -0.293  2.977           1.877
+Window 5           2.162     0.162   -0.048  3.265           2.165
+Window 6           2.143     0.109   -0.094  1.671           0.571
+Window 7           2.107     0.053   -0.127  3.936           2.836
+Profile table      2.170     0.034   -0.138  5.017           3.917
+Apodization table  2.150     0.052   -0.128  4.967           3.867
+=================  ========  ======  ======  ==============  ==============
+
+All figures are in ns. The starting fill of release 2.0 is 51.72% (1,060,736
+um2 of cells and 708,499 um2 of macros), and the frozen synthesis fills
+51.97% of the core. Two failing cases show the new rules refusing a fault.
+Window 7 clocked behind three more buffers moves its lead from -0.127 to
+-0.414 ns and is named below the floor, and a netlist with 12% more cell area
+fills 55.44% and fails the starting fill while the outline still passes.
