@@ -46,7 +46,7 @@ own-checks check-cases:
 
 CLOCK_CORNERS := slow typical fast
 CLOCK_MODES   := func shift
-CLOCK_SDC     := func:$(FUNC_SDC) shift:$(SHIFT_SDC)
+CLOCK_SDC     := func:$(DESIGN_SDC) shift:$(SHIFT_SDC)
 CLOCK_LINES   := '^(PASS|FAIL)|^macro lead|^check_clock_tree|^Error'
 CLOCK_ROWS    := '^(limits:|corner |slow |typical |fast )'
 LEAD_CORNER   := slow
@@ -64,7 +64,7 @@ clock_factor = $$(echo $(CORNER_CAPACITANCE) | tr ' ' '\n' | sed -n "s/^$(1)://p
 # clock_sdc MODE: the constraints of the mode
 clock_sdc = $$(echo $(CLOCK_SDC) | tr ' ' '\n' | sed -n "s/^$(1)://p")
 
-check-clocks: $(CHECK_DB) $(CLOCK_SPEF) $(FUNC_SDC) $(SHIFT_SDC)
+check-clocks: $(CHECK_DB) $(CLOCK_SPEF) $(DESIGN_SDC) $(SHIFT_SDC)
 	@mkdir -p $(CHECK_DIR)
 	@failed=0; logs=; \
 	for corner in $(CLOCK_CORNERS); do \
@@ -89,7 +89,7 @@ CLOCK_CASE := tests/cases/clock_macro_on_port.tcl
 case-clocks: $(CHECK_DB) $(filter %_slow.spef,$(CLOCK_SPEF))
 	@mkdir -p $(CASE_DIR)
 	@if $(call check_router,scripts/check_clock_tree.tcl,$(CASE_DIR)/clock_tree.log, \
-	        CHECK_WORK=$(CASE_DIR) CHECK_CASE=$(CLOCK_CASE) CHECK_CORNER=slow CHECK_MODE=func CHECK_SDC=$(FUNC_SDC) \
+	        CHECK_WORK=$(CASE_DIR) CHECK_CASE=$(CLOCK_CASE) CHECK_CORNER=slow CHECK_MODE=func CHECK_SDC=$(DESIGN_SDC) \
 	        CHECK_CAPACITANCE=$(call clock_factor,slow)); then \
 	    echo "case-clocks: $(CLOCK_CASE) was accepted"; exit 1; \
 	fi
@@ -105,7 +105,7 @@ LEAD_CASE := tests/cases/clock_macro_late_feed.tcl
 
 # lead_session LOG, CASE: the check at the slow corner in func mode
 lead_session = $(call check_router,scripts/check_clock_tree.tcl,$(1), \
-    CHECK_WORK=$(CASE_DIR) CHECK_CASE=$(2) CHECK_CORNER=$(LEAD_CORNER) CHECK_MODE=func CHECK_SDC=$(FUNC_SDC) \
+    CHECK_WORK=$(CASE_DIR) CHECK_CASE=$(2) CHECK_CORNER=$(LEAD_CORNER) CHECK_MODE=func CHECK_SDC=$(DESIGN_SDC) \
     CHECK_CAPACITANCE=$(call clock_factor,$(LEAD_CORNER)))
 
 # macro_lead LOG, MACRO: the lead of one macro in the check's table
