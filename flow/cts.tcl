@@ -255,6 +255,7 @@ proc fit_driver {driver} {
 }
 
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+if {$macro_feed_rule eq "tree"} {
 dict for {role iterm} $macro_clocks {
     lassign [$iterm getAvgXY] found x y
     set name   [join $role _]
@@ -310,6 +311,129 @@ dict for {role iterm} $macro_clocks {
     estimate_parasitics -placement
     dict unset feeds $feed
     puts [format "%-22s fed from %s, %.3f ns off its lead" $role [$feed getName] $miss]
+}
+} else {
+
+# Read-gate feeds: each macro hangs on the net that clocks the gate of its
+# own read registers, so that the read path's launch and capture share the
+# tree down to that net and the reconvergence credit takes back its derate.
+# The gate and its subtree delay the registers by about 0.8 ns, so the
+# macro gets a short chain of buffers, whose length and size are chosen so
+# that the macro leads its earliest read register by the aim at the slow
+# corner, as the timer sees it: the register's early arrival plus the
+# credit, against the macro's late arrival.
+proc read_registers {macro} {
+    set outputs [get_pins -of_objects [get_cells [string map {\\ ""} [$macro getName]]] -filter "direction == output"]
+    return [get_fanout -from $outputs -endpoints_only -only_cells]
+}
+
+proc gate_of {cell} {
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    set net  [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[$driver findITerm GCLK] ne "NULL"} {
+            return $driver
+        }
+        if {[$driver findITerm A] eq "NULL"} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# A hold check at the macro's inputs takes its late clock arrival, and a
+# setup check of its read path the registers' early arrival and the credit
+proc timer_lead {macro registers} {
+    set cell   [get_cells [string map {\\ ""} [$macro getName]]]
+    set hold   [lindex [find_timing_paths -to [get_pins -of_objects $cell -filter "direction == input"] \
+                    -path_delay min -corner $::macro_lead_corner] 0]
+    set late   [$hold target_clk_delay]
+    set leads  {}
+    foreach end [find_timing_paths -from $cell -to $registers -path_delay max -corner $::macro_lead_corner \
+                     -group_path_count [llength $registers] -endpoint_path_count 1] {
+        lappend leads [expr {[$end target_clk_delay] + [$end check_crpr] - $late}]
+    }
+    return [expr {1e9 * [tcl::mathfunc::min {*}$leads]}]
+}
+
+proc place_chain {names master iterm feed} {
+    set block [ord::get_db_block]
+    lassign [$iterm getAvgXY] found x y
+    set y [expr {[[$iterm getInst] getOrient] eq "R0" ? $y - [dbu 10] : $y + [dbu 10]}]
+    set input $feed
+    foreach name $names {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        [$buffer findITerm A] connect $input
+        set input [odb::dbNet_create $block ${name}_clk]
+        $input setSigType CLOCK
+        [$buffer findITerm X] connect $input
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+    $iterm connect $input
+}
+
+proc remove_chain {names iterm} {
+    set block [ord::get_db_block]
+    $iterm disconnect
+    foreach name $names {
+        set buffer [$block findInst $name]
+        set net    [[$buffer findITerm X] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+}
+
+dict for {role iterm} $macro_clocks {
+    set macro     [$iterm getInst]
+    set registers [read_registers $macro]
+    set gates     {}
+    foreach register $registers {
+        if {[set gate [gate_of $register]] ne ""} {
+            dict incr gates $gate
+        }
+    }
+    if {[dict size $gates] == 0} {
+        error "$role: no clock gate clocks the read registers of [$macro getName]"
+    }
+    set gate   [lindex [lsort -stride 2 -index 1 -integer -decreasing $gates] 0]
+    set feed   [[$gate findITerm CLK] getNet]
+    set driver [driver_of $feed]
+    if {[llength [$feed getITerms]] - 1 >= $clock_fanout} {
+        set feed   [[$driver findITerm A] getNet]
+        set driver [driver_of $feed]
+    }
+
+    set name [join $role _]
+    set best ""
+    for {set length 1} {$length <= $macro_chain_limit} {incr length} {
+        set names {}
+        for {set stage 1} {$stage < $length} {incr stage} {
+            lappend names macro_clock_delay_${name}_$stage
+        }
+        lappend names macro_clock_buffer_$name
+        foreach master $macro_feed_buffers {
+            place_chain $names $master $iterm $feed
+            estimate_parasitics -placement
+            set lead [timer_lead $macro $registers]
+            if {$best eq "" || abs($lead - $macro_lead_aim) < abs([lindex $best 2] - $macro_lead_aim)} {
+                set best [list $names $master $lead]
+            }
+            remove_chain $names $iterm
+        }
+    }
+    lassign $best names master lead
+    place_chain $names $master $iterm $feed
+    estimate_parasitics -placement
+    fit_driver $driver
+    puts [format "%-22s fed from %s beside %s, %d x %s, lead %.3f ns over %d read registers" $role \
+        [$feed getName] [$gate getName] [llength $names] $master [timer_lead $macro $registers] [llength $registers]]
+}
 }
 detailed_placement
 

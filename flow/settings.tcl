@@ -200,9 +200,12 @@ set gate_fanout           6
 set gate_buffer           sg13g2_buf_4
 set macro_clock_buffer    sg13g2_buf_4
 
-# Each macro's clock aims 0.06 ns ahead of the registers' mean, within 0.05.
-# The feeds are chosen on placement estimates, and the extracted slow corner
-# reads up to 0.04 ns more lead, against a limit of 0.2.
+# Each macro's clock is fed from the tree by its arrival (tree), or from the
+# net of its own read gate (read_gate, set in a design's file). By arrival,
+# it aims 0.06 ns ahead of the registers' mean, within 0.05. The feeds are
+# chosen on placement estimates, and the extracted slow corner reads up to
+# 0.04 ns more lead, against a limit of 0.2.
+set macro_feed_rule       tree
 set macro_clock_lead      0.06
 set macro_clock_tolerance 0.05
 set macro_feed_reach      250.0
