@@ -45,7 +45,7 @@ endif
 include tools/tools.mk
 
 .PHONY: all kit kit-case synth synth-lanes8 counts floorplan place cts route finish picture spare-picture \
-        handoff corner-spef lane-zones gate-enables guide-case bench-lanes8 bench-random eco ci-flow floorplan-check floorplan-case \
+        handoff corner-spef lane-zones gate-enables setup-classes guide-case bench-lanes8 bench-random eco ci-flow floorplan-check floorplan-case \
         equivalence early checks bench signoff test clean FORCE
 
 all: finish
@@ -344,6 +344,19 @@ gate-enables: $(PNR_DIR)/$(DESIGN)_final.odb $(ENABLE_SPEF) $(DESIGN_SDC) $(SHIF
 	done; \
 	echo "gate-enables: $$failed of $$sessions sessions failed"; \
 	[ $$failed -eq 0 ]
+
+# Failing setup endpoints of the finished layout by register class, at the
+# slow corner with the design's own functional constraints. CLASS_SPEF may
+# name other parasitics of the same layout, such as the sign-off's.
+CLASS_DIR  := $(DESIGN_BUILD)/setup_classes
+CLASS_SPEF ?= $(PNR_DIR)/$(DESIGN)_final_slow.spef
+
+setup-classes: $(PNR_DIR)/$(DESIGN)_final.odb $(CLASS_SPEF) $(DESIGN_SDC)
+	@mkdir -p $(CLASS_DIR)
+	@env CLASS_DB=$< CLASS_SPEF=$(CLASS_SPEF) CLASS_SDC=$(DESIGN_SDC) CLASS_LIBS="$(LIB_SLOW)" \
+	    CLASS_REPORT=$(CLASS_DIR)/classes.txt $(call run_router,scripts/report_setup_classes.tcl,$(CLASS_DIR)/classes.log) \
+	    || { tail -5 $(CLASS_DIR)/classes.log; exit 1; }
+	@sed -n '1,/^$$/p' $(CLASS_DIR)/classes.txt
 
 # A guide that matches nothing must stop the flow: the netlist that rxbf8's
 # layout reads, with the instance prefix left out
