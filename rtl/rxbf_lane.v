@@ -359,11 +359,28 @@ module rxbf_lane #(
         .product_carry (product_carry)
     );
 
-    reg               partial_valid;
-    reg               partial_first;
-    reg               partial_last;
-    reg [31:0]        partial_sum;
-    reg [31:0]        partial_carry;
+    // The carry-save rows settle early at both ends of the product. The low
+    // bits are added here with their carry kept, and the top bits are added
+    // for either carry in, so the product stage adds the middle bits alone.
+    localparam LOW_BITS = 8;
+    localparam TOP_BITS = 3;
+    localparam TOP_LSB  = 32 - TOP_BITS;
+
+    wire [LOW_BITS:0]        low_total   = {1'b0, product_sum[LOW_BITS-1:0]} +
+                                           {1'b0, product_carry[LOW_BITS-1:0]};
+    wire [31:TOP_LSB]        top_total   = product_sum[31:TOP_LSB] + product_carry[31:TOP_LSB];
+    wire [31:TOP_LSB]        top_carried = product_sum[31:TOP_LSB] + product_carry[31:TOP_LSB] +
+                                           {{(TOP_BITS-1){1'b0}}, 1'b1};
+
+    reg                      partial_valid;
+    reg                      partial_first;
+    reg                      partial_last;
+    reg [LOW_BITS-1:0]       partial_low;
+    reg                      partial_low_carry;
+    reg [TOP_LSB-1:LOW_BITS] partial_sum;
+    reg [TOP_LSB-1:LOW_BITS] partial_carry;
+    reg [31:TOP_LSB]         partial_top;
+    reg [31:TOP_LSB]         partial_top_carried;
 
     always @(posedge clk) begin
         if (!core_srst_n) begin
@@ -374,13 +391,20 @@ module rxbf_lane #(
     end
 
     always @(posedge pipeline_clk) begin
-        partial_first <= multiply_first;
-        partial_last  <= multiply_last;
-        partial_sum   <= product_sum;
-        partial_carry <= product_carry;
+        partial_first       <= multiply_first;
+        partial_last        <= multiply_last;
+        partial_low         <= low_total[LOW_BITS-1:0];
+        partial_low_carry   <= low_total[LOW_BITS];
+        partial_sum         <= product_sum[TOP_LSB-1:LOW_BITS];
+        partial_carry       <= product_carry[TOP_LSB-1:LOW_BITS];
+        partial_top         <= top_total;
+        partial_top_carried <= top_carried;
     end
 
-    wire [31:0] weighted = partial_sum + partial_carry;
+    wire [TOP_LSB:LOW_BITS] middle_total = {1'b0, partial_sum} + {1'b0, partial_carry} +
+                                           {{(TOP_LSB-LOW_BITS){1'b0}}, partial_low_carry};
+    wire [31:TOP_LSB]       top_sel      = middle_total[TOP_LSB] ? partial_top_carried : partial_top;
+    wire [31:0]             weighted     = {top_sel, middle_total[TOP_LSB-1:LOW_BITS], partial_low};
 
     reg               product_valid;
     reg               product_first;
