@@ -104,6 +104,7 @@ module rxbf #(
     wire        step_first;
     wire        step_hold;
     wire [2:0]  step_phase;
+    wire [2:0]  step_phase_next;
     wire [12:0] step_depth;
 
     wire        lane_step_valid;
@@ -153,6 +154,7 @@ module rxbf #(
         .step_first          (step_first),
         .step_hold           (step_hold),
         .step_phase          (step_phase),
+        .step_phase_next     (step_phase_next),
         .step_depth          (step_depth),
         .lane_step_valid     (lane_step_valid),
         .lane_step_prime     (lane_step_prime),
@@ -202,6 +204,7 @@ module rxbf #(
         .step_first          (step_first),
         .step_hold           (step_hold),
         .step_phase          (step_phase),
+        .step_phase_next     (step_phase_next),
         .step_depth          (step_depth),
         .lane_delay          (lane_delay),
         .lane_weight         (lane_weight),

@@ -13,6 +13,7 @@ module rxbf_delay_gen #(
     input  wire                step_first,
     input  wire                step_hold,
     input  wire [2:0]          step_phase,
+    input  wire [2:0]          step_phase_next,
     input  wire [12:0]         step_depth,
     input  wire                fill_valid,
     input  wire [4:0]          fill_channel,
@@ -39,6 +40,7 @@ module rxbf_delay_gen #(
     wire [13:0] fill_start  = fill_data[13:0];
 
     wire [PHASE_BITS-1:0] phase      = step_phase[PHASE_BITS-1:0];
+    wire [PHASE_BITS-1:0] phase_next = step_phase_next[PHASE_BITS-1:0];
     wire [4-PHASE_BITS:0] fill_lane  = fill_channel[4:PHASE_BITS];
     wire [PHASE_BITS-1:0] fill_phase = fill_channel[PHASE_BITS-1:0];
 
@@ -76,9 +78,32 @@ module rxbf_delay_gen #(
             wire [21*CHANNELS-1:0] next_slope_all;
             wire [13*CHANNELS-1:0] next_length_all;
             wire [CHANNELS-1:0]    fill_current_all;
+            wire [CHANNELS-1:0]    end_load_all;
+            wire [CHANNELS-1:0]    length_load_all;
 
             wire lane_fill         = fill_valid && (fill_lane == lane);
             wire lane_fill_current = |fill_current_all;
+
+            // ----------------------------------------------------------------
+            // Segment end, selected a cycle ahead
+            // ----------------------------------------------------------------
+
+            // Both registers load at each edge what the next phase's own
+            // registers load, a fill or a write-back included, so they hold
+            // the step's segment end and next length in every cycle.
+            wire [13:0] current_end;
+            wire [13:0] end_ahead    = end_load_all[phase_next] ? current_end :
+                                       end_all[14*phase_next +: 14];
+            wire [12:0] length_ahead = length_load_all[phase_next] ? fill_length :
+                                       next_length_all[13*phase_next +: 13];
+
+            reg  [13:0] step_end;
+            reg  [12:0] step_length;
+
+            always @(posedge clk) begin
+                step_end    <= end_ahead;
+                step_length <= length_ahead;
+            end
 
             // ----------------------------------------------------------------
             // Step select
@@ -86,16 +111,14 @@ module rxbf_delay_gen #(
 
             wire [27:0] acc_sel         = acc_all[28*phase +: 28];
             wire [20:0] slope_sel       = slope_all[21*phase +: 21];
-            wire [13:0] end_sel         = end_all[14*phase +: 14];
             wire [2:0]  segment_sel     = segment_all[3*phase +: 3];
             wire        current_sel     = current_valid_all[phase];
             wire        next_sel        = next_valid_all[phase];
             wire [13:0] next_start_sel  = next_start_all[14*phase +: 14];
             wire [20:0] next_slope_sel  = next_slope_all[21*phase +: 21];
-            wire [12:0] next_length_sel = next_length_all[13*phase +: 13];
 
             wire change = !step_first && current_sel && next_sel && (segment_sel != 3'd7) &&
-                          ({1'b0, step_depth} >= end_sel);
+                          ({1'b0, step_depth} >= step_end);
             wire commit = step_valid && !step_hold && current_sel;
 
             wire [27:0] present = change ? {next_start_sel, 14'd0} : acc_sel;
@@ -136,7 +159,7 @@ module rxbf_delay_gen #(
                 writeback_phase <= phase;
                 writeback_base  <= present;
                 writeback_slope <= change ? next_slope_sel : slope_sel;
-                writeback_end   <= change ? end_sel + {1'b0, next_length_sel} : end_sel;
+                writeback_end   <= change ? step_end + {1'b0, step_length} : step_end;
             end
 
             wire [27:0] slope_step;
@@ -163,7 +186,7 @@ module rxbf_delay_gen #(
             // after the preload has ended, so the two never meet.
             wire [27:0] current_acc   = lane_fill_current ? {fill_start, 14'd0} : writeback_base + slope_step;
             wire [20:0] current_slope = lane_fill_current ? fill_slope : writeback_slope;
-            wire [13:0] current_end   = lane_fill_current ? {1'b0, fill_length} : writeback_end;
+            assign current_end = lane_fill_current ? {1'b0, fill_length} : writeback_end;
 
             always @(posedge clk) begin
                 if (reset_seen && core_srst_n && lane_fill_current) begin
@@ -208,6 +231,8 @@ module rxbf_delay_gen #(
                 wire next_clk;
 
                 assign fill_current_all[member] = fill_current;
+                assign end_load_all[member]     = fill_current || write_here;
+                assign length_load_all[member]  = fill_next;
 
                 // Flags
                 always @(posedge flag_clk) begin

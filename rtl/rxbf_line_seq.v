@@ -36,6 +36,7 @@ module rxbf_line_seq #(
     output reg              step_first,
     output reg              step_hold,
     output wire [2:0]       step_phase,
+    output wire [2:0]       step_phase_next,
     output reg  [12:0]      step_depth,
 
     // Lanes, aligned with the table answer
@@ -136,6 +137,15 @@ module rxbf_line_seq #(
     wire        period_end      = (phase == LAST_PHASE);
     wire        wait_done       = seq_wait & (wait_count == 10'd0);
 
+    // The phase of the next cycle also goes to the delay generator, which
+    // selects the next step's segment end a cycle ahead.
+    wire phase_clear   = !core_srst_n | (wait_done & ~line_start_now);
+    wire phase_advance = step_valid & ~line_start_now;
+
+    wire [PHASE_W-1:0] phase_next = phase_clear   ? {PHASE_W{1'b0}} :
+                                    phase_advance ? phase + 1'b1 :
+                                    phase;
+
     // Latency count
     wire wait_clk;
 
@@ -160,7 +170,6 @@ module rxbf_line_seq #(
             step_valid <= 1'b0;
             step_first <= 1'b0;
             step_hold  <= 1'b0;
-            phase      <= {PHASE_W{1'b0}};
             step_depth <= 13'd0;
         end else if (line_start_now) begin
             seq_wait   <= (par_length != 13'd0);
@@ -170,10 +179,8 @@ module rxbf_line_seq #(
             step_valid <= 1'b1;
             step_first <= 1'b1;
             step_hold  <= 1'b1;
-            phase      <= {PHASE_W{1'b0}};
             step_depth <= 13'd0;
         end else if (step_valid) begin
-            phase <= phase + 1'b1;
             if (period_end) begin
                 if (step_hold) begin
                     step_hold <= 1'b0;
@@ -187,7 +194,12 @@ module rxbf_line_seq #(
         end
     end
 
-    assign step_phase = {{(3 - PHASE_W){1'b0}}, phase};
+    always @(posedge clk) begin
+        phase <= phase_next;
+    end
+
+    assign step_phase      = {{(3 - PHASE_W){1'b0}}, phase};
+    assign step_phase_next = {{(3 - PHASE_W){1'b0}}, phase_next};
 
     // Lane copy of the step
     reg [PHASE_W-1:0] lane_phase;

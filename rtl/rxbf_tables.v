@@ -15,6 +15,7 @@ module rxbf_tables #(
     input  wire                step_first,
     input  wire                step_hold,
     input  wire [2:0]          step_phase,
+    input  wire [2:0]          step_phase_next,
     input  wire [12:0]         step_depth,
     output wire [LANES*12-1:0] lane_delay,
     output wire [LANES*16-1:0] lane_weight,
@@ -189,21 +190,22 @@ module rxbf_tables #(
     rxbf_delay_gen #(
         .LANES (LANES)
     ) u_delay_gen (
-        .clk          (clk),
-        .core_srst_n  (core_srst_n),
-        .scan_en      (scan_en),
-        .line_begin   (line_begin),
-        .step_valid   (step_valid),
-        .step_first   (step_first),
-        .step_hold    (step_hold),
-        .step_phase   (step_phase),
-        .step_depth   (step_depth),
-        .fill_valid   (profile_fill),
-        .fill_channel (profile_channel),
-        .fill_data    (profile_data),
-        .fetch_want   (profile_want),
-        .fetch_index  (profile_index),
-        .lane_delay   (lane_delay)
+        .clk             (clk),
+        .core_srst_n     (core_srst_n),
+        .scan_en         (scan_en),
+        .line_begin      (line_begin),
+        .step_valid      (step_valid),
+        .step_first      (step_first),
+        .step_hold       (step_hold),
+        .step_phase      (step_phase),
+        .step_phase_next (step_phase_next),
+        .step_depth      (step_depth),
+        .fill_valid      (profile_fill),
+        .fill_channel    (profile_channel),
+        .fill_data       (profile_data),
+        .fetch_want      (profile_want),
+        .fetch_index     (profile_index),
+        .lane_delay      (lane_delay)
     );
 
     // ------------------------------------------------------------------------
