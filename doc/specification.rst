@@ -1260,7 +1260,133 @@ Hold slack, fast                  +0.063 / +0.050 ns  +0.074 / +0.057 ns
 Clock insertion, slow             2.104 / 2.303 ns    2.219 / 2.342 ns
 ================================  ==================  ==================
 
-16.x  Clock-tree and floorplan checks
+-------------------------------------------------------------------------------
+16  Fast speed grade rxbf160
+-------------------------------------------------------------------------------
+
+The fast grade runs the same layout at 160 MHz (6.25 ns) on the slow corner.
+Its function at the ports is that of rxbf in every cycle, including the
+read-to-output latency of 10 + C cycles. Two adds that missed setup at
+6.25 ns on release 2.0's routed layout now do part of their work in the
+stage before. No stage is added and no timing exception comes with them.
+
+16.1  RTL changes
+=================
+
+The two paths are given in the following table, as timed on release 2.0's
+routed layout at 6.25 ns at the slow corner with sign-off parasitics.
+
+==========================  ==========================  ==========  =========
+Endpoint                    Start                       Data path   Slack
+==========================  ==========================  ==========  =========
+Lane ``product[31]``        Lane ``partial_sum[0]``     5.30 ns     -0.080 ns
+``writeback_end[12]``       ``u_line_seq.phase[1]``     5.45 ns     -0.072 ns
+==========================  ==========================  ==========  =========
+
+The product path is the carry-propagate add of the multiplier's carry-save
+pair, built as a near-ripple chain of about 30 cells. The write-back path
+selects the channel's segment end and next length by ``phase`` (about
+1.7 ns at that fanout), compares the end with the step depth, adds the
+length and selects by ``change``. About 0.37 ns of its loss is clock skew.
+
+*Product add.* Bits 0 to 7 of the carry-save pair are sums of the first five
+Booth rows only, and bits 29 to 31 of the last three rows and the sign
+correction, so both ends settle well before the middle bits. The multiply
+stage therefore adds the low 8 bits of the pair and registers their sum and
+carry out (``partial_low``, ``partial_low_carry``). It also adds the top 3
+bits twice, without and with a carry in (``partial_top``,
+``partial_top_carried``). Bits 8 to 28 stay in carry-save form
+(``partial_sum``, ``partial_carry``). The product stage adds those 21 bits
+with ``partial_low_carry`` as carry in, and their carry out selects the top
+bits. The carry chain of the product stage shrinks from 32 bits to 21 bits
+and a select, and the stage holds 57 register bits in place of 64. The
+product is the sum modulo 2^32 of the same pair, split at bits 8 and 29 with
+each carry passed up, so ``product`` holds the same value in every cycle.
+
+Both widths come from the synthesis timing at 6.25 ns. Before the change the
+worst path of the multiply stage ends in bits 11 to 22 (-0.48 ns), while
+bits 0 to 7 have 0.28 to 4.5 ns of slack and bits 29 to 31 have 0.61 to
+1.69 ns. Bits 8 and 9 arrive with -0.08 ns, so a 10-bit low add would end
+about at the stage's worst slack, and a trial with 4 top bits put
+``partial_top_carried[31]`` at -0.52 ns against the stage's -0.57 ns. At 8
+low and 3 top bits the new registers have at least -0.33 ns, and the
+stage's worst path stays in the unchanged middle bits.
+
+*Segment end.* The step phase is a counter in the line sequencer, so the
+phase of the next cycle is known a cycle ahead. The sequencer sends it to
+the delay generator as ``step_phase_next``, the input of its ``phase``
+register. Each lane of the delay generator selects the segment end and the
+next length of that phase one cycle early into ``step_end`` and
+``step_length``, which stand on the free clock beside the write-back
+registers. In the step's cycle the comparison with the step depth uses
+``step_end``, and the write-back loads ``step_end`` plus ``step_length``
+when ``change`` is true and ``step_end`` otherwise. The phase select of
+both values leaves the failing path, and the add runs from registers beside
+the comparison.
+
+``step_end`` and ``step_length`` cannot be stale. At every edge they load
+exactly what the selected channel's own ``segment_end`` and ``next_length``
+load at that edge, so they are copies of those registers and rest on no
+property of the step schedule:
+
+- ``step_phase_next`` is the value that ``phase`` takes at the edge, under
+  the core reset, a line start, the end of the latency wait, a step or none.
+- The selected channel's ``segment_end`` loads the current segment bus when
+  its gate is enabled, that is on a preload fill (``fill_current``, during
+  ``lane_fill_current``) or on the write-back of an earlier step
+  (``write_here``). In that cycle ``step_end`` loads the same bus, which
+  carries ``fill_length`` during a preload fill and ``writeback_end``
+  otherwise. In any other cycle ``step_end`` loads the channel's present
+  value.
+- The selected channel's ``next_length`` loads ``fill_length`` on a fill of
+  its next segment (``fill_next``), and ``step_length`` then loads the same
+  value. In any other cycle it loads the present value.
+
+This holds in every cycle, between lines and with ``step_valid`` low as
+well, since neither register has a load condition of its own. Fills of any
+channel in any cycle, ``step_hold``, commits and a write-back in the cycle
+before a step therefore need no case of their own. ``line_begin`` and the
+core reset clear only the flags, which are still selected by ``phase`` in
+the step's cycle. The write-back of the previous step of another channel
+changes a register that is not selected, and one of the selected channel
+is taken from the bus. The comparison and the write-back therefore see the
+same segment end and next length as before, and every register of the
+delay generator, ``writeback_end`` included, holds the same value in every
+cycle. ``phase`` loads ``step_phase_next`` and holds the same value as
+before.
+
+The synthesis of rxbf at 6.25 ns before and after the changes is given in
+the following table. Slacks are the synthesis report's, with ideal clocks
+and wires estimated by fanout, before any repair. Synthesis sizes each add
+only until its own estimate of the layout meets the clock, so slacks of
+unchanged logic move by up to 0.2 ns from one run to another. The depth of
+the product stage is the figure that the change sets.
+
+=========================================  ==================  ==================
+Figure                                     Before              After
+=========================================  ==================  ==================
+Multiply stage, worst slack                -0.479 ns           -0.707 ns
+New multiply stage registers, worst slack  (none)              -0.327 ns
+Product stage, worst slack                 -0.497 ns           -0.539 ns
+Product stage, carry chain                 32 bits, 28 cells   21 bits, 25 cells
+``writeback_end``, worst slack             +0.079 ns           +0.267 ns
+``step_end``, ``step_length``, worst       (none)              +0.258 ns
+Worst slack of the design                  -0.764 ns           -0.713 ns
+Total negative slack                       -63.35 ns           -41.47 ns
+Cells                                      44,643              45,028
+Registers                                  16,009              16,089
+Area                                       1,769,305 um2       1,775,792 um2
+=========================================  ==================  ==================
+
+At 6.25 ns the worst path of the multiply stage ends in the middle bits in
+both runs, in logic that did not change, and ``partial_low[7]`` keeps
+0.58 ns to it. Synthesized at 5.0 ns, the product stage's worst slack moves
+from -0.525 to -0.476 ns and the multiply stage's from -0.610 to -0.810 ns,
+with ``partial_low[7]`` as its worst path, so 8 low bits are the most that
+the multiply stage takes at the target clock. The area grows by 0.37%,
+mostly in the 27 register bits of each lane of the delay generator.
+
+16.2  Clock-tree and floorplan checks
 =====================================
 
 The project's clock-tree and floorplan checks set their macro lead and
