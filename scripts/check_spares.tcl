@@ -1047,7 +1047,7 @@ verdict "spare flop clock" [expr {[llength $problems] == 0}] \
 # ----------------------------------------------------------------------------
 
 # Each reset is the output of the scan mode multiplexer behind its
-# synchronizer's second stage
+# synchronizer's second stage. Repair may put buffers between the two.
 proc reset_net {unit} {
     foreach inst [[ord::get_db_block] getInsts] {
         set path [unit_path $inst]
@@ -1057,9 +1057,19 @@ proc reset_net {unit} {
         if {[set output [$inst findITerm Q]] eq "NULL" || [set net [$output getNet]] eq "NULL"} {
             return ""
         }
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "A0" && [set output [[$iterm getInst] findITerm X]] ne "NULL"} {
-                return [$output getNet]
+        set nets [list $net]
+        while {[llength $nets] > 0} {
+            set nets [lassign $nets net]
+            foreach iterm [$net getITerms] {
+                set load [$iterm getInst]
+                set pin  [[$iterm getMTerm] getName]
+                if {$pin eq "A0" && [set output [$load findITerm X]] ne "NULL"} {
+                    return [$output getNet]
+                }
+                if {$pin eq "A" && [string match sg13g2_buf_* [[$load getMaster] getName]]
+                        && [set output [$load findITerm X]] ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
             }
         }
     }
