@@ -533,7 +533,7 @@ signoff: kit synth finish handoff
 	@echo 0 > $(SIGNOFF_STATUS)
 	@for grade in $(DESIGN_GRADES); do \
 	    echo "sign-off of $$grade"; \
-	    signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$grade$(if $(SIGNOFF_TAG),_$(SIGNOFF_TAG)) -j $(THREADS) \
+	    signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$${grade}$(if $(SIGNOFF_TAG),_$(SIGNOFF_TAG)) -j $(THREADS) \
 	        || echo 1 > $(SIGNOFF_STATUS); \
 	done
 	$(MAKE) --no-print-directory checks
