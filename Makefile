@@ -323,7 +323,8 @@ lane-zones: $(PNR_DIR)/$(DESIGN)_final.odb
 	@sed -n '/^lane /,$$p' $(PNR_DIR)/lane_zones.log | tee $(PNR_DIR)/reports/lane_zones.txt
 
 # Setup and hold on the enable of every clock gate, at each corner and mode
-# of the finished layout, with the functional file of the fastest grade. GATE_NAMES narrows the report to the gates that its
+# of the finished layout, with the functional file of the fastest grade,
+# and the worst of each group of gates (setup at slow, hold at fast, func). GATE_NAMES narrows the report to the gates that its
 # glob patterns match, and each pattern must match one (write ? or \[ for a
 # bracket of an instance name).
 GATE_NAMES  ?=
@@ -344,6 +345,8 @@ gate-enables: $(PNR_DIR)/$(DESIGN)_final.odb $(ENABLE_SPEF) $(DESIGN_SDC) $(SHIF
 	done; \
 	echo "gate-enables: $$failed of $$sessions sessions failed"; \
 	[ $$failed -eq 0 ]
+	$(if $(GATE_NAMES),,@python3 scripts/gate_enable_groups.py --setup $(ENABLE_DIR)/slow_func.log \
+	    --hold $(ENABLE_DIR)/fast_func.log --out $(ENABLE_DIR)/groups.txt | tail -1)
 
 # Failing setup endpoints of the finished layout by register class, at the
 # slow corner with the design's own functional constraints. CLASS_SPEF may
