@@ -484,3 +484,58 @@ Macro power of the power check, against release   H4        22.79 mW (rxbf), 22.
 Power goal of each configuration                  H5        86.48 mW at most 93.0 (rxbf),
                                                             114.76 mW at most 124.0 (rxbf8)
 ================================================  ========  =====================================
+
+-------------------------------------------------------------------------------
+7  Fast speed grade for release 3.0
+-------------------------------------------------------------------------------
+
+Release 3.0 closes rxbf's layout at 160 MHz so that it is signed off both as
+rxbf at 136 MHz and as rxbf160 at 160 MHz (Specification, section 16).
+Findings J1 to J4 came from a review of that plan, made from the
+requirements, both grades' limits, the constraints and sign-off
+configurations, the synthesis and layout inputs, the clock-tree step and its
+settings, the clock-tree and floorplan checks, the window, lane, delay and
+apodization RTL, the testbench's period argument, and release 2.0's routed
+layout timed at 6.25 ns. The findings are listed in the following table.
+
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Item | Failing case                                   | Severity | Fix                                    | Covered by                     |
++======+================================================+==========+========================================+================================+
+| J1   | The misses at 6.25 ns were put down to early   | Serious  | The starting point is stated with the  | rxbf160's setup at slow in     |
+|      | gated flops, by comparing early-derated        |          | credit. No balancing step. Each macro  | func, and the gate-enable      |
+|      | capture with late-derated launch arrivals.     |          | is fed beside the gate of its own read | report at 6.25 ns.             |
+|      | With reconvergence credit the clock costs the  |          | registers. The lane's carry-propagate  |                                |
+|      | lane product paths 0.04 ns, the read paths get |          | add and the ``writeback_end`` add each |                                |
+|      | 0.03 ns of credit because each macro's feed    |          | move part of their work into the stage |                                |
+|      | leaves the tree at its root, and balancing the |          | before, with no stage added.           |                                |
+|      | gated subtrees would add delay ahead of gate   |          |                                        |                                |
+|      | enables that have 0.17 to 0.30 ns.             |          |                                        |                                |
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+| J2   | A macro lead of up to 0.4 ns fails window 1's  | Serious  | The lead is stated as the timer sees   | rxbf160's setup at slow, hold  |
+|      | ``A_DIN`` setup (0.245 ns at 6.25 ns) and      |          | it (late macro against early read      | at fast, and the clock-tree    |
+|      | takes the skew over every sink to 0.6 ns,      |          | registers plus credit), at least       | check's lead and skew.         |
+|      | while the check's late-against-late lead of    |          | 0.05 ns and at most the smaller of     |                                |
+|      | 0.1 ns leaves window 4's read path about       |          | 0.25 ns and the macro's own input      |                                |
+|      | 0.03 ns as the timer sees it.                  |          | setup.                                 |                                |
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+| J3   | ``rxbf_func.sdc``, the tree's lead setting and | Serious  | rxbf160 has its own 6.25 ns file and a | rxbf8 rebuilt and signed off   |
+|      | the check's 0.2 ns lead limit also serve       |          | flow file on it. ``rxbf_func.sdc``     | again, with the record check.  |
+|      | rxbf8. Changed for 6.25 ns, they build a       |          | stays at 7.35 ns. The feed rule stands |                                |
+|      | different rxbf8 whose views and record fail,   |          | in rxbf's design file of the flow, and |                                |
+|      | and a 0.1 ns floor fails rxbf8's leads of      |          | the check sets its lead rule for each  |                                |
+|      | 0.009 to 0.147 ns.                             |          | design.                                |                                |
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+| J4   | The floorplan check holds synthesized cells    | Minor    | The outline is held to the frozen      | The floorplan check and its    |
+|      | and macros to 52 +/- 0.5% of the frozen core,  |          | synthesis that set it, and the 6.25 ns | failing case.                  |
+|      | and release 2.0 stands at 51.7%. A 6.25 ns     |          | netlist's starting fill is reported    |                                |
+|      | synthesis that grows the cell area by more     |          | beside it, bounded at 54.6%.           |                                |
+|      | than about 2.5% fails it, and the outline      |          |                                        |                                |
+|      | cannot grow.                                   |          |                                        |                                |
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+
+Four minor points were taken in the same way. 204 endpoints failed in the
+plan's timing of release 2.0 at 6.25 ns, 39 of them within 5 ps. rxbf160's
+functional constraints take every value that follows from the period at
+6.25 ns. The reduction switch's output registers, which ``line_start``
+reaches through logic, keep their clock on the tree. The throughput at
+160 MHz is 5.009 MS/s against 5.0, so the block must not stall.

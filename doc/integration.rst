@@ -22,6 +22,12 @@ cycles, one for each input sample (34 MS/s). Its port budgets, clocks, resets,
 programming and test protocol are rxbf's, and the sections below add its
 figures where they differ.
 
+From release 3.0 rxbf's layout serves two speed grades. As ``rxbf`` it runs
+``clk`` at 136 MHz, and as ``rxbf160`` at 160 MHz for a front end that
+samples at 40 MS/s (20 MS/s of beam samples). The block, its views and its
+pins are the same in both grades. Only the functional constraints differ
+(section 14).
+
 The figures in these notes come from release 1.2, whose layouts carry spare
 cells (section 11): rxbf's from run R36 and rxbf8's from run R37, the
 recorded whole sign-off runs of that release, unless a section names another
@@ -343,6 +349,8 @@ File in ``build/handoff``                  Content
 ``rxbf_fast_1p32V_m40C.spef``              Parasitics at minimum RC
 ``rxbf_func.sdc``, ``rxbf_shift.sdc``      Constraints of each mode as the timer reads
                                            them, clocks propagated
+``rxbf160_func.sdc``                       Functional constraints of the 160 MHz grade
+                                           as the timer reads them (section 14)
 ``rxbf_spares.csv``                        Spare cells with their places, groups and
                                            clocks (section 11)
 =========================================  ==============================================
@@ -505,3 +513,59 @@ beamforming lines of the workload (section 8). The figures that releases
 1.0 to 1.3 gave (50.7, 54.2 and 54.1 mW for rxbf) are averages over the
 whole workload run, table loads included, and compare only with the
 whole-run figures of section 8.
+
+-------------------------------------------------------------------------------
+14  Release 3.0 and the speed grades
+-------------------------------------------------------------------------------
+
+Release 3.0 is a new mask set for rxbf, closed at 160 MHz on the slow corner
+so that one layout serves both grades (Specification, section 16). The
+ports, the register map, the line protocol, the outline, the pins, the
+supply straps and the nine scan chains with their lengths are those of
+release 2.0. The function at the ports is the same in every cycle, and the
+read-to-output latency stays 10 + C cycles. rxbf8 shares the RTL, so it is
+rebuilt on release 2.0's constraints, flow and outline as its own release
+3.0 at 136 MHz. Every layer of both designs changes, and both designs'
+timing models must be read again.
+
+The chip picks the grade by its ``clk`` frequency and reads the matching
+functional constraints, as given in the following table. The shift
+constraints and the timing models are shared, since the models' arcs do not
+depend on the period (a model written with the 160 MHz constraints equals
+the one written with the 136 MHz file).
+
+=========  ========  =================================  =======================
+Grade      ``clk``   Functional constraints             Shift constraints
+=========  ========  =================================  =======================
+rxbf       136 MHz   ``rxbf_func.sdc``                  ``rxbf_shift.sdc``
+rxbf160    160 MHz   ``rxbf160_func.sdc``               ``rxbf_shift.sdc``
+rxbf8      136 MHz   ``rxbf8_func.sdc``                 ``rxbf8_shift.sdc``
+=========  ========  =================================  =======================
+
+At 160 MHz the port budgets keep their values in ns (section 3), since the
+neighbours' delays are their own clock-to-output and wire. The one-period
+bounds on both reset inputs and on the crossings between ``clk`` and
+``ring_clk`` become 6.25 ns, and the scan ports in functional use take
+2.5 ns, 40% of the period. The throughput is 5.009 MS/s for each lane at
+160 MHz, so the line protocol must not stall the block.
+
+The insertion delays that release 3.0's models carry, read as in section 4
+from the views in the ``views`` folder, are given in the following table.
+
+==========  ========  ==================  =================
+Design      Corner    ``clk`` insertion   ``ring_clk``
+==========  ========  ==================  =================
+rxbf        slow      1.670 to 2.039 ns   0.460 to 0.500 ns
+rxbf        typical   1.032 to 1.268 ns   0.287 to 0.313 ns
+rxbf        fast      0.684 to 0.842 ns   0.190 to 0.207 ns
+rxbf8       slow      1.703 to 2.108 ns   0.462 to 0.501 ns
+rxbf8       typical   1.052 to 1.282 ns   0.288 to 0.313 ns
+rxbf8       fast      0.681 to 0.818 ns   0.190 to 0.208 ns
+==========  ========  ==================  =================
+
+In rxbf each macro is now clocked from the tree beside the clock gate of
+its own read registers, a little ahead of them, so the macros' clock pins
+are no longer balanced to the registers' mean (Specification, section 16).
+The chip sees no difference, since the macros are inside the block's
+models.
+

@@ -30,8 +30,11 @@ The eight-lane derivative rxbf8 (level and top module ``rxbf8``) is the same
 frozen RTL at LANES = 8. Its top has rxbf's ports and holds rxbf as the single
 instance ``u_rxbf``. rxbf8 delivers one beam sample for each input sample,
 34 MS/s, with one output every 4 cycles and a read-to-output latency of
-10 + C = 14 cycles. rxbf is released and does not change. Figures of builds
-and runs in this document are rxbf's unless rxbf8 is named.
+10 + C = 14 cycles. From release 3.0 rxbf's layout is closed at 160 MHz
+(6.25 ns) and is signed off both as rxbf at 136 MHz and as the fast grade
+rxbf160 at 160 MHz, for a front end that samples at 40 MS/s (section 16).
+Figures of builds and runs in this document are rxbf's unless rxbf8 or
+rxbf160 is named.
 
 Everything seen at the ports and registers, including the arithmetic bit for
 bit, is defined in the Arandal-RXBF Interface. This document gives the design
@@ -1450,3 +1453,57 @@ um2 of cells and 708,499 um2 of macros), and the frozen synthesis fills
 Window 7 clocked behind three more buffers moves its lead from -0.127 to
 -0.414 ns and is named below the floor, and a netlist with 12% more cell area
 fills 55.44% and fails the starting fill while the outline still passes.
+
+16.3  Grades and constraints
+============================
+
+The one layout is signed off in the two grades given in the following table.
+Each grade has a design description and a sign-off configuration of its own,
+and both read the same final netlist, DEF and GDS. The testbench gets the
+grade's clock period as ``+period_ns`` in every run.
+
+=========  ========  ========================  ========================  ======================
+Grade      ``clk``   Design description        Configuration             Functional constraints
+=========  ========  ========================  ========================  ======================
+rxbf       7.35 ns   ``design.json``           ``signoff/rxbf.toml``     ``rxbf_func.sdc``
+rxbf160    6.25 ns   ``designs/rxbf160.json``  ``signoff/rxbf160.toml``  ``rxbf160_func.sdc``
+=========  ========  ========================  ========================  ======================
+
+``rxbf160_func.sdc`` is ``rxbf_func.sdc`` with every value that follows from
+the period taken at 6.25 ns: the clock, the one-period bounds on both reset
+inputs and on the crossings, and the scan ports' budgets in functional use
+(2.5 ns, 40% of the period). The sample, line start and beam budgets keep
+their values in ns. Synthesis and every layout stage of rxbf are constrained
+by it, through ``rxbf160_flow.sdc`` for the layout, with the derates and
+uncertainty of the sign-off. Both grades share ``rxbf_shift.sdc`` at 25 MHz.
+rxbf8 keeps ``rxbf_func.sdc`` for synthesis, layout and sign-off.
+
+The targets of rxbf160 are those of rxbf at its own clock: setup at slow with
+5% OCV and 0.22 ns of uncertainty, hold at every corner, at least 5.0 MS/s for
+each lane (5.009 at the schedule of section 5), and an operating power of at
+most 109.4 mW over the workload's beamforming window. The power goal is
+rxbf's 93.0 mW scaled by 160/136, the same energy for each beam sample.
+
+16.4  Clock tree
+================
+
+The read path of a window leaves 0.11 ns at 6.25 ns after the macro's
+5.60 ns access, 0.32 ns of flop setup and 0.22 ns of uncertainty, for wire,
+derate on the clock branches that launch and capture do not share, and the
+macro's lead. Release 2.0 feeds each macro from a tree net chosen by arrival
+near the root, so the read path's two clock paths share only the first
+buffers, and the macro lags its read registers by up to 0.29 ns as the
+timer sees it (section 16.2).
+
+In rxbf each macro is now fed from the net that clocks the gate of its own
+read registers, or from the net above it where that net already drives the
+fanout limit. The gate and its subtree delay the read registers by about
+0.8 ns beyond that net, so the macro gets a chain of one to five buffers.
+The clock-tree step tries each length with each of sg13g2_buf_2, _4 and _8,
+and keeps the chain whose lead as timed at the slow corner on placement
+estimates comes closest to 0.12 ns. The lead is taken from the timer's own
+path ends: the hold check at the macro's inputs gives its late arrival, and
+the read path's setup checks give each register's early arrival and the
+credit. rxbf8 keeps the feed chosen by arrival. The settings stand in rxbf's
+design file of the flow (``macro_feed_rule``, ``macro_lead_aim``,
+``macro_chain_limit``).
