@@ -1,0 +1,180 @@
+=============================================================
+R58 onwards: fast speed grade rxbf160, release 3.0
+=============================================================
+
+1. Baseline at 6.25 ns
+======================
+
+R58 timed release 2.0's routed rxbf (the main build of 1874f7c, final DEF
+sha256 45d92e08...) with rxbf160's functional constraints, by the
+sign-off's timing group alone (``signoff run signoff/rxbf160.toml --only
+timing -j 4``, at commit 93b1e8d). Hold does not depend on the period.
+
+====================  ==========  ==========  ===========  =========
+Parasitics            WNS (ns)    TNS (ns)    Endpoints    Hold (ns)
+====================  ==========  ==========  ===========  =========
+Sign-off extraction   -0.170      -17.84      320          +0.050
+Flow extraction       -0.182      -12.26      204          --
+====================  ==========  ==========  ===========  =========
+
+The second row is ``scripts/report_setup_classes.tcl`` on the same layout
+with the flow's own corner parasitics, which give the figures that the plan
+quotes. The failing endpoints by class and the reconvergence credit of the
+worst path of each class, from ``make setup-classes`` with the sign-off's
+parasitics (first figure) and the flow's (second):
+
+==============================================  ============  ================  ============
+Class                                           Endpoints     Worst (ns)        Credit (ns)
+==============================================  ============  ================  ============
+Window read data (``read_data``, 8 windows)     252 / 180     -0.174 / -0.182   0.034
+Lane ``product``                                4 / 6         -0.080 / -0.162   0.207
+Delay generator ``writeback_end``               8 / 11        -0.072 / -0.120   0.034
+Profile table read data                         48 / 4        -0.047 / -0.012   0.034
+Apodization table read data                     8 / 0         -0.009 / --       0.054
+Lane ``multiply_sample``                        0 / 1         -- / -0.071       0.180
+Delay generator ``acc``                         0 / 2         -- / -0.031       0.053
+==============================================  ============  ================  ============
+
+The read paths are 308 of the 320. Each macro's feed leaves the tree near
+its root, so the read path's launch and capture share only the first two
+buffers and take 0.034 ns of credit. Window 4's macro clock arrives at
+2.299 ns and its read register at 1.981 ns early, so the macro lags its
+reader by 0.28 ns as the timer sees it:
+
+.. code-block:: text
+
+      2.061 ^ clkbuf_10_13__f_clk/X (sg13g2_buf_2)
+      2.299 ^ macro_clock_buffer_window_4/X (sg13g2_buf_4)
+      7.896 ^ g_cluster[2].g_window[0].u_window.u_sram.u_macro/A_DOUT[38]
+      ...
+      8.231 ^ g_cluster[2].g_window[0].u_window.read_data[38]$_DFF_P_/CLK
+     -0.220    clock uncertainty
+      0.034    clock reconvergence pessimism
+     -0.321    library setup time
+     -0.174    slack (VIOLATED)
+
+The product path is the near-ripple 32-bit carry-propagate add, 5.3 ns of
+data through about 30 cells, with the launch and capture under the same
+pipeline gate (0.207 ns of credit). ``writeback_end`` starts at the line
+sequencer's ``phase`` and selects, compares and adds, 5.45 ns of data, and
+its launch and capture lie on unshared branches of the free clock.
+
+2. Synthesis at 6.25 ns
+=======================
+
+rxbf is synthesized with ``constraints/rxbf160_func.sdc``. The figures
+(from ``build/synth/results.rpt``; cells exclude the ten macros, area
+includes them) and the starting fill over the frozen core of 3,420,530 um2:
+
+=========================  =========  ============  =============
+Netlist                    Cells      Area (um2)    Starting fill
+=========================  =========  ============  =============
+Release 2.0, 7.35 ns       44,513     1,768,958     51.72%
+Release 2.0 RTL, 6.25 ns   44,633     1,769,305     51.73%
+Release 3.0 RTL, 6.25 ns   45,018     1,775,792     51.92%
+=========================  =========  ============  =============
+
+Synthesis at the shorter period changes the cell area by 0.02%, and the two
+RTL changes add 0.37% (section 4). The floorplan check holds the outline to
+the frozen synthesis (51.97%) and bounds the starting fill at 54.6%.
+
+3. Attempt 1: constraints at 6.25 ns and read-gate macro feeds
+==============================================================
+
+R59 built release 2.0's RTL at commit 3aa94af with synthesis and every
+layout stage constrained at 6.25 ns, and each macro fed from the net of its
+own read gate (Specification, section 16.4).
+
+The first version of the feed hung one buffer on the read gate's net and
+sized it by the lead. In the tree step's session all three corners are
+loaded, and the pins' early arrivals it read were the fast corner's, so the
+lead came out small and the largest buffer was kept. At the clock tree the
+macros then arrived 0.43 to 0.70 ns ahead of the registers' mean, and the
+skew over every sink was 0.777 ns on placement estimates, against 0.6. The
+layout was not routed. The step now reads the lead from the timer's path
+ends at the slow corner, and gives each macro a chain of one to five
+buffers. The gate and its subtree add about 0.8 ns beyond the feed, so
+three buffers served most macros.
+
+With the chains the tree step reported leads of 0.077 to 0.235 ns on
+placement estimates, and a skew over every sink of 0.434 ns. The routed
+layout's own final timing was +0.233 ns setup and +0.063 ns hold, with one
+overflow track and no routing violation. The sign-off's timing group at
+6.25 ns passed every item:
+
+.. code-block:: text
+
+    PASS  slack        39 of 39 items passed, 178 s
+    PASS  clocks       16 of 16 items passed, 502 s
+    figures: period_ns=6.25 setup_slack_ns=0.20587 hold_slack_ns=0.056744
+
+The project's clock-tree check passed at every corner and mode, with timed
+leads of 0.106 to 0.155 ns at slow, insertion 2.266 ns and skew 0.467 ns.
+So 160 MHz closed on the constraints and the feeds alone. The RTL changes of
+attempt 2 were planned from the start, and were still made.
+
+4. Attempt 2: the planned RTL changes
+=====================================
+
+R60 is the layout of commit c089d54 (the RTL of 8efac36), with the
+lane's product add split across the multiply and product stages and the
+delay generator's segment end selected a cycle ahead (Specification,
+section 16.1). No layout input changed after that commit. It was built in
+two folders, the main build and a second one, with equal final DEF and
+netlist. Its figures:
+
+==================================  ==============  ==============
+Figure                              Attempt 1       Attempt 2
+==================================  ==============  ==============
+Flow's final setup, slow            +0.233 ns       +0.230 ns
+Flow's final hold, fast             +0.063 ns       +0.038 ns
+Sign-off setup at 6.25 ns           +0.206 ns       +0.230 ns
+Sign-off hold                       +0.057 ns       +0.036 ns
+Hold buffers                        4.12%           3.91%
+Timed macro leads, slow             0.106-0.155 ns  0.098-0.170 ns
+Insertion, slow                     2.266 ns        2.325 ns
+Skew over every sink, slow          0.467 ns        0.360 ns
+==================================  ==============  ==============
+
+The product and ``writeback_end`` classes no longer come near the worst
+path, and no endpoint fails at 6.25 ns in ``make setup-classes``. The timed
+leads of R60 at the slow corner, from the clock-tree check:
+
+=================  =======  =======  ======  ======  ===========
+Macro              A_CLK    Read     Credit  Lead    Input slack
+=================  =======  =======  ======  ======  ===========
+Window 0           1.987    1.921    0.173   0.107   2.966
+Window 1           1.986    1.930    0.173   0.117   1.156
+Window 2           1.966    1.953    0.174   0.161   1.118
+Window 3           1.964    1.951    0.174   0.160   1.937
+Window 4           1.986    1.971    0.179   0.165   2.218
+Window 5           1.983    1.969    0.179   0.165   1.724
+Window 6           2.016    1.997    0.179   0.160   1.025
+Window 7           2.036    1.962    0.172   0.098   1.096
+Profile table      1.978    1.973    0.174   0.170   3.946
+Apodization table  2.093    2.028    0.185   0.121   4.138
+=================  =======  =======  ======  ======  ===========
+
+All in ns. Read is the earliest early arrival of the macro's read registers,
+and the input slack the worst setup slack at its A_DIN, A_ADDR, A_WEN and
+A_MEN pins at 6.25 ns.
+
+Every clock gate's enable was timed at each corner and mode at 6.25 ns by
+``make gate-enables``, with no miss (220 gates timed, 8 spare branch gates
+tied). The worst setup at slow and hold at fast of each group in func, from
+``build/gate_enables/groups.txt`` (release 2.0's layout timed the same way
+beside it, setup only):
+
+================================================  =====  ==========  ==========  ===========
+Group                                             Gates  Setup 3.0   Hold 3.0    Setup 2.0
+================================================  =====  ==========  ==========  ===========
+Apodization current segment                       32     +0.405      +0.467      +0.168
+Apodization flags (per lane)                      4      +0.907      +0.556      +0.600
+Delay flags (per lane)                            4      +1.162      +0.474      +0.641
+Window port                                       8      +1.210      +0.250      +1.486
+Input register data (``smp_valid``)               1      +1.520      +0.376      +1.452
+================================================  =====  ==========  ==========  ===========
+
+The other 23 groups have at least 1.5 ns. The apodization gates' enables
+start at the line sequencer's ``phase``, whose register now loads
+``step_phase_next``.
