@@ -452,6 +452,27 @@ set area_before_hold [cell_area]
 repair_timing -hold -hold_margin $hold_margin
 set hold_area [expr {[cell_area] - $area_before_hold}]
 
+# Repair can take out the buffer of an input port and leave the port on
+# logic. Such a port gets a buffer of its own again. Ports that the
+# constraints hold constant are left as they are.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    if {[sta::pin_sim_logic_value [sta::get_port_pin [get_ports [$bterm getName]]]] in {0 1}} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    set name [$bterm getName]
+    insert_buffer -buffer_cell $port_buffer -load_pins [lmap iterm $loads {get_pins [string map {\\ ""} [$iterm getName]]}] \
+        -buffer_name port_buffer_$name -net_name port_buffer_${name}_net
+    puts "port $name given its buffer again"
+}
+
 detailed_placement
 check_placement
 save_stage 6_cts

@@ -212,6 +212,7 @@ set macro_feed_reach      250.0
 set macro_feed_trials     6
 set trunk_levels          4
 set hold_margin           0.10
+set port_buffer           sg13g2_buf_2
 
 # ----------------------------------------------------------------------------
 # Routing
