@@ -4,20 +4,39 @@ rxbf,bench_beam_samples,2048
 rxbf,bench_lanes,4
 rxbf,bench_workload_from_ns,328325
 rxbf,bench_workload_to_ns,460985
-rxbf,cell_area_um2,1.55253e+06
+rxbf,cell_area_um2,1.54343e+06
 rxbf,core_area_um2,3.42055e+06
 rxbf,die_area_um2,3.50058e+06
-rxbf,excepted_endpoints,34756
+rxbf,excepted_endpoints,34916
 rxbf,exceptions,20
-rxbf,hold_slack_ns,0.050378
+rxbf,hold_slack_ns,0.03634
 rxbf,max_delays_ns,27.35
 rxbf,msps_per_lane,4.25728
 rxbf,period_ns,7.35
-rxbf,power_mw,86.4787
-rxbf,setup_slack_ns,0.930261
-rxbf,synth_cells,44513
-rxbf,timed_endpoints,83492
-rxbf,wire_length_um,4.34691e+06
+rxbf,power_mw,86.7434
+rxbf,setup_slack_ns,1.33001
+rxbf,synth_cells,45018
+rxbf,timed_endpoints,83940
+rxbf,wire_length_um,4.30676e+06
+rxbf160,bench_beam_cycles,16356
+rxbf160,bench_beam_samples,2048
+rxbf160,bench_lanes,4
+rxbf160,bench_workload_from_ns,328325
+rxbf160,bench_workload_to_ns,441131
+rxbf160,cell_area_um2,1.54343e+06
+rxbf160,core_area_um2,3.42055e+06
+rxbf160,die_area_um2,3.50058e+06
+rxbf160,excepted_endpoints,34916
+rxbf160,exceptions,20
+rxbf160,hold_slack_ns,0.03634
+rxbf160,max_delays_ns,26.25
+rxbf160,msps_per_lane,5.00856
+rxbf160,period_ns,6.25
+rxbf160,power_mw,101.732
+rxbf160,setup_slack_ns,0.230012
+rxbf160,synth_cells,45018
+rxbf160,timed_endpoints,83940
+rxbf160,wire_length_um,4.30676e+06
 rxbf8,bench_beam_cycles,16372
 rxbf8,bench_beam_samples,4096
 rxbf8,bench_lanes,8
