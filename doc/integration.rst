@@ -294,12 +294,14 @@ the Specification, section 15.
 -------------------------------------------------------------------------------
 
 Scan is full scan with clock gating, in nine chains given in the following
-table with their lengths in release 1.2 (runs R34 and R35), spare flops included.
+table with their lengths in release 3.0 (runs R62 and R63), spare flops
+included. Releases 1.2 to 2.0 had 2,017 to 2,018 flops in each ``clk``
+chain of rxbf and 2,267 to 2,268 in rxbf8's.
 
 ======  ============  ============================================  ==========  ==========
 Chain   Clock         Contents                                      rxbf        rxbf8
 ======  ============  ============================================  ==========  ==========
-0 to 7  ``clk``       Core flops, by stripes from west to east      2017, 2018  2267, 2268
+0 to 7  ``clk``       Core flops, by stripes from west to east      2027, 2028  2287, 2288
 8       ``ring_clk``  Ring node and the ring side of the crossing   254         254
 ======  ============  ============================================  ==========  ==========
 
@@ -520,10 +522,11 @@ whole-run figures of section 8.
 
 Release 3.0 is a new mask set for rxbf, closed at 160 MHz on the slow corner
 so that one layout serves both grades (Specification, section 16). The
-ports, the register map, the line protocol, the outline, the pins, the
-supply straps and the nine scan chains with their lengths are those of
-release 2.0. The function at the ports is the same in every cycle, and the
-read-to-output latency stays 10 + C cycles. rxbf8 shares the RTL, so it is
+ports, the register map, the line protocol, the outline, the pins and the
+supply straps are those of release 2.0. The nine scan chains stay, and each
+``clk`` chain holds ten more flops in rxbf and twenty more in rxbf8 (section
+9). The function at the ports is
+the same in every cycle, and the read-to-output latency stays 10 + C cycles. rxbf8 shares the RTL, so it is
 rebuilt on release 2.0's constraints, flow and outline as its own release
 3.0 at 136 MHz. Every layer of both designs changes, and both designs'
 timing models must be read again.

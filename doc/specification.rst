@@ -93,7 +93,9 @@ as the sign-off's record does. The synthesis of the RTL with the error flag
 of release 1.3 gives 45,577 cells for rxbf and 58,510 for rxbf8, and the
 layouts keep the netlists of release 1.2 (section 14). The RTL of release
 2.0, with its clock gates, gives 44,513 and 57,412 cells, and each design is
-laid out from its own netlist (section 15).
+laid out from its own netlist (section 15). The RTL of release 3.0, with the
+split adds of the fast grade, gives 45,018 cells for rxbf synthesized at
+6.25 ns and 57,823 for rxbf8 at 7.35 ns (section 16).
 
 -------------------------------------------------------------------------------
 3  Units and data flow
@@ -522,12 +524,14 @@ Scan is full scan with clock gating. The clock gates are sg13g2_slgcp_1 behind
 clocked during shift. The gates sit on register banks with a common enable:
 packing registers, cache words, delay and weight states, and the lane pipeline.
 The chains are given in the following table, with their lengths in the
-layouts of release 1.2 (runs R34 and R35), spare flops included (section 12.5).
+layouts of release 3.0 (runs R62 and R63), spare flops included (section
+12.5). Releases 1.2 to 2.0 had 2,017 to 2,018 flops in each ``clk`` chain of
+rxbf and 2,267 to 2,268 in rxbf8's.
 
 ======  ============  ===============================================  ==========  ==========
 Chain   Clock         Flops                                            rxbf        rxbf8
 ======  ============  ===============================================  ==========  ==========
-0 to 7  ``clk``       The core flops, by stripes from west to east     2017, 2018  2267, 2268
+0 to 7  ``clk``       The core flops, by stripes from west to east     2027, 2028  2287, 2288
 8       ``ring_clk``  Ring node, forward FIFO, ring side of crossing   254         254
 ======  ============  ===============================================  ==========  ==========
 

@@ -178,3 +178,77 @@ Input register data (``smp_valid``)               1      +1.520      +0.376     
 The other 23 groups have at least 1.5 ns. The apodization gates' enables
 start at the line sequencer's ``phase``, whose register now loads
 ``step_phase_next``.
+
+5. Sign-off of both grades
+==========================
+
+R62 cloned commit adebb65 into an empty folder beside the locked limits and
+ran ``make THREADS=4 signoff SIGNOFF_FLAGS=--record SIGNOFF_TAG=record`` as one
+command with an empty HOME. It built rxbf from the RTL to the GDS and the
+hand-off views, signed it off as rxbf and then as rxbf160 on the same final
+database, each into its own folder (``build/signoff/rxbf_record`` and
+``build/signoff/rxbf160_record``), and ran the project's own checks. It took
+93 minutes. The final DEF (sha256 191cefae...) and netlist (45e2b063...)
+equal the main build's, which R60's figures come from.
+
+.. code-block:: text
+
+    SIGNOFF PASS rxbf: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS rxbf160: 30 passed; not applicable: frozen, levels, faults, record
+    own-checks: 6 passed, 0 failed
+    check-cases: 15 passed, 0 failed
+    check-views: 33 passed, 0 failed
+    check_floorplan: 20 passed, 0 failed
+
+The sign-off figures of the two grades:
+
+.. code-block:: text
+
+    rxbf:    power_mw=86.743  period_ns=7.35 setup_slack_ns=1.33    hold_slack_ns=0.03634 msps_per_lane=4.2573
+    rxbf160: power_mw=101.73  period_ns=6.25 setup_slack_ns=0.23001 hold_slack_ns=0.03634 msps_per_lane=5.0086
+
+The worst setup path at 6.25 ns is window 7's read. Its macro hangs on the
+net of its read gate (``clkbuf_leaf_17_clk``) through three buffers, so both
+clock paths share nine cells and take 0.176 ns of credit:
+
+.. code-block:: text
+
+      1.5883 ^ clkbuf_leaf_17_clk/X
+      2.0829 ^ macro_clock_buffer_window_7/X  (after two delay buffers)
+      7.6545 ^ g_cluster[3].g_window[1].u_window.u_sram.u_macro/A_DOUT[34]
+      7.6626 ^ clkbuf_leaf_17_clk/X           (capture, 6.25 ns later)
+      7.8979 ^ g_cluster[3].g_window[1].u_window.u_read_gate.u_gate/GCLK
+      8.2470 ^ g_cluster[3].g_window[1].u_window.read_data[34]$_DFF_P_/CLK
+     -0.2200   clock uncertainty
+      0.1757   clock reconvergence pessimism
+     -0.3179   library setup time
+      0.2300   slack (MET)
+
+The worst hold, +0.036 ns at fast in both modes, is the apodization table's
+``A_MEN`` from its port's ``sram_enable`` register, a macro input. The
+static drop is 0.069% at 136 MHz and 0.082% at 160 MHz on the worse rail.
+Coverage is 99.758% of lines and 99.469% of branches, and the mutants are
+28 of 30 and 19 of 20, in both grades, with the survivors of release 2.0.
+The comparison with the RTL proves 16,057 of 16,125 register next states;
+the 68 others (the lane multipliers) rest on 64 random runs of 20,000
+cycles, as before.
+
+6. rxbf8
+========
+
+rxbf8 shares the lane, delay generator, line sequencer and tables RTL, so
+it was rebuilt on its own constraints, flow settings and outline of release
+2.0, at 7.35 ns with the feed chosen by arrival. Two faults showed on the
+way, both in the project's own steps:
+
+- The spare check looked for the scan mode multiplexer of each reset on the
+  synchronizer's output net itself, and the rebuild had two repair buffers
+  between them (``load_slew``, ``rebuffer``). The check now follows the
+  net through buffers (commit 8ecdc58), and passes 13 of 13.
+- R61, the first recorded run in a fresh clone (commits 8ecdc58 and
+  68905b0), failed the sign-off's electrical check: ``port_buffers: 1 ports
+  meet logic with no buffer or pad between: rst_n``. The setup repair of the
+  clock-tree step had taken out the buffer of ``rst_n``. R61 was stopped.
+  The step now gives an input port that repair leaves on logic a buffer of
+  its own again (commit c62ffdd, ``port rst_n given its buffer again``).
+  rxbf's layout is byte-identical with and without it.

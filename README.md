@@ -2,7 +2,8 @@
 
 Arandal-RXBF (`rxbf`) is the 32-channel receive beamformer of a portable
 ultrasound chip, implemented flat on IHP SG13G2 with the yield-approved cell
-list at 136 MHz (7.35 ns). Each channel is delayed by its own piecewise-linear
+list at 136 MHz (7.35 ns), and from release 3.0 also as the fast grade
+`rxbf160` at 160 MHz (6.25 ns) on the same layout. Each channel is delayed by its own piecewise-linear
 focus delay, interpolated at 1/16 sample, weighted by its apodization and
 summed into 24-bit beam samples. With its four lanes one beam sample leaves
 every 8 cycles and the depth advances by two input samples (17 MS/s). Ten
@@ -32,7 +33,15 @@ loads, the spare flops stand on gated branches that are off, and the clock
 tree's leaves are sized for slew rather than the largest drive. The function
 is unchanged at the ports in every cycle (the Specification, section 15).
 
-<img src="runs/rxbf_release2.png" width="240" alt="finished rxbf layout of release 2.0 (main build at f6394fb, byte-identical to R53's): the column of ten SRAM macros on the west, the routed logic bands east of it"> <img src="runs/rxbf8_release2.png" width="256" alt="finished rxbf8 layout of release 2.0: the same column of macros, and wider bands carrying two lanes each"> <img src="runs/rxbf_spares.png" width="240" alt="rxbf's placement of release 1.2 with its 194 spare groups marked in red">
+Release 3.0 closes rxbf's layout at 160 MHz on the slow corner for a front
+end that samples at 40 MS/s, so that one mask set is signed off both as
+rxbf at 136 MHz and as rxbf160 at 160 MHz. Each macro is clocked beside the
+gate of its own read registers, and two adds of the lanes and the delay
+generator do part of their work in the stage before, with no stage added
+(the Specification, section 16). rxbf8 shares the RTL and is rebuilt and
+signed off again at 136 MHz.
+
+<img src="runs/rxbf_release3.png" width="240" alt="finished rxbf layout of release 3.0 (main build at c62ffdd, byte-identical to R62's): the column of ten SRAM macros on the west, the routed logic bands east of it"> <img src="runs/rxbf8_release3.png" width="256" alt="finished rxbf8 layout of release 3.0 (main build at c62ffdd): the same column of macros, and wider bands carrying two lanes each"> <img src="runs/rxbf_spares.png" width="240" alt="rxbf's placement of release 1.2 with its 194 spare groups marked in red">
 
 ## Release 2.0
 
@@ -163,62 +172,68 @@ figures that its record check compares with.
 
 ## Status of rxbf
 
-**Signed off as release 2.0.** The whole sign-off run R53, made by `make
-signoff SIGNOFF_FLAGS=--record` as one command in a fresh clone of commit
-f30d536 beside the locked limits with an empty HOME, ended `SIGNOFF PASS
-rxbf: 30 passed; not applicable: frozen, levels, faults, record` in 46
-minutes, with the operating power goal met, and the project's own checks
-(6 of 6) and their failing cases (14 of 14) passed on the same database.
-The figures below come from R53 and are recorded in `runs/signoff.csv` and
-`runs/power.rst`. The clock tree, hold buffer, TopMetal2, scan, reset, spare
-and hand-off view figures come from the project's own checks in the same
-run, the gate enables and the whole-run power from the main build of the
-same commit, whose final DEF and netlist are byte-identical to R53's.
+**Signed off as release 3.0, as rxbf at 136 MHz and as rxbf160 at 160 MHz.**
+The whole sign-off run R62, made by `make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_TAG=record` as one command in a fresh clone of commit adebb65 beside
+the locked limits with an empty HOME, built rxbf and signed the one final
+database off in both grades in 93 minutes: `SIGNOFF PASS rxbf: 30 passed;
+not applicable: frozen, levels, faults, record` and `SIGNOFF PASS rxbf160: 30
+passed; not applicable: frozen, levels, faults, record`, with both power
+goals met, and the project's own checks (6 of 6), their failing cases (15 of
+15), the view check (33 of 33) and the floorplan check (20 of 20) passed on
+the same database. The figures below come from R62 and are recorded in
+`runs/signoff.csv` and `runs/fast_grade.rst`. The clock tree, hold buffer,
+TopMetal2, scan, reset, spare, floorplan and hand-off view figures come
+from the project's own checks in the same run, and the gate enables from
+the main build of the same layout, whose final DEF and netlist are
+byte-identical to R62's.
 
-| Target | Limit | Measured (R53) |
-|---|---|---|
-| Operating power, typical, over the beamforming window | <= 93.0 mW (release 1.3: 101.45 mW, R47) | 86.48 mW (-14.8%); whole run 37.61 mW (release 1.3: 54.1 mW) |
-| Core clock, setup at slow with 5% OCV, 0.22 ns uncertainty | 7.35 ns, slack >= 0 | +0.930 ns (func), +6.642 ns (shift) |
-| Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.050 ns (fast) |
-| Clock gate enables, every corner and mode | slack >= 0 | worst new gate +1.700 ns setup (slow), +0.280 ns hold (fast), own report |
-| Ring clock | 100 ns, asynchronous | met, crossings bounded and checked |
-| Port budgets (samples 2.9, line start 3.7, beam 3.3, ring 45 ns) | met | met in func; shift at 40% of 40 ns |
-| Clock insertion delay, every sink, clk and ring_clk, every corner and mode | <= 3.0 ns | 2.303 ns (clk, slow, maximum RC; own check) |
-| Clock skew, every sink incl. macro clock pins | <= 0.6 ns | 0.246 ns slow, 0.116 ns fast (own check) |
-| Macros clocked early, slow corner | <= 0.2 ns | -0.052 to 0.067 ns against their registers' mean (own check) |
-| Clock slew at registers, typical | <= 150 ps | 103 ps (leaves sized for 120 ps before extraction) |
-| Throughput per lane | >= 4.25 MS/s | 4.257 MS/s (2,048 samples in 16,356 cycles, 4 lanes) |
-| Read-to-output latency | 10 + C = 18 cycles | 18, held by the bench's assertions in every run |
-| Outline: aspect, starting utilization, die area | 1.4, 52%, <= 3,500,600 um2 | 1.400, 52.0%, 3,500,576 um2 (die 1,583.04 x 2,211.30 um) |
-| Static IR drop per rail | <= 2% | 0.058% (worst rail, at the operating power) |
-| Hold buffers | <= 8% of cell area | 4.94% (own check) |
-| Signal layers / grid layers | Metal1-5 / Metal5, TopMetal1 | as required; no TopMetal2 shape (own check) |
-| Approved cell list | no other instance | all views from `make kit` (21 cells removed) |
-| Cells | 64,000 planned ceiling | 42,746 by the size check (buffers and ties aside), 44,513 synthesized (macros aside); 72,365 placed with 4,680 spare cells |
-| DRC (kit deck, main and extra rules) and LVS | clean | 0 markers, LVS clean |
-| Scan: full scan with clock gating | 9 chains, shift at 25 MHz | 8 chains of 2,017-2,018 on clk, 1 of 254 on ring_clk, spare flops at their ends; shift simulated on the final netlist |
-| Spare cells and branches (own check) | grid of about 120 um, no logic cell over 100 um from a group | 194 groups, farthest logic cell 89.7 um; 386 spare flops behind 7 branch gates of clk and 2 behind the ring branch, every branch off; 13 of 13 items |
-| Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 runs pass; 99.75% lines, 99.455% branches (release 1.3: 99.464%, the same two branches uncovered); 28/30 and 19/20, survivors those of release 1.3 |
-| Equivalence, final netlist to the synthesis and to the RTL | proved | proved to the synthesis; to the RTL, 67 of 50,290 compare points (the lane multipliers) rest on 20,000 random cycles |
-| Hand-off views | built and equal to the committed ones | equal (rebuilt check, spare map included); own view check 33 of 33 |
+| Target | Limit | rxbf, 136 MHz (R62) | rxbf160, 160 MHz (R62) |
+|---|---|---|---|
+| Core clock, setup at slow with 5% OCV, 0.22 ns uncertainty | 7.35 / 6.25 ns, slack >= 0 | +1.330 ns (func), +7.055 ns (shift) | +0.230 ns (func), +7.055 ns (shift) |
+| Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.036 ns (fast) | +0.036 ns (fast) |
+| Operating power, typical, over the beamforming window | <= 93.0 / <= 109.4 mW | 86.74 mW | 101.73 mW |
+| Clock gate enables, every corner and mode | slack >= 0 | met, as timed at 6.25 ns | worst +0.405 ns setup (slow, apodization current segment), +0.250 ns hold (fast), own report |
+| Ring clock | 100 ns, asynchronous | met, crossings bounded and checked | met, bounds at 6.25 ns |
+| Port budgets (samples 2.9, line start 3.7, beam 3.3, ring 45 ns) | met | met in func; shift at 40% of 40 ns | met in func; scan ports 2.5 ns in func |
+| Clock insertion delay, every sink, clk and ring_clk, every corner and mode | <= 3.0 ns | 2.325 ns (clk, slow, maximum RC; own check) | the same tree |
+| Clock skew, every sink incl. macro clock pins | <= 0.6 ns | 0.360 ns slow, 0.149 ns fast (own check) | the same tree |
+| Macro lead as timed, slow (read registers' early arrival plus credit, less the macro's late arrival) | 0.05 to 0.25 ns, within each macro's input setup | 0.098 to 0.170 ns; input setup at least 1.025 ns at 6.25 ns (own check) | the same |
+| Clock slew at registers, typical | <= 150 ps | 100 ps | 100 ps |
+| Throughput per lane | >= 4.25 / >= 5.0 MS/s | 4.257 MS/s (2,048 samples in 16,356 cycles, 4 lanes) | 5.009 MS/s |
+| Read-to-output latency | 10 + C = 18 cycles | 18, held by the bench's assertions in every run | 18, in every run at 6.25 ns |
+| Outline: aspect, utilization, die area | 1.4, 52% frozen, <= 3,500,600 um2 | 1.400; the frozen synthesis fills 51.97%, this netlist starts at 51.92% (at most 54.6%); 3,500,576 um2 | the same layout |
+| Static IR drop per rail | <= 2% | 0.069% (worst rail, at the operating power) | 0.082% |
+| Hold buffers | <= 8% of cell area | 3.91% (own check) | the same layout |
+| Signal layers / grid layers | Metal1-5 / Metal5, TopMetal1 | as required; no TopMetal2 shape (own check) | the same layout |
+| Approved cell list | no other instance | all views from `make kit` (21 cells removed) | the same layout |
+| Cells | 64,000 planned ceiling | 43,294 by the size check (buffers and ties aside), 45,018 synthesized (macros aside); 71,191 placed with 4,680 spare cells | the same netlist |
+| DRC (kit deck, main and extra rules) and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean |
+| Scan: full scan with clock gating | 9 chains, shift at 25 MHz | 8 chains of 2,027-2,028 on clk, 1 of 254 on ring_clk, spare flops at their ends; shift simulated on the final netlist | the same layout |
+| Spare cells and branches (own check) | grid of about 120 um, no logic cell over 100 um from a group | 194 groups, farthest logic cell 90.5 um; 386 spare flops behind 7 branch gates of clk and 2 behind the ring branch, every branch off; 13 of 13 items | the same layout |
+| Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 runs pass; 99.758% lines, 99.469% branches; 28/30 and 19/20, survivors those of release 2.0 | 12 runs pass at 6.25 ns; the same coverage and mutants |
+| Equivalence, final netlist to the synthesis and to the RTL | proved | proved to the synthesis; to the RTL, 68 of 16,125 register next states (the lane multipliers) rest on 64 runs of 20,000 random cycles | the same |
+| Hand-off views | built and equal to the committed ones | equal (rebuilt check, spare map included); own view check 33 of 33 | the same views, with `rxbf160_func.sdc` |
 
 The project's clock-tree check reads each corner's own parasitics and gives
-the following figures in ns (run R53). Skew is over every sink, the ten
-macro clock pins included, and the spare flops too in shift; in func they
-stand behind branches that are off, and the check counts them as stopped.
+the following figures in ns (run R62). Skew is over every sink, the ten
+macro clock pins included. The macro lead is the timer's, judged at slow
+in func; at the other corners it is given for reference.
 
-| Corner | Parasitics | clk insertion | clk skew | Macro lead | ring_clk insertion / skew |
+| Corner | Parasitics | clk insertion | clk skew | Macro lead as timed | ring_clk insertion / skew |
 |---|---|---|---|---|---|
-| slow | maximum RC | 2.303 | 0.246 | -0.052 to 0.067 | 0.656 / 0.030 |
-| typical | nominal | 1.411 | 0.148 | -0.013 to 0.049 | 0.404 / 0.017 |
-| fast | minimum RC | 0.929 | 0.116 | 0.005 to 0.042 | 0.258 / 0.009 |
+| slow | maximum RC | 2.325 | 0.360 | 0.098 to 0.170 | 0.660 / 0.024 |
+| typical | nominal | 1.438 | 0.227 | 0.058 to 0.103 | 0.406 / 0.013 |
+| fast | minimum RC | 0.942 | 0.149 | 0.031 to 0.064 | 0.260 / 0.008 |
 
 The design is flat, so the sign-off command's timing is its flat timing.
-Against release 1.3 (R42), setup rose from +0.832 to +0.930 ns and hold
-fell from +0.063 to +0.050 ns; the clock tree is longer (2.303 against
-2.104 ns at slow), since its leaves are smaller, and the hold buffers grew
-from 3.95% to 4.94% of the cell area. The tables by unit before and after
-are in `runs/power.rst`.
+Release 2.0's layout missed 6.25 ns by 0.170 ns on 320 endpoints (R58),
+308 of them macro reads whose clock shared only the tree's first buffers
+with their read registers. Against release 2.0 (R53), setup at 7.35 ns rose
+from +0.930 to +1.330 ns, hold fell from +0.050 to +0.036 ns, the hold
+buffers fell from 4.94% to 3.91%, and the skew over every sink rose from
+0.246 to 0.360 ns, since each macro now leads its own read registers. The
+attempts and the before-and-after table are in `runs/fast_grade.rst`.
 
 ## Status of rxbf8
 
@@ -281,8 +296,10 @@ and 46,198 with four (flat, approved cells, slow corner). Four lanes is the
 legal value nearest the planned 32,000 cells, so LANES = 4 was chosen, and
 the frozen RTL synthesizes to 45,590 cells, the ten macros aside, as every
 synthesized count in this README and the sign-off's record give it (45,577
-with the error flag of release 1.3, and 44,513 in release 2.0, whose clock
-gates take the place of the hold multiplexers of five register groups). The count stays above the
+with the error flag of release 1.3, 44,513 in release 2.0, whose clock
+gates take the place of the hold multiplexers of five register groups, and
+45,018 in release 3.0, synthesized at 6.25 ns with the split adds of the fast
+grade). The count stays above the
 estimate and is reported as it is; most of it is the per-channel delay and
 apodization state (about 17,600 cells) and the four lanes (about 17,200).
 LANES = 8 remains a legal build of the same RTL: it is the derivative
@@ -303,6 +320,12 @@ release 1.3's error flag, made at the change request for it (commit ed555de):
 the registers unit of release 1.2 stays in `base/rtl` for the bench's case
 that must fail on it. Release 2.0 adds clock gates and their enables only
 (commit 69fd026) and removes the registers unit's unread table-busy input.
+Release 3.0 moves part of the lane's product add and of the delay
+generator's write-back end into the stage before each, so that the layout
+closes at 160 MHz (commits 75f1688 and 8efac36). Every register keeps its
+value in every cycle, and the outline stays as frozen. The floorplan check
+holds it to the frozen synthesis and bounds the starting fill of the
+current netlist at 54.6% (51.92% in release 3.0).
 
 rxbf8's outline follows from the same RTL at eight lanes by rxbf's rule and
 margins. Its 1,978,035 um2 of cells and macros need 3,434.08 sites by 610.50
@@ -314,21 +337,22 @@ derives it with the bands and lane zones.
 ## Building
 
 The project needs the `signoff` command (the project's sign-off, configured in
-`signoff/rxbf.toml` and `signoff/rxbf8.toml`), the IHP SG13G2 kit under `$PDK_ROOT`, OpenROAD and
+`signoff/rxbf.toml`, `signoff/rxbf160.toml` and `signoff/rxbf8.toml`), the IHP SG13G2 kit under `$PDK_ROOT`, OpenROAD and
 KLayout, and the synthesis, place-and-route, simulation and equivalence tools
 named in `tools/README.rst`, which also gives their versions and the step each
 one runs. `build/` holds every result and is not part of the repository.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command of continuous integration: kit check, bench with mutants and coverage, bench at LANES = 8 and from a random start, the error flag's hand-made faults, flow through placement, placed-design, floorplan and spare checks with their cases, equivalence of the placed netlist, early sign-off, the flag's cycle check on the RTL and its failing case on release 1.2's registers, the spare check on the final layout with its cases (unlisted use, a branch turned on or left off, a branch removed, a spare flop on the free clock, a load behind a buffer on a spare Q, a missing patch list), the errorflag test on the final netlist; for rxbf8 the bench and coverage, the flow through placement with the floorplan and spare checks, equivalence and early sign-off, and the guide case |
+| `make test` | The test command of continuous integration: kit check, bench with mutants and coverage (and rxbf160's bench at 6.25 ns), bench at LANES = 8 and from a random start, the error flag's hand-made faults, flow through placement, placed-design, floorplan and spare checks with their cases (the starting fill's included), equivalence of the placed netlist, early sign-off, the flag's cycle check on the RTL and its failing case on release 1.2's registers, the spare check on the final layout with its cases (unlisted use, a branch turned on or left off, a branch removed, a spare flop on the free clock, a load behind a buffer on a spare Q, a missing patch list), the errorflag test on the final netlist; for rxbf8 the bench and coverage, the flow through placement with the floorplan and spare checks, equivalence and early sign-off, and the guide case |
 | `make finish` | Synthesis, the layout stages and the final database and GDS |
 | `make power`, `make power-wholerun`, `make power-table` | The sign-off's power check alone over the beamforming window; the same over the whole workload run, as releases 1.0 to 1.3 gave it; the table by unit from a power run's instance report (`POWER_RUN`) |
-| `make gate-enables` | Setup and hold on every clock gate's enable at each corner and mode of the finished layout |
+| `make gate-enables` | Setup and hold on every clock gate's enable at each corner and mode of the finished layout, at the design's own functional constraints (6.25 ns for rxbf), and the worst of each group of gates |
+| `make setup-classes` | Failing setup endpoints of the finished layout by register class, with the worst path of each and its reconvergence credit |
 | `make ECO_PATCH=<list> finish`, `make patch-paths`, `make patch-picture` | A metal-only change on the routed database by a patch list (Patch lists for metal-only changes); the slack of its paths; a picture of it |
 | `make bench-flag`, `make bench-gate`, `make flag-mutants` | The errorflag test with the flag's per-cycle check on the RTL; on a gate netlist (`GATE_NETLIST`); against seven hand-made faults of the flag |
 | `make handoff` | The hand-off views into `build/handoff` (below) |
-| `make signoff` | Everything from a clean checkout to GDS and the hand-off views, the whole sign-off run and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` pass on to the command |
+| `make signoff` | Everything from a clean checkout to GDS and the hand-off views, the whole sign-off run of each grade (rxbf, then rxbf160) into `build/signoff/<grade>` and the project's own checks; `SIGNOFF_FLAGS=--record` or `--release` pass on to the command, and `SIGNOFF_TAG=<tag>` names the folders `build/signoff/<grade>_<tag>` |
 | `make checks` | The project's own checks and their failing cases, the spare check and the hand-off views' check included |
 | `make views` | Copies the abstract, the timing models and the spare map into `views/` after a change (and the mask list of a metal-only change) |
 | `make spare-picture` | The finished placement with the spare groups marked |
@@ -349,6 +373,7 @@ checkout through its sign-off and own checks.
 | `rxbf.v`, `rxbf_pg.v` | Final netlist, plain and with supply connections |
 | `rxbf_slow_1p08V_125C.spef`, `rxbf_typ_1p20V_25C.spef`, `rxbf_fast_1p32V_m40C.spef` | Parasitics at maximum, nominal and minimum RC |
 | `rxbf_func.sdc`, `rxbf_shift.sdc` | Constraints of each mode |
+| `rxbf160_func.sdc` | Functional constraints of the 160 MHz grade (its shift constraints are `rxbf_shift.sdc`) |
 | `rxbf_spares.csv` | Spare map: every spare cell with its place, group, clock, branch gate and use, also committed in `views/` |
 | `rxbf_masks.txt` | With `ECO_PATCH` only: the layers that the metal-only change alters, from the streams before and after it |
 
