@@ -539,3 +539,35 @@ functional constraints take every value that follows from the period at
 6.25 ns. The reduction switch's output registers, which ``line_start``
 reaches through logic, keep their clock on the tree. The throughput at
 160 MHz is 5.009 MS/s against 5.0, so the block must not stall.
+
+The covering checks are given in the following table, with their results
+in the whole sign-off runs of release 3.0 made from fresh clones (R62 for
+rxbf in both grades, R63 for rxbf8) and, for the gate enables, the main
+build of R62's layout. The testbench is the one locked at release 1.3, and
+none of its files changed.
+
+================================================  ========  =====================================
+Check                                             Findings  Result
+================================================  ========  =====================================
+rxbf160's setup at slow in func, 6.25 ns          J1, J2    +0.230 ns, no failing endpoint (release
+                                                            2.0's layout: -0.170 ns, 320
+                                                            endpoints, R58)
+Gate enables at 6.25 ns, every corner and mode    J1        no miss; worst +0.405 ns setup
+                                                            (apodization current segment, was
+                                                            +0.168), +0.250 ns hold
+rxbf160's hold at fast                            J2        +0.036 ns (a macro input, A_MEN)
+Clock-tree check, lead as timed and skew          J2        leads 0.098 to 0.170 ns, input setup
+                                                            at least 1.025 ns; skew 0.360 ns at
+                                                            slow; the lead case refused
+rxbf8 rebuilt and signed off with the record      J3        rebuilt on the shared RTL with its
+                                                            own 7.35 ns constraints, feed rule
+                                                            and lead rule; SIGNOFF PASS rxbf8:
+                                                            30 passed, record written (R63);
+                                                            leads 0.010 to 0.116 ns against
+                                                            their registers' mean
+Floorplan check and its failing case              J4        outline 51.97% of the core by the
+                                                            frozen synthesis, starting fill
+                                                            51.92% (at most 54.6%); a netlist
+                                                            with 12% more cell area refused at
+                                                            55.44%
+================================================  ========  =====================================

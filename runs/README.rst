@@ -77,6 +77,11 @@ R54    69fd026     signoff    +0.928    0.000     +0.057    3         0    2,500
 R55    69fd026     patch      --        --        --        1         0    --          power.rst
 R56    69fd026     release    +0.930    0.000     +0.050    1         0    2,261,030   power.rst
 R57    69fd026     release    +0.928    0.000     +0.057    3         0    2,500,856   power.rst
+R58    69fd026     timing     -0.170    -17.84    +0.050    1         0    2,261,030   fast_grade.rst
+R59    69fd026     timing     +0.206    0.000     +0.057    1         0    2,245,840   fast_grade.rst
+R60    8efac36     timing     +0.230    0.000     +0.036    1         0    2,251,926   fast_grade.rst
+R61    8efac36     partial    --        --        --        --        --   --          fast_grade.rst
+R62    8efac36     signoff    +0.230    0.000     +0.036    1         0    2,251,926   fast_grade.rst
 =====  ==========  =========  ========  ========  ========  ========  ===  ==========  ========================
 
 Hold in brackets is before the clock tree, with ideal clocks, and is not
@@ -114,6 +119,16 @@ logic, power and drop checks. R53 and R54 are the whole sign-off runs of
 release 2.0 from fresh clones, R56 and R57 their release runs, and R55 a
 trial of the metal-only change stage on release 2.0. Their figures are the
 command's, and their overflow the last global route's.
+
+From R58 on the table's timing is at 6.25 ns, the fast grade rxbf160's
+period, unless the run is rxbf8's. R58 is release 2.0's layout timed at
+6.25 ns, R59 and R60 the two attempts at closing it (release 2.0's RTL, then
+the RTL with the split adds), each with the sign-off's timing group, and
+R62 the recorded whole sign-off of both grades from a fresh clone, whose
+figures at 7.35 ns are +1.330 ns setup and the same hold. R61 was rxbf8's
+first recorded run on the new RTL, stopped after its electrical check
+failed. Their area is the flow's final figure (R58, release 2.0's sign-off
+figure). ``fast_grade.rst`` records them and release 3.0.
 
 .. image:: rxbf_placed.png
    :width: 320

@@ -252,3 +252,71 @@ way, both in the project's own steps:
   The step now gives an input port that repair leaves on logic a buffer of
   its own again (commit c62ffdd, ``port rst_n given its buffer again``).
   rxbf's layout is byte-identical with and without it.
+
+7. Release 2.0 against release 3.0
+==================================
+
+rxbf's figures before and after are given in the following table. Release
+2.0's come from R53 (whole sign-off at 7.35 ns), R58 (its layout at 6.25 ns),
+P2 (the power check of rxbf160's configuration on release 2.0's final
+netlist, in a checkout of 1874f7c) and the project's checks on its main
+build; release 3.0's from R62 and the main build of the same layout.
+
+=============================================  ==================  ==================
+Figure                                         Release 2.0         Release 3.0
+=============================================  ==================  ==================
+Setup at slow, 7.35 ns (rxbf)                  +0.930 ns           +1.330 ns
+Setup at slow, 6.25 ns (rxbf160)               -0.170 ns           +0.230 ns
+Failing endpoints at 6.25 ns, total            320, -17.84 ns      0, 0
+Hold at fast                                   +0.050 ns           +0.036 ns
+Insertion at slow, every sink                  2.303 ns            2.325 ns
+Skew at slow, every sink                       0.246 ns            0.360 ns
+Macro leads as timed, slow                     -0.293 to -0.048    0.098 to 0.170
+Hold buffers                                   4.94%               3.91%
+Cells synthesized (macros aside)               44,513 (7.35 ns)    45,018 (6.25 ns)
+Cells placed (spares included)                 72,365              71,191
+Starting fill                                  51.72%              51.92%
+Operating power at 136 MHz (goal 93.0 mW)      86.48 mW            86.74 mW
+Operating power at 160 MHz (goal 109.4 mW)     101.42 mW (P2)      101.73 mW
+Static drop, worse rail, 136 / 160 MHz         0.058% / --         0.069% / 0.082%
+Throughput per lane, 136 / 160 MHz             4.257 / --          4.257 / 5.009
+Worst gate enable at 6.25 ns, setup slow       +0.168 ns           +0.405 ns
+Worst gate enable, hold fast                   +0.280 ns           +0.250 ns
+=============================================  ==================  ==================
+
+Each macro's lead as timed at slow, in ns, is given in the following table
+(release 2.0's from the clock-tree check on its main build).
+
+=================  ===========  ===========
+Macro              Release 2.0  Release 3.0
+=================  ===========  ===========
+Window 0           -0.143       0.107
+Window 1           -0.149       0.117
+Window 2           -0.148       0.161
+Window 3           -0.201       0.160
+Window 4           -0.293       0.165
+Window 5           -0.048       0.165
+Window 6           -0.094       0.160
+Window 7           -0.127       0.098
+Profile table      -0.138       0.170
+Apodization table  -0.128       0.121
+=================  ===========  ===========
+
+8. What the runs leave unchecked
+================================
+
+- The bounds of the macro lead and the feed's aim were judged on placement
+  estimates in the tree step. The leads after routing are 0.098 to
+  0.170 ns, not the aimed 0.12 ns for each macro.
+- R58's second row and the plan's figures use the flow's extraction. The
+  sign-off's own extraction gives more endpoints (320 against 204), mostly
+  window reads within a few ps.
+- Release 2.0's power at 160 MHz (P2) was measured on its final netlist and
+  DEF kept from the main build, in a checkout of release 2.0 with rxbf160's
+  configuration and constraints added, and not in a whole sign-off.
+- The RTL changes are shown equal in function by the testbench in every run
+  at both periods, by the gate-level runs and by the comparison of the final
+  netlist with the new RTL; no formal comparison of the old RTL with the
+  new one was made.
+- rxbf's hold slack fell from +0.050 to +0.036 ns. It is met at every
+  corner, and the hold buffers are fewer.

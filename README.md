@@ -237,57 +237,59 @@ attempts and the before-and-after table are in `runs/fast_grade.rst`.
 
 ## Status of rxbf8
 
-**Signed off as release 2.0.** The whole sign-off run R54, made by `make
-DESIGN=rxbf8 signoff SIGNOFF_FLAGS=--record` as one command in a fresh clone
-of commit f30d536 beside the locked limits with an empty HOME, ended
-`SIGNOFF PASS rxbf8: 30 passed; not applicable: frozen, levels, faults,
-record` in 55 minutes, with the operating power goal met, and the project's
-own checks (6 of 6) and their failing cases (14 of 14) passed on the same
-database. The figures below come from R54 and are recorded in
-`runs/signoff.csv` and `runs/power.rst`; the clock tree, hold buffer,
-TopMetal2, scan, reset, spare and hand-off view figures come from the
-project's own checks in the same run, the gate enables and the whole-run
-power from the main build of the same commit.
+**Signed off as release 3.0 at 136 MHz.** rxbf8 shares the RTL that release
+3.0 changed, so it was rebuilt on its own constraints, flow settings and
+outline of release 2.0 and signed off again. The whole sign-off run R63,
+made by `make DESIGN=rxbf8 signoff SIGNOFF_FLAGS=--record SIGNOFF_TAG=record`
+as one command in a fresh clone of commit adebb65 beside the locked limits
+with an empty HOME, ended `SIGNOFF PASS rxbf8: 30 passed; not applicable:
+frozen, levels, faults, record` in 59 minutes, with the operating power goal
+met, and the project's own checks (6 of 6), their failing cases (14 of 14),
+the view check (33 of 33) and the floorplan check (19 of 19) passed on the
+same database. Its final DEF and netlist equal the main build's. The figures
+below come from R63 and are recorded in `runs/signoff.csv`; the clock tree,
+hold buffer, TopMetal2, scan, reset, spare and view figures come from the
+project's own checks in the same run.
 
-| Target | Limit | Measured (R54) |
+| Target | Limit | Measured (R63) |
 |---|---|---|
-| Operating power, typical, over the beamforming window | <= 124.0 mW (release 1.3: 132.22 mW, R48) | 114.76 mW (-13.2%); whole run 48.04 mW (release 1.3: 66.3 mW) |
-| Core clock, setup at slow with 5% OCV, 0.22 ns uncertainty | 7.35 ns, slack >= 0 | +0.928 ns (func), +6.217 ns (shift) |
-| Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.057 ns (fast) |
-| Clock gate enables, every corner and mode | slack >= 0 | worst new gate +1.848 ns setup (slow), +0.231 ns hold (fast), own report |
+| Operating power, typical, over the beamforming window | <= 124.0 mW | 116.45 mW (release 2.0: 114.76 mW) |
+| Core clock, setup at slow with 5% OCV, 0.22 ns uncertainty | 7.35 ns, slack >= 0 | +0.945 ns (func), +6.466 ns (shift) |
+| Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.056 ns (fast) |
 | Ring clock | 100 ns, asynchronous | met, crossings bounded and checked |
 | Port budgets (samples 2.9, line start 3.7, beam 3.3, ring 45 ns) | met | met in func; shift at 40% of 40 ns |
-| Clock insertion delay, every sink, clk and ring_clk, every corner and mode | <= 3.0 ns | 2.342 ns (clk, slow, maximum RC; own check) |
-| Clock skew, every sink incl. macro clock pins | <= 0.6 ns | 0.240 ns slow, 0.118 ns fast (own check) |
-| Macros clocked early, slow corner | <= 0.2 ns | 0.009 to 0.147 ns against their registers' mean (own check) |
-| Clock slew at registers, typical | <= 150 ps | 99 ps |
+| Clock insertion delay, every sink, clk and ring_clk, every corner and mode | <= 3.0 ns | 2.495 ns (clk, slow, maximum RC; own check) |
+| Clock skew, every sink incl. macro clock pins | <= 0.6 ns | 0.393 ns slow, 0.124 ns fast (own check) |
+| Macros clocked early, slow corner | <= 0.2 ns | 0.010 to 0.116 ns against their registers' mean (own check) |
+| Clock slew at registers, typical | <= 150 ps | 104 ps |
 | Throughput per lane | >= 4.25 MS/s | 4.253 MS/s (4,096 samples in 16,372 cycles, 8 lanes) |
 | Read-to-output latency | 10 + C = 14 cycles | 14, held by the bench's assertions in every run |
 | Outline: aspect, starting utilization, die area | 1.4, 52%, <= 3,892,500 um2 | 1.401, 51.94%, 3,892,449 um2 (die 1,668.96 x 2,332.26 um) |
-| Static IR drop per rail | <= 2% | 0.057% (worst rail, at the operating power) |
-| Hold buffers | <= 8% of cell area | 4.36% (own check) |
+| Static IR drop per rail | <= 2% | 0.056% (worst rail, at the operating power) |
+| Hold buffers | <= 8% of cell area | 3.67% (own check) |
 | Signal layers / grid layers | Metal1-5 / Metal5, TopMetal1 | as required; no TopMetal2 shape (own check) |
 | Approved cell list | no other instance | as rxbf |
-| Cells | 64,000 ceiling | 55,087 by the size check (buffers and ties aside), 57,412 synthesized (macros aside); 86,864 placed with 5,328 spare cells |
+| Cells | 64,000 ceiling | 55,351 by the size check (buffers and ties aside), 57,823 synthesized (macros aside); 85,743 placed with 5,328 spare cells |
 | DRC (kit deck, main and extra rules) and LVS | clean | 0 markers, LVS clean |
-| Scan: full scan with clock gating | 9 chains, shift at 25 MHz | 8 chains of 2,267-2,268 on clk, 1 of 254 on ring_clk, spare flops at their ends; shift simulated on the final netlist |
-| Spare cells and branches (own check) | grid of about 120 um, no logic cell over 100 um from a group | 221 groups, farthest logic cell 89.6 um; 440 spare flops behind 7 branch gates of clk and 2 behind the ring branch, every branch off; 13 of 13 items |
-| Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 runs pass; 99.75% lines, 99.452% branches; 28/30 and 19/20 (release 1.3: 20/20; open items) |
-| Equivalence, final netlist to the synthesis and to the RTL | proved | proved to the synthesis; to the RTL, 70 of 56,092 compare points (the lane multipliers) rest on 20,000 random cycles |
+| Scan: full scan with clock gating | 9 chains, shift at 25 MHz | 8 chains of 2,287-2,288 on clk, 1 of 254 on ring_clk, spare flops at their ends; shift simulated on the final netlist |
+| Spare cells and branches (own check) | grid of about 120 um, no logic cell over 100 um from a group | 221 groups, farthest logic cell 90.8 um; 440 spare flops behind 7 branch gates of clk and 2 behind the ring branch, every branch off; 13 of 13 items |
+| Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 runs pass; 99.757% lines, 99.467% branches; 28/30 and 20/20 |
+| Equivalence, final netlist to the synthesis and to the RTL | proved | proved to the synthesis; to the RTL, 69 of 18,115 register next states (the lane multipliers) rest on 64 runs of 20,000 random cycles |
 | Hand-off views | built and equal to the committed ones | equal (rebuilt check, spare map included); own view check 33 of 33 |
 
-The own clock-tree check gives rxbf8's tree in ns (run R54), the same in
+The own clock-tree check gives rxbf8's tree in ns (run R63), the same in
 func and shift, with the spare flops stopped in func as in rxbf.
 
 | Corner | Parasitics | clk insertion | clk skew | Macro lead | ring_clk insertion / skew |
 |---|---|---|---|---|---|
-| slow | maximum RC | 2.342 | 0.240 | 0.009 to 0.147 | 0.726 / 0.026 |
-| typical | nominal | 1.443 | 0.154 | 0.013 to 0.099 | 0.447 / 0.015 |
-| fast | minimum RC | 0.936 | 0.118 | 0.024 to 0.065 | 0.283 / 0.009 |
+| slow | maximum RC | 2.495 | 0.393 | 0.010 to 0.116 | 0.652 / 0.023 |
+| typical | nominal | 1.507 | 0.220 | 0.018 to 0.072 | 0.401 / 0.013 |
+| fast | minimum RC | 0.947 | 0.124 | 0.008 to 0.049 | 0.259 / 0.008 |
 
-Against release 1.3 (R43), setup rose from +0.703 to +0.928 ns and hold fell
-from +0.074 to +0.057 ns; the skew over every sink fell from 0.355 to 0.240
-ns at slow.
+Against release 2.0 (R54), setup rose from +0.928 to +0.945 ns and hold
+stayed near +0.056 ns; the operating power rose from 114.76 to 116.45 mW,
+which no table by unit breaks down in this release. rxbf8's gate enables
+were not timed again in this release.
 
 ## Size
 
@@ -393,9 +395,9 @@ decided something.
 No sign-off check is open for either design. These points are known and
 written down:
 
-- The cell count (44,513 at LANES = 4 in release 2.0) is above the planned
+- The cell count (45,018 at LANES = 4 in release 3.0) is above the planned
   32,000, as explained under Size. rxbf8, the eight lanes that the plan
-  sized at about 32,000 cells, synthesizes to 57,412 (against the ceiling of
+  sized at about 32,000 cells, synthesizes to 57,823 (against the ceiling of
   64,000).
 - The spare grid gives 194 groups in rxbf and 221 in rxbf8, against about
   170 and 196 first estimated: a single grid over the core left 812 and 776
@@ -416,10 +418,11 @@ written down:
   word the macro already holds, and an inverted request synchronizer, which
   keeps every toggle. `runs/mutants.rst`, section 5, argues both invisible
   at the ports; no proof of either is kept in the project. In release 2.0
-  rxbf8's control draw also has a survivor (19 of 20, against 20 of 20 in
-  release 1.3): the lane's access-read flag held out of the synchronous
-  core reset, argued invisible in `runs/power.rst`, section 6. The testbench
-  is locked in this release, so no test was added for it.
+  rxbf8's control draw also had a survivor (19 of 20): the lane's
+  access-read flag held out of the synchronous core reset, argued invisible
+  in `runs/power.rst`, section 6. Release 3.0's draw catches 20 of 20 and
+  does not take that line, so the argument still stands unproved, and the
+  locked testbench has no test for it.
 - Three of rxbf's mutants survive: the profile arbiter's round-robin mask, the lane's
   interpolation kill at a line start and one lane's preload flag in the delay
   generator. `runs/mutants.rst` gives the runs tried and why no port can show
@@ -427,8 +430,11 @@ written down:
 - The parasitics of the slow and fast corners scale the nominal extraction's
   capacitance by 1.12 and 0.88, as the sign-off's corners do, and keep its
   resistance.
-- The macros' early clock is measured against the mean of the registers
-  that exchange data with them, not against the latest of them.
+- rxbf8's macros' early clock is measured against the mean of the
+  registers that exchange data with them, not against the latest of them.
+  rxbf's is measured as the timer sees it against its read registers, and
+  the tree step aims it at 0.12 ns on placement estimates; after routing
+  the leads are 0.098 to 0.170 ns.
 - The SRAM's fast view is characterised at -55 C and serves the -40 C corner,
   since the kit ships no other.
 - The DRC ran without density rules and without fill, and treats the SRAMs as
@@ -436,10 +442,9 @@ written down:
 - The timing models cover the functional mode only, and leave out timing
   exceptions given with `-through` or `-to`. The netlist with supply
   connections has had no LVS of its own.
-- The sign-off's comparison of the final netlist with the RTL settles 67 of
-  its 50,290 compare points in rxbf (R53), and 72 of 56,092 in rxbf8 in
-  release 1.3 (the lane multipliers), by 20,000 random cycles, not by
-  proof.
+- The sign-off's comparison of the final netlist with the RTL leaves 68 of
+  rxbf's 16,125 register next states (R62) and 69 of rxbf8's 18,115 (R63),
+  the lane multipliers, to 64 random runs of 20,000 cycles, not to proof.
 - The reset protocol of the test mode (reset pins change only with both
   clocks stopped) is written down but not simulated.
 - rxbf8's lanes keep 52.5 to 76.0% of their cells in their halves of the
@@ -448,11 +453,9 @@ written down:
   lane-zones` on the layouts of release 1.2).
 - The continuous integration leaves rxbf8's mutants to its whole sign-off,
   to stay near its 20 minutes.
-- The branch coverage of release 2.0 is 99.455% (365 of 367), against
-  99.464% (371 of 373) for release 1.3: the same two branches stay
-  uncovered, and six always-covered arms left with the loads that moved into
-  the clock gates. The testbench is locked, and the RTL change may add
-  enables and gates only, so the figure stands as it is.
+- The branch coverage of release 3.0 is 99.469% (375 of 377), against
+  99.455% for release 2.0 and 99.464% for release 1.3: the same two
+  branches stay uncovered.
 - The sign-off's timer reads a clock gate's enable alone, so with a branch
   gate's enable tied low it would stop the spare flops in shift too. The
   shift constraints set each branch gate's enable to 1, as the test enable
@@ -471,3 +474,18 @@ written down:
 - The lane's cached words (384 flops), the arbiters' last-grant registers
   and the registers unit stay on the free clock; they were not needed for
   the goals.
+- The floorplan check bounds the starting fill at 54.6%, 5% above the
+  frozen 52%. Stated as 5% more cell area than release 2.0, the bound would
+  be 53.3%. Release 3.0 starts at 51.92%, inside both.
+- rxbf's hold slack fell from +0.050 to +0.036 ns in release 3.0, at the
+  apodization table's A_MEN at fast. It is met at every corner.
+- The two RTL changes of release 3.0 are shown equal in function by the
+  testbench at both periods, the gate-level runs and the comparison of the
+  final netlist with the new RTL; the old and new RTL were not compared
+  formally with each other.
+- Release 2.0's power at 160 MHz (101.42 mW) was measured by the power
+  check alone, in a checkout of release 2.0 with rxbf160's configuration
+  added, on its final netlist and DEF kept from the main build.
+- Continuous integration now also runs rxbf160's bench and the starting
+  fill's case; it took 20 minutes 33 seconds in a fresh clone of d15c60e
+  while other runs shared the machine, against the aim of 20 minutes.
