@@ -42,17 +42,17 @@ rxbf8,bench_beam_samples,4096
 rxbf8,bench_lanes,8
 rxbf8,bench_workload_from_ns,328325
 rxbf8,bench_workload_to_ns,461014
-rxbf8,cell_area_um2,1.79236e+06
+rxbf8,cell_area_um2,1.78948e+06
 rxbf8,core_area_um2,3.80804e+06
 rxbf8,die_area_um2,3.89245e+06
-rxbf8,excepted_endpoints,38888
+rxbf8,excepted_endpoints,39208
 rxbf8,exceptions,20
-rxbf8,hold_slack_ns,0.056577
+rxbf8,hold_slack_ns,0.05573
 rxbf8,max_delays_ns,27.35
 rxbf8,msps_per_lane,4.25312
 rxbf8,period_ns,7.35
-rxbf8,power_mw,114.764
-rxbf8,setup_slack_ns,0.927983
-rxbf8,synth_cells,57412
-rxbf8,timed_endpoints,93376
-rxbf8,wire_length_um,4.90459e+06
+rxbf8,power_mw,116.453
+rxbf8,setup_slack_ns,0.945287
+rxbf8,synth_cells,57823
+rxbf8,timed_endpoints,94272
+rxbf8,wire_length_um,4.97031e+06
