@@ -1511,3 +1511,28 @@ the read path's setup checks give each register's early arrival and the
 credit. rxbf8 keeps the feed chosen by arrival. The settings stand in rxbf's
 design file of the flow (``macro_feed_rule``, ``macro_lead_aim``,
 ``macro_chain_limit``).
+
+16.5  Results
+=============
+
+The fast grade's results are given in the following table, from the
+recorded whole sign-off run of release 3.0 (R62), which signed the one
+layout off in both grades, and the project's own checks in the same run.
+rxbf8's rebuild on the shared RTL was signed off at 136 MHz in R63.
+
+================================  ==================  ==================
+Figure                            rxbf, 136 MHz       rxbf160, 160 MHz
+================================  ==================  ==================
+Setup slack, slow                 +1.330 ns           +0.230 ns
+Hold slack, fast                  +0.036 ns           +0.036 ns
+Operating power (goal)            86.74 mW (93.0)     101.73 mW (109.4)
+Throughput per lane (goal)        4.257 MS/s (4.25)   5.009 MS/s (5.0)
+Static drop, worse rail           0.069%              0.082%
+Macro leads as timed, slow        0.098 to 0.170 ns   the same tree
+Clock insertion, skew, slow       2.325, 0.360 ns     the same tree
+Hold buffers                      3.91%               the same layout
+================================  ==================  ==================
+
+Release 2.0's layout timed at 6.25 ns missed setup by 0.170 ns on 320
+endpoints, and drew 101.42 mW at 160 MHz. The run records give the
+baseline, both attempts and the figures of each macro.

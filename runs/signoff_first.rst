@@ -30,19 +30,19 @@ record        ``runs/signoff.csv has no row for rxbf``
 
 The run's main figures follow.
 
-=================================  ==========
-Figure                             R18
-=================================  ==========
-setup slack, worst mode and corner +0.728 ns
-hold slack, worst mode and corner  +0.028 ns
-synthesized cells                  45,549
-cell area                          1.493 mm2
-core area                          3.421 mm2
-power (workload, typical)          50.3 mW
-throughput per lane                4.257 MS/s
-mutants caught, all / control      26 of 30 / 18 of 20
-coverage, lines / branches         99.7% / 99.5%
-=================================  ==========
+==================================  ==========
+Figure                              R18
+==================================  ==========
+setup slack, worst mode and corner  +0.728 ns
+hold slack, worst mode and corner   +0.028 ns
+synthesized cells                   45,549
+cell area                           1.493 mm2
+core area                           3.421 mm2
+power (workload, typical)           50.3 mW
+throughput per lane                 4.257 MS/s
+mutants caught, all / control       26 of 30 / 18 of 20
+coverage, lines / branches          99.7% / 99.5%
+==================================  ==========
 
 3. Diagnosis and fixes
 ======================
