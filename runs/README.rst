@@ -82,6 +82,10 @@ R59    69fd026     timing     +0.206    0.000     +0.057    1         0    2,245
 R60    8efac36     timing     +0.230    0.000     +0.036    1         0    2,251,926   fast_grade.rst
 R61    8efac36     partial    --        --        --        --        --   --          fast_grade.rst
 R62    8efac36     signoff    +0.230    0.000     +0.036    1         0    2,251,926   fast_grade.rst
+R63    8efac36     signoff    +0.945    0.000     +0.056    1         0    2,497,978   fast_grade.rst
+R64    8efac36     release    +1.330    0.000     +0.036    1         0    2,251,926   fast_grade.rst
+R65    8efac36     release    +0.230    0.000     +0.036    1         0    2,251,926   fast_grade.rst
+R66    8efac36     release    +0.945    0.000     +0.056    1         0    2,497,978   fast_grade.rst
 =====  ==========  =========  ========  ========  ========  ========  ===  ==========  ========================
 
 Hold in brackets is before the clock tree, with ideal clocks, and is not
@@ -127,8 +131,10 @@ the RTL with the split adds), each with the sign-off's timing group, and
 R62 the recorded whole sign-off of both grades from a fresh clone, whose
 figures at 7.35 ns are +1.330 ns setup and the same hold. R61 was rxbf8's
 first recorded run on the new RTL, stopped after its electrical check
-failed. Their area is the flow's final figure (R58, release 2.0's sign-off
-figure). ``fast_grade.rst`` records them and release 3.0.
+failed. R63 is rxbf8's recorded whole sign-off from a fresh clone at
+7.35 ns, and R64 to R66 the release runs of rxbf, rxbf160 and rxbf8 (R64's
+timing at 7.35 ns). Their area is the flow's final figure (R58, release
+2.0's sign-off figure). ``fast_grade.rst`` records them and release 3.0.
 
 .. image:: rxbf_placed.png
    :width: 320

@@ -253,6 +253,29 @@ way, both in the project's own steps:
   its own again (commit c62ffdd, ``port rst_n given its buffer again``).
   rxbf's layout is byte-identical with and without it.
 
+6a. Release runs
+================
+
+Commit 4409fba adds the recorded rows of rxbf, rxbf160 (R62) and rxbf8
+(R63) to ``runs/signoff.csv`` and is release 3.0. Each release run is the
+sign-off command on a recorded run's build brought to that commit, with
+an out folder of its own, so that the recorded run's reports stay:
+
+=====  ============================================  ======  ==============================================
+Run    Command, in the clone of                      Time    Verdict
+=====  ============================================  ======  ==============================================
+R64    ``signoff run signoff/rxbf.toml --release``   24 min  SIGNOFF PASS rxbf: 31 passed; not applicable:
+       ``--out build/signoff/rxbf_release``, R62             frozen, levels, faults (record 21 of 21)
+R65    ``signoff run signoff/rxbf160.toml            24 min  SIGNOFF PASS rxbf160: 31 passed; not
+       --release``, ``--out                                  applicable: frozen, levels, faults (record
+       build/signoff/rxbf160_release``, R62                  21 of 21)
+R66    ``signoff run signoff/rxbf8.toml --release``  28 min  SIGNOFF PASS rxbf8: 31 passed; not applicable:
+       ``--out build/signoff/rxbf8_release``, R63            frozen, levels, faults (record 21 of 21)
+=====  ============================================  ======  ==============================================
+
+Continuous integration (``.ci/run`` in a fresh clone of 4409fba with an
+empty HOME) passed 33 of 33 steps in 17 minutes 50 seconds.
+
 7. Release 2.0 against release 3.0
 ==================================
 

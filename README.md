@@ -43,6 +43,37 @@ signed off again at 136 MHz.
 
 <img src="runs/rxbf_release3.png" width="240" alt="finished rxbf layout of release 3.0 (main build at c62ffdd, byte-identical to R62's): the column of ten SRAM macros on the west, the routed logic bands east of it"> <img src="runs/rxbf8_release3.png" width="256" alt="finished rxbf8 layout of release 3.0 (main build at c62ffdd): the same column of macros, and wider bands carrying two lanes each"> <img src="runs/rxbf_spares.png" width="240" alt="rxbf's placement of release 1.2 with its 194 spare groups marked in red">
 
+## Release 3.0
+
+Release 3.0 is commit 4409fba, a new mask set for rxbf closed at 160 MHz on
+the slow corner and signed off as rxbf at 136 MHz and as the fast grade
+rxbf160 at 160 MHz, and rxbf8 rebuilt on the same RTL at 136 MHz. Release
+2.0's layout missed 6.25 ns by 0.170 ns on 320 endpoints (R58), 308 of them
+macro reads. Synthesis and layout at 6.25 ns with each macro fed beside its
+own read gate closed it (+0.206 ns, R59), and the two planned RTL changes
+kept it closed (+0.230 ns, R60). Run R62 cloned commit adebb65 into an empty
+folder beside the locked limits and ran `make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_TAG=record` as one command with an empty HOME: it built rxbf from the
+RTL to the GDS and the hand-off views and signed the one database off in
+both grades in 93 minutes, ending `SIGNOFF PASS rxbf: 30 passed; not
+applicable: frozen, levels, faults, record` and `SIGNOFF PASS rxbf160: 30
+passed; not applicable: frozen, levels, faults, record`, with every own
+check and case passing. Run R63 did the same for rxbf8 with `make
+DESIGN=rxbf8 signoff SIGNOFF_FLAGS=--record SIGNOFF_TAG=record` in 59 minutes
+and ended `SIGNOFF PASS rxbf8: 30 passed; not applicable: frozen, levels,
+faults, record`. Commit 4409fba adds the three recorded rows. Runs R64 and R65, `signoff run
+signoff/rxbf.toml --release` and `signoff run signoff/rxbf160.toml --release`
+on R62's build brought to that commit, each into an out folder of its own,
+ended `SIGNOFF PASS rxbf: 31 passed; not applicable: frozen, levels, faults`
+and `SIGNOFF PASS rxbf160: 31 passed; not applicable: frozen, levels,
+faults`, each record check holding 21 of 21 figures. Run R66, `signoff run
+signoff/rxbf8.toml --release` on R63's build at the same commit, ended
+`SIGNOFF PASS rxbf8: 31 passed; not applicable: frozen, levels, faults`,
+record 21 of 21. Later commits change documents only. Continuous integration passed 33 of 33 steps in a
+fresh clone of 4409fba (17 minutes 50 seconds).
+The attempts, the baseline and the before-and-after table are in
+`runs/fast_grade.rst`.
+
 ## Release 2.0
 
 Release 2.0 is commit 1874f7c, a new mask set for rxbf and rxbf8 with
@@ -156,9 +187,11 @@ Release 1.3 rebuilds release 1.2's layout as its base from its own commit
 (`base/`), and stops if that base differs from the one of commit 3ac82c1.
 Release 2.0 builds its own layout from its RTL and no longer makes that
 base; a later metal-only change on it names its patch list in `ECO_PATCH`.
+Release 3.0's `make signoff` signs rxbf's layout off in both of its grades.
 
 | Release | Commit | Command in a clone of the commit | Run that did it |
 |---|---|---|---|
+| 3.0 | 4409fba | `make signoff` (rxbf and rxbf160) and `make DESIGN=rxbf8 signoff` | R62, R63 (clones of adebb65) |
 | 2.0 | 1874f7c | `make signoff` and `make DESIGN=rxbf8 signoff` | R53, R54 (clones of f30d536) |
 | 1.3 | f0ca5f0 | `make signoff` and `make DESIGN=rxbf8 signoff` | R42 (clone of a3178f2), R43 (clone of 05c4fa4) |
 | 1.2 | 3ac82c1 | `make signoff` and `make DESIGN=rxbf8 signoff` | R36 (clone of 15e42c4), R37 (clone of dec5b92) |
@@ -186,7 +219,9 @@ the same database. The figures below come from R62 and are recorded in
 TopMetal2, scan, reset, spare, floorplan and hand-off view figures come
 from the project's own checks in the same run, and the gate enables from
 the main build of the same layout, whose final DEF and netlist are
-byte-identical to R62's.
+byte-identical to R62's. The release runs R64 and R65 on R62's build at
+release commit 4409fba passed in both grades (31 passed each, record 21 of
+21).
 
 | Target | Limit | rxbf, 136 MHz (R62) | rxbf160, 160 MHz (R62) |
 |---|---|---|---|
@@ -249,7 +284,8 @@ the view check (33 of 33) and the floorplan check (19 of 19) passed on the
 same database. Its final DEF and netlist equal the main build's. The figures
 below come from R63 and are recorded in `runs/signoff.csv`; the clock tree,
 hold buffer, TopMetal2, scan, reset, spare and view figures come from the
-project's own checks in the same run.
+project's own checks in the same run. The release run R66 on R63's build at
+release commit 4409fba passed (31 passed, record 21 of 21).
 
 | Target | Limit | Measured (R63) |
 |---|---|---|
