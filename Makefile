@@ -310,6 +310,7 @@ $(PNR_DIR)/$(DESIGN)_final_%.spef: $(PNR_DIR)/$(DESIGN)_final.odb scripts/corner
 corner-spef: $(foreach corner,slow typical fast,$(PNR_DIR)/$(DESIGN)_final_$(corner).spef)
 
 include scripts/handoff.mk
+include eco/mask.mk
 
 # ----------------------------------------------------------------------------
 # Checks
