@@ -13,7 +13,7 @@ MASK_SRC     := $(BUILD)/mask_src
 MASK_PATCHES := eco/channel_mask_rtl.patch eco/channel_mask_tb.patch
 MASK_READY   := $(MASK_SRC)/applied
 
-.PHONY: mask-src
+.PHONY: mask-src mask-synth
 
 $(MASK_SRC)/inputs.sha: FORCE
 	$(call stamp,$(MASK_PATCHES) $(sort $(wildcard rtl/*.v tb/*.sv tb/*/*.v)))
@@ -29,3 +29,23 @@ $(MASK_READY): $(MASK_SRC)/inputs.sha
 	@echo "mask: patched copies in $(MASK_SRC)"
 
 mask-src: $(MASK_READY)
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched copy
+# ----------------------------------------------------------------------------
+
+# The same script and constraints as the base, on the patched RTL. Its
+# netlist gives the cones that the stage copies, and the sign-off compares
+# the finished layout with it.
+MASK_DIR       := $(DESIGN_BUILD)/mask
+MASK_SYNTH     := $(MASK_DIR)/synth
+MASK_JSON      := designs/$(DESIGN)_mask.json
+MASK_RTL_FILES := $(shell tclsh scripts/design_files.tcl $(MASK_JSON) files 2>/dev/null)
+MASK_NETLIST   := $(MASK_SYNTH)/$(DESIGN).v
+
+$(MASK_SYNTH)/inputs.sha $(MASK_NETLIST): RTL_FILES := $(MASK_RTL_FILES)
+$(MASK_SYNTH)/inputs.sha: $(MASK_READY)
+
+$(eval $(call synthesis_rules,$(MASK_SYNTH),$(DESIGN),$(if $(filter rxbf,$(DESIGN)),$(DESIGN_LANES)),0))
+
+mask-synth: $(MASK_NETLIST)
