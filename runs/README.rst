@@ -152,7 +152,8 @@ commit that the table gives; R40 and R41 are rxbf and rxbf8 in the main
 build, with the flow's own final timing. The routed layouts of release 1.2 are shown in
 ``rxbf_final.png`` and ``rxbf8_final.png``, and their spare groups in
 ``rxbf_spares.png`` and ``rxbf8_spares.png``. ``rxbf_placed.png`` above is
-R22's, without spares.
+R22's, without spares. ``release_history.rst`` gathers the releases 1.0 to
+3.0 with their commits, runs and rebuild commands.
 
 2. What the runs leave unchecked
 ================================
