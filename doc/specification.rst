@@ -33,6 +33,8 @@ instance ``u_rxbf``. rxbf8 delivers one beam sample for each input sample,
 10 + C = 14 cycles. From release 3.0 rxbf's layout is closed at 160 MHz
 (6.25 ns) and is signed off both as rxbf at 136 MHz and as the fast grade
 rxbf160 at 160 MHz, for a front end that samples at 40 MS/s (section 16).
+Release 3.1 adds a channel mask to both designs as an ECO on the routed
+layouts of release 3.0 (section 17).
 Figures of builds and runs in this document are rxbf's unless rxbf8 or
 rxbf160 is named.
 
@@ -1536,3 +1538,209 @@ Hold buffers                      3.91%               the same layout
 Release 2.0's layout timed at 6.25 ns missed setup by 0.170 ns on 320
 endpoints, and drew 101.42 mW at 160 MHz. The run records give the
 baseline, both attempts and the figures of each macro.
+
+-------------------------------------------------------------------------------
+17  Channel mask of release 3.1
+-------------------------------------------------------------------------------
+
+Release 3.1 adds CHANNEL_MASK, a shadow register that leaves chosen channels
+out of every beam sum. A channel whose converter or cable has failed, or that
+is too noisy to use, could be muted before only through the apodization
+table. That table is indexed by aperture position, so muting channel c meant
+rewriting its eight weight entries, sixteen ring writes, before every line
+with a new aperture offset. The mask is written once. Both designs take the
+change, rxbf with its one layout for both grades and rxbf8 with its own.
+
+17.1  Function
+==============
+
+CHANNEL_MASK stands at 16'h0006 with bits [31:0], type RWS and reset value 0
+on the core reset (Interface, sections 7.1 and 7.2). Like the other shadow
+registers it is read and written at any time and reaches a line only in its
+cycle 0. For every output of a line that starts while bit c is 1, channel c
+adds nothing to the sum (q_c = 0 in the Interface, section 4.5). The outputs
+of a line that a line start aborts keep that line's mask, the output in the
+new line's cycle 0 included.
+
+Everything else stays as in release 3.0: the timing of every output, STATUS,
+the counters, CONFIG, the throughput (at least 4.25 MS/s for each lane at
+136 MHz and 5.0 MS/s at 160 MHz) and the read-to-output latency of 10 + C
+cycles. With the mask at 0 every port behaves as in release 3.0 in every
+cycle, apart from the ring's responses to 16'h0006. Release 3.0 answers that
+address as unmapped (status 02) and release 3.1 as a register (status 00 and
+its value), which is how software tells the two apart.
+
+The weight is forced to 0 as it enters the lane, at ``position_weight``. The
+mask bit of each lane's channel is loaded beside that channel's weight in the
+apodization unit, from a copy of the mask that the line sequencer takes with
+the other line parameters. A masked channel is still delayed, read from its
+window and counted like any other, and only its product is 0.
+
+17.2  Base and patches
+======================
+
+The change comes after release 3.0's layouts are closed at both grades and
+before the chip's tapeout. It is made as an ECO on release 3.0's routed
+databases, which keeps their placement, clock tree and most of their wiring,
+and with them the timing closure at 160 MHz. New cells stand in free sites
+and are wired on every routing layer, so every mask layer changes. The spare
+cells are kept for fixes after tapeout. The 68 new flops of rxbf would take
+the spare flops of more than thirty groups and turn on most spare branches
+(section 15.3).
+
+``rtl/`` and ``tb/`` stay as released in 3.0, so that make still rebuilds
+the base from committed files. The RTL change is ``eco/channel_mask_rtl.patch``
+and the change of the model and testbench is ``eco/channel_mask_tb.patch``.
+``make mask-src`` applies both to copies of the two folders in
+``build/mask_src``, which the design descriptions
+``designs/rxbf_mask.json``, ``designs/rxbf160_mask.json`` and
+``designs/rxbf8_mask.json`` read. In the patched testbench the registers run
+maps 16'h0006, and the mask's directed test joins that run
+(``+test=registers,mask``), so each description keeps its twelve runs. The
+released testbench judges the base only, since it expects status 02 at
+16'h0006.
+
+The base is each design's final database of release 3.0 (rxbf from R62,
+rxbf8 from R63), rebuilt by make and held to the SHA-256 sums of release
+3.0's netlist and final DEF. make stops on a difference. The GDS holds its
+write time and is compared layer by layer instead (section 14.2).
+
+17.3  New and changed registers
+===============================
+
+The patch adds registers and changes few existing ones, so that the cones to
+copy stay small. The new and changed registers are given in the following
+table, with paths of rxbf (rxbf8 adds the prefix ``u_rxbf.``). Lane i carries
+C channels, and ``phase`` selects the channel of the step. Gate counts are
+rough. Those of the changed registers are counted in the synthesis of
+release 3.0 at 6.25 ns (section 16.1), and those of the new ones are
+estimated from the RTL.
+
+======================================  =======  ==============  ==========================================  =========================================
+Register                                Kind     Flops           Clock gate and enable                       Fan-in cone
+======================================  =======  ==============  ==========================================  =========================================
+``u_ring.u_regs.channel_mask``          New      32, reset by    ``u_ring.u_regs.u_mask_gate``, a ring       ``access_data`` straight to D. The enable
+                                                 ``core_rst_n``  write to register 6                         decodes the write and the register
+                                                                                                             number, about 3 gates
+``u_line_seq.line_mask``                New      32, no reset    ``u_line_seq.u_line_mask_gate``,            ``channel_mask`` straight to D
+                                                                 ``line_start_now``
+``u_tables.u_apod.g_lane[i].mask_out``  New      1 a lane        ``u_tables.u_apod.g_lane[i].u_mask_gate``,  ``line_mask[C*i + phase]``, a C:1 select
+                                                                 ``step_valid``                              of about 7 gates (3 in rxbf8)
+``g_lane[i].u_lane.position_weight``    Changed  16 a lane       The lane's pipeline gate, as before         ``lane_weight`` AND NOT the lane's
+                                                                                                             ``mask_out``, 16 gates
+``u_ring.u_cdc.reply_hold``             Changed  32              ``u_ring.u_cdc.u_reply_gate``, as before    The read multiplexer, which takes
+                                                                                                             ``channel_mask`` for register 6, and the
+                                                                                                             table half select, about 250 gates
+``u_ring.u_node.status``                Changed  2               None, on ``ring_clk``                       The address map, whose ``addr_register``
+                                                                                                             takes 16'h0006, and the dispatch, about
+                                                                                                             25 gates
+``u_ring.u_node.state``,                Changed  3 and 1         None, on ``ring_clk``                       The request issue from the same address
+``u_ring.u_cdc.request_toggle``                                                                              map and the request state's own logic,
+                                                                                                             about 90 gates with the status's cone
+======================================  =======  ==============  ==========================================  =========================================
+
+rxbf gains 68 flops and rxbf8 72. Each new gate is an ``sg13g2_slgcp_1``
+behind ``rxbf_clock_gate`` with its test enable on ``scan_en``, so every new
+flop shifts in scan. The line copy has a gate of its own rather than joining
+the parameter gate, whose registers and cone then stay as they are. The AND
+of the weight lies ahead of the multiply stage, off the path that binds at
+6.25 ns. The ring node decodes the map on ``ring_clk`` and answered
+16'h0006 as unmapped before the core saw it, so its map changes as well as
+the core's read multiplexer.
+
+17.4  Clocking
+==============
+
+Each new gate drives at most six flops, and the ECO stage clones a gate
+where its register has more, so a 32-bit register stands on at least six
+gates and no buffer follows a gate. A gate takes its clock from the tree net
+that feeds an existing clock gate nearby, such as the reply gate or the line
+sequencer's parameter gate. It is never hung on a net that clocks flops. A
+gate and its subtree delay their flops by up to about 0.8 ns beyond the net
+that feeds the gate (section 16.4), so a gate on a flop-level net would put
+its flops past the latest arrival of the base and near the skew limit.
+
+The new flops are held to the base's arrival window at the slow corner, which
+is 1.965 to 2.325 ns in rxbf's run R62, and rxbf8's flops to the window of
+its own base from R63. No buffer level is added. The insertion and skew
+targets of section 9.1 and rxbf's macro lead rule of section 16.2 hold over
+every sink at every corner and mode.
+
+17.5  Scan
+==========
+
+The new flops are spread over the eight ``clk`` chains, so that the chains
+still differ in length by at most one flop. Each new flop is spliced into a
+chain where that chain passes nearest, ahead of the chain's spare flops,
+which stay at its end (section 15.3). Most new flops stand in the east, so
+stitching each into its nearest chain alone would load only the chains of
+the last stripes and fail the floorplan check's chain rule. Chain 8 on
+``ring_clk`` gets no flop, since every register changed on ``ring_clk``
+keeps its flops. The stage lists every scan link that it changes.
+
+17.6  ECO stage
+===============
+
+The ECO is a scripted stage on the base database, with the steps given
+below. A database is saved after each step.
+
+#. Synthesize the patched copy with the design's constraints (6.25 ns for
+   rxbf, 7.35 ns for rxbf8).
+#. Copy into the database the fan-in cones of the new and changed registers
+   from that synthesis. Registers are matched by name, while gate and net
+   names need not match. Gates that the patch leaves unread are swept.
+#. Remove the fillers and place the new cells in free sites near their
+   loads, with every start cell locked.
+#. Clock the new gates as in section 17.4.
+#. Make the new flops scan flops and splice them into the chains as in
+   section 17.5.
+#. Route globally in incremental mode. Wires are destroyed only on nets
+   whose pins changed, and on any net that the router reports without
+   access.
+#. Route in detail.
+#. Repair timing on the new cells. A start cell is resized only where the
+   larger cell fits where it stands, and hold is repaired at every corner
+   with buffers.
+#. Fill.
+#. Write the GDS.
+
+No start cell moves. The outline, pins, macros, power grid, spare cells and
+their branches, the trunk of the tree and the macro feeds stay as in
+release 3.0.
+
+17.7  Timing and sign-off
+=========================
+
+Setup is checked at the slow corner with OCV and uncertainty at 7.35 ns for
+rxbf and rxbf8 and at 6.25 ns for rxbf160, and hold at every corner, on the
+ECO's layout. The paths that the change adds or alters are the weight AND,
+the mask bit's select, the read multiplexer into the reply register, the
+ring node's status and request paths on ``ring_clk`` and the enables of the
+new gates. The run record gives the slack of each at every corner and mode.
+Hold buffers stay within 8% of the standard-cell area.
+
+The ECO's layouts are signed off with configurations of their own, which
+take the limits of the base and are given in the following table. Equivalence compares the ECO's
+netlist with the synthesis of the patched copy, and the RTL checks read the
+patched RTL. The base's configurations stay as released and still judge the
+base.
+
+=============================  ===============================  =======  ==========
+Configuration                  Limits                           ``clk``  Power goal
+=============================  ===============================  =======  ==========
+``signoff/rxbf_mask.toml``     ``signoff/rxbf.limits.toml``     7.35 ns  93.0 mW
+``signoff/rxbf160_mask.toml``  ``signoff/rxbf160.limits.toml``  6.25 ns  109.4 mW
+``signoff/rxbf8_mask.toml``    ``signoff/rxbf8.limits.toml``    7.35 ns  124.0 mW
+=============================  ===============================  =======  ==========
+
+Each configuration holds the layout to its base with the frozen check, whose
+start is the base's final DEF. It keeps the ports, pins, pin order, outline,
+placement and clock tree. Its exceptions list exactly what the ECO adds to
+or takes from the tree and the placement: the new flops and gates as sinks
+and tree cells, any start sink whose driver changes, and the removed start
+cells. A goal of 0 on ``cells_moved`` holds every start cell in place, and
+the cells added, removed and resized and the nets routed again are reported
+with their cause. The spare check runs with no patch list, so a used spare
+or a branch turned on fails it. ``make signoff`` builds the base, holds it
+to release 3.0, applies the ECO and signs off rxbf_mask and rxbf160_mask,
+and ``make DESIGN=rxbf8 signoff`` does the same for rxbf8_mask.
