@@ -13,9 +13,10 @@ the limits given here, are in the Arandal-RXBF Specification.
 ``rxbf`` is a 32-channel receive beamformer. It takes one set of 32 twelve-bit
 samples every fourth ``clk`` cycle, delays every channel by its own
 piecewise-linear focus delay, interpolates at 1/16 sample, weights the channel by
-its apodization value and sums the channels into one 24-bit beam sample. Line
-parameters and the two 256-entry tables are written and read over a byte-wide
-register ring on ``ring_clk``, which is asynchronous to ``clk``.
+its apodization value and sums the channels into one 24-bit beam sample. A
+channel mask can leave chosen channels out of the sum. Line parameters and the
+two 256-entry tables are written and read over a byte-wide register ring on
+``ring_clk``, which is asynchronous to ``clk``.
 
 Two top-level parameters are visible at the interface.
 
@@ -137,6 +138,7 @@ N      LINE_LENGTH[12:0]         Outputs at depths n = 0, STEP, 2 STEP, ... < N
 L      LINE_LATENCY[7:0]         Line latency in samples
 A      APERTURE_OFFSET[4:0]      Aperture offset
 S      OUTPUT_SHIFT[4:0]         Right shift of the channel sum
+M      CHANNEL_MASK[31:0]        Channel c left out of the sum where bit c is 1
 =====  ========================  ==============================================
 
 Channel c sits at aperture position p = (c - A) mod 32. It uses profile entries
@@ -200,10 +202,14 @@ The read position of channel c is i = n + di (14 bits). The output is formed as
 follows, every step exact:
 
 * y_c = x_c[i] x (16 - f) + x_c[i + 1] x f, signed, in [-32768, 32752];
-* q_c = y_c x weight_z, signed;
+* q_c = 0 where bit c of M is 1, else q_c = y_c x weight_z, signed;
 * a = sum of q_c over the 32 channels, signed, in (-2^36, 2^36);
 * r = a if S = 0, else r = (a + 2^(S-1)) >>> S, an arithmetic shift;
 * ``beam_data`` = r saturated to [-2^23, 2^23 - 1], and ``beam_depth`` = n.
+
+A masked channel is still delayed, read and counted like any other (sections
+4.6 and 7.3), and only its term of the sum is 0. With every bit of M set, every
+output of the line has ``beam_data`` = 0.
 
 4.6  Window cache
 =================
@@ -346,6 +352,7 @@ Address         Name                   Type  Reset   Fields
 16'h0003        LINE_LATENCY           RWS   64      [7:0] L
 16'h0004        APERTURE_OFFSET        RWS   0       [4:0] A
 16'h0005        OUTPUT_SHIFT           RWS   0       [4:0] S
+16'h0006        CHANNEL_MASK           RWS   0       [31:0] M, bit c for channel c
 16'h0008        STATUS                 RO    live    [0] line active, [1] error
 16'h0009        LINE_COUNT             RO    0       [15:0] lines started
 16'h000A        ABORT_COUNT            RO    0       [15:0] lines aborted
@@ -363,6 +370,12 @@ means that the tables keep their contents through either reset. Unused bits
 read 0 and ignore writes. A write to a read-only register is done (status 00)
 and has no effect. Every other address is unmapped.
 
+CHANNEL_MASK is new in release 3.1. Release 3.0 answers 16'h0006 as an unmapped
+address (status 02), and release 3.1 answers it as a register (status 00 and
+its value). Outside a core reset, software can read 16'h0006 to tell the two
+releases apart. With CHANNEL_MASK at 0, every port behaves as in release 3.0 in
+every cycle, apart from these responses.
+
 CONFIG is answered by the ring side, so it reads 32'h0010_2004 at LANES = 4
 (32'h0010_2008 at LANES = 8) also while the core is in reset.
 
@@ -373,6 +386,12 @@ Writing CONTROL sets enable from bit 0. Writing 1 to bit 1 clears the five
 counters, and bit 1 reads 0. The shadow registers are read and written at any
 time and reach a line only in its cycle 0. STATUS bit 0 is 1 while a line is
 active.
+
+CHANNEL_MASK shadows like the others. A line takes M in its cycle 0 and uses
+it for every one of its outputs, so a write during a line acts from the next
+line start. The outputs of a line that a line start aborts keep that line's
+mask, the output in the new line's cycle 0 included (section 5.2). The register
+returns to 0 at a core reset and keeps its value through a ring reset alone.
 
 STATUS bit 1 (error) is 1 while VALID_ERROR_COUNT or POSITION_ERROR_COUNT is
 nonzero, so software can watch both in one read. It is a register beside the
