@@ -26,7 +26,8 @@ From release 3.0 rxbf's layout serves two speed grades. As ``rxbf`` it runs
 ``clk`` at 136 MHz, and as ``rxbf160`` at 160 MHz for a front end that
 samples at 40 MS/s (20 MS/s of beam samples). The block, its views and its
 pins are the same in both grades. Only the functional constraints differ
-(section 14).
+(section 14). Release 3.1 adds a channel mask register to both designs, made
+as an ECO on the layouts of release 3.0 (section 15).
 
 The figures in these notes come from release 1.2, whose layouts carry spare
 cells (section 11): rxbf's from run R36 and rxbf8's from run R37, the
@@ -223,7 +224,8 @@ A line is programmed in the following order:
    other table. After a core reset a LO write must come before the next HI
    write.
 #. Write the shadow registers LINE_LENGTH, LINE_LATENCY, APERTURE_OFFSET and
-   OUTPUT_SHIFT.
+   OUTPUT_SHIFT, and from release 3.1 CHANNEL_MASK where channels must be
+   left out.
 #. Write CONTROL with enable = 1.
 #. Start the line with ``line_start``.
 
@@ -572,3 +574,55 @@ are no longer balanced to the registers' mean (Specification, section 16).
 The chip sees no difference, since the macros are inside the block's
 models.
 
+-------------------------------------------------------------------------------
+15  Release 3.1 and the channel mask
+-------------------------------------------------------------------------------
+
+Release 3.1 adds CHANNEL_MASK to both designs, a shadow register at 16'h0006
+that leaves chosen channels out of the beam sum (Interface, sections 4.5, 7.1
+and 7.2). A line that starts while bit c is 1 leaves channel c out of every
+one of its outputs. The register is 0 after a core reset and keeps its value
+through a ring reset alone. A channel that has failed or is too noisy is
+therefore muted by one write, where release 3.0 needed its apodization entries
+rewritten before every line with a new aperture offset. With the register at
+0 the block behaves at every port as release 3.0 in every cycle, except that
+the ring answers 16'h0006 with status 00 and the register's value, where
+release 3.0 answers status 02. Software can read 16'h0006 outside a core
+reset to learn which release it drives. The port budgets, clocks, resets,
+line protocol, throughput and read-to-output latency of release 3.0 hold in
+both grades and in rxbf8, and so do the power goals (93.0 mW for rxbf,
+109.4 mW for rxbf160 and 124.0 mW for rxbf8).
+
+The change is made as an ECO on release 3.0's layouts (Specification, section
+17). The placement, the clock tree and most of the wiring of release 3.0 are
+kept, but the new cells stand in free sites and are wired on every routing
+layer. Every mask layer therefore changes, and a chip that has taken release
+3.0 takes release 3.1 as a new mask set from the base layer up. The outline,
+the pins and their shapes, the supply straps and the spare cells are those of
+release 3.0, and no spare is used. Chains 0 to 7 share the new flops (68 in
+rxbf and 72 in rxbf8) and still differ by at most one flop, while chain 8 is
+unchanged. The test program must take the chain lengths of release 3.1 from
+its netlist, since section 9 gives those of release 3.0.
+
+The views of release 3.1 carry the names of section 10 and are built from the
+ECO's layout into ``build/mask/handoff`` (``build/rxbf8/mask/handoff`` for
+rxbf8). The ``views`` folder keeps their abstracts, timing models and spare
+maps in ``views/mask``. How each view compares with release 3.0 is given in
+the following table.
+
+=================  =================================================
+View               Release 3.1 against release 3.0
+=================  =================================================
+GDS                New on every layer
+LEF abstract       Rebuilt, with pins checked equal to release 3.0's
+Timing models      Rebuilt at every corner, to be read again
+Netlists           New, with the mask registers and their logic
+Parasitics (SPEF)  New at every corner
+Constraints (SDC)  Unchanged, the files of each grade in section 14
+Spare map          The same cells at the same places, none used
+=================  =================================================
+
+The insertion delays of section 14 must be read again from the new models for
+the chip's clock balancing. The views of release 3.0 stay valid for release
+3.0 silicon only, and a chip that takes release 3.1 must use those of release
+3.1 throughout.
