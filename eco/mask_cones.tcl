@@ -140,7 +140,7 @@ foreach entry $mask_changed {
         set old [$iterm getNet]
         $iterm disconnect
         $iterm connect [resolve $net_name $iterm]
-        lappend dead_nets $old
+        lappend dead_nets [$old getName]
     }
 }
 
@@ -152,9 +152,9 @@ foreach entry $mask_changed {
 # cells, registers, gates and macros stay whatever they drive.
 set removed {}
 while {[llength $dead_nets] > 0} {
-    set net [lindex $dead_nets 0]
+    set net [$block findNet [lindex $dead_nets 0]]
     set dead_nets [lrange $dead_nets 1 end]
-    if {[llength [$net getBTerms]] > 0} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
         continue
     }
     set driver ""
@@ -189,7 +189,7 @@ while {[llength $dead_nets] > 0} {
     set inputs {}
     foreach iterm [$driver getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-            lappend inputs [$iterm getNet]
+            lappend inputs [[$iterm getNet] getName]
         }
     }
     lappend removed [list [$driver getName] [$master getName]]
