@@ -38,6 +38,21 @@ $(error DESIGN must be rxbf or rxbf8)
 endif
 LANES ?= $(DESIGN_LANES)
 
+# The finished layout that hand-off, checks, power and sign-off read. The
+# release's layout is release 3.0's with the channel mask of release 3.1 as
+# an ECO (mask); the base is release 3.0's own (base), which the flow below
+# rebuilds. Each grade's mask configuration is signed off on the first.
+LAYOUT ?= mask
+ifeq ($(LAYOUT),mask)
+FINAL_DIR      := $(DESIGN_BUILD)/mask/pnr
+SIGNOFF_GRADES := $(addsuffix _mask,$(DESIGN_GRADES))
+else ifeq ($(LAYOUT),base)
+FINAL_DIR      := $(DESIGN_BUILD)/pnr
+SIGNOFF_GRADES := $(DESIGN_GRADES)
+else
+$(error LAYOUT must be mask or base)
+endif
+
 ifndef PDK_ROOT
 $(error PDK_ROOT must name the folder that holds ihp-sg13g2)
 endif
@@ -330,16 +345,16 @@ lane-zones: $(PNR_DIR)/$(DESIGN)_final.odb
 # bracket of an instance name).
 GATE_NAMES  ?=
 ENABLE_DIR  := $(DESIGN_BUILD)/gate_enables
-ENABLE_SPEF := $(foreach corner,slow typical fast,$(PNR_DIR)/$(DESIGN)_final_$(corner).spef)
+ENABLE_SPEF := $(foreach corner,slow typical fast,$(FINAL_DIR)/$(DESIGN)_final_$(corner).spef)
 
-gate-enables: $(PNR_DIR)/$(DESIGN)_final.odb $(ENABLE_SPEF) $(DESIGN_SDC) $(SHIFT_SDC)
+gate-enables: $(FINAL_DIR)/$(DESIGN)_final.odb $(ENABLE_SPEF) $(DESIGN_SDC) $(SHIFT_SDC)
 	@mkdir -p $(ENABLE_DIR)
 	@failed=0; sessions=0; \
 	for corner in $(CLOCK_CORNERS); do \
 	    for mode in $(CLOCK_MODES); do \
 	        log=$(ENABLE_DIR)/$${corner}_$$mode.log; \
 	        sessions=$$((sessions + 1)); \
-	        env CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=$(call clock_sdc,$$mode) GATE_NAMES="$(GATE_NAMES)" \
+	        env RESULTS_DIR=$(FINAL_DIR) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=$(call clock_sdc,$$mode) GATE_NAMES="$(GATE_NAMES)" \
 	            $(call run_router,scripts/report_gate_enables.tcl,$$log) || failed=$$((failed + 1)); \
 	        grep -E '^(worst|FAIL|gate enables)' $$log || tail -5 $$log; \
 	    done; \
@@ -353,9 +368,9 @@ gate-enables: $(PNR_DIR)/$(DESIGN)_final.odb $(ENABLE_SPEF) $(DESIGN_SDC) $(SHIF
 # slow corner with the design's own functional constraints. CLASS_SPEF may
 # name other parasitics of the same layout, such as the sign-off's.
 CLASS_DIR  := $(DESIGN_BUILD)/setup_classes
-CLASS_SPEF ?= $(PNR_DIR)/$(DESIGN)_final_slow.spef
+CLASS_SPEF ?= $(FINAL_DIR)/$(DESIGN)_final_slow.spef
 
-setup-classes: $(PNR_DIR)/$(DESIGN)_final.odb $(CLASS_SPEF) $(DESIGN_SDC)
+setup-classes: $(FINAL_DIR)/$(DESIGN)_final.odb $(CLASS_SPEF) $(DESIGN_SDC)
 	@mkdir -p $(CLASS_DIR)
 	@env CLASS_DB=$< CLASS_SPEF=$(CLASS_SPEF) CLASS_SDC=$(DESIGN_SDC) CLASS_LIBS="$(LIB_SLOW)" \
 	    CLASS_REPORT=$(CLASS_DIR)/classes.txt $(call run_router,scripts/report_setup_classes.tcl,$(CLASS_DIR)/classes.log) \
@@ -480,11 +495,11 @@ early: kit $(PNR_DIR)/5_3_placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/5_3_placed.def --out $(EARLY_DIR) -j $(THREADS)
 
 # The project's own checks beside the sign-off command
-checks: kit-case own-checks check-cases check-views case-views
-	@$(call check_layout,$(PNR_DIR)/$(DESIGN)_final.odb)
-	@env CHECK_DB=$(PNR_DIR)/$(DESIGN)_final.odb \
-	    $(call run_router,scripts/check_floorplan.tcl,$(PNR_DIR)/check_floorplan_final.log) \
-	    && tail -1 $(PNR_DIR)/check_floorplan_final.log || { grep FAIL $(PNR_DIR)/check_floorplan_final.log; exit 1; }
+checks: kit-case own-checks check-cases check-views case-views $(if $(filter mask,$(LAYOUT)),mask-lef-pins mask-lef-case)
+	@$(call check_layout,$(FINAL_DIR)/$(DESIGN)_final.odb)
+	@env CHECK_DB=$(FINAL_DIR)/$(DESIGN)_final.odb \
+	    $(call run_router,scripts/check_floorplan.tcl,$(FINAL_DIR)/check_floorplan_final.log) \
+	    && tail -1 $(FINAL_DIR)/check_floorplan_final.log || { grep FAIL $(FINAL_DIR)/check_floorplan_final.log; exit 1; }
 
 include scripts/checks.mk
 include scripts/gate_bench.mk
@@ -501,8 +516,8 @@ TYP_LIB   := $(KIT_DIR)/sg13g2_stdcell_approved_typ_1p20V_25C.lib
 
 .PHONY: power power-wholerun power-table
 
-power: kit $(PNR_DIR)/$(DESIGN)_final.def
-	for grade in $(DESIGN_GRADES); do \
+power: kit $(FINAL_DIR)/$(DESIGN)_final.def
+	for grade in $(SIGNOFF_GRADES); do \
 	    signoff run signoff/$$grade.toml --only power --out $(POWER_DIR)/operating_$$grade -j $(THREADS); \
 	done
 
@@ -533,9 +548,9 @@ SIGNOFF_STATUS := $(DESIGN_BUILD)/signoff.status
 SIGNOFF_FLAGS  ?=
 SIGNOFF_TAG    ?=
 
-signoff: kit synth finish handoff
+signoff: kit synth finish $(if $(filter mask,$(LAYOUT)),mask-final) handoff
 	@echo 0 > $(SIGNOFF_STATUS)
-	@for grade in $(DESIGN_GRADES); do \
+	@for grade in $(SIGNOFF_GRADES); do \
 	    echo "sign-off of $$grade"; \
 	    signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$${grade}$(if $(SIGNOFF_TAG),_$(SIGNOFF_TAG)) -j $(THREADS) \
 	        || echo 1 > $(SIGNOFF_STATUS); \

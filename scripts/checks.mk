@@ -2,10 +2,11 @@
 # checks.mk : the project's own checks of the finished layout
 # ============================================================================
 
-# The checks read the finished layout of one results folder, the main
-# build's by default. Their outputs go to a folder of their own for each.
-CHECK_RESULTS ?= $(PNR_DIR)
-CHECK_DIR     := $(DESIGN_BUILD)/checks/$(notdir $(CHECK_RESULTS))
+# The checks read the finished layout of one results folder, the one that
+# LAYOUT chooses by default. Their outputs go to a folder of their own for
+# each (checks/pnr for the base, checks/mask_pnr for the mask's ECO).
+CHECK_RESULTS ?= $(FINAL_DIR)
+CHECK_DIR     := $(DESIGN_BUILD)/checks/$(subst /,_,$(patsubst $(DESIGN_BUILD)/%,%,$(CHECK_RESULTS)))
 CHECK_DB      := $(CHECK_RESULTS)/$(DESIGN)_final.odb
 CASE_DIR      := $(CHECK_DIR)/cases
 
@@ -51,10 +52,10 @@ CLOCK_LINES   := '^(PASS|FAIL)|^macro lead|^check_clock_tree|^Error'
 CLOCK_ROWS    := '^(limits:|corner |slow |typical |fast )'
 LEAD_CORNER   := slow
 
-# Each corner reads its own parasitics, which make corner-spef writes for
-# the main build. Any other results folder must hold them already.
-ifeq ($(CHECK_RESULTS),$(PNR_DIR))
-CLOCK_SPEF := $(foreach corner,$(CLOCK_CORNERS),$(PNR_DIR)/$(DESIGN)_final_$(corner).spef)
+# Each corner reads its own parasitics, which make writes for the chosen
+# layout. Any other results folder must hold them already.
+ifeq ($(CHECK_RESULTS),$(FINAL_DIR))
+CLOCK_SPEF := $(foreach corner,$(CLOCK_CORNERS),$(FINAL_DIR)/$(DESIGN)_final_$(corner).spef)
 endif
 
 # clock_factor CORNER: the corner's capacitance factor, for the check to
@@ -139,7 +140,7 @@ case-clocks-lead: $(CHECK_DB) $(filter %_$(LEAD_CORNER).spef,$(CLOCK_SPEF))
 FILL_CASE := tests/cases/floorplan_fill_grown.tcl
 FILL_LOG  := $(CASE_DIR)/floorplan_fill.log
 
-floorplan-case-fill: $(CHECK_RESULTS)/5_3_placed.odb
+floorplan-case-fill: $(PNR_DIR)/5_3_placed.odb
 	@mkdir -p $(CASE_DIR)
 	@if $(call check_router,scripts/check_floorplan.tcl,$(FILL_LOG),CHECK_DB=$< CHECK_CASE=$(FILL_CASE)); then \
 	    echo "$@: $(FILL_CASE) was accepted"; exit 1; \
@@ -174,10 +175,10 @@ case-hold: $(CHECK_DB)
 # TopMetal2
 # ----------------------------------------------------------------------------
 
-# The main build's own GDS is checked. Any other results folder gets a merge
-# of its DEF here, as the Makefile makes it.
-ifeq ($(CHECK_RESULTS),$(PNR_DIR))
-CHECK_GDS := $(PNR_DIR)/$(DESIGN)_final.gds
+# The chosen layout's own GDS is checked. Any other results folder gets a
+# merge of its DEF here, as the Makefile makes it.
+ifeq ($(CHECK_RESULTS),$(FINAL_DIR))
+CHECK_GDS := $(FINAL_DIR)/$(DESIGN)_final.gds
 else
 CHECK_GDS := $(CHECK_DIR)/$(DESIGN)_final.gds
 

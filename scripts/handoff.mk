@@ -2,10 +2,14 @@
 # handoff.mk : the block's views for chip integration
 # ============================================================================
 
-HANDOFF_DIR  := $(DESIGN_BUILD)/handoff
+HANDOFF_DIR  := $(DESIGN_BUILD)/$(if $(filter mask,$(LAYOUT)),mask/)handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
-VIEWS_DIR    := views
-FINAL        := $(PNR_DIR)/$(DESIGN)_final
+VIEWS_DIR    := views$(if $(filter mask,$(LAYOUT)),/mask)
+FINAL        := $(FINAL_DIR)/$(DESIGN)_final
+
+# The layers that a change of the released layout alters: a metal-only patch
+# against its base, the mask's ECO against release 3.0
+MASKS_BASE := $(if $(filter mask,$(LAYOUT)),$(PNR_DIR)/$(DESIGN)_final.gds,$(if $(ECO_PATCH),$(PNR_DIR)/$(DESIGN)_base.gds))
 
 .PHONY: views check-views case-views
 
@@ -31,7 +35,7 @@ HANDOFF_FILES  := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef \
                   $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_pg.v \
                   $(HANDOFF_MODELS) $(HANDOFF_SPEFS) \
                   $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc $(GRADE_SDCS) \
-                  $(HANDOFF_DIR)/$(DESIGN)_spares.csv $(if $(ECO_PATCH),$(HANDOFF_DIR)/$(DESIGN)_masks.txt)
+                  $(HANDOFF_DIR)/$(DESIGN)_spares.csv $(if $(MASKS_BASE),$(HANDOFF_DIR)/$(DESIGN)_masks.txt)
 
 # ----------------------------------------------------------------------------
 # Views
@@ -120,10 +124,10 @@ $(HANDOFF_DIR)/$(DESIGN)_spares.csv: $(FINAL).odb scripts/write_spare_map.tcl
 # Layers that a metal-only patch changed, from the streams before and after
 KLAYOUT_LAYERS := $(dir $(KLAYOUT_TECH))sg13g2.lyp
 
-$(HANDOFF_DIR)/$(DESIGN)_masks.txt: $(PNR_DIR)/$(DESIGN)_base.gds $(FINAL).gds scripts/compare_masks.py
+$(HANDOFF_DIR)/$(DESIGN)_masks.txt: $(MASKS_BASE) $(FINAL).gds scripts/compare_masks.py
 	@echo "handoff: changed masks"
 	@mkdir -p $(HANDOFF_WORK)
-	@klayout -zz -r scripts/compare_masks.py -rd base_gds=$(PNR_DIR)/$(DESIGN)_base.gds -rd final_gds=$(FINAL).gds \
+	@klayout -zz -r scripts/compare_masks.py -rd base_gds=$(MASKS_BASE) -rd final_gds=$(FINAL).gds \
 	    -rd top=$(DESIGN) -rd layer_file=$(KLAYOUT_LAYERS) -rd threads=$(THREADS) -rd report=$@ \
 	    > $(HANDOFF_WORK)/masks.log 2>&1 || { tail -20 $(HANDOFF_WORK)/masks.log; exit 1; }
 	@tail -1 $(HANDOFF_WORK)/masks.log
@@ -146,7 +150,7 @@ patch-picture: $(FINAL).def $(PATCH_LIST) scripts/patch_picture.py
 # The abstract, the models and the spare map are kept in the repository, and
 # the sign-off compares the abstract and models with the ones just built.
 # This target renews them.
-VIEW_FILES := $(DESIGN).lef $(notdir $(HANDOFF_MODELS)) $(DESIGN)_spares.csv $(if $(ECO_PATCH),$(DESIGN)_masks.txt)
+VIEW_FILES := $(DESIGN).lef $(notdir $(HANDOFF_MODELS)) $(DESIGN)_spares.csv $(if $(MASKS_BASE),$(DESIGN)_masks.txt)
 
 views: $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES))
 	@mkdir -p $(VIEWS_DIR)
