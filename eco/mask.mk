@@ -13,7 +13,7 @@ MASK_SRC     := $(BUILD)/mask_src
 MASK_PATCHES := eco/channel_mask_rtl.patch eco/channel_mask_tb.patch
 MASK_READY   := $(MASK_SRC)/applied
 
-.PHONY: mask-src mask-synth mask-base-case mask-final mask-lef-pins mask-lef-case
+.PHONY: mask-src mask-synth mask-base-case mask-final mask-lef-pins mask-lef-case mask-except
 
 $(MASK_SRC)/inputs.sha: FORCE
 	$(call stamp,$(MASK_PATCHES) $(sort $(wildcard rtl/*.v tb/*.sv tb/*/*.v)))
@@ -182,3 +182,8 @@ mask-lef-case: $(HANDOFF_DIR)/$(DESIGN).lef
 	    echo "$@: a moved pin was accepted"; exit 1; fi
 	@grep -q '^FAIL lef pins: .*(beam_valid)' $(MASK_DIR)/lef_case.log
 	@echo "$@: refused as expected: $$(grep -m1 '^FAIL' $(MASK_DIR)/lef_case.log)"
+
+# The except list of the mask configurations' [frozen] tables, from the
+# stage's records, for review against the committed one
+mask-except: $(MASK_PNR)/$(DESIGN)_final.odb
+	@python3 eco/mask_except.py $(wildcard $(addprefix $(MASK_PNR)/,mask_cells.txt mask_place_cells.txt mask_repair_cells.txt))

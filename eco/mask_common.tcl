@@ -37,15 +37,23 @@ proc sequential_master {name} {
     return [regexp {dfrbp|sdfrbp|slgcp|lgcp|dllrq|dlhq|dllq} $name]
 }
 
-# New cells of the stage, by kind, from the record of the first step
+# New cells of the stage, by kind, from the records that the steps write:
+# mask_cells.txt of the copy, then those of placement and repair
+set mask_records {mask_cells.txt mask_place_cells.txt mask_repair_cells.txt}
+
 proc mask_cells {kind} {
     set cells {}
-    set list [open $::results_dir/mask_cells.txt]
-    while {[gets $list line] >= 0} {
-        if {[lindex $line 0] eq "added" && ($kind eq "" || [lindex $line 2] eq $kind)} {
-            lappend cells [lindex $line 1]
+    foreach record $::mask_records {
+        if {![file exists $::results_dir/$record]} {
+            continue
         }
+        set list [open $::results_dir/$record]
+        while {[gets $list line] >= 0} {
+            if {[lindex $line 0] eq "added" && ($kind eq "" || [lindex $line 2] eq $kind)} {
+                lappend cells [lindex $line 1]
+            }
+        }
+        close $list
     }
-    close $list
     return $cells
 }

@@ -52,8 +52,9 @@ proc resolve {name iterm} {
         set where [dict get $leaves $name]
         switch -- [lindex $where 0] {
             1'b0 - 1'b1 {
-                set master [expr {$name eq "1'b1" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
-                set pin    [expr {$name eq "1'b1" ? "L_HI" : "L_LO"}]
+                set high   [expr {[lindex $where 0] eq "1'b1"}]
+                set master [expr {$high ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+                set pin    [expr {$high ? "L_HI" : "L_LO"}]
                 incr ties
                 set tie [odb::dbInst_create $block [$db findMaster $master] mask_tie_$ties]
                 set net [odb::dbNet_create $block mask_tie_net_$ties]
@@ -202,6 +203,9 @@ while {[llength $dead_nets] > 0} {
 # Record
 # ----------------------------------------------------------------------------
 
+foreach record [lrange $mask_records 1 end] {
+    file delete $results_dir/$record
+}
 set list [open $results_dir/mask_cells.txt w]
 foreach entry $new_cells {
     puts $list "added $entry"

@@ -274,9 +274,10 @@ puts $report "buffers for new loads on full base nets: $split_count"
 # Each new gate drives one buffer, as the base's gates do, and that buffer
 # drives the flops, or up to eight leaf buffers of at most eight flops each.
 # The gate takes its clock from the net that feeds a base gate near it,
-# chosen so that the flops land in the middle of the base's window: about
-# 0.40 ns from that net to the flops behind one buffer and 0.58 ns behind
-# two, as the base's gates show.
+# chosen so that the flops land in the middle of the base's window. From
+# that net to the flops takes about 0.32 ns behind one buffer and 0.72 ns
+# behind two at slow, as the first routed trial of this stage measured. A
+# net's distance counts 100 um for each 0.05 ns off the aim.
 set leaf_fanout   8
 set drive_master  [$db findMaster $gate_buffer]
 set net_window    0.15
@@ -343,7 +344,7 @@ foreach name [mask_cells gate] {
         foreach flop $flops {
             [lindex $flop 0] connect $drive_net
         }
-        set delta 0.40
+        set delta 0.32
     } else {
         set leaf 0
         set leaf_places {}
@@ -360,7 +361,7 @@ foreach name [mask_cells gate] {
         }
         lassign [mean_place $leaf_places] x y
         $drive setLocation $x $y
-        set delta 0.58
+        set delta 0.72
     }
     [$drive findITerm A] connect $gated
 
@@ -375,7 +376,7 @@ foreach name [mask_cells gate] {
         if {[dict get $source_loads [$net getName]] >= $leaf_fanout || abs($arrival - $aim) > $net_window} {
             continue
         }
-        set score [distance [list $x $y] $place]
+        set score [expr {[distance [list $x $y] $place] + abs($arrival - $aim) * 2000000.0}]
         if {$score < $best_score} {
             set best $source
             set best_score $score
@@ -387,8 +388,8 @@ foreach name [mask_cells gate] {
     lassign $best net place arrival
     [$gate findITerm CLK] connect $net
     dict incr source_loads [$net getName]
-    lappend clock_lines [format "%-56s %2d flops  net %-24s %.3f ns at %.0f um" [plain $name] [llength $flops] \
-        [$net getName] $arrival [expr {$best_score / 1000.0}]]
+    lappend clock_lines [format "%-56s %2d flops  net %-24s %.3f ns (aim %.3f) at %.0f um" [plain $name] [llength $flops] \
+        [$net getName] $arrival $aim [expr {[distance [list $x $y] $place] / 1000.0}]]
 }
 puts $report [format "base flops at slow between %.3f and %.3f ns, aim %.3f ns" $window_first $window_last $flop_target]
 puts $report "new gates, their flops and clock sources (slow arrival before the change):"
@@ -571,6 +572,39 @@ dict for {name chain} $assigned {
     dict set chains $chain [linsert $order $best $flop]
 }
 set after_lengths [lmap chain [lsort -integer [dict keys $chains]] {llength [dict get $chains $chain]}]
+
+# Chain list of the changed layout in the base's form, each chain traced
+# again from its scan input; the clock of each chain is the base's
+set base_chains [read [open [file join [file dirname $::env(MASK_BASE_DB)] scan_chains.json]]]
+set chain_clocks [dict create]
+foreach {all chain clock} [regexp -all -inline {"chain": (\d+), "clock": "([^"]+)"} $base_chains] {
+    dict set chain_clocks $chain $clock
+}
+
+proc quoted {text} {
+    return "\"[string map {\\ \\\\ \" \\\"} $text]\""
+}
+
+set chain_file [open $results_dir/scan_chains.json w]
+set separator "\["
+foreach chain [lsort -integer [dict keys $chain_clocks]] {
+    set net [[$block findBTerm "$scan_in_port\[$chain\]"] getNet]
+    set order {}
+    while {[set input [next_scan_input $net]] ne "" && [[$input getMTerm] getName] eq "SCD"} {
+        lappend order [$input getInst]
+        set net [[[$input getInst] findITerm Q] getNet]
+    }
+    if {$input eq ""} {
+        error "chain $chain ends on no scan output after [llength $order] flops"
+    }
+    puts $chain_file "$separator\{\"chain\": $chain, \"clock\": [quoted [dict get $chain_clocks $chain]],"
+    puts $chain_file "  \"scan_in\": [quoted "$scan_in_port\[$chain\]"], \"scan_out\": [quoted "$scan_out_port\[$chain\]"],"
+    puts $chain_file "  \"length\": [llength $order], \"flops\": \["
+    puts $chain_file "    [join [lmap inst $order {quoted [plain [$inst getName]]}] ",\n    "]\]\}"
+    set separator ","
+}
+puts $chain_file "\]"
+close $chain_file
 puts $report "clk chains before: $before"
 puts $report "clk chains after:  $after_lengths"
 
@@ -632,6 +666,15 @@ foreach inst $new_cells {
 puts $report [format "furthest legalization move of a new cell: %.1f um" [expr {$furthest / 1000.0}]]
 
 puts $report "new cells placed: [llength $new_cells]"
+
+# Record of the cells that this step adds
+set list [open $results_dir/mask_place_cells.txt w]
+dict for {name kind} $new_names {
+    if {$kind in {buffer split}} {
+        puts $list "added [list $name $kind]"
+    }
+}
+close $list
 close $report
 puts "mask place: [llength $new_cells] new cells placed, $rechosen leaf inputs on nearer copies, chains $before -> $after_lengths"
 

@@ -95,7 +95,7 @@ foreach net $held_nets {
 }
 
 # New repair cells join the record of new cells
-set list [open $results_dir/mask_cells.txt a]
+set list [open $results_dir/mask_repair_cells.txt w]
 set added 0
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "NONE" || ([$inst getPlacementStatus] eq "PLACED"
