@@ -13,7 +13,7 @@ MASK_SRC     := $(BUILD)/mask_src
 MASK_PATCHES := eco/channel_mask_rtl.patch eco/channel_mask_tb.patch
 MASK_READY   := $(MASK_SRC)/applied
 
-.PHONY: mask-src mask-synth mask-base-case mask-final mask-lef-pins mask-lef-case mask-except
+.PHONY: mask-src mask-synth mask-base-case mask-final mask-lef-pins mask-lef-case mask-except mask-picture
 
 $(MASK_SRC)/inputs.sha: FORCE
 	$(call stamp,$(MASK_PATCHES) $(sort $(wildcard rtl/*.v tb/*.sv tb/*/*.v)))
@@ -187,3 +187,13 @@ mask-lef-case: $(HANDOFF_DIR)/$(DESIGN).lef
 # stage's records, for review against the committed one
 mask-except: $(MASK_PNR)/$(DESIGN)_final.odb
 	@python3 eco/mask_except.py $(wildcard $(addprefix $(MASK_PNR)/,mask_cells.txt mask_place_cells.txt mask_repair_cells.txt))
+
+# The finished layout with the new cells marked
+MASK_RECORDS = $(wildcard $(addprefix $(MASK_PNR)/,mask_cells.txt mask_place_cells.txt mask_repair_cells.txt))
+
+mask-picture: $(MASK_PNR)/$(DESIGN)_final.def scripts/mask_picture.py
+	@env QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/mask_picture.py -rd def_file=$< \
+	    -rd lef_files="$(TECH_LEF) $(KIT_LEF) $(SRAM_LEF)" -rd records="$(MASK_RECORDS)" \
+	    -rd png_out=$(MASK_PNR)/$(DESIGN)_mask.png > $(MASK_PNR)/mask_picture.log 2>&1 \
+	    || { tail -20 $(MASK_PNR)/mask_picture.log; exit 1; }
+	@tail -1 $(MASK_PNR)/mask_picture.log

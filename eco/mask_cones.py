@@ -288,6 +288,104 @@ def cell_functions(cells):
 
 
 # ----------------------------------------------------------------------------
+# Proof of equal nets
+# ----------------------------------------------------------------------------
+
+# Equal values on the random patterns are only a hint. A net of the base
+# stands in for a net of the copy only when both depend on the same few
+# registers and ports and agree on every combination of them.
+PROOF_LEAVES = 16
+
+
+def leaf_key(design, net):
+    if net in ("1'b0", "1'b1"):
+        return None
+    source = design.driver.get(net)
+    if source is None:
+        return f"port {net}"
+    name, pin = source
+    if design.sequential(name):
+        return f"leaf {register_key(name)} {pin}"
+    return None
+
+
+def support(design, net, limit):
+    leaves = set()
+    seen = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        key = leaf_key(design, current)
+        if key is not None:
+            leaves.add(key)
+            if len(leaves) > limit:
+                return None
+            continue
+        source = design.driver.get(current)
+        if source is None:
+            continue
+        master, pins = design.instances[source[0]]
+        for pin, input_net in pins.items():
+            if design.cells[master]["pins"].get(pin) == "input":
+                stack.append(input_net)
+    return leaves
+
+
+def evaluate(design, functions, net, values):
+    known = {"1'b0": 0, "1'b1": ALL_ONES[0]}
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in known:
+            stack.pop()
+            continue
+        key = leaf_key(design, current)
+        if key is not None:
+            known[current] = values[key]
+            stack.pop()
+            continue
+        source = design.driver.get(current)
+        if source is None:
+            known[current] = 0
+            stack.pop()
+            continue
+        name, pin = source
+        master, pins = design.instances[name]
+        used = functions[master][pin][1]
+        missing = [pins[item] for item in used if pins.get(item) is not None and pins[item] not in known]
+        if missing:
+            stack.extend(missing)
+            continue
+        inputs = {item: known.get(pins.get(item), 0) for item in used}
+        known[current] = functions[master][pin][0](inputs) & ALL_ONES[0]
+        stack.pop()
+    return known[net]
+
+
+ALL_ONES = [0]
+
+
+def proved_equal(new, base, functions, new_net, base_net):
+    leaves = support(new, new_net, PROOF_LEAVES)
+    if leaves is None or support(base, base_net, PROOF_LEAVES) != leaves:
+        return False
+    order = sorted(leaves)
+    count = 1 << len(order)
+    ALL_ONES[0] = (1 << count) - 1
+    values = {}
+    for index, key in enumerate(order):
+        pattern = 0
+        for row in range(count):
+            if (row >> index) & 1:
+                pattern |= 1 << row
+        values[key] = pattern
+    return evaluate(new, functions, new_net, values) == evaluate(base, functions, base_net, values)
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -364,6 +462,7 @@ def main():
     # Fan-in cones in the patched netlist, from each pin to copy back to the
     # registers, ports and constants
     reused = {}
+    unproved = set()
     constants = {}
     targets = [(name, None) for name in added] + [(name, pins) for name, _, pins in changed]
     cone = {}
@@ -384,9 +483,14 @@ def main():
                 if source is not None and not new.sequential(source[0]) and current != net:
                     value = new_value(current)
                     if value in base_nets:
-                        reused[current] = base_nets[value]
-                        leaves.add(current)
-                        continue
+                        proved = [item for item in base_nets[value][:64]
+                                  if proved_equal(new, base, functions, current, item)]
+                        if not proved:
+                            unproved.add(current)
+                        else:
+                            reused[current] = proved
+                            leaves.add(current)
+                            continue
                 if source is None:
                     leaves.add(current)
                     continue
@@ -439,8 +543,9 @@ def main():
             fail(f"leaf {base_name}/{pin} is open in the base")
         if new_value(net) != base_value(base_net):
             fail(f"leaf {name}/{pin} differs from the base")
-        candidates = base_nets.get(base_value(base_net), [base_net])
-        leaf_map[net] = "base " + " ".join([base_net] + [item for item in candidates if item != base_net][:63])
+        copies = [item for item in base_nets.get(base_value(base_net), [])[:64]
+                  if item != base_net and proved_equal(new, base, functions, net, item)]
+        leaf_map[net] = "base " + " ".join([base_net] + copies)
 
     # ------------------------------------------------------------------------
     # Tcl data for the stage
@@ -480,13 +585,14 @@ def main():
         out.write(f"added         {len(added)} registers, gates and macros\n")
         out.write(f"changed       {len(changed)} registers\n")
         out.write(f"cone          {len(cone)} cells to copy\n")
-        out.write(f"leaves        {len(leaf_map)} nets, {len(reused)} of them reused from the base\n\n")
+        out.write(f"leaves        {len(leaf_map)} nets, {len(reused)} of them reused from the base\n")
+        out.write(f"not reused    {len(unproved)} nets whose equal values on the patterns were not proved\n\n")
         for name in added:
             out.write(f"added    {name} {new.instances[name][0]}\n")
         for name, base_name, pins in changed:
             out.write(f"changed  {base_name} {' '.join(pins)}\n")
     print(f"mask_cones: {len(added)} added, {len(changed)} changed, {len(cone)} cone cells, "
-          f"{len(leaf_map)} leaves ({len(reused)} reused)")
+          f"{len(leaf_map)} leaves ({len(reused)} reused, {len(unproved)} equal on the patterns but not proved)")
 
 
 if __name__ == "__main__":

@@ -272,15 +272,17 @@ puts $report "buffers for new loads on full base nets: $split_count"
 # ----------------------------------------------------------------------------
 
 # Each new gate drives one buffer, as the base's gates do, and that buffer
-# drives the flops, or up to eight leaf buffers of at most eight flops each.
-# The gate takes its clock from the net that feeds a base gate near it,
-# chosen so that the flops land in the middle of the base's window. From
-# that net to the flops takes about 0.32 ns behind one buffer and 0.72 ns
-# behind two at slow, as the first routed trial of this stage measured. A
-# net's distance counts 100 um for each 0.05 ns off the aim.
+# drives up to eight leaf buffers of at most eight flops each, so that the
+# new flops sit two buffers below their gate like the base's. The gate
+# takes its clock from the net that feeds a base gate within reach, chosen
+# so that its flops land in the middle of the base's window. From that net
+# to the flops takes about 0.48 ns for one leaf and 0.72 ns for four at
+# slow, and about 0.1 ns more for each millimetre from the net's gate, as
+# trial routes of this stage measured.
 set leaf_fanout   8
 set drive_master  [$db findMaster $gate_buffer]
-set net_window    0.15
+set net_reach     400000
+set wire_delay    0.0000001
 
 # Arrivals of the base at slow, from a session with that corner alone
 set gate_arrival [dict create]
@@ -340,29 +342,22 @@ foreach name [mask_cells gate] {
     foreach flop $flops {
         [lindex $flop 0] disconnect
     }
-    if {[llength $flops] <= $leaf_fanout} {
-        foreach flop $flops {
-            [lindex $flop 0] connect $drive_net
+    set leaf 0
+    set leaf_places {}
+    foreach group [split_places $flops $leaf_fanout] {
+        set places [lmap flop $group {lindex $flop 1}]
+        set buffer [add_buffer ${name}_leaf$leaf [plain ${name}]_leaf${leaf}_clk $places]
+        set leaf_net [[$buffer findITerm X] getNet]
+        foreach flop $group {
+            [lindex $flop 0] connect $leaf_net
         }
-        set delta 0.32
-    } else {
-        set leaf 0
-        set leaf_places {}
-        foreach group [split_places $flops $leaf_fanout] {
-            set places [lmap flop $group {lindex $flop 1}]
-            set buffer [add_buffer ${name}_leaf$leaf [plain ${name}]_leaf${leaf}_clk $places]
-            set leaf_net [[$buffer findITerm X] getNet]
-            foreach flop $group {
-                [lindex $flop 0] connect $leaf_net
-            }
-            [$buffer findITerm A] connect $drive_net
-            lappend leaf_places [centre $buffer]
-            incr leaf
-        }
-        lassign [mean_place $leaf_places] x y
-        $drive setLocation $x $y
-        set delta 0.72
+        [$buffer findITerm A] connect $drive_net
+        lappend leaf_places [centre $buffer]
+        incr leaf
     }
+    lassign [mean_place $leaf_places] x y
+    $drive setLocation $x $y
+    set delta [expr {$leaf == 1 ? 0.48 : 0.72}]
     [$drive findITerm A] connect $gated
 
     # The gate beside its buffer, fed from a base gate's net
@@ -373,17 +368,18 @@ foreach name [mask_cells gate] {
     set best_score 1e18
     foreach source $sources {
         lassign $source net place arrival
-        if {[dict get $source_loads [$net getName]] >= $leaf_fanout || abs($arrival - $aim) > $net_window} {
+        set length [distance [list $x $y] $place]
+        if {[dict get $source_loads [$net getName]] >= $leaf_fanout || $length > $net_reach} {
             continue
         }
-        set score [expr {[distance [list $x $y] $place] + abs($arrival - $aim) * 2000000.0}]
+        set score [expr {abs($arrival + $wire_delay * $length - $aim) + $length * 1e-9}]
         if {$score < $best_score} {
             set best $source
             set best_score $score
         }
     }
     if {$best eq ""} {
-        error "no base gate's clock net within $net_window ns of $aim ns with room for $name"
+        error "no base gate's clock net with room within [expr {$net_reach / 1000}] um of $name"
     }
     lassign $best net place arrival
     [$gate findITerm CLK] connect $net

@@ -53,19 +53,21 @@ foreach inst [$block getInsts] {
 }
 
 # Nets of the base keep their pins too, so that no repair buffer takes over
-# a start cell's input; a net counts as the base's when no new cell drives it
+# a start cell's input. A net counts as the base's when no new cell is on
+# it; one that feeds a new cell stays open to repair, so that a hold buffer
+# can stand in front of that cell alone.
 set held_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net isDoNotTouch]} {
         continue
     }
-    set new_driver 0
+    set new_pin 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [dict exists $new_names [[$iterm getInst] getName]]} {
-            set new_driver 1
+        if {[dict exists $new_names [[$iterm getInst] getName]]} {
+            set new_pin 1
         }
     }
-    if {!$new_driver} {
+    if {!$new_pin} {
         $net setDoNotTouch 1
         lappend held_nets $net
     }

@@ -104,15 +104,19 @@ except = [
     "u_tables.u_apod.g_lane[0].mask_out$_DFF_P_",
     "u_tables.u_apod.g_lane[0].u_mask_gate.u_gate",
     "u_tables.u_apod.g_lane[0].u_mask_gate.u_gate_drive",
+    "u_tables.u_apod.g_lane[0].u_mask_gate.u_gate_leaf0",
     "u_tables.u_apod.g_lane[1].mask_out$_DFF_P_",
     "u_tables.u_apod.g_lane[1].u_mask_gate.u_gate",
     "u_tables.u_apod.g_lane[1].u_mask_gate.u_gate_drive",
+    "u_tables.u_apod.g_lane[1].u_mask_gate.u_gate_leaf0",
     "u_tables.u_apod.g_lane[2].mask_out$_DFF_P_",
     "u_tables.u_apod.g_lane[2].u_mask_gate.u_gate",
     "u_tables.u_apod.g_lane[2].u_mask_gate.u_gate_drive",
+    "u_tables.u_apod.g_lane[2].u_mask_gate.u_gate_leaf0",
     "u_tables.u_apod.g_lane[3].mask_out$_DFF_P_",
     "u_tables.u_apod.g_lane[3].u_mask_gate.u_gate",
     "u_tables.u_apod.g_lane[3].u_mask_gate.u_gate_drive",
+    "u_tables.u_apod.g_lane[3].u_mask_gate.u_gate_leaf0",
     "_034730_",
     "_034731_",
     "_034732_",
@@ -120,6 +124,7 @@ except = [
     "_034737_",
     "_034738_",
     "_034740_",
+    "_035288_",
     "_035297_",
     "_035299_",
     "_035301_",
@@ -251,13 +256,22 @@ except = [
     "_035534_",
     "_035535_",
     "_035536_",
+    "_054553_",
+    "_054554_",
+    "_054555_",
+    "_054557_",
+    "_054558_",
+    "_054559_",
+    "_054560_",
     "_054561_",
     "_054562_",
     "_054563_",
+    "_054564_",
     "_054565_",
     "_054566_",
     "_054567_",
     "_054568_",
+    "_054569_",
     "_054570_",
     "_058081_",
     "hold42381",
