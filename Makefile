@@ -497,7 +497,7 @@ early: kit $(PNR_DIR)/5_3_placed.def
 # The project's own checks beside the sign-off command
 checks: kit-case own-checks check-cases check-views case-views $(if $(filter mask,$(LAYOUT)),mask-lef-pins mask-lef-case)
 	@$(call check_layout,$(FINAL_DIR)/$(DESIGN)_final.odb)
-	@env CHECK_DB=$(FINAL_DIR)/$(DESIGN)_final.odb \
+	@env RESULTS_DIR=$(FINAL_DIR) CHECK_DB=$(FINAL_DIR)/$(DESIGN)_final.odb \
 	    $(call run_router,scripts/check_floorplan.tcl,$(FINAL_DIR)/check_floorplan_final.log) \
 	    && tail -1 $(FINAL_DIR)/check_floorplan_final.log || { grep FAIL $(FINAL_DIR)/check_floorplan_final.log; exit 1; }
 
@@ -559,14 +559,17 @@ signoff: kit synth finish $(if $(filter mask,$(LAYOUT)),mask-final) handoff
 	@exit $$(cat $(SIGNOFF_STATUS))
 
 # Each step runs even after a failure, and the last line counts them. A
-# step written DESIGN:TARGET runs for that design.
+# step written DESIGN:TARGET runs for that design. The layout steps check
+# the base, release 3.0's layout, which the flow rebuilds; the mask's ECO
+# on it is left to make signoff, to keep continuous integration near 20
+# minutes.
 TEST_STEPS := kit-case bench bench-lanes8 bench-random flag-mutants ci-flow floorplan-check floorplan-case floorplan-case-fill \
               spare-check-placed \
               spare-case-placed equivalence early bench-flag flag-base-case check-spares case-spares-unlisted \
               check-spares-listed case-spares-branch-off case-spares-branch-on case-spares-branch-removed \
               case-spares-free-clock case-spares-q-buffer case-spares-no-list gate-final \
               rxbf8:bench rxbf8:ci-flow rxbf8:floorplan-check rxbf8:floorplan-case rxbf8:spare-check-placed \
-              rxbf8:equivalence rxbf8:early guide-case
+              rxbf8:equivalence rxbf8:early guide-case bench-mask mask-case mask-base-case
 
 # rxbf8 shares rxbf's RTL and bench, so its mutants are left to its whole
 # sign-off, to keep continuous integration near 20 minutes
@@ -585,7 +588,7 @@ test:
 	    echo "== $$step"; \
 	    design=$(DESIGN); target=$$step; \
 	    case $$step in *:*) design=$${step%%:*}; target=$${step#*:};; esac; \
-	    if $(MAKE) --no-print-directory DESIGN=$$design $$target; then passed=$$((passed + 1)); \
+	    if $(MAKE) --no-print-directory LAYOUT=base DESIGN=$$design $$target; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

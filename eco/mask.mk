@@ -197,3 +197,61 @@ mask-picture: $(MASK_PNR)/$(DESIGN)_final.def scripts/mask_picture.py
 	    -rd png_out=$(MASK_PNR)/$(DESIGN)_mask.png > $(MASK_PNR)/mask_picture.log 2>&1 \
 	    || { tail -20 $(MASK_PNR)/mask_picture.log; exit 1; }
 	@tail -1 $(MASK_PNR)/mask_picture.log
+
+# ----------------------------------------------------------------------------
+# Bench of the patched copy
+# ----------------------------------------------------------------------------
+
+# The registers and mask entry of the patched design description on the
+# patched RTL, as continuous integration runs it; the whole bench runs in
+# the sign-off of each mask configuration
+MASK_BENCH_TB  := $(shell tclsh scripts/design_files.tcl $(MASK_JSON) bench.files 2>/dev/null)
+MASK_BENCH_RUN := +test=registers,mask
+
+.PHONY: bench-mask mask-case
+
+bench-mask: RTL_FILES := $(MASK_RTL_FILES)
+bench-mask: BENCH_TB  := $(MASK_BENCH_TB)
+bench-mask: $(MASK_READY)
+	$(call bench_runs,$(MASK_DIR)/bench,,"$(MASK_BENCH_RUN)")
+
+# The mask test must fail on release 3.0's RTL, which answers 16'h0006 as
+# unmapped. The simulator exits 0 on a failed check, so the last line
+# decides.
+MASK_CASE_DIR := $(MASK_DIR)/case_release
+
+mask-case: $(MASK_READY)
+	@rm -rf $(MASK_CASE_DIR) && mkdir -p $(MASK_CASE_DIR)
+	@printf '%s\n' $(abspath $(BENCH_MODELS) $(RTL_FILES) $(MASK_BENCH_TB)) > $(MASK_CASE_DIR)/files.f
+	@$(call run_rtl_bench,$(MASK_CASE_DIR)/files.f,$(BENCH_TOP),$(MASK_CASE_DIR)/simulation.log,+test=mask +period_ns=$(BENCH_PERIOD)) || true
+	@if [ "$$(tail -1 $(MASK_CASE_DIR)/simulation.log)" = "BENCH PASS" ]; then \
+	    echo "$@: test=mask passed on release 3.0's RTL"; exit 1; fi
+	@grep -q 'read of 0006: status 02' $(MASK_CASE_DIR)/simulation.log
+	@echo "$@: failed as expected on release 3.0's RTL: $$(grep -m1 'read of 0006' $(MASK_CASE_DIR)/simulation.log); $$(tail -1 $(MASK_CASE_DIR)/simulation.log)"
+
+# ----------------------------------------------------------------------------
+# Named paths
+# ----------------------------------------------------------------------------
+
+# Slack of the mask's paths at every corner and mode of the finished layout,
+# for the record, with each grade's functional constraints
+MASK_PATHS_DIR := $(MASK_DIR)/paths
+
+.PHONY: mask-paths
+
+mask-paths: $(foreach corner,slow typical fast,$(MASK_PNR)/$(DESIGN)_final_$(corner).spef)
+	@mkdir -p $(MASK_PATHS_DIR)
+	@failed=0; \
+	for grade in $(DESIGN_GRADES); do \
+	    for corner in slow typical fast; do \
+	        for mode in func shift; do \
+	            sdc=$$([ $$mode = shift ] && echo $(SHIFT_SDC) || { [ $$grade = rxbf160 ] && echo constraints/rxbf160_func.sdc || echo $(FUNC_SDC); }); \
+	            log=$(MASK_PATHS_DIR)/$${grade}_$${corner}_$$mode.log; \
+	            env RESULTS_DIR=$(MASK_PNR) CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=$$sdc \
+	                $(call run_router,scripts/report_mask_paths.tcl,$$log) || failed=$$((failed + 1)); \
+	            grep -E '^(mask paths|FAIL)' $$log | grep -v ': [0-9]* failed' | sed "s/^mask paths/$$grade/" || tail -3 $$log; \
+	        done; \
+	    done; \
+	done; \
+	echo "mask-paths: $$failed sessions with a miss or an error"; \
+	[ $$failed -eq 0 ]
