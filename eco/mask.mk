@@ -62,16 +62,16 @@ BASE_LAYERS := eco/release3_$(DESIGN)_layers.txt
 BASE_FINAL  := $(PNR_DIR)/$(DESIGN)_final
 BASE_OK     := $(MASK_DIR)/base.ok
 
-# hold_base HASHES, LAYERS, LOG: the rebuilt base against a release's record
-define hold_base
-grep -F " $(BASE_FINAL)." $(1) | sha256sum --check --strict > $(3) 2>&1 \
-    && [ "$$(grep -c ': OK$$' $(3))" = 2 ] || { echo "mask: the base differs from release 3.0:"; cat $(3); exit 1; }
-klayout -zz -r scripts/gds_layer_digest.py -rd gds=$(BASE_FINAL).gds -rd out=$(MASK_DIR)/base_layers.txt >> $(3) 2>&1
-grep -v '^#' $(2) > $(MASK_DIR)/release_layers.txt
-diff $(MASK_DIR)/release_layers.txt $(MASK_DIR)/base_layers.txt >> $(3) \
-    || { echo "mask: GDS layers that differ from release 3.0 (release <, base >):"; \
-         diff $(MASK_DIR)/release_layers.txt $(MASK_DIR)/base_layers.txt; exit 1; }
-endef
+# hold_base HASHES, LAYERS, LOG: the rebuilt base against a release's
+# record, in one shell command
+hold_base = { grep -F " $(BASE_FINAL)." $(1) | sha256sum --check --strict > $(3) 2>&1 \
+                && [ "$$(grep -c ': OK$$' $(3))" = 2 ] \
+                || { echo "mask: the base differs from release 3.0:"; cat $(3); false; }; } \
+            && klayout -zz -r scripts/gds_layer_digest.py -rd gds=$(BASE_FINAL).gds -rd out=$(MASK_DIR)/base_layers.txt >> $(3) 2>&1 \
+            && grep -v '^\#' $(2) > $(MASK_DIR)/release_layers.txt \
+            && { diff $(MASK_DIR)/release_layers.txt $(MASK_DIR)/base_layers.txt >> $(3) \
+                 || { echo "mask: GDS layers that differ from release 3.0 (release <, base >):"; \
+                      diff $(MASK_DIR)/release_layers.txt $(MASK_DIR)/base_layers.txt; false; }; }
 
 $(BASE_OK): $(BASE_FINAL).def $(BASE_FINAL).v $(BASE_FINAL).gds $(BASE_HASHES) $(BASE_LAYERS) scripts/gds_layer_digest.py
 	@mkdir -p $(MASK_DIR)
