@@ -595,9 +595,13 @@ both grades and in rxbf8, and so do the power goals (93.0 mW for rxbf,
 
 The change is made as an ECO on release 3.0's layouts (Specification, section
 17). The placement, the clock tree and most of the wiring of release 3.0 are
-kept, but the new cells stand in free sites and are wired on every routing
-layer. Every mask layer therefore changes, and a chip that has taken release
-3.0 takes release 3.1 as a new mask set from the base layer up. The outline,
+kept, but the new cells stand in free sites and are wired on Metal1 to
+Metal5. A chip that has taken release 3.0 therefore takes release 3.1 as a
+new mask set from the base layer up. The layer comparison of each design's
+GDS with release 3.0's (``rxbf_masks.txt`` among the views) finds 14 masks
+changed in both designs: Activ, GatPoly, NWell, pSD, Cont, Metal1 to Metal5
+and Via1 to Via4. TopVia1 and TopMetal1, which carry the supply grid, are
+unchanged. The outline,
 the pins and their shapes, the supply straps and the spare cells are those of
 release 3.0, and no spare is used. Chains 0 to 7 share the new flops (68 in
 rxbf and 72 in rxbf8) and still differ by at most one flop, while chain 8 is
@@ -606,14 +610,14 @@ its netlist, since section 9 gives those of release 3.0.
 
 The views of release 3.1 carry the names of section 10 and are built from the
 ECO's layout into ``build/mask/handoff`` (``build/rxbf8/mask/handoff`` for
-rxbf8). The ``views`` folder keeps their abstracts, timing models and spare
-maps in ``views/mask``. How each view compares with release 3.0 is given in
+rxbf8). The ``views`` folder keeps their abstracts, timing models, spare
+maps and mask comparisons in ``views/mask``. How each view compares with release 3.0 is given in
 the following table.
 
 =================  =================================================
 View               Release 3.1 against release 3.0
 =================  =================================================
-GDS                New on every layer
+GDS                New on 14 masks, TopVia1 and TopMetal1 unchanged
 LEF abstract       Rebuilt, with pins checked equal to release 3.0's
 Timing models      Rebuilt at every corner, to be read again
 Netlists           New, with the mask registers and their logic

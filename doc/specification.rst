@@ -1583,7 +1583,8 @@ The change comes after release 3.0's layouts are closed at both grades and
 before the chip's tapeout. It is made as an ECO on release 3.0's routed
 databases, which keeps their placement, clock tree and most of their wiring,
 and with them the timing closure at 160 MHz. New cells stand in free sites
-and are wired on every routing layer, so every mask layer changes. The spare
+and are wired on Metal1 to Metal5, so every mask from the base layers to
+Metal5 changes, and only the grid's TopVia1 and TopMetal1 stay. The spare
 cells are kept for fixes after tapeout. The 68 new flops of rxbf would take
 the spare flops of more than thirty groups and turn on most spare branches
 (section 15.3).
@@ -1611,35 +1612,34 @@ write time and is compared layer by layer instead (section 14.2).
 The patch adds registers and changes few existing ones, so that the cones to
 copy stay small. The new and changed registers are given in the following
 table, with paths of rxbf (rxbf8 adds the prefix ``u_rxbf.``). Lane i carries
-C channels, and ``phase`` selects the channel of the step. Gate counts are
-rough. Those of the changed registers are counted in the synthesis of
-release 3.0 at 6.25 ns (section 16.1), and those of the new ones are
-estimated from the RTL.
+C channels, and ``phase`` selects the channel of the step. The changed
+registers are the ones whose next state differs between the base's netlist
+and the patched synthesis, found as section 17.6 describes.
 
 ======================================  =======  ==============  ==========================================  =========================================
 Register                                Kind     Flops           Clock gate and enable                       Fan-in cone
 ======================================  =======  ==============  ==========================================  =========================================
 ``u_ring.u_regs.channel_mask``          New      32, reset by    ``u_ring.u_regs.u_mask_gate``, a ring       ``access_data`` straight to D. The enable
                                                  ``core_rst_n``  write to register 6                         decodes the write and the register
-                                                                                                             number, about 3 gates
+                                                                                                             number
 ``u_line_seq.line_mask``                New      32, no reset    ``u_line_seq.u_line_mask_gate``,            ``channel_mask`` straight to D
                                                                  ``line_start_now``
 ``u_tables.u_apod.g_lane[i].mask_out``  New      1 a lane        ``u_tables.u_apod.g_lane[i].u_mask_gate``,  ``line_mask[C*i + phase]``, a C:1 select
-                                                                 ``step_valid``                              of about 7 gates (3 in rxbf8)
+                                                                 ``step_valid``
 ``g_lane[i].u_lane.position_weight``    Changed  16 a lane       The lane's pipeline gate, as before         ``lane_weight`` AND NOT the lane's
-                                                                                                             ``mask_out``, 16 gates
+                                                                                                             ``mask_out``, one gate a bit
 ``u_ring.u_cdc.reply_hold``             Changed  32              ``u_ring.u_cdc.u_reply_gate``, as before    The read multiplexer, which takes
                                                                                                              ``channel_mask`` for register 6, and the
-                                                                                                             table half select, about 250 gates
+                                                                                                             table half select
 ``u_ring.u_node.status``                Changed  2               None, on ``ring_clk``                       The address map, whose ``addr_register``
-                                                                                                             takes 16'h0006, and the dispatch, about
-                                                                                                             25 gates
+                                                                                                             takes 16'h0006, and the dispatch
 ``u_ring.u_node.state``,                Changed  3 and 1         None, on ``ring_clk``                       The request issue from the same address
-``u_ring.u_cdc.request_toggle``                                                                              map and the request state's own logic,
-                                                                                                             about 90 gates with the status's cone
+``u_ring.u_cdc.request_toggle``                                                                              map and the request state's own logic
 ======================================  =======  ==============  ==========================================  =========================================
 
-rxbf gains 68 flops and rxbf8 72. Each new gate is an ``sg13g2_slgcp_1``
+rxbf gains 68 flops and six gates and changes 102 registers (rxbf8: 72
+flops, ten gates and 165 registers, its eight lanes' weights included).
+Each new gate is an ``sg13g2_slgcp_1``
 behind ``rxbf_clock_gate`` with its test enable on ``scan_en``, so every new
 flop shifts in scan. The line copy has a gate of its own rather than joining
 the parameter gate, whose registers and cone then stay as they are. The AND
@@ -1651,58 +1651,83 @@ the core's read multiplexer.
 17.4  Clocking
 ==============
 
-Each new gate drives at most six flops, and the ECO stage clones a gate
-where its register has more, so a 32-bit register stands on at least six
-gates and no buffer follows a gate. A gate takes its clock from the tree net
-that feeds an existing clock gate nearby, such as the reply gate or the line
-sequencer's parameter gate. It is never hung on a net that clocks flops. A
-gate and its subtree delay their flops by up to about 0.8 ns beyond the net
-that feeds the gate (section 16.4), so a gate on a flop-level net would put
-its flops past the latest arrival of the base and near the skew limit.
+Each new gate drives one buffer, as every gate of the base does, and that
+buffer drives leaf buffers of at most eight flops each: one leaf for a
+lane's mask bit and four for each 32-bit register. The new flops therefore
+stand two buffers below their gate, like the flops of the base's gates with
+more than six flops, and no gate drives a flop directly. A gate takes its
+clock from a tree net that feeds a clock gate of the base within 400 um, and
+never from a net that clocks flops, since a gate and its subtree delay their
+flops by 0.5 to 0.8 ns beyond the net that feeds the gate, and a gate on a
+flop-level net would put its flops past the latest arrival of the base. The
+net is chosen so that the new flops land in the middle of the base's window
+at the slow corner. From that net to the flops the stage counts 0.48 ns for
+one leaf and 0.72 ns for four, and 0.1 ns for each millimetre between the
+new gate and the base gate whose net it takes, as its trial routes measured.
+A net keeps its fanout within 8.
 
-The new flops are held to the base's arrival window at the slow corner, which
-is 1.965 to 2.325 ns in rxbf's run R62, and rxbf8's flops to the window of
-its own base from R63. No buffer level is added. The insertion and skew
-targets of section 9.1 and rxbf's macro lead rule of section 16.2 hold over
-every sink at every corner and mode.
+The window is measured on the base at the slow corner, over the core clock's
+flops and macro clock pins: 1.964 to 2.325 ns for rxbf (1.965 in the run
+record of R62, which rounds the same arrival) and 2.102 to 2.495 ns for
+rxbf8. The insertion and skew targets of section 9.1 and rxbf's macro lead
+rule of section 16.2 hold over every sink at every corner and mode.
 
 17.5  Scan
 ==========
 
 The new flops are spread over the eight ``clk`` chains, so that the chains
-still differ in length by at most one flop. Each new flop is spliced into a
-chain where that chain passes nearest, ahead of the chain's spare flops,
-which stay at its end (section 15.3). Most new flops stand in the east, so
+still differ in length by at most one flop. Each chain's target is its share
+of the new total, the longer targets going to the chains that are longer
+already, and each new flop is spliced where its chain passes nearest, ahead
+of a flop that is no spare, so that the spare flops stay at the chain's end
+(section 15.3). Flops are given to chains pair by pair in order of distance
+until each chain has its share. Most new flops stand in the east, so
 stitching each into its nearest chain alone would load only the chains of
 the last stripes and fail the floorplan check's chain rule. Chain 8 on
 ``ring_clk`` gets no flop, since every register changed on ``ring_clk``
-keeps its flops. The stage lists every scan link that it changes.
+keeps its flops. The stage lists every scan link that it changes and writes
+the chain list of the changed layout, traced again from each scan input.
 
 17.6  ECO stage
 ===============
 
 The ECO is a scripted stage on the base database, with the steps given
-below. A database is saved after each step.
+below. A database is saved after each step, in ``build/mask/pnr``
+(``build/rxbf8/mask/pnr`` for rxbf8).
 
 #. Synthesize the patched copy with the design's constraints (6.25 ns for
-   rxbf, 7.35 ns for rxbf8).
-#. Copy into the database the fan-in cones of the new and changed registers
-   from that synthesis. Registers are matched by name, while gate and net
-   names need not match. Gates that the patch leaves unread are swept.
-#. Remove the fillers and place the new cells in free sites near their
-   loads, with every start cell locked.
+   rxbf, 7.35 ns for rxbf8), by the same script as the base.
+#. Find the new and changed registers. Both netlists are simulated on 4,096
+   random patterns of every register output and input port, a fifth of them
+   with each bus holding a small number, so that a decode of one value (the
+   address 16'h0006) is met. A register, gate or macro input whose value
+   differs is changed; a register that the base lacks is new.
+#. Copy into the database the fan-in cones of those inputs from the patched
+   synthesis, back to registers, ports and constants. Registers are matched
+   by name, while gate and net names need not match. A net of the cone is
+   taken from the base instead where a base net depends on the same
+   registers and ports, at most 16 of them, and equals it on every
+   combination. Each constant input gets a tie cell of its own. The logic
+   that the patch leaves unread is swept, back to the registers.
+#. Remove the fillers and place the new cells at the mean place of the cells
+   that they share nets with, with every start cell locked, then legalize
+   them into free sites. Each input of a cone takes the nearest copy of its
+   base net that has room for one more input, and a base net that new inputs
+   would take over the fanout limit gives them a buffer of their own.
 #. Clock the new gates as in section 17.4.
-#. Make the new flops scan flops and splice them into the chains as in
-   section 17.5.
+#. Make the new flops scan flops, splice them into the chains as in section
+   17.5, and take each new scan enable from the nearest net of the scan
+   enable's tree with room.
 #. Route globally in incremental mode. Wires are destroyed only on nets
-   whose pins changed, and on any net that the router reports without
-   access.
-#. Route in detail.
-#. Repair timing on the new cells. A start cell is resized only where the
-   larger cell fits where it stands, and hold is repaired at every corner
-   with buffers.
-#. Fill.
-#. Write the GDS.
+   whose pins changed since the base. Route in detail, and repair antennas
+   where a rerouted net breaks the rule.
+#. Repair timing on the new cells and nets only. Every start cell and every
+   net that no new cell is on stays untouched, so no start cell is resized.
+   Hold is repaired with buffers only where a path fails, at any corner.
+#. Route the nets that the repair changed, and fill.
+#. Finish as the base does: placement, antenna and wiring checks, hold
+   buffer area, extraction and supply drop. Then write the DEF, netlist,
+   GDS and the parasitics of each corner.
 
 No start cell moves. The outline, pins, macros, power grid, spare cells and
 their branches, the trunk of the tree and the macro feeds stay as in
