@@ -13,7 +13,7 @@ MASK_SRC     := $(BUILD)/mask_src
 MASK_PATCHES := eco/channel_mask_rtl.patch eco/channel_mask_tb.patch
 MASK_READY   := $(MASK_SRC)/applied
 
-.PHONY: mask-src mask-synth mask-base-case mask-final mask-lef-pins mask-lef-case mask-except mask-picture
+.PHONY: mask-src mask-synth mask-base-case mask-final mask-lef-pins mask-lef-case mask-except mask-picture mask-wiring
 
 $(MASK_SRC)/inputs.sha: FORCE
 	$(call stamp,$(MASK_PATCHES) $(sort $(wildcard rtl/*.v tb/*.sv tb/*/*.v)))
@@ -255,3 +255,7 @@ mask-paths: $(foreach corner,slow typical fast,$(MASK_PNR)/$(DESIGN)_final_$(cor
 	done; \
 	echo "mask-paths: $$failed sessions with a miss or an error"; \
 	[ $$failed -eq 0 ]
+
+# Start nets whose wiring the ECO kept, against the base's final DEF
+mask-wiring: $(MASK_PNR)/$(DESIGN)_final.def scripts/compare_def_wiring.py
+	@python3 scripts/compare_def_wiring.py --start $(BASE_FINAL).def --final $< | tee $(MASK_DIR)/wiring.txt
