@@ -548,11 +548,15 @@ SIGNOFF_STATUS := $(DESIGN_BUILD)/signoff.status
 SIGNOFF_FLAGS  ?=
 SIGNOFF_TAG    ?=
 
+# Jobs of a whole sign-off, which runs alone. The layout's THREADS stay at
+# their own value, since the base must rebuild to release 3.0's bytes.
+SIGNOFF_JOBS ?= $(THREADS)
+
 signoff: kit synth finish $(if $(filter mask,$(LAYOUT)),mask-final) handoff
 	@echo 0 > $(SIGNOFF_STATUS)
 	@for grade in $(SIGNOFF_GRADES); do \
 	    echo "sign-off of $$grade"; \
-	    signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$${grade}$(if $(SIGNOFF_TAG),_$(SIGNOFF_TAG)) -j $(THREADS) \
+	    signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$${grade}$(if $(SIGNOFF_TAG),_$(SIGNOFF_TAG)) -j $(SIGNOFF_JOBS) \
 	        || echo 1 > $(SIGNOFF_STATUS); \
 	done
 	$(MAKE) --no-print-directory checks
