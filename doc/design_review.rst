@@ -571,3 +571,57 @@ Floorplan check and its failing case              J4        outline 51.97% of th
                                                             with 12% more cell area refused at
                                                             55.44%
 ================================================  ========  =====================================
+
+-------------------------------------------------------------------------------
+8  Channel mask for release 3.1
+-------------------------------------------------------------------------------
+
+Release 3.1 adds CHANNEL_MASK as an ECO on release 3.0's layouts of both
+designs (Specification, section 17). Findings K1 to K5 came from a review of
+that plan, made from the requirements, the plan, the Interface's beam
+arithmetic and register map, the registers unit, line sequencer,
+apodization, lane and ring node RTL, the released testbench's registers run,
+the floorplan check's chain rule, release 3.0's clock arrivals and paths in
+its run record, and the sign-off's rules for ECOs, the frozen check and the
+testbench. They are listed in the following table.
+
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Item | Failing case                                   | Severity | Fix                                    | Covered by                     |
++======+================================================+==========+========================================+================================+
+| K1   | The registers unit has no clock gate, so its   | Serious  | Each new gate takes its clock from the | The clock-tree check on the    |
+|      | nearest leaf is a net that clocks flops. A new |          | net that feeds a base gate near it,    | ECO's layout at every corner   |
+|      | gate hung there puts its flops at 2.55 ns or   |          | drives one buffer and leaf buffers of  | and mode, and the new flops'   |
+|      | later against the base's latest 2.325 ns, and  |          | at most eight flops, as the base's     | arrivals at slow against the   |
+|      | about 2.8 ns with the second buffer level that |          | gates do, and its source net is chosen | base's window.                 |
+|      | 32 flops need under the fanout limit of 8.     |          | so that its flops land inside the      |                                |
+|      |                                                |          | base's window at slow.                 |                                |
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+| K2   | The new flops stand in the east, where the     | Serious  | The new flops are shared over the      | The floorplan check's chain    |
+|      | last stripes' chains run. Stitched by nearest  |          | eight clk chains so that they still    | rule and the scan shift        |
+|      | neighbour, they make chains of about 2,027 and |          | differ by at most one flop, each       | simulation on the ECO's        |
+|      | 2,096 flops, and the chain rule fails.         |          | spliced where its chain passes         | netlist.                       |
+|      |                                                |          | nearest, and the changed links listed. |                                |
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+| K3   | The released bench writes a random word to     | Serious  | The patched bench maps 16'h0006 and    | The registers and mask entry   |
+|      | 16'h0006 and requires status 02. On the        |          | leaves the register at 0; the locked   | on the patched copy, and the   |
+|      | patched RTL the write is done with status 00,  |          | bench judges the base only; the ring's | locked bench on the base.      |
+|      | the run fails and leaves a random mask behind, |          | responses to 16'h0006 are excepted     |                                |
+|      | so the ports differ from release 3.0 at that   |          | from the unchanged ports.              |                                |
+|      | address.                                       |          |                                        |                                |
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+| K4   | A thirteenth bench run breaks the design       | Minor    | The mask test joins the registers run  | The design and bench checks of |
+|      | check, which allows twelve.                    |          | (``+test=registers,mask``) within the  | the three mask configurations. |
+|      |                                                |          | run time.                              |                                |
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+| K5   | With the placement and clock tree kept, the    | Serious  | The exceptions list the new flops,     | The frozen check with its      |
+|      | new flops are added sinks, a new leaf buffer   |          | gates and gate buffers and the removed | figures and the goal on        |
+|      | that takes over a start sink changes its       |          | start cells. Repair works on new cells | ``cells_moved``.               |
+|      | driver, and a start cell upsized by repair     |          | and nets only, so no start cell is     |                                |
+|      | cannot be legalized while locked, so it moves. |          | resized, and no start sink changes its |                                |
+|      |                                                |          | driver.                                |                                |
++------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
+
+One minor point was taken in the same way: the ring node decodes the
+register map on ``ring_clk`` and answered 16'h0006 as unmapped before the
+core saw it, so the patch changes its map too, and its status and read paths
+join the paths named in the run record.
