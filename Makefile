@@ -573,7 +573,7 @@ TEST_STEPS := kit-case bench bench-lanes8 bench-random flag-mutants ci-flow floo
               check-spares-listed case-spares-branch-off case-spares-branch-on case-spares-branch-removed \
               case-spares-free-clock case-spares-q-buffer case-spares-no-list gate-final \
               rxbf8:bench rxbf8:ci-flow rxbf8:floorplan-check rxbf8:floorplan-case rxbf8:spare-check-placed \
-              rxbf8:equivalence rxbf8:early guide-case bench-mask mask-case mask-base-case
+              rxbf8:equivalence rxbf8:early guide-case bench-mask mask-case mask-mutants mask-base-case
 
 # rxbf8 shares rxbf's RTL and bench, so its mutants are left to its whole
 # sign-off, to keep continuous integration near 20 minutes

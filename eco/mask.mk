@@ -259,3 +259,31 @@ mask-paths: $(foreach corner,slow typical fast,$(MASK_PNR)/$(DESIGN)_final_$(cor
 # Start nets whose wiring the ECO kept, against the base's final DEF
 mask-wiring: $(MASK_PNR)/$(DESIGN)_final.def scripts/compare_def_wiring.py
 	@python3 scripts/compare_def_wiring.py --start $(BASE_FINAL).def --final $< | tee $(MASK_DIR)/wiring.txt
+
+# The sign-off's mutant draw takes no mutant in the mask's lines, so each
+# fault of tests/mutants/mask_mutants.py runs the mask test on the patched
+# RTL and must be caught
+MASK_MUTANT_DIR := $(MASK_DIR)/mutants
+MASK_MUTANTS    := tests/mutants/mask_mutants.py
+
+.PHONY: mask-mutants
+
+mask-mutants: $(MASK_READY)
+	@rm -rf $(MASK_MUTANT_DIR) && mkdir -p $(MASK_MUTANT_DIR)
+	@survived=0; total=0; \
+	for fault in $$(python3 $(MASK_MUTANTS) list); do \
+	    total=$$((total + 1)); dir=$(MASK_MUTANT_DIR)/$$fault; mkdir -p $$dir; \
+	    file=$$(python3 $(MASK_MUTANTS) file $$fault); \
+	    python3 $(MASK_MUTANTS) $$fault $(MASK_SRC)/rtl/$$file $$dir/$$file || exit 1; \
+	    printf '%s\n' $(abspath $(BENCH_MODELS)) $$(for path in $(abspath $(MASK_RTL_FILES)); do \
+	        [ "$$(basename $$path)" = $$file ] && realpath $$dir/$$file || echo $$path; done) \
+	        $(abspath $(MASK_BENCH_TB)) > $$dir/files.f; \
+	    $(call run_rtl_bench,$$dir/files.f,$(BENCH_TOP),$$dir/simulation.log,+test=mask +period_ns=$(BENCH_PERIOD)) || true; \
+	    if [ "$$(tail -1 $$dir/simulation.log)" = "BENCH PASS" ]; then \
+	        survived=$$((survived + 1)); echo "SURVIVED $$fault"; \
+	    else \
+	        echo "killed   $$fault: $$(grep -m1 -E '^(ERROR|BENCH FAIL)' $$dir/simulation.log || tail -1 $$dir/simulation.log)"; \
+	    fi; \
+	done; \
+	echo "mask-mutants: $$((total - survived)) of $$total killed by test=mask"; \
+	[ $$survived -eq 0 ]
