@@ -78,7 +78,10 @@ set report [open $reports_dir/mask_repair.txt w]
 puts $report "before [violation_line $before]"
 puts "mask repair: before, [violation_line $before]"
 
-set cells_before [llength [$block getInsts]]
+set names_before [dict create]
+foreach inst [$block getInsts] {
+    dict set names_before [$inst getName] 1
+}
 # Hold is repaired only where it fails, since a margin would buffer the
 # base's own paths as well
 repair_design
@@ -100,9 +103,7 @@ foreach net $held_nets {
 set list [open $results_dir/mask_repair_cells.txt w]
 set added 0
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "NONE" || ([$inst getPlacementStatus] eq "PLACED"
-            && ![dict exists $new_names [$inst getName]] && [lsearch -exact $held_cells $inst] < 0
-            && ![[$inst getMaster] isFiller] && ![$inst isDoNotTouch])} {
+    if {![dict exists $names_before [$inst getName]]} {
         puts $list "added [list [$inst getName] repair]"
         incr added
     }

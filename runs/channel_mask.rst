@@ -1,0 +1,198 @@
+=============================================================
+R67 onwards: channel mask ECO, release 3.1
+=============================================================
+
+1. Change and patches
+=====================
+
+Release 3.1 adds CHANNEL_MASK at 16'h0006 to both designs as an ECO on
+release 3.0's final databases (Specification, section 17). ``rtl/`` and
+``tb/`` stay as released, and the change is two patches that ``make
+mask-src`` applies to copies of them. Their sizes are given in the
+following table.
+
+================================  ==========  =============  =========
+Patch                             Files       Lines added    Removed
+================================  ==========  =============  =========
+``eco/channel_mask_rtl.patch``    8           72             4
+``eco/channel_mask_tb.patch``     3           183            13
+================================  ==========  =============  =========
+
+The patched copy synthesizes at 6.25 ns to 45,157 cells for rxbf (release
+3.0: 45,028 in the same build) and 58,150 for rxbf8.
+
+2. ECO stage
+============
+
+The stage's figures for both designs, from the main build at commit
+c3f8915 (the code of R71 and R72), are given in the following table. The
+cone figures come from ``build/mask/pnr/cones.txt``, the others from the
+logs of each step.
+
+=====================================================  =============  =============
+Figure                                                 rxbf           rxbf8
+=====================================================  =============  =============
+Registers and gates added (flops, gates)               68, 6          72, 10
+Registers changed                                      102            165
+Cone cells copied                                      313            390
+Base nets reused, proved equal                         134            132
+Nets equal on the patterns but not proved (copied)     3              2
+Ties added                                             36             40
+Start cells removed by the sweep                       168            157
+Gate and leaf buffers of the new gates                 18             26
+Buffers for new loads on full base nets                10             11
+New cells placed                                       451            549
+Furthest legalization move                             71.6 um        103.2 um
+Nets routed again, first route (new, rewired)          903 (451, 452) 1,075 (549, 526)
+Repair before: setup, hold, capacitance, fanout        +0.230, +0.032, +0.936, +0.025,
+(flow's estimate, ns)                                  1, 1           1, 2
+Repair cells added, nets routed again after            8, 11          7, 11
+DRC after detailed route, antenna faults               0, 0           0, 0
+clk chains before                                      2,027-2,028    2,287-2,288
+clk chains after                                       2,036-2,037    2,296-2,297
+Start nets whose wiring is kept                        67,916 of      81,836 of
+                                                       68,771         82,853
+                                                       (98.76%)       (98.77%)
+=====================================================  =============  =============
+
+The changed registers of rxbf are the 64 flops of the four lanes'
+``position_weight`` (the weight AND), the 32 of ``reply_hold`` (the core's
+read multiplexer), and on ``ring_clk`` the ring node's ``status`` (2),
+``state`` (3) and ``request_toggle`` (1), which follow the address map.
+rxbf8 has eight lanes, so 128 weight flops. Of the start nets whose wiring
+changed, 452 changed pins and 235 kept their pins but were rerouted by the
+detailed router beside the new wires (``make mask-wiring``).
+
+3. Trial runs and what they found
+=================================
+
+R67 was the first whole pass of the stage on rxbf's main build. It placed
+and routed clean, but the scan shift simulation failed on every ``clk``
+chain at bit 8, the walking one:
+
+.. code-block:: text
+
+    scan chain 0: FAIL, 2036 flops, 24 of 52 bits wrong, first at bit 8
+    scan chain 8: PASS, 254 flops, 52 bits out after 254 cycles
+
+The copy gave every constant input the tie named by the netlist's net
+rather than by the constant, so the 36 new flops without a reset had their
+``RESET_B`` on a tie-low and stood in reset. Each constant now gets a tie
+of its own value. In the same pass the new gates' flops arrived at 2.36 to
+2.39 ns at slow, past the base's latest 2.325 ns, since a gate with its two
+buffer levels takes about 0.72 ns from its source net; the stage's aim was
+set from the measured delays.
+
+R68, the next pass, failed the equivalence with the patched synthesis on
+one register of 16,157:
+
+.. code-block:: text
+
+    fail registers: 1 of 16157 registers' next states differ from the
+    synthesised netlist: u_ring.u_cdc.reply_hold[10]
+
+A net of the read multiplexer had been taken from the base because it
+matched a base net on every random pattern, while the two differ on a few
+combinations that no pattern met. A base net now stands in only where both
+depend on the same registers and ports, at most 16, and agree on every
+combination of them. Three nets of rxbf fell back to being copied, and the
+equivalence then passed.
+
+R69, rxbf8's first pass, left four lanes' mask flops with a hold miss of
+up to -0.421 ns and a clock of 2.851 ns, because their gates had taken a
+source net 300 to 590 um away to meet the aim. The source is now chosen
+within 400 um, with 0.1 ns for each millimetre in the aim, every gate
+drives two buffer levels as the base's do, and a base net that feeds a new
+cell is open to hold repair in front of that cell alone. The worst hold
+then became +0.025 ns in the flow's estimate.
+
+4. Clock
+========
+
+Each new gate takes its clock from the net of a base gate. The sources
+chosen for rxbf are given in the following table, with the new flops'
+arrivals at slow on the finished layout.
+
+=====================================  =====  ====================  ==============  ============  =================
+Gate                                   Flops  Source net            Source arrival  Distance      Flops at slow
+=====================================  =====  ====================  ==============  ============  =================
+``u_line_seq.u_line_mask_gate``        32     ``clknet_leaf_11``    1.332 ns        352 um        2.077 to 2.111 ns
+``u_ring.u_regs.u_mask_gate``          32     ``clknet_leaf_11``    1.332 ns        337 um        2.009 to 2.043 ns
+``u_tables.u_apod.g_lane[i]``          1 each ``clknet_leaf_38, 66,  1.600 to        144 to        2.109 to 2.201 ns
+``.u_mask_gate``                              42, 43``              1.650 ns        349 um
+=====================================  =====  ====================  ==============  ============  =================
+
+The base's flops and macro clock pins arrive between 1.964 and 2.325 ns at
+slow, and every new flop lies inside that window. The clock-tree check over
+every sink at every corner and mode gives the following figures, against
+release 3.0's.
+
+=====================================  ===================  ===================  ===================  ===================
+Figure at slow (ns)                    rxbf 3.0 (R62)       rxbf 3.1             rxbf8 3.0 (R63)      rxbf8 3.1
+=====================================  ===================  ===================  ===================  ===================
+Insertion, every sink                  2.325                2.340                2.495                2.498
+Skew, every sink (late)                0.360                0.373                0.393                0.393
+Macro lead                             0.098 to 0.170       0.098 to 0.170       0.010 to 0.116       0.006 to 0.117
+=====================================  ===================  ===================  ===================  ===================
+
+rxbf's latest arrival rose by 15 ps, where a new gate's input loads a base
+tree net; the macro leads and their timed rule are unchanged.
+
+5. Named paths
+==============
+
+``make mask-paths`` times the mask's paths on the finished layout at every
+corner and mode for each grade. The worst setup at slow in func and the
+worst hold over the corners are given in the following table for rxbf160
+(6.25 ns), the tightest grade, and rxbf8 (7.35 ns). Every session of both
+designs passed, shift included.
+
+=====================================  ==========================  ==========================
+Path group (endpoints)                 rxbf160: setup, hold (ns)   rxbf8: setup, hold (ns)
+=====================================  ==========================  ==========================
+Weight AND (``position_weight``)       +4.009, +0.146              +4.982, +0.143
+Mask bit select (``mask_out``)         +0.516, +0.386              +2.288, +0.366
+Line copy (``line_mask``)              +4.549, +0.144              +5.530, +0.118
+Mask register (``channel_mask``)       +4.010, +0.220              +4.914, +0.139
+Read multiplexer to ``reply_hold``     +0.937, +0.132              +1.833, +0.220
+Ring node ``status`` (``ring_clk``)    +97.504, +0.271             +97.343, +0.285
+Ring node ``state`` (``ring_clk``)     +96.154, +0.273             +96.011, +0.301
+Ring ``request_toggle``                +97.312, +0.258             +96.976, +0.248
+Ring node read data (``held_data``)    +5.184, +0.258              +6.025, +0.268
+New gates' enables (``GATE``)          +2.422, +0.556              +2.298, +0.444
+=====================================  ==========================  ==========================
+
+The gate enables of all 226 gates of rxbf, the six new ones included, were
+timed at every corner and mode by ``make gate-enables`` with no miss; the
+worst setup is +0.396 ns at slow (an apodization current gate, release 3.0:
++0.405 ns) and the worst hold +0.250 ns at fast. The new gates' groups give
++2.422 ns (``u_regs.u_mask_gate``), +2.738 ns (``u_line_mask_gate``) and
++3.141 ns (the lanes' gates) of setup at slow.
+
+6. Sign-off of the main build
+=============================
+
+R70 signed off rxbf_mask on the main build at commit 7b73ab4 with every
+check (``signoff run signoff/rxbf_mask.toml --out
+build/signoff/rxbf_mask_try -j 4``, 43 min). All 31 judged checks passed;
+the record check failed as it must before the first recorded run:
+
+.. code-block:: text
+
+    PASS  frozen       7 of 7 items passed, 226 s
+            note: placement: frozen.except allows 168 changes
+            note: clock_tree: frozen.except allows 92 changes
+    PASS  equiv        6 of 6 items passed, 176 s
+    PASS  mutants      2 of 2 items passed, 2571 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for rxbf_mask: run once with --record, and commit it
+    SIGNOFF FAIL rxbf_mask (not signed off): 31 passed; failed: record
+
+Its frozen figures are 459 cells added (the 68 flops, 6 gates, 313 cone
+cells, 36 ties, 18 gate buffers, 10 buffers for new loads on full base nets
+and 8 repair buffers for capacitance and slew), 168 removed (the sweep), 0
+resized, 0 moved, and 1,314 nets rerouted by the sign-off's count, which
+takes in every net whose wires differ at all. Hold at fast is
++0.030 ns (release 3.0: +0.036 ns) on the same path, the apodization
+table's ``A_MEN``: the launch flop's output net lost 1.5 fF of wire where
+the detailed router moved a neighbour, and the path arrives 3 ps earlier.
