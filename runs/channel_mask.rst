@@ -29,31 +29,30 @@ c3f8915 (the code of R71 and R72), are given in the following table. The
 cone figures come from ``build/mask/pnr/cones.txt``, the others from the
 logs of each step.
 
-=====================================================  =============  =============
-Figure                                                 rxbf           rxbf8
-=====================================================  =============  =============
-Registers and gates added (flops, gates)               68, 6          72, 10
-Registers changed                                      102            165
-Cone cells copied                                      313            390
-Base nets reused, proved equal                         134            132
-Nets equal on the patterns but not proved (copied)     3              2
-Ties added                                             36             40
-Start cells removed by the sweep                       168            157
-Gate and leaf buffers of the new gates                 18             26
-Buffers for new loads on full base nets                10             11
-New cells placed                                       451            549
-Furthest legalization move                             71.6 um        103.2 um
-Nets routed again, first route (new, rewired)          903 (451, 452) 1,075 (549, 526)
-Repair before: setup, hold, capacitance, fanout        +0.230, +0.032, +0.936, +0.025,
-(flow's estimate, ns)                                  1, 1           1, 2
-Repair cells added, nets routed again after            8, 11          7, 11
-DRC after detailed route, antenna faults               0, 0           0, 0
-clk chains before                                      2,027-2,028    2,287-2,288
-clk chains after                                       2,036-2,037    2,296-2,297
-Start nets whose wiring is kept                        67,916 of      81,836 of
-                                                       68,771         82,853
-                                                       (98.76%)       (98.77%)
-=====================================================  =============  =============
+====================================================  ==================  ==================
+Figure                                                rxbf                rxbf8
+====================================================  ==================  ==================
+Registers and gates added (flops, gates)              68, 6               72, 10
+Registers changed                                     102                 165
+Cone cells copied                                     313                 390
+Base nets reused, proved equal                        134                 132
+Nets equal on the patterns but not proved (copied)    3                   2
+Ties added                                            36                  40
+Start cells removed by the sweep                      168                 157
+Gate and leaf buffers of the new gates                18                  26
+Buffers for new loads on full base nets               10                  11
+New cells placed                                      451                 549
+Furthest legalization move                            71.6 um             103.2 um
+Nets routed again, first route (new, rewired)         903 (451, 452)      1,075 (549, 526)
+Repair before, setup and hold (flow's estimate)       +0.230, +0.032 ns   +0.936, +0.025 ns
+Repair before, capacitance and fanout misses          1, 1                1, 2
+Repair cells added, nets routed again after           8, 11               7, 11
+DRC after detailed route, antenna faults              0, 0                0, 0
+clk chains before                                     2,027 to 2,028      2,287 to 2,288
+clk chains after                                      2,036 to 2,037      2,296 to 2,297
+Start nets whose wiring is kept                       67,916 (98.76%)     81,836 (98.77%)
+Start nets                                            68,771              82,853
+====================================================  ==================  ==================
 
 The changed registers of rxbf are the 64 flops of the four lanes'
 ``position_weight`` (the weight AND), the 32 of ``reply_hold`` (the core's
