@@ -112,14 +112,13 @@ Each new gate takes its clock from the net of a base gate. The sources
 chosen for rxbf are given in the following table, with the new flops'
 arrivals at slow on the finished layout.
 
-=====================================  =====  ====================  ==============  ============  =================
-Gate                                   Flops  Source net            Source arrival  Distance      Flops at slow
-=====================================  =====  ====================  ==============  ============  =================
-``u_line_seq.u_line_mask_gate``        32     ``clknet_leaf_11``    1.332 ns        352 um        2.077 to 2.111 ns
-``u_ring.u_regs.u_mask_gate``          32     ``clknet_leaf_11``    1.332 ns        337 um        2.009 to 2.043 ns
-``u_tables.u_apod.g_lane[i]``          1 each ``clknet_leaf_38, 66,  1.600 to        144 to        2.109 to 2.201 ns
-``.u_mask_gate``                              42, 43``              1.650 ns        349 um
-=====================================  =====  ====================  ==============  ============  =================
+==========================================  =====  ========================  ==============  ==========  =================
+Gate                                        Flops  Source nets               Source arrival  Distance    Flops at slow
+==========================================  =====  ========================  ==============  ==========  =================
+``u_line_seq.u_line_mask_gate``             32     ``clknet_leaf_11``        1.332 ns        352 um      2.077 to 2.111 ns
+``u_ring.u_regs.u_mask_gate``               32     ``clknet_leaf_11``        1.332 ns        337 um      2.009 to 2.043 ns
+``u_tables.u_apod.g_lane[i].u_mask_gate``   1      leaves 38, 66, 42 and 43  1.600 to 1.650  144 to 349  2.109 to 2.201 ns
+==========================================  =====  ========================  ==============  ==========  =================
 
 The base's flops and macro clock pins arrive between 1.964 and 2.325 ns at
 slow, and every new flop lies inside that window. The clock-tree check over
