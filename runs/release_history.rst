@@ -295,6 +295,145 @@ which no table by unit breaks down in this release.
   2.0 with rxbf160's configuration added, on its final netlist and DEF kept
   from the main build.
 
+7.6 Targets and results
+-----------------------
+
+The targets are given against the measured results of release 3.0 in the
+following table, as the README gave them while 3.0 was the current
+release. The rxbf and rxbf160 figures come from run R62 and the rxbf8
+figures from run R63, each a whole sign-off with the project's own checks
+in the same run. The gate enables were timed on the main build of R62's
+layout, whose final DEF and netlist are byte-identical to R62's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - rxbf, 136 MHz (R62)
+     - rxbf160, 160 MHz (R62)
+     - rxbf8, 136 MHz (R63)
+   * - Setup at slow, 5% OCV, 0.22 ns uncertainty
+     - slack >= 0 at 7.35 / 6.25 / 7.35 ns
+     - +1.330 ns func, +7.055 ns shift
+     - +0.230 ns func, +7.055 ns shift
+     - +0.945 ns func, +6.466 ns shift
+   * - Hold at every corner, 50 ps uncertainty
+     - slack >= 0
+     - +0.036 ns (fast)
+     - +0.036 ns (fast)
+     - +0.056 ns (fast)
+   * - Operating power, typical, beamforming window
+     - <= 93.0 / 109.4 / 124.0 mW
+     - 86.74 mW
+     - 101.73 mW
+     - 116.45 mW
+   * - Clock gate enables, every corner and mode
+     - slack >= 0
+     - met, as timed at 6.25 ns
+     - +0.405 ns setup (slow), +0.250 ns hold (fast), main build
+     - not timed in this release
+   * - Ring clock, 100 ns, asynchronous
+     - met
+     - crossings bounded and checked
+     - bounds at 6.25 ns
+     - crossings bounded and checked
+   * - Port budgets (samples 2.9, line start 3.7, beam 3.3, ring 45 ns)
+     - met
+     - met in func, shift at 40% of 40 ns
+     - met in func, scan ports 2.5 ns in func
+     - met in func, shift at 40% of 40 ns
+   * - Clock insertion, every sink, corner and mode
+     - <= 3.0 ns
+     - 2.325 ns (clk, slow, maximum RC)
+     - same tree
+     - 2.495 ns (clk, slow, maximum RC)
+   * - Clock skew, every sink with the macro clock pins
+     - <= 0.6 ns
+     - 0.360 ns slow, 0.149 ns fast
+     - same tree
+     - 0.393 ns slow, 0.124 ns fast
+   * - Macro clock lead, slow
+     - rxbf 0.05 to 0.25 ns as timed and within the macro's input setup, rxbf8 <= 0.2 ns
+     - 0.098 to 0.170 ns, macro input setup at least 1.025 ns at 6.25 ns
+     - the same
+     - 0.010 to 0.116 ns against the registers' mean
+   * - Clock slew at registers, typical
+     - <= 150 ps
+     - 100 ps
+     - 100 ps
+     - 104 ps
+   * - Throughput per lane
+     - >= 4.25 / 5.0 / 4.25 MS/s
+     - 4.257 MS/s (2,048 samples in 16,356 cycles)
+     - 5.009 MS/s
+     - 4.253 MS/s (4,096 samples in 16,372 cycles)
+   * - Read-to-output latency, 10 + C cycles, held by the bench's assertions
+     - 18 / 18 / 14
+     - 18 in every run
+     - 18 in every run
+     - 14 in every run
+   * - Outline aspect, starting fill, die area
+     - 1.4, 52%, <= 3,500,600 / 3,892,500 um2
+     - 1.400, 51.92% (frozen 51.97%, at most 54.6%), 3,500,576 um2
+     - same layout
+     - 1.401, 51.94%, 3,892,449 um2
+   * - Static IR drop per rail
+     - <= 2%
+     - 0.069%
+     - 0.082%
+     - 0.056%
+   * - Hold buffers
+     - <= 8% of cell area
+     - 3.91%
+     - same layout
+     - 3.67%
+   * - Signal / grid layers
+     - Metal1-5 / Metal5, TopMetal1
+     - as required, no TopMetal2 shape
+     - same layout
+     - as required, no TopMetal2 shape
+   * - Approved cell list
+     - no other instance
+     - all views from ``make kit`` (21 cells removed)
+     - same layout
+     - as rxbf
+   * - Cells, macros aside
+     - 64,000 planned ceiling
+     - 43,294 by the size check (buffers and ties aside), 45,018 synthesized, 71,191 placed with 4,680 spares
+     - same netlist
+     - 55,351 by the size check (buffers and ties aside), 57,823 synthesized, 85,743 placed with 5,328 spares
+   * - DRC (main and extra rules) and LVS
+     - clean
+     - 0 markers, LVS clean
+     - 0 markers, LVS clean
+     - 0 markers, LVS clean
+   * - Full scan with clock gating, shift at 25 MHz
+     - 9 chains
+     - 8 of 2,027-2,028 on clk, 1 of 254 on ring_clk, spare flops at their ends, shift simulated on the final netlist
+     - same layout
+     - 8 of 2,287-2,288 on clk, 1 of 254 on ring_clk, the same otherwise
+   * - Spare grid of about 120 um
+     - no logic cell over 100 um from a group
+     - 194 groups, farthest logic cell 90.5 um, 386 spare flops on 7 clk branches and 2 on the ring branch, all off, 13 of 13 items
+     - same layout
+     - 221 groups, farthest logic cell 90.8 um, 440 spare flops on 7 clk branches and 2 on the ring branch, all off, 13 of 13 items
+   * - Testbench, coverage, mutants
+     - pass, 90%, 26/30 and 14/20
+     - 12 runs, 99.758% lines, 99.469% branches, 28/30 and 19/20
+     - 12 runs at 6.25 ns, the same coverage and mutants
+     - 12 runs, 99.757% lines, 99.467% branches, 28/30 and 20/20
+   * - Final netlist equal to the synthesis and the RTL
+     - proved
+     - proved, the lane multipliers by random runs (section 5)
+     - the same
+     - proved, the lane multipliers by random runs (section 5)
+   * - Hand-off views
+     - rebuilt and equal to the committed ones
+     - equal with the spare map, view check 33 of 33
+     - the same, with ``rxbf160_func.sdc``
+     - equal, view check 33 of 33
+
 8. Rebuilding a release
 =======================
 
