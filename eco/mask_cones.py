@@ -8,7 +8,9 @@ import random
 import re
 import sys
 
-WIDTH = 4096
+FIRST_WIDTH = 4096
+SECOND_WIDTH = 16384
+WIDTH = FIRST_WIDTH
 ALL = (1 << WIDTH) - 1
 
 # Pins that only scan uses, left out of the comparison
@@ -68,8 +70,8 @@ def compile_function(text, inputs):
     names = sorted(inputs, key=len, reverse=True)
     for name in names:
         expression = re.sub(rf"\b{name}\b", f"v['{name}']", expression)
-    code = compile(f"({expression}) & {ALL}", "<function>", "eval")
-    return lambda v: eval(code)
+    code = compile(f"({expression}) & ALL", "<function>", "eval")
+    return lambda v: eval(code, {"ALL": ALL, "v": v})
 
 
 # ----------------------------------------------------------------------------
@@ -211,10 +213,22 @@ def register_key(name):
 # (an address, say) is met as well
 DENSITIES = (0.5, 0.08, 0.92, 0.25)
 PART = WIDTH // (len(DENSITIES) + 1)
+SALT = ""
 small_numbers = {}
 
 
+def set_patterns(width, salt):
+    """Pattern count and seed of the next simulation."""
+    global WIDTH, ALL, PART, SALT
+    WIDTH = width
+    ALL = (1 << width) - 1
+    PART = width // (len(DENSITIES) + 1)
+    SALT = salt
+    small_numbers.clear()
+
+
 def leaf_value(key):
+    key = SALT + key
     digest = hashlib.sha256(key.encode()).digest()
     source = random.Random(digest)
     value = 0
@@ -403,6 +417,13 @@ def main():
     new = Design(arguments.new, cells)
     base = Design(arguments.base, cells)
 
+    # A second, longer simulation on other patterns finds registers whose
+    # change needs a rarer combination of inputs; the first alone serves
+    # the reuse of base nets below
+    set_patterns(SECOND_WIDTH, "second ")
+    new_second = simulate(new, functions)
+    base_second = simulate(base, functions)
+    set_patterns(FIRST_WIDTH, "")
     new_value = simulate(new, functions)
     base_value = simulate(base, functions)
 
@@ -433,6 +454,11 @@ def main():
                 fail(f"{base_name} has no pin {pin}")
             if new_value(net) != base_value(base_pins[pin]):
                 differing.append(pin)
+            else:
+                set_patterns(SECOND_WIDTH, "second ")
+                if new_second(net) != base_second(base_pins[pin]):
+                    differing.append(pin)
+                set_patterns(FIRST_WIDTH, "")
         if differing:
             changed.append((name, base_name, differing))
 

@@ -230,9 +230,16 @@ except = [
     "_053347_",
     "_053348_",
     "_053349_",
+    "_058011_",
+    "_058012_",
+    "_058013_",
+    "_058014_",
     "_058015_",
     "_058016_",
     "_058017_",
+    "_058800_",
+    "_058801_",
+    "_058802_",
     "_058803_",
     "_058805_",
     "_059328_",
