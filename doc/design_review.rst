@@ -625,3 +625,32 @@ One minor point was taken in the same way: the ring node decodes the
 register map on ``ring_clk`` and answered 16'h0006 as unmapped before the
 core saw it, so the patch changes its map too, and its status and read paths
 join the paths named in the run record.
+
+The covering checks are given in the following table, with their results
+in the whole sign-off runs of release 3.1 made from fresh clones (R71 for
+rxbf in both grades, R72 for rxbf8), and for the new flops' arrivals the
+main build of the same layouts, whose final DEF and netlist are
+byte-identical to theirs.
+
+================================================  ========  =====================================
+Check                                             Findings  Result
+================================================  ========  =====================================
+Clock-tree check, every corner and mode           K1        rxbf: insertion 2.340 ns, skew
+                                                            0.373 ns at slow, leads 0.098 to
+                                                            0.170 ns; rxbf8: 2.498 ns, 0.393 ns
+New flops' clock arrival at slow                  K1        rxbf 2.009 to 2.201 ns inside the
+                                                            base's 1.964 to 2.325 ns; rxbf8
+                                                            RXBF8_WINDOW_DR
+Floorplan check's chain rule, scan shift          K2        clk chains 2,036 to 2,037 (rxbf) and
+simulation on the ECO's netlist                             2,296 to 2,297 (rxbf8); every chain
+                                                            shifts
+Registers and mask entry on the patched copy,     K3        passes on the patched copy; the mask
+locked bench on the base                                    test fails on release 3.0's RTL
+                                                            (status 02 at 16'h0006); the base's
+                                                            bench unchanged
+Design and bench checks of the three mask         K4        12 runs each, design check passed
+configurations
+Frozen check and ``cells_moved``                  K5        0 moved, 0 resized; rxbf 459 added
+                                                            and 168 removed, rxbf8
+                                                            RXBF8_FROZEN_DR
+================================================  ========  =====================================

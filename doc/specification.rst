@@ -1700,8 +1700,10 @@ below. A database is saved after each step, in ``build/mask/pnr``
 #. Find the new and changed registers. Both netlists are simulated on 4,096
    random patterns of every register output and input port, a fifth of them
    with each bus holding a small number, so that a decode of one value (the
-   address 16'h0006) is met. A register, gate or macro input whose value
-   differs is changed; a register that the base lacks is new.
+   address 16'h0006) is met, and again on 16,384 patterns of other seeds,
+   which meet rarer combinations. A register, gate or macro input whose
+   value differs in either is changed; a register that the base lacks is
+   new.
 #. Copy into the database the fan-in cones of those inputs from the patched
    synthesis, back to registers, ports and constants. Registers are matched
    by name, while gate and net names need not match. A net of the cone is
@@ -1769,3 +1771,23 @@ with their cause. The spare check runs with no patch list, so a used spare
 or a branch turned on fails it. ``make signoff`` builds the base, holds it
 to release 3.0, applies the ECO and signs off rxbf_mask and rxbf160_mask,
 and ``make DESIGN=rxbf8 signoff`` does the same for rxbf8_mask.
+
+17.8  Results
+=============
+
+Release 3.1's main figures are given in the following table, from the
+whole sign-off runs R71 (rxbf_mask and rxbf160_mask) and R72 (rxbf8_mask)
+made from fresh clones. The run record of R67 onwards gives the stage's own
+figures, the named paths and release 3.0's figures beside them.
+
+==============================  ==============  ==============  ==============
+Figure                          rxbf_mask       rxbf160_mask    rxbf8_mask
+==============================  ==============  ==============  ==============
+Setup at slow, func             +1.330 ns       +0.230 ns       RXBF8_S
+Hold at fast                    +0.030 ns       +0.030 ns       RXBF8_H
+Operating power                 86.96 mW        101.98 mW       RXBF8_P
+Throughput per lane             4.257 MS/s      5.009 MS/s      RXBF8_T
+Cells added, removed            459, 168        459, 168        RXBF8_AR
+Start cells moved, resized      0, 0            0, 0            0, 0
+Start nets with wiring kept     98.76%          98.76%          98.77%
+==============================  ==============  ==============  ==============

@@ -86,6 +86,11 @@ R63    8efac36     signoff    +0.945    0.000     +0.056    1         0    2,497
 R64    8efac36     release    +1.330    0.000     +0.036    1         0    2,251,926   fast_grade.rst
 R65    8efac36     release    +0.230    0.000     +0.036    1         0    2,251,926   fast_grade.rst
 R66    8efac36     release    +0.945    0.000     +0.056    1         0    2,497,978   fast_grade.rst
+R67    981be0a     checks     +0.230    0.000     +0.049    --        0    --          channel_mask.rst
+R68    c5852bf     partial    +0.230    0.000     +0.049    --        0    --          channel_mask.rst
+R69    c5852bf     eco        +0.975    0.000     -0.421    --        0    --          channel_mask.rst
+R70    7b73ab4     signoff    +1.330    0.000     +0.030    --        0    2,258,621   channel_mask.rst
+R71    c3f8915     signoff    +0.230    0.000     +0.030    --        0    2,258,621   channel_mask.rst
 =====  ==========  =========  ========  ========  ========  ========  ===  ==========  ========================
 
 Hold in brackets is before the clock tree, with ideal clocks, and is not
@@ -135,6 +140,15 @@ failed. R63 is rxbf8's recorded whole sign-off from a fresh clone at
 7.35 ns, and R64 to R66 the release runs of rxbf, rxbf160 and rxbf8 (R64's
 timing at 7.35 ns). Their area is the flow's final figure (R58, release
 2.0's sign-off figure). ``fast_grade.rst`` records them and release 3.0.
+
+R67 onwards are the channel mask's ECO on release 3.0's layouts, release
+3.1. R67 to R69 are trial passes of the ECO stage on the main build (rxbf,
+rxbf again, then rxbf8's first), whose figures are the flow's own, R69's
+before its repair. R70 is rxbf_mask's whole sign-off on the main build at
+7.35 ns, R71 the recorded whole sign-off of rxbf_mask and rxbf160_mask from
+a fresh clone (its timing at 6.25 ns), R72 rxbf8_mask's, and R73 to R75
+their release runs. The incremental router of the ECO gives no overflow
+figure. ``channel_mask.rst`` records them and release 3.1.
 
 .. image:: rxbf_placed.png
    :width: 320

@@ -24,8 +24,9 @@ The patched copy synthesizes at 6.25 ns to 45,157 cells for rxbf (release
 2. ECO stage
 ============
 
-The stage's figures for both designs, from the main build at commit
-c3f8915 (the code of R71 and R72), are given in the following table. The
+The stage's figures for both designs, from the main build, are given in
+the following table: rxbf at commit c3f8915 (the code of R71) and rxbf8 at
+ddbcb99 (the code of R73). The
 cone figures come from ``build/mask/pnr/cones.txt``, the others from the
 logs of each step.
 
@@ -33,24 +34,24 @@ logs of each step.
 Figure                                                rxbf                rxbf8
 ====================================================  ==================  ==================
 Registers and gates added (flops, gates)              68, 6               72, 10
-Registers changed                                     102                 165
-Cone cells copied                                     313                 390
+Registers changed                                     102                 166
+Cone cells copied                                     313                 393
 Base nets reused, proved equal                        134                 132
 Nets equal on the patterns but not proved (copied)    3                   2
 Ties added                                            36                  40
-Start cells removed by the sweep                      168                 157
+Start cells removed by the sweep                      168                 164
 Gate and leaf buffers of the new gates                18                  26
 Buffers for new loads on full base nets               10                  11
-New cells placed                                      451                 549
+New cells placed                                      451                 552
 Furthest legalization move                            71.6 um             103.2 um
-Nets routed again, first route (new, rewired)         903 (451, 452)      1,075 (549, 526)
-Repair before, setup and hold (flow's estimate)       +0.230, +0.032 ns   +0.936, +0.025 ns
+Nets routed again, first route (new, rewired)         903 (451, 452)      1,081 (552, 529)
+Repair before, setup and hold (flow's estimate)       +0.230, +0.032 ns   +0.934, +0.025 ns
 Repair before, capacitance and fanout misses          1, 1                1, 2
 Repair cells added, nets routed again after           8, 11               7, 11
 DRC after detailed route, antenna faults              0, 0                0, 0
 clk chains before                                     2,027 to 2,028      2,287 to 2,288
 clk chains after                                      2,036 to 2,037      2,296 to 2,297
-Start nets whose wiring is kept                       67,916 (98.76%)     81,836 (98.77%)
+Start nets whose wiring is kept                       67,916 (98.76%)     81,833 (98.77%)
 Start nets                                            68,771              82,853
 ====================================================  ==================  ==================
 
@@ -58,7 +59,8 @@ The changed registers of rxbf are the 64 flops of the four lanes'
 ``position_weight`` (the weight AND), the 32 of ``reply_hold`` (the core's
 read multiplexer), and on ``ring_clk`` the ring node's ``status`` (2),
 ``state`` (3) and ``request_toggle`` (1), which follow the address map.
-rxbf8 has eight lanes, so 128 weight flops. Of the start nets whose wiring
+rxbf8 has eight lanes, so 128 weight flops, and its ring node's ``status``
+counts both bits as in rxbf. Of the start nets whose wiring
 changed, 452 changed pins and 235 kept their pins but were rerouted by the
 detailed router beside the new wires (``make mask-wiring``).
 
@@ -104,6 +106,23 @@ within 400 um, with 0.1 ns for each millimetre in the aim, every gate
 drives two buffer levels as the base's do, and a base net that feeds a new
 cell is open to hold repair in front of that cell alone. The worst hold
 then became +0.025 ns in the flow's estimate.
+
+R72, rxbf8's first recorded run (a fresh clone of 2d3e90a), failed the
+equivalence and the rtl check on one register of 18,187; rxbf8's main
+build had not been through the equivalence check before:
+
+.. code-block:: text
+
+    fail registers: 1 of 18187 registers' next states differ from the
+    synthesised netlist: u_rxbf.u_ring.u_node.status[0]
+
+The ring node's status bit 0 changes only when address 16'h0006, the
+dispatch state and the core reset flag meet, and none of rxbf8's 4,096
+patterns met all three, so the stage kept the bit's old cone (rxbf's
+patterns had met it). A second simulation on 16,384 patterns of other seeds
+now serves the search for changed registers, while the reuse of base nets
+keeps to the first patterns, so rxbf's cones stay exactly as they were.
+rxbf8 then changes 166 registers, and R73 repeated the recorded run.
 
 4. Clock
 ========
@@ -167,8 +186,8 @@ worst setup is +0.396 ns at slow (an apodization current gate, release 3.0:
 +2.422 ns (``u_regs.u_mask_gate``), +2.738 ns (``u_line_mask_gate``) and
 +3.141 ns (the lanes' gates) of setup at slow.
 
-6. Sign-off of the main build
-=============================
+6. Sign-off runs
+================
 
 R70 signed off rxbf_mask on the main build at commit 7b73ab4 with every
 check (``signoff run signoff/rxbf_mask.toml --out
@@ -194,3 +213,53 @@ takes in every net whose wires differ at all. Hold at fast is
 +0.030 ns (release 3.0: +0.036 ns) on the same path, the apodization
 table's ``A_MEN``: the launch flop's output net lost 1.5 fF of wire where
 the detailed router moved a neighbour, and the path arrives 3 ps earlier.
+
+R71 is rxbf's recorded whole sign-off of release 3.1: ``make THREADS=4
+SIGNOFF_JOBS=8 signoff SIGNOFF_FLAGS=--record SIGNOFF_TAG=record`` in a
+fresh clone of c3f8915 beside the locked limits, with an empty HOME, as one
+command, in 80 min. It rebuilt the base, held it to release 3.0, applied the
+ECO and signed off both grades, then ran the project's own checks on the
+ECO's layout. Its final DEF and netlist are byte-identical to the main
+build's.
+
+.. code-block:: text
+
+    mask: base equal to release 3.0 (DEF and netlist by hash, 35 GDS layer lines)
+    SIGNOFF PASS rxbf_mask: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS rxbf160_mask: 31 passed; not applicable: levels, faults, record
+    own-checks: 6 passed, 0 failed
+    check-cases: 15 passed, 0 failed
+    check-views: 33 passed, 0 failed
+    PASS lef pins: 468 pins with the same direction, use and shapes, size 1583.04 BY 2211.3
+    check_floorplan: 20 passed, 0 failed
+
+R72_RECORD
+
+7. Release 3.0 against release 3.1
+==================================
+
+The main figures of each configuration are given in the following table,
+release 3.0 from R62 and R63 and release 3.1 from R71 and R72.
+
+BEFORE_AFTER
+
+8. What went unchecked
+======================
+
+* The stage finds changed registers by random simulation; a change that no
+  pattern meets would be missed by the stage and caught only by the
+  sign-off's equivalence with the patched synthesis, which passed for both
+  designs.
+* The global route is judged by trial runs alone (+0.208 ns setup and
+  +0.034 ns hold at global route for rxbf, from a trial that estimated
+  parasitics in the routing session). That estimate changed the detailed
+  route, so the stage keeps none.
+* The sign-off's mutant draw takes none of the mask's lines, and the seven
+  hand-made faults of ``make mask-mutants`` stand in. The lane mask bit's
+  gate enabled in every cycle is invisible at the ports and is argued only.
+* Two decap cells of rxbf's base were removed with the fillers and replaced
+  by plain fill.
+* The rtl check compares 68 of rxbf's register next states (the lane
+  multipliers) by random runs, as for release 3.0.
+* The resets run of the patched testbench still checks registers 1 to 5
+  after a core reset; the mask's reset value is checked by the mask test.

@@ -14,72 +14,70 @@ One layout is signed off in two grades, rxbf at 136 MHz (7.35 ns) and
 rxbf160 at 160 MHz (6.25 ns). The derivative rxbf8 is the same RTL at
 LANES = 8 under a top of its own. It gives one beam sample for each input
 sample (34 MS/s, one every 4 cycles) on a larger outline and is signed off
-at 136 MHz. Both designs carry spare cells for metal-only fixes.
+at 136 MHz. Both designs carry spare cells for metal-only fixes. Release
+3.1 adds CHANNEL_MASK, a register that leaves chosen channels out of every
+beam sum, as an ECO on release 3.0's routed layouts of both designs; its
+configurations are rxbf_mask, rxbf160_mask and rxbf8_mask.
 
-<img src="runs/rxbf_release3.png" width="200" alt="rxbf layout of release 3.0 (main build at c62ffdd, byte-identical to R62's), macros on the west">
+<img src="runs/rxbf_mask.png" width="200" alt="rxbf layout of release 3.1 with the channel mask's new cells marked (main build at c3f8915, byte-identical to R71's), macros on the west">
 
-## 1. Targets and results of release 3.0
+## 1. Targets and results of release 3.1
 
-The targets are given against the measured results of release 3.0 in the
-following table. The rxbf and rxbf160 figures come from run R62 and the
-rxbf8 figures from run R63, each a whole sign-off with the project's own
-checks in the same run. The gate enables were timed on the main build of
-R62's layout, whose final DEF and netlist are byte-identical to R62's. The
-design is flat, so the sign-off's timing is its flat timing.
+The targets are given against the measured results of release 3.1 in the
+following table. The rxbf_mask and rxbf160_mask figures come from run R71
+and the rxbf8_mask figures from run R72, each a whole sign-off with the
+project's own checks in the same run, made by `make signoff` from a fresh
+clone. The gate enables and the mask's named paths were timed on the main
+build of the same layouts, whose final DEF and netlist are byte-identical
+to R71's and R72's. The design is flat, so the sign-off's timing is its
+flat timing.
 
-| Target | Limit | rxbf, 136 MHz (R62) | rxbf160, 160 MHz (R62) | rxbf8, 136 MHz (R63) |
+| Target | Limit | rxbf_mask, 136 MHz (R71) | rxbf160_mask, 160 MHz (R71) | rxbf8_mask, 136 MHz (R72) |
 |---|---|---|---|---|
-| Setup at slow, 5% OCV, 0.22 ns uncertainty | slack >= 0 at 7.35 / 6.25 / 7.35 ns | +1.330 ns func, +7.055 ns shift | +0.230 ns func, +7.055 ns shift | +0.945 ns func, +6.466 ns shift |
-| Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.036 ns (fast) | +0.036 ns (fast) | +0.056 ns (fast) |
-| Operating power, typical, beamforming window | <= 93.0 / 109.4 / 124.0 mW | 86.74 mW | 101.73 mW | 116.45 mW |
-| Clock gate enables, every corner and mode | slack >= 0 | met, as timed at 6.25 ns | +0.405 ns setup (slow), +0.250 ns hold (fast), main build | not timed in this release |
+| Setup at slow, 5% OCV, 0.22 ns uncertainty | slack >= 0 at 7.35 / 6.25 / 7.35 ns | +1.330 ns func, +7.054 ns shift | +0.230 ns func, +7.054 ns shift | RXBF8_SETUP |
+| Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.030 ns (fast, A_MEN of the apodization table) | +0.030 ns (fast) | RXBF8_HOLD |
+| Operating power, typical, beamforming window | <= 93.0 / 109.4 / 124.0 mW | 86.96 mW | 101.98 mW | RXBF8_POWER |
+| No start cell moved (frozen check, `cells_moved`) | 0 | 0; 459 cells added, 168 removed, 0 resized | the same layout | RXBF8_FROZEN |
+| Mask paths and new gate enables, every corner and mode | slack >= 0 | worst +0.516 ns setup at 6.25 ns (lane mask bit select), +0.132 ns hold (fast) | the same | +1.833 ns setup, +0.118 ns hold (fast) |
+| Clock gate enables, every corner and mode | slack >= 0 | 226 gates, +0.396 ns setup (slow, 6.25 ns), +0.250 ns hold (fast), main build | the same | RXBF8_GATES |
 | Ring clock, 100 ns, asynchronous | met | crossings bounded and checked | bounds at 6.25 ns | crossings bounded and checked |
 | Port budgets (samples 2.9, line start 3.7, beam 3.3, ring 45 ns) | met | met in func, shift at 40% of 40 ns | met in func, scan ports 2.5 ns in func | met in func, shift at 40% of 40 ns |
-| Clock insertion, every sink, corner and mode | <= 3.0 ns | 2.325 ns (clk, slow, maximum RC) | same tree | 2.495 ns (clk, slow, maximum RC) |
-| Clock skew, every sink with the macro clock pins | <= 0.6 ns | 0.360 ns slow, 0.149 ns fast | same tree | 0.393 ns slow, 0.124 ns fast |
-| Macro clock lead, slow | rxbf 0.05 to 0.25 ns as timed and within the macro's input setup, rxbf8 <= 0.2 ns | 0.098 to 0.170 ns, macro input setup at least 1.025 ns at 6.25 ns | the same | 0.010 to 0.116 ns against the registers' mean |
-| Clock slew at registers, typical | <= 150 ps | 100 ps | 100 ps | 104 ps |
-| Throughput per lane | >= 4.25 / 5.0 / 4.25 MS/s | 4.257 MS/s (2,048 samples in 16,356 cycles) | 5.009 MS/s | 4.253 MS/s (4,096 samples in 16,372 cycles) |
+| Clock insertion, every sink, corner and mode | <= 3.0 ns | 2.340 ns (clk, slow) | same tree | 2.498 ns (clk, slow) |
+| Clock skew, every sink with the macro clock pins | <= 0.6 ns | 0.373 ns slow, 0.149 ns fast | same tree | 0.393 ns slow, 0.138 ns fast |
+| New flops inside the base's window at slow | 1.964 to 2.325 / 2.102 to 2.495 ns | 2.009 to 2.201 ns | same tree | RXBF8_WINDOW |
+| Macro clock lead, slow | rxbf 0.05 to 0.25 ns as timed and within the macro's input setup, rxbf8 <= 0.2 ns | 0.098 to 0.170 ns | the same | 0.006 to 0.117 ns against the registers' mean |
+| Throughput per lane | >= 4.25 / 5.0 / 4.25 MS/s | 4.257 MS/s (2,048 samples in 16,356 cycles) | 5.009 MS/s | RXBF8_MSPS |
 | Read-to-output latency, 10 + C cycles, held by the bench's assertions | 18 / 18 / 14 | 18 in every run | 18 in every run | 14 in every run |
-| Outline aspect, starting fill, die area | 1.4, 52%, <= 3,500,600 / 3,892,500 um2 | 1.400, 51.92% (frozen 51.97%, at most 54.6%), 3,500,576 um2 | same layout | 1.401, 51.94%, 3,892,449 um2 |
-| Static IR drop per rail | <= 2% | 0.069% | 0.082% | 0.056% |
-| Hold buffers | <= 8% of cell area | 3.91% | same layout | 3.67% |
-| Signal / grid layers | Metal1-5 / Metal5, TopMetal1 | as required, no TopMetal2 shape | same layout | as required, no TopMetal2 shape |
-| Approved cell list | no other instance | all views from `make kit` (21 cells removed) | same layout | as rxbf |
-| Cells, macros aside | 64,000 planned ceiling | 43,294 by the size check (buffers and ties aside), 45,018 synthesized, 71,191 placed with 4,680 spares | same netlist | 55,351 by the size check (buffers and ties aside), 57,823 synthesized, 85,743 placed with 5,328 spares |
-| DRC (main and extra rules) and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
-| Full scan with clock gating, shift at 25 MHz | 9 chains | 8 of 2,027-2,028 on clk, 1 of 254 on ring_clk, spare flops at their ends, shift simulated on the final netlist | same layout | 8 of 2,287-2,288 on clk, 1 of 254 on ring_clk, the same otherwise |
-| Spare grid of about 120 um | no logic cell over 100 um from a group | 194 groups, farthest logic cell 90.5 um, 386 spare flops on 7 clk branches and 2 on the ring branch, all off, 13 of 13 items | same layout | 221 groups, farthest logic cell 90.8 um, 440 spare flops on 7 clk branches and 2 on the ring branch, all off, 13 of 13 items |
-| Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 runs, 99.758% lines, 99.469% branches, 28/30 and 19/20 | 12 runs at 6.25 ns, the same coverage and mutants | 12 runs, 99.757% lines, 99.467% branches, 28/30 and 20/20 |
-| Final netlist equal to the synthesis and the RTL | proved | proved, the lane multipliers by random runs (section 5) | the same | proved, the lane multipliers by random runs (section 5) |
-| Hand-off views | rebuilt and equal to the committed ones | equal with the spare map, view check 33 of 33 | the same, with `rxbf160_func.sdc` | equal, view check 33 of 33 |
+| Outline, pins | release 3.0's | held by the frozen check, abstract pins equal to release 3.0's | the same | the same |
+| Static IR drop per rail | <= 2% | 0.069% | 0.082% | RXBF8_IR |
+| Hold buffers | <= 8% of cell area | 3.90% | same layout | 3.65% |
+| Signal / grid layers, approved cells | Metal1-5 / Metal5, TopMetal1; approved list | as required, no TopMetal2 shape, all views from `make kit` | same layout | as required |
+| Cells, macros aside | 64,000 planned ceiling | 43,386 by the size check, 45,147 synthesized, 71,482 placed with 4,680 spares | same netlist | RXBF8_CELLS |
+| DRC (main and extra rules) and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | RXBF8_DECKS |
+| Full scan with clock gating, shift at 25 MHz | 9 chains, clk chains within one flop | 8 of 2,036-2,037 on clk, 1 of 254 on ring_clk, shift simulated on the final netlist | same layout | 8 of 2,296-2,297 on clk, 1 of 254 on ring_clk |
+| Spares | none used, every branch off | 194 groups, 13 of 13 items with no patch list | same layout | 221 groups, 13 of 13 items |
+| Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 runs with the mask test, 99.760% lines, 99.474% branches, 28/30 and 19/20; 7 of 7 hand-made mask faults caught | 12 runs at 6.25 ns, the same | RXBF8_BENCH |
+| Final netlist equal to the patched synthesis and RTL | proved | proved, the lane multipliers by random runs | the same | RXBF8_EQUIV |
+| Hand-off views | rebuilt and equal to the committed ones | equal, view check 33 of 33, 14 masks changed against release 3.0 | the same, with `rxbf160_func.sdc` | RXBF8_VIEWS |
 
-The clock tree, hold buffer, layer, scan, reset, spare and view figures
-come from the project's own checks. Each corner's clock tree, and the
-comparison with release 2.0, are in `runs/release_history.rst`.
+The clock tree, hold buffer, layer, scan, reset, spare, abstract and view
+figures come from the project's own checks. `runs/channel_mask.rst` records
+the ECO, and `runs/release_history.rst` the releases up to 3.0 with their
+tables.
 
 ## 2. Status
 
-**Release 3.0 is commit 4409fba, and rxbf, rxbf160 and rxbf8 are signed
-off.** No check is open in `signoff/pending`. Each sign-off is given with
-its runs in the following table. The recorded runs were made by `make
-signoff` and `make DESIGN=rxbf8 signoff` with `SIGNOFF_FLAGS=--record
-SIGNOFF_TAG=record` as one command in a fresh clone of commit adebb65
-beside the locked limits, with an empty HOME.
+RELEASE_STATUS
 
-| Sign-off | Recorded run | Release run at 4409fba |
-|---|---|---|
-| rxbf, 136 MHz | R62, `SIGNOFF PASS rxbf: 30 passed`, 93 min for both grades | R64, 31 passed, record 21 of 21 |
-| rxbf160, 160 MHz | R62, `SIGNOFF PASS rxbf160: 30 passed` | R65, 31 passed, record 21 of 21 |
-| rxbf8, 136 MHz | R63, `SIGNOFF PASS rxbf8: 30 passed`, 59 min | R66, 31 passed, record 21 of 21 |
+## 3. Release 3.1 against release 3.0
 
-The commits after 4409fba change documents only, up to bb4e633. Continuous
-integration passed 33 of 33 steps in a fresh clone of 4409fba.
-
-## 3. Release 3.1
-
-Release 3.1 adds a channel mask as an ECO on release 3.0's layout. It is in
-progress and not yet signed off.
+The ECO keeps release 3.0's placement, clock tree and most wiring: no start
+cell moved, 98.76% of rxbf's start nets and 98.77% of rxbf8's kept their
+wires, and rxbf160 still closes at 6.25 ns with the same +0.230 ns. It is a
+new mask set from the base layers to Metal5; TopVia1 and TopMetal1 are
+unchanged. The base configurations rxbf, rxbf160 and rxbf8 still sign off
+release 3.0's layouts, which make rebuilds from `rtl/` and holds to release
+3.0's hashes before the ECO.
 
 ## 4. Building
 
@@ -98,13 +96,17 @@ targets are given in the following table.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command of continuous integration, called by `.ci/run`. For both designs: the bench with coverage (with mutants and rxbf160's bench for rxbf), the flow through placement with the floorplan and spare checks and their failing cases, equivalence of the placed netlist and the early sign-off. For rxbf also the error flag's checks and the spare check on the final layout |
-| `make signoff` | From a clean checkout through the GDS and hand-off views, the sign-off of each grade into `build/signoff/<grade>`, and the project's own checks. `SIGNOFF_FLAGS` passes `--record` or `--release` on, and `SIGNOFF_TAG=<tag>` names the folders `<grade>_<tag>` |
-| `make DESIGN=rxbf8 signoff` | The same for rxbf8 |
-| `make handoff` | The hand-off views into `build/handoff`, listed in the Arandal-RXBF Integration Notes, section 10 |
-| `make finish`, `make checks` | Synthesis and layout to the final GDS, and the project's own checks with their failing cases |
+| `make test` | The test command of continuous integration, called by `.ci/run`. For both designs: the bench with coverage (with mutants and rxbf160's bench for rxbf), the flow through placement with the floorplan and spare checks and their failing cases, equivalence of the placed netlist and the early sign-off, on release 3.0's base. For rxbf also the error flag's checks, the spare check on the base's final layout, the mask entry of the bench on the patched copy (`bench-mask`), the mask test's failure on release 3.0's RTL (`mask-case`), the hand-made mask faults (`mask-mutants`) and the base check's failing case (`mask-base-case`) |
+| `make signoff` | From a clean checkout: release 3.0's base through the GDS, held to release 3.0's hashes and layers, the channel mask's ECO on it (`mask-final`), the hand-off views, the sign-off of rxbf_mask and rxbf160_mask into `build/signoff/<configuration>`, and the project's own checks on the ECO's layout. `SIGNOFF_FLAGS` passes `--record` or `--release` on, `SIGNOFF_TAG=<tag>` names the folders `<configuration>_<tag>`, and `SIGNOFF_JOBS` sets the command's jobs apart from the layout's `THREADS` |
+| `make DESIGN=rxbf8 signoff` | The same for rxbf8_mask |
+| `make LAYOUT=base signoff` | Release 3.0's sign-off of the base with rxbf and rxbf160 (rxbf8 with `DESIGN=rxbf8`) |
+| `make handoff` | The hand-off views of the ECO's layout into `build/mask/handoff` (the base's into `build/handoff` with `LAYOUT=base`), listed in the Arandal-RXBF Integration Notes, sections 10 and 15 |
+| `make finish`, `make mask-final`, `make checks` | Synthesis and layout of the base to its final GDS, the ECO on it, and the project's own checks with their failing cases |
 
-Further targets time the gate enables (`gate-enables`), sort setup misses
+The ECO's own targets time the mask's paths (`mask-paths`), print the frozen
+exceptions (`mask-except`), count the start nets whose wiring was kept
+(`mask-wiring`) and draw the new cells (`mask-picture`). Further targets
+time the gate enables (`gate-enables`), sort setup misses
 by class (`setup-classes`), measure power (`power`, `power-wholerun`,
 `power-table`), apply a metal-only patch list (`ECO_PATCH=<list> finish`,
 `patch-paths`, `patch-picture`), run the error flag's benches (`bench-flag`,
@@ -115,6 +117,30 @@ own commit in a fresh clone, as `runs/release_history.rst` gives.
 ## 5. Open items and known misses
 
 No sign-off check is open for either design. The following points are known.
+
+- Release 3.1's hold at fast is +0.030 ns against release 3.0's +0.036 ns,
+  on the same path into the apodization table's A_MEN: the detailed router
+  moved a neighbour of its launch net, which lost 1.5 fF of wire.
+- The new cells' and nets' cones are found by random simulation of the base
+  and patched netlists; a base net stands in for a copied one only where an
+  exhaustive comparison over its support proves them equal. What the
+  simulation misses is left to the sign-off's equivalence with the patched
+  synthesis, which passed; a first version with unproved stand-ins failed
+  it on one register (`runs/channel_mask.rst`, section 3).
+- The global route of the ECO is judged by trial runs only. Estimating
+  parasitics inside the stage's routing session changed its detailed route,
+  so the stage keeps no estimate; a trial gave +0.208 ns setup and +0.034 ns
+  hold at global route for rxbf.
+- The sign-off's mutant draw takes none of the mask's lines. Seven hand-made
+  faults (`make mask-mutants`) stand in and are all caught. An eighth, the
+  lane mask bit's gate enabled in every cycle, is invisible at the ports,
+  since the weight register reads the bit only in the cycle after a step;
+  it is argued, not proved.
+- Two base decap cells (sg13g2_decap_4) were among the fillers that the ECO
+  removes, and the filler step puts back plain fill cells only.
+- The 14 changed masks run from the base layers to Metal5, where the plan
+  called every mask layer changed; TopVia1 and TopMetal1 of the supply grid
+  are unchanged.
 
 - The cell count, 45,018 at LANES = 4, is above the planned 32,000, since
   LANES = 4 is the legal value nearest it (Arandal-RXBF Specification,
@@ -182,7 +208,7 @@ No sign-off check is open for either design. The following points are known.
   frozen 52%. As 5% more cell area than release 2.0 it would be 53.3%.
   Release 3.0 starts at 51.92%.
 - rxbf's hold slack fell from +0.050 ns (R53) to +0.036 ns (R62), at the
-  apodization table's A_MEN at fast.
+  apodization table's A_MEN at fast, and to +0.030 ns in release 3.1 (R71).
 - Continuous integration leaves rxbf8's mutants to its whole sign-off, to
   stay near its aim of 20 minutes. It took 17 min 50 s at 4409fba, but 20
   min 33 s at d15c60e while other runs shared the machine.
@@ -194,5 +220,7 @@ schedules, budgets, floorplan and clocking), the Arandal-RXBF Interface
 (ports, line protocol, ring frames, registers and arithmetic), the
 Arandal-RXBF Design Review and the Arandal-RXBF Integration Notes. `runs/`
 holds the table of layout and sign-off runs in `runs/README.rst`, a record
-of each run that decided something, and the releases from 1.0 to 3.0 with
-their runs and rebuild commands in `runs/release_history.rst`.
+of each run that decided something (the channel mask's in
+`runs/channel_mask.rst`), and the releases from 1.0 to 3.0 with their runs,
+tables and rebuild commands in `runs/release_history.rst`. `eco/` holds the
+patches of release 3.1 and the ECO stage's scripts.
