@@ -640,7 +640,8 @@ Clock-tree check, every corner and mode           K1        rxbf: insertion 2.34
                                                             0.170 ns; rxbf8: 2.498 ns, 0.393 ns
 New flops' clock arrival at slow                  K1        rxbf 2.009 to 2.201 ns inside the
                                                             base's 1.964 to 2.325 ns; rxbf8
-                                                            RXBF8_WINDOW_DR
+                                                            2.135 to 2.409 ns inside 2.102 to
+                                                            2.495 ns
 Floorplan check's chain rule, scan shift          K2        clk chains 2,036 to 2,037 (rxbf) and
 simulation on the ECO's netlist                             2,296 to 2,297 (rxbf8); every chain
                                                             shifts

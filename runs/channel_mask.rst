@@ -140,7 +140,8 @@ Gate                                        Flops  Source nets               Sou
 ==========================================  =====  ========================  ==============  ==========  =================
 
 The base's flops and macro clock pins arrive between 1.964 and 2.325 ns at
-slow, and every new flop lies inside that window. The clock-tree check over
+slow, and every new flop lies inside that window. rxbf8's new flops arrive
+between 2.135 and 2.409 ns, inside its base's 2.102 to 2.495 ns. The clock-tree check over
 every sink at every corner and mode gives the following figures, against
 release 3.0's.
 
@@ -167,22 +168,24 @@ designs passed, shift included.
 =====================================  ==========================  ==========================
 Path group (endpoints)                 rxbf160: setup, hold (ns)   rxbf8: setup, hold (ns)
 =====================================  ==========================  ==========================
-Weight AND (``position_weight``)       +4.009, +0.146              +4.982, +0.143
-Mask bit select (``mask_out``)         +0.516, +0.386              +2.288, +0.366
-Line copy (``line_mask``)              +4.549, +0.144              +5.530, +0.118
-Mask register (``channel_mask``)       +4.010, +0.220              +4.914, +0.139
+Weight AND (``position_weight``)       +4.009, +0.146              +4.929, +0.143
+Mask bit select (``mask_out``)         +0.516, +0.386              +2.283, +0.363
+Line copy (``line_mask``)              +4.549, +0.144              +5.607, +0.119
+Mask register (``channel_mask``)       +4.010, +0.220              +4.840, +0.139
 Read multiplexer to ``reply_hold``     +0.937, +0.132              +1.833, +0.220
-Ring node ``status`` (``ring_clk``)    +97.504, +0.271             +97.343, +0.285
-Ring node ``state`` (``ring_clk``)     +96.154, +0.273             +96.011, +0.301
-Ring ``request_toggle``                +97.312, +0.258             +96.976, +0.248
-Ring node read data (``held_data``)    +5.184, +0.258              +6.025, +0.268
-New gates' enables (``GATE``)          +2.422, +0.556              +2.298, +0.444
+Ring node ``status`` (``ring_clk``)    +97.504, +0.271             +97.247, +0.288
+Ring node ``state`` (``ring_clk``)     +96.154, +0.273             +95.860, +0.303
+Ring ``request_toggle``                +97.312, +0.258             +96.974, +0.248
+Ring node read data (``held_data``)    +5.184, +0.258              +6.028, +0.268
+New gates' enables (``GATE``)          +2.422, +0.556              +2.302, +0.450
 =====================================  ==========================  ==========================
 
 The gate enables of all 226 gates of rxbf, the six new ones included, were
 timed at every corner and mode by ``make gate-enables`` with no miss; the
 worst setup is +0.396 ns at slow (an apodization current gate, release 3.0:
-+0.405 ns) and the worst hold +0.250 ns at fast. The new gates' groups give
++0.405 ns) and the worst hold +0.250 ns at fast. rxbf8's 242 gates, ten of
+them new, have no miss either: +1.547 ns setup at slow and +0.249 ns hold at
+fast, the new lanes' gates +2.302 ns. The new gates' groups give
 +2.422 ns (``u_regs.u_mask_gate``), +2.738 ns (``u_line_mask_gate``) and
 +3.141 ns (the lanes' gates) of setup at slow.
 

@@ -38,13 +38,13 @@ flat timing.
 | Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.030 ns (fast, A_MEN of the apodization table) | +0.030 ns (fast) | RXBF8_HOLD |
 | Operating power, typical, beamforming window | <= 93.0 / 109.4 / 124.0 mW | 86.96 mW | 101.98 mW | RXBF8_POWER |
 | No start cell moved (frozen check, `cells_moved`) | 0 | 0; 459 cells added, 168 removed, 0 resized | the same layout | RXBF8_FROZEN |
-| Mask paths and new gate enables, every corner and mode | slack >= 0 | worst +0.516 ns setup at 6.25 ns (lane mask bit select), +0.132 ns hold (fast) | the same | +1.833 ns setup, +0.118 ns hold (fast) |
-| Clock gate enables, every corner and mode | slack >= 0 | 226 gates, +0.396 ns setup (slow, 6.25 ns), +0.250 ns hold (fast), main build | the same | RXBF8_GATES |
+| Mask paths and new gate enables, every corner and mode | slack >= 0 | worst +0.516 ns setup at 6.25 ns (lane mask bit select), +0.132 ns hold (fast) | the same | +1.833 ns setup, +0.119 ns hold (fast) |
+| Clock gate enables, every corner and mode | slack >= 0 | 226 gates, +0.396 ns setup (slow, 6.25 ns), +0.250 ns hold (fast), main build | the same | 242 gates, +1.547 ns setup (slow), +0.249 ns hold (fast), main build |
 | Ring clock, 100 ns, asynchronous | met | crossings bounded and checked | bounds at 6.25 ns | crossings bounded and checked |
 | Port budgets (samples 2.9, line start 3.7, beam 3.3, ring 45 ns) | met | met in func, shift at 40% of 40 ns | met in func, scan ports 2.5 ns in func | met in func, shift at 40% of 40 ns |
 | Clock insertion, every sink, corner and mode | <= 3.0 ns | 2.340 ns (clk, slow) | same tree | 2.498 ns (clk, slow) |
 | Clock skew, every sink with the macro clock pins | <= 0.6 ns | 0.373 ns slow, 0.149 ns fast | same tree | 0.393 ns slow, 0.138 ns fast |
-| New flops inside the base's window at slow | 1.964 to 2.325 / 2.102 to 2.495 ns | 2.009 to 2.201 ns | same tree | RXBF8_WINDOW |
+| New flops inside the base's window at slow | 1.964 to 2.325 / 2.102 to 2.495 ns | 2.009 to 2.201 ns | same tree | 2.135 to 2.409 ns |
 | Macro clock lead, slow | rxbf 0.05 to 0.25 ns as timed and within the macro's input setup, rxbf8 <= 0.2 ns | 0.098 to 0.170 ns | the same | 0.006 to 0.117 ns against the registers' mean |
 | Throughput per lane | >= 4.25 / 5.0 / 4.25 MS/s | 4.257 MS/s (2,048 samples in 16,356 cycles) | 5.009 MS/s | RXBF8_MSPS |
 | Read-to-output latency, 10 + C cycles, held by the bench's assertions | 18 / 18 / 14 | 18 in every run | 18 in every run | 14 in every run |
