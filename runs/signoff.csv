@@ -75,6 +75,25 @@ rxbf8,setup_slack_ns,0.945287
 rxbf8,synth_cells,57823
 rxbf8,timed_endpoints,94272
 rxbf8,wire_length_um,4.97031e+06
+rxbf8_mask,bench_beam_cycles,16372
+rxbf8_mask,bench_beam_samples,4096
+rxbf8_mask,bench_lanes,8
+rxbf8_mask,bench_workload_from_ns,328325
+rxbf8_mask,bench_workload_to_ns,461014
+rxbf8_mask,cell_area_um2,1.79742e+06
+rxbf8_mask,core_area_um2,3.80804e+06
+rxbf8_mask,die_area_um2,3.89245e+06
+rxbf8_mask,excepted_endpoints,39438
+rxbf8_mask,exceptions,20
+rxbf8_mask,hold_slack_ns,0.025588
+rxbf8_mask,max_delays_ns,27.35
+rxbf8_mask,msps_per_lane,4.25312
+rxbf8_mask,period_ns,7.35
+rxbf8_mask,power_mw,116.849
+rxbf8_mask,setup_slack_ns,0.886107
+rxbf8_mask,synth_cells,58140
+rxbf8_mask,timed_endpoints,94727
+rxbf8_mask,wire_length_um,5.03475e+06
 rxbf_mask,bench_beam_cycles,16356
 rxbf_mask,bench_beam_samples,2048
 rxbf_mask,bench_lanes,4
