@@ -628,7 +628,7 @@ join the paths named in the run record.
 
 The covering checks are given in the following table, with their results
 in the whole sign-off runs of release 3.1 made from fresh clones (R71 for
-rxbf in both grades, R72 for rxbf8), and for the new flops' arrivals the
+rxbf in both grades, R73 for rxbf8), and for the new flops' arrivals the
 main build of the same layouts, whose final DEF and netlist are
 byte-identical to theirs.
 
@@ -637,7 +637,7 @@ Check                                             Findings  Result
 ================================================  ========  =====================================
 Clock-tree check, every corner and mode           K1        rxbf: insertion 2.340 ns, skew
                                                             0.373 ns at slow, leads 0.098 to
-                                                            0.170 ns; rxbf8: 2.498 ns, 0.393 ns
+                                                            0.170 ns; rxbf8: 2.499 ns, 0.392 ns
 New flops' clock arrival at slow                  K1        rxbf 2.009 to 2.201 ns inside the
                                                             base's 1.964 to 2.325 ns; rxbf8
                                                             2.135 to 2.409 ns inside 2.102 to
@@ -652,6 +652,5 @@ locked bench on the base                                    test fails on releas
 Design and bench checks of the three mask         K4        12 runs each, design check passed
 configurations
 Frozen check and ``cells_moved``                  K5        0 moved, 0 resized; rxbf 459 added
-                                                            and 168 removed, rxbf8
-                                                            RXBF8_FROZEN_DR
+                                                            and 168 removed, rxbf8 559 and 164
 ================================================  ========  =====================================

@@ -1776,18 +1776,18 @@ and ``make DESIGN=rxbf8 signoff`` does the same for rxbf8_mask.
 =============
 
 Release 3.1's main figures are given in the following table, from the
-whole sign-off runs R71 (rxbf_mask and rxbf160_mask) and R72 (rxbf8_mask)
+whole sign-off runs R71 (rxbf_mask and rxbf160_mask) and R73 (rxbf8_mask)
 made from fresh clones. The run record of R67 onwards gives the stage's own
 figures, the named paths and release 3.0's figures beside them.
 
 ==============================  ==============  ==============  ==============
 Figure                          rxbf_mask       rxbf160_mask    rxbf8_mask
 ==============================  ==============  ==============  ==============
-Setup at slow, func             +1.330 ns       +0.230 ns       RXBF8_S
-Hold at fast                    +0.030 ns       +0.030 ns       RXBF8_H
-Operating power                 86.96 mW        101.98 mW       RXBF8_P
-Throughput per lane             4.257 MS/s      5.009 MS/s      RXBF8_T
-Cells added, removed            459, 168        459, 168        RXBF8_AR
+Setup at slow, func             +1.330 ns       +0.230 ns       +0.886 ns
+Hold at fast                    +0.030 ns       +0.030 ns       +0.026 ns
+Operating power                 86.96 mW        101.98 mW       116.85 mW
+Throughput per lane             4.257 MS/s      5.009 MS/s      4.253 MS/s
+Cells added, removed            459, 168        459, 168        559, 164
 Start cells moved, resized      0, 0            0, 0            0, 0
 Start nets with wiring kept     98.76%          98.76%          98.77%
 ==============================  ==============  ==============  ==============

@@ -91,6 +91,8 @@ R68    c5852bf     partial    +0.230    0.000     +0.049    --        0    --   
 R69    c5852bf     eco        +0.975    0.000     -0.421    --        0    --          channel_mask.rst
 R70    7b73ab4     signoff    +1.330    0.000     +0.030    --        0    2,258,621   channel_mask.rst
 R71    c3f8915     signoff    +0.230    0.000     +0.030    --        0    2,258,621   channel_mask.rst
+R72    2d3e90a     signoff    +0.936    0.000     --        --        0    --          channel_mask.rst
+R73    ddbcb99     signoff    +0.886    0.000     +0.026    --        0    2,505,920   channel_mask.rst
 =====  ==========  =========  ========  ========  ========  ========  ===  ==========  ========================
 
 Hold in brackets is before the clock tree, with ideal clocks, and is not
@@ -146,8 +148,9 @@ R67 onwards are the channel mask's ECO on release 3.0's layouts, release
 rxbf again, then rxbf8's first), whose figures are the flow's own, R69's
 before its repair. R70 is rxbf_mask's whole sign-off on the main build at
 7.35 ns, R71 the recorded whole sign-off of rxbf_mask and rxbf160_mask from
-a fresh clone (its timing at 6.25 ns), R72 rxbf8_mask's, and R73 to R75
-their release runs. The incremental router of the ECO gives no overflow
+a fresh clone (its timing at 6.25 ns), R72 rxbf8_mask's first, which failed
+equivalence (its WNS the flow's), R73 rxbf8_mask's recorded run, and R74 to
+R76 their release runs. The incremental router of the ECO gives no overflow
 figure. ``channel_mask.rst`` records them and release 3.1.
 
 .. image:: rxbf_placed.png

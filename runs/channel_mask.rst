@@ -236,7 +236,31 @@ build's.
     PASS lef pins: 468 pins with the same direction, use and shapes, size 1583.04 BY 2211.3
     check_floorplan: 20 passed, 0 failed
 
-R72_RECORD
+R73 is rxbf8's recorded whole sign-off: ``make THREADS=4 SIGNOFF_JOBS=8
+DESIGN=rxbf8 signoff SIGNOFF_FLAGS=--record SIGNOFF_TAG=record`` in a fresh
+clone of ddbcb99 the same way, in 51 min, after R72 had failed as section 3
+gives. Its final DEF is byte-identical to the main build's.
+
+.. code-block:: text
+
+    SIGNOFF PASS rxbf8_mask: 31 passed; not applicable: levels, faults, record
+    own-checks: 6 passed, 0 failed
+    check-cases: 14 passed, 0 failed
+    check-views: 33 passed, 0 failed
+    check_floorplan: 19 passed, 0 failed
+
+rxbf8's frozen figures are 559 cells added, 164 removed, 0 resized, 0 moved
+and 1,579 nets rerouted. Its hold at fast fell from +0.056 ns to +0.026 ns,
+on a scan link into the delay generator (``next_length[5]`` to
+``step_length[0]``/SCD of lane 3), whose capture clock passes the tree net
+``clknet_leaf_100_clk`` that feeds two of the new lanes' gates and so drives
+more load.
+
+Commit 12dccfc adds the three recorded rows and is release 3.1. The release
+runs R74 (rxbf_mask) and R75 (rxbf160_mask) on R71's build and R76
+(rxbf8_mask) on R73's build were made at that commit with ``signoff run
+<configuration> --release --out build/signoff/<configuration>_release -j 8``.
+Their results are given in the README's status table as each run ends.
 
 7. Release 3.0 against release 3.1
 ==================================
@@ -244,7 +268,25 @@ R72_RECORD
 The main figures of each configuration are given in the following table,
 release 3.0 from R62 and R63 and release 3.1 from R71 and R72.
 
-BEFORE_AFTER
+====================================  ============  ============  ============  ============  ============  ============
+Figure                                rxbf 3.0      rxbf 3.1      rxbf160 3.0   rxbf160 3.1   rxbf8 3.0     rxbf8 3.1
+====================================  ============  ============  ============  ============  ============  ============
+Setup at slow, func (ns)              +1.330        +1.330        +0.230        +0.230        +0.945        +0.886
+Hold at fast (ns)                     +0.036        +0.030        +0.036        +0.030        +0.056        +0.026
+Operating power (mW)                  86.74         86.96         101.73        101.98        116.45        116.85
+Static IR drop                        0.069%        0.069%        0.082%        0.082%        0.056%        0.056%
+Throughput per lane (MS/s)            4.257         4.257         5.009         5.009         4.253         4.253
+Clock insertion at slow (ns)          2.325         2.340         2.325         2.340         2.495         2.499
+Clock skew at slow (ns)               0.360         0.373         0.360         0.373         0.393         0.392
+Cells synthesized (sign-off count)    45,018        45,147        45,018        45,147        57,823        58,140
+Cells placed                          71,191        71,482        71,191        71,482        85,743        86,132
+Hold buffers                          3.91%         3.90%         3.91%         3.90%         3.67%         3.65%
+clk chains                            2,027-2,028   2,036-2,037   2,027-2,028   2,036-2,037   2,287-2,288   2,296-2,297
+Coverage, lines (%)                   99.758        99.760        99.758        99.760        99.757        99.760
+Coverage, branches (%)                99.469        99.474        99.469        99.474        99.467        99.471
+Mutants, all                          28/30         28/30         28/30         28/30         28/30         28/30
+Mutants, control                      19/20         19/20         19/20         19/20         20/20         20/20
+====================================  ============  ============  ============  ============  ============  ============
 
 8. What went unchecked
 ======================

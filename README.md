@@ -25,40 +25,40 @@ configurations are rxbf_mask, rxbf160_mask and rxbf8_mask.
 
 The targets are given against the measured results of release 3.1 in the
 following table. The rxbf_mask and rxbf160_mask figures come from run R71
-and the rxbf8_mask figures from run R72, each a whole sign-off with the
+and the rxbf8_mask figures from run R73, each a whole sign-off with the
 project's own checks in the same run, made by `make signoff` from a fresh
 clone. The gate enables and the mask's named paths were timed on the main
 build of the same layouts, whose final DEF and netlist are byte-identical
-to R71's and R72's. The design is flat, so the sign-off's timing is its
+to R71's and R73's. The design is flat, so the sign-off's timing is its
 flat timing.
 
-| Target | Limit | rxbf_mask, 136 MHz (R71) | rxbf160_mask, 160 MHz (R71) | rxbf8_mask, 136 MHz (R72) |
+| Target | Limit | rxbf_mask, 136 MHz (R71) | rxbf160_mask, 160 MHz (R71) | rxbf8_mask, 136 MHz (R73) |
 |---|---|---|---|---|
-| Setup at slow, 5% OCV, 0.22 ns uncertainty | slack >= 0 at 7.35 / 6.25 / 7.35 ns | +1.330 ns func, +7.054 ns shift | +0.230 ns func, +7.054 ns shift | RXBF8_SETUP |
-| Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.030 ns (fast, A_MEN of the apodization table) | +0.030 ns (fast) | RXBF8_HOLD |
-| Operating power, typical, beamforming window | <= 93.0 / 109.4 / 124.0 mW | 86.96 mW | 101.98 mW | RXBF8_POWER |
-| No start cell moved (frozen check, `cells_moved`) | 0 | 0; 459 cells added, 168 removed, 0 resized | the same layout | RXBF8_FROZEN |
+| Setup at slow, 5% OCV, 0.22 ns uncertainty | slack >= 0 at 7.35 / 6.25 / 7.35 ns | +1.330 ns func, +7.054 ns shift | +0.230 ns func, +7.054 ns shift | +0.886 ns func, +6.021 ns shift |
+| Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.030 ns (fast, A_MEN of the apodization table) | +0.030 ns (fast) | +0.026 ns (fast, a scan link into the delay generator) |
+| Operating power, typical, beamforming window | <= 93.0 / 109.4 / 124.0 mW | 86.96 mW | 101.98 mW | 116.85 mW |
+| No start cell moved (frozen check, `cells_moved`) | 0 | 0; 459 cells added, 168 removed, 0 resized | the same layout | 0; 559 cells added, 164 removed, 0 resized |
 | Mask paths and new gate enables, every corner and mode | slack >= 0 | worst +0.516 ns setup at 6.25 ns (lane mask bit select), +0.132 ns hold (fast) | the same | +1.833 ns setup, +0.119 ns hold (fast) |
 | Clock gate enables, every corner and mode | slack >= 0 | 226 gates, +0.396 ns setup (slow, 6.25 ns), +0.250 ns hold (fast), main build | the same | 242 gates, +1.547 ns setup (slow), +0.249 ns hold (fast), main build |
 | Ring clock, 100 ns, asynchronous | met | crossings bounded and checked | bounds at 6.25 ns | crossings bounded and checked |
 | Port budgets (samples 2.9, line start 3.7, beam 3.3, ring 45 ns) | met | met in func, shift at 40% of 40 ns | met in func, scan ports 2.5 ns in func | met in func, shift at 40% of 40 ns |
-| Clock insertion, every sink, corner and mode | <= 3.0 ns | 2.340 ns (clk, slow) | same tree | 2.498 ns (clk, slow) |
-| Clock skew, every sink with the macro clock pins | <= 0.6 ns | 0.373 ns slow, 0.149 ns fast | same tree | 0.393 ns slow, 0.138 ns fast |
+| Clock insertion, every sink, corner and mode | <= 3.0 ns | 2.340 ns (clk, slow) | same tree | 2.499 ns (clk, slow) |
+| Clock skew, every sink with the macro clock pins | <= 0.6 ns | 0.373 ns slow, 0.149 ns fast | same tree | 0.392 ns slow, 0.138 ns fast |
 | New flops inside the base's window at slow | 1.964 to 2.325 / 2.102 to 2.495 ns | 2.009 to 2.201 ns | same tree | 2.135 to 2.409 ns |
 | Macro clock lead, slow | rxbf 0.05 to 0.25 ns as timed and within the macro's input setup, rxbf8 <= 0.2 ns | 0.098 to 0.170 ns | the same | 0.006 to 0.117 ns against the registers' mean |
-| Throughput per lane | >= 4.25 / 5.0 / 4.25 MS/s | 4.257 MS/s (2,048 samples in 16,356 cycles) | 5.009 MS/s | RXBF8_MSPS |
+| Throughput per lane | >= 4.25 / 5.0 / 4.25 MS/s | 4.257 MS/s (2,048 samples in 16,356 cycles) | 5.009 MS/s | 4.253 MS/s (4,096 samples in 16,372 cycles) |
 | Read-to-output latency, 10 + C cycles, held by the bench's assertions | 18 / 18 / 14 | 18 in every run | 18 in every run | 14 in every run |
 | Outline, pins | release 3.0's | held by the frozen check, abstract pins equal to release 3.0's | the same | the same |
-| Static IR drop per rail | <= 2% | 0.069% | 0.082% | RXBF8_IR |
+| Static IR drop per rail | <= 2% | 0.069% | 0.082% | 0.056% |
 | Hold buffers | <= 8% of cell area | 3.90% | same layout | 3.65% |
 | Signal / grid layers, approved cells | Metal1-5 / Metal5, TopMetal1; approved list | as required, no TopMetal2 shape, all views from `make kit` | same layout | as required |
-| Cells, macros aside | 64,000 planned ceiling | 43,386 by the size check, 45,147 synthesized, 71,482 placed with 4,680 spares | same netlist | RXBF8_CELLS |
-| DRC (main and extra rules) and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | RXBF8_DECKS |
+| Cells, macros aside | 64,000 planned ceiling | 43,386 by the size check, 45,147 synthesized, 71,482 placed with 4,680 spares | same netlist | 55,578 by the size check, 58,140 synthesized, 86,132 placed with 5,328 spares |
+| DRC (main and extra rules) and LVS | clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean |
 | Full scan with clock gating, shift at 25 MHz | 9 chains, clk chains within one flop | 8 of 2,036-2,037 on clk, 1 of 254 on ring_clk, shift simulated on the final netlist | same layout | 8 of 2,296-2,297 on clk, 1 of 254 on ring_clk |
 | Spares | none used, every branch off | 194 groups, 13 of 13 items with no patch list | same layout | 221 groups, 13 of 13 items |
-| Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 runs with the mask test, 99.760% lines, 99.474% branches, 28/30 and 19/20; 7 of 7 hand-made mask faults caught | 12 runs at 6.25 ns, the same | RXBF8_BENCH |
-| Final netlist equal to the patched synthesis and RTL | proved | proved, the lane multipliers by random runs | the same | RXBF8_EQUIV |
-| Hand-off views | rebuilt and equal to the committed ones | equal, view check 33 of 33, 14 masks changed against release 3.0 | the same, with `rxbf160_func.sdc` | RXBF8_VIEWS |
+| Testbench, coverage, mutants | pass, 90%, 26/30 and 14/20 | 12 runs with the mask test, 99.760% lines, 99.474% branches, 28/30 and 19/20; 7 of 7 hand-made mask faults caught | 12 runs at 6.25 ns, the same | 12 runs, 99.760% lines, 99.471% branches, 28/30 and 20/20 |
+| Final netlist equal to the patched synthesis and RTL | proved | proved, the lane multipliers by random runs | the same | proved, the lane multipliers by random runs |
+| Hand-off views | rebuilt and equal to the committed ones | equal, view check 33 of 33, 14 masks changed against release 3.0 | the same, with `rxbf160_func.sdc` | equal, view check 33 of 33, 14 masks changed |
 
 The clock tree, hold buffer, layer, scan, reset, spare, abstract and view
 figures come from the project's own checks. `runs/channel_mask.rst` records
@@ -67,7 +67,24 @@ tables.
 
 ## 2. Status
 
-RELEASE_STATUS
+**Release 3.1 is commit 12dccfc, and rxbf_mask, rxbf160_mask and rxbf8_mask
+are signed off.** No check is open in `signoff/pending`. Each sign-off is
+given with its runs in the following table. The recorded runs were made by
+`make signoff` and `make DESIGN=rxbf8 signoff` with `THREADS=4 SIGNOFF_JOBS=8
+SIGNOFF_FLAGS=--record SIGNOFF_TAG=record` as one command in a fresh clone
+beside the locked limits, with an empty HOME: R71 of c3f8915 and R73 of
+ddbcb99. R72, rxbf8's first recorded run, failed equivalence on one register
+and led to the fix that R73 carries (`runs/channel_mask.rst`, section 3).
+
+| Sign-off | Recorded run | Release run at 12dccfc |
+|---|---|---|
+| rxbf_mask, 136 MHz | R71, `SIGNOFF PASS rxbf_mask: 31 passed`, 80 min for both grades | R74, not yet finished |
+| rxbf160_mask, 160 MHz | R71, `SIGNOFF PASS rxbf160_mask: 31 passed` | R75, not yet finished |
+| rxbf8_mask, 136 MHz | R73, `SIGNOFF PASS rxbf8_mask: 31 passed`, 51 min | R76, not yet finished |
+
+Release 3.0 (commit 4409fba) stays signed off for release 3.0's layouts by
+rxbf, rxbf160 and rxbf8, which `make LAYOUT=base signoff` runs. Continuous
+integration passed 36 of 36 steps in a fresh clone of 7b73ab4 in 17 min 24 s.
 
 ## 3. Release 3.1 against release 3.0
 
