@@ -237,7 +237,7 @@ mask-case: $(MASK_READY)
 # for the record, with each grade's functional constraints
 MASK_PATHS_DIR := $(MASK_DIR)/paths
 
-.PHONY: mask-paths
+.PHONY: mask-paths mask-paths-case
 
 mask-paths: $(foreach corner,slow typical fast,$(MASK_PNR)/$(DESIGN)_final_$(corner).spef)
 	@mkdir -p $(MASK_PATHS_DIR)
@@ -287,3 +287,15 @@ mask-mutants: $(MASK_READY)
 	done; \
 	echo "mask-mutants: $$((total - survived)) of $$total killed by test=mask"; \
 	[ $$survived -eq 0 ]
+
+# The report must fail where a path of the mask misses its setup
+MASK_PATHS_CASE := tests/cases/mask_paths_uncertainty.tcl
+
+mask-paths-case: $(MASK_PNR)/$(DESIGN)_final_slow.spef
+	@mkdir -p $(MASK_PATHS_DIR)
+	@if env RESULTS_DIR=$(MASK_PNR) CHECK_CORNER=slow CHECK_MODE=func CHECK_SDC=$(FUNC_SDC) CHECK_CASE=$(MASK_PATHS_CASE) \
+	        $(call run_router,scripts/report_mask_paths.tcl,$(MASK_PATHS_DIR)/case.log); then \
+	    echo "$@: $(MASK_PATHS_CASE) was accepted"; exit 1; fi
+	@grep -q '^case:' $(MASK_PATHS_DIR)/case.log && grep -q -E '^mask paths slow +func: [1-9][0-9]* failed' $(MASK_PATHS_DIR)/case.log \
+	    || { echo "$@: not refused on its slack"; tail -5 $(MASK_PATHS_DIR)/case.log; exit 1; }
+	@echo "$@: refused as expected: $$(grep -E '^mask paths slow +func' $(MASK_PATHS_DIR)/case.log | awk '$$NF != "failed"' | grep -m1 -- ' setup -')"

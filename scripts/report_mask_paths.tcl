@@ -33,6 +33,11 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 read_spef $spef_file
 
+# A test case may tighten the constraints here, so that the report must fail
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+    source $::env(CHECK_CASE)
+}
+
 # ----------------------------------------------------------------------------
 # Paths
 # ----------------------------------------------------------------------------
