@@ -163,7 +163,9 @@ tree net; the macro leads and their timed rule are unchanged.
 corner and mode for each grade. The worst setup at slow in func and the
 worst hold over the corners are given in the following table for rxbf160
 (6.25 ns), the tightest grade, and rxbf8 (7.35 ns). Every session of both
-designs passed, shift included.
+designs passed, shift included. With 4 ns of setup uncertainty on ``clk``
+(``make mask-paths-case``) the report fails, on the mask bit's select at
+-2.164 ns in rxbf and -1.497 ns in rxbf8.
 
 =====================================  ==========================  ==========================
 Path group (endpoints)                 rxbf160: setup, hold (ns)   rxbf8: setup, hold (ns)

@@ -120,7 +120,8 @@ targets are given in the following table.
 | `make handoff` | The hand-off views of the ECO's layout into `build/mask/handoff` (the base's into `build/handoff` with `LAYOUT=base`), listed in the Arandal-RXBF Integration Notes, sections 10 and 15 |
 | `make finish`, `make mask-final`, `make checks` | Synthesis and layout of the base to its final GDS, the ECO on it, and the project's own checks with their failing cases |
 
-The ECO's own targets time the mask's paths (`mask-paths`), print the frozen
+The ECO's own targets time the mask's paths (`mask-paths`, with its failing
+case `mask-paths-case`), print the frozen
 exceptions (`mask-except`), count the start nets whose wiring was kept
 (`mask-wiring`) and draw the new cells (`mask-picture`). Further targets
 time the gate enables (`gate-enables`), sort setup misses
