@@ -262,7 +262,17 @@ Commit 12dccfc adds the three recorded rows and is release 3.1. The release
 runs R74 (rxbf_mask) and R75 (rxbf160_mask) on R71's build and R76
 (rxbf8_mask) on R73's build were made at that commit with ``signoff run
 <configuration> --release --out build/signoff/<configuration>_release -j 8``.
-Their results are given in the README's status table as each run ends.
+R74 passed with every check, the record included:
+
+.. code-block:: text
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS rxbf_mask: 32 passed; not applicable: levels, faults
+
+The release runs leave the kit's extra DRC rules out, as the command does
+for a release of over 10,000 cells; the recorded runs ran them.
+
+The results of R75 and R76 are given in the README's status table as each run ends.
 
 7. Release 3.0 against release 3.1
 ==================================
