@@ -272,7 +272,9 @@ R74 passed with every check, the record included:
 The release runs leave the kit's extra DRC rules out, as the command does
 for a release of over 10,000 cells; the recorded runs ran them.
 
-The results of R75 and R76 are given in the README's status table as each run ends.
+R75 passed in the same way (``SIGNOFF PASS rxbf160_mask: 32 passed``, record
+21 of 21). The result of R76 is given in the README's status table when the
+run ends.
 
 7. Release 3.0 against release 3.1
 ==================================
