@@ -1,5 +1,5 @@
 =====================================================
-Releases of rxbf and rxbf8, from 1.0 to 3.0
+Releases of rxbf and rxbf8, from 1.0 to 3.1
 =====================================================
 
 1. Releases
@@ -22,6 +22,7 @@ Release  Commit    Change                                            Runs
 2.0      1874f7c   Clock gating for operating power, new masks       R53, R54, R56, R57
 3.0      4409fba   rxbf closed at 160 MHz as the grade rxbf160,      R62 to R66
                    rxbf8 rebuilt on the same RTL
+3.1      12dccfc   CHANNEL_MASK as an ECO on release 3.0's layouts   R71, R73 to R76
 =======  ========  ================================================  ==================
 
 2. Release 1.0
@@ -445,12 +446,17 @@ Release 1.3 rebuilds release 1.2's layout as its base from its own commit
 Release 2.0 builds its own layout from its RTL and no longer makes that
 base. A later metal-only change on it names its patch list in
 ``ECO_PATCH``. Release 3.0's ``make signoff`` signs rxbf's layout off in
-both of its grades. The command for each release is given in the following
-table.
+both of its grades. Release 3.1's ``make signoff`` rebuilds release 3.0's
+layout as its base, holds it to release 3.0's hashes and layers, applies the
+channel mask's ECO and signs off the mask configurations; ``make
+LAYOUT=base signoff`` gives release 3.0's sign-off of that base. The command
+for each release is given in the following table.
 
 =======  ========  ==============================================  ===========================
 Release  Commit    Command in a clone of the commit                Run that did it
 =======  ========  ==============================================  ===========================
+3.1      12dccfc   ``make signoff`` (rxbf_mask and rxbf160_mask)   R71 (clone of c3f8915),
+                   and ``make DESIGN=rxbf8 signoff``               R73 (clone of ddbcb99)
 3.0      4409fba   ``make signoff`` (rxbf and rxbf160) and         R62, R63 (clones of
                    ``make DESIGN=rxbf8 signoff``                   adebb65)
 2.0      1874f7c   ``make signoff`` and                            R53, R54 (clones of
