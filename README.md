@@ -239,6 +239,6 @@ schedules, budgets, floorplan and clocking), the Arandal-RXBF Interface
 Arandal-RXBF Design Review and the Arandal-RXBF Integration Notes. `runs/`
 holds the table of layout and sign-off runs in `runs/README.rst`, a record
 of each run that decided something (the channel mask's in
-`runs/channel_mask.rst`), and the releases from 1.0 to 3.0 with their runs,
+`runs/channel_mask.rst`), and the releases from 1.0 to 3.1 with their runs,
 tables and rebuild commands in `runs/release_history.rst`. `eco/` holds the
 patches of release 3.1 and the ECO stage's scripts.
