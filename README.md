@@ -62,8 +62,8 @@ flat timing.
 
 The clock tree, hold buffer, layer, scan, reset, spare, abstract and view
 figures come from the project's own checks. `runs/channel_mask.rst` records
-the ECO, and `runs/release_history.rst` the releases up to 3.0 with their
-tables.
+the ECO, and `runs/release_history.rst` the releases with their tables
+and rebuild commands.
 
 ## 2. Status
 
