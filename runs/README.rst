@@ -95,6 +95,7 @@ R72    2d3e90a     signoff    +0.936    0.000     --        --        0    --   
 R73    ddbcb99     signoff    +0.886    0.000     +0.026    --        0    2,505,920   channel_mask.rst
 R74    12dccfc     release    +1.330    0.000     +0.030    --        0    2,258,621   channel_mask.rst
 R75    12dccfc     release    +0.230    0.000     +0.030    --        0    2,258,621   channel_mask.rst
+R76    12dccfc     release    +0.886    0.000     +0.026    --        0    2,505,920   channel_mask.rst
 =====  ==========  =========  ========  ========  ========  ========  ===  ==========  ========================
 
 Hold in brackets is before the clock tree, with ideal clocks, and is not

@@ -272,9 +272,9 @@ R74 passed with every check, the record included:
 The release runs leave the kit's extra DRC rules out, as the command does
 for a release of over 10,000 cells; the recorded runs ran them.
 
-R75 passed in the same way (``SIGNOFF PASS rxbf160_mask: 32 passed``, record
-21 of 21). The result of R76 is given in the README's status table when the
-run ends.
+R75 and R76 passed in the same way (``SIGNOFF PASS rxbf160_mask: 32
+passed`` and ``SIGNOFF PASS rxbf8_mask: 32 passed``, record 21 of 21 each),
+in 14 and 18 min.
 
 7. Release 3.0 against release 3.1
 ==================================

@@ -80,7 +80,7 @@ and led to the fix that R73 carries (`runs/channel_mask.rst`, section 3).
 |---|---|---|
 | rxbf_mask, 136 MHz | R71, `SIGNOFF PASS rxbf_mask: 31 passed`, 80 min for both grades | R74, `SIGNOFF PASS rxbf_mask: 32 passed`, record 21 of 21, 15 min |
 | rxbf160_mask, 160 MHz | R71, `SIGNOFF PASS rxbf160_mask: 31 passed` | R75, `SIGNOFF PASS rxbf160_mask: 32 passed`, record 21 of 21, 14 min |
-| rxbf8_mask, 136 MHz | R73, `SIGNOFF PASS rxbf8_mask: 31 passed`, 51 min | R76, not yet finished |
+| rxbf8_mask, 136 MHz | R73, `SIGNOFF PASS rxbf8_mask: 31 passed`, 51 min | R76, `SIGNOFF PASS rxbf8_mask: 32 passed`, record 21 of 21, 18 min |
 
 Release 3.0 (commit 4409fba) stays signed off for release 3.0's layouts by
 rxbf, rxbf160 and rxbf8, which `make LAYOUT=base signoff` runs. Continuous
