@@ -276,6 +276,11 @@ R75 and R76 passed in the same way (``SIGNOFF PASS rxbf160_mask: 32
 passed`` and ``SIGNOFF PASS rxbf8_mask: 32 passed``, record 21 of 21 each),
 in 14 and 18 min.
 
+Continuous integration (``.ci/run`` with an empty HOME) passed 36 of 36
+steps in a fresh clone of 7b73ab4 in 17 min 24 s, and 37 of 37 in a fresh
+clone of bf63f2b, with the hand-made mask faults added, in 20 min 45 s while
+R76 ran beside it.
+
 7. Release 3.0 against release 3.1
 ==================================
 

@@ -84,7 +84,9 @@ and led to the fix that R73 carries (`runs/channel_mask.rst`, section 3).
 
 Release 3.0 (commit 4409fba) stays signed off for release 3.0's layouts by
 rxbf, rxbf160 and rxbf8, which `make LAYOUT=base signoff` runs. Continuous
-integration passed 36 of 36 steps in a fresh clone of 7b73ab4 in 17 min 24 s.
+integration passed 36 of 36 steps in a fresh clone of 7b73ab4 in 17 min 24 s,
+and 37 of 37 (with `mask-mutants`) in a fresh clone of bf63f2b in 20 min 45 s,
+while release run R76 shared the machine.
 
 ## 3. Release 3.1 against release 3.0
 
