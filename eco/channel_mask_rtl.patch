@@ -57,7 +57,7 @@ diff -ruN a/rtl/rxbf.v b/rtl/rxbf.v
          .lane_state_valid    (lane_state_valid),
          .tbl_req             (tbl_req),
          .tbl_apod            (tbl_apod),
-@@ -310,6 +317,7 @@
+@@ -324,6 +331,7 @@
                  .step_base      (lane_step_base),
                  .lane_delay     (lane_delay[12*lane +: 12]),
                  .lane_weight    (lane_weight[16*lane +: 16]),
@@ -65,7 +65,7 @@ diff -ruN a/rtl/rxbf.v b/rtl/rxbf.v
                  .read_request   (window_read_request[WINDOWS_PER_LANE*lane +: WINDOWS_PER_LANE]),
                  .read_address   (lane_read_address[8*lane +: 8]),
                  .port_read      (window_port_read[WINDOWS_PER_LANE*lane +: WINDOWS_PER_LANE]),
-@@ -366,6 +374,7 @@
+@@ -381,6 +389,7 @@
          .par_latency         (par_latency),
          .par_offset          (par_offset),
          .par_shift           (par_shift),
@@ -89,7 +89,7 @@ diff -ruN a/rtl/rxbf_apod.v b/rtl/rxbf_apod.v
  );
  
      // ------------------------------------------------------------------------
-@@ -92,6 +94,24 @@
+@@ -106,6 +108,24 @@
  
              assign lane_weight[16*lane +: 16] = weight_out;
  

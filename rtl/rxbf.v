@@ -219,9 +219,23 @@ module rxbf #(
         .cnt_stale_fetch_inc (cnt_stale_fetch_inc)
     );
 
+    // The checks below start once the core reset has acted. Their registers
+    // are cleared only by the synchronous reset, which a test-mode reset made
+    // with the clocks stopped never applies. The flag feeds the assertions
+    // alone, so synthesis removes it.
+    reg reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (!core_srst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // The table answer arrives with the lanes' copy of the step.
     always @(posedge clk) begin
-        if (core_srst_n) begin
+        if (reset_seen && core_srst_n) begin
             assert (!lane_step_valid || lane_state_valid);
         end
     end
@@ -331,6 +345,7 @@ module rxbf #(
     ) u_reduce (
         .clk            (clk),
         .core_rst_n     (core_rst_n),
+        .core_srst_n    (core_srst_n),
         .scan_en        (scan_en),
         .lane_sum       (lane_sum),
         .lane_sum_valid (lane_sum_valid),

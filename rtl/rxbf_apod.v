@@ -40,6 +40,20 @@ module rxbf_apod #(
     wire [4-PHASE_BITS:0] fill_lane  = fill_channel[4:PHASE_BITS];
     wire [PHASE_BITS-1:0] fill_phase = fill_channel[PHASE_BITS-1:0];
 
+    // The zone checks start once the core reset has acted. Their registers
+    // are cleared only by the synchronous reset, which a test-mode reset made
+    // with the clocks stopped never applies. The flag feeds the assertions
+    // alone, so synthesis removes it.
+    reg reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (!core_srst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     genvar lane;
     genvar member;
 
@@ -102,7 +116,7 @@ module rxbf_apod #(
             wire [12:0] current_zone_end = lane_fill_current ? fill_zone_end : next_zone_end_sel;
 
             always @(posedge clk) begin
-                if (core_srst_n && lane_fill_current) begin
+                if (reset_seen && core_srst_n && lane_fill_current) begin
                     assert (!commit);
                 end
             end

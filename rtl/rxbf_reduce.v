@@ -7,6 +7,7 @@ module rxbf_reduce #(
 ) (
     input  wire                clk,
     input  wire                core_rst_n,
+    input  wire                core_srst_n,
     input  wire                scan_en,
 
     input  wire [LANES*35-1:0] lane_sum,
@@ -119,9 +120,23 @@ module rxbf_reduce #(
     // Checks
     // ------------------------------------------------------------------------
 
+    // The checks below start once the core reset has acted. Their registers
+    // are cleared only by the synchronous reset, which a test-mode reset made
+    // with the clocks stopped never applies. The flag feeds the assertions
+    // alone, so synthesis removes it.
+    reg reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (!core_srst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // Every lane completes its sum in the cycle the output schedule expects.
     always @(posedge clk) begin
-        if (core_rst_n) begin
+        if (reset_seen && core_srst_n) begin
             assert (lane_sum_valid == {LANES{sum_token}});
         end
     end
