@@ -395,7 +395,7 @@ module rxbf_tb #(
         line_closed = 1;
         if (line_measured && line_valid_count > 0) begin
             measured_samples += line_valid_count;
-            measured_cycles  += line_last_valid - line_first_valid + 1;
+            measured_cycles  += line_last_valid - line_first_valid + period;
         end
         line_valid_count = 0;
         foreach (word_changes[c, phase])
