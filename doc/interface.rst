@@ -219,8 +219,11 @@ lo (word m) and hi (word m + 1), where m = i >> 2 of the channel's previous
 output. The first output of a line loads both words from the window. At each
 later output, if the new word index m' differs from m, then lo takes the old hi,
 hi is read from the window at word m' + 1, and POSITION_ERROR_COUNT increments
-if m' is not m + 1. The cache rule defines the data also when a program breaks
-the rules of section 4.7.
+if m' is not m + 1. The output then takes x_c[i] as sample i mod 4 of lo, and
+x_c[i + 1] as the next sample of lo, or sample 0 of hi where i mod 4 is 3,
+whatever words lo and hi hold. The cache rule gives the data and
+POSITION_ERROR_COUNT also for a program that breaks only the rule on the read
+position's move. With L below 32 the count is undefined as well as the data.
 
 4.7  Valid programs
 ===================
@@ -232,13 +235,17 @@ program. A program is valid when, over the whole line and every channel:
 * L >= max(di) + 16 and L <= min(di) + 240;
 * the read position moves by 0 to 2 STEP samples from one output of a channel to
   the next;
-* every used segment is at least 12 samples of depth long, and every zone end
-  exceeds the previous one by at least 12 samples, at either value of LANES.
-  That is 6 outputs at LANES = 4 and 12 outputs at LANES = 8.
+* zone end 0 and the length of segment 0 are at least 1;
+* from zone 1 and segment 1 on, every used segment is at least 12 samples of
+  depth long, and every zone end exceeds the previous one by at least 12
+  samples, at either value of LANES. That is 6 outputs at LANES = 4 and 12
+  outputs at LANES = 8.
 
 With a valid program POSITION_ERROR_COUNT stays 0. Outside these rules the data
-of the affected outputs is undefined while their timing (section 5) still holds,
-and nothing checks the program.
+of the affected outputs is undefined, except as section 4.6 gives it, and
+nothing checks the program. L must be at least 5 at LANES = 4 and at least 3 at
+LANES = 8, also in a program that breaks the rules above, and the timing of
+section 5 then holds for every program.
 
 -------------------------------------------------------------------------------
 5  Output timing
@@ -253,8 +260,8 @@ The output at depth n is in cycle
 
 of its line, with ``beam_valid`` = 1, ``beam_data`` as in section 4.5 and
 ``beam_depth`` = n. Outputs leave every C cycles, in order of depth, with no
-stall. T0 = T(0) = 4L + 16, so the first output leaves between cycles 144 and
-1036.
+stall. T0 = T(0) = 4L + 16, so the first output of a valid program leaves
+between cycles 144 and 1036.
 
 5.2  Line starts and aborts
 ===========================
@@ -421,6 +428,9 @@ cycle later than every table read of the old line's fetches (section 9)
 therefore adds exactly the reads issued in its window. Otherwise the number of
 fetches that it adds depends on the fetch order, which is free. The count stays
 0 until the second line start after a core reset.
+
+Of an aborted line, POSITION_ERROR_COUNT counts the jumps of outputs whose
+reads fall in cycle 2 of the new line or earlier, and no later ones.
 
 7.4  Table access
 =================

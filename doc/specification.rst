@@ -271,10 +271,10 @@ step, 20 more than the preload takes, and section 8 shows that it does.
 When a channel moves to a new segment or zone, its next-entry buffer empties and
 one fetch refills it. If all 32 channels change at the same output, the 32
 fetches take about 11 frames, and the last data is written 46 or 47 cycles after
-the first change. Segments and zones are at least 12 samples of depth long
-(Interface, section 4.7), which is 6 outputs of 8 cycles at LANES = 4 and 12
-outputs of 4 cycles at LANES = 8, 48 cycles at either value. Every refill
-therefore lands before the channel's next change.
+the first change. From segment 1 and zone 1 on, segments and zones are at
+least 12 samples of depth long (Interface, section 4.7), which is 6 outputs of
+8 cycles at LANES = 4 and 12 outputs of 4 cycles at LANES = 8, 48 cycles at
+either value. Every refill therefore lands before the channel's next change.
 
 5.4  Line starts
 ================
