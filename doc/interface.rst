@@ -335,10 +335,15 @@ their order.
 =========================
 
 A request addressed to the node is consumed and not forwarded. The node serves
-one request at a time. A request to the node that arrives while another is
-pending is answered with status 03 and not executed, and the order of that
-response and the response to the pending request is free. The response is sent
-when the access is done. Without forwarded traffic, it starts within 16
+one request at a time. A request is pending until the ``ring_clk`` edge at which
+the node drives the last byte of its response. A second request whose byte 0 is
+sampled before that edge is answered with status 03 and not executed. A status
+03 answer takes the request's place as it passes, like a forwarded frame
+(section 6.2), so it can begin before the request's last byte. The order of
+that answer and the response to the pending request is free.
+
+The response is sent when the access is done. Without other traffic on the
+ring, a second request and its status 03 answer included, it starts within 16
 ``ring_clk`` cycles of the last byte of the request.
 
 -------------------------------------------------------------------------------
