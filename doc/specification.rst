@@ -392,26 +392,28 @@ The two clocks are asynchronous. The ``clk`` tree is built from the pin at
 mid-height on the east edge with buffers of at most x8, and each leaf drives at
 most eight sinks, the Liberty fanout limit. The tree builder lays the trunk from
 the pin on Metal4 and Metal5. A trunk built by hand to the centre of each band
-(run R10) left the gated branches unbalanced and was dropped. Each macro has a
-clock buffer of its own beside its clock pin, fed from the tree net that brings
-it closest to a lead of 0.1 ns over the registers' mean. The targets of the
-tree are given in the following table.
+(run R10) left the gated branches unbalanced and was dropped. In rxbf8 each
+macro has a clock buffer of its own beside its clock pin, fed from the tree net
+that brings it closest to a lead of 0.1 ns over the registers' mean. rxbf's
+macros are fed by the rule of section 16.4 and held to the lead bounds of
+section 16.2. The targets of the tree are given in the following table.
 
 =========================================  ==============================================
 Item                                       Target
 =========================================  ==============================================
 Insertion delay                            At most 3.0 ns at every corner
 Skew over all sinks, macro pins included   At most 0.6 ns at every corner
-Early clock at the macros                  At most 0.2 ns at the slow corner, for hold
+Early clock at the macros                  In rxbf8 at most 0.2 ns at the slow corner,
+                                           for hold, and in rxbf as section 16.2 gives
 Clock slew at the typical corner           Below 150 ps
 Clock gate load                            At most six flops, or a buffer after the gate
 =========================================  ==============================================
 
-A macro's early clock is its lead over the mean arrival of the registers that
-launch its address, data, mask and enables or capture its read data. The
-targets hold for every sink of ``clk`` and ``ring_clk`` at every corner, in
-both modes, on the parasitics of each corner (maximum RC at slow, minimum RC
-at fast).
+In rxbf8 a macro's early clock is its lead over the mean arrival of the
+registers that launch its address, data, mask and enables or capture its read
+data. The targets hold for every sink of ``clk`` and ``ring_clk`` at every
+corner, in both modes, on the parasitics of each corner (maximum RC at slow,
+minimum RC at fast).
 
 The clock gate exists only as sg13g2_slgcp_1, which drives eight scan-flop
 clock pins and 80 um of wire at 152 ps, so a gate with more than six loads gets
