@@ -252,8 +252,8 @@ with ``smp_valid`` = 1. The output at depth n leaves in cycle
 of its line with ``beam_valid`` = 1 and ``beam_depth`` = n, for n = 0, 2,
 4 ... below the line length N. Outputs leave every 8 cycles, in order of
 depth, with no stall, so the envelope block can tag depth by cycle count as
-well as by ``beam_depth``. The first output leaves between cycles 144 and
-1036. A line start while a line is still active aborts it: the old line's
+well as by ``beam_depth``. The first output of a valid program (Interface,
+section 4.7) leaves between cycles 144 and 1036. A line start while a line is still active aborts it: the old line's
 output in the new line's cycle 0 still leaves and no later one does. Line
 starts T(0) + 4N cycles apart lose no output. In rxbf8 the outputs leave every
 4 cycles, for n = 0, 1, 2 ... below N, with the same T(n).
