@@ -61,6 +61,7 @@ include tools/tools.mk
 
 .PHONY: all kit kit-case synth synth-lanes8 counts floorplan place cts route finish picture spare-picture \
         handoff corner-spef lane-zones gate-enables setup-classes guide-case bench-lanes8 bench-random eco ci-flow floorplan-check floorplan-case \
+        bench-test-mode test-mode-rtl test-mode-mask test-mode-unguarded test-mode-case \
         equivalence early checks bench signoff test clean FORCE
 
 all: finish
@@ -488,6 +489,60 @@ bench-random:
 	$(call bench_runs,$(BUILD)/bench_random,,"$$(for seed in 1 2 3; do for run in $(RANDOM_START_RUNS); do \
 	    echo "$(call random_start,$$seed,$(DESIGN)) $${run//@/ }"; done; done)")
 
+# Test-mode runs from a random start state of every register. Both resets
+# fall and rise with the clocks stopped, and capture pulses follow. The
+# second run of each seed also pulses the clocks while the resets are low.
+# The design and its channel-mask copy both run, even when one fails.
+TEST_MODE_TARGETS := test-mode-rtl test-mode-mask test-mode-unguarded
+TEST_MODE_SEEDS   := 1 2 3 4 5 6 7 8
+TEST_MODE_OPTIONS := $(if $(filter rxbf8,$(DESIGN)),$(call bench_parameter,RXBF8,1))
+TEST_MODE_RUNS     = "$$(for seed in $(TEST_MODE_SEEDS); do for run in '' +capture_in_reset; do \
+                         echo "$(call random_start,$$seed,$(DESIGN)) $$run"; done; done)"
+
+$(TEST_MODE_TARGETS): BENCH_TOP := rxbf_test_mode_tb
+$(TEST_MODE_TARGETS): BENCH_TB  := tb/rxbf_test_mode_tb.sv
+
+bench-test-mode:
+	@failed=0; \
+	for copy in rtl mask; do \
+	    $(MAKE) --no-print-directory test-mode-$$copy || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
+
+test-mode-rtl:
+	$(call bench_runs,$(DESIGN_BUILD)/test_mode_rtl,$(TEST_MODE_OPTIONS),$(TEST_MODE_RUNS))
+
+test-mode-mask: RTL_FILES := $(MASK_RTL_FILES)
+test-mode-mask: $(MASK_READY)
+	$(call bench_runs,$(DESIGN_BUILD)/test_mode_mask,$(TEST_MODE_OPTIONS),$(TEST_MODE_RUNS))
+
+# The same runs must fail on a copy of the RTL in which the checks of the
+# top, apodization and reduction do not wait for the synchronous core reset
+TEST_MODE_CASE     := tests/cases/test_mode_unguarded.patch
+TEST_MODE_CASE_SRC := $(BUILD)/test_mode_case_src
+TEST_MODE_CASE_DIR := $(DESIGN_BUILD)/test_mode_case
+
+$(TEST_MODE_CASE_SRC)/applied: $(TEST_MODE_CASE) $(wildcard rtl/*.v)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp -r rtl $(@D)/
+	@patch -s -p1 -d $(@D) < $(TEST_MODE_CASE) || { echo "test-mode-case: $(TEST_MODE_CASE) does not apply"; exit 1; }
+	@find $(@D) -name '*.orig' -delete
+	@touch $@
+
+test-mode-unguarded: RTL_FILES := $(addprefix $(TEST_MODE_CASE_SRC)/,$(RTL_FILES))
+test-mode-unguarded: $(TEST_MODE_CASE_SRC)/applied
+	$(call bench_runs,$(TEST_MODE_CASE_DIR),$(TEST_MODE_OPTIONS),$(TEST_MODE_RUNS))
+
+test-mode-case:
+	@mkdir -p $(DESIGN_BUILD)
+	@if $(MAKE) --no-print-directory test-mode-unguarded > $(DESIGN_BUILD)/test_mode_case.log 2>&1; then \
+	    echo "$@: every run passed with $(TEST_MODE_CASE)"; exit 1; fi
+	@grep -q -E 'test_mode_case_src/rtl/rxbf(_reduce)?\.v:[0-9]+' $(TEST_MODE_CASE_DIR)/run*.log \
+	    || { echo "$@: no run failed on a check of the top or the reduction"; tail -5 $(DESIGN_BUILD)/test_mode_case.log; exit 1; }
+	@echo "$@: failed as expected with $(TEST_MODE_CASE): $$(cat $(TEST_MODE_CASE_DIR)/summary)"
+	@grep -l -E 'test_mode_case_src/rtl/rxbf(_reduce)?\.v:[0-9]+' $(TEST_MODE_CASE_DIR)/run*.log | sort -V | while read -r log; do \
+	    echo "  $$(cat $$log.args): $$(grep -m1 -o -E 'rtl/rxbf(_reduce)?\.v:[0-9]+' $$log)"; done
+
 # Constraints and taps of the placed design in every mode and corner
 EARLY_DIR := $(DESIGN_BUILD)/early
 
@@ -567,12 +622,12 @@ signoff: kit synth finish $(if $(filter mask,$(LAYOUT)),mask-final) handoff
 # the base, release 3.0's layout, which the flow rebuilds; the mask's ECO
 # on it is left to make signoff, to keep continuous integration near 20
 # minutes.
-TEST_STEPS := kit-case bench bench-lanes8 bench-random flag-mutants ci-flow floorplan-check floorplan-case floorplan-case-fill \
+TEST_STEPS := kit-case bench bench-lanes8 bench-random bench-test-mode test-mode-case flag-mutants ci-flow floorplan-check floorplan-case floorplan-case-fill \
               spare-check-placed \
               spare-case-placed equivalence early bench-flag flag-base-case check-spares case-spares-unlisted \
               check-spares-listed case-spares-branch-off case-spares-branch-on case-spares-branch-removed \
               case-spares-free-clock case-spares-q-buffer case-spares-no-list gate-final \
-              rxbf8:bench rxbf8:ci-flow rxbf8:floorplan-check rxbf8:floorplan-case rxbf8:spare-check-placed \
+              rxbf8:bench rxbf8:bench-test-mode rxbf8:ci-flow rxbf8:floorplan-check rxbf8:floorplan-case rxbf8:spare-check-placed \
               rxbf8:equivalence rxbf8:early guide-case bench-mask mask-case mask-mutants mask-base-case
 
 # rxbf8 shares rxbf's RTL and bench, so its mutants are left to its whole

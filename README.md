@@ -115,7 +115,7 @@ targets are given in the following table.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command of continuous integration, called by `.ci/run`. For both designs: the bench with coverage (with mutants and rxbf160's bench for rxbf), the flow through placement with the floorplan and spare checks and their failing cases, equivalence of the placed netlist and the early sign-off, on release 3.0's base. For rxbf also the error flag's checks, the spare check on the base's final layout, the mask entry of the bench on the patched copy (`bench-mask`), the mask test's failure on release 3.0's RTL (`mask-case`), the hand-made mask faults (`mask-mutants`) and the base check's failing case (`mask-base-case`) |
+| `make test` | The test command of continuous integration, called by `.ci/run`. For both designs: the bench with coverage (with mutants and rxbf160's bench for rxbf), the test-mode runs from a random start state on the RTL and its mask copy (`bench-test-mode`), the flow through placement with the floorplan and spare checks and their failing cases, equivalence of the placed netlist and the early sign-off, on release 3.0's base. For rxbf also the test-mode runs' failure on checks that do not wait for the synchronous core reset (`test-mode-case`), the error flag's checks, the spare check on the base's final layout, the mask entry of the bench on the patched copy (`bench-mask`), the mask test's failure on release 3.0's RTL (`mask-case`), the hand-made mask faults (`mask-mutants`) and the base check's failing case (`mask-base-case`) |
 | `make signoff` | From a clean checkout: release 3.0's base through the GDS, held to release 3.0's hashes and layers, the channel mask's ECO on it (`mask-final`), the hand-off views, the sign-off of rxbf_mask and rxbf160_mask into `build/signoff/<configuration>`, and the project's own checks on the ECO's layout. `SIGNOFF_FLAGS` passes `--record` or `--release` on, `SIGNOFF_TAG=<tag>` names the folders `<configuration>_<tag>`, and `SIGNOFF_JOBS` sets the command's jobs apart from the layout's `THREADS` |
 | `make DESIGN=rxbf8 signoff` | The same for rxbf8_mask |
 | `make LAYOUT=base signoff` | Release 3.0's sign-off of the base with rxbf and rxbf160 (rxbf8 with `DESIGN=rxbf8`) |
