@@ -60,7 +60,7 @@ endif
 include tools/tools.mk
 
 .PHONY: all kit kit-case synth synth-lanes8 counts floorplan place cts route finish picture spare-picture \
-        handoff corner-spef lane-zones gate-enables setup-classes guide-case bench-lanes8 bench-random eco ci-flow floorplan-check floorplan-case \
+        handoff corner-spef reset-clears lane-zones gate-enables setup-classes guide-case bench-lanes8 bench-random eco ci-flow floorplan-check floorplan-case \
         bench-test-mode test-mode-rtl test-mode-mask test-mode-unguarded test-mode-case \
         equivalence early checks bench signoff test clean FORCE
 
@@ -324,6 +324,10 @@ $(PNR_DIR)/$(DESIGN)_final_%.spef: $(PNR_DIR)/$(DESIGN)_final.odb scripts/corner
 	 tclsh scripts/corner_spef.tcl $(PNR_DIR)/$(DESIGN)_final.spef $@ $$factor
 
 corner-spef: $(foreach corner,slow typical fast,$(PNR_DIR)/$(DESIGN)_final_$(corner).spef)
+
+# Asynchronous clear pins that each reset port reaches in the final netlist
+reset-clears: kit $(FINAL_DIR)/$(DESIGN)_final.v
+	python3 scripts/reset_fanout.py $(FINAL_DIR)/$(DESIGN)_final.v rst_n,ring_rst_n $(LIB_SLOW)
 
 include scripts/handoff.mk
 include eco/mask.mk

@@ -27,8 +27,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ----------------------------------------------------------------------------
 
-# Scan mode holds every register's reset on its pin and opens the clock
-# gates' test enable path. scan_en stays free, so that both the shift paths
+# Scan mode puts each reset straight on its pin and opens the clock gates'
+# test enable path. scan_en stays free, so that both the shift paths
 # and the functional paths are timed at the shift period.
 set_case_analysis 1 [get_ports scan_mode]
 
@@ -96,17 +96,23 @@ set_input_delay  {*}$ring_arrival -min 0.0 -add_delay [get_ports scan_en]
 # Resets
 # ----------------------------------------------------------------------------
 
-# In scan mode rst_n drives every core register's clear directly, through
-# the synchronizers' bypass, so recovery and removal would be timed at some
-# 30,000 clear pins. The test protocol instead changes a reset pin only while
-# clk and ring_clk are both stopped, in shift and in capture, and starts the
-# next clock edge no earlier than 20 ns after the change (Integration Notes,
-# test section). The tree is bounded by those 20 ns, and with no clock edge
-# near a reset edge there is no removal check to make.
+# In scan mode rst_n drives the asynchronous clears directly, through the
+# synchronizers' bypass, so recovery and removal would be timed at each of
+# them: CONTROL, the shadow registers, the counters and error flag, the
+# beam_* registers, the synchronizers and the spare flops. That is 541 clear
+# pins in rxbf and 595 in rxbf8, and 32 more with CHANNEL_MASK (make
+# reset-clears on the final netlists of releases 3.0 and 3.1). The other
+# registers take the synchronous core reset at their data inputs. The test
+# protocol changes a reset pin only while clk and ring_clk are both stopped,
+# in shift and in capture, and starts the next clock edge no earlier than
+# 20 ns after the change (Integration Notes, section 9). Every path from the
+# pin is bounded by those 20 ns, and with no clock edge near a reset edge
+# there is no removal check to make.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# ring_rst_n clears the ring registers the same way, under the same protocol
+# ring_rst_n reaches 43 clear pins of the ring the same way, under the same
+# protocol
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
