@@ -526,7 +526,8 @@ TEST_MODE_CASE     := tests/cases/test_mode_unguarded.patch
 TEST_MODE_CASE_SRC := $(BUILD)/test_mode_case_src
 TEST_MODE_CASE_DIR := $(DESIGN_BUILD)/test_mode_case
 
-$(TEST_MODE_CASE_SRC)/applied: $(TEST_MODE_CASE) $(wildcard rtl/*.v)
+# The copy is cheap, so it is made again at every run
+$(TEST_MODE_CASE_SRC)/applied: FORCE
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@cp -r rtl $(@D)/
 	@patch -s -p1 -d $(@D) < $(TEST_MODE_CASE) || { echo "test-mode-case: $(TEST_MODE_CASE) does not apply"; exit 1; }
