@@ -285,7 +285,7 @@ R76 ran beside it.
 ==================================
 
 The main figures of each configuration are given in the following table,
-release 3.0 from R62 and R63 and release 3.1 from R71 and R72.
+release 3.0 from R62 and R63 and release 3.1 from R71 and R73.
 
 ====================================  ============  ============  ============  ============  ============  ============
 Figure                                rxbf 3.0      rxbf 3.1      rxbf160 3.0   rxbf160 3.1   rxbf8 3.0     rxbf8 3.1
