@@ -36,8 +36,8 @@ in the following table.
 |      |                                                |          |                                        | bench-lanes8.                  |
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
 | D2   | Measured from the first to the last beam_valid | Serious  | beam_cycles is the sum over lines of   | Workload run, which prints the |
-|      | of several lines, the throughput includes the  |          | each line's span plus one. The         | three FIGURE lines over whole  |
-|      | gap between lines, at least T0 or about 100    |          | interface states the line-start        | lines at that spacing, against |
+|      | of several lines, the throughput includes the  |          | each line's span plus one output       | three FIGURE lines over whole  |
+|      | gap between lines, at least T0 or about 100    |          | period. The interface states the       | lines at that spacing, against |
 |      | cycles. Two lines of 8191 outputs give 4.244   |          | spacing that loses no output.          | the locked goal.               |
 |      | MS/s per lane.                                 |          |                                        |                                |
 +------+------------------------------------------------+----------+----------------------------------------+--------------------------------+
@@ -471,8 +471,8 @@ Testbench, every run (``beam_*`` compared in      H1        12 of 12 runs pass o
 every cycle), on the RTL and both netlists                  synthesized and on the final netlist
                                                             from every start (gatesim 24 of 24)
 Equivalence to the synthesis and to the RTL       H1        6 of 6 and 7 of 7 items
-Throughput goal of the workload run               H1        4.257 MS/s (rxbf), 4.253 MS/s
-                                                            (rxbf8), at least 4.25
+Throughput goal of the workload run               H1        4.250 MS/s for both designs, at
+                                                            least 4.25 (counted in R77, R78)
 Runs valid and errorflag, boundary                H2        pass
 Runs crossing (two), resets, tablereset;          H3        pass; crossings 11 of 11 items, the
 crossings check                                             captured request qualified by its
@@ -538,7 +538,7 @@ plan's timing of release 2.0 at 6.25 ns, 39 of them within 5 ps. rxbf160's
 functional constraints take every value that follows from the period at
 6.25 ns. The reduction switch's output registers, which ``line_start``
 reaches through logic, keep their clock on the tree. The throughput at
-160 MHz is 5.009 MS/s against 5.0, so the block must not stall.
+160 MHz is exactly the 5.0 MS/s asked, so the block must not stall.
 
 The covering checks are given in the following table, with their results
 in the whole sign-off runs of release 3.0 made from fresh clones (R62 for

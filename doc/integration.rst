@@ -551,8 +551,9 @@ At 160 MHz the port budgets keep their values in ns (section 3), since the
 neighbours' delays are their own clock-to-output and wire. The one-period
 bounds on both reset inputs and on the crossings between ``clk`` and
 ``ring_clk`` become 6.25 ns, and the scan ports in functional use take
-2.5 ns, 40% of the period. The throughput is 5.009 MS/s for each lane at
-160 MHz, so the line protocol must not stall the block.
+2.5 ns, 40% of the period. The throughput at 160 MHz is exactly 5.0 MS/s
+for each lane, one output every 8 cycles, so the line protocol must not
+stall the block.
 
 The insertion delays that release 3.0's models carry, read as in section 4
 from the views in the ``views`` folder, are given in the following table.

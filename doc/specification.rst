@@ -1488,7 +1488,7 @@ rxbf8 keeps ``rxbf_func.sdc`` for synthesis, layout and sign-off.
 
 The targets of rxbf160 are those of rxbf at its own clock: setup at slow with
 5% OCV and 0.22 ns of uncertainty, hold at every corner, at least 5.0 MS/s for
-each lane (5.009 at the schedule of section 5), and an operating power of at
+each lane (exactly 5.0 at the schedule of section 5), and an operating power of at
 most 109.4 mW over the workload's beamforming window. The power goal is
 rxbf's 93.0 mW scaled by 160/136, the same energy for each beam sample.
 
@@ -1530,12 +1530,15 @@ Figure                            rxbf, 136 MHz       rxbf160, 160 MHz
 Setup slack, slow                 +1.330 ns           +0.230 ns
 Hold slack, fast                  +0.036 ns           +0.036 ns
 Operating power (goal)            86.74 mW (93.0)     101.73 mW (109.4)
-Throughput per lane (goal)        4.257 MS/s (4.25)   5.009 MS/s (5.0)
+Throughput per lane (goal)        4.250 MS/s (4.25)   5.000 MS/s (5.0)
 Static drop, worse rail           0.069%              0.082%
 Macro leads as timed, slow        0.098 to 0.170 ns   the same tree
 Clock insertion, skew, slow       2.325, 0.360 ns     the same tree
 Hold buffers                      3.91%               the same layout
 ================================  ==================  ==================
+
+The throughput row comes from the workload counts of R77, which signed off
+the same layout with the channel mask in release 3.2.
 
 Release 2.0's layout timed at 6.25 ns missed setup by 0.170 ns on 320
 endpoints, and drew 101.42 mW at 160 MHz. The run records give the
@@ -1565,8 +1568,8 @@ of a line that a line start aborts keep that line's mask, the output in the
 new line's cycle 0 included.
 
 Everything else stays as in release 3.0: the timing of every output, STATUS,
-the counters, CONFIG, the throughput (at least 4.25 MS/s for each lane at
-136 MHz and 5.0 MS/s at 160 MHz) and the read-to-output latency of 10 + C
+the counters, CONFIG, the throughput (4.25 MS/s for each lane at 136 MHz
+and 5.0 MS/s at 160 MHz) and the read-to-output latency of 10 + C
 cycles. With the mask at 0 every port behaves as in release 3.0 in every
 cycle, apart from the ring's responses to 16'h0006. Release 3.0 answers that
 address as unmapped (status 02) and release 3.1 as a register (status 00 and
@@ -1777,10 +1780,12 @@ and ``make DESIGN=rxbf8 signoff`` does the same for rxbf8_mask.
 17.8  Results
 =============
 
-Release 3.1's main figures are given in the following table, from the
-whole sign-off runs R71 (rxbf_mask and rxbf160_mask) and R73 (rxbf8_mask)
-made from fresh clones. The run record of R67 onwards gives the stage's own
-figures, the named paths and release 3.0's figures beside them.
+The main figures of the ECO's layouts are given in the following table,
+from the whole sign-off runs of release 3.2 made from fresh clones, R77
+(rxbf_mask and rxbf160_mask) and R78 (rxbf8_mask), which rebuilt release
+3.1's layouts byte for byte. The run record of R67 onwards gives the
+stage's own figures, the named paths and release 3.0's figures beside
+them.
 
 ==============================  ==============  ==============  ==============
 Figure                          rxbf_mask       rxbf160_mask    rxbf8_mask
@@ -1788,7 +1793,7 @@ Figure                          rxbf_mask       rxbf160_mask    rxbf8_mask
 Setup at slow, func             +1.330 ns       +0.230 ns       +0.886 ns
 Hold at fast                    +0.030 ns       +0.030 ns       +0.026 ns
 Operating power                 86.96 mW        101.98 mW       116.85 mW
-Throughput per lane             4.257 MS/s      5.009 MS/s      4.253 MS/s
+Throughput per lane             4.250 MS/s      5.000 MS/s      4.250 MS/s
 Cells added, removed            459, 168        459, 168        559, 164
 Start cells moved, resized      0, 0            0, 0            0, 0
 Start nets with wiring kept     98.76%          98.76%          98.77%
