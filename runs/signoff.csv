@@ -37,7 +37,7 @@ rxbf160,setup_slack_ns,0.230012
 rxbf160,synth_cells,45018
 rxbf160,timed_endpoints,83940
 rxbf160,wire_length_um,4.30676e+06
-rxbf160_mask,bench_beam_cycles,16356
+rxbf160_mask,bench_beam_cycles,16384
 rxbf160_mask,bench_beam_samples,2048
 rxbf160_mask,bench_lanes,4
 rxbf160_mask,bench_workload_from_ns,328325
@@ -49,7 +49,7 @@ rxbf160_mask,excepted_endpoints,35130
 rxbf160_mask,exceptions,20
 rxbf160_mask,hold_slack_ns,0.029977
 rxbf160_mask,max_delays_ns,26.25
-rxbf160_mask,msps_per_lane,5.00856
+rxbf160_mask,msps_per_lane,5
 rxbf160_mask,period_ns,6.25
 rxbf160_mask,power_mw,101.981
 rxbf160_mask,setup_slack_ns,0.230013
@@ -75,7 +75,7 @@ rxbf8,setup_slack_ns,0.945287
 rxbf8,synth_cells,57823
 rxbf8,timed_endpoints,94272
 rxbf8,wire_length_um,4.97031e+06
-rxbf8_mask,bench_beam_cycles,16372
+rxbf8_mask,bench_beam_cycles,16384
 rxbf8_mask,bench_beam_samples,4096
 rxbf8_mask,bench_lanes,8
 rxbf8_mask,bench_workload_from_ns,328325
@@ -87,14 +87,14 @@ rxbf8_mask,excepted_endpoints,39438
 rxbf8_mask,exceptions,20
 rxbf8_mask,hold_slack_ns,0.025588
 rxbf8_mask,max_delays_ns,27.35
-rxbf8_mask,msps_per_lane,4.25312
+rxbf8_mask,msps_per_lane,4.25
 rxbf8_mask,period_ns,7.35
 rxbf8_mask,power_mw,116.849
 rxbf8_mask,setup_slack_ns,0.886107
 rxbf8_mask,synth_cells,58140
 rxbf8_mask,timed_endpoints,94727
 rxbf8_mask,wire_length_um,5.03475e+06
-rxbf_mask,bench_beam_cycles,16356
+rxbf_mask,bench_beam_cycles,16384
 rxbf_mask,bench_beam_samples,2048
 rxbf_mask,bench_lanes,4
 rxbf_mask,bench_workload_from_ns,328325
@@ -106,7 +106,7 @@ rxbf_mask,excepted_endpoints,35130
 rxbf_mask,exceptions,20
 rxbf_mask,hold_slack_ns,0.029977
 rxbf_mask,max_delays_ns,27.35
-rxbf_mask,msps_per_lane,4.25728
+rxbf_mask,msps_per_lane,4.25
 rxbf_mask,period_ns,7.35
 rxbf_mask,power_mw,86.9577
 rxbf_mask,setup_slack_ns,1.33001
