@@ -96,6 +96,11 @@ R73    ddbcb99     signoff    +0.886    0.000     +0.026    --        0    2,505
 R74    12dccfc     release    +1.330    0.000     +0.030    --        0    2,258,621   channel_mask.rst
 R75    12dccfc     release    +0.230    0.000     +0.030    --        0    2,258,621   channel_mask.rst
 R76    12dccfc     release    +0.886    0.000     +0.026    --        0    2,505,920   channel_mask.rst
+R77    dd5d656     signoff    +0.230    0.000     +0.030    --        0    2,258,621   test_mode.rst
+R78    72e5a77     signoff    +0.886    0.000     +0.026    --        0    2,505,920   test_mode.rst
+R79    a94d911     release    +1.330    0.000     +0.030    --        0    2,258,621   test_mode.rst
+R80    a94d911     release    +0.230    0.000     +0.030    --        0    2,258,621   test_mode.rst
+R81    a94d911     release    +0.886    0.000     +0.026    --        0    2,505,920   test_mode.rst
 =====  ==========  =========  ========  ========  ========  ========  ===  ==========  ========================
 
 Hold in brackets is before the clock tree, with ideal clocks, and is not
@@ -155,6 +160,11 @@ a fresh clone (its timing at 6.25 ns), R72 rxbf8_mask's first, which failed
 equivalence (its WNS the flow's), R73 rxbf8_mask's recorded run, and R74 to
 R76 their release runs. The incremental router of the ECO gives no overflow
 figure. ``channel_mask.rst`` records them and release 3.1.
+
+R77 and R78 are release 3.2's recorded whole sign-offs from fresh clones,
+of rxbf_mask and rxbf160_mask (timing at 6.25 ns) and of rxbf8_mask, on
+release 3.1's layouts rebuilt byte for byte, and R79 to R81 their release
+runs. ``test_mode.rst`` records them and release 3.2.
 
 .. image:: rxbf_placed.png
    :width: 320

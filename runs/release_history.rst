@@ -1,5 +1,5 @@
 =====================================================
-Releases of rxbf and rxbf8, from 1.0 to 3.1
+Releases of rxbf and rxbf8, from 1.0 to 3.2
 =====================================================
 
 1. Releases
@@ -23,6 +23,9 @@ Release  Commit    Change                                            Runs
 3.0      4409fba   rxbf closed at 160 MHz as the grade rxbf160,      R62 to R66
                    rxbf8 rebuilt on the same RTL
 3.1      12dccfc   CHANNEL_MASK as an ECO on release 3.0's layouts   R71, R73 to R76
+3.2      a94d911   Checks wait for the synchronous core reset,       R77 to R81
+                   throughput counted over whole output periods,
+                   release 3.1's layouts
 =======  ========  ================================================  ==================
 
 2. Release 1.0
@@ -449,12 +452,16 @@ base. A later metal-only change on it names its patch list in
 both of its grades. Release 3.1's ``make signoff`` rebuilds release 3.0's
 layout as its base, holds it to release 3.0's hashes and layers, applies the
 channel mask's ECO and signs off the mask configurations; ``make
-LAYOUT=base signoff`` gives release 3.0's sign-off of that base. The command
-for each release is given in the following table.
+LAYOUT=base signoff`` gives release 3.0's sign-off of that base. Release
+3.2's ``make signoff`` does the same, and its synthesized netlists and
+layouts are release 3.1's. The command for each release is given in the
+following table.
 
 =======  ========  ==============================================  ===========================
 Release  Commit    Command in a clone of the commit                Run that did it
 =======  ========  ==============================================  ===========================
+3.2      a94d911   ``make signoff`` (rxbf_mask and rxbf160_mask)   R77 (clone of dd5d656),
+                   and ``make DESIGN=rxbf8 signoff``               R78 (clone of 72e5a77)
 3.1      12dccfc   ``make signoff`` (rxbf_mask and rxbf160_mask)   R71 (clone of c3f8915),
                    and ``make DESIGN=rxbf8 signoff``               R73 (clone of ddbcb99)
 3.0      4409fba   ``make signoff`` (rxbf and rxbf160) and         R62, R63 (clones of

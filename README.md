@@ -17,22 +17,25 @@ sample (34 MS/s, one every 4 cycles) on a larger outline and is signed off
 at 136 MHz. Both designs carry spare cells for metal-only fixes. Release
 3.1 adds CHANNEL_MASK, a register that leaves chosen channels out of every
 beam sum, as an ECO on release 3.0's routed layouts of both designs; its
-configurations are rxbf_mask, rxbf160_mask and rxbf8_mask.
+configurations are rxbf_mask, rxbf160_mask and rxbf8_mask. Release 3.2
+signs the same netlists and layouts off again, with the design's own
+checks made to wait for the synchronous core reset, as a test-mode reset
+needs, and the throughput counted over whole output periods.
 
-<img src="runs/rxbf_mask.png" width="200" alt="rxbf layout of release 3.1 with the channel mask's new cells marked (main build at c3f8915, byte-identical to R71's), macros on the west">
+<img src="runs/rxbf_mask.png" width="200" alt="rxbf layout of release 3.1 with the channel mask's new cells marked (main build at c3f8915, byte-identical to R71's and R77's), macros on the west">
 
-## 1. Targets and results of release 3.1
+## 1. Targets and results of release 3.2
 
-The targets are given against the measured results of release 3.1 in the
-following table. The rxbf_mask and rxbf160_mask figures come from run R71
-and the rxbf8_mask figures from run R73, each a whole sign-off with the
+The targets are given against the measured results of release 3.2 in the
+following table. The rxbf_mask and rxbf160_mask figures come from run R77
+and the rxbf8_mask figures from run R78, each a whole sign-off with the
 project's own checks in the same run, made by `make signoff` from a fresh
-clone. The gate enables and the mask's named paths were timed on the main
-build of the same layouts, whose final DEF and netlist are byte-identical
-to R71's and R73's. The design is flat, so the sign-off's timing is its
-flat timing.
+clone of commit dd5d656. The gate enables and the mask's named paths were
+timed on the main build of release 3.1's layouts, which R77 and R78 rebuilt
+byte for byte. The design is flat, so the sign-off's timing is its flat
+timing.
 
-| Target | Limit | rxbf_mask, 136 MHz (R71) | rxbf160_mask, 160 MHz (R71) | rxbf8_mask, 136 MHz (R73) |
+| Target | Limit | rxbf_mask, 136 MHz (R77) | rxbf160_mask, 160 MHz (R77) | rxbf8_mask, 136 MHz (R78) |
 |---|---|---|---|---|
 | Setup at slow, 5% OCV, 0.22 ns uncertainty | slack >= 0 at 7.35 / 6.25 / 7.35 ns | +1.330 ns func, +7.054 ns shift | +0.230 ns func, +7.054 ns shift | +0.886 ns func, +6.021 ns shift |
 | Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.030 ns (fast, A_MEN of the apodization table) | +0.030 ns (fast) | +0.026 ns (fast, a scan link into the delay generator) |
@@ -46,7 +49,7 @@ flat timing.
 | Clock skew, every sink with the macro clock pins | <= 0.6 ns | 0.373 ns slow, 0.149 ns fast | same tree | 0.392 ns slow, 0.138 ns fast |
 | New flops inside the base's window at slow | 1.964 to 2.325 / 2.102 to 2.495 ns | 2.009 to 2.201 ns | same tree | 2.135 to 2.409 ns |
 | Macro clock lead, slow | rxbf 0.05 to 0.25 ns as timed and within the macro's input setup, rxbf8 <= 0.2 ns | 0.098 to 0.170 ns | the same | 0.006 to 0.117 ns against the registers' mean |
-| Throughput per lane | >= 4.25 / 5.0 / 4.25 MS/s | 4.257 MS/s (2,048 samples in 16,356 cycles) | 5.009 MS/s | 4.253 MS/s (4,096 samples in 16,372 cycles) |
+| Throughput per lane | >= 4.25 / 5.0 / 4.25 MS/s | 4.250 MS/s (2,048 samples in 16,384 cycles) | 5.000 MS/s | 4.250 MS/s (4,096 samples in 16,384 cycles) |
 | Read-to-output latency, 10 + C cycles, held by the bench's assertions | 18 / 18 / 14 | 18 in every run | 18 in every run | 14 in every run |
 | Outline, pins | release 3.0's | held by the frozen check, abstract pins equal to release 3.0's | the same | the same |
 | Static IR drop per rail | <= 2% | 0.069% | 0.082% | 0.056% |
@@ -67,36 +70,47 @@ and rebuild commands.
 
 ## 2. Status
 
-**Release 3.1 is commit 12dccfc, and rxbf_mask, rxbf160_mask and rxbf8_mask
+**Release 3.2 is commit a94d911, and rxbf_mask, rxbf160_mask and rxbf8_mask
 are signed off.** No check is open in `signoff/pending`. Each sign-off is
 given with its runs in the following table. The recorded runs were made by
 `make signoff` and `make DESIGN=rxbf8 signoff` with `THREADS=4 SIGNOFF_JOBS=8
-SIGNOFF_FLAGS=--record SIGNOFF_TAG=record` as one command in a fresh clone
-beside the locked limits, with an empty HOME: R71 of c3f8915 and R73 of
-ddbcb99. R72, rxbf8's first recorded run, failed equivalence on one register
-and led to the fix that R73 carries (`runs/channel_mask.rst`, section 3).
+SIGNOFF_FLAGS=--record SIGNOFF_TAG=record` in a fresh clone beside the
+locked limits, with an empty HOME: R77 of dd5d656 as one command, and R78
+of 72e5a77, whose layout `make DESIGN=rxbf8 synth finish mask-final handoff`
+had built in the same clone while R77 ran its DRC.
 
-| Sign-off | Recorded run | Release run at 12dccfc |
+| Sign-off | Recorded run | Release run at a94d911 |
 |---|---|---|
-| rxbf_mask, 136 MHz | R71, `SIGNOFF PASS rxbf_mask: 31 passed`, 80 min for both grades | R74, `SIGNOFF PASS rxbf_mask: 32 passed`, record 21 of 21, 15 min |
-| rxbf160_mask, 160 MHz | R71, `SIGNOFF PASS rxbf160_mask: 31 passed` | R75, `SIGNOFF PASS rxbf160_mask: 32 passed`, record 21 of 21, 14 min |
-| rxbf8_mask, 136 MHz | R73, `SIGNOFF PASS rxbf8_mask: 31 passed`, 51 min | R76, `SIGNOFF PASS rxbf8_mask: 32 passed`, record 21 of 21, 18 min |
+| rxbf_mask, 136 MHz | R77, `SIGNOFF PASS rxbf_mask: 31 passed`, 134 min for both grades | R79, `SIGNOFF PASS rxbf_mask: 32 passed`, record 21 of 21, 22 min |
+| rxbf160_mask, 160 MHz | R77, `SIGNOFF PASS rxbf160_mask: 31 passed` | R80, `SIGNOFF PASS rxbf160_mask: 32 passed`, record 21 of 21, 22 min |
+| rxbf8_mask, 136 MHz | R78, `SIGNOFF PASS rxbf8_mask: 31 passed`, 70 min after a 12 min build | R81, `SIGNOFF PASS rxbf8_mask: 32 passed`, record 21 of 21, 27 min |
 
-Release 3.0 (commit 4409fba) stays signed off for release 3.0's layouts by
-rxbf, rxbf160 and rxbf8, which `make LAYOUT=base signoff` runs. Continuous
-integration passed 36 of 36 steps in a fresh clone of 7b73ab4 in 17 min 24 s,
-and 37 of 37 (with `mask-mutants`) in a fresh clone of bf63f2b in 20 min 45 s,
-while release run R76 shared the machine.
+Release 3.2 signs off the layouts of release 3.1 (commit 12dccfc). The base
+configurations rxbf, rxbf160 and rxbf8 stay signed off by release 3.0
+(commit 4409fba) for release 3.0's layouts, which `make LAYOUT=base
+signoff` rebuilds. Their rows in `runs/signoff.csv` are release 3.0's, with
+the workload count of that release, so they were not run again here.
+Continuous integration passed 40 of 40 steps in fresh clones of dd5d656
+(31 min 48 s, beside R77) and a94d911 (29 min 0 s, beside R79), above its
+aim of 20 minutes because a sign-off shared the machine both times.
 
-## 3. Release 3.1 against release 3.0
+## 3. Releases 3.1 and 3.2 against release 3.0
 
 The ECO keeps release 3.0's placement, clock tree and most wiring: no start
 cell moved, 98.76% of rxbf's start nets and 98.77% of rxbf8's kept their
 wires, and rxbf160 still closes at 6.25 ns with the same +0.230 ns. It is a
 new mask set from the base layers to Metal5; TopVia1 and TopMetal1 are
-unchanged. The base configurations rxbf, rxbf160 and rxbf8 still sign off
+unchanged. The base configurations rxbf, rxbf160 and rxbf8 describe
 release 3.0's layouts, which make rebuilds from `rtl/` and holds to release
 3.0's hashes before the ECO.
+
+Release 3.2 changes simulation code, the testbench's throughput count and
+a comment of the shift constraints. The design's checks of the top, the
+apodization and the reduction now wait for the synchronous core reset, and
+a test-mode bench (`make bench-test-mode`) follows the test protocol's
+resets from random start states. The synthesized netlists are
+byte-identical to release 3.1's, so the layouts and every recorded figure
+but the throughput are release 3.1's (`runs/test_mode.rst`).
 
 ## 4. Building
 
@@ -138,9 +152,10 @@ own commit in a fresh clone, as `runs/release_history.rst` gives.
 
 No sign-off check is open for either design. The following points are known.
 
-- Release 3.1's hold at fast is +0.030 ns against release 3.0's +0.036 ns,
-  on the same path into the apodization table's A_MEN: the detailed router
-  moved a neighbour of its launch net, which lost 1.5 fF of wire.
+- The hold at fast of releases 3.1 and 3.2 is +0.030 ns against release
+  3.0's +0.036 ns, on the same path into the apodization table's A_MEN: the
+  detailed router moved a neighbour of its launch net, which lost 1.5 fF of
+  wire.
 - The new cells' and nets' cones are found by random simulation of the base
   and patched netlists; a base net stands in for a copied one only where an
   exhaustive comparison over its support proves them equal. What the
@@ -207,7 +222,16 @@ No sign-off check is open for either design. The following points are known.
   comparison with the new RTL. The old and new RTL were not compared
   formally with each other.
 - The test mode's reset protocol (reset pins change only with both clocks
-  stopped) is written down but not simulated.
+  stopped) is simulated on the RTL and the channel mask's copy from 8
+  random start states, not on the final netlist.
+- After a test-mode reset with the clocks stopped, the registers that only
+  the synchronous core reset clears keep their power-up state, and
+  `beam_valid` rose during capture in 3 of 8 start states of rxbf. The
+  Interface, section 8, does not say whether its outputs after a core reset
+  hold in test mode, so the test-mode bench does not check it.
+- `make DESIGN=rxbf8 bench-random` compiles the bench with the rxbf top,
+  while its random start names rxbf8, and writes into rxbf's build folder.
+  It is not a step of continuous integration and was not run.
 - rxbf8's lanes keep 52.5 to 76.0% of their cells in their zones after the
   final placement (rxbf's 75.9 to 89.8%), since the guides serve the first
   global placement only (`make lane-zones`, release 1.2).
@@ -216,9 +240,9 @@ No sign-off check is open for either design. The following points are known.
 - The shift constraints set each spare branch gate's enable to 1, as the
   test enable does, because the sign-off's timer reads a gate's enable
   alone and would otherwise stop the spare flops in shift.
-- The metal-only change stage was run on release 2.0 only as a trial (R55,
-  `runs/power.rst`, section 5), with two open stubs in the router's wiring
-  check and no sign-off.
+- The metal-only change stage was run on release 2.0 only as a trial (R55
+  at commit 69fd026, `runs/power.rst`, section 5), with two open stubs in
+  the router's wiring check and no sign-off.
 - The placement rebuffers (4.3 mW in rxbf) were left, because the repair put
   most of them back (`runs/power.rst`, section 3).
 - The lane's cached words (384 flops), the arbiters' last-grant registers
@@ -230,8 +254,9 @@ No sign-off check is open for either design. The following points are known.
 - rxbf's hold slack fell from +0.050 ns (R53) to +0.036 ns (R62), at the
   apodization table's A_MEN at fast, and to +0.030 ns in release 3.1 (R71).
 - Continuous integration leaves rxbf8's mutants to its whole sign-off, to
-  stay near its aim of 20 minutes. It took 17 min 50 s at 4409fba, but 20
-  min 33 s at d15c60e while other runs shared the machine.
+  stay near its aim of 20 minutes. It took 17 min 50 s at 4409fba, but 29
+  to 32 min at dd5d656 and a94d911 while a sign-off shared the machine. It
+  was not timed alone at this release.
 
 ## 6. Documents
 
@@ -241,6 +266,9 @@ schedules, budgets, floorplan and clocking), the Arandal-RXBF Interface
 Arandal-RXBF Design Review and the Arandal-RXBF Integration Notes. `runs/`
 holds the table of layout and sign-off runs in `runs/README.rst`, a record
 of each run that decided something (the channel mask's in
-`runs/channel_mask.rst`), and the releases from 1.0 to 3.1 with their runs,
-tables and rebuild commands in `runs/release_history.rst`. `eco/` holds the
-patches of release 3.1 and the ECO stage's scripts.
+`runs/channel_mask.rst`, release 3.2's in `runs/test_mode.rst`), and the
+releases from 1.0 to 3.2 with their runs, tables and rebuild commands in
+`runs/release_history.rst`. `eco/` holds the patches of release 3.1 and the
+ECO stage's scripts, which `make signoff` runs at this release's commit,
+and the metal-only patch stage, which runs only where `ECO_PATCH` names a
+list.
