@@ -29,8 +29,9 @@ needs, and the throughput counted over whole output periods.
 The targets are given against the measured results of release 3.2 in the
 following table. The rxbf_mask and rxbf160_mask figures come from run R77
 and the rxbf8_mask figures from run R78, each a whole sign-off with the
-project's own checks in the same run, made by `make signoff` from a fresh
-clone of commit dd5d656. The gate enables and the mask's named paths were
+project's own checks in the same run, made by `make signoff` from fresh
+clones of commits dd5d656 (R77) and 72e5a77 (R78), and held by the release
+runs at a94d911. The gate enables and the mask's named paths were
 timed on the main build of release 3.1's layouts, which R77 and R78 rebuilt
 byte for byte. The design is flat, so the sign-off's timing is its flat
 timing.
